@@ -1,0 +1,15 @@
+module jrx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
