@@ -2,7 +2,9 @@
 // A lane's gap is read from a down-counter that runs in step with the strobe, so the capture cycle
 // gives it directly (4 in the strobe cycle, then 3, 2, 1, P, P-1 and so on). Four cycles after each
 // strobe the controller decides: at start-up every enabled lane must show a gap in [2, P-2], and on a
-// partial resync each lane of the link must come back within one word of its reference gap.
+// partial resync each lane of the link must come back within one word of its reference gap. A capture
+// counts only on a rise of stat_ready at least 4P cycles after the link's SYNC~ rose, because a word 0 that
+// comes earlier was sent before the transmitter saw SYNC~ low and belongs to a cancelled bring-up.
 module jrx_release (
   input  logic            clk,
   input  logic            rst_n,
@@ -51,6 +53,9 @@ module jrx_release (
   logic [7:0] lane_good;
   logic [7:0] lane_lost;
   logic [7:0] lane_match;
+  logic [7:0] ready_prev;
+  logic [10:0] blank_count [4];
+  logic [3:0] blank_done;
   logic start_armed;
   logic start_decide;
   logic start_pass;
@@ -62,11 +67,28 @@ module jrx_release (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 8'h00;
+      ready_prev <= 8'h00;
       sync_req_q <= 4'hF;
     end else begin
       ready_q <= stat_ready;
+      ready_prev <= ready_q;
       sync_req_q <= stat_sync_req;
     end
+  end
+
+  // capture blanking, 4P cycles after each SYNC~ rise
+  for (genvar n = 0; n < 4; n++) begin : g_blank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        blank_count[n] <= 11'd0;
+      end else if (!sync_high[n]) begin
+        blank_count[n] <= 11'd0;
+      end else if (!blank_done[n]) begin
+        blank_count[n] <= blank_count[n] + 11'd1;
+      end
+    end
+
+    assign blank_done[n] = blank_count[n] >= {multiframe_words, 2'b00};
   end
 
   // gap timebase, with its neighbours for the resync check
@@ -99,7 +121,7 @@ module jrx_release (
 
   // per lane capture
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    assign capture_now[i] = lane_mask[i] && armed[i / 2] && ready_q[i] && !captured[i];
+    assign capture_now[i] = lane_mask[i] && armed[i / 2] && blank_done[i / 2] && ready_q[i] && !ready_prev[i] && !captured[i];
     assign lane_match[i] = gap_ref_valid[i]
                            && ((gap_ref[i] == gap_now) || (gap_ref[i] == gap_now_plus1) || (gap_ref[i] == gap_now_minus1));
     assign lane_seen[i] = lane_mask[i] && (captured[i] || capture_now[i]);
