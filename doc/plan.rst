@@ -1,1 +1,1044 @@
-Plan
+===========================
+Antioquia-JRX specification
+===========================
+
+Antioquia-JRX is the eight-lane JESD204B subclass 1 receiver of the converter bridge chip. It takes four
+two-lane links from the converter front end, 40 bits per lane per cycle at 5.5 Gb/s, aligns and decodes
+each lane, buffers each lane for one multiframe and releases all eight buffers on one LMFC edge, so the
+samples leave with a fixed latency. The output is 256 sample bits, 16 control bits and a valid flag in
+every cycle. It is built in IHP SG13G2 at 137.5 MHz.
+
+The design has two levels. The lane partition ``jrx_link`` receives one two-lane link and is hardened once
+and placed four times. The top level ``jrx`` holds the partitions, the SYSREF and LMFC logic, the release
+controller, the octet-to-sample mapper, the four SYNC~ outputs and the configuration decoder, which reaches
+the partitions through a 16-bit ring.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level
+     - ``jrx``, with partition instances ``u_link0`` to ``u_link3``
+   * - Partition
+     - ``jrx_link``, two lanes called lane a (even lane) and lane b (odd lane)
+   * - Lanes of a partition
+     - ``u_linkN`` carries lanes 2N (lane a) and 2N+1 (lane b) and drives ``sync_n[N]``
+   * - Clock, both levels
+     - ``link_clk``, port and SDC clock
+   * - Modes
+     - ``func`` and ``shift``
+   * - SRAM wrappers
+     - ``jrx_ram_256x32`` on RM_IHPSG13_2P_256x32_c2_bm_bist, ``jrx_ram_256x16`` on
+       RM_IHPSG13_2P_256x16_c2_bm_bist
+   * - Mapper size parameter
+     - ``MAP_SOURCES`` (S below), 8, 16 or 32, planned 32
+
+The ports and registers are specified in the interface document, and the integration notes cover the
+hook-up at the chip.
+
+
+Clock and modes
+===============
+
+There is one clock, ``link_clk``, and no asynchronous clock. SYSREF and the other inputs are sampled on
+it. Two modes are timed, each with ``test_mode`` and ``scan_en`` held by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 15 30
+
+   * - Mode
+     - ``link_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 137.5 MHz, period 7.272 ns
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 25 MHz, period 40 ns
+     - 1
+     - 1
+     - scan shift
+
+Clock uncertainty is 220 ps for setup and 50 ps for hold in both modes.
+
+In this document cycle n is the clock period that follows rising edge n, and a register "is high in cycle
+n" when edge n loaded it.
+
+
+Data flow
+=========
+
+Each lane delivers one 40-bit PHY word per cycle, four 10-bit symbols. The partition finds the comma
+alignment, decodes the four symbols, checks code-group sync and the ILAS, undoes character replacement,
+optionally descrambles and writes one 32-bit data word and 16 marker bits per cycle into the lane's
+elastic buffer, at the word's position in the lane's multiframe. The top counts the LMFC from SYSREF and,
+once every enabled lane has its first data multiframe in its buffer, sends one release strobe to all four
+partitions on a fixed LMFC phase. From then on each released lane reads one word per cycle with the same
+read phase, so the lane skew is removed. The lane words cross to the top, where the mapper places the 32
+released octets of a cycle into the 32 octets of the sample output.
+
+The host reaches the registers of both levels by two-word configuration packets on ``cfg_in_*``, and
+gets a two-word response on ``cfg_out_*``. The top executes requests for its own registers and sends the
+others around the ring from the top through ``u_link0``, ``u_link1``, ``u_link2`` and ``u_link3`` back to
+the top.
+
+
+Lane receive path
+=================
+
+Bit and octet order
+-------------------
+
+Bit 0 of a PHY word is received first. A 10-bit symbol is abcdei fghj with a received first. An octet
+HGFEDCBA is coded with EDCBA in abcdei and HGF in fghj, by the standard 8b/10b tables, and the running
+disparity starts negative. The lane's data word holds four octets with the earliest, octet 0, in bits
+[7:0] and octet s in bits [8s+7:8s].
+
+The control characters are those of JEDEC JESD204B, section on the data link layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - Character
+     - Code
+     - Octet
+     - Use
+   * - /K/
+     - K28.5
+     - 0xBC
+     - code-group sync
+   * - /R/
+     - K28.0
+     - 0x1C
+     - start of an ILAS multiframe
+   * - /A/
+     - K28.3
+     - 0x7C
+     - end of an ILAS multiframe, replaced multiframe end in data
+   * - /Q/
+     - K28.4
+     - 0x9C
+     - start of the link configuration data
+   * - /F/
+     - K28.7
+     - 0xFC
+     - replaced frame end in data
+
+Comma search and word alignment
+-------------------------------
+
+The comma search looks at the previous word and the start of the current one at all 40 bit offsets, for
+both disparities of K28.5. During code-group sync every symbol is /K/, so a comma shows at four offsets
+10 bits apart and only the offset modulo 10 is locked then. At the first /R/ after code-group sync the
+symbol slot is chosen so that /R/ lands in octet 0 of a word, and the lane's bit offset (0 to 39) is fixed.
+From then on every multiframe starts in octet 0 of a word, because K·F is a multiple of 4. The words
+before the /R/ hold only /K/, so moving the word boundary there loses no data. The locked offset can be
+read in the ALIGN register.
+
+A later /R/ or /A/ that is not at its place sets the lane's sticky position error and counts as an
+unexpected control character.
+
+Decode, disparity and counters
+------------------------------
+
+The four symbols of a word are decoded together. The running disparity runs across the four symbols and on
+from the previous word, and it follows every sub-block as the 8b/10b code defines it, symbols that are not
+in the table included. A symbol that is not in the table never also counts as a disparity error. Each lane
+counts three kinds of error in 32-bit saturating counters, with up to four increments per cycle, one per
+symbol:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Counter
+     - Counts a symbol that
+   * - Disparity
+     - has the wrong running disparity
+   * - Not in table
+     - is not in the 8b/10b tables
+   * - Unexpected
+     - is a control character where none is expected (below)
+
+A control character is unexpected in the data phase unless it is /F/ at a frame-end octet that is not a
+multiframe end, or /A/ at a multiframe-end octet. An /F/ at a multiframe end is therefore unexpected, and
+it is marked and left as it is. In the ILAS every control character that is not at its place counts. In
+both phases a /K/ that belongs to a run of four or more is not counted, since such a run is the
+transmitter restarting, and every other /K/ counts. Disparity and not-in-table errors are counted in CGS,
+ILAS and DATA, and unexpected characters in ILAS and DATA. Nothing is counted while the lane searches
+(see the lane states below), and the cut-off at a change of state falls on a word boundary.
+
+The counters are statistics. They are cleared only by a write through the ring, by ``rst_n`` and by the
+link's soft reset. A clear in the same cycle as new errors leaves the count of that cycle's errors. The
+octet error marker is set for a not-in-table symbol, a disparity error and an unexpected control
+character. The data of a not-in-table octet is undefined, so only its marker is checked.
+
+Lane states
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - State
+     - Meaning
+     - Left for
+   * - HUNT
+     - no comma found since reset
+     - CHECK at the first K28.5
+   * - CHECK
+     - searching, counting consecutive /K/
+     - CGS after four consecutive /K/
+   * - CGS
+     - code-group sync, offset held
+     - ILAS at the first /R/, FAIL at the error threshold
+   * - ILAS
+     - receiving the four ILAS multiframes
+     - DATA after the fourth if the check passed, else FAIL. CGS after four consecutive /K/, FAIL at the
+       error threshold
+   * - DATA
+     - data phase, writing the elastic buffer
+     - CGS after four consecutive /K/ (the transmitter restarts), FAIL at the error threshold
+   * - FAIL
+     - ILAS check failed or error threshold reached
+     - CHECK at the next K28.5
+
+The lane searches in HUNT, CHECK and FAIL. While it searches, the locked phase moves to a new comma
+phase unless the locked phase also shows a comma, and from CGS on the phase is held. When four /K/ end
+the data phase, the word that holds the fourth /K/ is still written to the buffer. The lane has
+code-group sync (status bit cgs) in CGS, ILAS and DATA. A FAIL lane comes back only through fresh /K/
+symbols, which the transmitter sends once SYNC~ is low.
+
+ILAS check
+----------
+
+The ILAS is four multiframes of K·F octets. Each starts with /R/ at octet 0 and ends with /A/ at its last
+octet. The second multiframe has /Q/ at octet 1 and the 14 link configuration octets at octets 2 to 15,
+laid out as in JEDEC JESD204B, section on the link configuration data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Octet
+     - Fields (bits)
+   * - 0
+     - DID [7:0]
+   * - 1
+     - ADJCNT [7:4], BID [3:0]
+   * - 2
+     - ADJDIR [6], PHADJ [5], LID [4:0]
+   * - 3
+     - SCR [7], L-1 [4:0]
+   * - 4
+     - F-1 [7:0]
+   * - 5
+     - K-1 [4:0]
+   * - 6
+     - M-1 [7:0]
+   * - 7
+     - CS [7:6], N-1 [4:0]
+   * - 8
+     - SUBCLASSV [7:5], N'-1 [4:0]
+   * - 9
+     - JESDV [7:5], S-1 [4:0]
+   * - 10
+     - HD [7], CF [4:0]
+   * - 11
+     - RES1 [7:0]
+   * - 12
+     - RES2 [7:0]
+   * - 13
+     - FCHK [7:0]
+
+The check passes when all of these hold:
+
+* /R/, /Q/ and /A/ are at their places in all four multiframes, none missing and none extra. A stray
+  /K/ or /F/ in the ILAS only counts as unexpected.
+* Octets 0 to 12 equal the configured expected octets (ILAS_EXPECT), except that the LID field of octet 2
+  is compared with the lane's configured lane ID (LANE_ID). Bits that belong to no field are compared too.
+* Octet 13 equals FCHK, the sum modulo 256 of the field values of the received octets 0 to 12: DID, BID,
+  ADJCNT, LID, PHADJ, ADJDIR, L-1, SCR, F-1, K-1, M-1, N-1, CS, N'-1, SUBCLASSV, S-1, JESDV, CF, HD, RES1
+  and RES2. Bits that belong to no field are left out of the sum.
+
+Note that the sum is over fields, not octets. For example, with LID 3, SCR 1, L-1 1, F-1 1, K-1 31, M-1 1,
+N-1 15, N'-1 15, SUBCLASSV 1, JESDV 1 and every other field 0, octet 3 is 0x81 but adds 2 to the sum, and
+FCHK is 70 (0x46).
+
+The 14 received octets are kept in capture registers, readable on the ring as ILAS_CAPTURE. A failed check
+puts the lane in FAIL, where it never becomes ready, sets its sticky ILAS error bit and makes the link
+raise ``stat_sync_req``, so the link re-initializes.
+
+Multiframe position and markers
+-------------------------------
+
+The lane counts its position in the multiframe, 0 to P-1 words, from the word whose octet 0 holds the
+first /R/. Word 0 of the first data multiframe follows the fourth ILAS multiframe. Each octet gets four
+marker bits, stored in the 256x16 memory beside its data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bit
+     - Marker
+   * - 4s+0
+     - error
+   * - 4s+1
+     - frame end (octet F-1 of a frame)
+   * - 4s+2
+     - multiframe end (octet 3 of word P-1)
+   * - 4s+3
+     - replaced (/F/ or /A/ undone)
+
+Undoing /F/ and /A/
+-------------------
+
+Character replacement is undone in the data phase only. Without scrambling, /F/ at a frame end and /A/ at
+a multiframe end are replaced by the last octet of the previous frame, after that octet's own
+restoration. For F = 1 and F = 2 this chains inside one word, and for F of 8 or more the previous frame's
+last octet is several words back, so the lane keeps it in a register. The register follows the frame ends
+through the ILAS too, so the predecessor of the first data frame is the last octet of the ILAS, the /A/
+with octet value 0x7C and its own marker. The restored octet takes the error marker of the octet that it
+copies. With scrambling, /F/ becomes 0xFC and /A/ becomes 0x7C, and the octet
+keeps its own error marker. In both cases its replaced marker is set.
+
+Descrambling
+------------
+
+Descrambling uses 1 + x^14 + x^15, 32 bits per cycle, in the data phase when it is enabled (CONTROL
+bit 3 of the link). The serial order is the octets in time order, each octet from bit 7 down to bit 0. With
+s[n] the scrambled stream and d[n] the data, d[n] = s[n] xor s[n-14] xor s[n-15]. The descrambler's
+register is fed with every octet value after decode and replacement undo in all lane states, ILAS octets
+and control characters included (by their octet values), so the first data octets come out right.
+
+A wrong scrambled bit corrupts the data bits 14 and 15 places later, so with descrambling on each octet's
+error marker is also set on the next two octets, across word boundaries. An error in octet 3 of a word
+therefore marks octets 0 and 1 of the next word.
+
+Writing the elastic buffer
+--------------------------
+
+In DATA the lane writes one word per cycle into its 256x32 memory and the word's 16 markers into its
+256x16 memory, at its multiframe position. Port A writes and port B reads. ``stat_ready`` of the lane is a
+register that goes high at the edge that writes word 0 and stays high while the lane is in DATA.
+
+The receive path has a fixed latency. A word whose first bit (bit a of octet 0) is on the partition's PHY
+pins in cycle m is written into the buffer at edge m+12. The PHY input register takes edge m+1, and the
+comma search, decode, slot selection, state machine, replacement undo and descrambler take the rest. With
+the release pipeline below, word 0 written at edge W leaves on ``smp_*`` at edge W+g+5, so an octet on the
+PHY pins in cycle m reaches the sample outputs at edge m+17+g.
+
+The read side checks the markers that it reads. A multiframe-end marker away from octet 3 of address
+P-1, or a frame-end marker that disagrees with F, sets the lane's sticky read alignment error.
+
+
+Supported framings
+==================
+
+F (octets per frame) is 1, 2, 4, 8, 16, 32, 64, 128 or 256, and K (frames per multiframe) is such that
+K·F is at most 1,024 octets, K·F is a multiple of 4 and K lies from ceil(17/F) to 32. The multiframe is
+P = K·F/4 words, from 5 to 256. The registers hold F-1 (8 bits) and K-1 (5 bits). All four links share
+K, F and the LMFC. The reset values are F = 2 and K = 32 (P = 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - F
+     - K
+     - P
+   * - 1
+     - 20, 24, 28, 32
+     - 5 to 8
+   * - 2
+     - even, 10 to 32
+     - 5 to 16
+   * - 4
+     - 5 to 32
+     - 5 to 32
+   * - 8
+     - 3 to 32
+     - 6 to 64
+   * - 16
+     - 2 to 32
+     - 8 to 128
+   * - 32
+     - 1 to 32
+     - 8 to 256
+   * - 64
+     - 1 to 16
+     - 16 to 256
+   * - 128
+     - 1 to 8
+     - 32 to 256
+   * - 256
+     - 1 to 4
+     - 64 to 256
+
+Three framings mark the corners. F = 1, K = 20 gives the shortest multiframe, P = 5, with each 16-bit
+sample split over the two lanes of a link. F = 2, K = 32 is the reset value, P = 16, with each sample
+inside one lane. F = 256, K = 4 gives the longest, P = 256, which fills the buffer.
+
+
+Elastic buffer and release
+==========================
+
+Release pipeline
+----------------
+
+The LMFC counter runs from 0 to P-1. The top's strobe register is high in the cycles in which the LMFC
+counter reads RBD, the configured release buffer delay. One top register drives ``rel_strobe`` to an input
+register in every partition, with buffering only between them. For a strobe that the strobe register holds
+in cycle S, the edges are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Register
+     - Where
+   * - S
+     - release strobe
+     - top, corner region
+   * - S+1
+     - release input (``rel_strobe`` and ``rel_enable`` sampled together)
+     - partition, beside its release pins
+   * - S+2
+     - SRAM port B samples read address 0, which comes straight from the S+1 registers
+     - partition
+   * - S+3
+     - read data, which is the lane output register (``lane_*``)
+     - partition, at the SRAM pins
+   * - S+4
+     - strip register
+     - top strip beside the partition, kept for the near lanes too
+   * - S+5
+     - mapper input
+     - top east region
+   * - S+6
+     - mapper middle
+     - top east region
+   * - S+7
+     - ``smp_*`` output registers
+     - top east region, at the pins
+
+Release to sample output therefore takes 7 edges of the 8 allowed, and all lanes pass through the same
+registers.
+
+A lane is released on an edge S+1 that samples ``rel_strobe`` and ``rel_enable`` both high while the lane
+is ready, and from then on its read address is 0 at every edge S+2. The release ends at an edge that
+samples ``rel_enable`` low, or when the lane stops being ready, and a lane that is not released gives
+octets of zero with their error markers set. The interface document gives the partition's side of this
+cycle by cycle.
+
+The gap
+-------
+
+The write of word 0 happens at SRAM edge W. The gap is counted from SRAM edge to SRAM edge:
+
+    g = (S+2) - W,
+
+where S is the first strobe with S+2 > W, so g lies from 1 to P. From then on the lane reads each word g
+cycles after writing it. A read and a write of the same address at the same edge happen exactly when g is
+P, and a gap from 1 to P-1 keeps them apart. The SRAMs have no collision handling, so this rule is what
+makes the read data defined.
+
+The top measures the gap itself, from the time at which it captures ``stat_ready``. The partition's
+``stat_ready`` is high in cycle W, the top's strip register has it in cycle W+1 and the release
+controller's capture register in cycle T = W+2. With d = T - S_last, the cycles since the most recent
+strobe cycle S_last at or before T, the gap is g = 4 - d when d is 3 or less, and g = P + 4 - d
+otherwise. This needs no round trip from the partition, so it works at P = 5.
+
+Take P = 16 and RBD = 10, with strobes in cycles 10, 26, 42 and so on. A lane writes word 0 at edge 31.
+The first strobe with S+2 > 31 is cycle 42, so g = 44 - 31 = 13. The top captures the lane in cycle 33,
+the last strobe was in cycle 26, d = 7 and g = 16 + 4 - 7 = 13. A lane that writes word 0 at edge 43
+instead has g = 1 (strobe 42), and one that writes at edge 44 has g = 16 and would read address 0 at the
+edge that writes it.
+
+Start-up
+--------
+
+At start-up all enabled links are brought up together:
+
+1. The top holds every enabled SYNC~ low until every enabled link has ``stat_sync_req`` low (code-group
+   sync), every enabled lane has ``stat_ready`` low and the minimum SYNC~ low time has passed.
+2. All enabled SYNC~ then rise together in a cycle in which the LMFC counter reads 0, so every transmitter
+   starts its ILAS on the same multiframe.
+3. In cycle S+4 after each strobe S, if any enabled lane has been captured since SYNC~ rose, every
+   enabled lane must have been captured and have a gap from 2 to P-2. This keeps one spare word at both
+   ends.
+4. If so, the gaps are stored as reference gaps and ``rel_enable`` rises for every enabled link. Each
+   partition releases on the next strobe, which has the same read phase.
+5. If not, the lanes at fault get their sticky gap error bits and the start-up restarts: every enabled
+   SYNC~ goes low and the captures are cleared.
+
+Until the first release succeeds, any enabled link that raises ``stat_sync_req`` after SYNC~ rose, and
+any write to RBD, K or F, also restarts all enabled links together. A failing link therefore cannot
+leave the others waiting with gaps that grow while it re-initializes.
+
+A capture counts only if the capture register sees the lane's ``stat_ready`` rise at least 4P cycles
+after the cycle in which the top's SYNC~ register for its link rose. That register is one edge ahead of the
+``sync_n`` pin, so with R the first cycle in which the pin is high, the capture register must rise in cycle
+R+4P-1 or later, which means word 0 written at edge R+4P-3 or later. An earlier rise is ignored, and a lane
+whose ``stat_ready`` is still high when the blanking ends is not captured. The ILAS alone takes 4P cycles,
+so a genuine word 0 can never come earlier. What the blanking removes is data that a restart has
+already cancelled but that was on its way from the transmitter. For example, at P = 5 with RBD = 1, a
+restart written seven cycles before word 0 would be written finds word 0 already sent. SYNC~ is low for
+its minimum of 6 cycles and rises again, and word 0 of the cancelled bring-up is then written and, without
+the blanking, captured with gaps that belong to the old bring-up. The rule needs the round trip from a
+SYNC~ edge at the pin through the transmitter to the lane's buffer write to be shorter than 4P cycles (20
+cycles at P = 5), which the integration notes state for the chip.
+
+A lane one multiframe late shows why the gap is counted from the write of word 0 and not modulo P. Take
+P = 256 and RBD = 0. Lane 0 writes word 0 at edge S-2 and lane 7, five cycles later, at edge S+3. The read
+of address 0 at edge S+2 finds word 0 of the new multiframe in lane 0 but the previous multiframe's word 0
+in lane 7, so the two lanes would be released a whole multiframe apart. Compared modulo P at the strobe,
+lane 7's write address (253) looks far ahead of its read address and would pass. With the gap, lane 0 has
+g = 4 and lane 7 has g = 255, above P-2, so nothing is released and lane 7 is flagged. The top also sees
+lane 7 only in cycle S+5, after the check in cycle S+4. Moving RBD to 3 gives gaps of 7 and 2, and both
+lanes are released on the same multiframe.
+
+Partial resync and rejoin
+-------------------------
+
+Once running, a link that raises ``stat_sync_req`` loses ``rel_enable`` at once and its SYNC~ goes low,
+while the other links keep releasing. After the minimum low time, and once the link has code-group sync
+and its enabled lanes have ``stat_ready`` low, its SYNC~ rises alone in a cycle in which the LMFC counter
+reads 0. Each of its enabled lanes is captured and must show a gap within one word of its reference (the
+absolute difference of g and g_ref at most 1). The check is made in cycle S+4 after a strobe, as at
+start-up, and every enabled lane of the link must have been captured by then. The word boundary of a PHY
+can move across a resync, which moves word 0 by one cycle without changing the latency of the octets, and
+the tolerance accepts it. With reference gaps from 2 to P-2, a rejoin gap stays from 1 to P-1 and free of
+collisions.
+
+If both lanes pass, ``rel_enable`` returns and the link is released on the next strobe, at its old read
+phase and latency. If a lane fails, it gets its sticky gap error bit and the link resyncs again.
+
+A lane can fall back to CGS without its link raising ``stat_sync_req``, when four /K/ arrive in ILAS or
+DATA. If that lane is captured or released, the top treats its falling ``stat_ready`` exactly as a sync
+request from its link.
+
+The following restart all links as at start-up, with the references cleared: a write to RBD or to the
+top's FRAMING, a write to the top's CONTROL that sets the restart bit or changes the lane enable mask, and
+the top's enable bit at 0. A link can therefore join the running links only through such a restart, since
+it has no reference gaps otherwise.
+
+Note that the gap gives the read phase, not the number of the multiframe. A rejoining link whose lanes
+arrive a whole multiframe later than at start-up shows the same gaps and is released a multiframe late.
+This can only happen if the SYNC~ path to the transmitter or the lane latency changes by a multiframe,
+which the deterministic latency rules of JEDEC JESD204B (section on subclass 1) leave to the system.
+
+Minimum SYNC~ low time
+----------------------
+
+On every resync or restart SYNC~ stays low for at least ceil((5F + 9)/4) + 1 cycles. Five frames and nine
+octets is the shortest low time that the transmitter must take as a synchronization request and not as an
+error report (JEDEC JESD204B, section on code-group synchronization), and we add one cycle of margin.
+SYNC~ then stays low until the code-group sync and ``stat_ready`` conditions above hold. The minimum is 5
+cycles at F = 1, 6 at F = 2, 9 at F = 4 and 324 at F = 256, counted at the ``sync_n`` pin from its first
+low cycle.
+
+
+SYSREF, LMFC and SYNC~
+======================
+
+``sysref`` is registered once on ``link_clk``. A rising edge is seen in cycle t when the register is high in
+cycle t and was low in cycle t-1. The first edge seen while armed loads the LMFC counter so that it reads
+0 in cycle t+1, and sets LMFC aligned. The logic is armed after reset and by the re-arm bit of the top's
+CONTROL register. A later edge is only checked: if the counter would not read 0 in cycle t+1 (it reads P-1
+in cycle t when in phase), the SYSREF phase error bit is set and the counter is not moved. SYSREF edges must
+therefore be a whole number of multiframes apart.
+
+SYNC~ for link N is low while the top is not enabled, the LMFC is not aligned, link N is not enabled or
+the release controller holds it low (start-up, resync, restart). It rises only in a cycle in which the
+LMFC counter reads 0, since the ``sync_n`` register and the counter change at the same edge. A link is
+enabled when either of its lanes is set in the top's lane enable mask. The host keeps that mask equal to
+the lane enable bits of the links.
+
+
+Mapper
+======
+
+The mapper takes the 32 released octets of a cycle, input octet 4L+s for octet s of lane L, and fills the
+32 output octets. An output octet j takes input octet (j/S)·S + entry[j], where entry[j] is its table entry
+masked to log2(S) bits, so the S candidates of output octet j are one group of S inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - S
+     - Candidates of output octet j
+     - Framings supported
+   * - 32
+     - all 32 input octets
+     - every framing, with any placement of the samples
+   * - 16
+     - outputs 0 to 15 from links 0 and 1, outputs 16 to 31 from links 2 and 3
+     - every framing whose samples stay within links 0 and 1 or within links 2 and 3
+   * - 8
+     - outputs 8N to 8N+7 from link N only
+     - every framing whose samples stay within one link, both same-lane and cross-lane octet pairs
+
+A sample of a two-lane link always lies within that link, so every framing of the supported table
+works with S = 8, with each link's samples kept in its own eight output octets. The larger values only
+allow samples to move between links' output octets. Throughput is 256 bits per cycle for all three values of S.
+
+``smp_data[8j+7:8j]`` is output octet j, ``smp_ctrl[k]`` is the OR of the error markers of output octets 2k
+and 2k+1, and ``smp_valid`` is high when at least one lane is released, aligned with the data of the same
+cycle. Both selection stages take their bits of an entry in the same cycle, so every octet of one output
+cycle uses one table state. The reset table gives entry[j] = j mod S, which passes every input octet
+straight through.
+
+For example, at F = 2 a sample is octets 0 and 1 (or 2 and 3) of one lane, most significant first. To put
+it in ``smp_data[16k+15:16k]`` with the low octet at 2k, we set entry[2k] to the lane's octet 1 and
+entry[2k+1] to its octet 0. At F = 1 the most significant octet of sample s of link N is octet s of lane
+2N and the least significant is octet s of lane 2N+1, so with S = 8, entry[8N+2s+1] = s and
+entry[8N+2s] = 4+s.
+
+
+Configuration and ring
+======================
+
+A configuration request is two 16-bit words on ``cfg_in_data``, a header and a data word, and its response
+is two words on ``cfg_out_data`` in consecutive cycles. Requests for node 0 are executed in the top. A
+request for link N travels the ring as a two-word message with a hop count of N+1, which each link node
+decrements, and the node that sees a hop count of 1 executes it and sends back a response that the other
+nodes pass on. A broadcast write to every link carries hop count 7 and is executed by each node in turn.
+Each ring node registers its input and its output. One request is outstanding at a time, and a request
+that arrives while one is pending is dropped and counted. The formats, the registers and the outcome of
+all collisions are in the interface document.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 15 15
+
+   * - Reset
+     - Applied
+     - Clears
+     - Minimum length
+     - In ``test_mode``
+   * - ``rst_n``
+     - asynchronous assertion, deassertion synchronized in two stages in the top, then retimed by one
+       more register in each partition and each top region
+     - all state of both levels
+     - 2 cycles of ``link_clk`` with the clock running
+     - every reset follows the pin, through a bypass after the last retiming register
+   * - Link soft reset
+     - CONTROL bit 0 of a link, a level, applied synchronously at the D inputs with the affected clock
+       gates held open
+     - the link's lanes, counters, ILAS captures, sticky bits and release state
+     - 1 cycle
+     - held off
+
+``rst_n`` low for two rising edges clears everything, because the assertion is asynchronous and the SRAM
+contents are never read before they are written again. The partition's ``rst_n`` port receives the top's
+synchronized reset. Counting the first rising edge with the pin high as edge 1, the internal resets end at
+edge 3. A configuration word sampled at edge 4 or later (driven in cycle 3 or later) is taken, and earlier
+words are ignored and not counted.
+
+A link soft reset leaves the link's configuration registers and its ring node running, so a request to a
+link in soft reset is answered normally. While it lasts the link raises ``stat_sync_req`` and holds
+``stat_ready`` low. It changes no running logic through asynchronous reset pins, because those
+reset-to-output arcs would be untimed. In ``test_mode`` no scan cell drives a reset during shift, since
+the bypass and the holding off of the soft resets take every retiming register and configuration bit out
+of the reset paths.
+
+
+Clock gating
+============
+
+Clock gates are sg13g2_slgcp_1 cells behind the ``jrx_clock_gate`` wrapper, with ``scan_en`` on the test
+enable. They gate the ILAS capture registers, the configuration registers of both levels, the mapper
+table, the counters and the whole receive path of a disabled lane, its SRAMs included. Every gate is also
+open while its reset is asserted, and a soft reset holds the gates of the logic that it clears open.
+
+A disabled lane stops reading, and its ``stat_ready`` falls, in the same cycle. Its receiver, counters and
+captures freeze with the values they had, so a counter clear sent to a disabled lane does nothing. A lane
+that is enabled again starts from that frozen state, so the host applies a link soft reset with it.
+
+
+Scan
+====
+
+Every flop is on a scan chain. Each partition has four chains and the top four of its own, 20 in all,
+inserted by the flow. In the RTL the scan outputs are tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Top port bits
+     - Chains
+   * - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+     - ``u_linkN.scan_in[3:0]``, ``u_linkN.scan_out[3:0]``
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - the top's own four chains
+
+Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The SRAM BIST pins are held inactive, A_DLY
+and B_DLY are tied to 1 as the SRAM datasheet requires, and the bit masks are tied high.
+
+
+Error handling
+==============
+
+The special cases above come together here, with what the host sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ILAS check fails
+     - lane in FAIL, never ready, sticky ILAS error (lane STATUS bit 8), link raises ``stat_sync_req``
+   * - Error threshold reached
+     - lane in FAIL, link resyncs. The threshold count is a separate 8-bit saturating count of all three
+       error kinds. It counts in CGS, ILAS and DATA, is cleared when the lane enters CGS and held at 0 in
+       HUNT, CHECK and FAIL. A threshold of 0 turns it off
+   * - /R/ or /A/ out of place
+     - sticky position error (lane STATUS bit 9), counted as unexpected
+   * - Markers disagree with the framing on read
+     - sticky read alignment error (lane STATUS bit 10)
+   * - Start-up gap outside 2 to P-2, or a lane not captured at the check
+     - sticky gap error (top GAP_ERROR), restart of all enabled links
+   * - Rejoin gap more than one word from the reference
+     - sticky gap error, the link resyncs again
+   * - SYSREF edge out of phase
+     - sticky SYSREF phase error (top STATUS bit 1), LMFC not moved
+   * - Request while one is pending
+     - request dropped without a response, DROPPED counts it
+
+The resync threshold uses its own count because the 32-bit counters are cleared only by the host. A level
+compare on them would hold SYNC~ low for ever after one burst, and an edge compare would not fire again.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+Each partition holds four SRAMs. The RM_IHPSG13_2P_256x32_c2_bm_bist is 702.83 by 136.97 um and the
+RM_IHPSG13_2P_256x16_c2_bm_bist is 419.95 by 136.97 um, by their LEF views in the IHP SG13G2 kit, so one
+lane's pair side by side with at most 40 um between them is a row of 1,162.78 um. With a corridor at each
+end the partition is 1,300 um wide, which leaves about 68 um per corridor.
+
+The two lanes' SRAM rows sit back to back across the middle. Lane a's row is mirrored so that its pins face
+north and lane b's row faces south. Lane b's logic fills the south band and lane a's the north band. The
+PHY pins of both lanes are on the south edge, and lane a's PHY bits reach the north band through the west
+corridor. Lane b's outputs reach the north edge through the east corridor. Every other pin is on the north
+edge, which faces the top strip, with the clock pin at its middle.
+
+The height comes from the utilization of 52%. The four SRAMs cover 2 x (96,266.6 + 57,520.6) =
+307,574 um². At 14 to 16 um² per cell, 15,000 cells add 210,000 to 240,000 um², so 52% needs 995,000 to
+1,053,000 um², and 766 to 810 um of height at 1,300 um. Our first estimate is 1,300 by 800 um, which puts
+the SRAMs at 29.6% of the outline. The height is fixed after the first synthesis from the real cell area,
+and the outline is frozen at RTL freeze. Neighbouring partitions are at most 40 um apart.
+
+Top
+---
+
+The die is an L of six vertices, notched at the north-east for the chip's clock-conditioning block, with
+the south leg the longer. Each leg holds a row of partitions, 800 um deep, behind a 20 um edge margin, with
+a top strip of 150 um along its inner edge, so a leg is 20 + 800 + 150 = 970 um wide. Neighbouring
+partitions and the east region are 40 um apart. The strips meet at the notch's inner corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Place (first estimate in um, origin at the south-west corner)
+   * - ``u_link2``
+     - south-west corner, turned (R270) so that its PHY edge faces west, x 20 to 820, y 20 to 1,320
+   * - ``u_link3``
+     - above ``u_link2``, turned the same way, y 1,360 to 2,660
+   * - ``u_link1``
+     - south edge, R0, x 860 to 2,160
+   * - ``u_link0``
+     - south edge, R0, x 2,200 to 3,500
+   * - Strips
+     - y 820 to 970 along the south leg and x 820 to 970 along the west leg, with the strip registers and
+       repeaters for the lane outputs, ring, strobe and status lines
+   * - Corner region
+     - where the strips meet at the notch's inner corner, holding the reset synchronizer, the SYSREF and
+       LMFC logic, the release controller, the strobe register and the top's registers
+   * - East region
+     - east of ``u_link0`` from x 3,540, holding the mapper, the configuration decoder and the output
+       registers
+
+The east region is sized for the top's own cells at 45% density. About 14,000 cells of 15 um² need
+210,000 / (0.45 x 970) = 481 um, rounded up to 490 um, so the south leg is 20 + 800 + 40 + 1,300 + 40 +
+1,300 + 40 + 490 = 4,030 um long. The west leg is 2 x 20 + 2 x 1,300 + 40 = 2,680 um tall. The die is
+therefore about 4,030 by 2,680 um, with 4,030 x 970 + 970 x 1,710 = 5.57 mm² inside the L. These figures
+are redone with the partition outline after the first synthesis.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Pins
+     - Side
+   * - ``phy_lane0`` to ``phy_lane3``
+     - south edge, in front of ``u_link0`` (lanes 0, 1) and ``u_link1`` (lanes 2, 3)
+   * - ``phy_lane4`` to ``phy_lane7``
+     - west edge, in front of ``u_link2`` (lanes 4, 5) and ``u_link3`` (lanes 6, 7)
+   * - ``smp_*``, ``cfg_*``, ``rst_n``, ``scan_*``, ``test_mode``
+     - east edge of the south leg
+   * - ``sync_n``
+     - north end of the west leg, with its registers
+   * - ``link_clk``, ``sysref``
+     - the notch's inner corner
+
+
+Clocking
+========
+
+Clock tree
+----------
+
+The top's tree is built by our own script from the floorplan. The root is at the notch's inner corner,
+where ``link_clk`` enters. Trunks on Metal5 and TopMetal1 run along the strips to the taps, which are the
+four partition clock pins and the top's leaf clusters. With the first floorplan the partition clock pins are
+450 um (``u_link2``), 690 um (``u_link1``), 1,190 um (``u_link3``) and 2,030 um (``u_link0``) from the root
+at (970, 970), so the shorter branches are brought up to the longest by buffer placement and wire length.
+
+Each top tap is set late by the partition's insertion less the insertion of that top cluster's own tree,
+so that the top flops line up with the partition flops. A cluster of about 1,100 flops under two or three
+buffer levels has 0.4 to 0.6 ns of its own, and offsetting its tap by the whole partition insertion
+would put its flops 0.55 to 0.75 ns after the partition flops once tap skew is added. The script reports
+the arrival at every tap and every flop at the slow and fast corners. Inside a partition the SRAM clock
+pins are balanced with the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Plan
+   * - Insertion delay
+     - 5.1 ns
+     - 3.0 ns, about 1.5 ns of top trunk and 1.5 ns in the partition
+   * - Skew between partition taps
+     - 150 ps
+     - tree balance
+   * - Skew over all flops
+     - 0.6 ns
+     - top taps offset as above
+
+Hold across boundaries
+----------------------
+
+The partition taps branch apart at the root, so a path between two partitions, or between a partition and
+the top, has its whole insertion outside the common path. Hold on it loses 5% of both the launch and the
+capture insertion, 10% of 3.0 ns or 300 ps. With 150 ps of tap skew and 50 ps of hold uncertainty, every
+ring hop and every path across a partition edge needs about 0.5 ns of minimum delay. The partition
+provides it on its outputs, each of which leaves at least 0.5 ns after the mean clock arrival, and the top
+provides it on the paths into a partition through its hold repair. Flat timing checks the sum. At the
+5.1 ns limit the same sum would be 0.71 ns.
+
+SRAM timing
+-----------
+
+The SRAM's clock-to-output is 5.32 ns at the slow corner. Of the 7.272 ns period, 0.22 ns of uncertainty,
+5% derating of the SRAM delay (0.27 ns) and the register's setup (about 0.15 ns) leave about 1.3 ns, so
+read data goes straight into the lane output register within a few tens of microns of the pins.
+
+The write port needs about 1.0 ns of hold on DIN at the slow corner, and the address 1.16 to 1.38 ns at 0.35
+to 0.6 ns of clock slew. One delay cell (sg13g2_dlygate4sd3_1) gives 0.54 to 0.66 ns, so we plan two on each
+register-driven SRAM input: 48 data, 32 address and 8 enable pins per lane, 704 in all. The 1,408 cells of
+16.3 um² each take about 23,000 um², about 2% of the cell area against the 10% limit on hold buffers. The
+partition's tree keeps the SRAM clock slew low, since the address hold grows with it.
+
+Power
+=====
+
+The partition routes signals on Metal1 to Metal4. Its grid is Metal5 straps, which also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are the partition's supply pins. VDDARRAY is tied to VDD.
+The top routes signals up to Metal5 and its clock trunks on Metal5 and TopMetal1, with power on TopMetal1
+and TopMetal2. Its TopMetal2 straps cross the TopMetal1 pins of ``u_link0`` and ``u_link1`` and lie over
+those of the turned ``u_link2`` and ``u_link3`` at the same pitch.
+
+The static IR limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top, because the
+drops of the two levels add. The top is fed only at the outline ends of its TopMetal2 straps, where the
+chip's grid meets it, and its IR analysis places the sources there and nowhere else.
+
+TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um (rule
+TM2.bR of the SG13G2 Layout Rules), in straps and rings too. We measure this on the final layout with our
+own script.
+
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+Budgets count from the mean clock arrival at the port registers. Every input is driven by sg13g2_buf_4 and
+every output loads 10 fF, except ``sync_n``, which loads 50 fF because it runs to a pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Ports
+     - Budget
+     - Register
+   * - ``phy_lane*``
+     - input 2.9 ns
+     - PHY input register of the partition
+   * - ``sysref``
+     - input 3.3 ns
+     - SYSREF register, corner region
+   * - ``cfg_in_*``
+     - input 3.3 ns
+     - decoder input, east region
+   * - ``cfg_out_*``
+     - output 3.3 ns
+     - decoder output, east region
+   * - ``smp_*``
+     - output 3.6 ns
+     - output registers, east region
+   * - ``sync_n``
+     - output 4.0 ns
+     - ``sync_n`` registers, north end of the west leg
+
+Partition ports
+---------------
+
+Every path across a partition edge runs from a register on one side to a register on the other within
+one cycle, so the two sides share 7.272 - 0.22 = 7.052 ns. An input budget is the top's share, from the
+clock to the partition pin, and the partition keeps the rest. An output budget is the top's share from the
+pin onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Ports
+     - Budget
+     - Partition's share
+     - Top's share
+   * - ``phy_a``, ``phy_b``
+     - input 3.2 ns
+     - 3.85 ns
+     - the chip's 2.9 ns plus about 0.3 ns from the die edge to the partition's south-edge pins
+   * - ``rel_strobe``, ``rel_enable``
+     - input 4.5 ns
+     - 2.55 ns
+     - from the strobe register in the corner region to the farthest release pin, about 2 mm away on
+       ``u_link0``, in buffers only
+   * - ``ring_in_*``
+     - input 4.0 ns
+     - 3.05 ns
+     - from the previous ring register, the top node's or a strip register, to the pin
+   * - ``lane_*``, ``ring_out_*``, ``stat_*``
+     - output 4.0 ns
+     - 3.05 ns
+     - from the pin to the strip register or the next ring node
+
+The partition's shares cover an input register beside the pin (release, ring), the PHY input register at
+the south edge, and the output registers with lane b's run through the east corridor. The ring hops from
+the top node to ``u_link0`` and from each partition to the next have no strip register, so each gets
+4.0 - 3.05 = 0.95 ns of top wire. To make that short, ``ring_in_*`` sits at the east end of the
+partition's north edge and ``ring_out_*`` at its west end (R0 frame), which puts every ring pin next to the
+neighbouring partition, including around the inner corner, where the turned ``u_link2`` has its ring input
+at the south end of its east edge. The long return from ``u_link3`` to the decoder has two strip
+registers, in the west strip and in the corner region. Hold on all of these is the 0.5 ns of the previous
+section.
+
+The long paths inside are the comma search and barrel shift, the symbol decode with the disparity chain,
+the 32-bit counters with four increments a cycle, the SRAM read and the mapper's 32-way selection. Flat
+timing over both levels with extracted parasitics is the final judge.
+
+
+Verification
+============
+
+The testbench drives a JESD204B transmitter model on all eight lanes (8b/10b, scrambling, ILAS,
+character replacement, SYSREF and a response to SYNC~) and the host side of the configuration port. It
+checks the outputs against the reference model (``tb/jrx_ref_model.sv``), which predicts the sample words,
+control bits, valid flag and register values from the transmitted octets and the configuration. The
+testbench and the reference model are written from this specification, not from the RTL. The partition is
+tested where it stands, in the top's testbench. Each run is chosen by its name (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Drives and checks
+   * - workload
+     - sustained traffic on all lanes, prints the figure sample_bits_per_cycle (256 expected) and gives the
+       activity for power
+   * - offsets
+     - a different PHY bit phase on each lane, all 40 offsets across lanes and runs, including slots 1 to 3 at
+       the /R/
+   * - skew_gap
+     - lane skew near a whole multiframe with RBD just either side of the latest lane, expecting the gap
+       error and no release, then a release; gaps at both start-up limits and at P
+   * - ilas_fail
+     - swapped lane IDs and a transmitter at F = 4, K = 5 against F = 2, K = 10, expecting no release,
+       SYNC~ low again and the ILAS error bit; one failed ILAS at start-up at P = 32, expecting all links to
+       be released once it clears
+   * - error_bursts
+     - two error bursts in one run, each followed by a resync and a rejoin, and every counted kind of error
+   * - layouts
+     - the mapper at the built S with same-lane and cross-lane sample layouts, and table writes in mid-traffic
+   * - error_markers
+     - error injection with scrambling on and off, checking ``smp_ctrl`` on every octet that an error reaches
+   * - partial_resync
+     - one link resyncs while the others release, rejoining at its start-up latency, also with its PHY word
+       boundary moved by one word
+   * - resets
+     - each reset alone and together, in mid-traffic and at its minimum length, from a random start state,
+       and an access in the first cycle after each
+   * - framing
+     - the framing corners, F = 1, K = 20 (P = 5), F = 2, K = 32 (P = 16), F = 256, K = 4 (P = 256) and
+       others of the supported table
+
+The link bring-up protocol (SYNC~, code-group sync, ILAS, release and partial resync) is model-checked in
+Murphi by two models in ``model/``, which ``make model`` runs outside CI, and every counterexample becomes a
+testbench case. The message model follows the transmitters, the lane receivers and the release and SYNC~
+controllers as exchanged messages, with two links and one fault per run (failed ILAS, error threshold,
+soft reset or transmitter restart). The release model follows the release pipeline edge by edge, from the
+LMFC and strobe registers through the capture, decision and ``rel_enable`` registers to the partition's
+read side, with two links of one lane each, P of 5 and 6, every RBD and lane skews up to 7 words. It
+assumes that every transmitter starts its ILAS on the first LMFC boundary after it sees SYNC~ high, that
+SYNC~ reaches it 2 cycles after the ``sync_n`` register and that it answers a low SYNC~ with /K/ one cycle
+later. It leaves out lanes of one link with different skews, the HUNT and CHECK states, writes to RBD, K and
+F while running, and SYSREF phase errors.
+
+The release model found that data which a restart had cancelled could be captured as the new bring-up,
+and the capture blanking and the rule for a falling ``stat_ready`` (both in the release section) are its
+fixes. Its notes, "Release protocol model", give the properties, the failing sequence and the testbench
+cases that came from it.
+
+Besides the sign-off command, our own scripts cover what it doesn't measure:
+
+* the scan shift simulation through every chain, passing 0 and 1 through every reset retiming register,
+* the four-state reset simulation (Icarus), in which no control output is unknown after reset,
+* flat timing across both levels with extracted parasitics,
+* the placed partition utilization script, which also holds the placed design to the floorplan (keep-outs,
+  pin sides, macro orientation, chains, routing layers),
+* the tree script report (insertion, skew between partition taps, skew over all flops, both corners),
+* the hold-buffer share script,
+* the TopMetal2 spacing measurement on the final layout.
+
+The RTL is not frozen yet, so the partition outline and the limits that depend on it are still first
+estimates.

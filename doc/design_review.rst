@@ -1,0 +1,127 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it step by step and reported only faults
+that they could show with a failing case (DR1 to DR11). The later cases (C1 to C5) came from a second
+reading of the plan as it stood after those fixes. Every fix below is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - During code-group sync every symbol is /K/, so the comma matches at four offsets 10 bits apart. Locking
+       any one of them puts the /R/ in slot 1, 2 or 3 in three bring-ups of four, so multiframes straddle
+       buffer words and the ILAS octets are read one slot off.
+     - high
+     - Lock only the offset modulo 10 during code-group sync and choose the slot at the first /R/ so that it
+       lands in octet 0. A later /R/ or /A/ out of place is flagged.
+     - offsets
+   * - DR2
+     - At P = 256 with lane 7 a few cycles behind lane 0, a check of the write address modulo P at the
+       strobe passes both lanes although lane 7 reads the previous multiframe.
+     - high
+     - Count each lane's gap from the write of word 0 to its first read, require every gap in range on one
+       strobe, raise all SYNC~ on one LMFC boundary at start-up, and make a rejoining lane show its
+       start-up gap.
+     - skew_gap, partial_resync
+   * - DR3
+     - The register that retimes the reset in each region was a scan cell driving asynchronous resets, so
+       shifting a 0 through it cleared the region in mid-shift. A soft reset bit would do the same.
+     - high
+     - Put the ``test_mode`` bypass after the last retiming register and hold the soft resets off in
+       ``test_mode``.
+     - scan shift simulation
+   * - DR4
+     - With two lanes swapped on the board, or a transmitter at F = 4, K = 5 against a receiver at F = 2,
+       K = 10, the ILAS check flags the fault but the lanes are still released as good data.
+     - medium
+     - A failed check keeps the lane unready, sets a sticky error and makes the link request SYNC~ low.
+     - ilas_fail
+   * - DR5
+     - With a threshold of 16 and a burst of 16 errors, the 32-bit counters still read 16 after the resync,
+       so a level compare holds SYNC~ low for ever and an edge compare never fires again.
+     - medium
+     - Compare the threshold with a separate count that is cleared when the lane enters code-group sync.
+     - error_bursts
+   * - DR6
+     - With 16 sources per output octet chosen by parity, an F = 1 sample split over two lanes at the same
+       slot uses two inputs of equal parity and can't fill an output octet pair.
+     - medium
+     - Candidate groups of whole links (8 per link, 16 per link pair), and the specification lists the
+       framings each size supports.
+     - layouts
+   * - DR7
+     - With scrambling on, an error in one octet corrupts the next two, whose markers stayed clear.
+       Without scrambling, an /F/ restored from a bad octet came out with a clear marker.
+     - medium
+     - A restored octet takes its source's marker, and with descrambling on each marker is also set on the
+       next two octets, across words.
+     - error_markers
+   * - DR8
+     - Offsetting every top tap by the whole partition insertion puts a large top cluster's flops 0.55 to
+       0.75 ns after the partition flops, against the 0.6 ns skew limit.
+     - medium
+     - Offset each top tap by the partition insertion less its own cluster's insertion, and report every
+       flop's arrival.
+     - tree script report
+   * - DR9
+     - A partition of 1,300 by 950 um needs 22.3 um² per cell at 52% utilization, well above what the
+       kit's cells average, so the outline can't reach its utilization.
+     - low
+     - Keep the 1,300 um width that the SRAM row needs and take the height from synthesis (about 800 um).
+     - placed partition utilization script
+   * - DR10
+     - The SRAM hold figure came from the address. DIN needs about 1.0 ns and the address 1.16 to 1.38 ns
+       at high clock slew, more than one delay cell gives.
+     - low
+     - Plan two delay cells per write-port and address pin (about 2% of the cell area) and keep the SRAM
+       clock slew low.
+     - hold-buffer share script
+   * - DR11
+     - Partition taps branch at the root, so a ring hop loses 5% of both insertions on hold, 300 ps at
+       3.0 ns, where only one side had been counted. Two insertion figures were also in use.
+     - low
+     - One insertion figure (3.0 ns) and a hold budget of 10% of the uncommon insertion plus tap skew plus
+       uncertainty, about 0.5 ns.
+     - flat timing
+   * - C1
+     - At P = 32 one link fails its ILAS at start-up. While it re-initializes the other lanes' gaps keep
+       growing, so no start-up check ever passes and no link is released.
+     - high
+     - Until the first release succeeds, restart all enabled links together on any sync request, gap error
+       or write to RBD, K or F.
+     - ilas_fail
+   * - C2
+     - A link whose PHY word boundary moved across a resync shows a gap one word different and is refused,
+       although its latency is right.
+     - medium
+     - Accept a rejoin gap within one word of the start-up gap, and keep one spare word at both start-up
+       limits (gap 2 to P-2).
+     - partial_resync
+   * - C3
+     - Depending on the edge to which the gap was counted, the upper limit allowed a read and a write of
+       one address at the same edge in every cycle.
+     - medium
+     - Count the gap from SRAM edge to SRAM edge.
+     - skew_gap
+   * - C4
+     - A link soft reset through asynchronous reset pins changes running logic on reset-to-output arcs that
+       timing does not check.
+     - medium
+     - Apply the soft reset synchronously at the D inputs, with the affected clock gates held open.
+     - resets
+   * - C5
+     - At F = 1, K = 20 (P = 5) the round trip from ``stat_ready`` to ``rel_enable`` is longer than the
+       multiframe, so the release can't be decided in time.
+     - medium
+     - The top measures each lane's gap from the time it captures ``stat_ready`` and the LMFC, and releases
+       on a later strobe that all lanes share.
+     - framing
