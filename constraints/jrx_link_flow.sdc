@@ -1,0 +1,21 @@
+# jrx_link, implementation constraints
+
+source [file join [file dirname [file normalize [info script]]] jrx_link_func.sdc]
+
+# The flow leaves both test controls free, so that the shift paths get hold repair along
+# with the mission paths. The sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Both test controls change only between patterns, so they get most of the cycle.
+set_input_delay {*}$outside -max 1.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# test_mode is static in every mode and only selects between the mission and test paths, so
+# no path from it is timed.
+set_false_path -from [get_ports test_mode]
+
+# With test_mode free, rst_n also reaches every register's reset through the test-mode bypass.
+# That path runs only in test mode, at the 25 MHz shift clock, so it gets five cycles for
+# recovery here. In mission mode rst_n feeds just the retiming register.
+set_multicycle_path -setup 5 -from [get_ports rst_n]
+set_multicycle_path -hold 4 -from [get_ports rst_n]

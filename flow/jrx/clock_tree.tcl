@@ -1,0 +1,647 @@
+# Top-level clock tree: trunks from the inner corner to the partition and cluster taps, then leaf trees
+
+# Partition insertion at each corner. A view written from a built tree carries it as its clock tree
+# path, and is used as it is. A placement-stage view has an ideal clock inside, so we add the stated
+# insertion to its clock-to-output and constraint arcs. The top then sees the partition's registers
+# where the finished block will have them, and balances its own registers to them.
+set source_views $::env(LINK_VIEWS)
+set tree_views $::env(TREE_VIEWS)
+file mkdir $tree_views
+set stated [expr {[info exists ::env(LINK_INSERTION)] ? $::env(LINK_INSERTION) : ""}]
+
+proc view_insertion {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s+cell_rise\(scalar\) \x7b\s+values\("([0-9.]+)"\)}]
+    if {[regexp $pattern $text -> value]} {
+      dict set found $side $value
+    }
+  }
+  return $found
+}
+
+proc shifted_values {line offset absolute} {
+  if {![regexp {^(\s*values\()(.*)(\);.*)$} $line -> head numbers tail]} { return $line }
+  set numbers [regsub -all {[-0-9.]+} $numbers "\[format %.5f \[expr {$absolute ? $offset : \\0 + $offset}\]\]"]
+  return "$head[subst -nobackslashes -novariables $numbers]$tail"
+}
+
+proc derive_view {source target insertion clock_pin_pf} {
+  set in [open $source]
+  set out [open $target w]
+  set type ""
+  set group ""
+  set clock_pin 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*pin\("(\w+)"\)} $line -> pin]} { set clock_pin [expr {$pin eq "link_clk"}] }
+    if {$clock_pin && [regexp {^(\s*capacitance : )} $line -> head]} {
+      set line "$head$clock_pin_pf;"
+      set clock_pin 0
+    }
+    regexp {timing_type : (\w+);} $line -> type
+    if {[regexp {^\s*(\w+)\s*\(} $line -> name] && $name ni {values index_1 index_2}} { set group $name }
+    if {[regexp {^\s*values\(} $line]} {
+      switch -- $type/$group {
+        rising_edge/cell_rise - rising_edge/cell_fall - hold_rising/rise_constraint - hold_rising/fall_constraint {
+          set line [shifted_values $line $insertion 0]
+        }
+        setup_rising/rise_constraint - setup_rising/fall_constraint {
+          set line [shifted_values $line [expr {-$insertion}] 0]
+        }
+        min_clock_tree_path/cell_rise - min_clock_tree_path/cell_fall - max_clock_tree_path/cell_rise - max_clock_tree_path/cell_fall {
+          set line [shifted_values $line $insertion 1]
+        }
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+# The placement-stage clock pin carries the partition's whole unbuffered clock net (about 1 pF),
+# which its tree will replace by one root buffer. The derived view takes 0.02 pF for it.
+set link_clock_pin_pf 0.02
+set link_insertion {}
+foreach corner {slow typ fast} {
+  set view $source_views/jrx_link_$corner.lib
+  set found [view_insertion $view]
+  if {[dict get $found min] > 0} {
+    dict set link_insertion $corner [expr {([dict get $found min] + [dict get $found max]) / 2}]
+    file copy -force $view $tree_views/jrx_link_$corner.lib
+    puts "partition insertion at $corner from its view: [dict get $found min] to [dict get $found max] ns"
+  } else {
+    if {![dict exists $stated $corner]} { error "the view at $corner has no built tree, and LINK_INSERTION gives no figure for it" }
+    dict set link_insertion $corner [dict get $stated $corner]
+    derive_view $view $tree_views/jrx_link_$corner.lib [dict get $stated $corner] $link_clock_pin_pf
+    puts "partition insertion at $corner: stated [dict get $stated $corner] ns, added to its placement-stage view"
+  }
+}
+file copy -force $source_views/jrx_link.lef $tree_views/jrx_link.lef
+set ::env(LINK_VIEWS) $tree_views
+
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+proc um {value} { return [expr {$value / double($::dbu)}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# clock wires estimated on the trunks' layers, Metal5 across and TopMetal1 up and down
+set_wire_rc -clock -layers {Metal5 TopMetal1}
+set_propagated_clock [all_clocks]
+
+# clock source, its net and every sink
+set clock_port [get_property [get_clocks link_clk] sources]
+set root_bterm [$block findBTerm [get_full_name $clock_port]]
+set clock_net [$root_bterm getNet]
+set partitions {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partitions [$iterm getInst]
+  } else {
+    lappend sinks $iterm
+  }
+}
+puts "[$clock_net getName]: [llength $partitions] partitions, [llength $sinks] register and gate pins"
+
+# Outline. The notch's inner corner is the one vertex of the L that is inside its bounding box.
+set die [$block getDieArea]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set x [[$points get $i] getX]
+  set y [[$points get $i] getY]
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} { set notch [list $x $y] }
+}
+lassign $notch leg_x leg_y
+set root_x [expr {([[$root_bterm getBBox] xMin] + [[$root_bterm getBBox] xMax]) / 2}]
+set root_y [expr {([[$root_bterm getBBox] yMin] + [[$root_bterm getBBox] yMax]) / 2}]
+
+# Strips: the south one between the upright partitions and the notch, the west one between the
+# turned partitions and the notch. Trunks run along their center lines.
+set upright {}
+set turned {}
+foreach inst $partitions {
+  if {[$inst getOrient] in {R0 MX MY R180}} { lappend upright $inst } else { lappend turned $inst }
+}
+set south_edge [tcl::mathfunc::max {*}[lmap inst $upright { [$inst getBBox] yMax }]]
+set west_edge [tcl::mathfunc::max {*}[lmap inst $turned { [$inst getBBox] xMax }]]
+set east_edge [tcl::mathfunc::max {*}[lmap inst $upright { [$inst getBBox] xMax }]]
+set trunk_y [expr {($south_edge + $leg_y) / 2}]
+set trunk_x [expr {($west_edge + $leg_x) / 2}]
+puts [format "root (%.1f, %.1f), notch (%.1f, %.1f), south trunk at y %.1f, west trunk at x %.1f" \
+  [um $root_x] [um $root_y] [um $leg_x] [um $leg_y] [um $trunk_y] [um $trunk_x]]
+
+# Leaf clusters of the top: the east region past the last upright partition, the south strip beside
+# each upright partition, the west strip beside each turned partition, the north end of the west leg
+# (SYNC~ registers) and the corner region around the root.
+set north_start [expr {[tcl::mathfunc::max {*}[lmap inst $turned { [$inst getBBox] yMax }]] - 300 * $dbu}]
+proc partition_name {inst} { return [lindex [split [$inst getName] .] end] }
+set clusters {}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set cluster corner
+  if {$x > $east_edge} {
+    set cluster east
+  } elseif {$y < $leg_y && $x > $leg_x} {
+    foreach inst $upright {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] - 20 * $dbu && $x <= [$box xMax] + 20 * $dbu} { set cluster south_[partition_name $inst] }
+    }
+  } elseif {$x < $leg_x && $y > $leg_y} {
+    if {$y >= $north_start} {
+      set cluster north
+    } else {
+      foreach inst $turned {
+        set box [$inst getBBox]
+        if {$y >= [$box yMin] - 20 * $dbu && $y <= [$box yMax] + 20 * $dbu} { set cluster west_[partition_name $inst] }
+      }
+    }
+  }
+  dict lappend clusters $cluster $iterm
+}
+
+# nearest point of any row to a location, so that a tap buffer lands where it can be legalized
+set rows [lmap row [$block getRows] { $row getBBox }]
+proc row_point {x y} {
+  set best {}
+  foreach box $::rows {
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 10 * $::dbu)}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  return [lrange $best 1 2]
+}
+
+# Taps: a buffer beside each partition clock pin, and one at the centroid of each cluster.
+# Each tap is fed from the trunk at its projection onto the strip's center line, or from the root
+# when it lies in the corner.
+set taps {}
+foreach inst $partitions {
+  set pin ""
+  foreach iterm [$clock_net getITerms] { if {[$iterm getInst] eq $inst} { set pin $iterm } }
+  lassign [$pin getAvgXY] found x y
+  dict set taps [partition_name $inst] [dict create kind partition sinks [list $pin] location [row_point $x $y]]
+}
+dict for {cluster members} $clusters {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $members]
+  dict set taps $cluster [dict create kind cluster sinks $members \
+    location [row_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+}
+dict for {name tap} $taps {
+  lassign [dict get $tap location] x y
+  if {$x > $leg_x} {
+    dict set taps $name feed [list $x $trunk_y]
+  } elseif {$y > $leg_y} {
+    dict set taps $name feed [list $trunk_x $y]
+  } else {
+    dict set taps $name feed [list $root_x $root_y]
+  }
+}
+
+# buffers and nets of the tree
+set trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set tap_cell [[ord::get_db] findMaster sg13g2_buf_8]
+set pad_cell [[ord::get_db] findMaster sg13g2_buf_2]
+set spacing [dbu 400.0]
+set pad_step [dbu 30.0]
+proc add_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# root buffer at the clock pin
+set root_feed [add_buffer clk_root $trunk_cell $root_x [lindex [row_point $root_x $root_y] 1] $clock_net]
+
+# Trunks: a buffer at every feed point along each strip, and more wherever two are over the
+# spacing apart. Each returns the net at every feed point.
+proc build_trunk {name axis start points} {
+  global spacing trunk_cell root_feed
+  set stops [lsort -integer -unique $points]
+  set net $root_feed
+  set position $start
+  set feeds {}
+  set index 0
+  foreach stop $stops {
+    while {$stop - $position > $spacing} {
+      set position [expr {$position + min($spacing, ($stop - $position + 1) / 2)}]
+      set net [add_buffer ${name}_[incr index] $trunk_cell {*}[trunk_point $axis $position] $net]
+    }
+    if {$stop > $position} {
+      set position $stop
+      set net [add_buffer ${name}_[incr index] $trunk_cell {*}[trunk_point $axis $position] $net]
+    }
+    dict set feeds $stop $net
+  }
+  return $feeds
+}
+proc trunk_point {axis position} {
+  if {$axis eq "x"} { return [row_point $position $::trunk_y] }
+  return [row_point $::trunk_x $position]
+}
+set east_points {}
+set north_points {}
+dict for {name tap} $taps {
+  lassign [dict get $tap feed] x y
+  if {$x > $leg_x} { lappend east_points $x } elseif {$y > $leg_y} { lappend north_points $y }
+}
+set east_feeds [build_trunk trunk_east x $root_x $east_points]
+set north_feeds [build_trunk trunk_north y $root_y $north_points]
+
+# Branches: repeaters from the feed point to the tap, then the tap buffer. Pads go between the
+# last repeater and the tap buffer later.
+set tap_nets {}
+dict for {name tap} $taps {
+  lassign [dict get $tap feed] feed_x feed_y
+  lassign [dict get $tap location] x y
+  if {$feed_x > $leg_x} {
+    set net [dict get $east_feeds $feed_x]
+  } elseif {$feed_y > $leg_y && $feed_x == $trunk_x} {
+    set net [dict get $north_feeds $feed_y]
+  } else {
+    set net $root_feed
+  }
+  set length [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+  set repeaters [expr {int(ceil(double($length) / $spacing)) - 1}]
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set fraction [expr {double($i) / ($repeaters + 1)}]
+    set point [row_point [expr {$feed_x + ($x - $feed_x) * $fraction}] [expr {$feed_y + ($y - $feed_y) * $fraction}]]
+    set net [add_buffer branch_${name}_$i $trunk_cell {*}$point $net]
+  }
+  dict set taps $name branch $net
+  set cell [expr {[dict get $tap kind] eq "partition" ? $trunk_cell : $tap_cell}]
+  set tap_net [add_buffer tap_$name $cell $x $y $net]
+  dict set taps $name net $tap_net
+  dict set taps $name buffer [$block findInst tap_$name]
+  dict set taps $name pads 0
+  dict set taps $name input A
+  foreach iterm [dict get $tap sinks] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+}
+global_connect
+
+# Pads: a chain of small buffers stepping back from the tap buffer toward its feed, each one pad
+# step of wire apart. Their number sets the tap's delay.
+proc set_pads {name count {table taps}} {
+  global block pad_cell
+  upvar #0 $table taps
+  set tap [dict get $taps $name]
+  set pad_step [expr {[dict exists $tap step] ? [dict get $tap step] : $::pad_step}]
+  set buffer [dict get $tap buffer]
+  for {set i 1} {$i <= [dict get $tap pads]} {incr i} {
+    set inst [$block findInst pad_${name}_$i]
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set input [$buffer findITerm [dict get $tap input]]
+  $input disconnect
+  set net [dict get $tap branch]
+  lassign [dict get $tap location] x y
+  lassign [dict get $tap feed] feed_x feed_y
+  set direction [expr {$feed_x != $x ? ($feed_x > $x ? 1 : -1) : 0}]
+  set vertical [expr {$direction == 0 ? ($feed_y > $y ? 1 : -1) : 0}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set step [expr {($count - $i + 1) * $pad_step}]
+    set point [row_point [expr {$x + $direction * $step}] [expr {$y + $vertical * $step}]]
+    set net [add_buffer pad_${name}_$i $pad_cell {*}$point $net]
+  }
+  $input connect $net
+  dict set taps $name pads $count
+}
+
+# Rising arrival at a pin per corner, the mean of early and late, in ns
+proc arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} continue
+      dict lappend times $corner [$path arrival]
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {
+    expr {1e9 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+  }]
+}
+proc tap_arrival {name corner} {
+  set tap [dict get $::taps $name]
+  if {[dict get $tap kind] eq "partition"} {
+    return [dict get [arrival [lindex [dict get $tap sinks] 0]] $corner]
+  }
+  return [dict get [arrival [[dict get $tap buffer] findITerm X]] $corner]
+}
+
+# Registers below each cluster tap, gated ones included
+proc cluster_registers {name {through_gates 1}} {
+  set found {}
+  set nets [list [dict get $::taps $name net]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+        lappend found $iterm
+      } elseif {$through_gates || [$master findMTerm GCLK] eq "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc cluster_insertion {name corner} {
+  set registers [cluster_registers $name]
+  set sum 0.0
+  foreach iterm $registers { set sum [expr {$sum + [dict get [arrival $iterm] $corner]}] }
+  return [expr {$sum / [llength $registers] - [tap_arrival $name $corner]}]
+}
+
+# Balance at the slow corner: every partition tap at one arrival, and every cluster tap later by the
+# partition's insertion less the cluster's own. Taps only gain delay, so the common arrival is the
+# latest that any tap needs without pads.
+proc balance {insertions} {
+  global taps link_insertion
+  set insertion [dict get $link_insertion slow]
+  set steps {}
+  set last {}
+  for {set round 1} {$round <= 8} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set lateness {}
+    dict for {name tap} $taps {
+      set offset [expr {[dict get $tap kind] eq "partition" ? 0.0 : $insertion - [dict get $insertions $name]}]
+      dict set lateness $name [list [tap_arrival $name slow] $offset]
+    }
+    dict for {name pair} $lateness {
+      lassign $pair time offset
+      if {[dict get $taps $name pads] == 0} { set ::common_arrival [expr {max($::common_arrival, $time - $offset)}] }
+    }
+    set moved 0
+    set worst 0.0
+    dict for {name pair} $lateness {
+      lassign $pair time offset
+      set pads [dict get $taps $name pads]
+      if {[dict exists $last $name] && [lindex [dict get $last $name] 0] != $pads} {
+        lassign [dict get $last $name] previous_pads previous_time
+        dict set steps $name [expr {max(0.02, ($time - $previous_time) / ($pads - $previous_pads))}]
+      }
+      dict set last $name [list $pads $time]
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 0.08}]
+      set error [expr {$::common_arrival + $offset - $time}]
+      set worst [expr {max($worst, abs($error))}]
+      set change [expr {int(round($error / $step))}]
+      set count [expr {max(0, [dict get $taps $name pads] + $change)}]
+      if {$count != [dict get $taps $name pads]} {
+        set_pads $name $count
+        incr moved
+      }
+    }
+    puts [format "balance round %d: partition taps at %.3f ns, worst tap error %.3f ns, %d branches changed" \
+      $round $::common_arrival $worst $moved]
+    if {!$moved} break
+  }
+}
+
+# Leaf trees under the cluster taps, and under each clock gate that drives more than eight registers.
+# Listing the nets keeps the trunk as built. The kit's fanout limit of 8 binds clock nets too.
+set leaf_nets {}
+dict for {name tap} $taps {
+  if {[dict get $tap kind] eq "cluster"} { lappend leaf_nets [[dict get $tap net] getName] }
+}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  if {[llength [[$gated getNet] getITerms]] > 9} { lappend leaf_nets [[$gated getNet] getName] }
+}
+detailed_placement
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -apply_ndr none -no_obstruction_aware
+set_propagated_clock [all_clocks]
+
+# The tree builder sees the die's bounding box, not the L, so a buffer can land in the notch.
+# Such buffers go to the nearest row before legalization.
+foreach inst [$block getInsts] {
+  if {![regexp {^clk(buf|load)} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [row_point $x $y] row_x row_y
+  if {abs($row_x - $x) + abs($row_y - $y) > 10 * $dbu} { $inst setLocation $row_x $row_y }
+}
+detailed_placement
+global_connect
+
+# Clock gates. The tree builder clocks a gate like a register, so the gate's own registers come
+# early by the gate's delay less the levels that it skips. Pads ahead of each gate bring the mean of
+# its registers to that of the cluster's free-running registers.
+proc mean_arrival {iterms corner} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [dict get [arrival $iterm] $corner]}] }
+  return [expr {$sum / [llength $iterms]}]
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+  }
+  return ""
+}
+set gates {}
+dict for {name tap} $taps {
+  if {[dict get $tap kind] ne "cluster"} continue
+  set target [mean_arrival [cluster_registers $name 0] slow]
+  foreach iterm [cluster_registers $name] {
+    set gate [driver [$iterm getNet]]
+    while {$gate ne "" && [$gate findITerm GCLK] eq "NULL" && [$gate findITerm A] ne "NULL" && [$gate getName] ne "tap_$name"} {
+      set gate [driver [[$gate findITerm A] getNet]]
+    }
+    if {$gate eq "" || [$gate findITerm GCLK] eq "NULL" || [dict exists $gates [$gate getName]]} continue
+    set clock [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    lassign [[driver [$clock getNet]] getLocation] feed_x feed_y
+    dict set gates [$gate getName] [dict create buffer $gate input CLK branch [$clock getNet] pads 0 \
+      location [list $x $y] feed [list $feed_x $feed_y] target $target]
+  }
+}
+proc gate_registers {gate} {
+  set found {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} { lappend found $iterm }
+  }
+  set registers {}
+  while {[llength $found]} {
+    set iterm [lindex $found 0]
+    set found [lrange $found 1 end]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} { lappend registers $iterm; continue }
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} { lappend found $load }
+      }
+    }
+  }
+  return $registers
+}
+estimate_parasitics -placement
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  set worst 0.0
+  dict for {name gate} $gates {
+    if {![llength [gate_registers [dict get $gate buffer]]]} continue
+    set error [expr {[dict get $gate target] - [mean_arrival [gate_registers [dict get $gate buffer]] slow]}]
+    set worst [expr {max($worst, abs($error))}]
+    set count [expr {max(0, [dict get $gate pads] + int(round($error / 0.11)))}]
+    if {$count != [dict get $gate pads]} {
+      set_pads $name $count gates
+      incr moved
+    }
+  }
+  puts [format "gate round %d: %d gates, worst error %.3f ns, %d changed" $round [dict size $gates] $worst $moved]
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+# Trim. A pad is about 0.1 ns, so partition taps can end that far apart. The wire between a
+# tap's pads takes up the rest: we stretch it once to measure its effect, then set it.
+proc trim {} {
+  global taps pad_step
+  set names {}
+  set fixed {}
+  dict for {name tap} $taps {
+    if {[dict get $tap kind] ne "partition"} continue
+    if {[dict get $tap pads]} { lappend names $name } else { lappend fixed [tap_arrival $name slow] }
+  }
+  set target [expr {[llength $fixed] ? [tcl::mathfunc::max {*}$fixed] : $::common_arrival}]
+  set before {}
+  foreach name $names {
+    dict set before $name [tap_arrival $name slow]
+    dict set taps $name step [expr {2 * $pad_step}]
+    set_pads $name [dict get $taps $name pads]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name $names {
+    set effect [expr {([tap_arrival $name slow] - [dict get $before $name]) / $pad_step}]
+    set step [expr {$pad_step + ($target - [dict get $before $name]) / max($effect, 1e-6)}]
+    dict set taps $name step [expr {round(min(max($step, 0.2 * $pad_step), 4 * $pad_step))}]
+    set_pads $name [dict get $taps $name pads]
+    puts [format "trim %s: %.3f ns against %.3f, pad wire %.1f um" $name [dict get $before $name] $target \
+      [expr {[dict get $taps $name step] / double($::dbu)}]]
+  }
+  detailed_placement
+}
+
+# balance with each cluster's measured insertion
+estimate_parasitics -placement
+set common_arrival 0.0
+set measured {}
+dict for {name tap} $taps {
+  dict set measured $name [expr {[dict get $tap kind] eq "partition" ? 0.0 : [cluster_insertion $name slow]}]
+}
+balance $measured
+trim
+global_connect
+check_placement
+
+# report: every tap and every register at both corners
+estimate_parasitics -placement
+set report [open $reports/clock_tree.rpt w]
+puts $report [format "%-22s %-9s %6s %9s %9s %9s %9s" tap kind pads slow_ns fast_ns leaf_slow leaf_fast]
+set partition_taps {slow {} fast {}}
+set flops {slow {} fast {}}
+dict for {name tap} $taps {
+  set row [list $name [dict get $tap kind] [dict get $tap pads]]
+  set leaf {}
+  foreach corner {slow fast} {
+    set time [tap_arrival $name $corner]
+    lappend row $time
+    if {[dict get $tap kind] eq "partition"} {
+      dict lappend partition_taps $corner $time
+      lappend leaf [dict get $link_insertion $corner]
+      # the partition's registers, as its view or the stated figure gives them
+      dict lappend flops $corner [expr {$time + [dict get $link_insertion $corner]}]
+    } else {
+      lappend leaf [cluster_insertion $name $corner]
+    }
+  }
+  puts $report [format "%-22s %-9s %6d %9.3f %9.3f %9.3f %9.3f" {*}$row {*}$leaf]
+}
+set lines {}
+set spreads {}
+dict for {name tap} $taps {
+  if {[dict get $tap kind] ne "cluster"} continue
+  set times {slow {} fast {}}
+  foreach iterm [cluster_registers $name] {
+    set arrivals [arrival $iterm]
+    foreach corner {slow fast} {
+      dict lappend flops $corner [dict get $arrivals $corner]
+      dict lappend times $corner [dict get $arrivals $corner]
+    }
+    lappend lines [format "%-16s %-70s %9.3f %9.3f" $name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      [dict get $arrivals slow] [dict get $arrivals fast]]
+  }
+  set row [list $name [llength [dict get $times slow]]]
+  foreach corner {slow fast} {
+    set values [dict get $times $corner]
+    lappend row [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
+  }
+  lappend spreads [format "%-22s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" {*}$row]
+}
+puts $report ""
+puts $report [format "%-22s %9s %9s %9s %9s %9s %9s %9s" cluster registers slow_min slow_mean slow_max fast_min fast_mean fast_max]
+puts $report [join $spreads \n]
+puts $report ""
+puts $report [format "%-16s %-70s %9s %9s" cluster register slow_ns fast_ns]
+puts $report [join $lines \n]
+close $report
+
+set summary [open $reports/clock_tree_summary.txt w]
+foreach corner {slow fast} {
+  set times [dict get $flops $corner]
+  set tap_times [dict get $partition_taps $corner]
+  set line [format "%s: insertion max %.3f ns (limit 5.1), partition tap skew %.0f ps (limit 150), all-register skew %.0f ps (limit 600), partition insertion %.3f ns" \
+    $corner [tcl::mathfunc::max {*}$times] \
+    [expr {1000 * ([tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times])}] \
+    [expr {1000 * ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}] [dict get $link_insertion $corner]]
+  puts $line
+  puts $summary $line
+}
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_root|trunk_|branch_|tap_|pad_)} [$inst getName]]} { incr buffers }
+}
+puts $summary "tree buffers of the script: $buffers"
+close $summary
+puts "tree buffers of the script: $buffers"
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,114 @@
+# Top-level routing: partition-edge antennas and global route (ROUTE_STEP global), fill and detailed route (detail)
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+set_wire_rc -clock -layers {Metal5 TopMetal1}
+set_propagated_clock [all_clocks]
+
+# Signals stay on Metal2 to Metal5. Clock nets that drive buffers (the trunks, branches and the upper
+# levels of the leaf trees) are held to Metal5 and TopMetal1, while the last level reaches its
+# registers on the signal layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  # The partition's abstract has no antenna figures, so a diode goes beside each of its inputs and
+  # beside each gate that one of its outputs drives.
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set rows [lmap row [$block getRows] { $row getBBox }]
+  proc row_point {x y} {
+    set best {}
+    foreach box $::rows {
+      set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $::dbu)}]
+      set py [expr {min(max($y, [$box yMin]), [$box yMax] - [$::diode getHeight])}]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+    }
+    return [lrange $best 1 2]
+  }
+  set count 0
+  proc add_diode {net x y} {
+    set inst [odb::dbInst_create $::block $::diode partition_diode_[incr ::count]]
+    $inst setLocation {*}[row_point $x $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        add_diode $net $x $y
+      } elseif {[$iterm getIoType] eq "OUTPUT"} {
+        foreach load [$net getITerms] {
+          if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+  puts "partition-edge diodes: $count"
+  global_connect
+  detailed_placement
+  check_placement
+
+  # The strips carry every lane bus east to the mapper, on Metal3 and Metal5 alone. With the usual
+  # adjustments (0.5 on Metal3, 0.15 on Metal5) their capacity ran out beside u_link0 and nets were
+  # pushed over the partitions and into the notch, so the horizontal layers are adjusted lightly.
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.05
+  set_global_routing_layer_adjustment TopMetal1 0.15
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+  # Routed wires load some weak gates far more than placement guessed (a mapper gate at 1.6 ns of
+  # slew), so repair runs again on the global routes, with the partition margins of the tree stage.
+  set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == jrx_link" *] -filter "name == link_clk"]
+  set_clock_uncertainty -setup 0.295 $partition_pins
+  set_clock_uncertainty -hold 0.125 $partition_pins
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_antennas -report_file $reports/antenna_global.rpt
+  global_connect
+  write_db $::env(STAGE_OUTPUT)
+
+  estimate_parasitics -global_routing
+} else {
+  # Fill goes in before detailed routing, without decap cells, which break Metal1 spacing on this kit.
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 30 -verbose 1
+  check_antennas -report_file $reports/antenna_detail.rpt
+  write_db $::env(STAGE_OUTPUT)
+
+  set_wire_rc -clock -layers {Metal5 TopMetal1}
+  estimate_parasitics -placement
+}
+
+# timing at this stage
+set figures [open $reports/route_$::env(ROUTE_STEP)_figures.txt w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0] slack]]
+    puts $figures [format "%s %s %.3f" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+  }
+}
+close $figures
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,100 @@
+# jrx_link hand-off views from the final database, one corner per session (LINK_CORNER)
+# With several corners loaded, every timing model would get the slow corner's clock-to-output.
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set corner $::env(LINK_CORNER)
+set final $link_build/views/final
+file mkdir $final
+
+# The model is written without input drivers, since write_timing_model would add the clock
+# port's driver to every arc. scan_en is left free, so that the model has the scan arcs beside
+# the mission ones. test_mode stays low, so rst_n reaches only the retiming register.
+set ::link_views_undriven 1
+set ::clock_tree_built 1
+link_load 8_final func $corner
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock link_clk 1.0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_spef $link_build/8_final.spef
+set_clock_latency -source 0 [all_clocks]
+
+# clock figures at this corner
+set flops {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *gcp* $master]} continue
+  set time [get_property $pin arrival_max_rise]
+  if {[string match RM_* $master]} {
+    lappend srams [list [get_full_name $pin] $time [get_property $pin slew_max_rise]]
+  } else {
+    lappend flops $time
+  }
+}
+set flops [lsort -real $flops]
+set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+set report [open $link_build/reports/8_clock_$corner.txt w]
+puts $report [format "%s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+  $corner [llength $flops] [lindex $flops 0] [lindex $flops end] $mean [expr {[lindex $flops end] - [lindex $flops 0]}]]
+foreach sram $srams {
+  lassign $sram name time slew
+  puts $report [format "%s: %s at %.3f ns (%+.3f ns from the register mean), slew %.3f ns" \
+    $corner $name $time [expr {$time - $mean}] $slew]
+}
+close $report
+report_clock_skew -scenes $corner > $link_build/reports/8_clock_skew_$corner.txt
+
+write_timing_model -library_name jrx_link_$corner -cell_name jrx_link $final/jrx_link_$corner.lib
+if {$corner ne "slow"} {
+  exit
+}
+
+# netlist without fill cells
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/jrx_link.v
+
+# Abstract: Metal1 to Metal4 are blocked over the whole partition. Metal5 keeps its own shapes
+# (the SRAM straps and the via stacks under TopMetal1), and TopMetal1 holds nothing but the
+# supply pins. The top turns two of the four copies, so the abstract allows every rotation.
+set lef $final/jrx_link.lef
+write_abstract_lef -bloat_occupied_layers $lef.occupied
+write_abstract_lef -bloat_factor 0 $lef.shapes
+set file [open $lef.occupied]
+set occupied [read $file]
+close $file
+set file [open $lef.shapes]
+set shapes [read $file]
+close $file
+file delete $lef.occupied $lef.shapes
+
+# obstruction layers of each version, by name
+proc link_obstructions {text} {
+  if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n\s*END jrx_link} $text -> body]} {
+    error "the abstract has no obstructions"
+  }
+  set layers {}
+  set layer ""
+  foreach line [split $body "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+    if {$layer ne "" && [string trim $line] ne ""} { dict lappend layers $layer $line }
+  }
+  return $layers
+}
+set full [link_obstructions $occupied]
+set real [link_obstructions $shapes]
+set body ""
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+  if {![dict exists $full $layer]} { error "the abstract does not block $layer" }
+  append body "    LAYER $layer ;\n[join [dict get $full $layer] \n]\n"
+}
+foreach layer {Via4 Metal5 TopVia1} {
+  if {[dict exists $real $layer]} {
+    append body "    LAYER $layer ;\n[join [dict get $real $layer] \n]\n"
+  }
+}
+regsub {\n\s*OBS\s*\n.*?\n(\s*END\s*\n\s*END jrx_link)} $occupied "\n  OBS\n$body\\1" text
+if {![regsub {CLASS BLOCK ;} $text "CLASS BLOCK ;\n  SYMMETRY X Y R90 ;" text]} {
+  error "the abstract has no class"
+}
+set file [open $lef w]
+puts -nonewline $file $text
+close $file
+puts "views written to $final"

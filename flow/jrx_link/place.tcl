@@ -1,0 +1,37 @@
+# jrx_link repair and detailed placement
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+link_load 5_1_global
+estimate_parasitics -placement
+
+# Electrical repair, then legal positions. The Liberty slew limit of 2.5 ns lets a weak flop
+# drive a corridor's length of wire, so long wires are buffered every 800 um as well.
+repair_design -max_wire_length 800
+link_join_fences location
+detailed_placement
+
+# Nets between the bands detour through the corridors, which the placement estimate does not
+# see, so timing is repaired on global routes. The corridors need nearly all of Metal2 and
+# Metal4: the adjustments stay at the platform's 0.05.
+set_global_routing_layer_adjustment $link_min_routing_layer-$link_max_routing_layer 0.05
+set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
+  -clock $link_min_routing_layer-$link_max_routing_layer
+global_route -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# Setup first, then hold at both corners: the SRAM write ports need about 1 ns of hold at the
+# slow corner, and every output leaves at least 0.5 ns after the clock.
+repair_design -max_wire_length 800
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+link_join_fences location
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
+estimate_parasitics -global_routing
+
+link_report 5_2_place
+link_save 5_2_place

@@ -1,0 +1,82 @@
+# jrx_link routing: global route with repair (LINK_ROUTE_STEP=global), then detailed route (detail)
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set step $::env(LINK_ROUTE_STEP)
+set ::clock_tree_built 1
+set diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+if {$step eq "global"} {
+  link_load 6_cts
+  set_propagated_clock [all_clocks]
+
+  # Every cell is placed by now, so the lane fences are dissolved. Diodes must sit beside
+  # their pins, the SRAM pins in the keep-outs among them, and an exclusive fence sends a
+  # cell that joins none to the far side of the stack, where the legalizer gives up.
+  set block [ord::get_db_block]
+  foreach band {south north} {
+    odb::dbGroup_destroy [$block findGroup $band]
+    odb::dbRegion_destroy [$block findRegion $band]
+  }
+
+  # Signals and the clock stay on Metal2 to Metal4. Every net between the bands (476 of them)
+  # crosses the SRAM stack in one of three corridors, where Metal2 and Metal4 give about 680
+  # upright tracks in all. With Metal2 derated by 0.65 in the bands alone, global routing still
+  # had overflow after 50 rounds, so every layer keeps the platform's 0.05.
+  set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
+    -clock $link_min_routing_layer-$link_max_routing_layer
+  set_global_routing_layer_adjustment $link_min_routing_layer-$link_max_routing_layer 0.05
+  pin_access
+  global_route -congestion_report_file $link_build/reports/7_1_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  link_report 7_1_grt_before_repair
+
+  # repair on the routed wires
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.08
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $link_build/reports/7_1_congestion_repair.rpt
+
+  # Diodes go in now, so that the detailed router sees them.
+  global_route -start_incremental
+  repair_antennas $diode -iterations 5 -ratio_margin 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $link_build/reports/7_1_congestion_antenna.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+
+  link_report 7_1_grt
+  link_save 7_1_grt
+  exit
+}
+
+link_load 7_1_grt
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
+  -clock $link_min_routing_layer-$link_max_routing_layer
+
+# Fill cells are placed ahead of the router, which then sees their pins. Decap cells are left
+# out, since they break the kit's Metal1 spacing (M1.b) beside some cells.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $link_build/reports/7_2_route_drc.rpt \
+  -output_maze $link_build/reports/7_2_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# antennas that the routed wires still break
+set rounds 0
+while {[check_antennas -report_file $link_build/reports/7_2_antenna_$rounds.rpt] && $rounds < 3} {
+  remove_fillers
+  repair_antennas $diode -iterations 1 -ratio_margin 20
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $link_build/reports/7_2_route_drc_$rounds.rpt -verbose 1
+  incr rounds
+}
+
+link_save 7_2_route

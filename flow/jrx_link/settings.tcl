@@ -1,0 +1,43 @@
+# jrx_link floorplan and flow settings, read by every stage and by scripts/check_floorplan.tcl
+
+# outline
+# The width holds the SRAM row (702.83 + gap + 419.95 um) and the end corridors. Both
+# sides are multiples of 3.36 um, so that pins stay on the routing grid in R0 and R270.
+set link_die_width 1300.32
+set link_die_height 893.76
+set link_core_margin 6.72
+
+# utilization of cells and macros over the core, as placed
+set link_utilization_target 52.0
+set link_utilization_tolerance 3.0
+
+# SRAMs
+set link_wide_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set link_narrow_sram RM_IHPSG13_2P_256x16_c2_bm_bist
+set link_sram_gap 40.0
+set link_sram_halo 10.0
+
+# A cell belongs to the lane that ends the first name of its instance path (u_data_a, phy_word_a[3]).
+set link_lane_pattern(a) {^[^/]*_a(/|\\\[)}
+set link_lane_pattern(b) {^[^/]*_b(/|\\\[)}
+
+# Lane a's row is mirrored so that its pins face north, lane b's faces south.
+set link_lane_orientation(a) MX
+set link_lane_orientation(b) R0
+
+# routing
+set link_min_routing_layer Metal2
+set link_max_routing_layer Metal4
+
+# pins
+set link_pin_layer_vertical Metal4
+set link_pin_layer_horizontal Metal3
+
+# scan
+set link_scan_chains 4
+
+# Synchronizer stages, which must not end a scan chain.
+set link_synchronizer_pattern {(^|/)u_reset[^/]*/}
+
+# placement
+set link_place_density 0.62
