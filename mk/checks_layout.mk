@@ -1,0 +1,193 @@
+# Own checks beside sign-off: layout, clock tree and flat timing targets.
+# Each check-NAME-bad target passes only when check NAME fails on its bad input from tests/cases.
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/checks2
+LAYOUT_SCRIPTS := $(LAYOUT_ROOT)/scripts
+LAYOUT_CASES := $(LAYOUT_ROOT)/tests/cases
+LAYOUT_TIMEOUT ?= 3600
+LAYOUT_OPENROAD := timeout $(LAYOUT_TIMEOUT) openroad -no_init -no_splash -exit -threads 4
+LAYOUT_STA := timeout $(LAYOUT_TIMEOUT) sta -no_init -no_splash -exit -threads 4
+
+# Databases: the newest stage of each level, and the placed partition for utilization
+LAYOUT_LINK_DB ?= $(lastword $(sort $(wildcard $(LAYOUT_ROOT)/build/jrx_link/[0-9]_*.odb)))
+LAYOUT_TOP_DB ?= $(lastword $(sort $(wildcard $(LAYOUT_ROOT)/build/jrx/[0-9]_*.odb)))
+LAYOUT_LINK_PLACED ?= $(LAYOUT_ROOT)/build/jrx_link/5_2_place.odb
+LAYOUT_TOP_GDS ?= $(lastword $(sort $(wildcard $(LAYOUT_ROOT)/build/jrx/[0-9]_*.gds)))
+
+# Final netlists and parasitics as sign-off wrote them for each level
+FLAT_LINK_NETLIST ?= $(LAYOUT_ROOT)/build/signoff/jrx_link/layout/final.v
+FLAT_TOP_NETLIST ?= $(LAYOUT_ROOT)/build/signoff/jrx/layout/final.v
+FLAT_LINK_SPEF_slow ?= $(firstword $(wildcard $(LAYOUT_ROOT)/build/signoff/jrx_link/parasitics/slow*.spef))
+FLAT_LINK_SPEF_fast ?= $(firstword $(wildcard $(LAYOUT_ROOT)/build/signoff/jrx_link/parasitics/fast*.spef))
+FLAT_TOP_SPEF_slow ?= $(firstword $(wildcard $(LAYOUT_ROOT)/build/signoff/jrx/parasitics/slow*.spef))
+FLAT_TOP_SPEF_fast ?= $(firstword $(wildcard $(LAYOUT_ROOT)/build/signoff/jrx/parasitics/fast*.spef))
+
+LAYOUT_CHECKS := check-clock-tree check-hold-share check-utilization check-channels check-tm2-spacing \
+  check-layers check-clock-slew check-flat-timing
+.PHONY: checks-layout checks-layout-bad $(LAYOUT_CHECKS) $(addsuffix -bad,$(LAYOUT_CHECKS))
+
+# Every check runs, and the target fails if any did.
+checks-layout:
+	@status=0; for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk $$check || status=1; \
+	done; exit $$status
+
+checks-layout-bad:
+	@status=0; for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk $$check-bad || status=1; \
+	done; exit $$status
+
+# One sta session for each corner (and mode): $(1) script, $(2) log folder, $(3) corners, $(4) modes,
+# $(5) top netlist, $(6) further settings. The clock checks take the parasitics where they exist.
+define layout_flat
+	@mkdir -p $(2); status=0; \
+	for corner in $(3); do for mode in $(4); do \
+	  case $$corner in slow) top_spef="$(FLAT_TOP_SPEF_slow)"; link_spef="$(FLAT_LINK_SPEF_slow)";; \
+	    *) top_spef="$(FLAT_TOP_SPEF_fast)"; link_spef="$(FLAT_LINK_SPEF_fast)";; esac; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LINK_NETLIST=$(FLAT_LINK_NETLIST) FLAT_TOP_NETLIST=$(5) \
+	    FLAT_TOP_SPEF=$$top_spef FLAT_LINK_SPEF=$$link_spef $(6) \
+	    $(LAYOUT_STA) $(LAYOUT_SCRIPTS)/$(1) > $(2)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|n/a|note|parasitics|Error)' $(2)/$$mode.$$corner.log || echo "$(1) $$mode $$corner: no verdict, see $(2)/$$mode.$$corner.log"; \
+	done; done; exit $$status
+endef
+
+# An odb check on one database: $(1) script, $(2) database, $(3) log
+define layout_odb
+	@mkdir -p $(dir $(3))
+	@test -n "$(2)" || { echo "$(1): no database"; exit 1; }
+	@CHECK_DB=$(2) $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/$(1) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|note|Error|channels|layers)' $(3) || echo "$(1): no verdict, see $(3)"; exit $$status
+endef
+
+# The check must fail on the bad input, with the failure that the input was made for:
+# $(1) check command, $(2) log, $(3) expected line
+define layout_expect_failure
+	@if $(1); then echo "the check passed its bad input, see $(2)"; exit 1; fi
+	@grep -q -E '$(3)' $(2) || { echo "the check failed on its bad input without '$(3)', see $(2)"; exit 1; }
+	@echo "refused as expected: $$(grep -m1 -E '$(3)' $(2))"
+endef
+
+# insertion delay and skew, flat over both levels
+check-clock-tree:
+	$(call layout_flat,clock_tree.tcl,$(LAYOUT_BUILD)/clock_tree,slow fast,func,$(FLAT_TOP_NETLIST))
+
+# A bad copy of the top's netlist, and of its parasitics where there are some: $(1) generator, $(2) folder
+define layout_bad_top
+	mkdir -p $(2)
+	python3 $(LAYOUT_CASES)/$(1) $(FLAT_TOP_NETLIST) $(2)/jrx.v \
+	  $(if $(FLAT_TOP_SPEF_slow),$(FLAT_TOP_SPEF_slow) $(2)/jrx_slow.spef) \
+	  $(if $(FLAT_TOP_SPEF_fast),$(FLAT_TOP_SPEF_fast) $(2)/jrx_fast.spef)
+endef
+layout_bad_spefs = FLAT_TOP_NETLIST=$(1)/jrx.v LAYOUT_BUILD=$(1) \
+  $(if $(FLAT_TOP_SPEF_slow),FLAT_TOP_SPEF_slow=$(1)/jrx_slow.spef) \
+  $(if $(FLAT_TOP_SPEF_fast),FLAT_TOP_SPEF_fast=$(1)/jrx_fast.spef)
+
+check-clock-tree-bad:
+	$(call layout_bad_top,clock_tree_bad.py,$(LAYOUT_BUILD)/clock_tree_bad)
+	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-clock-tree \
+	  $(call layout_bad_spefs,$(LAYOUT_BUILD)/clock_tree_bad), \
+	  $(LAYOUT_BUILD)/clock_tree_bad/clock_tree/func.slow.log,^FAIL tap_skew/slow)
+
+# hold repair's share of the cell area, each level
+check-hold-share:
+	$(call layout_odb,hold_share.tcl,$(LAYOUT_LINK_DB),$(LAYOUT_BUILD)/hold_share/jrx_link.log)
+	$(call layout_odb,hold_share.tcl,$(LAYOUT_TOP_DB),$(LAYOUT_BUILD)/hold_share/jrx.log)
+
+check-hold-share-bad:
+	mkdir -p $(LAYOUT_BUILD)/hold_share_bad
+	CHECK_DB=$(LAYOUT_LINK_DB) BAD_DB=$(LAYOUT_BUILD)/hold_share_bad/jrx_link.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CASES)/hold_share_bad.tcl > $(LAYOUT_BUILD)/hold_share_bad/make.log 2>&1
+	$(call layout_expect_failure,CHECK_DB=$(LAYOUT_BUILD)/hold_share_bad/jrx_link.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_SCRIPTS)/hold_share.tcl > $(LAYOUT_BUILD)/hold_share_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/hold_share_bad/check.log,^FAIL hold_share/jrx_link)
+
+# partition utilization as placed
+check-utilization:
+	$(call layout_odb,utilization.tcl,$(LAYOUT_LINK_PLACED),$(LAYOUT_BUILD)/utilization/jrx_link.log)
+
+check-utilization-bad:
+	mkdir -p $(LAYOUT_BUILD)/utilization_bad
+	CHECK_DB=$(LAYOUT_LINK_PLACED) BAD_DB=$(LAYOUT_BUILD)/utilization_bad/jrx_link.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CASES)/utilization_bad.tcl > $(LAYOUT_BUILD)/utilization_bad/make.log 2>&1
+	$(call layout_expect_failure,CHECK_DB=$(LAYOUT_BUILD)/utilization_bad/jrx_link.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_SCRIPTS)/utilization.tcl > $(LAYOUT_BUILD)/utilization_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/utilization_bad/check.log,^FAIL utilization)
+
+# channels between the partitions and between the SRAMs of a row
+check-channels:
+	$(call layout_odb,channels.tcl,$(LAYOUT_LINK_DB),$(LAYOUT_BUILD)/channels/jrx_link.log)
+	$(call layout_odb,channels.tcl,$(LAYOUT_TOP_DB),$(LAYOUT_BUILD)/channels/jrx.log)
+
+check-channels-bad:
+	mkdir -p $(LAYOUT_BUILD)/channels_bad
+	for level in jrx_link:$(LAYOUT_LINK_DB) jrx:$(LAYOUT_TOP_DB); do \
+	  CHECK_DB=$${level#*:} BAD_DB=$(LAYOUT_BUILD)/channels_bad/$${level%%:*}.odb $(LAYOUT_OPENROAD) \
+	    $(LAYOUT_CASES)/channels_bad.tcl > $(LAYOUT_BUILD)/channels_bad/make_$${level%%:*}.log 2>&1 || exit 1; \
+	done
+	$(call layout_expect_failure,CHECK_DB=$(LAYOUT_BUILD)/channels_bad/jrx_link.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_SCRIPTS)/channels.tcl > $(LAYOUT_BUILD)/channels_bad/jrx_link.log 2>&1, \
+	  $(LAYOUT_BUILD)/channels_bad/jrx_link.log,^FAIL channel .* 6[0-9]\.[0-9]+ um wide)
+	$(call layout_expect_failure,CHECK_DB=$(LAYOUT_BUILD)/channels_bad/jrx.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_SCRIPTS)/channels.tcl > $(LAYOUT_BUILD)/channels_bad/jrx.log 2>&1, \
+	  $(LAYOUT_BUILD)/channels_bad/jrx.log,^FAIL channel u_link0 .* um wide)
+
+# TopMetal2 spacing at the top, on the database and on the GDS where there is one
+check-tm2-spacing:
+	@test -n "$(LAYOUT_TOP_DB)" || { echo "tm2_spacing: no database"; exit 1; }
+	@mkdir -p $(LAYOUT_BUILD)/tm2_spacing
+	CHECK_DB=$(LAYOUT_TOP_DB) TM2_SHAPES=$(LAYOUT_BUILD)/tm2_spacing/jrx.shapes $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_SCRIPTS)/tm2_spacing.tcl > $(LAYOUT_BUILD)/tm2_spacing/shapes.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/tm2_spacing/shapes.log; exit 1; }
+	$(PYTHON_EXE) $(LAYOUT_SCRIPTS)/tm2_spacing.py $(LAYOUT_BUILD)/tm2_spacing/jrx.shapes
+	$(if $(LAYOUT_TOP_GDS),$(PYTHON_EXE) $(LAYOUT_SCRIPTS)/tm2_spacing.py $(LAYOUT_TOP_GDS) jrx)
+
+check-tm2-spacing-bad:
+	mkdir -p $(LAYOUT_BUILD)/tm2_spacing_bad
+	CHECK_DB=$(LAYOUT_TOP_DB) BAD_DB=$(LAYOUT_BUILD)/tm2_spacing_bad/jrx.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CASES)/tm2_spacing_bad.tcl > $(LAYOUT_BUILD)/tm2_spacing_bad/make.log 2>&1
+	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-tm2-spacing \
+	  LAYOUT_TOP_DB=$(LAYOUT_BUILD)/tm2_spacing_bad/jrx.odb LAYOUT_TOP_GDS= LAYOUT_BUILD=$(LAYOUT_BUILD)/tm2_spacing_bad \
+	  > $(LAYOUT_BUILD)/tm2_spacing_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/tm2_spacing_bad/check.log,^FAIL tm2_spacing/jrx 1 places)
+
+# Routing layers at the top: signals to Metal5, the clock trunk on Metal5 and TopMetal1. Sign-off's
+# [routing] top_layer already holds every net of the partition to Metal4 and of the top to TopMetal1.
+check-layers:
+	$(call layout_odb,layers.tcl,$(LAYOUT_TOP_DB),$(LAYOUT_BUILD)/layers/jrx.log)
+
+check-layers-bad:
+	mkdir -p $(LAYOUT_BUILD)/layers_bad
+	CHECK_DB=$(LAYOUT_TOP_DB) BAD_DB=$(LAYOUT_BUILD)/layers_bad/jrx.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_CASES)/layers_bad.tcl > $(LAYOUT_BUILD)/layers_bad/make.log 2>&1
+	$(call layout_expect_failure,CHECK_DB=$(LAYOUT_BUILD)/layers_bad/jrx.odb $(LAYOUT_OPENROAD) \
+	  $(LAYOUT_SCRIPTS)/layers.tcl > $(LAYOUT_BUILD)/layers_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/layers_bad/check.log,^FAIL layers/signal 1 of .*: sysref)
+	@grep -q -E '^FAIL layers/trunk 1 pieces .* 100 um on Metal3' $(LAYOUT_BUILD)/layers_bad/check.log \
+	  || { echo "the check missed the trunk on Metal3, see $(LAYOUT_BUILD)/layers_bad/check.log"; exit 1; }
+
+# clock-path slew, where the constraints set a limit for it
+check-clock-slew:
+	$(call layout_flat,clock_slew.tcl,$(LAYOUT_BUILD)/clock_slew,slow fast,func shift,$(FLAT_TOP_NETLIST),\
+	  $(if $(FLAT_CONSTRAINTS),FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS)))
+
+check-clock-slew-bad:
+	rm -rf $(LAYOUT_BUILD)/clock_slew_bad/constraints
+	mkdir -p $(LAYOUT_BUILD)/clock_slew_bad/constraints
+	cp $(LAYOUT_ROOT)/constraints/*.sdc $(LAYOUT_BUILD)/clock_slew_bad/constraints/
+	for mode in func shift; do \
+	  cat $(LAYOUT_CASES)/clock_slew_bad.sdc >> $(LAYOUT_BUILD)/clock_slew_bad/constraints/jrx_$$mode.sdc; \
+	done
+	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-clock-slew \
+	  LAYOUT_BUILD=$(LAYOUT_BUILD)/clock_slew_bad FLAT_CONSTRAINTS=$(LAYOUT_BUILD)/clock_slew_bad/constraints, \
+	  $(LAYOUT_BUILD)/clock_slew_bad/clock_slew/func.slow.log,^FAIL clock_slew/func/slow +[0-9]+ of)
+
+# setup and hold over both levels, both modes, both corners
+check-flat-timing:
+	$(call layout_flat,flat_timing.tcl,$(LAYOUT_BUILD)/flat_timing,slow fast,func shift,$(FLAT_TOP_NETLIST))
+
+check-flat-timing-bad:
+	$(call layout_bad_top,flat_timing_bad.py,$(LAYOUT_BUILD)/flat_timing_bad)
+	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-flat-timing \
+	  $(call layout_bad_spefs,$(LAYOUT_BUILD)/flat_timing_bad), \
+	  $(LAYOUT_BUILD)/flat_timing_bad/flat_timing/func.slow.log,^FAIL port/u_link1/release/func/slow .*setup -)
