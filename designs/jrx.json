@@ -59,14 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offsets",
+      "+test=skew_gap",
+      "+test=partial_resync"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/jrx_ref_model.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "jrx_link"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -39,6 +39,16 @@
     "top": "jrx_tb",
     "files": [
       "rtl/jrx_reset_sync.sv",
+      "rtl/jrx_sysref.sv",
+      "rtl/jrx_top_framing.sv",
+      "rtl/jrx_top_regs.sv",
+      "rtl/jrx_release.sv",
+      "rtl/jrx_sync.sv",
+      "rtl/jrx_sync_out.sv",
+      "rtl/jrx_strip.sv",
+      "rtl/jrx_strip_ring.sv",
+      "rtl/jrx_cfg.sv",
+      "rtl/jrx_mapper.sv",
       "rtl/jrx.sv",
       "tb/jrx_tb_pkg.sv",
       "tb/jrx_tb_tx.sv",
@@ -50,7 +60,10 @@
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offsets",
+      "+test=skew_gap",
+      "+test=partial_resync"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,8 +1,2005 @@
+// Self-checking testbench of jrx
 module jrx_tb;
-  logic link_clk = 0;
-  initial begin
-    #100;
-    $display("BENCH PASS");
+  import jrx_tb_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int WAIT_STARTUP = 0;
+
+  localparam int LANE_OFF = 0;
+  localparam int LANE_WAIT = 1;
+  localparam int LANE_ON = 2;
+  localparam int LANE_LEAVING = 3;
+
+  localparam int SHOW_OFF = 0;
+  localparam int SHOW_ON = 1;
+  localparam int SHOW_ANY = 2;
+
+  localparam int NODE_TOP = 0;
+  localparam int NODE_ALL = 7;
+
+  // link registers
+  localparam logic [7:0] LINK_CONTROL = 8'h00;
+  localparam logic [7:0] LINK_FRAMING = 8'h01;
+  localparam logic [7:0] LINK_THRESHOLD = 8'h02;
+  localparam logic [7:0] LINK_LANE_ID = 8'h03;
+  localparam logic [7:0] LINK_ILAS_EXPECT = 8'h04;
+  localparam logic [7:0] LINK_STATUS_A = 8'h10;
+  localparam logic [7:0] LINK_ALIGN = 8'h12;
+  localparam logic [7:0] LINK_COUNTERS_A = 8'h20;
+  localparam logic [7:0] LINK_COUNTERS_B = 8'h28;
+  localparam logic [7:0] LINK_CAPTURE_A = 8'h30;
+  localparam logic [7:0] LINK_CAPTURE_B = 8'h38;
+
+  // top registers
+  localparam logic [7:0] TOP_CONTROL = 8'h00;
+  localparam logic [7:0] TOP_FRAMING = 8'h01;
+  localparam logic [7:0] TOP_RBD = 8'h02;
+  localparam logic [7:0] TOP_STATUS = 8'h03;
+  localparam logic [7:0] TOP_GAP_ERROR = 8'h04;
+  localparam logic [7:0] TOP_DROPPED = 8'h05;
+  localparam logic [7:0] TOP_GAP = 8'h08;
+  localparam logic [7:0] TOP_GAP_REF = 8'h10;
+  localparam logic [7:0] TOP_MAP = 8'h20;
+
+  // clock and ports
+  real period_ns;
+  logic link_clk;
+  logic rst_n;
+  logic [39:0] phy_lane[LANES];
+  logic sysref;
+  logic cfg_in_valid;
+  logic [15:0] cfg_in_data;
+  logic cfg_out_valid;
+  logic [15:0] cfg_out_data;
+  logic [255:0] smp_data;
+  logic [15:0] smp_ctrl;
+  logic smp_valid;
+  logic [3:0] sync_n;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  jrx dut (
+    .link_clk(link_clk),
+    .rst_n(rst_n),
+    .phy_lane0(phy_lane[0]),
+    .phy_lane1(phy_lane[1]),
+    .phy_lane2(phy_lane[2]),
+    .phy_lane3(phy_lane[3]),
+    .phy_lane4(phy_lane[4]),
+    .phy_lane5(phy_lane[5]),
+    .phy_lane6(phy_lane[6]),
+    .phy_lane7(phy_lane[7]),
+    .sysref(sysref),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .smp_data(smp_data),
+    .smp_ctrl(smp_ctrl),
+    .smp_valid(smp_valid),
+    .sync_n(sync_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  jrx_tb_tx u_tx ();
+  jrx_ref_model u_model ();
+
+  string test_name;
+  logic verbose;
+  longint cycle;
+  longint cycle_limit;
+  int errors;
+  int checks;
+  event cycle_done;
+
+  // bench view of the design
+  logic in_reset;
+  longint reset_cycle;
+  logic top_enabled;
+  logic startup_mode;
+  logic [3:0] fall_allowed;
+  longint sync_low_since[4];
+  longint sync_rise_cycle[4];
+  int sync_rises[4];
+  logic [3:0] sync_seen;
+
+  // SYSREF generator
+  longint sysref_next;
+  int sysref_period;
+  int sysref_high;
+
+  // lane view at the outputs
+  int lane_state[LANES];
+  longint lane_latency[LANES];
+  longint lane_reference[LANES];
+  longint lane_on_cycle[LANES];
+  longint lane_leave_cycle[LANES];
+  logic leave_allowed[LANES];
+  int wait_group[LANES];
+  int leave_window;
+  int latency_skew[LANES];
+
+  // sample throughput
+  logic measure;
+  longint measure_cycles;
+  longint measure_bits;
+
+  // configuration port
+  logic [15:0] response_words[$];
+  longint response_cycle;
+  logic response_half;
+  logic [15:0] response_first;
+  int requests_pending;
+  logic map_write_pending;
+  int map_write_index;
+  logic [4:0] map_write_value;
+
+  // -------------------------------------------------------------------------
+  // reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void check(input logic condition, input string message);
+    checks++;
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("checks %0d, errors %0d, cycles %0d", checks, errors, cycle);
+    if (u_model.self_check_errors != 0) begin
+      $display("ERROR: reference model self-check failed %0d times", u_model.self_check_errors);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
     $finish;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // clock
+
+  initial begin
+    period_ns = 7.272;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    link_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      link_clk = ~link_clk;
+    end
   end
+
+  // -------------------------------------------------------------------------
+  // per-cycle work: sample, check, transmit
+
+  initial begin
+    cycle = 0;
+    verbose = 1'b1;
+    cycle_limit = 20000;
+    errors = 0;
+    checks = 0;
+    rst_n = 1'b1;
+    sysref = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = 16'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 20'h0;
+    in_reset = 1'b1;
+    reset_cycle = 0;
+    top_enabled = 1'b0;
+    startup_mode = 1'b1;
+    fall_allowed = 4'h0;
+    sysref_next = -1;
+    sysref_period = 0;
+    sysref_high = 0;
+    leave_window = 40;
+    for (int lane = 0; lane < LANES; lane++) begin
+      latency_skew[lane] = -1;
+    end
+    measure = 1'b0;
+    measure_cycles = 0;
+    measure_bits = 0;
+    response_cycle = -1;
+    response_half = 1'b0;
+    response_first = 16'h0;
+    requests_pending = 0;
+    map_write_pending = 1'b0;
+    map_write_index = 0;
+    map_write_value = 5'h0;
+    sync_seen = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      sync_low_since[n] = 0;
+      sync_rise_cycle[n] = -1;
+      sync_rises[n] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      phy_lane[lane] = 40'h0;
+      lane_state[lane] = LANE_OFF;
+      lane_latency[lane] = 0;
+      lane_reference[lane] = -1;
+      lane_on_cycle[lane] = -1;
+      lane_leave_cycle[lane] = -1;
+      leave_allowed[lane] = 1'b0;
+      wait_group[lane] = WAIT_STARTUP;
+    end
+  end
+
+  always @(negedge link_clk) begin
+    logic [3:0] sync_sample;
+    cycle++;
+    sync_sample = sync_n;
+
+    if (cycle > cycle_limit) begin
+      fail("watchdog: run did not end");
+      finish_run();
+    end
+    if (errors > 60) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+
+    if (!in_reset && cycle > reset_cycle + 2) begin
+      check_outputs_known();
+      check_sync(sync_sample);
+      monitor_responses();
+      check_samples();
+    end else begin
+      check_reset_outputs();
+    end
+
+    // transmitters and the receive view of the model
+    u_tx.step(cycle, u_model.lmfc_known ? cycle - u_model.lmfc_base : -1, in_reset ? 4'h0 : sync_sample);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_model.receive_word(lane, cycle, u_tx.out_mode[lane], u_tx.out_first_r[lane], u_tx.out_line[lane],
+                           u_tx.out_kind[lane], u_tx.out_data[lane], u_tx.out_frame_end[lane],
+                           u_tx.out_multiframe_end[lane]);
+      phy_lane[lane] = u_tx.phy[lane];
+    end
+
+    drive_sysref();
+    -> cycle_done;
+  end
+
+  task automatic next_cycle();
+    @(cycle_done);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // SYSREF, a pulse every sysref_period cycles
+
+  function automatic void drive_sysref();
+    if (sysref_high > 0) begin
+      sysref_high--;
+      if (sysref_high == 0) begin
+        sysref = 1'b0;
+      end
+    end
+    if (sysref_next >= 0 && cycle == sysref_next) begin
+      sysref = 1'b1;
+      sysref_high = 2;
+      if (!u_model.lmfc_known) begin
+        u_model.lmfc_known = 1'b1;
+        u_model.lmfc_base = cycle + 2;
+      end
+      sysref_next = sysref_period > 0 ? cycle + sysref_period : -1;
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // output checks
+
+  function automatic void check_outputs_known();
+    if ($isunknown({smp_valid, sync_n, cfg_out_valid})) begin
+      fail("control output unknown");
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (cycle > reset_cycle + 1) begin
+      check(sync_n == 4'h0, $sformatf("sync_n %h during reset", sync_n));
+      check(smp_valid == 1'b0, "smp_valid high during reset");
+      check(cfg_out_valid == 1'b0, "cfg_out_valid high during reset");
+    end
+  endfunction
+
+  function automatic logic link_enabled(input int link);
+    return u_model.lane_mask[2 * link] || u_model.lane_mask[2 * link + 1];
+  endfunction
+
+  // SYNC~ rules: rises on LMFC 0 only, minimum low time, low when not enabled, falls only when expected
+  function automatic void check_sync(input logic [3:0] now);
+    for (int n = 0; n < 4; n++) begin
+      logic was;
+      was = sync_seen[n];
+      if (now[n] && !was) begin
+        check(top_enabled && link_enabled(n), $sformatf("sync_n[%0d] rose while disabled", n));
+        check(u_model.lmfc_known && u_model.lmfc(cycle) == 0,
+              $sformatf("sync_n[%0d] rose at LMFC %0d", n, u_model.lmfc(cycle)));
+        check(cycle - sync_low_since[n] >= longint'(sync_low_min(u_model.frame_octets)),
+              $sformatf("sync_n[%0d] low for %0d cycles only", n, cycle - sync_low_since[n]));
+        if (startup_mode) begin
+          for (int m = 0; m < 4; m++) begin
+            if (top_enabled && link_enabled(m)) begin
+              check(now[m] && !sync_seen[m], $sformatf("sync_n[%0d] rose at start-up without sync_n[%0d]", n, m));
+            end
+          end
+        end
+        sync_rise_cycle[n] = cycle;
+        sync_rises[n]++;
+        if (sync_rises[n] <= 20) begin
+          $display("cycle %0d: sync_n[%0d] high", cycle, n);
+        end
+      end
+      if (!now[n] && was) begin
+        sync_low_since[n] = cycle;
+        if (sync_rises[n] <= 20) begin
+          $display("cycle %0d: sync_n[%0d] low", cycle, n);
+        end
+        if (!startup_mode && !fall_allowed[n]) begin
+          fail($sformatf("sync_n[%0d] fell unexpectedly", n));
+        end
+      end
+    end
+    sync_seen = now;
+  endfunction
+
+  // expected input octet of the mapper for a lane shown one way
+  function automatic void lane_octet(input int lane, input int slot, input int show, input longint latency,
+                                     output logic [7:0] data, output logic error, output logic care_data,
+                                     output logic care_error, output logic missing);
+    longint word;
+    missing = 1'b0;
+    data = 8'h00;
+    error = 1'b1;
+    care_data = 1'b1;
+    care_error = 1'b1;
+    if (show == SHOW_ANY) begin
+      care_data = 1'b0;
+      care_error = 1'b0;
+    end else if (show == SHOW_ON) begin
+      word = cycle - latency;
+      if (u_model.word_known(lane, word)) begin
+        int index;
+        index = int'(word % u_model.HISTORY);
+        data = u_model.word_data[lane][index][8 * slot +: 8];
+        error = u_model.word_error[lane][index][slot];
+        care_data = !u_model.word_undefined[lane][index][slot];
+      end else begin
+        missing = 1'b1;
+      end
+    end
+  endfunction
+
+  // Compare the outputs with lanes shown as given. Returns the lanes with a mismatch; bit 8 is smp_valid.
+  function automatic logic [8:0] compare(input int show[LANES], input logic report, input logic count);
+    logic [8:0] bad;
+    logic [7:0] data[32];
+    logic error[32];
+    logic care_data[32];
+    logic care_error[32];
+    int source_lane[32];
+    logic missing[32];
+    logic valid_expected;
+    logic valid_any;
+    bad = 9'h0;
+    for (int j = 0; j < 32; j++) begin
+      int source;
+      source = u_model.map_source(j);
+      source_lane[j] = source / 4;
+      lane_octet(source / 4, source % 4, show[source / 4], lane_latency[source / 4], data[j], error[j], care_data[j],
+                 care_error[j], missing[j]);
+      if (missing[j]) begin
+        bad[source_lane[j]] = 1'b1;
+        if (report) begin
+          fail($sformatf("smp_data octet %0d: lane %0d shows word %0d, which was never data", j, source / 4,
+                         cycle - lane_latency[source / 4]));
+        end
+      end else if (care_data[j] && smp_data[8 * j +: 8] != data[j]) begin
+        bad[source_lane[j]] = 1'b1;
+        if (report) begin
+          fail($sformatf("smp_data octet %0d (lane %0d octet %0d) is %02h, expected %02h", j, source / 4, source % 4,
+                         smp_data[8 * j +: 8], data[j]));
+        end
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      logic must_set;
+      logic must_clear;
+      must_set = (care_error[2 * k] && error[2 * k]) || (care_error[2 * k + 1] && error[2 * k + 1]);
+      must_clear = care_error[2 * k] && care_error[2 * k + 1] && !error[2 * k] && !error[2 * k + 1];
+      if ((must_set && !smp_ctrl[k]) || (must_clear && smp_ctrl[k])) begin
+        bad[source_lane[2 * k]] = bad[source_lane[2 * k]] | care_error[2 * k];
+        bad[source_lane[2 * k + 1]] = bad[source_lane[2 * k + 1]] | care_error[2 * k + 1];
+        if (report) begin
+          fail($sformatf("smp_ctrl[%0d] is %b, expected %b (lanes %0d, %0d)", k, smp_ctrl[k], must_set,
+                         source_lane[2 * k], source_lane[2 * k + 1]));
+        end
+      end
+    end
+    valid_expected = 1'b0;
+    valid_any = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_expected |= show[lane] == SHOW_ON;
+      valid_any |= show[lane] == SHOW_ANY;
+    end
+    if (smp_valid != valid_expected && !(valid_any && !valid_expected)) begin
+      bad[8] = 1'b1;
+      if (report) begin
+        fail($sformatf("smp_valid is %b, expected %b", smp_valid, valid_expected));
+      end
+    end
+    if (count && bad == 9'h0 && valid_expected) begin
+      int octets;
+      octets = 0;
+      for (int j = 0; j < 32; j++) begin
+        octets += int'(care_data[j] && show[source_lane[j]] == SHOW_ON);
+      end
+      measure_bits += longint'(8 * octets);
+    end
+    return bad;
+  endfunction
+
+  // Track every lane at the outputs: off, waiting for a release, released, or leaving after an expected event.
+  function automatic void check_samples();
+    int show[LANES];
+    logic [8:0] bad;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_state[lane] == LANE_LEAVING && cycle - lane_leave_cycle[lane] > longint'(leave_window)) begin
+        lane_state[lane] = LANE_WAIT;
+      end
+      case (lane_state[lane])
+        LANE_ON: show[lane] = SHOW_ON;
+        LANE_LEAVING: show[lane] = SHOW_ANY;
+        default: show[lane] = SHOW_OFF;
+      endcase
+    end
+    bad = compare(show, 1'b0, 1'b0);
+
+    // released lanes that may leave
+    if (bad != 9'h0) begin
+      logic changed;
+      changed = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((bad[lane] || bad[8]) && lane_state[lane] == LANE_ON && leave_allowed[lane]) begin
+          lane_state[lane] = LANE_LEAVING;
+          lane_leave_cycle[lane] = cycle;
+          show[lane] = SHOW_ANY;
+          changed = 1'b1;
+        end
+      end
+      if (changed) begin
+        bad = compare(show, 1'b0, 1'b0);
+      end
+    end
+
+    // waiting lanes released together on an output cycle of read address 0
+    if (bad != 9'h0 && u_model.is_output_start(cycle)) begin
+      for (int group = 0; group < 5 && bad != 9'h0; group++) begin
+        int trial[LANES];
+        longint latency[LANES];
+        logic any;
+        logic [8:0] trial_bad;
+        any = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          trial[lane] = show[lane];
+          latency[lane] = lane_latency[lane];
+          if (lane_state[lane] == LANE_WAIT && wait_group[lane] == group && u_model.lane_mask[lane]) begin
+            any = 1'b1;
+            trial[lane] = SHOW_ON;
+            if (group == WAIT_STARTUP || lane_reference[lane] < 0) begin
+              lane_latency[lane] = cycle - (u_tx.ilas_start[lane] + 5 * longint'(u_model.words));
+            end else begin
+              lane_latency[lane] = lane_reference[lane];
+            end
+          end
+        end
+        if (any) begin
+          trial_bad = compare(trial, 1'b0, 1'b0);
+          if (trial_bad == 9'h0) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (trial[lane] == SHOW_ON && show[lane] != SHOW_ON) begin
+                lane_state[lane] = LANE_ON;
+                lane_on_cycle[lane] = cycle;
+                show[lane] = SHOW_ON;
+                $display("cycle %0d: lane %0d released, latency %0d", cycle, lane, lane_latency[lane]);
+              end
+            end
+            bad = 9'h0;
+          end else begin
+            if (smp_valid && errors < 30) begin
+              $display("cycle %0d: release of wait group %0d does not match:", cycle, group);
+              void'(compare(trial, 1'b1, 1'b0));
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+              lane_latency[lane] = latency[lane];
+            end
+          end
+        end
+      end
+    end
+
+    if (bad != 9'h0) begin
+      string states;
+      states = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        states = {states, $sformatf(" %0d", lane_state[lane])};
+      end
+      fail($sformatf("sample outputs disagree with the model (lane states%s, LMFC %0d)", states,
+                     u_model.lmfc_known ? u_model.lmfc(cycle) : -1));
+      void'(compare(show, errors < 30, 1'b0));
+    end else begin
+      checks++;
+      if (measure) begin
+        measure_cycles++;
+        void'(compare(show, 1'b0, 1'b1));
+      end
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // configuration port
+
+  function automatic void monitor_responses();
+    if (cfg_out_valid) begin
+      if (response_half) begin
+        check(response_cycle == cycle - 1, "response words not in consecutive cycles");
+        response_words.push_back(response_first);
+        response_words.push_back(cfg_out_data);
+        response_half = 1'b0;
+      end else begin
+        response_first = cfg_out_data;
+        response_half = 1'b1;
+        response_cycle = cycle;
+        if (map_write_pending) begin
+          u_model.map_entry[map_write_index] = map_write_value;
+          map_write_pending = 1'b0;
+        end
+      end
+    end else if (response_half) begin
+      fail("response word 1 missing");
+      response_half = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [15:0] header(input int op, input int node, input logic [7:0] address);
+    return {2'(op), 3'(node), 3'b000, address};
+  endfunction
+
+  // Send the two words of a request, starting in the current cycle.
+  task automatic send_request(input logic [15:0] head, input logic [15:0] data, input int spacing);
+    cfg_in_valid = 1'b1;
+    cfg_in_data = head;
+    next_cycle();
+    if (spacing > 0) begin
+      cfg_in_valid = 1'b0;
+      cfg_in_data = 16'h0;
+      wait_cycles(spacing);
+    end
+    cfg_in_valid = 1'b1;
+    cfg_in_data = data;
+    next_cycle();
+    cfg_in_valid = 1'b0;
+    cfg_in_data = 16'h0;
+  endtask
+
+  task automatic await_response(output logic [15:0] head, output logic [15:0] data);
+    int waited;
+    waited = 0;
+    while (response_words.size() < 2 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    if (response_words.size() < 2) begin
+      fail("no response to a configuration request");
+      head = 16'hFFFF;
+      data = 16'hFFFF;
+    end else begin
+      head = response_words.pop_front();
+      data = response_words.pop_front();
+    end
+  endtask
+
+  task automatic request(input int op, input int node, input logic [7:0] address, input logic [15:0] data,
+                         output logic [15:0] head, output logic [15:0] value);
+    next_cycle();
+    while (cycle < reset_cycle + 3) begin
+      next_cycle();
+    end
+    send_request(header(op, node, address), data, 0);
+    await_response(head, value);
+  endtask
+
+  task automatic reg_write(input int node, input logic [7:0] address, input logic [15:0] data,
+                           input logic [15:0] after);
+    logic [15:0] head;
+    logic [15:0] value;
+    request(1, node, address, data, head, value);
+    check(head == header(1, node, address), $sformatf("write node %0d 0x%02h: response header %04h", node, address, head));
+    check(value == after, $sformatf("write node %0d 0x%02h: value after write %04h, expected %04h", node, address,
+                                    value, after));
+  endtask
+
+  task automatic reg_read(input int node, input logic [7:0] address, output logic [15:0] value);
+    logic [15:0] head;
+    request(0, node, address, 16'h0, head, value);
+    check(head == header(0, node, address), $sformatf("read node %0d 0x%02h: response header %04h", node, address, head));
+  endtask
+
+  task automatic reg_expect(input int node, input logic [7:0] address, input logic [15:0] expected,
+                            input string what);
+    logic [15:0] value;
+    reg_read(node, address, value);
+    check(value == expected, $sformatf("%s (node %0d 0x%02h) reads %04h, expected %04h", what, node, address, value,
+                                       expected));
+  endtask
+
+  task automatic read_counter(input int link, input int lane_b, input int kind, output longint value);
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [7:0] address;
+    address = (lane_b != 0 ? LINK_COUNTERS_B : LINK_COUNTERS_A) + 8'(2 * kind);
+    reg_read(link + 1, address, low);
+    reg_read(link + 1, address + 8'h01, high);
+    value = longint'({high, low});
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset
+
+  task automatic apply_reset(input int low_cycles);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_cycle = cycle;
+    wait_cycles(low_cycles);
+    rst_n = 1'b1;
+    reset_cycle = cycle;
+    top_enabled = 1'b0;
+    startup_mode = 1'b1;
+    fall_allowed = 4'h0;
+    sysref_next = -1;
+    sysref_period = 0;
+    u_model.lmfc_known = 1'b0;
+    response_words.delete();
+    response_half = 1'b0;
+    sync_seen = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      sync_low_since[n] = cycle;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_state[lane] = LANE_OFF;
+      lane_reference[lane] = -1;
+      leave_allowed[lane] = 1'b0;
+      u_model.latency_known[lane] = 1'b0;
+    end
+    in_reset = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // bring-up
+
+  logic [7:0] link_template[14];
+  int run_f;
+  int run_k;
+  logic [3:0] run_scramble;
+
+  function automatic void set_template(input int f, input int k);
+    link_template[0] = 8'hA5;
+    link_template[1] = 8'h03;
+    link_template[2] = 8'h00;
+    link_template[3] = 8'h21;
+    link_template[4] = 8'(f - 1);
+    link_template[5] = 8'h20 | 8'(k - 1);
+    link_template[6] = 8'h03;
+    link_template[7] = 8'h6F;
+    link_template[8] = 8'h2F;
+    link_template[9] = 8'h20;
+    link_template[10] = 8'h00;
+    link_template[11] = 8'h00;
+    link_template[12] = 8'h00;
+    link_template[13] = 8'h00;
+  endfunction
+
+  // Transmitter and model framing, and the link registers through the ring.
+  task automatic configure_links(input int f, input int k, input logic [3:0] scramble, input int threshold);
+    run_f = f;
+    run_k = k;
+    run_scramble = scramble;
+    set_template(f, k);
+    u_model.set_framing(f, k);
+    for (int n = 0; n < 4; n++) begin
+      u_tx.frame_octets[n] = f;
+      u_tx.frames[n] = k;
+      u_tx.scramble_on[n] = scramble[n];
+      u_model.descramble_on[n] = scramble[n];
+      u_model.threshold[n] = threshold;
+      for (int o = 0; o < 14; o++) begin
+        u_tx.link_octets[n][o] = link_template[o];
+      end
+    end
+    reg_write(NODE_ALL, LINK_FRAMING, {3'b000, 5'(k - 1), 8'(f - 1)}, {3'b000, 5'(k - 1), 8'(f - 1)});
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'(threshold), 16'(threshold));
+    for (int r = 0; r < 7; r++) begin
+      logic [15:0] value;
+      value = {link_template[2 * r + 1], link_template[2 * r]};
+      if (r == 1) begin
+        value[15] = scramble[0];
+      end
+      if (r == 6) begin
+        value[15:8] = 8'h00;
+      end
+      reg_write(NODE_ALL, LINK_ILAS_EXPECT + 8'(r), value, value);
+    end
+    for (int n = 0; n < 4; n++) begin
+      logic [15:0] control;
+      logic [15:0] ids;
+      if (scramble[n] != scramble[0]) begin
+        logic [15:0] value;
+        value = {scramble[n], link_template[3][6:0], link_template[2]};
+        reg_write(n + 1, LINK_ILAS_EXPECT + 8'h01, value, value);
+      end
+      control = {12'h0, scramble[n], u_model.lane_mask[2 * n + 1], u_model.lane_mask[2 * n], 1'b0};
+      reg_write(n + 1, LINK_CONTROL, control, control);
+      ids = {3'b000, u_tx.lane_id[2 * n + 1], 3'b000, u_tx.lane_id[2 * n]};
+      reg_write(n + 1, LINK_LANE_ID, ids, ids);
+    end
+  endtask
+
+  task automatic configure_top(input int rbd);
+    u_model.release_delay = rbd;
+    reg_write(NODE_TOP, TOP_FRAMING, {3'b000, 5'(run_k - 1), 8'(run_f - 1)}, {3'b000, 5'(run_k - 1), 8'(run_f - 1)});
+    reg_write(NODE_TOP, TOP_RBD, 16'(rbd), 16'(rbd));
+  endtask
+
+  // Enable the release controller and start SYSREF.
+  task automatic enable_top();
+    logic [15:0] control;
+    control = {4'h0, u_model.lane_mask, 4'b0001};
+    startup_mode = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_state[lane] = LANE_WAIT;
+      wait_group[lane] = WAIT_STARTUP;
+    end
+    top_enabled = 1'b1;
+    reg_write(NODE_TOP, TOP_CONTROL, control, control);
+    if (sysref_next < 0) begin
+      start_sysref();
+    end
+  endtask
+
+  function automatic void start_sysref();
+    sysref_period = 8 * u_model.words;
+    sysref_next = cycle + 3;
+  endfunction
+
+  function automatic logic all_released();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_model.lane_mask[lane] && lane_state[lane] != LANE_ON) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic await_release(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!all_released() && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+    check(all_released(), $sformatf("%s: lanes not released after %0d cycles", what, limit));
+    if (all_released()) begin
+      startup_mode = 1'b0;
+    end else begin
+      dump_status();
+    end
+  endtask
+
+  // register picture for a failure report
+  task automatic dump_status();
+    logic [15:0] value;
+    string line;
+    reg_read(NODE_TOP, TOP_STATUS, value);
+    line = $sformatf("top STATUS %04h", value);
+    reg_read(NODE_TOP, TOP_GAP_ERROR, value);
+    line = {line, $sformatf(" GAP_ERROR %04h GAP", value)};
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(NODE_TOP, TOP_GAP + 8'(lane), value);
+      line = {line, $sformatf(" %0d", value)};
+    end
+    $display("%s", line);
+    for (int n = 0; n < 4; n++) begin
+      line = $sformatf("link %0d STATUS", n);
+      reg_read(n + 1, LINK_STATUS_A, value);
+      line = {line, $sformatf(" %04h", value)};
+      reg_read(n + 1, LINK_STATUS_A + 8'h01, value);
+      line = {line, $sformatf(" %04h ALIGN", value)};
+      reg_read(n + 1, LINK_ALIGN, value);
+      line = {line, $sformatf(" %04h CAPTURE_A", value)};
+      for (int r = 0; r < 7; r++) begin
+        reg_read(n + 1, LINK_CAPTURE_A + 8'(r), value);
+        line = {line, $sformatf(" %04h", value)};
+      end
+      $display("%s", line);
+    end
+  endtask
+
+  // PHY word in which the first bit of a transmitted word arrives
+  function automatic longint arrival(input int lane, input longint word);
+    return word + longint'(u_tx.skew_bits[lane] / 40);
+  endfunction
+
+  // After the first release: read the gaps, learn each lane's write latency and check the start-up rules.
+  task automatic learn_gaps(input string what);
+    longint release_strobe;
+    release_strobe = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_model.lane_mask[lane]) begin
+        logic [15:0] gap;
+        logic [15:0] reference;
+        longint write_edge;
+        longint first_word;
+        reg_read(NODE_TOP, TOP_GAP + 8'(lane), gap);
+        reg_read(NODE_TOP, TOP_GAP_REF + 8'(lane), reference);
+        release_strobe = lane_on_cycle[lane] - 7;
+        first_word = u_tx.ilas_start[lane] + 4 * longint'(u_model.words);
+        write_edge = release_strobe - longint'(u_model.words) + 2 - longint'(gap[8:0]);
+        check(gap[15:9] == 7'h0 && gap[8:0] >= 2 && int'(gap[8:0]) <= u_model.words - 2,
+              $sformatf("%s: lane %0d released with GAP %0d", what, lane, gap));
+        check(reference == {1'b1, 6'h0, gap[8:0]}, $sformatf("%s: lane %0d GAP_REF %04h with GAP %0d", what, lane,
+                                                             reference, gap[8:0]));
+        if (u_model.latency_known[lane] && latency_skew[lane] % 40 == u_tx.skew_bits[lane] % 40) begin
+          check(u_model.write_latency[lane] == int'(write_edge - arrival(lane, first_word)),
+                $sformatf("%s: lane %0d PHY to write latency moved from %0d to %0d at the same offset", what, lane,
+                          u_model.write_latency[lane], write_edge - arrival(lane, first_word)));
+        end
+        gap_reference[lane] = int'(gap[8:0]);
+        u_model.write_latency[lane] = int'(write_edge - arrival(lane, first_word));
+        u_model.latency_known[lane] = 1'b1;
+        latency_skew[lane] = u_tx.skew_bits[lane];
+        lane_reference[lane] = lane_latency[lane];
+        check(u_model.write_latency[lane] >= 1 && u_model.write_latency[lane] <= 40,
+              $sformatf("%s: lane %0d write latency %0d implausible", what, lane, u_model.write_latency[lane]));
+        if (verbose) begin
+          $display("%s: lane %0d gap %0d, offset %0d, PHY to write %0d cycles", what, lane, gap[8:0],
+                   u_tx.skew_bits[lane] % 40, u_model.write_latency[lane]);
+        end
+      end
+    end
+  endtask
+
+  // Full start-up with every setting of a run. The RBD is a first guess, since the latency from the PHY to
+  // the buffer is the design's own: when the gaps are refused, the measured gap of lane 0 sets a new RBD.
+  task automatic startup(input int f, input int k, input logic [3:0] scramble, input int rbd, input int threshold,
+                         input string what);
+    configure_links(f, k, scramble, threshold);
+    configure_top(rbd);
+    bring_up(rbd, what);
+  endtask
+
+  task automatic bring_up(input int rbd, input string what);
+    int waited;
+    enable_top();
+    waited = 0;
+    while (!all_released() && waited < 12 * u_model.words + 300) begin
+      next_cycle();
+      waited++;
+    end
+    if (!all_released()) begin
+      logic [15:0] gap;
+      logic [15:0] flags;
+      int first;
+      longint counts[LANES];
+      reg_read(NODE_TOP, TOP_GAP_ERROR, flags);
+      first = 0;
+      while (!u_model.lane_mask[first]) begin
+        first++;
+      end
+      reg_read(NODE_TOP, TOP_GAP + 8'(first), gap);
+      check(flags[7:0] != 8'h00, $sformatf("%s: no release and no gap error", what));
+      $display("%s: RBD %0d gave gap %0d, moved to the middle of the multiframe", what, rbd, gap[8:0]);
+      rbd = ((rbd + u_model.words / 2 - int'(gap[8:0])) % u_model.words + u_model.words) % u_model.words;
+      reg_write(NODE_TOP, TOP_GAP_ERROR, 16'h00FF, 16'h0000);
+      u_model.release_delay = rbd;
+      reg_write(NODE_TOP, TOP_RBD, 16'(rbd), 16'(rbd));
+    end
+    await_release(40 * u_model.words + 400, what);
+    learn_gaps(what);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // runs
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("run %s", test_name);
+    @(cycle_done);
+    wait_cycles(2);
+    apply_reset(4);
+    wait_cycles(3);
+    case (test_name)
+      "workload": run_workload();
+      "error_markers": run_error_markers();
+      "error_bursts": run_error_bursts();
+      "ilas_fail": run_ilas_fail();
+      "layouts": run_layouts();
+      "resets": run_resets();
+      "framing": run_framing();
+      "offsets": run_offsets();
+      "skew_gap": run_skew_gap();
+      "partial_resync": run_partial_resync();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+  // -------------------------------------------------------------------------
+  // expectations around resyncs and restarts
+
+  function automatic void expect_restart();
+    startup_mode = 1'b1;
+    fall_allowed = 4'hF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      leave_allowed[lane] = 1'b1;
+      wait_group[lane] = WAIT_STARTUP;
+      lane_reference[lane] = -1;
+    end
+  endfunction
+
+  function automatic void expect_resync(input int link);
+    fall_allowed[link] = 1'b1;
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      leave_allowed[lane] = 1'b1;
+      wait_group[lane] = link + 1;
+    end
+  endfunction
+
+  function automatic void settle();
+    fall_allowed = 4'h0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      leave_allowed[lane] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [3:0] enabled_links();
+    logic [3:0] links;
+    for (int n = 0; n < 4; n++) begin
+      links[n] = link_enabled(n);
+    end
+    return links;
+  endfunction
+
+  // Note the transmitters' ILAS count at a trigger.
+  longint trigger_cycle;
+  logic [3:0] trigger_sync;
+
+  function automatic void note_ilas(output longint counts[LANES]);
+    trigger_cycle = cycle;
+    trigger_sync = sync_seen;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counts[lane] = u_tx.ilas_count[lane];
+    end
+  endfunction
+
+  // Wait for the next ILAS on the listed links.
+  task automatic await_ilas(input logic [3:0] links, input longint counts[LANES], input int limit,
+                            output logic started);
+    int waited;
+    waited = 0;
+    started = 1'b0;
+    while (!started && waited < limit) begin
+      started = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (links[lane / 2] && u_model.lane_mask[lane] && u_tx.ilas_count[lane] <= counts[lane]) begin
+          started = 1'b0;
+        end
+      end
+      if (!started) begin
+        next_cycle();
+        waited++;
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (started && links[n] && trigger_sync[n]) begin
+        check(sync_low_since[n] >= trigger_cycle, $sformatf("SYNC~ of link %0d did not fall after the trigger", n));
+      end
+    end
+  endtask
+
+  function automatic longint write_edge_of(input int lane);
+    return arrival(lane, u_tx.ilas_start[lane] + 4 * longint'(u_model.words)) + longint'(u_model.write_latency[lane]);
+  endfunction
+
+  function automatic logic latencies_known(input logic [7:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && !(u_model.latency_known[lane] && latency_skew[lane] % 40 == u_tx.skew_bits[lane] % 40)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Start-up after a trigger: predicted release cycle, or the gap errors of a refused start-up.
+  task automatic await_startup(input longint counts[LANES], input string what, output logic released);
+    logic started;
+    longint write_edge[LANES];
+    int gaps[LANES];
+    logic [7:0] at_fault;
+    longint release_strobe;
+    logic predicted;
+    released = 1'b0;
+    await_ilas(enabled_links(), counts, 30 * u_model.words + 400, started);
+    check(started, $sformatf("%s: no ILAS after the restart", what));
+    if (!started) begin
+      return;
+    end
+    predicted = latencies_known(u_model.lane_mask);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_edge[lane] = write_edge_of(lane);
+    end
+    release_strobe = u_model.startup_release(write_edge, u_model.lane_mask, gaps, at_fault);
+    if (!predicted) begin
+      await_release(12 * u_model.words + 200, what);
+      released = all_released();
+      if (released) begin
+        learn_gaps(what);
+      end
+      return;
+    end
+    if (release_strobe >= 0) begin
+      await_release(int'(release_strobe + 7 - cycle) + 2, what);
+      released = all_released();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (u_model.lane_mask[lane] && released) begin
+          check(lane_on_cycle[lane] == release_strobe + 7,
+                $sformatf("%s: lane %0d released at output cycle %0d, model %0d", what, lane, lane_on_cycle[lane],
+                          release_strobe + 7));
+        end
+      end
+      if (released) begin
+        learn_gaps(what);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (u_model.lane_mask[lane]) begin
+            lane_reference[lane] = lane_latency[lane];
+          end
+        end
+      end
+    end else begin
+      logic [15:0] value;
+      longint check_cycle;
+      check_cycle = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (u_model.lane_mask[lane]) begin
+          longint candidate;
+          candidate = u_model.strobe_at_or_after(write_edge[lane] - 2);
+          if (check_cycle < 0 || candidate < check_cycle) begin
+            check_cycle = candidate;
+          end
+        end
+      end
+      while (cycle < check_cycle + 2 * longint'(u_model.words) + 10) begin
+        next_cycle();
+      end
+      check(!all_released() && lane_state[0] != LANE_ON, $sformatf("%s: released against the gap rule", what));
+      reg_read(NODE_TOP, TOP_GAP_ERROR, value);
+      check(value == {8'h00, at_fault}, $sformatf("%s: GAP_ERROR %04h, model %02h", what, value, at_fault));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (u_model.lane_mask[lane] && write_edge[lane] + 2 <= check_cycle + 4) begin
+          reg_expect(NODE_TOP, TOP_GAP + 8'(lane), 16'(gaps[lane]), $sformatf("%s: lane %0d GAP", what, lane));
+        end
+      end
+      reg_write(NODE_TOP, TOP_GAP_ERROR, 16'h00FF, 16'h0000);
+      $display("%s: start-up refused as predicted, GAP_ERROR %02h", what, at_fault);
+    end
+  endtask
+
+  // Rejoin of one link after a partial resync, at the predicted cycle and the start-up latency.
+  task automatic await_rejoin(input int link, input longint counts[LANES], input int move, input string what);
+    logic started;
+    longint write_edge[2];
+    longint check_cycle;
+    logic pass;
+    int gaps[2];
+    await_ilas(4'(1 << link), counts, 30 * u_model.words + 400, started);
+    check(started, $sformatf("%s: link %0d sent no ILAS", what, link));
+    if (!started) begin
+      return;
+    end
+    check_cycle = -1;
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      lane = 2 * link + i;
+      write_edge[i] = write_edge_of(lane);
+      if (u_model.lane_mask[lane]) begin
+        longint candidate;
+        candidate = u_model.strobe_at_or_after(write_edge[i] - 2);
+        if (check_cycle < 0 || candidate < check_cycle) begin
+          check_cycle = candidate;
+        end
+      end
+    end
+    pass = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      lane = 2 * link + i;
+      gaps[i] = u_model.gap_of(write_edge[i]);
+      if (u_model.lane_mask[lane]) begin
+        int reference;
+        reference = gap_reference[lane];
+        if (write_edge[i] + 2 > check_cycle + 4 || gaps[i] - reference > 1 || reference - gaps[i] > 1) begin
+          pass = 1'b0;
+        end
+        if (move == 0) begin
+          check(gaps[i] == reference, $sformatf("%s: lane %0d model gap %0d differs from its reference %0d", what, lane,
+                                                gaps[i], reference));
+        end
+      end
+    end
+    while (cycle < check_cycle + longint'(u_model.words) + 9) begin
+      next_cycle();
+    end
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      lane = 2 * link + i;
+      if (u_model.lane_mask[lane]) begin
+        if (pass) begin
+          check(lane_state[lane] == LANE_ON && lane_on_cycle[lane] == check_cycle + longint'(u_model.words) + 7,
+                $sformatf("%s: lane %0d rejoined at %0d (state %0d), model %0d", what, lane, lane_on_cycle[lane],
+                          lane_state[lane], check_cycle + longint'(u_model.words) + 7));
+          check(lane_latency[lane] == lane_reference[lane], $sformatf("%s: lane %0d latency %0d after rejoin, %0d before",
+                                                                     what, lane, lane_latency[lane], lane_reference[lane]));
+        end else begin
+          check(lane_state[lane] != LANE_ON, $sformatf("%s: lane %0d rejoined against the gap rule", what, lane));
+        end
+        reg_expect(NODE_TOP, TOP_GAP + 8'(lane), 16'(gaps[i]), $sformatf("%s: lane %0d GAP", what, lane));
+      end
+    end
+    if (!pass) begin
+      logic [15:0] value;
+      reg_read(NODE_TOP, TOP_GAP_ERROR, value);
+      check(value[2 * link +: 2] != 2'b00, $sformatf("%s: GAP_ERROR %04h after a refused rejoin", what, value));
+      $display("%s: rejoin of link %0d refused as predicted", what, link);
+    end else begin
+      $display("%s: link %0d rejoined at its start-up latency", what, link);
+    end
+  endtask
+
+  int gap_reference[LANES];
+
+  task automatic read_references();
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] value;
+      if (u_model.lane_mask[lane]) begin
+        reg_read(NODE_TOP, TOP_GAP_REF + 8'(lane), value);
+        gap_reference[lane] = int'(value[8:0]);
+      end
+    end
+  endtask
+
+  // Restart through the top's CONTROL restart bit. New line delays are applied while the links are held in
+  // soft reset, so every lane searches its comma afresh.
+  task automatic restart_top(input string what, output logic released);
+    longint counts[LANES];
+    logic [15:0] control;
+    logic relock;
+    control = {4'h0, u_model.lane_mask, 4'b0001};
+    relock = next_skew_valid;
+    expect_restart();
+    note_ilas(counts);
+    if (relock) begin
+      for (int n = 0; n < 4; n++) begin
+        reg_write(n + 1, LINK_CONTROL, link_control(n) | 16'h0001, link_control(n) | 16'h0001);
+      end
+    end
+    reg_write(NODE_TOP, TOP_CONTROL, control | 16'h0002, control);
+    if (relock) begin
+      apply_new_skews();
+      for (int n = 0; n < 4; n++) begin
+        reg_write(n + 1, LINK_CONTROL, link_control(n), link_control(n));
+      end
+    end
+    await_startup(counts, what, released);
+    settle();
+  endtask
+
+  // Relock of one link at new line delays, through its soft reset
+  task automatic relock_link(input int link, input int skew_a, input int skew_b, input int move, input string what);
+    longint counts[LANES];
+    expect_resync(link);
+    note_ilas(counts);
+    reg_write(link + 1, LINK_CONTROL, link_control(link) | 16'h0001, link_control(link) | 16'h0001);
+    u_tx.skew_bits[2 * link] = skew_a;
+    u_tx.skew_bits[2 * link + 1] = skew_b;
+    reg_write(link + 1, LINK_CONTROL, link_control(link), link_control(link));
+    await_rejoin(link, counts, move, what);
+  endtask
+
+  int next_skew[LANES];
+  logic next_skew_valid;
+
+  function automatic void apply_new_skews();
+    if (next_skew_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        u_tx.skew_bits[lane] = next_skew[lane];
+      end
+      next_skew_valid = 1'b0;
+    end
+  endfunction
+
+  // Link registers after a soft reset or while it lasts
+  task automatic expect_link_cleared(input int link, input string what);
+    for (int half = 0; half < 2; half++) begin
+      reg_expect(link + 1, LINK_STATUS_A + 8'(half), 16'h0000, $sformatf("%s: STATUS", what));
+      for (int r = 0; r < 6; r++) begin
+        reg_expect(link + 1, (half != 0 ? LINK_COUNTERS_B : LINK_COUNTERS_A) + 8'(r), 16'h0000,
+                   $sformatf("%s: counter", what));
+      end
+      for (int r = 0; r < 7; r++) begin
+        reg_expect(link + 1, (half != 0 ? LINK_CAPTURE_B : LINK_CAPTURE_A) + 8'(r), 16'h0000,
+                   $sformatf("%s: ILAS capture", what));
+      end
+    end
+  endtask
+
+  // status of a released lane: cgs, ILAS passed, data phase, ready, released
+  task automatic expect_lane_status(input int lane, input logic [15:0] sticky, input string what);
+    reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h001F | sticky, $sformatf("%s: lane %0d STATUS", what, lane));
+  endtask
+
+  function automatic logic [15:0] link_control(input int link);
+    return {12'h0, run_scramble[link], u_model.lane_mask[2 * link + 1], u_model.lane_mask[2 * link], 1'b0};
+  endfunction
+
+  // Soft reset of one link: the registers read cleared while it lasts, and the link rejoins.
+  task automatic soft_reset(input int link, input int hold, input string what);
+    longint counts[LANES];
+    logic [15:0] value;
+    expect_resync(link);
+    note_ilas(counts);
+    reg_write(link + 1, LINK_CONTROL, link_control(link) | 16'h0001, link_control(link) | 16'h0001);
+    if (hold > 0) begin
+      expect_link_cleared(link, what);
+    end
+    reg_write(link + 1, LINK_CONTROL, link_control(link), link_control(link));
+    await_rejoin(link, counts, 0, what);
+    reg_expect(link + 1, LINK_FRAMING, {3'b000, 5'(run_k - 1), 8'(run_f - 1)}, $sformatf("%s: FRAMING kept", what));
+    settle();
+  endtask
+
+  // reset values of every register of both levels
+  task automatic check_reset_values(input logic full);
+    reg_expect(NODE_TOP, TOP_CONTROL, 16'h0FF0, "top CONTROL");
+    reg_expect(NODE_TOP, TOP_FRAMING, 16'h1F01, "top FRAMING");
+    reg_expect(NODE_TOP, TOP_RBD, 16'h0000, "top RBD");
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h0000, "top STATUS");
+    reg_expect(NODE_TOP, TOP_GAP_ERROR, 16'h0000, "top GAP_ERROR");
+    reg_expect(NODE_TOP, TOP_DROPPED, 16'h0000, "top DROPPED");
+    for (int j = 0; j < 32; j++) begin
+      if (full || j < 2 || j == 31) begin
+        reg_expect(NODE_TOP, TOP_MAP + 8'(j), 16'(j % u_model.SOURCES), "top MAP");
+      end
+    end
+    if (full) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_expect(NODE_TOP, TOP_GAP + 8'(lane), 16'h0000, "top GAP");
+        reg_expect(NODE_TOP, TOP_GAP_REF + 8'(lane), 16'h0000, "top GAP_REF");
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (full || n == 0) begin
+        reg_expect(n + 1, LINK_CONTROL, 16'h0006, "link CONTROL");
+        reg_expect(n + 1, LINK_FRAMING, 16'h1F01, "link FRAMING");
+        reg_expect(n + 1, LINK_THRESHOLD, 16'h0000, "link THRESHOLD");
+        reg_expect(n + 1, LINK_LANE_ID, 16'h0100, "link LANE_ID");
+        for (int r = 0; r < 7; r++) begin
+          reg_expect(n + 1, LINK_ILAS_EXPECT + 8'(r), 16'h0000, "link ILAS_EXPECT");
+        end
+        reg_expect(n + 1, LINK_STATUS_A, 16'h0000, "link STATUS_A");
+        reg_expect(n + 1, LINK_STATUS_A + 8'h01, 16'h0000, "link STATUS_B");
+        reg_expect(n + 1, LINK_ALIGN, 16'h0000, "link ALIGN");
+        for (int r = 0; r < 6; r++) begin
+          reg_expect(n + 1, LINK_COUNTERS_A + 8'(r), 16'h0000, "link counter");
+          reg_expect(n + 1, LINK_COUNTERS_B + 8'(r), 16'h0000, "link counter");
+        end
+        for (int r = 0; r < 7; r++) begin
+          reg_expect(n + 1, LINK_CAPTURE_A + 8'(r), 16'h0000, "link ILAS_CAPTURE_A");
+          reg_expect(n + 1, LINK_CAPTURE_B + 8'(r), 16'h0000, "link ILAS_CAPTURE_B");
+        end
+      end
+    end
+    $display("register reset values checked");
+  endtask
+
+  task automatic run_workload();
+    cycle_limit = 6000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.skew_bits[lane] = 3 + 11 * lane;
+    end
+    u_tx.phase_offset = 3;
+    u_tx.quiet = 1'b1;
+    check_reset_values(1'b0);
+    u_tx.quiet = 1'b0;
+    startup(2, 32, 4'hF, 9, 0, "workload");
+    measure = 1'b1;
+    wait_cycles(3000);
+    measure = 1'b0;
+    $display("FIGURE sample_bits_per_cycle %0d", measure_cycles > 0 ? measure_bits / measure_cycles : 0);
+    check(measure_bits == 256 * measure_cycles, "workload: not every output cycle carried 256 checked bits");
+  endtask
+
+  // random line delays: a few words and any bit offset
+  function automatic void random_skews(input int words_max);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.skew_bits[lane] = int'($urandom % 40) + 40 * int'($urandom % (words_max + 1));
+    end
+  endfunction
+
+  task automatic check_align(input string what);
+    for (int n = 0; n < 4; n++) begin
+      logic [15:0] expected;
+      expected = {2'b00, 6'(u_tx.skew_bits[2 * n + 1] % 40), 2'b00, 6'(u_tx.skew_bits[2 * n] % 40)};
+      reg_expect(n + 1, LINK_ALIGN, expected, $sformatf("%s: ALIGN", what));
+    end
+  endtask
+
+  // DR1: every bit offset, so /R/ arrives in every symbol slot of the PHY word
+  task automatic run_offsets();
+    logic released;
+    cycle_limit = 9000;
+    u_tx.phase_offset = int'($urandom % 16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.skew_bits[lane] = 5 * lane + 40 * (lane % 3);
+    end
+    startup(2, 32, 4'b0101, int'($urandom % 4) + 6, 0, "offsets round 0");
+    check_align("offsets round 0");
+    wait_cycles(64);
+    for (int round = 1; round < 5; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        next_skew[lane] = (5 * lane + round) % 40 + 40 * ((lane + round) % 3);
+      end
+      next_skew_valid = 1'b1;
+      restart_top($sformatf("offsets round %0d", round), released);
+      check_align($sformatf("offsets round %0d", round));
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_lane_status(lane, 16'h0000, "offsets");
+      end
+      wait_cycles(64);
+    end
+    $display("offsets: all 40 bit offsets released with equal latency");
+  endtask
+
+  // DR2 and C3: gaps at and beyond the start-up limits, lane skew near a multiframe
+  int calibration_rbd;
+  int calibration_gap;
+
+  // RBD that gives a gap to a lane that is some words later than the calibration lanes
+  function automatic int rbd_for_gap(input int gap, input int later);
+    int words;
+    words = u_model.words;
+    return ((calibration_rbd + gap + later - calibration_gap) % words + words) % words;
+  endfunction
+
+  task automatic try_rbd(input int rbd, input logic expected, input string what);
+    logic released;
+    longint counts[LANES];
+    expect_restart();
+    note_ilas(counts);
+    u_model.release_delay = rbd;
+    reg_write(NODE_TOP, TOP_RBD, 16'(rbd), 16'(rbd));
+    reg_write(NODE_TOP, TOP_GAP_ERROR, 16'h00FF, 16'h0000);
+    apply_new_skews();
+    await_startup(counts, what, released);
+    check(released == expected, $sformatf("%s: released %b, expected %b", what, released, expected));
+    if (released) begin
+      wait_cycles(3 * u_model.words);
+    end
+    settle();
+  endtask
+
+  task automatic run_skew_gap();
+    int words;
+    cycle_limit = 9000;
+    u_tx.phase_offset = int'($urandom % 16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.skew_bits[lane] = 17;
+    end
+    calibration_rbd = int'($urandom % 16);
+    startup(2, 32, 4'b0000, calibration_rbd, 0, "skew_gap calibration");
+    calibration_rbd = u_model.release_delay;
+    words = u_model.words;
+    calibration_gap = gap_reference[0];
+
+    // lane 7 late by P-4 words: gaps 2 and P-2 release, one word either side does not
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_skew[lane] = 17;
+    end
+    next_skew[7] = 17 + 40 * (words - 4);
+    next_skew_valid = 1'b1;
+    try_rbd(rbd_for_gap(1, words - 4), 1'b0, "skew_gap lane 7 at gap 1, others P-3");
+    try_rbd(rbd_for_gap(3, words - 4), 1'b0, "skew_gap lane 7 at gap 3, others P-1");
+    try_rbd(rbd_for_gap(2, words - 4), 1'b1, "skew_gap lane 7 at gap 2, others P-2");
+    check(gap_reference[7] == 2 && gap_reference[0] == words - 2, "skew_gap: reference gaps not 2 and P-2");
+
+    // equal lanes: gaps P, P-1 and 1 refused, P-2 accepted
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_skew[lane] = 17;
+    end
+    next_skew_valid = 1'b1;
+    try_rbd(rbd_for_gap(words, 0), 1'b0, "skew_gap gap P");
+    try_rbd(rbd_for_gap(words - 1, 0), 1'b0, "skew_gap gap P-1");
+    try_rbd(rbd_for_gap(1, 0), 1'b0, "skew_gap gap 1");
+    try_rbd(rbd_for_gap(words - 2, 0), 1'b1, "skew_gap gap P-2");
+
+    // lane 3 late by P-1 words: no RBD releases
+    next_skew[3] = 17 + 40 * (words - 1);
+    next_skew_valid = 1'b1;
+    try_rbd(rbd_for_gap(2, words - 1), 1'b0, "skew_gap lane 3 late by P-1 words");
+    $display("skew_gap: gap limits and lane skew near a multiframe checked");
+  endtask
+
+  // C2 and C4: partial resyncs while the other links keep releasing
+  task automatic run_partial_resync();
+    longint counts[LANES];
+    cycle_limit = 9000;
+    u_tx.phase_offset = int'($urandom % 16);
+    random_skews(3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_tx.skew_bits[lane] % 40 == 0 || u_tx.skew_bits[lane] % 40 > 30) begin
+        u_tx.skew_bits[lane] = u_tx.skew_bits[lane] - u_tx.skew_bits[lane] % 40 + 7;
+      end
+    end
+    startup(2, 32, 4'b1010, int'($urandom % 16), 0, "partial_resync");
+    wait_cycles(40);
+
+    // soft reset held, then released, on a link at different strobe phases
+    soft_reset(1, 1, "partial_resync soft reset link 1");
+    wait_cycles(int'($urandom % 16));
+    soft_reset(2, 0, "partial_resync short soft reset link 2");
+    wait_cycles(int'($urandom % 16));
+    soft_reset(0, 0, "partial_resync short soft reset link 0");
+
+    // transmitter restart on link 3
+    expect_resync(3);
+    note_ilas(counts);
+    u_tx.restart(6, 8);
+    u_tx.restart(7, 8);
+    await_rejoin(3, counts, 0, "partial_resync transmitter restart link 3");
+    settle();
+
+    // relock at another bit offset with the word boundary one word later: gap one smaller, same latency
+    relock_link(2, u_tx.skew_bits[4] + 40 + 20 - 2 * (u_tx.skew_bits[4] % 40 / 20) * 20,
+                u_tx.skew_bits[5] + 40 + 1, -1, "partial_resync relock one word later");
+    settle();
+    check_align("partial_resync after relock");
+
+    // two words later: refused and flagged, then back and accepted
+    relock_link(1, u_tx.skew_bits[2] + 80, u_tx.skew_bits[3] + 80, -2, "partial_resync two words later");
+    relock_link(1, u_tx.skew_bits[2] - 80, u_tx.skew_bits[3] - 80, 0, "partial_resync moved back");
+    reg_write(NODE_TOP, TOP_GAP_ERROR, 16'h00FF, 16'h0000);
+    settle();
+    wait_cycles(32);
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h00F5, "partial_resync: top STATUS");
+    $display("partial_resync: every link rejoined at its start-up latency");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // framing changes and error injection
+
+  // New framing: the release controller is disabled, the links and the top reframed, SYSREF re-armed.
+  task automatic reframe(input int f, input int k, input logic [3:0] scramble, input int threshold, input string what);
+    logic [15:0] control;
+    control = {4'h0, u_model.lane_mask, 4'b0000};
+    expect_restart();
+    top_enabled = 1'b0;
+    reg_write(NODE_TOP, TOP_CONTROL, control, control);
+    sysref_next = -1;
+    if (f * k / 4 < 12) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        u_tx.skew_bits[lane] = u_tx.skew_bits[lane] % 40;
+      end
+    end
+    wait_cycles(leave_window + 8);
+    configure_links(f, k, scramble, threshold);
+    reg_write(NODE_TOP, TOP_FRAMING, {3'b000, 5'(k - 1), 8'(f - 1)}, {3'b000, 5'(k - 1), 8'(f - 1)});
+    reg_write(NODE_TOP, TOP_CONTROL, control | 16'h0004, control);
+    u_model.lmfc_known = 1'b0;
+    start_sysref();
+    wait_cycles(6);
+    u_model.release_delay = int'($urandom % u_model.words);
+    reg_write(NODE_TOP, TOP_RBD, 16'(u_model.release_delay), 16'(u_model.release_delay));
+    bring_up(u_model.release_delay, what);
+    settle();
+  endtask
+
+  // word position of the transmitter's multiframe in a future cycle
+  function automatic int tx_word_position(input longint at);
+    return u_tx.tx_position(at - u_model.lmfc_base, u_tx.multiframe_words(0));
+  endfunction
+
+  function automatic logic octet_is_frame_end(input longint at, input int slot);
+    int position;
+    position = tx_word_position(at) * 4 + slot;
+    return ((position + 1) % u_model.frame_octets) == 0;
+  endfunction
+
+  function automatic logic octet_is_multiframe_end(input longint at, input int slot);
+    return tx_word_position(at) == u_model.words - 1 && slot == 3;
+  endfunction
+
+  // One error of a kind at a legal place: 0 disparity, 1 not in table, 2 unexpected control character
+  function automatic void inject_error(input int lane, input longint at, input int slot, input int kind);
+    case (kind)
+      COUNT_DISPARITY: u_tx.inject(at, lane, slot, SYM_DISPARITY, disparity_octet(int'($urandom % 52)));
+      COUNT_NOT_IN_TABLE: u_tx.inject(at, lane, slot, SYM_NOT_IN_TABLE, 8'h00);
+      default: begin
+        logic [7:0] value;
+        case ($urandom % 5)
+          0: value = OCTET_K;
+          1: value = OCTET_R;
+          2: value = OCTET_Q;
+          3: value = octet_is_frame_end(at, slot) ? OCTET_K : OCTET_F;
+          default: value = octet_is_multiframe_end(at, slot) ? OCTET_Q : OCTET_A;
+        endcase
+        u_tx.inject(at, lane, slot, SYM_CONTROL, value);
+      end
+    endcase
+  endfunction
+
+  // Clear every counter of every lane and the model's counts.
+  task automatic clear_counters();
+    for (int r = 0; r < 6; r += 2) begin
+      reg_write(NODE_ALL, LINK_COUNTERS_A + 8'(r), 16'h0000, 16'h0000);
+      reg_write(NODE_ALL, LINK_COUNTERS_B + 8'(r), 16'h0000, 16'h0000);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        u_model.counts[lane][kind] = 0;
+      end
+      u_model.position_error[lane] = 1'b0;
+    end
+  endtask
+
+  task automatic check_counters(input logic [7:0] lanes, input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          longint value;
+          read_counter(lane / 2, lane % 2, kind, value);
+          check(value == u_model.counts[lane][kind], $sformatf("%s: lane %0d counter %0d reads %0d, model %0d", what,
+                                                               lane, kind, value, u_model.counts[lane][kind]));
+        end
+      end
+    end
+  endtask
+
+  // position error bit against the model, then cleared
+  task automatic check_position_errors(input logic [7:0] lanes, input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        logic [15:0] sticky;
+        sticky = u_model.position_error[lane] ? 16'h0200 : 16'h0000;
+        expect_lane_status(lane, sticky, what);
+        if (sticky != 16'h0) begin
+          reg_write(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h0200, 16'h001F);
+          u_model.position_error[lane] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // DR7: error markers through replacement undo and descrambling
+  task automatic run_error_markers();
+    cycle_limit = 9000;
+    u_tx.phase_offset = int'($urandom % 16);
+    random_skews(2);
+    u_tx.replace_percent = 40;
+    startup(2, 32, 4'b0011, int'($urandom % 16), 0, "error_markers");
+    clear_counters();
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < 70; step++) begin
+        longint at;
+        at = cycle + 4;
+        for (int lane = 0; lane < LANES; lane++) begin
+          int slot;
+          int kind;
+          slot = (step % 3 == 0) ? 3 : int'($urandom % 4);
+          kind = int'($urandom % 3);
+          if (($urandom % 3) == 0) begin
+            inject_error(lane, at, slot, kind);
+            // a frame end with an error, copied by the next frame's replaced end
+            if (octet_is_frame_end(at, slot)) begin
+              if (slot == 1) begin
+                u_tx.inject(at, lane, 3, SYM_REPEAT, 8'h00);
+              end else begin
+                u_tx.inject(at + 1, lane, 1, SYM_REPEAT, 8'h00);
+              end
+            end
+          end
+        end
+        wait_cycles(3);
+      end
+      wait_cycles(u_model.words + 20);
+      check_counters(8'hFF, $sformatf("error_markers round %0d", round));
+      check_position_errors(8'hFF, "error_markers");
+      clear_counters();
+      // second round with the scrambling swapped between the links
+      if (round == 0) begin
+        reframe(2, 32, 4'b1100, 0, "error_markers reframed");
+        clear_counters();
+      end
+    end
+    $display("error_markers: markers of every injected error checked on smp_ctrl");
+  endtask
+
+  // DR5 and the counters: bursts to the threshold, each followed by a resync and a rejoin
+  task automatic run_error_bursts();
+    longint counts[LANES];
+    logic [15:0] value;
+    longint count;
+    int threshold;
+    cycle_limit = 9000;
+    threshold = 5;
+    u_tx.phase_offset = int'($urandom % 16);
+    random_skews(2);
+    startup(2, 32, 4'b0000, int'($urandom % 16), threshold, "error_bursts");
+    reg_write(1, LINK_THRESHOLD, 16'h0000, 16'h0000);
+    u_model.threshold[0] = 0;
+    clear_counters();
+
+    // every counted kind, four in one word
+    for (int slot = 0; slot < 4; slot++) begin
+      u_tx.inject(cycle + 5, 0, slot, SYM_NOT_IN_TABLE, 8'h00);
+    end
+    inject_error(0, cycle + 9, 0, COUNT_DISPARITY);
+    inject_error(0, cycle + 9, 2, COUNT_DISPARITY);
+    inject_error(0, cycle + 12, 1, COUNT_NOT_IN_TABLE);
+    u_tx.inject(cycle + 14, 0, 0, SYM_CONTROL, OCTET_K);
+    u_tx.inject(cycle + 16, 0, 2, SYM_CONTROL, OCTET_R);
+    u_tx.inject(cycle + 18, 0, 1, SYM_CONTROL, OCTET_Q);
+    u_tx.inject(cycle + 20, 1, 0, SYM_CONTROL, OCTET_A);
+    u_tx.inject(cycle + 21, 1, 0, SYM_CONTROL, OCTET_F);
+    wait_cycles(u_model.words + 40);
+    check_counters(8'h03, "error_bursts counters");
+    check_position_errors(8'h03, "error_bursts");
+
+    // A clear in a cycle with errors, three a cycle on lane 1. Every four symbols hold three errors, so the
+    // clear returns 3 wherever the lane's word boundary lies.
+    begin
+      logic [15:0] head;
+      longint sent;
+      longint stream_end;
+      stream_end = cycle + 83;
+      for (int i = 0; i < 80; i++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          u_tx.inject(cycle + 3 + i, 1, slot, SYM_NOT_IN_TABLE, 8'h00);
+        end
+      end
+      wait_cycles(30);
+      sent = cycle;
+      request(1, 1, LINK_COUNTERS_B + 8'(2 * COUNT_NOT_IN_TABLE), 16'h0000, head, value);
+      check(head == header(1, 1, LINK_COUNTERS_B + 8'(2 * COUNT_NOT_IN_TABLE)), "error_bursts: clear response header");
+      check(value == 16'd3, $sformatf("error_bursts: clear during errors returned %0d, expected 3", value));
+      check(response_cycle > sent, "error_bursts: clear response timing");
+      wait_cycles(80);
+      read_counter(0, 1, COUNT_NOT_IN_TABLE, count);
+      check(count >= 3 * (stream_end - response_cycle) - 2 && count <= 3 * (stream_end - sent + 24),
+            $sformatf("error_bursts: count %0d after a clear during errors sent at %0d, answered at %0d, stream end %0d",
+                      count, sent, response_cycle, stream_end));
+      $display("error_bursts: clear during errors left %0d", count);
+    end
+
+    // threshold minus one on lane 2: no resync
+    for (int i = 0; i < threshold - 1; i++) begin
+      inject_error(2, cycle + 4 + 3 * i, i % 4, i % 3);
+    end
+    wait_cycles(100);
+    check(sync_seen[1], "error_bursts: link 1 resynced below its threshold");
+
+    // the threshold error: resync and rejoin
+    expect_resync(1);
+    note_ilas(counts);
+    inject_error(2, cycle + 4, 1, COUNT_NOT_IN_TABLE);
+    await_rejoin(1, counts, 0, "error_bursts first burst");
+    settle();
+    wait_cycles(50);
+
+    // a second whole burst on lane 3: the threshold count starts again
+    expect_resync(1);
+    note_ilas(counts);
+    for (int i = 0; i < threshold; i++) begin
+      inject_error(3, cycle + 4 + i / 2, (2 * i) % 4, COUNT_DISPARITY);
+    end
+    await_rejoin(1, counts, 0, "error_bursts second burst");
+    settle();
+    wait_cycles(50);
+
+    // counters still count after the resyncs
+    clear_counters();
+    inject_error(2, cycle + 4, 0, COUNT_NOT_IN_TABLE);
+    inject_error(3, cycle + 6, 3, COUNT_DISPARITY);
+    wait_cycles(u_model.words + 40);
+    check_counters(8'h0C, "error_bursts after resyncs");
+    $display("error_bursts: two bursts resynced and rejoined, counters checked");
+  endtask
+
+  // DR4 and C1: failed ILAS checks
+  task automatic run_ilas_fail();
+    logic [15:0] value;
+    longint counts[LANES];
+    int rises;
+    cycle_limit = 12000;
+    u_tx.phase_offset = int'($urandom % 32);
+    random_skews(3);
+
+    // one failed ILAS at start-up delays the release of every link
+    u_tx.fchk_corrupt[5] = 1;
+    startup(4, 32, 4'b0110, int'($urandom % 32), 0, "ilas_fail one bad ILAS");
+    check(u_tx.ilas_count[5] >= 2 && u_tx.ilas_count[0] >= 2, "ilas_fail: start-up did not restart after a bad ILAS");
+    reg_expect(3, LINK_STATUS_A + 8'h01, 16'h011F, "ilas_fail: lane 5 STATUS after a bad ILAS");
+    reg_write(3, LINK_STATUS_A + 8'h01, 16'h0100, 16'h001F);
+    wait_cycles(50);
+
+    // swapped lane IDs on link 1: nothing is released, SYNC~ drops again
+    expect_restart();
+    u_tx.lane_id[2] = 5'd3;
+    u_tx.lane_id[3] = 5'd2;
+    rises = sync_rises[0];
+    reg_write(NODE_TOP, TOP_CONTROL, {4'h0, u_model.lane_mask, 4'b0011}, {4'h0, u_model.lane_mask, 4'b0001});
+    wait_cycles(12 * u_model.words + 200);
+    check(lane_state[0] != LANE_ON && lane_state[2] != LANE_ON, "ilas_fail: released with swapped lane IDs");
+    check(sync_rises[0] >= rises + 2, "ilas_fail: SYNC~ did not drop again after the failed ILAS");
+    reg_read(2, LINK_STATUS_A, value);
+    check(value[8], $sformatf("ilas_fail: lane 2 STATUS %04h without the ILAS error", value));
+    reg_read(2, LINK_STATUS_A + 8'h01, value);
+    check(value[8], $sformatf("ilas_fail: lane 3 STATUS %04h without the ILAS error", value));
+    reg_read(2, LINK_CAPTURE_A + 8'h01, value);
+    check(value[4:0] == 5'd3, $sformatf("ilas_fail: lane 2 captured LID %0d", value[4:0]));
+    u_tx.lane_id[2] = 5'd2;
+    u_tx.lane_id[3] = 5'd3;
+    await_release(12 * u_model.words + 300, "ilas_fail lane IDs restored");
+    reg_write(2, LINK_STATUS_A, 16'h0100, 16'h001F);
+    reg_write(2, LINK_STATUS_A + 8'h01, 16'h0100, 16'h001F);
+    settle();
+
+    // transmitter at F = 4, K = 5 on link 2 against F = 2, K = 10
+    reframe(2, 10, 4'b0000, 0, "ilas_fail reframed to P = 5");
+    expect_restart();
+    u_tx.frame_octets[2] = 4;
+    u_tx.frames[2] = 5;
+    u_tx.link_octets[2][4] = 8'd3;
+    u_tx.link_octets[2][5] = 8'h20 | 8'd4;
+    rises = sync_rises[2];
+    reg_write(NODE_TOP, TOP_CONTROL, {4'h0, u_model.lane_mask, 4'b0011}, {4'h0, u_model.lane_mask, 4'b0001});
+    wait_cycles(40 * u_model.words + 100);
+    check(lane_state[4] != LANE_ON && lane_state[0] != LANE_ON, "ilas_fail: released with a wrong F and K");
+    check(sync_rises[2] >= rises + 2, "ilas_fail: SYNC~ did not drop again after the wrong F and K");
+    reg_read(3, LINK_STATUS_A, value);
+    check(value[8], $sformatf("ilas_fail: lane 4 STATUS %04h without the ILAS error", value));
+    reg_read(3, LINK_CAPTURE_A + 8'h02, value);
+    check(value == 16'h2403, $sformatf("ilas_fail: lane 4 captured F-1 and K-1 %04h", value));
+    u_tx.frame_octets[2] = 2;
+    u_tx.frames[2] = 10;
+    u_tx.link_octets[2][4] = 8'd1;
+    u_tx.link_octets[2][5] = 8'h20 | 8'd9;
+    await_release(40 * u_model.words + 300, "ilas_fail framing restored");
+    settle();
+    wait_cycles(40);
+    $display("ilas_fail: failed ILAS checks held the release and set the sticky bits");
+  endtask
+
+  // DR6: sample layouts through the mapper, and table writes in mid-traffic
+  task automatic map_write(input int j, input logic [4:0] value);
+    map_write_pending = 1'b1;
+    map_write_index = j;
+    map_write_value = value;
+    reg_write(NODE_TOP, TOP_MAP + 8'(j), 16'(value), 16'(value));
+    check(!map_write_pending, "layouts: MAP write response not seen");
+  endtask
+
+  task automatic run_layouts();
+    cycle_limit = 9000;
+    u_tx.phase_offset = int'($urandom % 16);
+    random_skews(2);
+    startup(2, 32, 4'b1001, int'($urandom % 16), 0, "layouts");
+
+    // F = 2, each sample in one lane, least significant octet first
+    for (int j = 0; j < 32; j++) begin
+      map_write(j, 5'(j ^ 1));
+    end
+    wait_cycles(40);
+
+    // a random placement, then a table that repeats sources
+    for (int j = 0; j < 32; j++) begin
+      int other;
+      logic [4:0] swap;
+      other = int'($urandom % 32);
+      swap = u_model.map_entry[j];
+      map_write(j, u_model.map_entry[other]);
+      map_write(other, swap);
+    end
+    wait_cycles(20);
+    for (int j = 0; j < 32; j++) begin
+      map_write(j, 5'($urandom));
+    end
+    wait_cycles(40);
+
+    // F = 1, each sample across the two lanes of a link
+    reframe(1, 20, 4'b0110, 0, "layouts F = 1");
+    for (int n = 0; n < 4; n++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        map_write(8 * n + 2 * slot + 1, 5'(8 * n + slot));
+        map_write(8 * n + 2 * slot, 5'(8 * n + 4 + slot));
+      end
+    end
+    wait_cycles(100);
+    $display("layouts: same-lane, cross-lane and random placements checked");
+  endtask
+
+  // register rules, dropped requests and resets
+  task automatic expect_error_response(input int op, input int node, input logic [7:0] address, input string what);
+    logic [15:0] head;
+    logic [15:0] value;
+    request(op, node, address, 16'hBEEF, head, value);
+    check(head == (header(op, node, address) | 16'h0400) && value == 16'h0000,
+          $sformatf("%s: response %04h %04h, expected an error", what, head, value));
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] head;
+    logic [15:0] value;
+    longint rise;
+    cycle_limit = 10000;
+    u_tx.quiet = 1'b1;
+    check_reset_values(1'b1);
+
+    // writable bits, read-only registers and unmapped addresses
+    reg_write(1, LINK_THRESHOLD, 16'hFFFF, 16'h00FF);
+    reg_write(2, LINK_LANE_ID, 16'hFFFF, 16'h1F1F);
+    reg_write(3, LINK_FRAMING, 16'hFFFF, 16'h1FFF);
+    reg_write(4, LINK_ILAS_EXPECT + 8'h06, 16'hFFFF, 16'h00FF);
+    reg_write(4, LINK_ILAS_EXPECT + 8'h03, 16'hA55A, 16'hA55A);
+    reg_write(1, LINK_ALIGN, 16'hFFFF, 16'h0000);
+    reg_write(2, LINK_CAPTURE_B + 8'h03, 16'hFFFF, 16'h0000);
+    reg_write(NODE_TOP, TOP_RBD, 16'hFFFF, 16'h00FF);
+    reg_write(NODE_TOP, TOP_MAP + 8'h05, 16'hFFFF, 16'h001F);
+    reg_write(NODE_TOP, TOP_GAP + 8'h02, 16'hFFFF, 16'h0000);
+    reg_write(NODE_TOP, TOP_STATUS, 16'hFFFF, 16'h0000);
+    reg_write(NODE_ALL, 8'h0B, 16'h1234, 16'h1234);
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'h0000, 16'h0000);
+    reg_expect(2, LINK_THRESHOLD, 16'h0000, "resets: THRESHOLD after a broadcast");
+    expect_error_response(0, 1, 8'h0B, "resets: link read of 0x0B");
+    expect_error_response(0, 2, 8'h13, "resets: link read of 0x13");
+    expect_error_response(0, 3, 8'h26, "resets: link read of 0x26");
+    expect_error_response(0, 4, 8'h37, "resets: link read of 0x37");
+    expect_error_response(1, 1, 8'h3F, "resets: link write of 0x3F");
+    expect_error_response(0, 2, 8'h40, "resets: link read of 0x40");
+    expect_error_response(1, 3, 8'hFF, "resets: link write of 0xFF");
+    expect_error_response(0, NODE_TOP, 8'h06, "resets: top read of 0x06");
+    expect_error_response(1, NODE_TOP, 8'h07, "resets: top write of 0x07");
+    expect_error_response(0, NODE_TOP, 8'h18, "resets: top read of 0x18");
+    expect_error_response(0, NODE_TOP, 8'h40, "resets: top read of 0x40");
+    expect_error_response(2, NODE_TOP, 8'h00, "resets: op 2");
+    expect_error_response(3, 1, 8'h00, "resets: op 3");
+    expect_error_response(0, 5, 8'h00, "resets: node 5");
+    expect_error_response(1, 6, 8'h00, "resets: node 6");
+    expect_error_response(0, NODE_ALL, 8'h00, "resets: broadcast read");
+    reg_expect(4, LINK_ILAS_EXPECT + 8'h03, 16'hA55A, "resets: ILAS_EXPECT after the error responses");
+
+    // a request while one is pending is dropped, both words
+    next_cycle();
+    send_request(header(0, 3, LINK_FRAMING), 16'h0000, 0);
+    send_request(header(1, 4, LINK_THRESHOLD), 16'h0055, 1);
+    await_response(head, value);
+    check(head == header(0, 3, LINK_FRAMING) && value == 16'h1FFF, $sformatf("resets: pending request answered %04h %04h",
+                                                                          head, value));
+    wait_cycles(40);
+    check(response_words.size() == 0, "resets: a dropped request was answered");
+    reg_expect(4, LINK_THRESHOLD, 16'h0000, "resets: THRESHOLD after a dropped write");
+
+    // a first word in the cycle of the last response word is dropped, one cycle later is taken
+    next_cycle();
+    send_request(header(0, NODE_TOP, TOP_RBD), 16'h0000, 0);
+    await_response(head, value);
+    send_request(header(1, NODE_TOP, TOP_RBD), 16'h0003, 0);
+    wait_cycles(30);
+    check(response_words.size() == 0, "resets: a request in the cycle of the last response word was answered");
+    reg_expect(NODE_TOP, TOP_RBD, 16'h00FF, "resets: RBD after a dropped write");
+    next_cycle();
+    send_request(header(0, NODE_TOP, TOP_RBD), 16'h0000, 0);
+    await_response(head, value);
+    next_cycle();
+    send_request(header(1, NODE_TOP, TOP_RBD), 16'h0004, 0);
+    await_response(head, value);
+    check(head == header(1, NODE_TOP, TOP_RBD) && value == 16'h0004, "resets: a request one cycle after a response");
+    reg_expect(NODE_TOP, TOP_DROPPED, 16'h0002, "resets: DROPPED");
+    reg_write(NODE_TOP, TOP_DROPPED, 16'h0000, 16'h0000);
+
+    // reset values again after a minimum reset, with the line still quiet
+    apply_reset(2);
+    check_reset_values(1'b0);
+    u_tx.quiet = 1'b0;
+
+    // traffic, then rst_n alone in mid-traffic, with a request in the first cycle it can be taken
+    startup(2, 32, 4'b0101, int'($urandom % 16), 0, "resets first start-up");
+    wait_cycles(int'($urandom % 16) + 20);
+    apply_reset(2);
+    wait_cycles(2);
+    cfg_in_valid = 1'b1;
+    cfg_in_data = header(0, NODE_TOP, TOP_CONTROL);
+    next_cycle();
+    send_request(header(0, NODE_TOP, TOP_FRAMING), 16'h0000, 0);
+    await_response(head, value);
+    check(head == header(0, NODE_TOP, TOP_FRAMING) && value == 16'h1F01,
+          $sformatf("resets: request in the first cycle after reset answered %04h %04h", head, value));
+    reg_expect(NODE_TOP, TOP_DROPPED, 16'h0000, "resets: DROPPED after words during reset");
+    reg_expect(NODE_TOP, TOP_CONTROL, 16'h0FF0, "resets: top CONTROL after reset in mid-traffic");
+    reg_expect(2, LINK_CONTROL, 16'h0006, "resets: link CONTROL after reset in mid-traffic");
+
+    // traffic again, a link soft reset alone, then one that rst_n ends
+    startup(2, 32, 4'b1010, int'($urandom % 16), 0, "resets second start-up");
+    soft_reset(3, 0, "resets soft reset link 3");
+    wait_cycles(int'($urandom % 16) + 10);
+    expect_resync(2);
+    reg_write(3, LINK_CONTROL, link_control(2) | 16'h0001, link_control(2) | 16'h0001);
+    wait_cycles(5);
+    apply_reset(2);
+    wait_cycles(2);
+    send_request(header(0, 3, LINK_CONTROL), 16'h0000, 0);
+    await_response(head, value);
+    check(head == header(0, 3, LINK_CONTROL) && value == 16'h0006,
+          $sformatf("resets: link CONTROL after rst_n during a soft reset %04h %04h", head, value));
+    startup(2, 32, 4'b0000, int'($urandom % 16), 0, "resets third start-up");
+    wait_cycles(40);
+    $display("resets: register rules, dropped requests, rst_n and soft resets checked");
+  endtask
+
+  // framing corners and others of the supported table
+  task automatic run_framing();
+    cycle_limit = 16000;
+    u_tx.phase_offset = int'($urandom % 5);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.skew_bits[lane] = int'($urandom % 40);
+    end
+    u_tx.repeat_f = 1'b1;
+    startup(1, 20, 4'b0011, int'($urandom % 5), 0, "framing F = 1, K = 20");
+    wait_cycles(150);
+    u_tx.repeat_f = 1'b0;
+    reframe(4, 8, 4'b1100, 0, "framing F = 4, K = 8");
+    wait_cycles(100);
+    reframe(8, 3, 4'b0101, 0, "framing F = 8, K = 3");
+    wait_cycles(100);
+    reframe(32, 1, 4'b0000, 0, "framing F = 32, K = 1");
+    wait_cycles(100);
+    random_skews(6);
+    reframe(256, 4, 4'b1001, 0, "framing F = 256, K = 4");
+    wait_cycles(600);
+    $display("framing: corners released and checked");
+  endtask
+
 endmodule
