@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it step by step and reported only faults
 that they could show with a failing case (DR1 to DR11). The later cases (C1 to C5) came from a second
-reading of the plan as it stood after those fixes. Every fix below is part of the specification.
+reading of the plan as it stood after those fixes, and M1 to M3 from the protocol models of the link
+bring-up, whose notes are in ``model/findings.rst``. Every fix below is part of the specification and the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ reading of the plan as it stood after those fixes. Every fix below is part of th
      - high
      - Put the ``test_mode`` bypass after the last retiming register and hold the soft resets off in
        ``test_mode``.
-     - scan shift simulation
+     - scan shift check
    * - DR4
      - With two lanes swapped on the board, or a transmitter at F = 4, K = 5 against a receiver at F = 2,
        K = 10, the ILAS check flags the fault but the lanes are still released as good data.
@@ -71,27 +73,27 @@ reading of the plan as it stood after those fixes. Every fix below is part of th
      - medium
      - Offset each top tap by the partition insertion less its own cluster's insertion, and report every
        flop's arrival.
-     - tree script report
+     - clock tree check
    * - DR9
      - A partition of 1,300 by 950 um needs 22.3 um² per cell at 52% utilization, well above what the
        kit's cells average, so the outline can't reach its utilization.
      - low
-     - Keep the 1,300 um width that the SRAM row needs and take the height from synthesis (about 800 um).
-     - placed partition utilization script
+     - Keep the 1,300 um width that the SRAM row needs and take the height from synthesis (893.76 um).
+     - utilization check
    * - DR10
      - The SRAM hold figure came from the address. DIN needs about 1.0 ns and the address 1.16 to 1.38 ns
        at high clock slew, more than one delay cell gives.
      - low
      - Plan two delay cells per write-port and address pin (about 2% of the cell area) and keep the SRAM
        clock slew low.
-     - hold-buffer share script
+     - hold-buffer share check
    * - DR11
      - Partition taps branch at the root, so a ring hop loses 5% of both insertions on hold, 300 ps at
        3.0 ns, where only one side had been counted. Two insertion figures were also in use.
      - low
      - One insertion figure (3.0 ns) and a hold budget of 10% of the uncommon insertion plus tap skew plus
        uncertainty, about 0.5 ns.
-     - flat timing
+     - flat timing check
    * - C1
      - At P = 32 one link fails its ILAS at start-up. While it re-initializes the other lanes' gaps keep
        growing, so no start-up check ever passes and no link is released.
@@ -117,11 +119,36 @@ reading of the plan as it stood after those fixes. Every fix below is part of th
        timing does not check.
      - medium
      - Apply the soft reset synchronously at the D inputs, with the affected clock gates held open.
-     - resets
+     - resets, partial_resync
    * - C5
      - At F = 1, K = 20 (P = 5) the round trip from ``stat_ready`` to ``rel_enable`` is longer than the
        multiframe, so the release can't be decided in time.
      - medium
      - The top measures each lane's gap from the time it captures ``stat_ready`` and the LMFC, and releases
        on a later strobe that all lanes share.
-     - framing
+     - framing, ilas_fail
+   * - M1
+     - A restart written a few cycles before the lanes write word 0 finds word 0 already sent. At P = 5
+       and RBD = 3, SYNC~ is low for its minimum of 6 cycles and rises again, the cancelled word 0 is
+       written after the rise and captured with a gap of 5, and the start-up is refused on healthy links.
+       With other skews it is accepted on cancelled data.
+     - high
+     - Count a capture only on a ``stat_ready`` rise at least 4P cycles after the link's SYNC~ rose, with
+       the SYNC~ round trip at most 4P + L - 3 cycles (integration notes), and treat a falling
+       ``stat_ready`` of a captured or released lane as a sync request.
+     - release model, offsets
+   * - M2
+     - A transmitter that restarts on its own sends four /K/, and its lane drops ``stat_ready`` without
+       ``stat_sync_req``, so the link keeps ``rel_enable``. At P = 5 and RBD = 1 the lane relocks two words
+       later and is released again at a gap of 1 against a reference of 3, with no gap error.
+     - high
+     - A falling ``stat_ready`` of a captured or released lane counts as a sync request from its link, so
+       the link loses ``rel_enable`` and rejoins through the gap check.
+     - message model, release model, partial_resync
+   * - M3
+     - Between an accepted start-up decision and the strobe that releases it, a lane is neither released
+       nor waiting for a capture, so a falling ``stat_ready`` rule that looks only at released lanes misses
+       a fall in that window.
+     - medium
+     - Keep each lane's capture bit until its link's SYNC~ falls, so the rule covers the window.
+     - message model

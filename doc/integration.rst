@@ -3,7 +3,8 @@ Antioquia-JRX integration
 =========================
 
 Antioquia-JRX is delivered to chip integration as one hard block, ``jrx``, an L-shaped outline notched at
-the north-east for the clock-conditioning block. It contains the four hardened ``jrx_link`` partitions and
+the north-east for the clock-conditioning block. Its bounding box is 4,274.4 by 2,680.6 um, each leg is
+1,073.76 um wide, and the L holds 6.315 mm². It contains the four hardened ``jrx_link`` partitions and
 the top logic. These notes give what the chip must provide around it.
 
 
@@ -59,12 +60,22 @@ SYNC~ round trip
 ================
 
 The release controller ignores a lane's ready signal for 4P cycles after its link's SYNC~ rises, so that
-data which a restart has cancelled is never taken as a new bring-up. This needs the round trip from a
+data which a restart has cancelled is never taken as a new bring-up. This needs the round trip D from a
 SYNC~ edge at the ``sync_n`` pin, through the pad, the board, the transmitter's response, its serializer,
-the channel and the PHY's deserializer, to the write of the lane's buffer to be shorter than 4P cycles.
-Inside the block a word takes 12 cycles from the ``phy_lane*`` pins to its buffer write, which leaves 4P -
-12 cycles for the rest. That is 8 cycles (58 ns) at the shortest multiframe (P = 5) and 52 cycles at the
-reset framing (P = 16). The chip must meet it for every framing it uses.
+the channel and the PHY's deserializer, to the write of the lane's buffer, to meet
+
+    D <= 4P + L - 3 cycles,
+
+where L = ceil((5F + 9)/4) + 1 is the minimum SYNC~ low time. D is counted from the edge that turns the
+pin low to the edge that writes the first word that the transmitter sent after it saw SYNC~ low. A word 0
+sent before that comes within one round trip of the fall, and SYNC~ cannot rise again before L cycles have
+passed, so it lands inside the blanking. The 3 cycles are the block's own registers around the blanking.
+
+Inside the block a word takes 12 cycles from the ``phy_lane*`` pins to its buffer write, and the rest is
+the chip's. At F = 1, K = 20 (P = 5, L = 5), D may be 20 + 5 - 3 = 22 cycles (160 ns), which leaves
+10 cycles (72.7 ns) from the ``sync_n`` pin to the ``phy_lane*`` pins. That is the tightest supported
+framing. At the reset framing, F = 2, K = 32 (P = 16, L = 6), the chip has 64 + 6 - 3 - 12 = 55 cycles.
+The chip must meet the bound for every framing it uses.
 
 
 Clock tree taps

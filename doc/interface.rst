@@ -30,7 +30,7 @@ Every input is driven by sg13g2_buf_4 and every output loads 10 fF, except ``syn
    * - ``rst_n``
      - in
      - 1
-     - asynchronous
+     - asynchronous, at most 7.272 ns
      - reset, active low, asserted asynchronously and released through the top's synchronizer
    * - ``phy_lane0`` to ``phy_lane7``
      - in
@@ -76,7 +76,8 @@ Every input is driven by sg13g2_buf_4 and every output loads 10 fF, except ``syn
      - out
      - 1
      - output 3.6 ns
-     - at least one lane released, for the data of the same cycle
+     - OR of the eight lanes' ``lane_valid``, delayed with the data, so high when ``smp_data`` holds a
+       released word of at least one lane
    * - ``sync_n``
      - out
      - 4
@@ -95,12 +96,12 @@ Every input is driven by sg13g2_buf_4 and every output loads 10 fF, except ``syn
    * - ``scan_in``
      - in
      - 20
-     - input 16 ns in ``shift``
+     - input 16 ns in ``shift``, not timed in ``func``
      - chain inputs, bits [4N+3:4N] to ``u_linkN``, bits [19:16] the top's own
    * - ``scan_out``
      - out
      - 20
-     - output 16 ns in ``shift``
+     - output 16 ns in ``shift``, not timed in ``func``
      - chain outputs, same order
 
 The samples, control bits and valid flag leave from the ``smp_*`` output registers 7 edges after the
@@ -192,13 +193,15 @@ no strap inputs.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4
-     - 10 ns in ``shift``
+     - 4.0 ns, 10 ns in ``shift``
      - the partition's four chains
 
-Every path that crosses between the levels needs about 0.5 ns of minimum delay for hold, as derived in the
-specification. Every partition output leaves at least 0.5 ns after the mean clock arrival (a minimum output
-delay of -0.5 ns), and the inputs are checked with a minimum input delay of 0, so the top supplies the
-margin on the paths into a partition.
+Every path that crosses between the levels needs 0.5 ns of minimum delay for hold, as derived in the
+specification. Every partition output except ``scan_out`` in ``func`` has a minimum output delay of
+-0.5 ns, so it changes no earlier than 0.5 ns after the mean clock arrival, and every input is checked with
+a minimum input delay of 0, so the top supplies the margin on its paths into a partition. In ``shift``
+every partition input and output has a budget of 10 ns, and ``scan_out`` carries the -0.5 ns too. The top's
+minimum delays are 0, and ``rst_n`` has no hold check.
 
 Release timing at the partition
 -------------------------------

@@ -494,9 +494,24 @@ so a genuine word 0 can never come earlier. What the blanking removes is data th
 already cancelled but that was on its way from the transmitter. For example, at P = 5 with RBD = 1, a
 restart written seven cycles before word 0 would be written finds word 0 already sent. SYNC~ is low for
 its minimum of 6 cycles and rises again, and word 0 of the cancelled bring-up is then written and, without
-the blanking, captured with gaps that belong to the old bring-up. The rule needs the round trip from a
-SYNC~ edge at the pin through the transmitter to the lane's buffer write to be shorter than 4P cycles (20
-cycles at P = 5), which the integration notes state for the chip.
+the blanking, captured with gaps that belong to the old bring-up.
+
+The blanking is safe only if such stale data arrives before it ends. Let D be the round trip from a
+SYNC~ edge at the pin, through the transmitter, to the lane's buffer write, counted from the edge that
+turns the pin low to the edge that writes the first word sent after the transmitter saw it low. A stale
+word 0 was sent before the transmitter saw SYNC~ low, so it is written at edge Y+D-1 or earlier, with Y the
+first low cycle of the pin. SYNC~ cannot rise again before the minimum low time L has passed, so R is Y+L
+or later, and the blanking ignores every write before edge R+4P-3. The stale word 0 is therefore ignored
+whenever
+
+    D <= 4P + L - 3.
+
+That is 4P plus the minimum low time, less the three cycles of the top's own registers (the capture
+register two edges after the write and the corner SYNC~ register one edge ahead of the pin). Take F = 1,
+K = 20, so P = 5 and L = ceil(14/4) + 1 = 5. D may be at most 22 cycles (160 ns). The partition takes 12 of
+them from the PHY pins to the buffer write, which leaves 10 cycles (72.7 ns) for the pad, the board, the
+transmitter and the PHY. A genuine word 0 needs no bound, since it follows 4P cycles of ILAS that start
+after the transmitter has seen SYNC~ high. The integration notes give the requirement for the chip.
 
 A lane one multiframe late shows why the gap is counted from the write of word 0 and not modulo P. Take
 P = 256 and RBD = 0. Lane 0 writes word 0 at edge S-2 and lane 7, five cycles later, at edge S+3. The read
@@ -525,7 +540,9 @@ phase and latency. If a lane fails, it gets its sticky gap error bit and the lin
 
 A lane can fall back to CGS without its link raising ``stat_sync_req``, when four /K/ arrive in ILAS or
 DATA. If that lane is captured or released, the top treats its falling ``stat_ready`` exactly as a sync
-request from its link.
+request from its link. A lane stays captured from its capture until its link's SYNC~ falls, so the rule
+also covers the cycles between an accepted decision and the first strobe of the release, when the lane
+is neither released nor waiting for a capture.
 
 The following restart all links as at start-up, with the references cleared: a write to RBD or to the
 top's FRAMING, a write to the top's CONTROL that sets the restart bit or changes the lane enable mask, and
@@ -594,9 +611,13 @@ works with S = 8, with each link's samples kept in its own eight output octets. 
 allow samples to move between links' output octets. Throughput is 256 bits per cycle for all three values of S.
 
 ``smp_data[8j+7:8j]`` is output octet j, ``smp_ctrl[k]`` is the OR of the error markers of output octets 2k
-and 2k+1, and ``smp_valid`` is high when at least one lane is released, aligned with the data of the same
-cycle. Both selection stages take their bits of an entry in the same cycle, so every octet of one output
-cycle uses one table state. The reset table gives entry[j] = j mod S, which passes every input octet
+and 2k+1. ``smp_valid`` is the OR of the eight lanes' ``lane_valid``, carried through the strip, mapper
+input, mapper middle and output registers beside the data, so it is high exactly in the cycles whose
+``smp_data`` holds a released word of at least one lane. It ignores the table, so it can be high while
+some output octets still come from lanes that are not released (0 with their error markers set), for
+example in the few cycles between one lane of a link dropping its release and the other. Both selection
+stages take their bits of an entry in the same cycle, so every octet of one output cycle uses one table
+state. The reset table gives entry[j] = j mod S, which passes every input octet
 straight through.
 
 For example, at F = 2 a sample is octets 0 and 1 (or 2 and 3) of one lane, most significant first. To put
@@ -735,7 +756,8 @@ Partition
 Each partition holds four SRAMs. The RM_IHPSG13_2P_256x32_c2_bm_bist is 702.83 by 136.97 um and the
 RM_IHPSG13_2P_256x16_c2_bm_bist is 419.95 by 136.97 um, by their LEF views in the IHP SG13G2 kit, so one
 lane's pair side by side with at most 40 um between them is a row of 1,162.78 um. With a corridor at each
-end the partition is 1,300 um wide, which leaves about 68 um per corridor.
+end the partition is 1,300.32 um wide, which leaves about 69 um per corridor. Both sides of the outline
+are multiples of 3.36 um, so that the pins stay on the routing grid in R0 and when turned.
 
 The two lanes' SRAM rows sit back to back across the middle. Lane a's row is mirrored so that its pins face
 north and lane b's row faces south. Lane b's logic fills the south band and lane a's the north band. The
@@ -743,49 +765,67 @@ PHY pins of both lanes are on the south edge, and lane a's PHY bits reach the no
 corridor. Lane b's outputs reach the north edge through the east corridor. Every other pin is on the north
 edge, which faces the top strip, with the clock pin at its middle.
 
-The height comes from the utilization of 52%. The four SRAMs cover 2 x (96,266.6 + 57,520.6) =
-307,574 um². At 14 to 16 um² per cell, 15,000 cells add 210,000 to 240,000 um², so 52% needs 995,000 to
-1,053,000 um², and 766 to 810 um of height at 1,300 um. Our first estimate is 1,300 by 800 um, which puts
-the SRAMs at 29.6% of the outline. The height is fixed after the first synthesis from the real cell area,
-and the outline is frozen at RTL freeze. Neighbouring partitions are at most 40 um apart.
+The height comes from the utilization of 52%, counted as cells and SRAMs over the core. The four SRAMs
+cover 2 x (96,266.6 + 57,520.6) = 307,574 um². The first synthesis, with every flop counted as a scan flop,
+projected 577,602 um² of cells and SRAMs, and the placed partition has about 289,400 um² of cells on top of
+the SRAMs. The outline is 1,300.32 by 893.76 um. After the 6.72 um core margin and rounding to whole rows,
+the core is 1,286.88 by 876.96 um, or 1,128,542 um², and the placed partition fills 52.9% of it, well
+inside the target of 52 plus or minus 3 points. At exactly 52% it would need 892 um of rows. The SRAMs take
+26.5% of the outline. The outline is frozen at RTL freeze, which has not been declared yet. Neighbouring
+partitions are at most 40 um apart.
 
 Top
 ---
 
 The die is an L of six vertices, notched at the north-east for the chip's clock-conditioning block, with
-the south leg the longer. Each leg holds a row of partitions, 800 um deep, behind a 20 um edge margin, with
-a top strip of 150 um along its inner edge, so a leg is 20 + 800 + 150 = 970 um wide. Neighbouring
-partitions and the east region are 40 um apart. The strips meet at the notch's inner corner.
+the south leg the longer. Each leg holds a row of partitions, 893.76 um deep, behind a 30 um edge band that
+keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner edge,
+so a leg is 30 + 893.76 + 150 = 1,073.76 um wide. Neighbouring partitions and the east region are 40 um
+apart. The strips meet at the notch's inner corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Region
-     - Place (first estimate in um, origin at the south-west corner)
+     - Place (um, origin at the south-west corner, as placed)
    * - ``u_link2``
-     - south-west corner, turned (R270) so that its PHY edge faces west, x 20 to 820, y 20 to 1,320
+     - south-west corner, turned (R270) so that its PHY edge faces west, x 30.24 to 924.00, y 29.82 to
+       1,330.14
    * - ``u_link3``
-     - above ``u_link2``, turned the same way, y 1,360 to 2,660
+     - above ``u_link2`` with its PHY edge west, y 1,352.40 to 2,652.72 (below)
    * - ``u_link1``
-     - south edge, R0, x 860 to 2,160
+     - south edge, R0, x 963.84 to 2,264.16, y 29.82 to 923.58
    * - ``u_link0``
-     - south edge, R0, x 2,200 to 3,500
+     - south edge, R0, x 2,304.00 to 3,604.32
    * - Strips
-     - y 820 to 970 along the south leg and x 820 to 970 along the west leg, with the strip registers and
-       repeaters for the lane outputs, ring, strobe and status lines
+     - y 923.76 to 1,073.76 along the south leg and x 923.76 to 1,073.76 along the west leg, with the strip
+       registers and repeaters for the lane outputs, ring, strobe and status lines
    * - Corner region
      - where the strips meet at the notch's inner corner, holding the reset synchronizer, the SYSREF and
        LMFC logic, the release controller, the strobe register and the top's registers
    * - East region
-     - east of ``u_link0`` from x 3,540, holding the mapper, the configuration decoder and the output
+     - east of ``u_link0`` from x 3,644.4, holding the mapper, the configuration decoder and the output
        registers
 
-The east region is sized for the top's own cells at 45% density. About 14,000 cells of 15 um² need
-210,000 / (0.45 x 970) = 481 um, rounded up to 490 um, so the south leg is 20 + 800 + 40 + 1,300 + 40 +
-1,300 + 40 + 490 = 4,030 um long. The west leg is 2 x 20 + 2 x 1,300 + 40 = 2,680 um tall. The die is
-therefore about 4,030 by 2,680 um, with 4,030 x 970 + 970 x 1,710 = 5.57 mm² inside the L. These figures
-are redone with the partition outline after the first synthesis.
+The east region is sized for the top's own cells at 45% density. The synthesized top has 303,760 um² of
+cells, which need 303,760 / (0.45 x 1,073.76) = 629 um, rounded up to 630 um. The south leg is therefore
+30 + 893.76 + 40 + 1,300.32 + 40 + 1,300.32 + 40 + 630 = 4,274.4 um long. The west leg is 30 + 2 x 1,300.32 +
+40 + 10 = 2,680.64 um tall, with only the 10 um halo at the north end. The die is 4,274.4 by 2,680.6 um, with
+4,274.4 x 1,073.76 + 1,073.76 x 1,606.88 = 6.315 mm² inside the L.
+
+``u_link3`` is placed R270 or MXR90, 10 to 40 um above ``u_link2``, in whichever orientation and gap put
+its TopMetal1 supply pins on the 75.6 um pattern of ``u_link2``'s, because the top's TopMetal2 straps must
+lie over both. In the current database it is MXR90, 22.08 um above ``u_link2`` and 0.1 um off the pattern,
+which leaves 27.9 um at the north end.
+
+In the database the L is the die area itself. The floorplan is initialized with the six vertices as the die
+polygon, whose bounding box is the 4,274.4 by 2,680.64 um rectangle, and with a six-vertex core whose
+corners sit on the row and site grid at least 4 um inside the outline. Rows exist only inside the core
+polygon, so the notch has none. Rows are then removed under each partition and its 10 um halo, in the
+40 um channels between partitions (which also carry placement blockages), and between ``u_link3`` and the
+north edge, where no strap could power them. Each partition is covered by a TopMetal1 obstruction, since
+its own grid is on that layer.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -813,9 +853,10 @@ Clock tree
 
 The top's tree is built by our own script from the floorplan. The root is at the notch's inner corner,
 where ``link_clk`` enters. Trunks on Metal5 and TopMetal1 run along the strips to the taps, which are the
-four partition clock pins and the top's leaf clusters. With the first floorplan the partition clock pins are
-450 um (``u_link2``), 690 um (``u_link1``), 1,190 um (``u_link3``) and 2,030 um (``u_link0``) from the root
-at (970, 970), so the shorter branches are brought up to the longest by buffer placement and wire length.
+four partition clock pins and the top's leaf clusters. In the placed floorplan the partition clock pins
+are about 550 um (``u_link2``), 680 um (``u_link1``), 1,090 um (``u_link3``) and 2,020 um (``u_link0``) of
+Manhattan distance from the ``link_clk`` pin at (1,083.7, 1,072.8), so the shorter branches are brought up
+to the longest by buffer placement and wire length.
 
 Each top tap is set late by the partition's insertion less the insertion of that top cluster's own tree,
 so that the top flops line up with the partition flops. A cluster of about 1,100 flops under two or three
@@ -847,10 +888,17 @@ Hold across boundaries
 The partition taps branch apart at the root, so a path between two partitions, or between a partition and
 the top, has its whole insertion outside the common path. Hold on it loses 5% of both the launch and the
 capture insertion, 10% of 3.0 ns or 300 ps. With 150 ps of tap skew and 50 ps of hold uncertainty, every
-ring hop and every path across a partition edge needs about 0.5 ns of minimum delay. The partition
-provides it on its outputs, each of which leaves at least 0.5 ns after the mean clock arrival, and the top
-provides it on the paths into a partition through its hold repair. Flat timing checks the sum. At the
-5.1 ns limit the same sum would be 0.71 ns.
+ring hop and every path across a partition edge needs 0.3 + 0.15 + 0.05 = 0.5 ns of minimum delay. At
+the 5.1 ns limit the same sum would be 0.71 ns.
+
+The constraints split the 0.5 ns between the levels by direction. Every partition output has a minimum
+output delay of -0.5 ns in both modes, so the partition must not change it until 0.5 ns after the mean
+clock arrival, on top of the 50 ps hold uncertainty that every check carries. Every partition input has a
+minimum input delay of 0, so the partition is only asked to hold data that changes at the mean clock
+arrival. A hop from one partition to the next therefore gets its margin from the launching partition,
+and the top provides the margin on its own paths into a partition (release, the first ring hop, the reset
+and the PHY words) through its hold repair. The top's own ports have minimum delays of 0. Flat timing
+checks the sum.
 
 SRAM timing
 -----------
@@ -917,6 +965,16 @@ every output loads 10 fF, except ``sync_n``, which loads 50 fF because it runs t
    * - ``sync_n``
      - output 4.0 ns
      - ``sync_n`` registers, north end of the west leg
+   * - ``rst_n``
+     - input 0, at most 7.272 ns from the pin, no hold check
+     - reset synchronizer, corner region
+   * - ``scan_in``, ``scan_out``
+     - 16 ns in ``shift``, not timed in ``func``
+     - first and last cell of each of the top's chains
+
+Every minimum delay is 0. The ``rst_n`` bound ignores the clock latency, since the pin is asynchronous and
+is released through the two-stage synchronizer. In ``shift`` the functional ports keep the budgets above
+but are not timed, because every register loads its scan input and the tester holds ``rst_n`` high.
 
 Partition ports
 ---------------
@@ -941,7 +999,7 @@ pin onward.
    * - ``rel_strobe``, ``rel_enable``
      - input 4.5 ns
      - 2.55 ns
-     - from the strobe register in the corner region to the farthest release pin, about 2 mm away on
+     - from the strobe register in the corner region to the farthest release pin, about 2.4 mm away on
        ``u_link0``, in buffers only
    * - ``ring_in_*``
      - input 4.0 ns
@@ -951,6 +1009,19 @@ pin onward.
      - output 4.0 ns
      - 3.05 ns
      - from the pin to the strip register or the next ring node
+   * - ``rst_n``
+     - input 4.0 ns
+     - 3.05 ns
+     - from the top's synchronizer to the pin
+   * - ``scan_in``, ``scan_out``
+     - 4.0 ns
+     - 3.05 ns
+     - not sampled in ``func``, since ``scan_en`` is 0
+
+The minimum delays are 0 on every input and -0.5 ns on ``lane_*``, ``ring_out_*`` and ``stat_*``, as
+derived in the previous section, and 0 on ``scan_out``. In ``shift`` every input and every output has a
+budget of 10 ns, which leaves the partition 40 - 0.22 - 10 = 29.78 ns, with minimum delays of 0 on the
+inputs and -0.5 ns on every output, ``scan_out`` included, because the chains continue at the top.
 
 The partition's shares cover an input register beside the pin (release, ring), the PHY input register at
 the south edge, and the output registers with lane b's run through the east corridor. The ring hops from
@@ -970,75 +1041,193 @@ timing over both levels with extracted parasitics is the final judge.
 Verification
 ============
 
+Testbench
+---------
+
 The testbench drives a JESD204B transmitter model on all eight lanes (8b/10b, scrambling, ILAS,
 character replacement, SYSREF and a response to SYNC~) and the host side of the configuration port. It
 checks the outputs against the reference model (``tb/jrx_ref_model.sv``), which predicts the sample words,
 control bits, valid flag and register values from the transmitted octets and the configuration. The
 testbench and the reference model are written from this specification, not from the RTL. The partition is
-tested where it stands, in the top's testbench. Each run is chosen by its name (``+test=NAME``).
+tested where it stands, in the top's testbench. Each run is chosen by its name (``+test=NAME``), and the
+sign-off bench runs the four marked below. The other six are run by name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 8 76
 
    * - Run
+     - Bench
      - Drives and checks
    * - workload
-     - sustained traffic on all lanes, prints the figure sample_bits_per_cycle (256 expected) and gives the
-       activity for power
+     - yes
+     - the reset value of every register of both levels, then a start-up at F = 2, K = 32 with descrambling
+       on every link and 3,000 cycles of traffic on all lanes. It prints the figure sample_bits_per_cycle
+       (256 expected) and gives the activity for power
    * - offsets
-     - a different PHY bit phase on each lane, all 40 offsets across lanes and runs, including slots 1 to 3 at
-       the /R/
+     - yes
+     - a start-up and four restarts through the restart bit, each with new line delays, so that the lanes
+       use all 40 bit offsets and /R/ arrives in every symbol slot. ALIGN and equal latency are checked
    * - skew_gap
-     - lane skew near a whole multiframe with RBD just either side of the latest lane, expecting the gap
-       error and no release, then a release; gaps at both start-up limits and at P
-   * - ilas_fail
-     - swapped lane IDs and a transmitter at F = 4, K = 5 against F = 2, K = 10, expecting no release,
-       SYNC~ low again and the ILAS error bit; one failed ILAS at start-up at P = 32, expecting all links to
-       be released once it clears
-   * - error_bursts
-     - two error bursts in one run, each followed by a resync and a rejoin, and every counted kind of error
-   * - layouts
-     - the mapper at the built S with same-lane and cross-lane sample layouts, and table writes in mid-traffic
-   * - error_markers
-     - error injection with scrambling on and off, checking ``smp_ctrl`` on every octet that an error reaches
+     - yes
+     - restarts through RBD writes after a calibration start-up. Lane 7 late by P-4 words is refused at gaps
+       1 and 3 and released at 2 (references 2 and P-2), equal lanes are refused at gaps P, P-1 and 1 and
+       released at P-2, and lane 3 late by P-1 words is refused at every RBD. GAP and GAP_ERROR are checked
    * - partial_resync
-     - one link resyncs while the others release, rejoining at its start-up latency, also with its PHY word
-       boundary moved by one word
+     - yes
+     - soft resets of links 1, 2 and 0 at different strobe phases, one of them held, a transmitter restart
+       on link 3, a relock of link 2 at another bit offset one word later (rejoin one word off, same
+       latency), and link 1 two words later (refused and flagged) and back. The other links keep releasing
+   * - ilas_fail
+     - no
+     - a wrong FCHK on lane 5 at start-up at F = 4, K = 32 (P = 32), expecting a restart of all links and
+       then a release, swapped lane IDs on link 1, and the transmitter of link 2 at F = 4, K = 5 against
+       F = 2, K = 10. Both expect no release, SYNC~ low again and the ILAS error bits
+   * - error_bursts
+     - no
+     - every counted kind of error, a counter clear during errors, a threshold less one without a resync,
+       and two bursts to the threshold, each followed by a resync and a rejoin
+   * - layouts
+     - no
+     - the mapper at the built S: same-lane pairs at F = 2, random placements and repeated sources written
+       in mid-traffic, then F = 1, K = 20 with samples across the two lanes of a link
+   * - error_markers
+     - no
+     - error injection with frequent character replacement, descrambling on links 0 and 1 and then on
+       links 2 and 3, checking ``smp_ctrl`` on every octet that an error reaches, the counters and the
+       position errors
    * - resets
-     - each reset alone and together, in mid-traffic and at its minimum length, from a random start state,
-       and an access in the first cycle after each
+     - no
+     - register access rules, invalid and unmapped requests, dropped requests, the shortest ``rst_n``,
+       ``rst_n`` in mid-traffic with a request in the first cycle that can take it, a link soft reset alone
+       and one that ``rst_n`` ends
    * - framing
-     - the framing corners, F = 1, K = 20 (P = 5), F = 2, K = 32 (P = 16), F = 256, K = 4 (P = 256) and
-       others of the supported table
+     - no
+     - start-up at F = 1, K = 20 (P = 5) with chained /F/ replacement, then F = 4, K = 8, F = 8, K = 3,
+       F = 32, K = 1 and F = 256, K = 4 (P = 256) with line delays up to six words
+
+Protocol models
+---------------
 
 The link bring-up protocol (SYNC~, code-group sync, ILAS, release and partial resync) is model-checked in
-Murphi by two models in ``model/``, which ``make model`` runs outside CI, and every counterexample becomes a
-testbench case. The message model follows the transmitters, the lane receivers and the release and SYNC~
-controllers as exchanged messages, with two links and one fault per run (failed ILAS, error threshold,
-soft reset or transmitter restart). The release model follows the release pipeline edge by edge, from the
-LMFC and strobe registers through the capture, decision and ``rel_enable`` registers to the partition's
-read side, with two links of one lane each, P of 5 and 6, every RBD and lane skews up to 7 words. It
-assumes that every transmitter starts its ILAS on the first LMFC boundary after it sees SYNC~ high, that
-SYNC~ reaches it 2 cycles after the ``sync_n`` register and that it answers a low SYNC~ with /K/ one cycle
-later. It leaves out lanes of one link with different skews, the HUNT and CHECK states, writes to RBD, K and
-F while running, and SYSREF phase errors.
+Murphi by two models, ``model/messages.m`` and ``model/release.m``. ``make model`` checks both with rumur
+on four threads, outside CI, and fails on any error and on a run longer than five minutes. Their notes,
+in ``model/findings.rst``, give the properties, the counterexamples and the testbench cases that come from
+them.
 
-The release model found that data which a restart had cancelled could be captured as the new bring-up,
-and the capture blanking and the rule for a falling ``stat_ready`` (both in the release section) are its
-fixes. Its notes, "Release protocol model", give the properties, the failing sequence and the testbench
-cases that came from it.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 12 38
 
-Besides the sign-off command, our own scripts cover what it doesn't measure:
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+     - Result
+   * - release
+     - 4,720,056
+     - 5,049,276
+     - 11 s
+     - no error
+   * - messages
+     - 33,015,516
+     - 88,353,134
+     - 108 s
+     - no error
 
-* the scan shift simulation through every chain, passing 0 and 1 through every reset retiming register,
-* the four-state reset simulation (Icarus), in which no control output is unknown after reset,
-* flat timing across both levels with extracted parasitics,
-* the placed partition utilization script, which also holds the placed design to the floorplan (keep-outs,
-  pin sides, macro orientation, chains, routing layers),
-* the tree script report (insertion, skew between partition taps, skew over all flops, both corners),
-* the hold-buffer share script,
-* the TopMetal2 spacing measurement on the final layout.
+The message model follows the transmitters, the lane receivers and the release and SYNC~ controllers as
+exchanged messages, two links of one lane each, five ticks to a multiframe. One fault is allowed per run
+(failed ILAS, error threshold, soft reset, transmitter restart or a write of the restart bit). With the
+error threshold, the soft reset and the transmitter restart, the lane delay may also move by -1 to +2
+ticks. It leaves out the second lane of each link, /A/ and /F/ in the data phase, SYSREF phase errors and
+re-arm, writes to RBD, K and F, disabled links and lane enable bits, and a second fault in one run.
 
-The RTL is not frozen yet, so the partition outline and the limits that depend on it are still first
-estimates.
+The release model follows the release pipeline edge by edge, from the LMFC and strobe registers through
+the capture, decision and ``rel_enable`` registers to the partition's read side, with two links of one
+lane each, P of 5 and 6, every RBD and lane skews up to 7 words. One event is allowed per run (a sync
+request, the restart bit or a transmitter restart), again with a lane delay move of -1 to +2 words. It
+assumes that every transmitter has one LMFC phase and starts its ILAS on the first LMFC boundary after
+it sees SYNC~ high, that SYNC~ reaches it 2 cycles after the ``sync_n`` register, that it answers a low
+SYNC~ with /K/ one cycle later, and that a symbol reaches the lane state machine 5 cycles plus the lane
+skew after it leaves. It leaves out lanes of one link with different skews, the HUNT and CHECK states,
+writes to RBD, K and F while running, and SYSREF phase errors. Its round trip is at most 17 cycles, inside
+the bound of the start-up section (23 cycles at P = 5, F = 2), so the bound itself is not tested.
+
+The models rest on a few decisions that keep them small. A multiframe of the message model is five ticks,
+and its decisions use the gap measured from the write phase, not the tick in which a status message
+arrives. A relock takes effect only after the /K/ of a transmitter restart, and no symbol overtakes the
+one before it. The multiframe index is counted modulo 4 and the bring-up modulo 2, and links with delays
+(a, b) and (b, a) are explored once. A lane stays captured from its capture until its link's SYNC~ falls,
+as it does in the RTL.
+
+The release model found that the first release rules could take data that a restart had cancelled as a new
+bring-up, and both models found that a lane that fell back to CGS on its own could be released again
+without a gap check. The capture blanking and the rule for a falling ``stat_ready`` (both in the release
+section) are the fixes. Both rules are needed. With the falling ``stat_ready`` rule alone the release
+model still captures cancelled data, and with the blanking alone both models release a lane two words from
+its start-up gap. The design review lists these findings as M1 to M3.
+
+Own checks
+----------
+
+Besides the sign-off command, our own checks cover what it doesn't measure. Each is a make target
+with a twin (``check-NAME-bad``) that must fail on a broken input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 45 38
+
+   * - Check
+     - Judges
+     - Limit
+   * - Four-state reset (``check-xprop``)
+     - the RTL, the RTL top with the synthesized partition and both synthesized levels in Icarus, for 400
+       cycles after the shortest reset from an unknown state
+     - no unknown on ``sync_n``, ``smp_valid``, ``smp_ctrl`` and ``cfg_out_valid``, nor on the data while
+       valid, and every request answered
+   * - Scan shift (``check-scan``)
+     - the final netlists at 25 MHz in ``test_mode`` with ``rst_n`` high, the partition's 4 chains and the
+       top's 20, with a marker and long runs of 1 and 0
+     - every chain returns its pattern and every flop of the netlist is on a chain
+   * - Release strobe structure (``check-strobe``)
+     - the final netlists of both levels
+     - one register drives every partition's ``rel_strobe`` through buffers and inverter pairs only, and
+       in the partition ``rel_strobe`` and ``rel_enable`` each reach exactly one register
+   * - Release to output latency (``check-latency``)
+     - a full bring-up in Icarus on the RTL and on the final netlists
+     - at most 8 cycles from strobe to ``smp_*``, equal on every lane
+   * - Insertion delay and skews (``check-clock-tree``)
+     - both levels flat, sign-off netlists and parasitics, slow and fast corners
+     - insertion 5.1 ns, partition tap skew 150 ps, skew over all flops 0.6 ns (SRAMs count for insertion
+       only)
+   * - Hold-buffer share (``check-hold-share``)
+     - each level's newest database, counting cells named hold* and delay cells off the clock tree
+     - less than 10% of the standard-cell area
+   * - Utilization (``check-utilization``)
+     - the placed partition, cells and SRAMs over the core, fill and decap left out
+     - 52% plus or minus 3 points
+   * - Channels (``check-channels``)
+     - plain channels between neighbouring macros of each level (SRAMs, partitions)
+     - 40 um
+   * - TopMetal2 spacing (``check-tm2-spacing``)
+     - the top's database, and its GDS where there is one
+     - 5 um between TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+   * - Layers (``check-layers``)
+     - the top's signal nets and the clock trunk from ``link_clk`` to the partition clock pins
+     - signals at or below Metal5, the trunk on Metal5 and TopMetal1 apart from stubs of 25 um
+   * - Clock slew (``check-clock-slew``)
+     - clock-path slew against a ``set_max_transition -clock_path`` of the constraints
+     - none is set, so it reports n/a and is not needed
+   * - Flat timing (``check-flat-timing``)
+     - both levels flat with their parasitics joined across the partition edges, both modes and corners
+     - setup and hold slack of 0 or more over the design and through every partition port group
+   * - Partition floorplan (``scripts/check_floorplan.tcl``, in the partition flow)
+     - the partition's database and flow settings, also on a broken copy in CI
+     - the outline, 52% plus or minus 3 points, SRAM orientations and 10 um keep-outs, pin sides, signals
+       at or below Metal4, four chains with every scan flop
+
+The layers check judges the global-route guides where the database has no wires, and then leaves the
+trunk out. Flat timing fails when either level has no parasitics.
+
+RTL freeze has not been declared, so the partition outline and the figures that rest on it may still
+change.
