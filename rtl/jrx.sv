@@ -1,5 +1,5 @@
 module jrx #(
-  parameter int MAP_SOURCES = 32
+  parameter int MAP_SOURCES = 16
 ) (
   input  logic         link_clk,
   input  logic         rst_n,

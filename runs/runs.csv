@@ -2,3 +2,19 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,comm
 jrx-place-3,jrx,place,0.003,0.000,0.092,,,417392,80.2,e4bef8c+uncommitted,partition placed-stage views; ideal clocks; IR estimate 0.68%
 jrx-place-1,jrx,place,-0.034,-0.034,-0.238,,,412321,78.5,e4bef8c+uncommitted,stand-in partition abstract; ideal clocks
 jrx-place-2,jrx,place,0.098,0.000,0.104,,,406239,80.0,e4bef8c+uncommitted,partition placed-stage views; ideal clocks
+jrx-cts-1,jrx,cts,0.072,0.000,0.059,,,442777,80.6,e4bef8c+uncommitted,own trunks and taps; partition insertion stated (1.5 ns slow); tap skew 58 ps; all-register skew 304 ps slow
+jrx-route-1,jrx,global route,0.048,0.000,0.068,0,,449694,80.7,e4bef8c+uncommitted,light layer adjustments on Metal3 and Metal5; 820 edge diodes; 45 signal nets with a TopMetal1 guide
+jrx_link-place-1,jrx_link,place,0.188,0.000,0.050,,,597200,52.9,a2dd74e+uncommitted,no fences; lanes mixed across the SRAM stack; ideal clocks
+jrx_link-place-2a,jrx_link,global place,,,,,,,,a2dd74e+uncommitted,fences with blockages; GPL-0305 divergence
+jrx_link-place-2b,jrx_link,place,-0.099,-0.100,0.048,,,599179,53.1,c6b8135+uncommitted,blockages lifted for global placement; tie cells in the wrong fence
+jrx_link-place-2c,jrx_link,place,-0.394,-11.130,0.049,,,599753,53.1,05c5d91+uncommitted,reset bypass timed at 7.272 ns; placer buffers in a keep-out
+jrx_link-place-2d,jrx_link,place,0.018,0.000,0.050,,,597378,52.9,b3ac813+uncommitted,no placer buffers; reset multicycle in the flow constraints
+jrx_link-place-2e,jrx_link,place,0.181,0.000,0.049,,,597073,52.9,b3ac813+uncommitted,lane b outputs at the east end; views for the top
+jrx_link-place-3a,jrx_link,global route,-3.806,,0.050,4321,,597073,52.9,b3ac813+uncommitted,check of 2e on global routes; adjustments 0.65/0.15/0.15
+jrx_link-place-3b,jrx_link,global route,-2.249,,0.050,0,,596706,52.9,b3ac813+uncommitted,40 um middle corridor; adjustments 0.05
+jrx_link-place-3c,jrx_link,place,-0.345,-0.520,-0.113,0,,597525,52.9,041d691+uncommitted,repair on global routes
+jrx_link-place-3d,jrx_link,place,,,,,,,,e4bef8c+uncommitted,every net at 0.75 ns; GRT-0232 at lane b's SRAM edge
+jrx_link-place-3e,jrx_link,place,0.058,0.000,0.049,0,,624918,55.4,e4bef8c+uncommitted,wire limit 400 um
+jrx_link-place-3f,jrx_link,place,-0.009,-0.020,0.045,0,,606979,53.8,bc9d36e+uncommitted,hold ahead of routing; wire limit 800 um; final hold touch on routes
+jrx-place-4,jrx,place,0.022,0.000,0.091,,,417446,80.2,bc9d36e+uncommitted,partition refreshed placed-stage views; ideal clocks
+jrx-cts-2,jrx,cts,0.071,0.000,0.050,,,445002,80.7,e4bef8c+uncommitted,every gated net buffered; band cluster; typical clock slew max 77 ps; tap skew 10 ps slow

@@ -4,7 +4,7 @@ module jrx_ref_model;
 
   localparam int LANES = 8;
   localparam int HISTORY = 1024;
-  localparam int SOURCES = 32;
+  localparam int SOURCES = 16;
 
   // configuration as the host set it
   int frame_octets;

@@ -29,7 +29,7 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer
 
@@ -56,6 +56,9 @@ for {set step 0} {$step < 40} {incr step} {
   set bottom [expr {$core_bottom + $candidate * $row_height}]
   if {abs($bottom / 7.2 - round($bottom / 7.2)) < 1e-6} break
 }
+if {abs($bottom / 7.2 - round($bottom / 7.2)) >= 1e-6} {
+  error "no row near the middle lies on the global router's grid"
+}
 set stack_bottom $bottom
 set stack_top [expr {$stack_bottom + 2 * $sram_height}]
 set wide_width 702.83
@@ -77,9 +80,9 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set halo [link_dbu $link_sram_halo]
-  set keepout [odb::dbBlockage_create $block \
+  odb::dbBlockage_create $block \
     [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
   puts "[$inst getName]: [$inst getOrient] at ([link_um [$box xMin]], [link_um [$box yMin]])"
 }
 

@@ -52,49 +52,56 @@ if {$corner ne "slow"} {
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/jrx_link.v
 
 # Abstract: Metal1 to Metal4 are blocked over the whole partition. Metal5 keeps its own shapes
-# (the SRAM straps and the via stacks under TopMetal1), and TopMetal1 holds nothing but the
+# (the SRAM straps and the via pads under TopMetal1), and TopMetal1 holds nothing but the
 # supply pins. The top turns two of the four copies, so the abstract allows every rotation.
 set lef $final/jrx_link.lef
 write_abstract_lef -bloat_occupied_layers $lef.occupied
 write_abstract_lef -bloat_factor 0 $lef.shapes
-set file [open $lef.occupied]
-set occupied [read $file]
-close $file
-set file [open $lef.shapes]
-set shapes [read $file]
-close $file
-file delete $lef.occupied $lef.shapes
 
-# obstruction layers of each version, by name
-proc link_obstructions {text} {
-  if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n\s*END jrx_link} $text -> body]} {
-    error "the abstract has no obstructions"
-  }
+# obstruction lines of one abstract, by layer
+proc link_obstructions {path} {
+  set file [open $path]
   set layers {}
+  set inside 0
   set layer ""
-  foreach line [split $body "\n"] {
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} { set inside 1; continue }
+    if {!$inside} continue
+    if {[regexp {^\s*END} $line]} break
     if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
-    if {$layer ne "" && [string trim $line] ne ""} { dict lappend layers $layer $line }
+    dict lappend layers $layer $line
   }
+  close $file
   return $layers
 }
-set full [link_obstructions $occupied]
-set real [link_obstructions $shapes]
-set body ""
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
-  if {![dict exists $full $layer]} { error "the abstract does not block $layer" }
-  append body "    LAYER $layer ;\n[join [dict get $full $layer] \n]\n"
-}
-foreach layer {Via4 Metal5 TopVia1} {
-  if {[dict exists $real $layer]} {
-    append body "    LAYER $layer ;\n[join [dict get $real $layer] \n]\n"
+set full [link_obstructions $lef.occupied]
+set real [link_obstructions $lef.shapes]
+
+set in [open $lef.occupied]
+set out [open $lef w]
+set skip 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*CLASS BLOCK\s*;} $line]} {
+    puts $out $line
+    puts $out "  SYMMETRY X Y R90 ;"
+    continue
   }
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    puts $out $line
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+      if {![dict exists $full $layer]} { error "the abstract does not block $layer" }
+      puts $out "    LAYER $layer ;\n[join [dict get $full $layer] \n]"
+    }
+    if {[dict exists $real Metal5]} {
+      puts $out "    LAYER Metal5 ;\n[join [dict get $real Metal5] \n]"
+    }
+    set skip 1
+    continue
+  }
+  if {$skip && [regexp {^\s*END\s*$} $line]} { set skip 0 }
+  if {!$skip} { puts $out $line }
 }
-regsub {\n\s*OBS\s*\n.*?\n(\s*END\s*\n\s*END jrx_link)} $occupied "\n  OBS\n$body\\1" text
-if {![regsub {CLASS BLOCK ;} $text "CLASS BLOCK ;\n  SYMMETRY X Y R90 ;" text]} {
-  error "the abstract has no class"
-}
-set file [open $lef w]
-puts -nonewline $file $text
-close $file
+close $in
+close $out
+file delete $lef.occupied $lef.shapes
 puts "views written to $final"

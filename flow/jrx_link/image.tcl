@@ -2,4 +2,4 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 read_db $link_build/$::env(LINK_IMAGE_STAGE).odb
-save_image -width 1400 $::env(LINK_IMAGE_FILE)
+save_image -width 800 $::env(LINK_IMAGE_FILE)

@@ -10,22 +10,29 @@ repair_design -max_wire_length 800
 link_join_fences location
 detailed_placement
 
+# Hold at both corners, on local paths that the placement estimate serves: the SRAM write
+# ports need about 1 ns at the slow corner, every output leaves at least 0.5 ns after the
+# clock, and each scan flop feeds the next.
+repair_timing -hold -hold_margin 0.05
+link_join_fences location
+detailed_placement
+
 # Nets between the bands detour through the corridors, which the placement estimate does not
-# see, so timing is repaired on global routes. The corridors need nearly all of Metal2 and
-# Metal4: the adjustments stay at the platform's 0.05.
+# see, so setup is repaired on global routes. The corridors need nearly all of Metal2 and
+# Metal4: the adjustments stay at the platform's 0.05. The bulk of the hold repair stays
+# ahead of this step, since on incremental routes it stalled for over 20 minutes in two runs.
 set_global_routing_layer_adjustment $link_min_routing_layer-$link_max_routing_layer 0.05
 set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
   -clock $link_min_routing_layer-$link_max_routing_layer
 global_route -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-
-# Setup first, then hold at both corners: the SRAM write ports need about 1 ns of hold at the
-# slow corner, and every output leaves at least 0.5 ns after the clock.
 repair_design -max_wire_length 800
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# Setup repair may not remove buffers here, since the hold buffers are among them.
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
 
+# The few hold misses that rebuffering leaves are mended on the routes.
+repair_timing -hold -hold_margin 0.05
 link_join_fences location
 detailed_placement
 optimize_mirroring

@@ -1,8 +1,10 @@
 # jrx_link floorplan and flow settings, read by every stage and by scripts/check_floorplan.tcl
 
 # outline
-# The width holds the SRAM row (702.83 + gap + 419.95 um) and the end corridors. Both
-# sides are multiples of 3.36 um, so that pins stay on the routing grid in R0 and R270.
+# The width holds the SRAM row (702.83 + gap + 419.95 um) and the end corridors. The height
+# puts 52% of the core under cells and SRAMs: 227,900 um2 of cells as synthesized without
+# ABC's buffers, 36,400 um2 more for scan flops, 5% for repair, and 307,574 um2 of SRAMs.
+# Both sides are multiples of 3.36 um, so that pins stay on the routing grid in R0 and R270.
 set link_die_width 1300.32
 set link_die_height 893.76
 set link_core_margin 6.72
