@@ -18,3 +18,4 @@ jrx_link-place-3e,jrx_link,place,0.058,0.000,0.049,0,,624918,55.4,e4bef8c+uncomm
 jrx_link-place-3f,jrx_link,place,-0.009,-0.020,0.045,0,,606979,53.8,bc9d36e+uncommitted,hold ahead of routing; wire limit 800 um; final hold touch on routes
 jrx-place-4,jrx,place,0.022,0.000,0.091,,,417446,80.2,bc9d36e+uncommitted,partition refreshed placed-stage views; ideal clocks
 jrx-cts-2,jrx,cts,0.071,0.000,0.050,,,445002,80.7,e4bef8c+uncommitted,every gated net buffered; band cluster; typical clock slew max 77 ps; tap skew 10 ps slow
+jrx-place-5,jrx,place,0.069,0.000,0.096,,,293372,80.9,ecaf8f2,MAP_SOURCES 16; partition placed-stage views; ideal clocks
