@@ -62,7 +62,13 @@
       "+test=workload",
       "+test=offsets",
       "+test=skew_gap",
-      "+test=partial_resync"
+      "+test=partial_resync",
+      "+test=error_markers",
+      "+test=error_bursts",
+      "+test=ilas_fail",
+      "+test=layouts",
+      "+test=resets",
+      "+test=framing"
     ]
   },
   "spec": "doc/plan.rst",

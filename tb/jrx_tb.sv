@@ -918,6 +918,9 @@ module jrx_tb;
       end
       reg_read(NODE_TOP, TOP_GAP + 8'(first), gap);
       check(flags[7:0] != 8'h00, $sformatf("%s: no release and no gap error", what));
+      if (flags[7:0] == 8'h00) begin
+        dump_status();
+      end
       $display("%s: RBD %0d gave gap %0d, moved to the middle of the multiframe", what, rbd, gap[8:0]);
       rbd = ((rbd + u_model.words / 2 - int'(gap[8:0])) % u_model.words + u_model.words) % u_model.words;
       reg_write(NODE_TOP, TOP_GAP_ERROR, 16'h00FF, 16'h0000);
@@ -1520,7 +1523,17 @@ module jrx_tb;
     sysref_next = -1;
     if (f * k / 4 < 12) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        u_tx.skew_bits[lane] = u_tx.skew_bits[lane] % 40;
+        next_skew[lane] = (next_skew_valid ? next_skew[lane] : u_tx.skew_bits[lane]) % 40;
+      end
+      next_skew_valid = 1'b1;
+    end
+    if (next_skew_valid) begin
+      for (int n = 0; n < 4; n++) begin
+        reg_write(n + 1, LINK_CONTROL, link_control(n) | 16'h0001, link_control(n) | 16'h0001);
+      end
+      apply_new_skews();
+      for (int n = 0; n < 4; n++) begin
+        reg_write(n + 1, LINK_CONTROL, link_control(n), link_control(n));
       end
     end
     wait_cycles(leave_window + 8);
@@ -1969,7 +1982,7 @@ module jrx_tb;
     reg_write(3, LINK_CONTROL, link_control(2) | 16'h0001, link_control(2) | 16'h0001);
     wait_cycles(5);
     apply_reset(2);
-    wait_cycles(2);
+    wait_cycles(3);
     send_request(header(0, 3, LINK_CONTROL), 16'h0000, 0);
     await_response(head, value);
     check(head == header(0, 3, LINK_CONTROL) && value == 16'h0006,
@@ -1996,7 +2009,10 @@ module jrx_tb;
     wait_cycles(100);
     reframe(32, 1, 4'b0000, 0, "framing F = 32, K = 1");
     wait_cycles(100);
-    random_skews(6);
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_skew[lane] = int'($urandom % 240);
+    end
+    next_skew_valid = 1'b1;
     reframe(256, 4, 4'b1001, 0, "framing F = 256, K = 4");
     wait_cycles(600);
     $display("framing: corners released and checked");
