@@ -29,8 +29,12 @@ tree                        tap skew    all-flop    insertion   tap skew    all-
 ``jrx-cts-1``               58          304         2.776       26          159         33
 gates buffered              60          304         2.777       29          158         5
 band cluster                10          255         2.748       28          87          0
+16 mapper sources           14          219         2.721       28          91          0
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst clock-pin slew at the typical corner is now 77 ps. Post-tree repair on this tree gave
-0.071 ns of setup slack at the slow corner and 0.050 ns of hold slack at the fast corner, with 215
-hold buffers. Figures are at placement parasitics, with the partition insertion stated as before.
+The last row is the same script on the placement with 16 mapper sources (``make top-cts``), where
+the worst clock-pin slew at the typical corner is 77 ps. Post-tree repair there gave 0.081 ns of
+setup slack at the slow corner and 0.050 ns of hold slack at the fast corner, with 233 hold
+buffers. Figures are at placement parasitics, with the partition insertion stated as before.
+
+.. image:: jrx-cts-2.png

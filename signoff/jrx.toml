@@ -4,10 +4,16 @@ design = "designs/jrx.json"
 # a top level of four partitions: every tool gets three times its usual time
 patience = 3
 
+# The database that is judged. An earlier stage (-D stage=6_2_cts) serves the logic checks, and
+# another folder (-D layout=...) a trial run of the back end.
+[vars]
+layout = "build/jrx"
+stage = "8_final"
+
 [files]
 synth = "build/jrx/1_synth.v"
-odb = "build/jrx/8_final.odb"
-gds = "build/jrx/8_final.gds"
+odb = "$layout/$stage.odb"
+gds = "$layout/8_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -48,12 +54,21 @@ modes = ["func"]
 reason = "asynchronous assertion, deassertion through jrx_reset_sync"
 
 # While the chains shift, the tester holds rst_n high (every reset follows it through the bypass)
-# and the mission inputs still.
+# and the PHY inputs still.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "phy_lane*", "sysref", "cfg_in_*"]
+from = ["rst_n", "phy_lane*"]
 modes = ["shift"]
 reason = "held by the tester while the chains shift"
+
+# The partitions' scan inputs pass straight to their chains, which take them only while scan_en
+# is high, so in mission mode they are static.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_link*.scan_in"]
+modes = ["func"]
+reason = "scan data, read by the partitions' chains only in shift"
 
 # The grid is fed only where its TopMetal2 straps meet the outline, at the supply pins that the
 # grid stage puts there (both ends of each strap, one point each).

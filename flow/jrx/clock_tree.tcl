@@ -69,7 +69,7 @@ set link_insertion {}
 foreach corner {slow typ fast} {
   set view $source_views/jrx_link_$corner.lib
   set found [view_insertion $view]
-  if {[dict get $found min] > 0} {
+  if {[dict exists $found min] && [dict get $found min] > 0} {
     dict set link_insertion $corner [expr {([dict get $found min] + [dict get $found max]) / 2}]
     file copy -force $view $tree_views/jrx_link_$corner.lib
     puts "partition insertion at $corner from its view: [dict get $found min] to [dict get $found max] ns"
@@ -142,12 +142,19 @@ puts [format "root (%.1f, %.1f), notch (%.1f, %.1f), south trunk at y %.1f, west
 # (SYNC~ registers) and the corner region around the root.
 set north_start [expr {[tcl::mathfunc::max {*}[lmap inst $turned { [$inst getBBox] yMax }]] - 300 * $dbu}]
 proc partition_name {inst} { return [lindex [split [$inst getName] .] end] }
+# Placement can also leave a strip register in the bands of rows in front of the PHY edges,
+# under a channel, 900 um from the corner. Those form a cluster of their own, so that no leaf wire
+# runs that far.
+set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+set band_right [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]]
 set clusters {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set cluster corner
   if {$x > $east_edge} {
     set cluster east
+  } elseif {$y < $band_top || $x < $band_right} {
+    set cluster band
   } elseif {$y < $leg_y && $x > $leg_x} {
     foreach inst $upright {
       set box [$inst getBBox]
@@ -233,7 +240,9 @@ proc add_buffer {name master x y input} {
 set root_feed [add_buffer clk_root $trunk_cell $root_x [lindex [row_point $root_x $root_y] 1] $clock_net]
 
 # Trunks: a buffer at every feed point along each strip, and more wherever two are over the
-# spacing apart. Each returns the net at every feed point.
+# spacing apart. Each returns the net at every feed point. The routing stage holds the clock nets
+# that drive buffers (trunks, branches, pads) to Metal5 and TopMetal1 by the global router's clock
+# layer range, and the detailed router follows those routes.
 proc build_trunk {name axis start points} {
   global spacing trunk_cell root_feed
   set stops [lsort -integer -unique $points]
@@ -269,7 +278,6 @@ set north_feeds [build_trunk trunk_north y $root_y $north_points]
 
 # Branches: repeaters from the feed point to the tap, then the tap buffer. Pads go between the
 # last repeater and the tap buffer later.
-set tap_nets {}
 dict for {name tap} $taps {
   lassign [dict get $tap feed] feed_x feed_y
   lassign [dict get $tap location] x y
@@ -433,8 +441,9 @@ proc balance {insertions} {
   }
 }
 
-# Leaf trees under the cluster taps, and under each clock gate that drives more than eight registers.
-# Listing the nets keeps the trunk as built. The kit's fanout limit of 8 binds clock nets too.
+# Leaf trees under the cluster taps and under every clock gate. Listing the nets keeps the trunk as
+# built. The kit's fanout limit of 8 binds clock nets too, and a gate (sg13g2_slgcp_1, the only
+# size) driving its six registers unbuffered gave them 0.37 ns of clock slew at the slow corner.
 set leaf_nets {}
 dict for {name tap} $taps {
   if {[dict get $tap kind] eq "cluster"} { lappend leaf_nets [[dict get $tap net] getName] }
@@ -442,10 +451,12 @@ dict for {name tap} $taps {
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
-  if {[llength [[$gated getNet] getITerms]] > 9} { lappend leaf_nets [[$gated getNet] getName] }
+  lappend leaf_nets [[$gated getNet] getName]
 }
+# The tree builder splits the names at spaces and looks each one up as the database spells it,
+# escapes included, so they go as one plain string.
 detailed_placement
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -no_obstruction_aware
 set_propagated_clock [all_clocks]

@@ -58,7 +58,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/${mode}_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_electrical.rpt
 
-# The worst setup paths in brief: stages, logic depth without buffers, and the Manhattan length of
+# A summary of the worst setup paths: stages, logic depth without buffers, and the Manhattan length of
 # their nets from driver to load.
 set summary [open $reports/${mode}_worst_paths.txt w]
 puts $summary [format "%-8s %-6s %-6s %-8s %s -> %s" slack stages logic wire_um startpoint endpoint]

@@ -82,18 +82,35 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  # Diodes only: a jumper would lift a signal to TopMetal1, which the signals must not use.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
   check_antennas -report_file $reports/antenna_global.rpt
   global_connect
+
+  set lifted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "TopMetal1"} { incr lifted; break }
+    }
+  }
+  # The global router takes the clock range's top layer for every net, so a few signal nets climb
+  # to TopMetal1. They are counted here and listed as open.
+  puts "signal nets with TopMetal1 guides: $lifted"
   write_db $::env(STAGE_OUTPUT)
 
   estimate_parasitics -global_routing
 } else {
+  # The detailed router takes one layer range for every net, and follows the global routes, which
+  # keep signals to Metal5 and the trunks to Metal5 and TopMetal1.
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+
   # Fill goes in before detailed routing, without decap cells, which break Metal1 spacing on this kit.
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 30 \
+    -drc_report_iter_step 5 -verbose 1
   check_antennas -report_file $reports/antenna_detail.rpt
   write_db $::env(STAGE_OUTPUT)
 

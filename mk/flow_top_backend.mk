@@ -1,0 +1,76 @@
+# Top-level back end: clock tree, repair, routing, finish, GDS and sign-off.
+# Each stage starts from the database of the one before it, from build/jrx/5_place.odb on.
+
+# The partition's final views replace its placement-stage views once they are written.
+TOP_FINAL_VIEWS := $(PROJECT)/build/jrx_link/views/final
+TOP_SOURCE_VIEWS ?= $(if $(wildcard $(TOP_FINAL_VIEWS)/jrx_link.lef),$(TOP_FINAL_VIEWS),$(TOP_LINK_VIEWS))
+TOP_TREE_VIEWS := $(TOP_BUILD)/link_views
+TOP_LINK_GDS ?= $(TOP_FINAL_VIEWS)/jrx_link.gds
+
+# Partition insertion while its views come from placement, at each corner, in ns. The plan gives
+# 1.5 ns at the slow corner; the fast and typical figures scale it as the top's own tree scales.
+TOP_LINK_INSERTION ?= slow 1.5 typ 1.0 fast 0.7
+
+TOP_BACKEND = LINK_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
+  STAGE_REPORTS=$(TOP_REPORTS) openroad -no_init -threads $(THREADS) -exit
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+.PHONY: top-cts top-route top-final top-gds top-signoff top-tree-picture top-final-picture
+top-cts: $(TOP_BUILD)/6_2_cts.odb
+top-route: $(TOP_BUILD)/7_2_route.odb
+top-final: $(TOP_BUILD)/8_final.odb
+top-gds: $(TOP_BUILD)/8_final.gds
+top-tree-picture: $(TOP_BUILD)/6_1_tree.png
+top-final-picture: $(TOP_BUILD)/8_final.png
+
+# Clock tree from the floorplan, and the partition views that it times against. The views are not
+# prerequisites, since their own rule would rebuild the partition's placement.
+$(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/5_place.odb flow/jrx/clock_tree.tcl $(TOP_SCRIPTS) constraints/jrx_flow.sdc
+	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_REPORTS=$(TOP_REPORTS) LINK_VIEWS=$(TOP_SOURCE_VIEWS) \
+	  TREE_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) LINK_INSERTION="$(TOP_LINK_INSERTION)" TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
+	  openroad -no_init -threads $(THREADS) -exit flow/jrx/clock_tree.tcl 2>&1 | tee $(TOP_LOGS)/6_1_tree.log
+
+# setup and hold repair on the built tree
+$(TOP_BUILD)/6_2_cts.odb: $(TOP_BUILD)/6_1_tree.odb flow/jrx/cts.tcl constraints/jrx_flow.sdc
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/cts.tcl 2>&1 | tee $(TOP_LOGS)/6_2_cts.log
+
+# partition-edge diodes and global route, then fill and detailed route
+$(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/6_2_cts.odb flow/jrx/route.tcl
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ ROUTE_STEP=global $(TOP_BACKEND) flow/jrx/route.tcl 2>&1 | tee $(TOP_LOGS)/7_1_groute.log
+
+$(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_groute.odb flow/jrx/route.tcl
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ ROUTE_STEP=detail $(TOP_BACKEND) flow/jrx/route.tcl 2>&1 | tee $(TOP_LOGS)/7_2_route.log
+
+# supplies, final database and DEF, extracted timing
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_2_route.odb flow/jrx/finish.tcl constraints/jrx_flow.sdc
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/finish.tcl 2>&1 | tee $(TOP_LOGS)/8_final.log
+
+# GDS from the DEF with the kit's cells and the partitions' own layout. The technology file's LEF
+# paths count from the DEF's folder, so it is written there. The partition's GDS is no
+# prerequisite, since its own rule would rebuild the partition. Until it is written, the partition
+# stays an empty cell, so that the top's own shapes can still be checked, and the rule says so.
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb
+	$(if $(wildcard $(TOP_LINK_GDS)),,@echo "partition GDS $(TOP_LINK_GDS) not written yet: jrx_link stays an empty cell")
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map \
+	  --lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_VIEWS)/lef/$(m).lef) $(TOP_TREE_VIEWS)/jrx_link.lef
+	$(if $(wildcard $(TOP_LINK_GDS)),,GDS_ALLOW_EMPTY=jrx_link) klayout -zz -rd design_name=jrx -rd in_def=$(TOP_BUILD)/8_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(wildcard $(TOP_LINK_GDS))" \
+	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/8_final.tmp.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/8_gds.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/8_gds.log; exit 1; }
+	! grep -i "error" $(TOP_LOGS)/8_gds.log
+	mv $(TOP_BUILD)/8_final.tmp.gds $@
+
+# layout pictures of the tree and of the final database
+$(TOP_BUILD)/6_1_tree.png $(TOP_BUILD)/8_final.png: $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/jrx/picture.tcl flow/jrx/picture.py
+	STAGE_INPUT=$< PICTURE_SHAPES=$(TOP_BUILD)/$*.shapes openroad -no_init -exit flow/jrx/picture.tcl
+	$(PYTHON_EXE) flow/jrx/picture.py $(TOP_BUILD)/$*.shapes $@
+
+# sign-off of the GDS and the final database; a full run takes an hour or more
+top-signoff: $(TOP_BUILD)/8_final.gds
+	signoff run signoff/jrx.toml --out $(BUILD)/signoff/jrx
