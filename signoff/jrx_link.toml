@@ -1,8 +1,93 @@
 include = "signoff/jrx_link.limits.toml"
 design = "designs/jrx_link.json"
 
+[files]
+synth = "build/jrx_link/1_synth.v"
+odb = "build/jrx_link/8_final.odb"
+gds = "build/jrx_link/views/final/jrx_link.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# mission mode
+[[mode]]
+name = "func"
+sdc = ["constraints/jrx_link_func.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/jrx_link_shift.sdc"]
+
+# scan chains, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched by location after global placement"
+
+# Port budgets, from the top's budgets against the mean register clock arrival. Every output
+# leaves at least 0.5 ns after that arrival, the top's hold budget across the partition edge.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# PHY words
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+# release strobe and enable
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+# configuration ring, reset and scan inputs
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# lane outputs, ring and status
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+output_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [-0.5, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# scan shift at 25 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [-0.5, 10.0]
