@@ -56,6 +56,20 @@ upright demand onto Metal4::
     Metal2           76824         40585           52.83%             0 /  0 /  0
     Metal4          201398         44452           22.07%             0 /  0 /  0
 
+The detailed router then converged, though slowly, at about ten minutes a round::
+
+    [INFO DRT-0199]   Number of violations = 10228.
+    [INFO DRT-0199]   Number of violations = 4692.
+    [INFO DRT-0199]   Number of violations = 4300.
+    [INFO DRT-0199]   Number of violations = 1984.
+
+Most markers are Metal2 and Metal3 shorts at the corridors, where the crossing nets still need
+nearly every upright track. If the router stalls, the corridors must widen (the placement's
+floorplan), or fewer nets must cross the stack.
+
+Not checked yet: extraction, sign-off timing, DRC and LVS, which wait for the routed database.
+The hold cells on global routes take 2.66% of the standard-cell area (527 cells), against 10%.
+
 Results
 -------
 
@@ -66,7 +80,7 @@ placed (ideal clocks)                  -0.345           -0.113      0         --
 tree and repair (placement estimate)   +0.282           +0.070      --        --       18,597
 global route, 0.65 / 0.5 / 0.15        --               --          stopped   --       18,597
 global route, 0.05 and repair          -0.065           +0.054      0         15,055   19,163
-global route, Metal2 0.65 in bands     -0.111           -0.007      0         running  18,834
+global route, Metal2 0.65 in bands     -0.111           -0.007      0         1,984    18,834
 =====================================  ===============  ==========  ========  =======  =======
 
 Hold is the fast corner's. Setup at global route reads worse than after extraction on this kit.

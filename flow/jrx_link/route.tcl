@@ -21,11 +21,26 @@ if {$step eq "global"} {
 
   # Signals and the clock stay on Metal2 to Metal4. Every net between the bands (476 of them)
   # crosses the SRAM stack in one of three corridors, where Metal2 and Metal4 give about 680
-  # upright tracks in all. With Metal2 derated by 0.65 in the bands alone, global routing still
-  # had overflow after 50 rounds, so every layer keeps the platform's 0.05.
+  # upright tracks in all, so those layers keep the platform's 0.05 there. In the bands above
+  # and below the stack Metal2 is derated by 0.65, since the detailed router was stuck at 8,000
+  # shorts on Metal2 when the global router left Metal2 at four times the demand of Metal4.
   set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
     -clock $link_min_routing_layer-$link_max_routing_layer
   set_global_routing_layer_adjustment $link_min_routing_layer-$link_max_routing_layer 0.05
+  set stack_bottom Inf
+  set stack_top -Inf
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set stack_bottom [expr {min($stack_bottom, [link_um [$box yMin]] - $link_sram_halo)}]
+    set stack_top [expr {max($stack_top, [link_um [$box yMax]] + $link_sram_halo)}]
+  }
+  set core [$block getCoreArea]
+  set left [link_um [$core xMin]]
+  set right [link_um [$core xMax]]
+  foreach {bottom top} [list [link_um [$core yMin]] $stack_bottom $stack_top [link_um [$core yMax]]] {
+    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.65
+  }
   pin_access
   global_route -congestion_report_file $link_build/reports/7_1_congestion.rpt -verbose
   estimate_parasitics -global_routing

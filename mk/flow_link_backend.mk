@@ -1,0 +1,73 @@
+# jrx_link back end: clock tree, routing, fill, GDS, hand-off views and sign-off.
+# Each stage starts from the database of the one before it, from build/jrx_link/5_2_place.odb on.
+
+ifndef LINK_FLOW
+include $(dir $(lastword $(MAKEFILE_LIST)))flow_link.mk
+endif
+
+LINK_FINAL := $(LINK_BUILD)/views/final
+LINK_BACKEND_SDC := $(LINK_ROOT)/constraints/jrx_link_flow.sdc
+LINK_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LINK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LINK_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+LINK_SIGNOFF_OUT := $(LINK_ROOT)/build/signoff/jrx_link
+
+# The SRAM layouts hold empty placeholder cells of their bit kit.
+LINK_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: link-cts link-route link-final link-gds link-handoff link-signoff link-picture
+link-cts: $(LINK_BUILD)/6_cts.odb
+link-route: $(LINK_BUILD)/7_2_route.odb
+link-final: $(LINK_BUILD)/8_final.odb
+link-gds: $(LINK_FINAL)/jrx_link.gds
+link-handoff: $(LINK_FINAL)/jrx_link.lef
+link-picture: $(LINK_BUILD)/8_final.png
+
+# clock tree and repair on the built tree
+$(LINK_BUILD)/6_cts.odb: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/cts.tcl $(LINK_COMMON) $(LINK_SDC)
+	$(LINK_OPENROAD) $(LINK_BUILD)/logs/6_cts.log $(LINK_FLOW)/cts.tcl
+
+# global route with repair and diodes, then fill and detailed route
+$(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK_COMMON) $(LINK_SDC)
+	export LINK_ROUTE_STEP=global; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_1_grt.log $(LINK_FLOW)/route.tcl
+
+$(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl
+	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
+
+# final checks, DEF, netlist and parasitics
+$(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/7_2_route.odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
+	$(LINK_OPENROAD) $(LINK_BUILD)/logs/8_final.log $(LINK_FLOW)/finish.tcl
+
+# GDS, streamed from the DEF with the kit's cell and SRAM layouts. The technology file's LEF
+# paths count from the DEF's folder, so it is written there; from elsewhere the vias are lost.
+$(LINK_FINAL)/jrx_link.gds: $(LINK_BUILD)/8_final.odb
+	mkdir -p $(LINK_FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LINK_PLATFORM)/sg13g2.lyt \
+	  --output $(LINK_BUILD)/klayout.lyt --reference-dir $(LINK_BUILD) --map-files $(LINK_PLATFORM)/sg13g2.map \
+	  --lef-files $(LINK_PLATFORM)/lef/sg13g2_tech.lef $(LINK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,$(LINK_SRAMS),$(LINK_SRAM_VIEWS)/lef/$(m).lef)
+	GDS_ALLOW_EMPTY='$(LINK_GDS_EMPTY)' klayout -zz -rd design_name=jrx_link -rd in_def=$(LINK_BUILD)/8_final.def \
+	  -rd in_files="$(LINK_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(LINK_SRAMS),$(LINK_SRAM_VIEWS)/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$(LINK_FINAL)/jrx_link.tmp.gds -rd tech_file=$(LINK_BUILD)/klayout.lyt \
+	  -rd layer_map=$(LINK_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LINK_BUILD)/logs/8_gds.log 2>&1 \
+	  || { tail -20 $(LINK_BUILD)/logs/8_gds.log; exit 1; }
+	mv $(LINK_FINAL)/jrx_link.tmp.gds $@
+
+# Hand-off views for the top: Liberty for each corner, each in a session of its own, then the
+# abstract, netlist and constraints.
+$(LINK_FINAL)/jrx_link.lef: $(LINK_BUILD)/8_final.odb $(LINK_FLOW)/handoff.tcl $(LINK_COMMON) $(LINK_SDC)
+	mkdir -p $(LINK_FINAL)
+	for corner in fast typ slow; do \
+	  export LINK_CORNER=$$corner; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/handoff_$$corner.log $(LINK_FLOW)/handoff.tcl || exit 1; \
+	done
+
+# layout picture of the final database, drawn by the top's picture scripts
+$(LINK_BUILD)/8_final.png: $(LINK_BUILD)/8_final.odb
+	STAGE_INPUT=$< PICTURE_SHAPES=$(LINK_BUILD)/8_final.shapes \
+	  openroad -no_init -no_splash -exit $(LINK_ROOT)/flow/jrx/picture.tcl > $(LINK_BUILD)/logs/8_picture.log 2>&1
+	$(PYTHON_EXE) $(LINK_ROOT)/flow/jrx/picture.py $(LINK_BUILD)/8_final.shapes $@
+
+# sign-off of the GDS and the final database; a full run takes a while
+link-signoff: $(LINK_FINAL)/jrx_link.gds $(LINK_FINAL)/jrx_link.lef
+	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml --out $(LINK_SIGNOFF_OUT)
