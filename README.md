@@ -12,7 +12,7 @@ the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the
 
 ## Targets and results
 
-The design is **not signed off**. The figures below come from commit `6fd0508` and the runs named beside
+The design is **not signed off**. The figures below come from commit `110fa3b` and the runs named beside
 them (records in `runs/`). Placed figures use ideal clocks and are estimates; routed and extracted figures do
 not exist yet.
 
@@ -25,10 +25,10 @@ not exist yet.
 | Top placed setup, slow corner | WNS >= -0.36 ns at placement | +0.069 ns | jrx-place-5 | met |
 | Partition utilization | 52% | 52.9% (cells 53.8% with repair) | jrx_link-place-3f | met |
 | Setup and hold, flat, both modes, extracted | >= 0 | not yet measured | | open |
-| Insertion delay | 5.1 ns | 3.80 ns slow (placement parasitics, MAP_SOURCES 32 top) | jrx-cts-1 | open |
-| Skew between partition taps | 150 ps | 10 ps slow (tree stage) | jrx-cts-2 | open |
-| Skew over all flops | 0.6 ns | 0.915 ns slow on the first tree | jrx-cts-1 | open |
-| Hold buffers | < 10% of cell area | 2.62% partition, 0.63% top (placed) | `make check-hold-share` | open until routed |
+| Insertion delay | 5.1 ns | 2.72 ns slow, 1.20 ns fast, with the partition's insertion taken as 1.5 ns; the partition's own tree measures about 2.2 ns, so about 3.4 ns in all | jrx-cts-3, jrx_link-route-1 | open until extracted |
+| Skew between partition taps | 150 ps | 14 ps slow, 28 ps fast | jrx-cts-3 | open until extracted |
+| Skew over all flops | 0.6 ns | 219 ps slow, 91 ps fast, on the stated 1.5 ns partition insertion; the measured 2.2 ns puts the partitions' flops up to 0.7 ns later, so the top taps must be rebalanced on the final views | jrx-cts-3 | open |
+| Hold buffers | < 10% of cell area | 2.66% in the partition at global route | jrx_link-route-2 | open until routed |
 | Static IR drop per rail | 3% (1.5% per level) | 0.68% top, own estimate | jrx-place-3 | open |
 | Top cell count | about 14,000 | 12,621 (MAP_SOURCES = 16, buffers aside) | jrx-place-5 | chosen |
 | Partition cell count | about 15,000 | 14,602 (buffers aside) | jrx_link-place-3 | as estimated |
@@ -43,9 +43,10 @@ flow through placement at both levels with a designed floorplan (the partition's
 the top's L-shaped die, drawn as a six-vertex polygon), power grids, scan insertion and stitching; the
 project's own checks for the targets that the sign-off command does not measure.
 
-Open: mutants below their bar at both levels (`signoff/pending`), the clock trees, routing, GDS and the full
-sign-off runs of both levels, flat timing, IR drop by sign-off, coverage (joins CI at RTL freeze). RTL freeze
-is not declared.
+Open: mutants below their bar at both levels; detailed routing at both levels (the partition's was still
+converging, the top's did not converge), so there is no GDS, no extracted timing, no flat timing and no full
+sign-off run yet; IR drop by sign-off; coverage, which joins CI at RTL freeze. Every open item stands in
+`signoff/pending` with its figure and cause. RTL freeze is not declared.
 
 ## Building and testing
 
