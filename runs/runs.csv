@@ -19,9 +19,10 @@ jrx_link-place-3f,jrx_link,place,-0.009,-0.020,0.045,0,,606979,53.8,bc9d36e+unco
 jrx-place-4,jrx,place,0.022,0.000,0.091,,,417446,80.2,bc9d36e+uncommitted,partition refreshed placed-stage views; ideal clocks
 jrx-cts-2,jrx,cts,0.071,0.000,0.050,,,445002,80.7,e4bef8c+uncommitted,every gated net buffered; band cluster; typical clock slew max 77 ps; tap skew 10 ps slow
 jrx-place-5,jrx,place,0.069,0.000,0.096,,,293372,80.9,ecaf8f2,MAP_SOURCES 16; partition placed-stage views; ideal clocks
-jrx_link-route-1,jrx_link,6_cts,0.282,0.00,0.070,,,631089,55.9,e4bef8c,tree and repair on the placement estimate
-jrx_link-route-1,jrx_link,7_1_grt,-0.065,-0.07,0.054,0,15055,641633,56.9,e4bef8c,adjustment 0.05 on every layer; detailed route stuck on Metal2 shorts and stopped
-jrx_link-route-2,jrx_link,7_1_grt,-0.111,-0.13,-0.007,0,,633021,56.1,e4bef8c,Metal2 derated 0.65 in the bands only
+jrx_link-route-1,jrx_link,6_cts,0.282,0.00,0.070,,,631089,55.9,e4bef8c+uncommitted,tree and repair on the placement estimate
+jrx_link-route-1,jrx_link,7_1_grt,-0.065,-0.07,0.054,0,15055,641633,56.9,e4bef8c+uncommitted,adjustment 0.05 on every layer; detailed route stuck on Metal2 shorts and stopped
+jrx_link-route-2,jrx_link,7_1_grt,-0.111,-0.13,-0.007,0,1984,633021,56.1,e4bef8c+uncommitted,Metal2 derated 0.65 in the bands only; detailed route at 1984 markers after round 3, still running
 jrx-route-1,jrx,detailed route,,,,0,1097,,,e4bef8c+uncommitted,stopped in iteration 6 without converging (shorts on Metal2 to TopMetal1); netlist older than the RTL
 jrx-cts-3,jrx,cts,0.081,0.000,0.050,,,444976,83.4,4c0c6aa+uncommitted,16 mapper sources; tap skew 14 ps slow and 28 ps fast; all-register skew 219 ps slow
 jrx-route-2,jrx,global route,-0.049,-0.070,0.082,0,,452087,83.5,4c0c6aa+uncommitted,16 mapper sources; 30 signal nets with a TopMetal1 guide; detailed route not run
+jrx-route-3,jrx,detailed route,-0.103,-0.228,0.083,0,18562,451943,83.5,e9b8bb4+uncommitted,TopMetal1 tracks at 4.56 um; timing and overflow at global route; stopped in pass 4; no marker above Metal5 in pass 3; 2 signal nets on TopMetal1

@@ -71,7 +71,9 @@ puts [format "die: %.1f x %.1f um, L area %.0f um2 (%.3f mm2)" $width $height $o
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# The kit's TopMetal1 pitch (2.28 um) is less than its width plus spacing (1.64 + 1.64 um), so wires on
+# neighbouring tracks always break spacing. Every second track is kept.
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 4.56 -y_offset 1.46 -y_pitch 4.56
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # partitions: u_link2 and u_link3 turned with the PHY edge west, u_link1 and u_link0 along the south

@@ -110,7 +110,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_connect
   check_placement
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 30 \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 1 -verbose 1
   check_antennas -report_file $reports/antenna_detail.rpt
   write_db $::env(STAGE_OUTPUT)
 
