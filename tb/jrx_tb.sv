@@ -208,6 +208,7 @@ module jrx_tb;
     sysref_period = 0;
     sysref_high = 0;
     leave_window = 40;
+    template_invert = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       latency_skew[lane] = -1;
     end
@@ -703,21 +704,34 @@ module jrx_tb;
   int run_k;
   logic [3:0] run_scramble;
 
+  // Two sets of link octets, one the complement of the other outside F-1 and K-1, so every captured bit is
+  // seen at 0 and at 1 over the reframes of a run.
+  logic template_invert;
+
   function automatic void set_template(input int f, input int k);
     link_template[0] = 8'hA5;
-    link_template[1] = 8'h03;
-    link_template[2] = 8'h00;
+    link_template[1] = 8'h93;
+    link_template[2] = 8'h40;
     link_template[3] = 8'h21;
-    link_template[4] = 8'(f - 1);
-    link_template[5] = 8'h20 | 8'(k - 1);
+    link_template[4] = 8'h00;
+    link_template[5] = 8'h20;
     link_template[6] = 8'h03;
     link_template[7] = 8'h6F;
     link_template[8] = 8'h2F;
     link_template[9] = 8'h20;
-    link_template[10] = 8'h00;
-    link_template[11] = 8'h00;
-    link_template[12] = 8'h00;
+    link_template[10] = 8'h81;
+    link_template[11] = 8'h5A;
+    link_template[12] = 8'h3C;
     link_template[13] = 8'h00;
+    if (template_invert) begin
+      for (int o = 0; o < 13; o++) begin
+        link_template[o] = ~link_template[o];
+      end
+      link_template[5][4:0] = 5'h00;
+    end
+    link_template[4] = 8'(f - 1);
+    link_template[5][4:0] = 5'(k - 1);
+    template_invert = !template_invert;
   endfunction
 
   // Transmitter and model framing, and the link registers through the ring.
@@ -1269,6 +1283,16 @@ module jrx_tb;
     end
   endtask
 
+  // ILAS_CAPTURE of a lane against the 14 octets its transmitter sent
+  task automatic check_capture(input int lane, input string what);
+    logic [7:0] octets[14];
+    u_tx.ilas_octets(lane, octets);
+    for (int r = 0; r < 7; r++) begin
+      reg_expect(lane / 2 + 1, (lane % 2 != 0 ? LINK_CAPTURE_B : LINK_CAPTURE_A) + 8'(r),
+                 {octets[2 * r + 1], octets[2 * r]}, $sformatf("%s: lane %0d ILAS_CAPTURE", what, lane));
+    end
+  endtask
+
   // status of a released lane: cgs, ILAS passed, data phase, ready, released
   task automatic expect_lane_status(input int lane, input logic [15:0] sticky, input string what);
     reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h001F | sticky, $sformatf("%s: lane %0d STATUS", what, lane));
@@ -1339,7 +1363,7 @@ module jrx_tb;
   endtask
 
   task automatic run_workload();
-    cycle_limit = 6000;
+    cycle_limit = 8000;
     for (int lane = 0; lane < LANES; lane++) begin
       u_tx.skew_bits[lane] = 3 + 11 * lane;
     end
@@ -1353,6 +1377,9 @@ module jrx_tb;
     measure = 1'b0;
     $display("FIGURE sample_bits_per_cycle %0d", measure_cycles > 0 ? measure_bits / measure_cycles : 0);
     check(measure_bits == 256 * measure_cycles, "workload: not every output cycle carried 256 checked bits");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_capture(lane, "workload");
+    end
   endtask
 
   // random line delays: a few words and any bit offset
@@ -1379,6 +1406,7 @@ module jrx_tb;
       u_tx.skew_bits[lane] = 5 * lane + 40 * (lane % 3);
     end
     startup(2, 32, 4'b0101, int'($urandom % 4) + 6, 0, "offsets round 0");
+    check_capture(0, "offsets round 0");
     check_align("offsets round 0");
     wait_cycles(64);
     for (int round = 1; round < 5; round++) begin
@@ -1388,6 +1416,7 @@ module jrx_tb;
       next_skew_valid = 1'b1;
       restart_top($sformatf("offsets round %0d", round), released);
       check_align($sformatf("offsets round %0d", round));
+      check_capture(1, $sformatf("offsets round %0d", round));
       for (int lane = 0; lane < LANES; lane++) begin
         expect_lane_status(lane, 16'h0000, "offsets");
       end
@@ -1806,7 +1835,7 @@ module jrx_tb;
     u_tx.frame_octets[2] = 4;
     u_tx.frames[2] = 5;
     u_tx.link_octets[2][4] = 8'd3;
-    u_tx.link_octets[2][5] = 8'h20 | 8'd4;
+    u_tx.link_octets[2][5] = {link_template[5][7:5], 5'd4};
     rises = sync_rises[2];
     reg_write(NODE_TOP, TOP_CONTROL, {4'h0, u_model.lane_mask, 4'b0011}, {4'h0, u_model.lane_mask, 4'b0001});
     wait_cycles(40 * u_model.words + 100);
@@ -1815,11 +1844,11 @@ module jrx_tb;
     reg_read(3, LINK_STATUS_A, value);
     check(value[8], $sformatf("ilas_fail: lane 4 STATUS %04h without the ILAS error", value));
     reg_read(3, LINK_CAPTURE_A + 8'h02, value);
-    check(value == 16'h2403, $sformatf("ilas_fail: lane 4 captured F-1 and K-1 %04h", value));
+    check(value == {link_template[5][7:5], 5'd4, 8'd3}, $sformatf("ilas_fail: lane 4 captured F-1 and K-1 %04h", value));
     u_tx.frame_octets[2] = 2;
     u_tx.frames[2] = 10;
     u_tx.link_octets[2][4] = 8'd1;
-    u_tx.link_octets[2][5] = 8'h20 | 8'd9;
+    u_tx.link_octets[2][5] = {link_template[5][7:5], 5'd9};
     await_release(40 * u_model.words + 300, "ilas_fail framing restored");
     settle();
     wait_cycles(40);
