@@ -71,9 +71,13 @@ endef
 $(LINK_BUILD)/views/jrx_link.lef: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/views.tcl $(LINK_COMMON) $(LINK_SDC)
 	$(call link-views-from,5_2_place)
 
-.PHONY: link-views-early
+.PHONY: link-views-early link-views-tree
 link-views-early: $(LINK_BUILD)/4_pdn.odb
 	$(call link-views-from,4_pdn)
+
+# views from the built tree, with its insertion, while the partition is routed
+link-views-tree: $(LINK_BUILD)/6_cts.odb
+	$(call link-views-from,6_cts)
 
 # floorplan and scan targets on the placed partition
 link-check: $(LINK_BUILD)/5_2_place.odb

@@ -26,7 +26,6 @@ set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
   -clock $link_min_routing_layer-$link_max_routing_layer
 global_route -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -max_wire_length 800
 # Setup repair may not remove buffers here, since the hold buffers are among them.
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
@@ -37,7 +36,10 @@ link_join_fences location
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
+
+# A fresh route, since the incremental one underflowed an edge's usage under the stack (GRT-0228)
+# once cells had moved across it in legalization.
+global_route -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
 
 link_report 5_2_place

@@ -1,12 +1,14 @@
 # jrx_link floorplan and flow settings, read by every stage and by scripts/check_floorplan.tcl
 
 # outline
-# The width holds the SRAM row (702.83 + gap + 419.95 um) and the end corridors. The height
-# puts 52% of the core under cells and SRAMs: 227,900 um2 of cells as synthesized without
-# ABC's buffers, 36,400 um2 more for scan flops, 5% for repair, and 307,574 um2 of SRAMs.
-# Both sides are multiples of 3.36 um, so that pins stay on the routing grid in R0 and R270.
-set link_die_width 1300.32
-set link_die_height 893.76
+# The width holds the SRAM row (702.83 + gap + 419.95 um) and two end corridors of about 107 um,
+# which with the middle one give the 476 nets that cross the stack about half of the upright
+# tracks on Metal2 and Metal4. The height puts 52% of the core under cells and SRAMs: 227,900 um2
+# of cells as synthesized without ABC's buffers, 36,400 um2 more for scan flops, 5% for repair,
+# and 307,574 um2 of SRAMs. Both sides are multiples of 3.36 um, so that pins stay on the
+# routing grid in R0 and R270.
+set link_die_width 1411.2
+set link_die_height 823.2
 set link_core_margin 6.72
 
 # utilization of cells and macros over the core, as placed

@@ -8,11 +8,19 @@ set stage $::env(LINK_VIEWS_SOURCE)
 # The views are written without input drivers, since write_timing_model would add the clock
 # port's driver to every arc. scan_en is left free, so the model has the scan arcs beside the
 # mission ones; test_mode stays low, so rst_n reaches only the retiming register.
+# From the clock-tree stage on, the views carry the built tree's insertion.
 set ::link_views_undriven 1
+set built [expr {![string match {[45]_*} $stage]}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 link_load $stage func $corner
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock link_clk 1.0 [get_ports scan_en]
-if {[string match 5_* $stage]} {
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+if {$built || [string match 5_* $stage]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
