@@ -5,9 +5,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it step by step and reported only faults
 that they could show with a failing case (DR1 to DR11). The later cases (C1 to C5) came from a second
-reading of the plan as it stood after those fixes, and M1 to M3 from the protocol models of the link
-bring-up, whose notes are in ``model/findings.rst``. Every fix below is part of the specification and the
-RTL.
+reading of the plan as it stood after those fixes, M1 to M3 from the protocol models of the link
+bring-up, whose notes are in ``model/findings.rst``, and L1 from the partition's routing runs. Every fix
+below is part of the specification and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,10 @@ RTL.
      - medium
      - Keep each lane's capture bit until its link's SYNC~ falls, so the rule covers the window.
      - message model
+   * - L1
+     - At 1,300.32 um wide the partition's end corridors are 52 um, and the 476 nets between the bands
+       need nearly every upright track there. Detailed routing stood at 1,984 markers after four rounds.
+     - medium
+     - Widen the partition to 1,411.2 um (end corridors of 107 um) and lower it to 823.2 um, which keeps
+       the area and the 52% utilization. This departs from the width kept in DR9.
+     - routing runs, utilization check

@@ -756,7 +756,11 @@ Partition
 Each partition holds four SRAMs. The RM_IHPSG13_2P_256x32_c2_bm_bist is 702.83 by 136.97 um and the
 RM_IHPSG13_2P_256x16_c2_bm_bist is 419.95 by 136.97 um, by their LEF views in the IHP SG13G2 kit, so one
 lane's pair side by side with at most 40 um between them is a row of 1,162.78 um. With a corridor at each
-end the partition is 1,300.32 um wide, which leaves about 69 um per corridor. Both sides of the outline
+end the partition is 1,411.2 um wide, which leaves about 124 um at each end of the row, or 107 um between
+the SRAM keep-outs and the core edge. All 476 nets between the two bands cross the stack in the two end
+corridors and the 20 um between the SRAM columns, on the upright layers Metal2 and Metal4 alone. A first
+outline 1,300.32 um wide left corridors of 52 um, where those nets needed nearly every upright track, and
+its detailed routing was still at 1,984 markers after four rounds of ten minutes. Both sides of the outline
 are multiples of 3.36 um, so that the pins stay on the routing grid in R0 and when turned.
 
 The two lanes' SRAM rows sit back to back across the middle. Lane a's row is mirrored so that its pins face
@@ -767,11 +771,10 @@ edge, which faces the top strip, with the clock pin at its middle.
 
 The height comes from the utilization of 52%, counted as cells and SRAMs over the core. The four SRAMs
 cover 2 x (96,266.6 + 57,520.6) = 307,574 um². The first synthesis, with every flop counted as a scan flop,
-projected 577,602 um² of cells and SRAMs, and the placed partition has about 289,400 um² of cells on top of
-the SRAMs. The outline is 1,300.32 by 893.76 um. After the 6.72 um core margin and rounding to whole rows,
-the core is 1,286.88 by 876.96 um, or 1,128,542 um², and the placed partition fills 52.9% of it, well
-inside the target of 52 plus or minus 3 points. At exactly 52% it would need 892 um of rows. The SRAMs take
-26.5% of the outline. The outline is frozen at RTL freeze, which has not been declared yet. Neighbouring
+projected 577,602 um² of cells and SRAMs, or 51.1% of the core below. The outline is 1,411.2 by 823.2 um
+(1,161,700 um²). After the 6.72 um core margin and rounding to whole rows, the core is 1,397.76 by
+808.92 um, or 1,130,676 um², and the placed partition fills 53.5% of it, inside the target of 52 plus or
+minus 3 points. The SRAMs take 26.5% of the outline. The outline is frozen at RTL freeze, which has not been declared yet. Neighbouring
 partitions are at most 40 um apart.
 
 Top

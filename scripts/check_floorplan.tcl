@@ -144,9 +144,16 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high; break }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$step == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    if {$layer ne "NULL" && $layer ne "" && [$layer getRoutingLevel] > $top_level} { incr high; break }
   }
 }
 verdict [expr {$high == 0}] routing:layers "$high signal nets above $top_signal_layer"
