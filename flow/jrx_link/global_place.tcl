@@ -23,10 +23,12 @@ link_pin_constraints
 place_pins -hor_layers $link_pin_layer_horizontal -ver_layers $link_pin_layer_vertical \
   -corner_avoidance 20 -min_distance 2
 
-# timing-driven pass
+# timing- and routability-driven pass
+# Without the routability mode, lane a's SRAM pins, their hold cells and the register block met
+# in one spot north of the stack, and detailed routing stalled there at about 150 markers.
 estimate_parasitics -placement
 # The placer's own timing repair leaves no buffers behind, since they would join no fence.
-global_placement -density $link_place_density -timing_driven -keep_resize_below_overflow 0
+global_placement -density $link_place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
 
 foreach saved $blockages {
   set blockage [odb::dbBlockage_create $block {*}[lrange $saved 0 3]]
