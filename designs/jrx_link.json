@@ -69,7 +69,9 @@
       "+test=ilas_fail",
       "+test=layouts",
       "+test=resets",
-      "+test=framing"
+      "+test=framing",
+      "+test=lane_faults",
+      "+test=link_control"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,10 +10,10 @@ ci:
 	$(MAKE) --no-print-directory ci-early
 	@echo "ci: every check passed"
 
-# testbench, design description and mutants at both levels
+# testbench, design description, coverage and mutants at both levels
 ci-function:
-	signoff run signoff/jrx_link.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/jrx_link.function
-	signoff run signoff/jrx.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/jrx.function
+	signoff run signoff/jrx_link.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jrx_link.function
+	signoff run signoff/jrx.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/jrx.function
 
 # the partition through global placement, with its constraint, macro, supply and floorplan checks
 # (the floorplan check is also run on a broken copy and must fail there)

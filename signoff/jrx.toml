@@ -83,3 +83,14 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+
+# coverage: code that no stimulus reaches
+[[coverage.exclude]]
+module = "jrx_lane_counter"
+text = ["end else if (high_next_q[24]) begin"]
+reason = "a counter saturates only after 2^32 errors, over 10^9 cycles at four errors a cycle, which no bench run reaches"
+
+[[coverage.exclude]]
+module = "jrx_lane_sync"
+text = ["default: begin"]
+reason = "every transition of the lane state goes to one of the six coded states, so the codes 6 and 7 never occur"

@@ -158,27 +158,30 @@ module jrx_ref_model;
       logic undefined;
       logic [7:0] value;
       logic [7:0] data;
-      control = kind[s] == SYM_CONTROL;
+      control = kind[s] == SYM_CONTROL || kind[s] == SYM_CONTROL_DISPARITY;
       allowed = control && ((line[s] == OCTET_F && frame_end[s] && !multiframe_end[s]) || (line[s] == OCTET_A && multiframe_end[s]));
       unexpected = control && !allowed;
-      error = kind[s] == SYM_NOT_IN_TABLE || kind[s] == SYM_DISPARITY || unexpected;
+      error = kind[s] == SYM_NOT_IN_TABLE || kind[s] == SYM_DISPARITY || kind[s] == SYM_CONTROL_DISPARITY || unexpected;
       undefined = kind[s] == SYM_NOT_IN_TABLE;
       value = line[s];
 
-      if (kind[s] == SYM_NOT_IN_TABLE) begin
-        counts[lane][COUNT_NOT_IN_TABLE]++;
-      end
-      if (kind[s] == SYM_DISPARITY) begin
-        counts[lane][COUNT_DISPARITY]++;
-      end
-      if (unexpected) begin
-        counts[lane][COUNT_UNEXPECTED]++;
-      end
-      if (error) begin
-        threshold_count[lane]++;
-      end
-      if (control && (line[s] == OCTET_R || (line[s] == OCTET_A && !multiframe_end[s]))) begin
-        position_error[lane] = 1'b1;
+      // a lane outside the mask is frozen
+      if (lane_mask[lane]) begin
+        if (kind[s] == SYM_NOT_IN_TABLE) begin
+          counts[lane][COUNT_NOT_IN_TABLE]++;
+        end
+        if (kind[s] == SYM_DISPARITY || kind[s] == SYM_CONTROL_DISPARITY) begin
+          counts[lane][COUNT_DISPARITY]++;
+        end
+        if (unexpected) begin
+          counts[lane][COUNT_UNEXPECTED]++;
+        end
+        if (error) begin
+          threshold_count[lane]++;
+        end
+        if (control && (line[s] == OCTET_R || (line[s] == OCTET_A && !multiframe_end[s]))) begin
+          position_error[lane] = 1'b1;
+        end
       end
 
       if (allowed && !descramble_on[link]) begin

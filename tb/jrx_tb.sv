@@ -91,6 +91,10 @@ module jrx_tb;
 
   string test_name;
   logic verbose;
+
+  // Loop bound for register checks. It is a variable, so the simulator does not unroll loops of register
+  // accesses into one large function that takes long to compile.
+  int lane_total;
   longint cycle;
   longint cycle_limit;
   int errors;
@@ -112,6 +116,7 @@ module jrx_tb;
   longint sysref_next;
   int sysref_period;
   int sysref_high;
+  longint sysref_extra;
 
   // lane view at the outputs
   int lane_state[LANES];
@@ -189,6 +194,7 @@ module jrx_tb;
   initial begin
     cycle = 0;
     verbose = 1'b1;
+    lane_total = LANES;
     cycle_limit = 20000;
     errors = 0;
     checks = 0;
@@ -207,6 +213,7 @@ module jrx_tb;
     sysref_next = -1;
     sysref_period = 0;
     sysref_high = 0;
+    sysref_extra = -1;
     leave_window = 40;
     template_invert = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -304,6 +311,11 @@ module jrx_tb;
         u_model.lmfc_base = cycle + 2;
       end
       sysref_next = sysref_period > 0 ? cycle + sysref_period : -1;
+    end
+    if (cycle == sysref_extra) begin
+      sysref = 1'b1;
+      sysref_high = 2;
+      sysref_extra = -1;
     end
   endfunction
 
@@ -958,21 +970,113 @@ module jrx_tb;
     apply_reset(4);
     wait_cycles(3);
     case (test_name)
-      "workload": run_workload();
-      "error_markers": run_error_markers();
-      "error_bursts": run_error_bursts();
-      "ilas_fail": run_ilas_fail();
-      "layouts": run_layouts();
-      "resets": run_resets();
-      "framing": run_framing();
-      "offsets": run_offsets();
-      "skew_gap": run_skew_gap();
-      "partial_resync": run_partial_resync();
+      "workload", "error_markers", "error_bursts", "ilas_fail", "layouts", "resets", "framing", "offsets",
+      "skew_gap", "partial_resync", "lane_faults", "link_control": -> run_start;
       default: begin
         fail($sformatf("unknown run %s", test_name));
+        finish_run();
       end
     endcase
-    finish_run();
+  end
+
+  // Each run is a process of its own, so that the simulator compiles it into a function of its own
+  // rather than into one very large function, which takes long to compile.
+  event run_start;
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "error_markers") begin
+      run_error_markers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "error_bursts") begin
+      run_error_bursts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "ilas_fail") begin
+      run_ilas_fail();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "layouts") begin
+      run_layouts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "framing") begin
+      run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "offsets") begin
+      run_offsets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "skew_gap") begin
+      run_skew_gap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "partial_resync") begin
+      run_partial_resync();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "lane_faults") begin
+      run_lane_faults();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "link_control") begin
+      run_link_control();
+      finish_run();
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -1123,6 +1227,11 @@ module jrx_tb;
         next_cycle();
       end
       check(!all_released() && lane_state[0] != LANE_ON, $sformatf("%s: released against the gap rule", what));
+      for (int n = 0; n < 4; n++) begin
+        if (link_enabled(n)) begin
+          check(sync_low_since[n] > check_cycle, $sformatf("%s: SYNC~ of link %0d not low again after the refusal", what, n));
+        end
+      end
       reg_read(NODE_TOP, TOP_GAP_ERROR, value);
       check(value == {8'h00, at_fault}, $sformatf("%s: GAP_ERROR %04h, model %02h", what, value, at_fault));
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1627,21 +1736,23 @@ module jrx_tb;
   endtask
 
   task automatic check_counters(input logic [7:0] lanes, input string what);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int item = 0; item < 3 * lane_total; item++) begin
+      int lane;
+      int kind;
+      lane = item / 3;
+      kind = item % 3;
       if (lanes[lane]) begin
-        for (int kind = 0; kind < 3; kind++) begin
-          longint value;
-          read_counter(lane / 2, lane % 2, kind, value);
-          check(value == u_model.counts[lane][kind], $sformatf("%s: lane %0d counter %0d reads %0d, model %0d", what,
-                                                               lane, kind, value, u_model.counts[lane][kind]));
-        end
+        longint value;
+        read_counter(lane / 2, lane % 2, kind, value);
+        check(value == u_model.counts[lane][kind], $sformatf("%s: lane %0d counter %0d reads %0d, model %0d", what,
+                                                             lane, kind, value, u_model.counts[lane][kind]));
       end
     end
   endtask
 
   // position error bit against the model, then cleared
   task automatic check_position_errors(input logic [7:0] lanes, input string what);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lane_total; lane++) begin
       if (lanes[lane]) begin
         logic [15:0] sticky;
         sticky = u_model.position_error[lane] ? 16'h0200 : 16'h0000;
@@ -1980,6 +2091,13 @@ module jrx_tb;
     await_response(head, value);
     check(head == header(1, NODE_TOP, TOP_RBD) && value == 16'h0004, "resets: a request one cycle after a response");
     reg_expect(NODE_TOP, TOP_DROPPED, 16'h0002, "resets: DROPPED");
+
+    // cycles without a word between the header and the data word
+    next_cycle();
+    send_request(header(1, 2, LINK_THRESHOLD), 16'h0033, 3);
+    await_response(head, value);
+    check(head == header(1, 2, LINK_THRESHOLD) && value == 16'h0033,
+          $sformatf("resets: request with a gap between its words answered %04h %04h", head, value));
     reg_write(NODE_TOP, TOP_DROPPED, 16'h0000, 16'h0000);
 
     // reset values again after a minimum reset, with the line still quiet
@@ -2023,7 +2141,7 @@ module jrx_tb;
 
   // framing corners and others of the supported table
   task automatic run_framing();
-    cycle_limit = 16000;
+    cycle_limit = 22000;
     u_tx.phase_offset = int'($urandom % 5);
     for (int lane = 0; lane < LANES; lane++) begin
       u_tx.skew_bits[lane] = int'($urandom % 40);
@@ -2031,20 +2149,438 @@ module jrx_tb;
     u_tx.repeat_f = 1'b1;
     startup(1, 20, 4'b0011, int'($urandom % 5), 0, "framing F = 1, K = 20");
     wait_cycles(150);
+    check_status_all("framing F = 1, K = 20");
+    reframe(1, 24, 4'b1010, 0, "framing F = 1, K = 24");
+    wait_cycles(100);
+    check_status_all("framing F = 1, K = 24");
     u_tx.repeat_f = 1'b0;
+    reframe(2, 22, 4'b0110, 0, "framing F = 2, K = 22");
+    wait_cycles(100);
+    check_status_all("framing F = 2, K = 22");
     reframe(4, 8, 4'b1100, 0, "framing F = 4, K = 8");
     wait_cycles(100);
+    check_status_all("framing F = 4, K = 8");
     reframe(8, 3, 4'b0101, 0, "framing F = 8, K = 3");
     wait_cycles(100);
+    check_status_all("framing F = 8, K = 3");
     reframe(32, 1, 4'b0000, 0, "framing F = 32, K = 1");
     wait_cycles(100);
+    check_status_all("framing F = 32, K = 1");
     for (int lane = 0; lane < LANES; lane++) begin
       next_skew[lane] = int'($urandom % 240);
     end
     next_skew_valid = 1'b1;
     reframe(256, 4, 4'b1001, 0, "framing F = 256, K = 4");
     wait_cycles(600);
+    check_status_all("framing F = 256, K = 4");
+
+    // At P = 256, a link relocks one word later at another bit offset: the gap is one smaller and the
+    // latency the same. A link whose reference gaps are 6 or more is taken, so the gap moves away from
+    // the strobe.
+    begin
+      int link;
+      link = 0;
+      while (link < 3 && (gap_reference[2 * link] < 6 || gap_reference[2 * link + 1] < 6)) begin
+        link++;
+      end
+      relock_link(link, one_word_later(u_tx.skew_bits[2 * link]), one_word_later(u_tx.skew_bits[2 * link + 1]), -1,
+                  "framing P = 256 relock one word later");
+      settle();
+      wait_cycles(300);
+      check_status_all("framing P = 256 after the relock");
+    end
     $display("framing: corners released and checked");
+  endtask
+
+  // line delay one word longer, at a bit offset 20 away
+  function automatic int one_word_later(input int skew);
+    return skew % 40 < 20 ? skew + 60 : skew + 20;
+  endfunction
+
+  // status of every released lane, without sticky bits
+  task automatic check_status_all(input string what);
+    for (int lane = 0; lane < lane_total; lane++) begin
+      expect_lane_status(lane, 16'h0000, what);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // receive faults: characters around and inside the ILAS, every counted kind, the resync threshold
+
+  // control characters that are never expected in the data phase
+  function automatic void inject_control(input int lane, input longint at, input int slot, input int variant);
+    case (variant)
+      0: u_tx.inject(at, lane, slot, SYM_CONTROL, 8'hF7);
+      1: u_tx.inject(at, lane, slot, SYM_CONTROL, 8'hFB);
+      2: u_tx.inject(at, lane, slot, SYM_CONTROL, 8'hFD);
+      3: u_tx.inject(at, lane, slot, SYM_CONTROL, 8'hFE);
+      4: u_tx.inject(at, lane, slot, SYM_CONTROL_DISPARITY, OCTET_Q);
+      default: inject_error(lane, at, slot, COUNT_UNEXPECTED);
+    endcase
+  endfunction
+
+  function automatic logic [7:0] counter_address(input int lane, input int kind);
+    return (lane % 2 != 0 ? LINK_COUNTERS_B : LINK_COUNTERS_A) + 8'(2 * kind);
+  endfunction
+
+  // Transmitter restart on one link, whose next ILAS carries the planned faults. A failing ILAS makes the
+  // link resync once more, and it rejoins after the next, clean ILAS.
+  task automatic restart_with_faults(input int link, input logic fails, input string what);
+    longint counts[LANES];
+    logic started;
+    expect_resync(link);
+    note_ilas(counts);
+    u_tx.restart(2 * link, 8);
+    u_tx.restart(2 * link + 1, 8);
+    if (fails) begin
+      await_ilas(4'(1 << link), counts, 30 * u_model.words + 400, started);
+      check(started, $sformatf("%s: link %0d sent no ILAS", what, link));
+      note_ilas(counts);
+    end
+    await_rejoin(link, counts, 0, what);
+    settle();
+  endtask
+
+  // Resync through the threshold after a burst of words with an error in every symbol
+  task automatic threshold_burst(input int lane, input int words, input int kind, input string what);
+    longint counts[LANES];
+    longint at;
+    expect_resync(lane / 2);
+    note_ilas(counts);
+    at = cycle + 4;
+    for (int w = 0; w < words; w++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        u_tx.inject(at + longint'(w), lane, slot, kind, OCTET_Q);
+      end
+    end
+    await_rejoin(lane / 2, counts, 0, what);
+    settle();
+  endtask
+
+  task automatic run_lane_faults();
+    longint counts[LANES];
+    logic started;
+    int words;
+    cycle_limit = 16000;
+    u_tx.phase_offset = int'($urandom % 16);
+    random_skews(2);
+
+    // D28.0 in every slot of the last /K/ word before the ILAS: not an /R/, so the ILAS passes
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.r_lookalike[lane] = 1;
+    end
+    startup(2, 32, 4'b0000, int'($urandom % 16), 0, "lane_faults");
+    words = u_model.words;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      check(u_tx.r_lookalike[lane] == 0, $sformatf("lane_faults: no D28.0 word sent on lane %0d", lane));
+      expect_lane_status(lane, 16'h0000, "lane_faults after D28.0 before the ILAS");
+    end
+    check_align("lane_faults");
+
+    // Thresholds of each link, read back link by link. They are set while the threshold counts are still
+    // 0, since a count at or above a new threshold resyncs the link at once.
+    reg_write(1, LINK_THRESHOLD, 16'd20, 16'd20);
+    reg_write(2, LINK_THRESHOLD, 16'd255, 16'd255);
+    reg_write(3, LINK_THRESHOLD, 16'd2, 16'd2);
+    reg_write(4, LINK_THRESHOLD, 16'd0, 16'd0);
+    reg_expect(1, LINK_THRESHOLD, 16'd20, "lane_faults: link 0 THRESHOLD");
+    reg_expect(2, LINK_THRESHOLD, 16'd255, "lane_faults: link 1 THRESHOLD");
+    reg_expect(3, LINK_THRESHOLD, 16'd2, "lane_faults: link 2 THRESHOLD");
+    reg_expect(4, LINK_THRESHOLD, 16'd0, "lane_faults: link 3 THRESHOLD");
+
+    // Threshold 20, reached by words of /Q/ with the wrong disparity in every symbol. Disparity errors are
+    // counted before the slot move and unexpected characters after it, so only a run of such words gives
+    // steps of eight.
+    threshold_burst(0, 4, SYM_CONTROL_DISPARITY, "lane_faults threshold 20, lane 0");
+    threshold_burst(1, 4, SYM_CONTROL_DISPARITY, "lane_faults threshold 20, lane 1");
+
+    // threshold 255 after 280 not-in-table symbols, where the count saturates
+    threshold_burst(2, 70, SYM_NOT_IN_TABLE, "lane_faults threshold 255, lane 2");
+
+    // threshold 2: two not-in-table symbols in code-group sync on lane 4, two in the ILAS of lane 5
+    clear_counters();
+    u_tx.inject_in_cgs = 1'b1;
+    expect_resync(2);
+    note_ilas(counts);
+    u_tx.restart(4, 8);
+    u_tx.restart(5, 8);
+    u_tx.inject(cycle + 4, 4, 1, SYM_NOT_IN_TABLE, 8'h00);
+    u_tx.inject(cycle + 5, 4, 2, SYM_NOT_IN_TABLE, 8'h00);
+    u_tx.ilas_fault(5, 1, 1, SYM_NOT_IN_TABLE, 8'h00);
+    u_tx.ilas_fault(5, 2, 2, SYM_NOT_IN_TABLE, 8'h00);
+    await_ilas(4'b0100, counts, 30 * words + 400, started);
+    check(started, "lane_faults: link 2 sent no ILAS");
+    u_tx.inject_in_cgs = 1'b0;
+    note_ilas(counts);
+    await_rejoin(2, counts, 0, "lane_faults threshold 2 in CGS and ILAS");
+    settle();
+    u_model.counts[4][COUNT_NOT_IN_TABLE] += 2;
+    u_model.counts[5][COUNT_NOT_IN_TABLE] += 2;
+    check_counters(8'h30, "lane_faults threshold 2");
+    expect_lane_status(4, 16'h0000, "lane_faults threshold 2");
+    expect_lane_status(5, 16'h0000, "lane_faults threshold 2");
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'h0000, 16'h0000);
+
+    // every counted kind, 24 of each per lane, with K23.7, K27.7, K29.7, K30.7 and /Q/ of the wrong disparity
+    clear_counters();
+    for (int step = 0; step < 24; step++) begin
+      longint at;
+      at = cycle + 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int first;
+        first = int'($urandom % 4);
+        inject_error(lane, at, first, COUNT_DISPARITY);
+        inject_error(lane, at, (first + 1) % 4, COUNT_NOT_IN_TABLE);
+        inject_control(lane, at, (first + 2) % 4, (step + lane) % 6);
+      end
+      wait_cycles(3);
+    end
+    wait_cycles(words + 20);
+    check_counters(8'hFF, "lane_faults every kind");
+    check_position_errors(8'hFF, "lane_faults every kind");
+
+    // Four not-in-table symbols a word for 300 words with the threshold off: the counters pass 1,024.
+    clear_counters();
+    for (int w = 0; w < 300; w++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          u_tx.inject(cycle + 4 + longint'(w), lane, slot, SYM_NOT_IN_TABLE, 8'h00);
+        end
+      end
+    end
+    wait_cycles(304 + words + 20);
+    check_counters(8'hFF, "lane_faults 1,200 not-in-table symbols");
+
+    // soft reset of link 0 with its counters above 1,024
+    soft_reset(0, 1, "lane_faults soft reset over 1,024 errors");
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        u_model.counts[lane][kind] = 0;
+      end
+    end
+
+    // one counter cleared on each other link, the others kept, also across a write to another register
+    for (int n = 1; n < lane_total / 2; n++) begin
+      int lane;
+      int kind;
+      lane = 2 * n + n % 2;
+      kind = n - 1;
+      reg_write(n + 1, counter_address(lane, kind), 16'h0000, 16'h0000);
+      u_model.counts[lane][kind] = 0;
+      reg_write(n + 1, LINK_THRESHOLD, 16'h0000, 16'h0000);
+    end
+    check_counters(8'hFC, "lane_faults one counter cleared per link");
+    check_counters(8'h03, "lane_faults after the soft reset");
+
+    // ILAS of link 0 with stray /K/ and /F/ in slots 1 and 2, a not-in-table and a disparity error: it passes
+    clear_counters();
+    u_tx.ilas_fault(0, 1, 1, SYM_CONTROL, OCTET_K);
+    u_tx.ilas_fault(0, 2 * words + 2, 2, SYM_CONTROL, OCTET_F);
+    u_tx.ilas_fault(0, 2, 1, SYM_NOT_IN_TABLE, 8'h00);
+    u_tx.ilas_fault(1, 1, 2, SYM_CONTROL, OCTET_F);
+    u_tx.ilas_fault(1, 3 * words + 1, 1, SYM_CONTROL, OCTET_K);
+    u_tx.ilas_fault(1, 3 * words + 2, 2, SYM_DISPARITY, disparity_octet(int'($urandom % 52)));
+    restart_with_faults(0, 1'b0, "lane_faults stray characters in the ILAS");
+    u_model.counts[0][COUNT_UNEXPECTED] += 2;
+    u_model.counts[0][COUNT_NOT_IN_TABLE] += 1;
+    u_model.counts[1][COUNT_UNEXPECTED] += 2;
+    u_model.counts[1][COUNT_DISPARITY] += 1;
+    check_counters(8'h03, "lane_faults stray characters in the ILAS");
+    expect_lane_status(0, 16'h0000, "lane_faults stray characters in the ILAS");
+    expect_lane_status(1, 16'h0000, "lane_faults stray characters in the ILAS");
+
+    // an extra /R/ on lane 0 and an extra /A/ on lane 1: the ILAS fails with position errors
+    u_tx.ilas_fault(0, 2 * words + 1, 2, SYM_CONTROL, OCTET_R);
+    u_tx.ilas_fault(1, 1, 3, SYM_CONTROL, OCTET_A);
+    restart_with_faults(0, 1'b1, "lane_faults extra /R/ and /A/ in the ILAS");
+    u_model.counts[0][COUNT_UNEXPECTED] += 1;
+    u_model.counts[1][COUNT_UNEXPECTED] += 1;
+    check_counters(8'h03, "lane_faults extra /R/ and /A/ in the ILAS");
+    for (int lane = 0; lane < lane_total / 4; lane++) begin
+      expect_lane_status(lane, 16'h0300, "lane_faults extra /R/ and /A/ in the ILAS");
+      reg_write(1, LINK_STATUS_A + 8'(lane), 16'h0300, 16'h001F);
+    end
+
+    // /Q/ missing on lane 0, the /A/ of the second multiframe missing on lane 1: the ILAS fails
+    u_tx.ilas_fault(0, words, 1, SYM_DATA, OCTET_Q);
+    u_tx.ilas_fault(1, 2 * words - 1, 3, SYM_DATA, OCTET_A);
+    restart_with_faults(0, 1'b1, "lane_faults /Q/ and /A/ missing in the ILAS");
+    check_counters(8'h03, "lane_faults /Q/ and /A/ missing in the ILAS");
+    for (int lane = 0; lane < lane_total / 4; lane++) begin
+      expect_lane_status(lane, 16'h0100, "lane_faults /Q/ and /A/ missing in the ILAS");
+      reg_write(1, LINK_STATUS_A + 8'(lane), 16'h0100, 16'h001F);
+    end
+
+    // Four /K/ in the second ILAS multiframe: the lanes go back to code-group sync and take the next ILAS.
+    // SYNC~ stays high, since the link never asks for a resync.
+    expect_resync(0);
+    note_ilas(counts);
+    u_tx.restart(0, 8);
+    u_tx.restart(1, 8);
+    await_ilas(4'b0001, counts, 30 * words + 400, started);
+    check(started, "lane_faults: link 0 sent no ILAS");
+    wait_cycles(words + 2);
+    note_ilas(counts);
+    trigger_sync[0] = 1'b0;
+    u_tx.interrupt(0, 8);
+    u_tx.interrupt(1, 8);
+    await_rejoin(0, counts, 0, "lane_faults ILAS cut by four /K/");
+    settle();
+    check(u_tx.ilas_count[0] == counts[0] + 1, "lane_faults: more than one ILAS after the cut");
+    check_counters(8'h03, "lane_faults ILAS cut by four /K/");
+    expect_lane_status(0, 16'h0000, "lane_faults ILAS cut by four /K/");
+    expect_lane_status(1, 16'h0000, "lane_faults ILAS cut by four /K/");
+    check_capture(0, "lane_faults ILAS cut by four /K/");
+    $display("lane_faults: ILAS faults, every counted kind and the thresholds checked");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // host control while running: link registers, SYSREF phase, lane masks, refused rejoins
+
+  // New lane mask. Links with a lane that joins are held in soft reset, which a lane needs when it is enabled
+  // again, then the top's mask write restarts every link, and then the lanes that leave are disabled in
+  // their links.
+  task automatic change_mask(input logic [7:0] mask, input string what);
+    longint counts[LANES];
+    logic released;
+    logic [7:0] joining;
+    joining = mask & ~u_model.lane_mask;
+    expect_restart();
+    note_ilas(counts);
+    u_model.lane_mask = mask;
+    for (int n = 0; n < lane_total / 2; n++) begin
+      if (joining[2 * n +: 2] != 2'b00) begin
+        reg_write(n + 1, LINK_CONTROL, link_control(n) | 16'h0001, link_control(n) | 16'h0001);
+        for (int lane = 2 * n; lane < 2 * n + 2; lane++) begin
+          for (int kind = 0; kind < 3; kind++) begin
+            u_model.counts[lane][kind] = 0;
+          end
+          u_model.position_error[lane] = 1'b0;
+        end
+      end
+    end
+    reg_write(NODE_TOP, TOP_CONTROL, {4'h0, mask, 4'b0001}, {4'h0, mask, 4'b0001});
+    for (int n = 0; n < lane_total / 2; n++) begin
+      reg_write(n + 1, LINK_CONTROL, link_control(n), link_control(n));
+    end
+    await_startup(counts, what, released);
+    check(released, $sformatf("%s: not released", what));
+    settle();
+  endtask
+
+  // Errors on every lane, then a clear sent to each disabled lane, which keeps its frozen count.
+  task automatic errors_with_frozen_lanes(input string what);
+    for (int step = 0; step < 6; step++) begin
+      longint at;
+      at = cycle + 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        inject_error(lane, at, step % 4, step % 3);
+      end
+      wait_cycles(5);
+    end
+    wait_cycles(u_model.words + 20);
+    for (int item = 0; item < 3 * lane_total; item++) begin
+      if (!u_model.lane_mask[item / 3]) begin
+        reg_write(item / 6 + 1, counter_address(item / 3, item % 3), 16'h0000, 16'(u_model.counts[item / 3][item % 3]));
+      end
+    end
+    check_counters(8'hFF, what);
+  endtask
+
+  task automatic run_link_control();
+    int words;
+    cycle_limit = 20000;
+    u_tx.phase_offset = int'($urandom % 16);
+    random_skews(2);
+    startup(2, 32, 4'b0110, int'($urandom % 16), 0, "link_control");
+    words = u_model.words;
+
+    // each link's own registers, written and read back link by link
+    for (int n = 0; n < lane_total / 2; n++) begin
+      reg_write(n + 1, LINK_THRESHOLD, 16'(40 * n + 7), 16'(40 * n + 7));
+      reg_write(n + 1, LINK_ILAS_EXPECT + 8'h06, 16'(8'h11 * (n + 1)), 16'(8'h11 * (n + 1)));
+    end
+    for (int n = 0; n < lane_total / 2; n++) begin
+      reg_expect(n + 1, LINK_THRESHOLD, 16'(40 * n + 7), "link_control: THRESHOLD");
+      reg_expect(n + 1, LINK_ILAS_EXPECT + 8'h06, 16'(8'h11 * (n + 1)), "link_control: ILAS_EXPECT octet 12");
+    end
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'h0000, 16'h0000);
+    reg_write(NODE_ALL, LINK_ILAS_EXPECT + 8'h06, {8'h00, link_template[12]}, {8'h00, link_template[12]});
+    for (int item = 0; item < 7 * lane_total / 2; item++) begin
+      int n;
+      int r;
+      logic [15:0] value;
+      n = item / 7;
+      r = item % 7;
+      value = {link_template[2 * r + 1], link_template[2 * r]};
+      if (r == 1) begin
+        value[15] = run_scramble[n];
+      end
+      if (r == 6) begin
+        value[15:8] = 8'h00;
+      end
+      reg_expect(n + 1, LINK_ILAS_EXPECT + 8'(r), value, "link_control: ILAS_EXPECT");
+    end
+
+    // a SYSREF pulse half a multiframe out of phase: flagged, and the LMFC is not moved
+    begin
+      longint at;
+      at = cycle + 20;
+      while (u_model.lmfc(at + 2) != words / 2 || (at + 8 > sysref_next && at < sysref_next + 8)) begin
+        at++;
+      end
+      sysref_extra = at;
+      wait_cycles(int'(at - cycle) + 4 * words);
+      reg_expect(NODE_TOP, TOP_STATUS, 16'h00F7, "link_control: STATUS after SYSREF out of phase");
+      reg_write(NODE_TOP, TOP_STATUS, 16'h0002, 16'h00F5);
+    end
+
+    // Link 0 reframed to F = 4 for two multiframes while released: the frame-end markers already in its
+    // buffers disagree with F, which sets the read alignment error. Its lanes stay released, and their
+    // data is not checked until the buffers hold words of the right framing again.
+    leave_window = 8 * words;
+    expect_resync(0);
+    reg_write(1, LINK_FRAMING, {3'b000, 5'(run_k / 2 - 1), 8'd3}, {3'b000, 5'(run_k / 2 - 1), 8'd3});
+    wait_cycles(2 * words);
+    reg_write(1, LINK_FRAMING, {3'b000, 5'(run_k - 1), 8'(run_f - 1)}, {3'b000, 5'(run_k - 1), 8'(run_f - 1)});
+    wait_cycles(4 * words);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_state[lane] == LANE_LEAVING) begin
+        lane_state[lane] = LANE_ON;
+        lane_latency[lane] = lane_reference[lane];
+      end
+    end
+    leave_window = 40;
+    settle();
+    wait_cycles(2 * words);
+    check(lane_state[0] == LANE_ON && lane_state[1] == LANE_ON, "link_control: link 0 not back after its reframe");
+    for (int lane = 0; lane < lane_total / 4; lane++) begin
+      expect_lane_status(lane, 16'h0400, "link_control after a link reframe");
+      reg_write(1, LINK_STATUS_A + 8'(lane), 16'h0400, 16'h001F);
+    end
+
+    // lanes 1, 2, 4 and 7 leave, then lanes 0, 3, 5 and 6 instead, then all come back
+    clear_counters();
+    errors_with_frozen_lanes("link_control all lanes");
+    change_mask(8'h69, "link_control lanes 0, 3, 5 and 6");
+    errors_with_frozen_lanes("link_control lanes 0, 3, 5 and 6");
+    change_mask(8'h96, "link_control lanes 1, 2, 4 and 7");
+    errors_with_frozen_lanes("link_control lanes 1, 2, 4 and 7");
+    change_mask(8'hFF, "link_control every lane");
+    check_counters(8'hFF, "link_control every lane");
+
+    // every link relocked two words later (refused, flagged) and back
+    for (int n = 0; n < lane_total / 2; n++) begin
+      relock_link(n, u_tx.skew_bits[2 * n] + 80, u_tx.skew_bits[2 * n + 1] + 80, -2,
+                  $sformatf("link_control link %0d two words later", n));
+      relock_link(n, u_tx.skew_bits[2 * n] - 80, u_tx.skew_bits[2 * n + 1] - 80, 0,
+                  $sformatf("link_control link %0d moved back", n));
+      reg_write(NODE_TOP, TOP_GAP_ERROR, 16'h00FF, 16'h0000);
+      settle();
+    end
+    wait_cycles(32);
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h00F5, "link_control: top STATUS");
+    $display("link_control: link registers, SYSREF phase, lane masks and refused rejoins checked");
   endtask
 
 endmodule

@@ -14,6 +14,7 @@ package jrx_tb_pkg;
   localparam int SYM_NOT_IN_TABLE = 2;
   localparam int SYM_DISPARITY = 3;
   localparam int SYM_REPEAT = 4;
+  localparam int SYM_CONTROL_DISPARITY = 5;
 
   // error counters
   localparam int COUNT_DISPARITY = 0;
@@ -124,13 +125,17 @@ package jrx_tb_pkg;
     endcase
   endfunction
 
-  // Encode one octet. Returns the line symbol (a in bit 0) and updates rd.
+  // Encode one octet. Returns the line symbol (a in bit 0) and updates rd. Control octets are K28.y, or
+  // K23.7, K27.7, K29.7 and K30.7, whose 3b/4b block is the alternate one.
   function automatic logic [9:0] encode(input logic [7:0] octet, input logic control, inout logic rd);
     logic [5:0] sub6;
     logic [3:0] sub4;
     logic [9:0] written;
     logic rd_mid;
-    if (control) begin
+    if (control && octet[4:0] != 5'd28) begin
+      sub6 = code6(octet[4:0], rd);
+      sub4 = rd ? 4'b0111 : 4'b1000;
+    end else if (control) begin
       written = k28_negative(octet[7:5]);
       if (rd) begin
         written = ~written;
@@ -163,6 +168,37 @@ package jrx_tb_pkg;
     sub6 = code6(octet[4:0], !rd);
     sub4 = code4(octet[7:5], octet[4:0], rd);
     return line_order(sub6, sub4);
+  endfunction
+
+  // Running disparity after a line symbol, sub-block by sub-block
+  function automatic logic disparity_after(input logic [9:0] line, input logic rd);
+    int ones6;
+    int ones4;
+    logic result;
+    ones6 = ones({4'b0, line[5:0]}, 6);
+    ones4 = ones({6'b0, line[9:6]}, 4);
+    result = rd;
+    if (ones6 > 3 || line[5:0] == 6'b111000) begin
+      result = 1'b1;
+    end else if (ones6 < 3 || line[5:0] == 6'b000111) begin
+      result = 1'b0;
+    end
+    if (ones4 > 2 || line[9:6] == 4'b1100) begin
+      result = 1'b1;
+    end else if (ones4 < 2 || line[9:6] == 4'b0011) begin
+      result = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // A control character coded for the other running disparity. rd is left as the line leaves it.
+  function automatic logic [9:0] encode_control_wrong_disparity(input logic [7:0] octet, inout logic rd);
+    logic other;
+    logic [9:0] line;
+    other = !rd;
+    line = encode(octet, 1'b1, other);
+    rd = disparity_after(line, rd);
+    return line;
   endfunction
 
   // Not-in-table symbol of zero disparity with a legal disparity in each sub-block

@@ -42,6 +42,14 @@ module jrx_tb_tx;
   // error injection, keyed by (cycle * 8 + lane) * 4 + slot
   int inject_kind[longint];
   logic [7:0] inject_value[longint];
+  logic inject_in_cgs;
+
+  // faults in the next ILAS of a lane, keyed by (lane * 4096 + ILAS word) * 4 + slot
+  int ilas_fault_kind[longint];
+  logic [7:0] ilas_fault_value[longint];
+
+  // D28.0 in every slot of the last /K/ word before the next ILAS, per lane
+  int r_lookalike[LANES];
 
   // what the last step sent, per lane and octet
   logic [39:0] phy[LANES];
@@ -56,6 +64,7 @@ module jrx_tb_tx;
   initial begin
     repeat_f = 1'b0;
     quiet = 1'b0;
+    inject_in_cgs = 1'b0;
     replace_percent = 25;
     phase_offset = 0;
     for (int n = 0; n < 4; n++) begin
@@ -70,6 +79,7 @@ module jrx_tb_tx;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_id[lane] = 5'(lane);
       fchk_corrupt[lane] = 0;
+      r_lookalike[lane] = 0;
       skew_bits[lane] = 0;
       mode[lane] = MODE_CGS;
       rd[lane] = 1'b0;
@@ -133,12 +143,27 @@ module jrx_tb_tx;
     inject_value[inject_key(cycle, lane, slot)] = value;
   endfunction
 
+  function automatic void ilas_fault(input int lane, input int word, input int slot, input int kind,
+                                     input logic [7:0] value);
+    longint key;
+    key = (longint'(lane) * 4096 + longint'(word)) * 4 + longint'(slot);
+    ilas_fault_kind[key] = kind;
+    ilas_fault_value[key] = value;
+  endfunction
+
   // The transmitter goes back to /K/ and stays there until its SYNC~ has been low and high again.
   function automatic void restart(input int lane, input int cycles);
     mode[lane] = MODE_CGS;
     force_cgs[lane] = cycles;
     wait_sync_low[lane] = 1'b1;
     sync_seen_low[lane] = 1'b0;
+  endfunction
+
+  // The transmitter goes back to /K/ for some cycles, then starts a new ILAS at the next multiframe without
+  // waiting for SYNC~.
+  function automatic void interrupt(input int lane, input int cycles);
+    mode[lane] = MODE_CGS;
+    force_cgs[lane] = cycles;
   endfunction
 
   // One data octet, with character replacement and scrambling
@@ -227,6 +252,7 @@ module jrx_tb_tx;
       int words;
       logic sync_high;
       logic boundary;
+      logic lookalike;
       logic [39:0] word;
       link = lane / 2;
       words = multiframe_words(link);
@@ -257,6 +283,15 @@ module jrx_tb_tx;
 
       out_mode[lane] = mode[lane];
       out_first_r[lane] = mode[lane] == MODE_ILAS && cycle == ilas_start[lane];
+
+      // the last /K/ word before an ILAS that starts in the next cycle
+      lookalike = 1'b0;
+      if (r_lookalike[lane] > 0 && mode[lane] == MODE_CGS && sync_n[link] && phase >= 0
+          && tx_position(phase + 1, words) == 0 && force_cgs[lane] <= 1 && (!wait_sync_low[lane] || sync_seen_low[lane])) begin
+        lookalike = 1'b1;
+        r_lookalike[lane]--;
+      end
+
       for (int s = 0; s < 4; s++) begin
         logic [7:0] data;
         logic [7:0] line;
@@ -267,6 +302,16 @@ module jrx_tb_tx;
         longint key;
         logic injected;
         key = inject_key(cycle, lane, s);
+        if (mode[lane] == MODE_ILAS) begin
+          longint fault;
+          fault = (longint'(lane) * 4096 + (cycle - ilas_start[lane])) * 4 + longint'(s);
+          if (ilas_fault_kind.exists(fault)) begin
+            inject_kind[key] = ilas_fault_kind[fault];
+            inject_value[key] = ilas_fault_value[fault];
+            ilas_fault_kind.delete(fault);
+            ilas_fault_value.delete(fault);
+          end
+        end
         injected = inject_kind.exists(key);
         position = 0;
         data = 8'h00;
@@ -274,6 +319,11 @@ module jrx_tb_tx;
         control = 1'b1;
         out_frame_end[lane][s] = 1'b0;
         out_multiframe_end[lane][s] = 1'b0;
+        if (lookalike) begin
+          data = OCTET_R;
+          line = OCTET_R;
+          control = 1'b0;
+        end
 
         if (mode[lane] == MODE_ILAS) begin
           int index;
@@ -315,7 +365,7 @@ module jrx_tb_tx;
         if (injected && inject_kind[key] == SYM_REPEAT) begin
           injected = 1'b0;
         end
-        if (injected && mode[lane] != MODE_CGS) begin
+        if (injected && (mode[lane] != MODE_CGS || inject_in_cgs)) begin
           kind = inject_kind[key];
           if (kind != SYM_NOT_IN_TABLE) begin
             line = inject_value[key];
@@ -325,6 +375,7 @@ module jrx_tb_tx;
         case (kind)
           SYM_NOT_IN_TABLE: symbol = not_in_table(rd[lane]);
           SYM_DISPARITY: symbol = encode_wrong_disparity(line, rd[lane]);
+          SYM_CONTROL_DISPARITY: symbol = encode_control_wrong_disparity(line, rd[lane]);
           SYM_CONTROL: symbol = encode(line, 1'b1, rd[lane]);
           default: symbol = encode(line, 1'b0, rd[lane]);
         endcase
