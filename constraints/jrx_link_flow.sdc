@@ -19,3 +19,7 @@ set_false_path -from [get_ports test_mode]
 # recovery here. In mission mode rst_n feeds just the retiming register.
 set_multicycle_path -setup 5 -from [get_ports rst_n]
 set_multicycle_path -hold 4 -from [get_ports rst_n]
+
+# The scan outputs keep the shift mode's hold budget here, so that the flow's hold repair covers
+# it. Mission mode asks less of them.
+set_output_delay {*}$outside -min -0.5 [get_ports {scan_out[*]}]

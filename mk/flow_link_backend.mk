@@ -15,9 +15,10 @@ LINK_SIGNOFF_OUT := $(LINK_ROOT)/build/signoff/jrx_link
 # The SRAM layouts hold empty placeholder cells of their bit kit.
 LINK_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: link-cts link-route link-final link-gds link-handoff link-signoff link-picture
+.PHONY: link-cts link-route link-eco link-final link-gds link-handoff link-signoff link-picture
 link-cts: $(LINK_BUILD)/6_cts.odb
 link-route: $(LINK_BUILD)/7_2_route.odb
+link-eco: $(LINK_BUILD)/7_3_eco.odb
 link-final: $(LINK_BUILD)/8_final.odb
 link-gds: $(LINK_FINAL)/jrx_link.gds
 link-handoff: $(LINK_FINAL)/jrx_link.lef
@@ -36,8 +37,19 @@ $(LINK_BUILD)/7_2_route.odb: LINK_CORES := 8
 $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 
+# Timing ECO on the routed database against sign-off's extraction of it (parasitics alone).
+$(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/7_2_route.odb
+	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml -D stage=7_2_route --only parasitics \
+	  --out $(LINK_BUILD)/eco_signoff > $(LINK_BUILD)/logs/7_2_parasitics.log 2>&1 \
+	  || { tail -5 $(LINK_BUILD)/logs/7_2_parasitics.log; exit 1; }
+
+$(LINK_BUILD)/7_3_eco.odb: LINK_CORES := 8
+$(LINK_BUILD)/7_3_eco.odb: $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef $(LINK_FLOW)/eco.tcl $(LINK_COMMON) $(LINK_SDC)
+	export LINK_ECO_PARASITICS=$(LINK_BUILD)/eco_signoff/parasitics; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_3_eco.log $(LINK_FLOW)/eco.tcl
+
 # final checks, DEF, netlist and parasitics
-$(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/7_2_route.odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/7_3_eco.odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
 	$(LINK_OPENROAD) $(LINK_BUILD)/logs/8_final.log $(LINK_FLOW)/finish.tcl
 
 # GDS, streamed from the DEF with the kit's cell and SRAM layouts. The technology file's LEF

@@ -26,3 +26,5 @@ jrx-route-1,jrx,detailed route,,,,0,1097,,,e4bef8c+uncommitted,stopped in iterat
 jrx-cts-3,jrx,cts,0.081,0.000,0.050,,,444976,83.4,4c0c6aa+uncommitted,16 mapper sources; tap skew 14 ps slow and 28 ps fast; all-register skew 219 ps slow
 jrx-route-2,jrx,global route,-0.049,-0.070,0.082,0,,452087,83.5,4c0c6aa+uncommitted,16 mapper sources; 30 signal nets with a TopMetal1 guide; detailed route not run
 jrx-route-3,jrx,detailed route,-0.103,-0.228,0.083,0,18562,451943,83.5,e9b8bb4+uncommitted,TopMetal1 tracks at 4.56 um; timing and overflow at global route; stopped in pass 4; no marker above Metal5 in pass 3; 2 signal nets on TopMetal1
+jrx_link-route-2a,jrx_link,global route,-0.039,-0.04,0.009,0,144,638434,56.5,34f2114,1411.2 x 823.2 um outline; timing-driven placement; detailed route stalled at 144 to 504 markers north of the stack
+jrx_link-route-2b,jrx_link,detailed route,0.017,0.00,0.047,0,0,638439,56.5,46923d2,routability-driven global placement; timing at global route; 0 markers in round 20; 0 antenna violations

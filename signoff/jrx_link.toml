@@ -1,9 +1,14 @@
 include = "signoff/jrx_link.limits.toml"
 design = "designs/jrx_link.json"
 
+# The database that is judged. The routed stage (-D stage=7_2_route) serves the extraction that
+# the timing ECO reads.
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/jrx_link/1_synth.v"
-odb = "build/jrx_link/8_final.odb"
+odb = "build/jrx_link/$stage.odb"
 gds = "build/jrx_link/views/final/jrx_link.gds"
 
 [[macro]]

@@ -13,6 +13,37 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 150 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# The tree builder can leave a gated branch's root buffer driving 16 buffers, twice the Liberty
+# fanout limit, so such loads are split by position under buffers of their own.
+proc link_split_clock_fanout {limit} {
+  set count 0
+  foreach driver [get_pins -hierarchical clkbuf_*/X] {
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] <= $limit} continue
+    set placed {}
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend placed [list $pin $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {int(ceil([llength $placed] / double($limit)))}]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [link_um [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]]
+      set y [link_um [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]]
+      # Named here, since generating a name stops in this OpenROAD on a hierarchical database.
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
+        -load_pins [lmap entry $group {lindex $entry 0}] -location [list $x $y] \
+        -buffer_name clock_split_$count -net_name clock_split_net_$count
+      incr count
+    }
+    puts "clock net [get_full_name $net]: [llength $loads] loads split into $groups"
+  }
+}
+link_split_clock_fanout 8
+
 # Clock buffers join no fence until they are given one.
 link_join_fences location
 detailed_placement

@@ -1,7 +1,7 @@
 # jrx_link final checks, DEF, parasitics and timing of the routed partition
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
-set source [expr {[info exists ::env(LINK_FINAL_SOURCE)] ? $::env(LINK_FINAL_SOURCE) : "7_2_route"}]
+set source [expr {[info exists ::env(LINK_FINAL_SOURCE)] ? $::env(LINK_FINAL_SOURCE) : "7_3_eco"}]
 set ::clock_tree_built 1
 link_load $source
 set_propagated_clock [all_clocks]
@@ -22,6 +22,9 @@ write_def $link_build/8_final.def
 # parasitics, with the kit's extraction rules
 extract_parasitics -ext_model_file $link_platform/IHP_rcx_patterns.rules
 write_spef $link_build/8_final.spef
+
+# The extraction is read back, which annotates every corner, before the report.
+read_spef $link_build/8_final.spef
 
 link_report 8_final
 

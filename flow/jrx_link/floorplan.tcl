@@ -74,6 +74,9 @@ foreach lane {b a} y [list $stack_bottom [expr {$stack_bottom + $sram_height}]] 
     -location [list $narrow_left $y] -orientation $orientation -exact
 }
 
+# No rows under the SRAMs: the grid's Metal1 rails and their via stacks would run into them.
+cut_rows -halo_width_x 0 -halo_width_y 0
+
 # keep-outs
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

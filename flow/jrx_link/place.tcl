@@ -2,6 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 link_load 5_1_global
+
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # Electrical repair, then legal positions. The Liberty slew limit of 2.5 ns lets a weak flop
