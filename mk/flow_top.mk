@@ -7,7 +7,8 @@ TOP_LINK_VIEWS ?= $(PROJECT)/build/jrx_link/views
 TOP_VIEWS := $(TOP_LINK_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_LINK_VIEWS)/jrx_link_$(corner).lib)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jrx.json"))["files"]))')
 TOP_SCRIPTS := flow/jrx/open.tcl
-TOP_DENSITY ?= 0.65
+# The floorplan sizes the east region for 45% of cells, and placement spreads to the same figure.
+TOP_DENSITY ?= 0.45
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/jrx/config.mk \
   WORK_HOME=$(PROJECT)/$(TOP_BUILD)/orfs LINK_VIEWS=$(TOP_LINK_VIEWS) NUM_CORES=$(THREADS)
@@ -24,15 +25,24 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-picture: $(TOP_BUILD)/5_place.png
 
 # synthesis, with the partition as a black box by its Liberty view
-$(TOP_BUILD)/1_synth.odb: $(TOP_RTL) flow/jrx/config.mk constraints/jrx_flow.sdc $(TOP_VIEWS)
+$(TOP_BUILD)/1_synth.odb: $(TOP_RTL) flow/jrx/config.mk constraints/jrx_flow.sdc | $(TOP_VIEWS)
 	mkdir -p $(TOP_LOGS)
 	$(TOP_ORFS) clean_synth
 	set -o pipefail; $(TOP_ORFS) synth 2>&1 | tee $(TOP_LOGS)/1_synth.log
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 	cp $(TOP_RESULTS)/1_synth.odb $@
 
+# The partition's outline and pins, as its abstract gives them. The file changes only when they do,
+# so that views with a new clock tree or timing rerun the top from its tree stage, not its floorplan.
+TOP_ABSTRACT := $(TOP_BUILD)/link_abstract.md5
+.PHONY: top-force
+$(TOP_ABSTRACT): top-force | $(TOP_VIEWS)
+	@mkdir -p $(TOP_BUILD)
+	@awk '/^ *SIZE /; /^ *PIN /, /^ *END /' $(TOP_LINK_VIEWS)/jrx_link.lef | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition abstract changed: $(TOP_LINK_VIEWS)/jrx_link.lef"; fi
+
 # own stages, each from the database of the one before
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.odb flow/jrx/floorplan.tcl $(TOP_SCRIPTS)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.odb flow/jrx/floorplan.tcl $(TOP_SCRIPTS) $(TOP_ABSTRACT)
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_floorplan.odb flow/jrx/scan.tcl $(TOP_SCRIPTS)
 $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/jrx/pdn.tcl $(TOP_SCRIPTS)
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb flow/jrx/place.tcl flow/jrx/stitch.tcl $(TOP_SCRIPTS) constraints/jrx_flow.sdc

@@ -6,10 +6,12 @@ TOP_FINAL_VIEWS := $(PROJECT)/build/jrx_link/views/final
 TOP_SOURCE_VIEWS ?= $(if $(wildcard $(TOP_FINAL_VIEWS)/jrx_link.lef),$(TOP_FINAL_VIEWS),$(TOP_LINK_VIEWS))
 TOP_TREE_VIEWS := $(TOP_BUILD)/link_views
 TOP_LINK_GDS ?= $(TOP_FINAL_VIEWS)/jrx_link.gds
+# The SRAMs' LEF names edge and tap cells that the kit ships no layout for, as at the partition.
+TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# Partition insertion while its views come from placement, at each corner, in ns. The plan gives
-# 1.5 ns at the slow corner; the fast and typical figures scale it as the top's own tree scales.
-TOP_LINK_INSERTION ?= slow 1.5 typ 1.0 fast 0.7
+# Partition insertion while its views come from placement, at each corner, in ns: the mean register
+# arrival of the partition's own tree at its tree stage (new outline, placement parasitics).
+TOP_LINK_INSERTION ?= slow 2.1 typ 1.4 fast 1.0
 
 TOP_BACKEND = LINK_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
   STAGE_REPORTS=$(TOP_REPORTS) openroad -no_init -threads $(THREADS) -exit
@@ -25,9 +27,19 @@ top-gds: $(TOP_BUILD)/8_final.gds
 top-tree-picture: $(TOP_BUILD)/6_1_tree.png
 top-final-picture: $(TOP_BUILD)/8_final.png
 
+# Contents of the views that the tree times against, with the stated insertion. The file changes only
+# when they do, so new views rerun the top from its tree stage: make top-gds TOP_SOURCE_VIEWS=FOLDER.
+TOP_TREE_STAMP := $(TOP_BUILD)/link_views.md5
+$(TOP_TREE_STAMP): top-force
+	@mkdir -p $(TOP_BUILD)
+	@cat $(TOP_SOURCE_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_SOURCE_VIEWS)/jrx_link_$(corner).lib) > /dev/null
+	@{ cat $(TOP_SOURCE_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_SOURCE_VIEWS)/jrx_link_$(corner).lib); \
+	  echo "$(TOP_LINK_INSERTION)"; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition views for the tree changed: $(TOP_SOURCE_VIEWS)"; fi
+
 # Clock tree from the floorplan, and the partition views that it times against. The views are not
 # prerequisites, since their own rule would rebuild the partition's placement.
-$(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/5_place.odb flow/jrx/clock_tree.tcl $(TOP_SCRIPTS) constraints/jrx_flow.sdc
+$(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/5_place.odb flow/jrx/clock_tree.tcl $(TOP_SCRIPTS) constraints/jrx_flow.sdc $(TOP_TREE_STAMP)
 	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_REPORTS=$(TOP_REPORTS) LINK_VIEWS=$(TOP_SOURCE_VIEWS) \
 	  TREE_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) LINK_INSERTION="$(TOP_LINK_INSERTION)" TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
@@ -58,8 +70,8 @@ $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb
 	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map \
 	  --lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_VIEWS)/lef/$(m).lef) $(TOP_TREE_VIEWS)/jrx_link.lef
-	$(if $(wildcard $(TOP_LINK_GDS)),,GDS_ALLOW_EMPTY=jrx_link) klayout -zz -rd design_name=jrx -rd in_def=$(TOP_BUILD)/8_final.def \
-	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(wildcard $(TOP_LINK_GDS))" \
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)$(if $(wildcard $(TOP_LINK_GDS)),,|jrx_link)' klayout -zz -rd design_name=jrx -rd in_def=$(TOP_BUILD)/8_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_VIEWS)/gds/$(m).gds) $(wildcard $(TOP_LINK_GDS))" \
 	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/8_final.tmp.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/8_gds.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/8_gds.log; exit 1; }

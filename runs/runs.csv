@@ -28,3 +28,9 @@ jrx-route-2,jrx,global route,-0.049,-0.070,0.082,0,,452087,83.5,4c0c6aa+uncommit
 jrx-route-3,jrx,detailed route,-0.103,-0.228,0.083,0,18562,451943,83.5,e9b8bb4+uncommitted,TopMetal1 tracks at 4.56 um; timing and overflow at global route; stopped in pass 4; no marker above Metal5 in pass 3; 2 signal nets on TopMetal1
 jrx_link-route-2a,jrx_link,global route,-0.039,-0.04,0.009,0,144,638434,56.5,34f2114,1411.2 x 823.2 um outline; timing-driven placement; detailed route stalled at 144 to 504 markers north of the stack
 jrx_link-route-2b,jrx_link,detailed route,0.017,0.00,0.047,0,0,638439,56.5,46923d2,routability-driven global placement; timing at global route; 0 markers in round 20; 0 antenna violations
+jrx-place-6,jrx,place,-0.060,-0.060,0.115,,,308711,80.1,2187119+uncommitted,partition outline 1411.2 x 823.2; density 0.45; strip over u_link0 blocked and anchors held for global placement; ideal clocks
+jrx-route-4,jrx,cts,0.052,0.000,0.051,,,330785,80.5,2187119+uncommitted,partition insertion stated 2.1 ns slow; tap skew 28 ps and all-register skew 216 ps slow; 190 hold buffers
+jrx-route-4a,jrx,global route,-0.426,,0.070,0,,338119,80.6,2187119+uncommitted,Metal2 0.5 and Metal4 0.15 on the whole die; Metal3 0.4 and Metal5 0.15 in the east region; hold margin 0.05
+jrx-route-4a,jrx,detailed route,1.557,0.000,-0.135,0,0,338119,80.6,2187119+uncommitted,0 markers after pass 5 (16127 after pass 0); 39 antenna nets; extracted timing; hold misses on scan_in into u_link0
+jrx-route-4,jrx,global route,-0.431,,0.174,0,,357290,80.9,2187119+uncommitted,hold margin 0.2 (1181 buffers); 6 signal nets with TopMetal1 guides moved to Metal4
+jrx-route-4,jrx,detailed route,1.557,0.000,-0.135,0,0,357611,80.9,2187119+uncommitted,0 markers after pass 4; three diode rounds leave 1 antenna net; extracted; hold misses on scan_in into the partitions; 2 signal nets on TopMetal1; GDS written

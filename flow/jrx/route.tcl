@@ -58,14 +58,33 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   check_placement
 
-  # The strips carry every lane bus east to the mapper, on Metal3 and Metal5 alone. With the usual
-  # adjustments (0.5 on Metal3, 0.15 on Metal5) their capacity ran out beside u_link0 and nets were
-  # pushed over the partitions and into the notch, so the horizontal layers are adjusted lightly.
-  set_global_routing_layer_adjustment Metal2 0.3
+  # Upright layers are derated over the whole die, since Metal2 takes the pin access under every
+  # cell. At 0.65 on Metal2 the lane buses, which turn south where the strip meets the east region,
+  # overflowed there. The horizontal layers keep light derates, since every lane bus runs east along
+  # the south strip on Metal3 and Metal5, and the strip overflowed with 0.3 and 0.2 there. The east
+  # region, where the mapper's pins crowd Metal2 and Metal3, gets heavier ones on those layers, but
+  # only 150 um past its mouth, where a derate had left the buses too few tracks to turn. Its box
+  # keeps 20 um from the notch and the outline: the router subtracts a region's derate from every
+  # cell in it, and a cell of no capacity then wraps round to 65,533 tracks (GRT-0113), which is
+  # what a region derate on Metal2 did.
+  set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.15
-  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.05
   set_global_routing_layer_adjustment TopMetal1 0.15
+  set upright {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} { lappend upright [$inst getBBox] }
+  }
+  set points [[$block getDieAreaPolygon] getPoints]
+  set levels {}
+  for {set i 0} {$i < [$points size]} {incr i} { lappend levels [[$points get $i] getY] }
+  set leg_top [expr {[lindex [lsort -integer -unique $levels] 1] / double($dbu)}]
+  set east_left [expr {[tcl::mathfunc::max {*}[lmap box $upright { $box xMax }]] / double($dbu)}]
+  set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set east [list [expr {$east_left + 150.0}] 20.0 [expr {$die_right - 20.0}] [expr {$leg_top - 20.0}]]
+  set_global_routing_region_adjustment $east -layer Metal3 -adjustment 0.4
+  set_global_routing_region_adjustment $east -layer Metal5 -adjustment 0.15
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
   # Routed wires load some weak gates far more than placement guessed (a mapper gate at 1.6 ns of
@@ -78,7 +97,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -allow_setup_violations
+  # Hold takes a margin of 0.2 ns here, since the global routes make long wires slower than
+  # extraction does. With 0.05 ns the scan inputs into u_link0 read +0.070 ns here and -0.135 ns
+  # once extracted, and the larger margin did not reach them either: they wait for a hold repair
+  # on extracted parasitics.
+  repair_timing -hold -hold_margin 0.2 -max_buffer_percent 10 -allow_setup_violations
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -87,16 +110,29 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_antennas -report_file $reports/antenna_global.rpt
   global_connect
 
-  set lifted 0
+  # The incremental passes of repair route a net or two with the clock range's top layer, so a
+  # signal can get a TopMetal1 guide. Such guides move to Metal4, the upright layer below. The
+  # detailed router mostly keeps to the guides, but takes one layer range for every net, and still
+  # put two signal nets on TopMetal1 where the lane buses enter the east region.
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set lowered {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
+    set moved 0
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] eq "TopMetal1"} { incr lifted; break }
+      set layer [[$guide getLayer] getName]
+      set via [$guide getViaLayer]
+      if {$layer ne "TopMetal1" && ($via eq "NULL" || [$via getName] ne "TopMetal1")} continue
+      set box [$guide getBox]
+      set congested [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $metal4 [expr {$layer eq "TopMetal1" ? $metal4 : $metal5}] $box $congested
+      set moved 1
     }
+    if {$moved} { lappend lowered [$net getName] }
   }
-  # The global router takes the clock range's top layer for every net, so a few signal nets climb
-  # to TopMetal1. They are counted here and listed as open.
-  puts "signal nets with TopMetal1 guides: $lifted"
+  puts "signal nets with TopMetal1 guides moved to Metal4: [llength $lowered] [lrange $lowered 0 9]"
   write_db $::env(STAGE_OUTPUT)
 
   estimate_parasitics -global_routing
@@ -109,8 +145,23 @@ if {$::env(ROUTE_STEP) eq "global"} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -droute_end_iter 30 \
-    -drc_report_iter_step 1 -verbose 1
+  set route_options [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+    -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1]
+  detailed_route {*}$route_options
+
+  # The detailed routes break the antenna rule on a few long nets that the global routes did not
+  # (39 on the first clean route). They get diodes in the room of the fill, and the router takes
+  # up the touched nets again.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route {*}$route_options
+    incr rounds
+  }
   check_antennas -report_file $reports/antenna_detail.rpt
   write_db $::env(STAGE_OUTPUT)
 
