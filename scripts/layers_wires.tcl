@@ -29,9 +29,10 @@ proc wire_pieces {wire} {
       set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
       set points([$decoder getJunctionId]) $last
     } elseif {$step == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] x0 y0 x1 y1
+      # The decoder's getRect takes int references, which this OpenROAD's Tcl can't pass, so a
+      # patch is kept at its point with no extent. Patches are the router's small area fills.
       lassign $last x y
-      lappend pieces [list rect $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      lappend pieces [list rect $layer $x $y $x $y]
     }
   }
   return $pieces
