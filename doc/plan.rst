@@ -1053,61 +1053,74 @@ checks the outputs against the reference model (``tb/jrx_ref_model.sv``), which 
 control bits, valid flag and register values from the transmitted octets and the configuration. The
 testbench and the reference model are written from this specification, not from the RTL. The partition is
 tested where it stands, in the top's testbench. Each run is chosen by its name (``+test=NAME``), and the
-sign-off bench runs the four marked below. The other six are run by name.
+sign-off bench runs all twelve at both levels, on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 76
+   :widths: 18 82
 
    * - Run
-     - Bench
      - Drives and checks
    * - workload
-     - yes
-     - the reset value of every register of both levels, then a start-up at F = 2, K = 32 with descrambling
-       on every link and 3,000 cycles of traffic on all lanes. It prints the figure sample_bits_per_cycle
-       (256 expected) and gives the activity for power
+     - the reset values of the top's registers and of link 0's, then a start-up at F = 2, K = 32 with
+       descrambling on every link and 3,000 cycles of traffic on all lanes, and the ILAS capture of every
+       lane read back. It prints the figure sample_bits_per_cycle (256 expected) and gives the activity
+       for power
    * - offsets
-     - yes
      - a start-up and four restarts through the restart bit, each with new line delays, so that the lanes
        use all 40 bit offsets and /R/ arrives in every symbol slot. ALIGN and equal latency are checked
    * - skew_gap
-     - yes
      - restarts through RBD writes after a calibration start-up. Lane 7 late by P-4 words is refused at gaps
        1 and 3 and released at 2 (references 2 and P-2), equal lanes are refused at gaps P, P-1 and 1 and
-       released at P-2, and lane 3 late by P-1 words is refused at every RBD. GAP and GAP_ERROR are checked
+       released at P-2, and lane 3 late by P-1 words is refused at every RBD. GAP and GAP_ERROR are checked,
+       and SYNC~ must fall again after every refusal
    * - partial_resync
-     - yes
      - soft resets of links 1, 2 and 0 at different strobe phases, one of them held, a transmitter restart
        on link 3, a relock of link 2 at another bit offset one word later (rejoin one word off, same
        latency), and link 1 two words later (refused and flagged) and back. The other links keep releasing
-   * - ilas_fail
-     - no
-     - a wrong FCHK on lane 5 at start-up at F = 4, K = 32 (P = 32), expecting a restart of all links and
-       then a release, swapped lane IDs on link 1, and the transmitter of link 2 at F = 4, K = 5 against
-       F = 2, K = 10. Both expect no release, SYNC~ low again and the ILAS error bits
-   * - error_bursts
-     - no
-     - every counted kind of error, a counter clear during errors, a threshold less one without a resync,
-       and two bursts to the threshold, each followed by a resync and a rejoin
-   * - layouts
-     - no
-     - the mapper at the built S: same-lane pairs at F = 2, random placements and repeated sources written
-       in mid-traffic, then F = 1, K = 20 with samples across the two lanes of a link
    * - error_markers
-     - no
      - error injection with frequent character replacement, descrambling on links 0 and 1 and then on
        links 2 and 3, checking ``smp_ctrl`` on every octet that an error reaches, the counters and the
        position errors
+   * - error_bursts
+     - every counted kind of error, a counter clear during errors, a threshold less one without a resync,
+       and two bursts to the threshold, each followed by a resync and a rejoin
+   * - ilas_fail
+     - a wrong FCHK on lane 5 at start-up at F = 4, K = 32 (P = 32), expecting a restart of all links and
+       then a release, swapped lane IDs on link 1, and the transmitter of link 2 at F = 4, K = 5 against
+       F = 2, K = 10. Both expect no release, SYNC~ low again and the ILAS error bits
+   * - layouts
+     - the mapper at the built S: same-lane pairs at F = 2, random placements and repeated sources written
+       in mid-traffic, then F = 1, K = 20 with samples across the two lanes of a link
    * - resets
-     - no
-     - register access rules, invalid and unmapped requests, dropped requests, the shortest ``rst_n``,
-       ``rst_n`` in mid-traffic with a request in the first cycle that can take it, a link soft reset alone
-       and one that ``rst_n`` ends
+     - register access rules, invalid and unmapped requests, dropped requests, a request with idle cycles
+       between its two words, the shortest ``rst_n``, ``rst_n`` in mid-traffic with a request in the first
+       cycle that can take it, a link soft reset alone and one that ``rst_n`` ends
    * - framing
-     - no
-     - start-up at F = 1, K = 20 (P = 5) with chained /F/ replacement, then F = 4, K = 8, F = 8, K = 3,
-       F = 32, K = 1 and F = 256, K = 4 (P = 256) with line delays up to six words
+     - start-up at F = 1, K = 20 (P = 5) with chained /F/ replacement, then F = 1, K = 24, F = 2, K = 22,
+       F = 4, K = 8, F = 8, K = 3, F = 32, K = 1 and F = 256, K = 4 (P = 256) with line delays up to six
+       words. At P = 256 a link relocks one word later and must keep its latency
+   * - lane_faults
+     - D28.0 in every slot of the last /K/ word before the ILAS (the ILAS still passes), a different
+       resync threshold on each link (20 reached by /Q/ of the wrong disparity, 255 by 280 not-in-table
+       symbols, 2 by errors in code-group sync and in the ILAS), 24 errors of every counted kind per lane
+       with K23.7, K27.7, K29.7 and K30.7, counters past 1,024 cleared by a soft reset, one counter cleared
+       per link, stray characters in an ILAS that passes, an extra /R/ and /A/ and a missing /Q/ and /A/ in
+       ILAS that fail, and an ILAS cut by four /K/, after which the lanes take the next ILAS while SYNC~
+       stays high
+   * - link_control
+     - each link's THRESHOLD and ILAS_EXPECT written and read back link by link, a SYSREF pulse half a
+       multiframe out of phase (phase error flagged, LMFC not moved), link 0 reframed for two multiframes
+       while released (read alignment error, lanes kept released), lane masks 0x69, 0x96 and 0xFF with
+       errors on every lane and clears sent to the disabled lanes, whose counts stay frozen, and every
+       link relocked two words later (refused, flagged) and back
+
+The netlist runs start with every register, memory and testbench variable at 1 or at random values, so
+no check may depend on a start value. Every testbench variable is set before it is read, and the clock
+and ``rst_n`` have declared start values, so that no edge appears at time 0. Nothing is judged before
+``rst_n`` first falls. The reset values of the outputs are checked from the second rising edge after the
+fall, and the outputs are compared with the model from the third edge after ``rst_n`` rises, when the
+internal reset has ended.
 
 Protocol models
 ---------------

@@ -43,8 +43,9 @@ module jrx_tb;
 
   // clock and ports
   real period_ns;
-  logic link_clk;
-  logic rst_n;
+  // Declared start values, since values set in an initial block make an edge at time 0 from some start states.
+  logic link_clk = 1'b0;
+  logic rst_n = 1'b1;
   logic [39:0] phy_lane[LANES];
   logic sysref;
   logic cfg_in_valid;
@@ -103,6 +104,7 @@ module jrx_tb;
 
   // bench view of the design
   logic in_reset;
+  logic reset_applied;
   longint reset_cycle;
   logic top_enabled;
   logic startup_mode;
@@ -181,7 +183,6 @@ module jrx_tb;
   initial begin
     period_ns = 7.272;
     void'($value$plusargs("period_ns=%f", period_ns));
-    link_clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
       link_clk = ~link_clk;
@@ -198,7 +199,6 @@ module jrx_tb;
     cycle_limit = 20000;
     errors = 0;
     checks = 0;
-    rst_n = 1'b1;
     sysref = 1'b0;
     cfg_in_valid = 1'b0;
     cfg_in_data = 16'h0;
@@ -206,6 +206,7 @@ module jrx_tb;
     test_mode = 1'b0;
     scan_in = 20'h0;
     in_reset = 1'b1;
+    reset_applied = 1'b0;
     reset_cycle = 0;
     top_enabled = 1'b0;
     startup_mode = 1'b1;
@@ -328,8 +329,9 @@ module jrx_tb;
     end
   endfunction
 
+  // Nothing is judged before rst_n first falls, since the state before it is arbitrary.
   function automatic void check_reset_outputs();
-    if (cycle > reset_cycle + 1) begin
+    if (reset_applied && cycle > reset_cycle + 1) begin
       check(sync_n == 4'h0, $sformatf("sync_n %h during reset", sync_n));
       check(smp_valid == 1'b0, "smp_valid high during reset");
       check(cfg_out_valid == 1'b0, "cfg_out_valid high during reset");
@@ -683,6 +685,7 @@ module jrx_tb;
   task automatic apply_reset(input int low_cycles);
     rst_n = 1'b0;
     in_reset = 1'b1;
+    reset_applied = 1'b1;
     reset_cycle = cycle;
     wait_cycles(low_cycles);
     rst_n = 1'b1;
@@ -711,10 +714,10 @@ module jrx_tb;
   // -------------------------------------------------------------------------
   // bring-up
 
-  logic [7:0] link_template[14];
-  int run_f;
-  int run_k;
-  logic [3:0] run_scramble;
+  logic [7:0] link_template[14] = '{default: 8'h00};
+  int run_f = 2;
+  int run_k = 32;
+  logic [3:0] run_scramble = 4'h0;
 
   // Two sets of link octets, one the complement of the other outside F-1 and K-1, so every captured bit is
   // seen at 0 and at 1 over the reframes of a run.
@@ -916,7 +919,8 @@ module jrx_tb;
   endtask
 
   // Full start-up with every setting of a run. The RBD is a first guess, since the latency from the PHY to
-  // the buffer is the design's own: when the gaps are refused, the measured gap of lane 0 sets a new RBD.
+  // the buffer is the design's own: when the gaps are refused, the measured gap of the earliest lane sets a
+  // new RBD.
   task automatic startup(input int f, input int k, input logic [3:0] scramble, input int rbd, input int threshold,
                          input string what);
     configure_links(f, k, scramble, threshold);
@@ -938,9 +942,13 @@ module jrx_tb;
       int first;
       longint counts[LANES];
       reg_read(NODE_TOP, TOP_GAP_ERROR, flags);
-      first = 0;
-      while (!u_model.lane_mask[first]) begin
-        first++;
+      // The lane with the shortest line delay is captured first, so its GAP comes from this start-up. A lane
+      // that is still uncaptured when the start-up is refused keeps the GAP of an earlier one.
+      first = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (u_model.lane_mask[lane] && (first < 0 || u_tx.skew_bits[lane] / 40 < u_tx.skew_bits[first] / 40)) begin
+          first = lane;
+        end
       end
       reg_read(NODE_TOP, TOP_GAP + 8'(first), gap);
       check(flags[7:0] != 8'h00, $sformatf("%s: no release and no gap error", what));
@@ -1116,8 +1124,8 @@ module jrx_tb;
   endfunction
 
   // Note the transmitters' ILAS count at a trigger.
-  longint trigger_cycle;
-  logic [3:0] trigger_sync;
+  longint trigger_cycle = 0;
+  logic [3:0] trigger_sync = 4'h0;
 
   function automatic void note_ilas(output longint counts[LANES]);
     trigger_cycle = cycle;
@@ -1315,7 +1323,7 @@ module jrx_tb;
     end
   endtask
 
-  int gap_reference[LANES];
+  int gap_reference[LANES] = '{default: 0};
 
   task automatic read_references();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1365,8 +1373,8 @@ module jrx_tb;
     await_rejoin(link, counts, move, what);
   endtask
 
-  int next_skew[LANES];
-  logic next_skew_valid;
+  int next_skew[LANES] = '{default: 0};
+  logic next_skew_valid = 1'b0;
 
   function automatic void apply_new_skews();
     if (next_skew_valid) begin
@@ -1535,8 +1543,8 @@ module jrx_tb;
   endtask
 
   // DR2 and C3: gaps at and beyond the start-up limits, lane skew near a multiframe
-  int calibration_rbd;
-  int calibration_gap;
+  int calibration_rbd = 0;
+  int calibration_gap = 0;
 
   // RBD that gives a gap to a lane that is some words later than the calibration lanes
   function automatic int rbd_for_gap(input int gap, input int later);
