@@ -684,8 +684,11 @@ Clock gating
 
 Clock gates are sg13g2_slgcp_1 cells behind the ``jrx_clock_gate`` wrapper, with ``scan_en`` on the test
 enable. They gate the ILAS capture registers, the configuration registers of both levels, the mapper
-table, the counters and the whole receive path of a disabled lane, its SRAMs included. Every gate is also
-open while its reset is asserted, and a soft reset holds the gates of the logic that it clears open.
+table, the counters and the whole receive path of a disabled lane, its SRAMs included. Every gate in a
+partition is also open while its reset is asserted, and a soft reset holds the gates of the logic that it
+clears open. The top's gates of its configuration registers and mapper table open only for a write, which
+is enough because those registers clear asynchronously. A simulation must therefore give ``rst_n`` a
+falling edge, or they keep their start values.
 
 A disabled lane stops reading, and its ``stat_ready`` falls, in the same cycle. Its receiver, counters and
 captures freeze with the values they had, so a counter clear sent to a disabled lane does nothing. A lane
