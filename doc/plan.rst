@@ -777,16 +777,16 @@ cover 2 x (96,266.6 + 57,520.6) = 307,574 um². The first synthesis, with every 
 projected 577,602 um² of cells and SRAMs, or 51.1% of the core below. The outline is 1,411.2 by 823.2 um
 (1,161,700 um²). After the 6.72 um core margin and rounding to whole rows, the core is 1,397.76 by
 808.92 um, or 1,130,676 um², and the placed partition fills 53.5% of it, inside the target of 52 plus or
-minus 3 points. The SRAMs take 26.5% of the outline. The outline is frozen at RTL freeze, which has not been declared yet. Neighbouring
-partitions are at most 40 um apart.
+minus 3 points. The SRAMs take 26.5% of the outline. The outline is fixed with the RTL freeze (see
+the end of this document). Neighbouring partitions are at most 40 um apart.
 
 Top
 ---
 
 The die is an L of six vertices, notched at the north-east for the chip's clock-conditioning block, with
-the south leg the longer. Each leg holds a row of partitions, 893.76 um deep, behind a 30 um edge band that
+the south leg the longer. Each leg holds a row of partitions, 823.2 um deep, behind a 30 um edge band that
 keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner edge,
-so a leg is 30 + 893.76 + 150 = 1,073.76 um wide. Neighbouring partitions and the east region are 40 um
+so a leg is 30 + 823.2 + 150 = 1,003.2 um wide. Neighbouring partitions and the east region are 40 um
 apart. The strips meet at the notch's inner corner.
 
 .. list-table::
@@ -796,37 +796,37 @@ apart. The strips meet at the notch's inner corner.
    * - Region
      - Place (um, origin at the south-west corner, as placed)
    * - ``u_link2``
-     - south-west corner, turned (R270) so that its PHY edge faces west, x 30.24 to 924.00, y 29.82 to
-       1,330.14
+     - south-west corner, turned (R270) so that its PHY edge faces west, x 30.24 to 853.44, y 29.82 to
+       1,441.02
    * - ``u_link3``
-     - above ``u_link2`` with its PHY edge west, y 1,352.40 to 2,652.72 (below)
+     - above ``u_link2`` with its PHY edge west, y 1,466.22 to 2,877.42 (below)
    * - ``u_link1``
-     - south edge, R0, x 963.84 to 2,264.16, y 29.82 to 923.58
+     - south edge, R0, x 893.28 to 2,304.48, y 29.82 to 853.02
    * - ``u_link0``
-     - south edge, R0, x 2,304.00 to 3,604.32
+     - south edge, R0, x 2,344.32 to 3,755.52
    * - Strips
-     - y 923.76 to 1,073.76 along the south leg and x 923.76 to 1,073.76 along the west leg, with the strip
+     - y 853.2 to 1,003.2 along the south leg and x 853.2 to 1,003.2 along the west leg, with the strip
        registers and repeaters for the lane outputs, ring, strobe and status lines
    * - Corner region
      - where the strips meet at the notch's inner corner, holding the reset synchronizer, the SYSREF and
        LMFC logic, the release controller, the strobe register and the top's registers
    * - East region
-     - east of ``u_link0`` from x 3,644.4, holding the mapper, the configuration decoder and the output
+     - east of ``u_link0`` from x 3,795.52, holding the mapper, the configuration decoder and the output
        registers
 
-The east region is sized for the top's own cells at 45% density. The synthesized top has 303,760 um² of
-cells, which need 303,760 / (0.45 x 1,073.76) = 629 um, rounded up to 630 um. The south leg is therefore
-30 + 893.76 + 40 + 1,300.32 + 40 + 1,300.32 + 40 + 630 = 4,274.4 um long. The west leg is 30 + 2 x 1,300.32 +
-40 + 10 = 2,680.64 um tall, with only the 10 um halo at the north end. The die is 4,274.4 by 2,680.6 um, with
-4,274.4 x 1,073.76 + 1,073.76 x 1,606.88 = 6.315 mm² inside the L.
+The east region is sized for the top's own cells at 45% density. The synthesized top has 209,224 um² of
+cells once synthesis buffers are removed, which need 209,224 / (0.45 x 1,003.2) = 463 um, rounded up to
+470 um. The south leg is therefore 30 + 823.2 + 40 + 1,411.2 + 40 + 1,411.2 + 40 + 470 = 4,265.6 um long.
+The west leg is 30 + 2 x 1,411.2 + 40 + 10 = 2,902.4 um tall, with only the 10 um halo at the north end.
+The die is 4,265.6 by 2,902.4 um, with 4,265.6 x 1,003.2 + 1,003.2 x 1,899.2 = 6.185 mm² inside the L.
 
 ``u_link3`` is placed R270 or MXR90, 10 to 40 um above ``u_link2``, in whichever orientation and gap put
 its TopMetal1 supply pins on the 75.6 um pattern of ``u_link2``'s, because the top's TopMetal2 straps must
-lie over both. In the current database it is MXR90, 22.08 um above ``u_link2`` and 0.1 um off the pattern,
-which leaves 27.9 um at the north end.
+lie over both. In the current database it is R270, 25.2 um above ``u_link2`` and on the pattern, which
+leaves 25.0 um at the north end.
 
 In the database the L is the die area itself. The floorplan is initialized with the six vertices as the die
-polygon, whose bounding box is the 4,274.4 by 2,680.64 um rectangle, and with a six-vertex core whose
+polygon, whose bounding box is the 4,265.6 by 2,902.4 um rectangle, and with a six-vertex core whose
 corners sit on the row and site grid at least 4 um inside the outline. Rows exist only inside the core
 polygon, so the notch has none. Rows are then removed under each partition and its 10 um halo, in the
 40 um channels between partitions (which also carry placement blockages), and between ``u_link3`` and the
@@ -1248,5 +1248,23 @@ with a twin (``check-NAME-bad``) that must fail on a broken input.
 The layers check judges the global-route guides where the database has no wires, and then leaves the
 trunk out. Flat timing fails when either level has no parasitics.
 
-RTL freeze has not been declared, so the partition outline and the figures that rest on it may still
-change.
+RTL freeze
+==========
+
+The RTL is frozen at commit ``ecaf8f2``, the last change to ``rtl/`` (MAP_SOURCES = 16). A later RTL change
+needs a reason from a report, a review or a failing test. The outlines are fixed with it.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Outline
+     - die_area_um2
+   * - ``jrx_link``
+     - rectangle of 1,411.2 by 823.2 um
+     - 1,161,699.84
+   * - ``jrx``
+     - L of six vertices in a box of 4,265.6 by 2,902.4 um, notched at the north-east (6.185 mm² inside
+       the L)
+     - 12,380,477.44 (the box)
