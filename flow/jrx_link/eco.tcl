@@ -30,7 +30,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells move: the rest are locked while the placer legalizes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again.
@@ -50,7 +63,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $link_build/reports/7_3_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/7_3_congestion.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -1,10 +1,40 @@
 # jrx_link final checks, DEF, parasitics and timing of the routed partition
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
-set source [expr {[info exists ::env(LINK_FINAL_SOURCE)] ? $::env(LINK_FINAL_SOURCE) : "7_3_eco"}]
+set source [expr {[info exists ::env(LINK_FINAL_SOURCE)] ? $::env(LINK_FINAL_SOURCE) : "7_2_route"}]
 set ::clock_tree_built 1
 link_load $source
 set_propagated_clock [all_clocks]
+
+# The row below the SRAM stack ends on the stack's edge, so its Metal1 rail reaches 0.22 um into
+# both lower SRAMs and touches their own Metal1. The rail is cut back to the edge there.
+proc link_clip_rails_at_srams {} {
+  set block [ord::get_db_block]
+  set clipped 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set sram [$inst getBBox]
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal1"} continue
+          set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
+          if {$x1 <= [$sram xMin] || $x0 >= [$sram xMax] || $y1 <= [$sram yMin] || $y0 >= [$sram yMax]} continue
+          set layer [$sbox getTechLayer]
+          set type [$sbox getWireShapeType]
+          odb::dbSBox_destroy $sbox
+          if {$x0 < [$sram xMin]} { odb::dbSBox_create $swire $layer $x0 $y0 [$sram xMin] $y1 $type }
+          if {$x1 > [$sram xMax]} { odb::dbSBox_create $swire $layer [$sram xMax] $y0 $x1 $y1 $type }
+          if {$y0 < [$sram yMin]} { odb::dbSBox_create $swire $layer [expr {max($x0, [$sram xMin])}] $y0 [expr {min($x1, [$sram xMax])}] [$sram yMin] $type }
+          if {$y1 > [$sram yMax]} { odb::dbSBox_create $swire $layer [expr {max($x0, [$sram xMin])}] [$sram yMax] [expr {min($x1, [$sram xMax])}] $y1 $type }
+          incr clipped
+        }
+      }
+    }
+  }
+  return $clipped
+}
+puts "rails clipped at the SRAMs: [link_clip_rails_at_srams]"
 
 # layout checks
 global_connect
