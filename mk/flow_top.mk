@@ -5,6 +5,9 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LINK_VIEWS ?= $(PROJECT)/build/jrx_link/views
 TOP_VIEWS := $(TOP_LINK_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_LINK_VIEWS)/jrx_link_$(corner).lib)
+# Only missing views are built for the top. Views that exist are used as they are, so that a newer
+# partition database does not rewrite them in the middle of a top run.
+TOP_MISSING_VIEWS = $(filter-out $(wildcard $(TOP_VIEWS)),$(TOP_VIEWS))
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jrx.json"))["files"]))')
 TOP_SCRIPTS := flow/jrx/open.tcl
 # The floorplan sizes the east region for 45% of cells, and placement spreads to the same figure.
@@ -25,7 +28,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-picture: $(TOP_BUILD)/5_place.png
 
 # synthesis, with the partition as a black box by its Liberty view
-$(TOP_BUILD)/1_synth.odb: $(TOP_RTL) flow/jrx/config.mk constraints/jrx_flow.sdc | $(TOP_VIEWS)
+$(TOP_BUILD)/1_synth.odb: $(TOP_RTL) flow/jrx/config.mk constraints/jrx_flow.sdc | $(TOP_MISSING_VIEWS)
 	mkdir -p $(TOP_LOGS)
 	$(TOP_ORFS) clean_synth
 	set -o pipefail; $(TOP_ORFS) synth 2>&1 | tee $(TOP_LOGS)/1_synth.log
@@ -36,7 +39,7 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_RTL) flow/jrx/config.mk constraints/jrx_flow.sdc
 # so that views with a new clock tree or timing rerun the top from its tree stage, not its floorplan.
 TOP_ABSTRACT := $(TOP_BUILD)/link_abstract.md5
 .PHONY: top-force
-$(TOP_ABSTRACT): top-force | $(TOP_VIEWS)
+$(TOP_ABSTRACT): top-force | $(TOP_MISSING_VIEWS)
 	@mkdir -p $(TOP_BUILD)
 	@awk '/^ *SIZE /; /^ *PIN /, /^ *END /' $(TOP_LINK_VIEWS)/jrx_link.lef | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition abstract changed: $(TOP_LINK_VIEWS)/jrx_link.lef"; fi

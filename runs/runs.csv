@@ -34,3 +34,8 @@ jrx-route-4a,jrx,global route,-0.426,,0.070,0,,338119,80.6,2187119+uncommitted,M
 jrx-route-4a,jrx,detailed route,1.557,0.000,-0.135,0,0,338119,80.6,2187119+uncommitted,0 markers after pass 5 (16127 after pass 0); 39 antenna nets; extracted timing; hold misses on scan_in into u_link0
 jrx-route-4,jrx,global route,-0.431,,0.174,0,,357290,80.9,2187119+uncommitted,hold margin 0.2 (1181 buffers); 6 signal nets with TopMetal1 guides moved to Metal4
 jrx-route-4,jrx,detailed route,1.557,0.000,-0.135,0,0,357611,80.9,2187119+uncommitted,0 markers after pass 4; three diode rounds leave 1 antenna net; extracted; hold misses on scan_in into the partitions; 2 signal nets on TopMetal1; GDS written
+jrx-route-5,jrx,routed (jrx-route-4),-1.602,-99.443,0.055,0,0,,,4674e82+uncommitted,jrx-route-4 database on sign-off's extraction (flow constraints); its finish-stage figures had no wires on either corner
+jrx-route-5a,jrx,eco round 1,-0.954,-7.951,0.072,,0,,,4674e82+uncommitted,on jrx-route-4; sign-off slack; 197 resized 18 buffers 601 nets routed again; 0 antenna nets; no signal on TopMetal1
+jrx-route-5b,jrx,eco round 2,-0.909,,0.059,,0,358945,80.9,4674e82+uncommitted,on jrx-route-4; own session on sign-off's extraction (func); shift hold 0.116; electrical 2 slew and 6 capacitance pins over
+jrx-route-5,jrx,cts,-0.050,-0.050,0.056,,,,,4674e82+uncommitted,partition final views (insertion 1.874 ns slow from the view); tap skew 28 ps and all-register skew 217 ps slow; 18 hold buffers
+jrx-route-5,jrx,global route,-0.123,,0.174,0,,,,4674e82+uncommitted,routed partition abstract and a Metal5 blockage over the partitions; 952 hold buffers; estimate with the platform's via resistance

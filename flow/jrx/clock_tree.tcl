@@ -86,6 +86,29 @@ set ::env(LINK_VIEWS) $tree_views
 source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The partition's abstract from the tree views replaces the one that the floorplan read. Outline and
+# pins are the same, but a routed partition's own abstract also covers its wires past the core edge,
+# which the top's routes must keep clear of, and sign-off compares the layout with it.
+set floorplan_master [[ord::get_db] findMaster jrx_link]
+ord::read_lef_cmd $tree_views/jrx_link.lef jrx_link_tree "" 0 1
+set tree_master [[[ord::get_db] findLib jrx_link_tree] findMaster jrx_link]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $floorplan_master && ![$inst swapMaster $tree_master]} {
+    error "[$inst getName]: the tree views' abstract does not fit the floorplan's"
+  }
+}
+odb::dbLib_destroy [$floorplan_master getLib]
+
+# That abstract leaves Metal5 open between the partition's straps, where the routers then took top
+# signals over u_link0 and onto its TopMetal1 supply pins. A Metal5 blockage over each partition
+# keeps the top's signals off the partition's grid layers, as the placement-stage abstract did.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tree_master} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 proc um {value} { return [expr {$value / double($::dbu)}] }
