@@ -5,6 +5,8 @@ A trial sign-off run of the routed database of ``jrx_link-route-2`` (made outsid
 copy, with the layout and timing checks only) found faults that the flow had not shown. These runs
 rebuild the partition from its floorplan with the fixes and add a timing ECO stage.
 
+.. image:: jrx_link-route-3.png
+
 Findings of the trial run
 -------------------------
 
@@ -87,3 +89,28 @@ the placement estimate does not see crossing the stack. Cells: 19,220 at global 
 core as placed.
 
 Run times on 8 threads: detailed route 39 minutes, the two antenna rounds 33 and 13 minutes.
+
+Sign-off
+--------
+
+The first full run on the rebuilt database still found one LVS fault at each lower SRAM::
+
+    fail macro/RM_IHPSG13_2P_256x32_c2_bm_bist: 1 faults at the macro's edge: a wire touches its
+         inner Metal1 at (475.74, 302.51)
+
+The stack's lower edge lies on a row boundary, so that row's Metal1 rail (0.44 um, centred on the
+boundary) reached 0.22 um into both lower SRAMs. Cut back to the edge it still touched them, so the
+finish stage now removes the rail where it passes under an SRAM (two rails). The cells of that row
+keep their own rails, and the grid check still finds every shape connected.
+
+``signoff run signoff/jrx_link.toml --record --out build/signoff/jrx_link`` on the final database::
+
+    SIGNOFF OPEN jrx_link (not signed off): 26 passed; open: slack, electrical
+
+drc, lvs, antenna, routing, grid, ir (0.11%), power (45.2 mW), clocks (mean register arrival 2.10 ns
+slow, clock slew 109 ps), gatesim, bench, coverage and mutants pass. Open, in ``signoff/pending``:
+setup -1.145 ns (59 endpoints of the register read path to the ring output), lane b output setup
+-0.592 ns, hold -0.011 ns at ``rel_strobe``, and slew and capacitance at lane a's SRAM write port,
+which are what the ECO stage repairs once its antenna round routes. The figures are in
+``runs/signoff.csv``. Own checks on the same database: hold cells 2.01% of the cell area, channels at
+most 39.73 um, utilization 53.9% as placed.

@@ -7,7 +7,8 @@ link_load $source
 set_propagated_clock [all_clocks]
 
 # The row below the SRAM stack ends on the stack's edge, so its Metal1 rail reaches 0.22 um into
-# both lower SRAMs and touches their own Metal1. The rail is cut back to the edge there.
+# both lower SRAMs and touches their own Metal1. The rail is cut where it passes under them, since
+# even cut back to the edge it still touched; the cells of that row keep their own rails.
 proc link_clip_rails_at_srams {} {
   set block [ord::get_db_block]
   set clipped 0
@@ -25,8 +26,6 @@ proc link_clip_rails_at_srams {} {
           odb::dbSBox_destroy $sbox
           if {$x0 < [$sram xMin]} { odb::dbSBox_create $swire $layer $x0 $y0 [$sram xMin] $y1 $type }
           if {$x1 > [$sram xMax]} { odb::dbSBox_create $swire $layer [$sram xMax] $y0 $x1 $y1 $type }
-          if {$y0 < [$sram yMin]} { odb::dbSBox_create $swire $layer [expr {max($x0, [$sram xMin])}] $y0 [expr {min($x1, [$sram xMax])}] [$sram yMin] $type }
-          if {$y1 > [$sram yMax]} { odb::dbSBox_create $swire $layer [expr {max($x0, [$sram xMin])}] [$sram yMax] [expr {min($x1, [$sram xMax])}] $y1 $type }
           incr clipped
         }
       }
