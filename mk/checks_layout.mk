@@ -182,9 +182,11 @@ check-clock-slew-bad:
 	  LAYOUT_BUILD=$(LAYOUT_BUILD)/clock_slew_bad FLAT_CONSTRAINTS=$(LAYOUT_BUILD)/clock_slew_bad/constraints, \
 	  $(LAYOUT_BUILD)/clock_slew_bad/clock_slew/func.slow.log,^FAIL clock_slew/func/slow +[0-9]+ of)
 
-# setup and hold over both levels, both modes, both corners
+# Setup and hold over both levels, both modes, both corners. A clean session prints no warning,
+# so one in any log (a net of the parasitics that the netlist lacks, say) fails the check.
 check-flat-timing:
 	$(call layout_flat,flat_timing.tcl,$(LAYOUT_BUILD)/flat_timing,slow fast,func shift,$(FLAT_TOP_NETLIST))
+	@! grep -m3 '^Warning' $(LAYOUT_BUILD)/flat_timing/*.log || { echo "FAIL flat_timing: warnings in the sessions"; exit 1; }
 
 check-flat-timing-bad:
 	$(call layout_bad_top,flat_timing_bad.py,$(LAYOUT_BUILD)/flat_timing_bad)

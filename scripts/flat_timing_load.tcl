@@ -37,83 +37,129 @@ foreach name $flat_partitions {
   if {[llength [get_cells -quiet $name/*]] < 100} { error "$name links to an empty jrx_link" }
 }
 
-# Parasitics. The partition's are read once for each instance under its path. A net that crosses
-# a partition's edge would then keep only the piece on its driver's side, so flat_timing_spef.py
-# joins the pieces of each such net, and that network is read last. Without FLAT_TOP_SPEF and
-# FLAT_LINK_SPEF the wires are ideal, which only the clock checks accept.
-proc flat_read_spef {path {instance ""}} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
-  if {$divider eq ""} { error "$path has no *DIVIDER line" }
-  sta::set_path_divider $divider
-  if {$instance eq ""} {
-    read_spef $path
-  } else {
-    read_spef -path $instance $path
-  }
-  sta::set_path_divider /
-}
-
-set flat_parasitics 0
+# Parasitics. The partition's SPEF is read once for each instance under its path, after the
+# top's: OpenSTA then hangs each partition's piece of a net that crosses its edge on the top's
+# network of that net at the partition pin. Read the other way round, the top's network would
+# replace those pieces. Both files keep / inside flat names with | as their divider, which sta
+# resolves with its own divider left at /. Without FLAT_TOP_SPEF and FLAT_LINK_SPEF the wires
+# are ideal, which only the clock checks accept.
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set link_spef [expr {[info exists ::env(FLAT_LINK_SPEF)] ? $::env(FLAT_LINK_SPEF) : ""}]
 if {($top_spef eq "") != ($link_spef eq "")} { error "FLAT_TOP_SPEF and FLAT_LINK_SPEF must be given together" }
-proc flat_read_parasitics {} {
-  global top_spef link_spef joined_spef flat_partitions
-  flat_read_spef $top_spef
-  foreach name $flat_partitions { flat_read_spef $link_spef $name }
-  flat_read_spef $joined_spef
+set flat_parasitics [expr {$top_spef ne ""}]
+if {$flat_parasitics} {
+  foreach {path design} [list $top_spef jrx $link_spef jrx_link] {
+    set channel [open [flat_file $path]]
+    set header [read $channel 4096]
+    close $channel
+    if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)} $header -> spef_design] || $spef_design ne $design} {
+      error "$path is no SPEF of $design"
+    }
+  }
 }
-if {$top_spef ne ""} {
-  flat_file $top_spef
-  flat_file $link_spef
-  close [file tempfile joined_spef .spef]
-  puts [exec python3 $flat_root/scripts/flat_timing_spef.py $top_spef $link_spef $joined_spef {*}$flat_partitions]
-  flat_read_parasitics
-  set flat_parasitics 1
+proc flat_read_parasitics {} {
+  global top_spef link_spef flat_partitions
+  if {![read_spef $top_spef]} { error "read_spef failed on $top_spef" }
+  foreach name $flat_partitions {
+    if {![read_spef -path $name $link_spef]} { error "read_spef failed on $link_spef for $name" }
+  }
 }
 
-# The mode's constraints, with the clock propagated through the built tree. set_load in the SDC
-# comes after the parasitics, so they are read again to time the ports' loads.
+# The mode's constraints, with the clock propagated through the built tree. The SDC places its
+# port budgets from the registers' clock arrivals, so the parasitics come first. set_load in the
+# SDC comes after them, so they are read again to time the ports' loads.
 set flat_constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "$flat_root/constraints"}]
+if {$flat_parasitics} { flat_read_parasitics }
 set ::clock_tree_built 1
 read_sdc [flat_file $flat_constraints/jrx_$flat_mode.sdc]
 set_propagated_clock [all_clocks]
-if {$flat_parasitics} {
-  flat_read_parasitics
-  file delete $joined_spef
-}
+if {$flat_parasitics} { flat_read_parasitics }
 puts [format "flat: mode %s, corner %s, %d instances, parasitics %s" $flat_mode $flat_corner \
   [llength [get_cells -hierarchical *]] [expr {$flat_parasitics ? "$top_spef, $link_spef" : "none (ideal wires)"}]]
 
-# Every driver with a load must be annotated in full. Those without parasitics drive nothing
-# (unused SRAM outputs, dummy clock loads).
+# The SDC's port budgets count from the register nearest the mean clock arrival, which here is
+# the mean over both levels' registers.
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "note [lindex [split $key ,] 0] port budgets from [get_full_name $pin], the register nearest the mean arrival"
+}
+
+# Every driver with a load must be annotated in full, in each partition and in the top. Those
+# without parasitics drive nothing (unused SRAM outputs, dummy clock loads).
+proc flat_level {name} {
+  return [expr {[regexp {^(u_link[0-3])/} $name -> partition] ? $partition : "top"}]
+}
 if {$flat_parasitics} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [split [sta::redirect_string_end] \n]
   set section ""
   set loaded {}
+  foreach level [concat top $flat_partitions] {
+    foreach count {drivers unannotated partial loaded} { set annotated($level,$count) 0 }
+  }
   foreach line $annotation {
     if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
-      set section [expr {$partial eq "" ? "none" : "partial"}]
+      set section [expr {$partial eq "" ? "unannotated" : "partial"}]
       set found($section) $count
       continue
     }
-    if {$section ne "none" || ![regexp {^ (\S.*)$} $line -> name]} continue
+    if {$section eq "" || ![regexp {^ (\S.*)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [$pin net] eq "NULL"} continue
+    if {$pin eq ""} { error "the parasitic annotation report names no pin $name" }
+    if {[$pin net] eq "NULL"} continue
+    set level [flat_level $name]
+    incr annotated($level,$section)
+    if {$section eq "partial"} continue
     set members [[$pin net] connected_pin_iterator]
     while {[$members has_next]} {
       set member [$members next]
-      if {![$member is_hierarchical] && [get_property $member direction] eq "input"} { lappend loaded $name; break }
+      if {![$member is_hierarchical] && [$member is_load]} {
+        incr annotated($level,loaded)
+        lappend loaded $name
+        break
+      }
     }
     $members finish
   }
-  if {![info exists found(none)] || ![info exists found(partial)]} { error "no parasitic annotation report" }
-  puts "parasitics: $found(none) drivers without a load left unannotated, $found(partial) partly annotated"
-  if {$found(partial) || [llength $loaded]} {
-    error "parasitics missing on [expr {$found(partial) + [llength $loaded]}] driven nets: [lrange $loaded 0 4]"
+  if {![info exists found(unannotated)] || ![info exists found(partial)]} { error "no parasitic annotation report" }
+
+  # Driven nets of each level: leaf outputs on a net, and the top's inputs
+  proc flat_count_drivers {instance level} {
+    upvar #0 annotated annotated
+    set pins [$instance pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_driver] && [$pin net] ne "NULL"} { incr annotated($level,drivers) }
+    }
+    $pins finish
   }
+  set top [sta::top_instance]
+  flat_count_drivers $top top
+  set children [$top child_iterator]
+  while {[$children has_next]} {
+    set child [$children next]
+    if {[$child is_leaf]} { flat_count_drivers $child top; continue }
+    set level [get_name $child]
+    if {$level ni $flat_partitions} { error "unexpected hierarchical instance $level" }
+    set cells [$child child_iterator]
+    while {[$cells has_next]} { flat_count_drivers [$cells next] $level }
+    $cells finish
+  }
+  $children finish
+
+  set missing 0
+  foreach level [concat top $flat_partitions] {
+    set drivers $annotated($level,drivers)
+    set partial $annotated($level,partial)
+    set loaded_bare $annotated($level,loaded)
+    set bare [expr {$annotated($level,unannotated) - $loaded_bare}]
+    set done [expr {$drivers - $annotated($level,unannotated) - $partial}]
+    puts [format "parasitics %-7s %6d of %6d driven nets annotated, %d partly, %d with a load and %d without left bare" \
+      $level $done $drivers $partial $loaded_bare $bare]
+    if {$done <= 0} { error "$level has no parasitics" }
+    incr missing [expr {$partial + $loaded_bare}]
+  }
+  if {$missing} { error "parasitics missing on $missing driven nets: [lrange $loaded 0 4]" }
 }
 
 # Verdict lines and the count of failures
