@@ -14,6 +14,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
 set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+# New and changed nets are estimated from their placement. Without a source every buffering move
+# failed (RSZ-0075).
+est::set_parasitics_src placement
 
 # partition margins of the tree stage
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == jrx_link" *] -filter "name == link_clk"]
@@ -83,17 +86,27 @@ set high [lmap net [nets_on_layer TopMetal1] { $net getName }]
 set antennas [lmap net [antenna_nets $reports/eco_antenna_before.rpt] { $net getName }]
 puts "ECO: signal nets on TopMetal1: $high, antenna nets: $antennas"
 
-# Every cell as routed, to find afterwards what the repair moved, resized or added.
+# Every cell and every net's pins as routed, to find afterwards what the repair moved, resized,
+# added or removed.
+proc net_pins {net} {
+  return [lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
 
 # Repair. It leaves a net under case analysis alone, so test_mode is freed for the electrical
 # repair, whose margins leave room for the detours of the new routes (a net that only just met the
-# capacitance limit here was over it once routed again).
+# capacitance limit here was over it once routed again). The repair runs outside an incremental
+# route: with one, buffering stopped at a pin that had no route (GRT-0703), and the incremental
+# passes gave signals TopMetal1 guides.
 remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
@@ -114,36 +127,54 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# A removed buffer leaves its loads on the net that drove it, and those pins have no wires yet.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 puts "ECO: [dict size $touched] nets with changed pins"
 foreach name [concat $high $antennas] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set touched $name $net }
 }
 
-# The signal nets on TopMetal1 had kept below it in their guides, and the router left them where
-# the lane buses crowd the mouth of the east region. Their driver pins are connected again, so that
-# the incremental global route takes them up as changed nets and finds them a less crowded path.
-foreach name $high {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  foreach pin [$net getITerms] {
-    if {[$pin getIoType] ne "OUTPUT"} continue
-    $pin disconnect
-    $pin connect $net
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# A fresh global route of every net, with the routing stage's adjustments, gives the rerouted nets
+# their guides. The untouched nets keep their wires. Their wires count as usage, so a few global
+# cells can end over capacity, which the detailed router then resolves.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set upright {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} { lappend upright [$inst getBBox] }
+}
+set points [[$block getDieAreaPolygon] getPoints]
+set levels {}
+for {set i 0} {$i < [$points size]} {incr i} { lappend levels [[$points get $i] getY] }
+set leg_top [expr {[lindex [lsort -integer -unique $levels] 1] / double($dbu)}]
+set east_left [expr {[tcl::mathfunc::max {*}[lmap box $upright { $box xMax }]] / double($dbu)}]
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set east [list [expr {$east_left + 150.0}] 20.0 [expr {$die_right - 20.0}] [expr {$leg_top - 20.0}]]
+set_global_routing_region_adjustment $east -layer Metal3 -adjustment 0.4
+set_global_routing_region_adjustment $east -layer Metal5 -adjustment 0.15
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# The incremental routes can still give a signal a TopMetal1 guide, as at the routing stage, so it
-# moves to Metal4, the upright layer below.
+# Any signal guide on TopMetal1 moves to Metal4, the upright layer below, as at the routing stage.
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set lowered 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
   foreach guide [$net getGuides] {
     set layer [[$guide getLayer] getName]
     set via [$guide getViaLayer]
@@ -173,7 +204,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![llength $antennas] && ![llength $high]} break
   remove_fillers
   if {[llength $antennas]} {
-    repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only
+    repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
   }
   foreach net $high {
     odb::dbWire_destroy [$net getWire]

@@ -100,8 +100,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Hold takes a margin of 0.2 ns here, since the global routes make long wires slower than
   # extraction does. With 0.05 ns the scan inputs into u_link0 read +0.070 ns here and -0.135 ns
   # once extracted, and the larger margin did not reach them either: they wait for a hold repair
-  # on extracted parasitics.
-  repair_timing -hold -hold_margin 0.2 -max_buffer_percent 10 -allow_setup_violations
+  # on extracted parasitics. Hold repair may not break setup here: allowed to, it put 1.25 ns of
+  # delay cells on PHY inputs into u_link1, which then missed setup by 1.07 ns on sign-off's
+  # extraction (jrx-route-5).
+  repair_timing -hold -hold_margin 0.2 -max_buffer_percent 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -110,10 +112,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_antennas -report_file $reports/antenna_global.rpt
   global_connect
 
-  # The incremental passes of repair route a net or two with the clock range's top layer, so a
-  # signal can get a TopMetal1 guide. Such guides move to Metal4, the upright layer below. The
-  # detailed router mostly keeps to the guides, but takes one layer range for every net, and still
-  # put two signal nets on TopMetal1 where the lane buses enter the east region.
+  # The incremental passes of repair and antenna repair route some nets with the clock range's
+  # top layer. Twelve signal nets got TopMetal1 guides so, four of them straight across a
+  # partition, where no signal layer is free, and the detailed router left 116 shorts there. A
+  # fresh route of every net gives no signal a TopMetal1 guide.
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt
+
+  # Any signal guide on TopMetal1 that remains moves to Metal4, the upright layer below. The
+  # detailed router mostly keeps to the guides, but takes one layer range for every net.
   set metal4 [[ord::get_db_tech] findLayer Metal4]
   set metal5 [[ord::get_db_tech] findLayer Metal5]
   set lowered {}
