@@ -155,19 +155,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1]
   detailed_route {*}$route_options
 
-  # The detailed routes break the antenna rule on a few long nets that the global routes did not
-  # (39 on the first clean route). They get diodes in the room of the fill, and the router takes
-  # up the touched nets again.
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
-    detailed_route {*}$route_options
-    incr rounds
-  }
+  # The detailed routes break the antenna rule on some long nets that the global routes did not
+  # (110 on the first clean route). The ECO stage gives them diodes: a diode round here took three
+  # minutes a pass with one marker left for over ten passes.
   check_antennas -report_file $reports/antenna_detail.rpt
   write_db $::env(STAGE_OUTPUT)
 
