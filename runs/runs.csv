@@ -40,3 +40,4 @@ jrx-route-5b,jrx,eco round 2,-0.909,,0.059,,0,358945,80.9,4674e82+uncommitted,on
 jrx-route-5,jrx,cts,-0.050,-0.050,0.056,,,,,4674e82+uncommitted,partition final views (insertion 1.874 ns slow from the view); tap skew 28 ps and all-register skew 217 ps slow; 18 hold buffers
 jrx-route-5,jrx,global route,-0.123,,0.174,0,,,,4674e82+uncommitted,routed partition abstract and a Metal5 blockage over the partitions; 952 hold buffers; estimate with the platform's via resistance
 jrx_link-route-3,jrx_link,sign-off,-1.145,-21.4,-0.011,0,0,334260,56.8,ca4326c,rows cut under the SRAMs; port buffers; rail cut under the SRAMs; no ECO; SIGNOFF OPEN (slack and electrical)
+jrx_link-route-4,jrx_link,sign-off,-0.659,-6.14,0.050,0,0,335252,57.0,720fdcd+uncommitted,one ECO round on sign-off extraction (53 buffers; 222 nets rerouted); output setup -0.532; electrical 6 slew and 7 capacitance pins; SIGNOFF OPEN (slack and electrical); second round -0.997 not kept
