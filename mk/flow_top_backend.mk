@@ -19,10 +19,11 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
-.PHONY: top-cts top-route top-eco top-final top-gds top-signoff top-tree-picture top-final-picture
+.PHONY: top-cts top-route top-eco top-eco2 top-final top-gds top-signoff top-tree-picture top-final-picture
 top-cts: $(TOP_BUILD)/6_2_cts.odb
 top-route: $(TOP_BUILD)/7_2_route.odb
-top-eco: $(TOP_BUILD)/7_4_eco.odb
+top-eco: $(TOP_BUILD)/7_3_eco.odb
+top-eco2: $(TOP_BUILD)/7_4_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds: $(TOP_BUILD)/8_final.gds
 top-tree-picture: $(TOP_BUILD)/6_1_tree.png
@@ -59,10 +60,10 @@ $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: pr
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_groute.odb flow/jrx/route.tcl
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ ROUTE_STEP=detail $(TOP_BACKEND) flow/jrx/route.tcl 2>&1 | tee $(TOP_LOGS)/7_2_route.log
 
-# ECO in two rounds, each on sign-off's extraction of the database before it (parasitics alone):
-# setup and hold, antennas and signal nets on TopMetal1. The nets that a round adds have no
-# extracted wires while it repairs them, so the second round sees and repairs what the first one
-# left on its new wires.
+# ECO on sign-off's extraction of the routed database (parasitics alone): setup and hold, antennas
+# and signal nets on TopMetal1. The flow keeps one round. A second round (make top-eco2) repairs
+# what the first round's new wires show, but the repair estimates its new nets from placement, and
+# at the partition a second round came out worse than the first.
 TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
 $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 	mkdir -p $(TOP_LOGS)
@@ -78,8 +79,10 @@ $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl constraints/
 	  ECO_PARASITICS=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/parasitics \
 	  $(TOP_BACKEND) flow/jrx/eco.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F)).log
 
-# supplies, final database and DEF, extracted timing
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_4_eco.odb flow/jrx/finish.tcl constraints/jrx_flow.sdc
+# Supplies, final database and DEF, extracted timing. TOP_FINAL_INPUT=7_2_route finishes the routed
+# database without the ECO, whose detailed route can stall (22 minutes on one pass in jrx-route-6).
+TOP_FINAL_INPUT ?= 7_3_eco
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/jrx/finish.tcl constraints/jrx_flow.sdc
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/finish.tcl 2>&1 | tee $(TOP_LOGS)/8_final.log
 
 # GDS from the DEF with the kit's cells and the partitions' own layout. The technology file's LEF

@@ -141,33 +141,25 @@ foreach name [concat $high $antennas] {
   if {$net ne "NULL"} { dict set touched $name $net }
 }
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-# A fresh global route of every net, with the routing stage's adjustments, gives the rerouted nets
-# their guides. The untouched nets keep their wires. Their wires count as usage, so a few global
-# cells can end over capacity, which the detailed router then resolves.
+# Only the changed nets are routed again. The repair ran outside the incremental route, so each of
+# them is marked for it by connecting its pins again. A fresh route of every net instead counted
+# the kept wires as usage on top of their new guides, and the rerouted nets came out up to 920 fF
+# long (-6.36 ns at sign-off after the first round).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set upright {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} { lappend upright [$inst getBBox] }
+global_route -start_incremental
+dict for {name net} $touched {
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $net
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set points [[$block getDieAreaPolygon] getPoints]
-set levels {}
-for {set i 0} {$i < [$points size]} {incr i} { lappend levels [[$points get $i] getY] }
-set leg_top [expr {[lindex [lsort -integer -unique $levels] 1] / double($dbu)}]
-set east_left [expr {[tcl::mathfunc::max {*}[lmap box $upright { $box xMax }]] / double($dbu)}]
-set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set east [list [expr {$east_left + 150.0}] 20.0 [expr {$die_right - 20.0}] [expr {$leg_top - 20.0}]]
-set_global_routing_region_adjustment $east -layer Metal3 -adjustment 0.4
-set_global_routing_region_adjustment $east -layer Metal5 -adjustment 0.15
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # Any signal guide on TopMetal1 moves to Metal4, the upright layer below, as at the routing stage.
 set metal4 [[ord::get_db_tech] findLayer Metal4]
