@@ -79,9 +79,10 @@ $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl constraints/
 	  ECO_PARASITICS=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/parasitics \
 	  $(TOP_BACKEND) flow/jrx/eco.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F)).log
 
-# Supplies, final database and DEF, extracted timing. TOP_FINAL_INPUT=7_2_route finishes the routed
-# database without the ECO, whose detailed route can stall (22 minutes on one pass in jrx-route-6).
-TOP_FINAL_INPUT ?= 7_3_eco
+# Supplies, final database and DEF, extracted timing. The routed database is finished without the
+# ECO, whose detailed route stalled (22 minutes on one pass in jrx-route-6); TOP_FINAL_INPUT=7_3_eco
+# takes the ECO's database.
+TOP_FINAL_INPUT ?= 7_2_route
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/jrx/finish.tcl constraints/jrx_flow.sdc
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/finish.tcl 2>&1 | tee $(TOP_LOGS)/8_final.log
 

@@ -41,3 +41,7 @@ jrx-route-5,jrx,cts,-0.050,-0.050,0.056,,,,,4674e82+uncommitted,partition final 
 jrx-route-5,jrx,global route,-0.123,,0.174,0,,,,4674e82+uncommitted,routed partition abstract and a Metal5 blockage over the partitions; 952 hold buffers; estimate with the platform's via resistance
 jrx_link-route-3,jrx_link,sign-off,-1.145,-21.4,-0.011,0,0,334260,56.8,ca4326c,rows cut under the SRAMs; port buffers; rail cut under the SRAMs; no ECO; SIGNOFF OPEN (slack and electrical)
 jrx_link-route-4,jrx_link,sign-off,-0.659,-6.14,0.050,0,0,335252,57.0,720fdcd+uncommitted,one ECO round on sign-off extraction (53 buffers; 222 nets rerouted); output setup -0.532; electrical 6 slew and 7 capacitance pins; SIGNOFF OPEN (slack and electrical); second round -0.997 not kept
+jrx-route-6,jrx,global route,-0.615,,0.183,0,,,,3d48ba1,partition final views (jrx_link-route-3); hold repair without -allow_setup_violations; fresh global route after repair: 0 signal guides on TopMetal1
+jrx-route-6,jrx,detailed route,-1.486,-96.3,0.057,0,0,,,720fdcd,0 markers after 7 passes; 110 antenna nets (ECO's diodes); timing on sign-off's extraction with the flow constraints
+jrx-route-6,jrx,eco (trial),-6.356,-454.3,0.050,,0,,,3d48ba1,fresh global route of every net after repair: rerouted nets up to 920 fF; not kept
+jrx-route-6,jrx,sign-off,-1.486,-96.2,0.057,0,0,350569,,bdf6731,routed database without ECO; SIGNOFF FAIL: antenna (110 nets); open slack electrical levels; drc and lvs clean
