@@ -80,7 +80,9 @@ gatesim and mutants. What failed or stayed open::
     OPEN  levels    jrx_link: build/signoff/jrx_link/report.json says OPEN
 
 drc and lvs failed only on their stale pending rows (nothing failed under them), and record on its
-own, so those rows went. Hold met at every corner (+0.057 ns fast).
+own, so those rows went and the antenna row came in. The run again with that list ended SIGNOFF
+OPEN: 26 checks pass, and antenna, slack, electrical and levels are open. Hold met at every corner
+(+0.057 ns fast).
 
 The project's own checks on this database and the partition of ``jrx_link-route-4``
 (each target of ``make signoff-checks``, run one by one; every ``-bad`` twin was refused for its

@@ -8,7 +8,7 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level routed, 0 router markers (run jrx-route-4)](runs/jrx-route-4.png)
+![Top level routed on the partition's final views, 0 router markers (run jrx-route-6)](runs/jrx-route-6.png)
 
 ## RTL freeze
 
@@ -22,33 +22,41 @@ changes need a reason from a report, a review or a failing test. The outlines ar
 
 ## Targets and results
 
-The design is **not signed off**. The figures below come from commit `ca4326c` and the runs named beside
-them (records in `runs/`). The partition has a full sign-off run on its final database (SIGNOFF OPEN, with
-its misses in `signoff/pending`); the top has a trial sign-off run of its routed database on the
-partition's placement-stage views, without drc, and no full run.
+The design is **not signed off**. Both levels have a full `signoff run` on their final databases:
+`jrx_link` is SIGNOFF OPEN (26 checks pass, slack and electrical open) and `jrx` is SIGNOFF OPEN
+(26 checks pass, among them drc and lvs; antenna, slack, electrical and levels are open). The
+figures below come from runs `jrx_link-route-4` and `jrx-route-6` (records in `runs/`, sign-off
+figures in `runs/signoff.csv`), made with the flow of commit `bdf6731`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| Sustained throughput | 256 bits/cycle | 256 | testbench run workload | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane | `make check-latency` | met |
-| Release strobe: one register to every partition input, buffers only | structure | one corner register, 0 to 2 buffers | `make check-strobe` | met (structure) |
+| Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register, 2 or 3 buffer stages | `make check-strobe` | met |
+| Scan shift through every chain | pass | 20 chains, 1,945 shift cycles | `make check-scan` | met |
+| No unknown control output after reset | pass | pass | `make check-xprop` | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 19, jrx 28 and 18 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | jrx_link 100% and 99.7%, jrx 100% and 99.6% | sign-off `coverage` | met |
-| Gate-level simulation, all runs, four starts | pass | pass at both levels, synthesized and final netlists | sign-off `gatesim` | met |
-| Partition utilization | 52% | 53.9% placed | jrx_link-route-3 | met |
-| Partition setup, extracted, slow corner | >= 0 | -1.145 ns (register read path to the ring output, 59 endpoints); output -0.592 ns (lane b outputs) | jrx_link-route-3, sign-off | open |
-| Partition hold, extracted, fast corner | >= 0 | -0.011 ns (rel_strobe input, 3 endpoints) | jrx_link-route-3, sign-off | open |
-| Partition DRC, LVS, antenna, routing | clean | 0 DRC markers, LVS and antenna pass, 0 router markers | jrx_link-route-3, sign-off | met |
-| Partition insertion and clock slew | within sign-off's clock limits | 2.10 ns mean register arrival slow, clock slew 109 ps | jrx_link-route-3, sign-off `clocks` | met |
-| Top setup and hold, extracted | >= 0 | setup -0.954 ns slow after the first ECO round (50 endpoints; -1.602 ns before it), hold +0.099 ns fast, on sign-off's extraction of jrx-route-4 (placement-stage partition views) | jrx-route-4, jrx-route-5 | open |
-| Top DRC, LVS | clean | not run on a routed top | | open |
-| Hold buffers | < 10% of cell area | partition 2.01% | `make check-hold-share` on the final partition | met at the partition |
-| Top insertion delay | 5.1 ns | 3.79 ns mean register arrival, slow | jrx-route-4, trial sign-off | met on placement-stage partition views |
-| Skew between partition taps | 150 ps | 28 ps slow, 38 ps fast (placement parasitics) | jrx-route-4 | open until extracted on final views |
-| Skew over all flops | 0.6 ns | 216 ps slow, 172 ps fast (placement parasitics); sign-off's all-register figure 0.668 ns | jrx-route-4 | open |
-| Static IR drop per rail | 1.5% per level | partition 0.11% (sign-off); top 0.63% (trial run of jrx-route-4) | sign-off `ir` | met at the partition; top from the trial only |
-| Top cell count | about 14,000 | 12,621 (MAP_SOURCES = 16, buffers aside) | jrx-place-5 | chosen |
-| Partition cell count | about 15,000 | 14,602 (buffers aside) | jrx_link-place-3 | as estimated |
+| Gate-level simulation, all runs, four starts | pass | pass at both levels | sign-off `gatesim` | met |
+| Partition utilization | 52% | 53.9% placed | `make check-utilization` | met |
+| Partition setup, extracted, slow corner | >= 0 | -0.659 ns (register read path to the ring output, 35 endpoints); output -0.532 ns (lane b) | jrx_link-route-4 | open |
+| Partition hold, extracted, fast corner | >= 0 | +0.050 ns | jrx_link-route-4 | met |
+| Partition slew and capacitance | Liberty limits | 6 slew and 7 capacitance pins over (3.515 ns, 764 fF) | jrx_link-route-4 | open |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR passes | jrx_link-route-4 | met |
+| Top setup, extracted, slow corner | >= 0 | -1.486 ns (register read path in u_top_regs, 146 endpoints) | jrx-route-6 | open |
+| Top hold, extracted, fast corner | >= 0 | +0.057 ns | jrx-route-6 | met |
+| Top slew and capacitance | Liberty limits | 10 slew and 13 capacitance pins over (2.839 ns, 382 fF) | jrx-route-6 | open |
+| Top antenna | clean | 110 nets over the ratio | jrx-route-6 | open |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR passes | jrx-route-6 | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup -1.485 ns func/slow; hold -0.032 ns shift/fast; every ring hop and port passes | `make check-flat-timing` | open |
+| Hold buffers | < 10% of cell area | jrx_link 2.21%, jrx 4.60% | `make check-hold-share` | met |
+| Insertion delay | 5.1 ns | 3.927 ns slow | `make check-clock-tree` | met |
+| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast | `make check-clock-tree` | open |
+| Skew over all flops | 0.6 ns | 0.768 ns slow, 0.389 ns fast | `make check-clock-tree` | open |
+| Clock trunks on Metal5 and TopMetal1 | layers | 7 trunk pieces over 25 um on Metal4 or Metal2 | `make check-layers` | open |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` | met |
+| Top cell count | about 14,000 | 14,408 synthesized | sign-off figures | as estimated |
+| Partition cell count | about 15,000 | 15,213 synthesized | sign-off figures | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -57,19 +65,22 @@ Open items with their figures stand in `signoff/pending`.
 Closed: the specification, interface and review table; the protocol models (`make model`); the whole RTL at
 full size, frozen; the testbench with its transmitter and reference models, which meets the mutant,
 coverage and gate-level bars at both levels; constraints by mode at both levels; both levels routed to
-zero router markers with the designed floorplans (the partition's back-to-back SRAM rows, now with 107 um
-corridors; the top's L-shaped die, drawn as a six-vertex polygon), power grids, scan insertion and
-stitching, clock trees (the top's own H-tree), antenna repair and GDS; the partition's timing ECO stage
-against sign-off's own extraction; the project's own checks for the targets that the sign-off command does
-not measure.
+zero router markers with the designed floorplans, power grids, scan insertion and stitching, clock trees
+(the top's own H-tree) and GDS; DRC and LVS clean at both levels; the partition's timing ECO on
+sign-off's own extraction (setup -1.145 to -0.659 ns, hold met); a full sign-off run at both levels;
+flat timing over both levels; the project's own checks, each refusing its broken input.
 
-Open: the partition's setup (-1.145 ns) and hold (-0.011 ns) and its electrical limits at lane a's SRAM
-write port, which its ECO stage repairs but whose antenna round does not yet route (DRT-0352); at the top,
-setup (-0.954 ns after its ECO), electrical limits at the strip registers and trunk pieces on Metal4. The
-top's rebuild on the partition's final views was still running when this README was written, so the top
-has no full sign-off run, no DRC or LVS of a routed top and no flat timing over both levels on final
-parasitics. Every open item stands in `signoff/pending` with its figure and
-cause.
+Open, each with its figure and cause in `signoff/pending`:
+
+- Setup at both levels. The ECO repairs new nets on placement estimates, and the routes come out
+  longer: at the partition the nets between the bands detour through the SRAM stack's corridors
+  (+0.106 ns estimated, -0.659 ns at sign-off). At the top the ECO's database did not reach the
+  final one: a fresh global route of every net gave -6.356 ns, and routing only the changed nets
+  stalled the detailed router (22 minutes on one pass). The top's final database is the routed one.
+- The top's 110 antenna nets, whose diodes are the ECO's, and the electrical limits at both levels.
+- Clock skew over all flops and between partition taps, and seven trunk pieces off the trunk layers.
+- Flat hold at shift/fast (-0.032 ns), where the SDC's port budgets count from the mean over both
+  levels' registers.
 
 ## Building and testing
 
@@ -88,7 +99,7 @@ Other entry points:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make link-place`, `make top-place` | each level through placement; every stage saves a database in `build/` |
 | `make link-gds link-handoff` | the partition to GDS through its ECO stage, and its hand-off views |
-| `make top-gds` | the top to GDS on the partition's final views |
+| `make top-gds` | the top to GDS on the partition's final views, from the routed database; `TOP_FINAL_INPUT=7_3_eco` takes the ECO's (`make top-eco`) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the own checks (hours) |
 | `make check-xprop` and the other `check-*` targets | the project's own checks, each with a `-bad` twin |
 
