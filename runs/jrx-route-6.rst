@@ -64,8 +64,10 @@ The ECO did not reach the final database:
   ``_23500_/Y``). The global router counted the kept wires as usage on top of the new guides of
   every net, so the rerouted nets took long detours.
 - Routing only the changed nets, marked by connecting their pins again inside an incremental route
-  with ``-allow_congestion``, avoided that, but the detailed router then spent 22 minutes on one
-  pass (81 to 76 markers) and was stopped.
+  with ``-allow_congestion``, avoided that. Its first detailed route reached 0 markers, with 90
+  antenna nets, but the diode round's route then spent 22 minutes on one pass (81 to 76 markers)
+  and was stopped. Without ``-allow_congestion`` the incremental route ended uncongested and the
+  run took the same course (4,204, 315, 218 markers in the diode round); it was stopped there.
 
 Sign-off and own checks
 -----------------------
