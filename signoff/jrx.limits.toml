@@ -75,3 +75,8 @@ load_ff = 50
 [[goal]]
 figure = "bench_sample_bits_per_cycle"
 min = 256
+
+# outline fixed at RTL freeze: the L inside a 4,265.6 x 2,902.4 um box, counted as the box
+[[goal]]
+figure = "die_area_um2"
+max = 12380478

@@ -27,3 +27,8 @@ name = "link_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline fixed at RTL freeze: 1,411.2 x 823.2 um for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1161700
