@@ -9,7 +9,7 @@ TOP_VIEWS := $(TOP_LINK_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP
 # partition database does not rewrite them in the middle of a top run.
 TOP_MISSING_VIEWS = $(filter-out $(wildcard $(TOP_VIEWS)),$(TOP_VIEWS))
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jrx.json"))["files"]))')
-TOP_SCRIPTS := flow/jrx/open.tcl
+TOP_SCRIPTS := flow/jrx/open.tcl flow/common/parasitics.tcl
 # The floorplan sizes the east region for 45% of cells, and placement spreads to the same figure.
 TOP_DENSITY ?= 0.45
 

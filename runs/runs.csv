@@ -45,3 +45,7 @@ jrx-route-6,jrx,global route,-0.615,,0.183,0,,,,3d48ba1,partition final views (j
 jrx-route-6,jrx,detailed route,-1.486,-96.3,0.057,0,0,,,720fdcd,0 markers after 7 passes; 110 antenna nets (ECO's diodes); timing on sign-off's extraction with the flow constraints
 jrx-route-6,jrx,eco (trial),-6.356,-454.3,0.050,,0,,,3d48ba1,fresh global route of every net after repair: rerouted nets up to 920 fF; not kept
 jrx-route-6,jrx,sign-off,-1.486,-96.2,0.057,0,0,350569,,bdf6731,routed database without ECO; SIGNOFF OPEN after the pending list was brought in line (26 pass; antenna 110 nets, slack, electrical, levels open); drc and lvs clean
+rc-correlation-1,jrx,global route (old RC),-0.615,-1.871,,,,,,c8ff126,flow estimate on jrx-route-6 7_1_groute with the platform RC; sign-off SPEF -1.486
+rc-correlation-1,jrx,global route (fitted RC),-1.435,-111.1,,,,,,c8ff126+uncommitted,flow/common/parasitics.tcl; worst 20 endpoints within +0.075 mean and 0.458 max of sign-off
+rc-correlation-1,jrx_link,global route (old RC),-1.053,-2.53,,,,,,c8ff126,7_1_grt with the platform RC; sign-off SPEF of the final layout -0.906 with the flow SDC
+rc-correlation-1,jrx_link,global route (fitted RC),-0.838,-29.9,,,,,,c8ff126+uncommitted,worst 20 endpoints +0.129 mean and 1.156 max; guides on the final layout -0.114 and 0.463

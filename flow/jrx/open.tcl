@@ -1,4 +1,4 @@
-# Open a stage's database with both corners, the flow constraints and the platform's RC
+# Open a stage's database with both corners, the flow constraints and the fitted wire RC
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(LINK_VIEWS)
@@ -20,4 +20,4 @@ dict for {corner files} $corner_files {
 
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]

@@ -30,7 +30,7 @@ proc link_load {stage {sdc flow} {corners {slow fast}}} {
   link_read_libraries $corners
   read_db $link_build/$stage.odb
   read_sdc $link_root/constraints/jrx_link_$sdc.sdc
-  source $link_platform/setRC.tcl
+  source $link_root/flow/common/parasitics.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer
   }
