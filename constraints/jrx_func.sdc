@@ -20,9 +20,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.050 [get_ports {sync_n[*]}]
 
-# budgets count from the mean clock arrival at the registers
+# budgets count from the mean clock arrival at the top's own registers
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival link_clk]
+# The flat run over both levels defines flat_top_reference, which leaves the partitions'
+# registers out of the mean, as they are out of it here, where the partitions are macros.
+if {[info commands flat_top_reference] ne ""} {
+  set outside [flat_top_reference link_clk]
+} else {
+  set outside [at_mean_arrival link_clk]
+}
 
 # PHY lanes
 set_input_delay {*}$outside -max 2.9 [get_ports {phy_lane*}]

@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival link_clk]
 
 # PHY words
-set_input_delay {*}$outside -max 3.2 [get_ports {phy_a[*] phy_b[*]}]
+set_input_delay {*}$outside -max 4.0 [get_ports {phy_a[*] phy_b[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {phy_a[*] phy_b[*]}]
 
 # release strobe and enable
@@ -37,13 +37,13 @@ set_input_delay {*}$outside -max 4.5 [get_ports {rel_strobe rel_enable}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rel_strobe rel_enable}]
 
 # configuration ring
-set_input_delay {*}$outside -max 4.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$outside -max 4.9 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$outside -max 4.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$outside -max 3.5 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # lane outputs and status
-set_output_delay {*}$outside -max 4.0 [get_ports {lane_a_data[*] lane_a_err[*] lane_b_data[*] lane_b_err[*] lane_valid[*]}]
-set_output_delay {*}$outside -max 4.0 [get_ports {stat_ready[*] stat_sync_req}]
+set_output_delay {*}$outside -max 3.0 [get_ports {lane_a_data[*] lane_a_err[*] lane_b_data[*] lane_b_err[*] lane_valid[*]}]
+set_output_delay {*}$outside -max 3.0 [get_ports {stat_ready[*] stat_sync_req}]
 
 # Every registered output leaves at least 0.5 ns after the mean clock arrival. That is the
 # top's hold budget for a ring hop or a lane output across the partition edge.
@@ -52,7 +52,7 @@ set_output_delay {*}$outside -min -0.5 [get_ports {lane_a_data[*] lane_a_err[*] 
 set_output_delay {*}$outside -min -0.5 [get_ports {stat_ready[*] stat_sync_req}]
 
 # reset, from the top's synchronizer
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan chains

@@ -65,6 +65,36 @@ proc flat_read_parasitics {} {
   }
 }
 
+# The top's SDC takes its port reference from this, when it is defined, in place of
+# at_mean_arrival. In the top's own run the partitions are macros, whose registers the mean
+# leaves out, so here too the reference is the top register nearest the mean over the top's
+# registers alone. Over both levels' registers the mean came about 0.15 ns earlier.
+proc flat_top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins
+  set top [sta::top_instance]
+  set own {}
+  dict for {pin corners} $pins {
+    if {[[$pin instance] parent] eq $top} { dict set own $pin $corners }
+  }
+  if {![dict size $own]} { error "flat_top_reference: $name reaches no register of the top" }
+  set times {}
+  dict for {pin corners} $own { dict for {corner time} $corners { dict lappend times $corner $time } }
+  set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { error "flat_top_reference: $name reaches every top register inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  set ::flat_top_referenced 1
+  return [list -clock $name -reference_pin $pin]
+}
+
 # The mode's constraints, with the clock propagated through the built tree. The SDC places its
 # port budgets from the registers' clock arrivals, so the parasitics come first. set_load in the
 # SDC comes after them, so they are read again to time the ports' loads.
@@ -77,11 +107,10 @@ if {$flat_parasitics} { flat_read_parasitics }
 puts [format "flat: mode %s, corner %s, %d instances, parasitics %s" $flat_mode $flat_corner \
   [llength [get_cells -hierarchical *]] [expr {$flat_parasitics ? "$top_spef, $link_spef" : "none (ideal wires)"}]]
 
-# The SDC's port budgets count from the register nearest the mean clock arrival, which here is
-# the mean over both levels' registers.
 foreach {key pin} [array get ::clock_arrival::chosen] {
-  puts "note [lindex [split $key ,] 0] port budgets from [get_full_name $pin], the register nearest the mean arrival"
+  puts "note [lindex [split $key ,] 0] port budgets from [get_full_name $pin], the top register nearest the mean arrival"
 }
+if {![info exists ::flat_top_referenced]} { error "the top's SDC took its reference from no flat_top_reference" }
 
 # Every driver with a load must be annotated in full, in each partition and in the top. Those
 # without parasitics drive nothing (unused SRAM outputs, dummy clock loads).

@@ -45,7 +45,7 @@ load_ff = 10
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]
-input_ns = [0.0, 3.2]
+input_ns = [0.0, 4.0]
 
 # release strobe and enable
 [[timing.port]]
@@ -57,12 +57,12 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.9]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_in*"
@@ -73,17 +73,17 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-output_ns = [-0.5, 4.0]
+output_ns = [-0.5, 3.0]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [-0.5, 4.0]
+output_ns = [-0.5, 3.5]
 
 [[timing.port]]
 name = "stat_*"
 modes = ["func"]
-output_ns = [-0.5, 4.0]
+output_ns = [-0.5, 3.0]
 
 [[timing.port]]
 name = "scan_out*"

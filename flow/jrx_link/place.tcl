@@ -29,7 +29,7 @@ set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
   -clock $link_min_routing_layer-$link_max_routing_layer
 global_route -allow_congestion -congestion_report_file $link_build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
-repair_design -max_wire_length 800
+repair_design -max_wire_length 800 -slew_margin $link_slew_margin -cap_margin $link_cap_margin
 # Setup repair may not remove buffers here, since the hold buffers are among them.
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
 

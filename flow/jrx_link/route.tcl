@@ -48,7 +48,7 @@ if {$step eq "global"} {
 
   # repair on the routed wires
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $link_slew_margin -cap_margin $link_cap_margin
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.08
   detailed_placement

@@ -45,3 +45,9 @@ set link_synchronizer_pattern {(^|/)u_reset[^/]*/}
 
 # placement
 set link_place_density 0.62
+
+# repair on global routes
+# Sign-off's extraction read up to 40% more slew and 27% more capacitance than the flow's
+# estimate on nets through the corridors, so repair on the routes keeps a margin on both.
+set link_slew_margin 25
+set link_cap_margin 25
