@@ -159,3 +159,16 @@ below is part of the specification and the RTL.
      - Widen the partition to 1,411.2 um (end corridors of 107 um) and lower it to 823.2 um, which keeps
        the area and the 52% utilization. This departs from the width kept in DR9.
      - routing runs, utilization check
+   * - S1
+     - Setup on extracted parasitics at the slow corner fails on both register read paths. In the partition
+       (run jrx_link-route-4) the path from ``u_regs/read_index`` through the read multiplexer to
+       ``u_ring/ring_out_data`` spans both lane bands and detours through the SRAM stack's corridors
+       (-0.659 ns, 35 endpoints). In the top (run jrx-route-6) the read address in ``u_top_regs`` fans out
+       through buffer trees to gap, gap_ref and status sources across the regions and on to ``resp_data``
+       (-1.486 ns, 146 endpoints).
+     - high
+     - Register one partial read word per register group and lane band, and per source group in the top,
+       and OR the partial words into the response register in the next cycle. Responses from a link take
+       22 cycles and from the corner registers 10, one more than before. Writes, W1C clears and counter
+       snapshots keep their cycle.
+     - every bench run at both levels, setup in the next routed runs

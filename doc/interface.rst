@@ -254,6 +254,45 @@ The response to a broadcast write comes when the message has passed every link a
 the data written and its error flag is never set, because the link nodes pass a broadcast on unchanged. A
 broadcast to an address that the links don't map is therefore not reported.
 
+The response latency depends only on the target. It is counted from the cycle in which the request header
+is on ``cfg_in_data`` to the cycle in which the response header is on ``cfg_out_data``, with the request's
+data word in the cycle after its header. Every idle cycle between the two request words adds one cycle.
+
+.. list-table:: Response latency
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Header
+     - Cycles
+   * - Corner registers (CONTROL, FRAMING, RBD, STATUS, GAP_ERROR, GAP, GAP_REF) and unmapped top addresses
+     - node 0, address other than 0x05 and 0x20 to 0x3F
+     - 10
+   * - East registers (DROPPED, MAP)
+     - node 0, address 0x05 or 0x20 to 0x3F
+     - 6
+   * - ``u_link0``, first on the ring
+     - node 1
+     - 22
+   * - ``u_link1``, second on the ring
+     - node 2
+     - 22
+   * - ``u_link2``, third on the ring
+     - node 3
+     - 22
+   * - ``u_link3``, fourth on the ring
+     - node 4
+     - 22
+   * - Every link (broadcast write)
+     - node 7, op 1
+     - 21
+   * - Invalid request, answered by the decoder
+     - op 2 or 3, node 5 or 6, or node 7 with op 0
+     - 4
+
+The four links answer in the same number of cycles because every message goes round the whole ring. An
+unmapped address in a link takes as long as a mapped one.
+
 A request is pending from its first word to the last word of its response. A request whose first word
 arrives while another is pending is dropped, gets no response and is counted in DROPPED. The first word
 of the next request may arrive in the cycle after the last response word.
@@ -309,9 +348,12 @@ handles a message as follows, with its output registered too:
      - forwards it unchanged
 
 A node executes a write in the cycle in which the data word reaches it and reads the register for the
-response in the next cycle, so a write returns the register's value after the write. Each link node adds
-two edges to a message. The hops between nodes are direct except the return from ``u_link3`` to the top,
-which passes two strip registers. One request is outstanding at a time, so the ring carries at most one
+response in the next cycle, so a write returns the register's value after the write. The read data is
+registered once more inside the node before it leaves. A node that forwards a message passes a word on
+``ring_in_data`` in cycle t to ``ring_out_data`` in cycle t+3. The node that executes a request puts the
+response header on ``ring_out_data`` in cycle t+4, where t is the cycle of the request header on
+``ring_in_data``, and the data word in cycle t+5. The hops between nodes are direct except
+the return from ``u_link3`` to the top, which passes two strip registers. One request is outstanding at a time, so the ring carries at most one
 message at a time. A link's ring node keeps running during its soft reset.
 
 
@@ -522,9 +564,9 @@ one outcome, so no order is left free.
      - Executed normally, since the ring node and the configuration registers keep running. Status,
        counters and captures read their reset values while the soft reset lasts.
    * - Broadcast write
-     - Executed by ``u_link0`` to ``u_link3`` in ring order, each a few cycles after the previous one. A
+     - Executed by ``u_link0`` to ``u_link3`` in ring order, each three cycles after the previous one. A
        broadcast of the soft reset bit therefore resets the links in different cycles. The response comes
-       after the write has passed ``u_link3``.
+       after the write has passed ``u_link3``, 21 cycles after the request header.
    * - Write to RBD or to the top's FRAMING, or a CONTROL write that changes the lane enable mask or sets
        the restart bit
      - Any such write, whatever its value, restarts all enabled links together as at start-up, with the
@@ -551,3 +593,8 @@ one outcome, so no order is left free.
        edge loads the counter.
    * - Two responses, or two ring messages, at once
      - Cannot happen, since one request is outstanding at a time.
+   * - A message reaching a link node in the cycle after the data word of a request that the node executes
+     - Cannot happen, since the top sends the next message only after the response has come back. A node
+       that received one would send its pending response whole and lose the header of a message it
+       forwards, so the next node drops the lone data word. A message that the node executes itself is
+       answered normally after the pending response.

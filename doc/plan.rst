@@ -635,9 +635,13 @@ is two words on ``cfg_out_data`` in consecutive cycles. Requests for node 0 are 
 request for link N travels the ring as a two-word message with a hop count of N+1, which each link node
 decrements, and the node that sees a hop count of 1 executes it and sends back a response that the other
 nodes pass on. A broadcast write to every link carries hop count 7 and is executed by each node in turn.
-Each ring node registers its input and its output. One request is outstanding at a time, and a request
-that arrives while one is pending is dropped and counted. The formats, the registers and the outcome of
-all collisions are in the interface document.
+Each ring node registers its input and its output. The read multiplexers of a link and of the corner
+registers span registers far apart, so their read data is registered once more as one partial word per
+register group (in a link, per group and lane band), and the partial words are combined in the next
+cycle. This adds one cycle to every response from a link or from the corner registers. One request is
+outstanding at a time, and a request that arrives while one is pending is dropped and counted. The formats,
+the registers, the response latency of every target and the outcome of all collisions are in the
+Antioquia-JRX interface (sections Configuration packets, Ring, and Collisions and ordering).
 
 
 Resets
@@ -943,8 +947,12 @@ Timing budgets
 Top ports
 ---------
 
-Budgets count from the mean clock arrival at the port registers. Every input is driven by sg13g2_buf_4 and
-every output loads 10 fF, except ``sync_n``, which loads 50 fF because it runs to a pad.
+Budgets count from the top's register nearest the mean clock arrival over the top's own registers. In the
+top's own run the partitions are macros, whose registers the mean cannot see, and the flat run takes the
+same set, so both pick the same register (``u_mapper.smp_data[132]`` at the slow corner). Counted over
+both levels' registers the mean came about 0.15 ns earlier, which moved every top budget by that much.
+Every input is driven by sg13g2_buf_4 and every output loads 10 fF, except ``sync_n``, which loads 50 fF
+because it runs to a pad.
 
 .. list-table::
    :header-rows: 1
@@ -988,56 +996,81 @@ Partition ports
 Every path across a partition edge runs from a register on one side to a register on the other within
 one cycle, so the two sides share 7.272 - 0.22 = 7.052 ns. An input budget is the top's share, from the
 clock to the partition pin, and the partition keeps the rest. An output budget is the top's share from the
-pin onward.
+pin onward. Both count from the partition's own mean register clock arrival.
+
+The budgets come from flat timing of both signed-off levels (slow corner, ``func``). We split the worst
+path through each partition pin at the pin. The top's part is the arrival at an input pin, or what the
+cycle leaves after an output pin, and the partition's part is the rest. The table gives the largest part
+of each kind over the four partitions, and the budget set from them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 45
+   :widths: 22 14 14 25 25
 
    * - Ports
      - Budget
      - Partition's share
-     - Top's share
+     - Top's part, flat
+     - Partition's part, flat
    * - ``phy_a``, ``phy_b``
-     - input 3.2 ns
-     - 3.85 ns
-     - the chip's 2.9 ns plus about 0.3 ns from the die edge to the partition's south-edge pins
+     - input 4.0 ns
+     - 3.05 ns
+     - 4.41 ns (``u_link3``)
+     - 2.91 ns (``u_link0``)
    * - ``rel_strobe``, ``rel_enable``
      - input 4.5 ns
      - 2.55 ns
-     - from the strobe register in the corner region to the farthest release pin, about 2.4 mm away on
-       ``u_link0``, in buffers only
+     - 2.10 ns (``u_link0``)
+     - 1.54 ns
    * - ``ring_in_*``
-     - input 4.0 ns
-     - 3.05 ns
-     - from the previous ring register, the top node's or a strip register, to the pin
-   * - ``lane_*``, ``ring_out_*``, ``stat_*``
-     - output 4.0 ns
-     - 3.05 ns
-     - from the pin to the strip register or the next ring node
+     - input 4.9 ns
+     - 2.15 ns
+     - 4.22 ns (``u_link2``)
+     - 1.73 ns
+   * - ``ring_out_*``
+     - output 3.5 ns
+     - 3.55 ns
+     - 2.80 ns (``u_link1``)
+     - 3.46 ns
+   * - ``lane_*``, ``stat_*``
+     - output 3.0 ns
+     - 4.05 ns
+     - 2.84 ns (``u_link2``)
+     - 4.12 ns (lane b)
    * - ``rst_n``
-     - input 4.0 ns
-     - 3.05 ns
-     - from the top's synchronizer to the pin
+     - input 5.0 ns
+     - 2.05 ns
+     - 4.72 ns (``u_link3``)
+     - 1.24 ns
    * - ``scan_in``, ``scan_out``
      - 4.0 ns
      - 3.05 ns
-     - not sampled in ``func``, since ``scan_en`` is 0
+     - not sampled in ``func``
+     - not sampled in ``func``
+
+The PHY word's top part is the chip's 2.9 ns, about 1.1 ns of port buffer and hold delay in the top, and
+up to 0.37 ns by which the top's mean clock arrival trailed the partition's. We give the top 4.0 ns and the
+partition 3.05 ns, which covers the 2.91 ns that it took, because the rebuilt top tree balances its leaf
+clusters against the partitions' register arrivals and so removes most of that 0.37 ns. This pair is the
+tightest, and the partition's PHY registers are now placed at the pins. A ring hop from one partition to the next has no strip register, so its out share, the top's wire
+and its in share add up to one cycle: 3.55 + 2.15 = 5.70 ns leaves 1.35 ns of top wire, against 1.32 ns
+on the longest hop (``u_link1`` to ``u_link2``). The lane outputs leave the most to the partition, since
+lane b's register sits beside its SRAM and its wire runs 900 to 1,500 um through the east corridor to
+the north edge.
 
 The minimum delays are 0 on every input and -0.5 ns on ``lane_*``, ``ring_out_*`` and ``stat_*``, as
 derived in the previous section, and 0 on ``scan_out``. In ``shift`` every input and every output has a
 budget of 10 ns, which leaves the partition 40 - 0.22 - 10 = 29.78 ns, with minimum delays of 0 on the
 inputs and -0.5 ns on every output, ``scan_out`` included, because the chains continue at the top.
 
-The partition's shares cover an input register beside the pin (release, ring), the PHY input register at
-the south edge, and the output registers with lane b's run through the east corridor. The ring hops from
-the top node to ``u_link0`` and from each partition to the next have no strip register, so each gets
-4.0 - 3.05 = 0.95 ns of top wire. To make that short, ``ring_in_*`` sits at the east end of the
-partition's north edge and ``ring_out_*`` at its west end (R0 frame), which puts every ring pin next to the
-neighbouring partition, including around the inner corner, where the turned ``u_link2`` has its ring input
-at the south end of its east edge. The long return from ``u_link3`` to the decoder has two strip
-registers, in the west strip and in the corner region. Hold on all of these is the 0.5 ns of the previous
-section.
+The partition places each port register in the row next to its pin, except the lane data and error
+registers, which take SRAM read data and stay beside the SRAM (see SRAM timing). That puts the PHY input
+registers on the south edge and the ring, release, status and valid registers on the north edge.
+``ring_in_*`` sits at the east end of the partition's north edge and ``ring_out_*`` at its west end (R0
+frame), which puts every ring pin next to the neighbouring partition, including around the inner corner,
+where the turned ``u_link2`` has its ring input at the south end of its east edge. The long return from
+``u_link3`` to the decoder has two strip registers, in the west strip and in the corner region. Hold on
+all of these is the 0.5 ns of the previous section.
 
 The long paths inside are the comma search and barrel shift, the symbol decode with the disparity chain,
 the 32-bit counters with four increments a cycle, the SRAM read and the mapper's 32-way selection. Flat
@@ -1239,7 +1272,8 @@ with a twin (``check-NAME-bad``) that must fail on a broken input.
      - none is set, so it reports n/a and is not needed
    * - Flat timing (``check-flat-timing``)
      - both levels flat with their parasitics joined across the partition edges, both modes and corners
-     - setup and hold slack of 0 or more over the design and through every partition port group
+     - setup and hold slack of 0 or more over the design and through every partition port group, with
+       the top's port budgets counted from its own registers as in its own run
    * - Partition floorplan (``scripts/check_floorplan.tcl``, in the partition flow)
      - the partition's database and flow settings, also on a broken copy in CI
      - the outline, 52% plus or minus 3 points, SRAM orientations and 10 um keep-outs, pin sides, signals

@@ -1,7 +1,9 @@
 // Link registers: configuration, lane status, counters and ILAS captures, as seen from the ring node.
 // Configuration registers sit on gated clocks and keep their values through the link soft reset.
 // Reading a counter's low half copies its high half into that counter's snapshot, which the high
-// address returns. A write to either half clears the counter in the lane and the snapshot.
+// address returns. A write to either half clears the counter in the lane and the snapshot. The read
+// data is registered twice, first the selects and then one partial word per group and lane band, so it
+// reaches the ring node two cycles after the address.
 module jrx_link_regs (
   input  logic              clk,
   input  logic              rst_n,
@@ -63,12 +65,11 @@ module jrx_link_regs (
   logic [191:0]     count;
   logic [3:0]       read_group;
   logic [3:0]       read_index;
-  logic [2:0]       counter_select;
   logic [15:0]      config_data;
-  logic [15:0]      status_data;
-  logic [15:0]      counter_data;
-  logic [111:0]     capture;
-  logic [15:0]      capture_data;
+  logic [15:0]      config_partial;
+  logic [1:0][15:0] status_partial;
+  logic [1:0][15:0] counter_partial;
+  logic [1:0][15:0] capture_partial;
   logic [1:0][15:0] status;
   logic [9:0]       words_per_multiframe_x4;
 
@@ -219,8 +220,7 @@ module jrx_link_regs (
     endcase
   end
 
-  // The read selects are registered, because the ring node takes the read data a cycle after the
-  // address and the multiplexer spans both lanes' counters and captures.
+  // read selects
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_group <= 4'd0;
@@ -234,7 +234,7 @@ module jrx_link_regs (
     end
   end
 
-  // read multiplexer
+  // configuration read
   always_comb begin
     case (read_index)
       4'h0: config_data = {12'd0, control};
@@ -252,54 +252,71 @@ module jrx_link_regs (
     endcase
   end
 
-  always_comb begin
-    case (read_index[1:0])
-      2'd0: status_data = status[0];
-      2'd1: status_data = status[1];
-      2'd2: status_data = {2'd0, align_offset[1], 2'd0, align_offset[0]};
-      default: status_data = 16'd0;
-    endcase
-  end
-
-  always_comb begin
-    case (read_index[3:1])
-      3'd0: counter_select = 3'd0;
-      3'd1: counter_select = 3'd1;
-      3'd2: counter_select = 3'd2;
-      3'd4: counter_select = 3'd3;
-      3'd5: counter_select = 3'd4;
-      default: counter_select = 3'd5;
-    endcase
-  end
-
-  always_comb begin
-    if (read_index[0]) begin
-      counter_data = snapshot[16*counter_select +: 16];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_partial <= 16'd0;
     end else begin
-      counter_data = count[32*counter_select +: 16];
+      config_partial <= read_group[0] ? config_data : 16'd0;
     end
   end
 
-  always_comb begin
-    if (read_index[3]) begin
-      capture = ilas_capture[1];
-    end else begin
-      capture = ilas_capture[0];
+  // Status, counters and captures are read in their own lane band into a partial word that is zero
+  // unless selected. The multiplexer over both bands missed setup, so we register the partial words and
+  // only OR them in the next cycle.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_read
+    logic        lane_selected;
+    logic [15:0] status_data;
+    logic [15:0] counter_data;
+    logic [15:0] capture_data;
+
+    assign lane_selected = read_index[3] == 1'(lane);
+
+    always_comb begin
+      status_data = 16'd0;
+      if (read_index[1:0] == 2'(lane)) begin
+        status_data = status[lane];
+      end else if (read_index[1:0] == 2'd2) begin
+        status_data[8*lane +: 6] = align_offset[lane];
+      end
+    end
+
+    always_comb begin
+      case (read_index[2:0])
+        3'd0: counter_data = count[32*(3*lane) +: 16];
+        3'd1: counter_data = snapshot[16*(3*lane) +: 16];
+        3'd2: counter_data = count[32*(3*lane+1) +: 16];
+        3'd3: counter_data = snapshot[16*(3*lane+1) +: 16];
+        3'd4: counter_data = count[32*(3*lane+2) +: 16];
+        default: counter_data = snapshot[16*(3*lane+2) +: 16];
+      endcase
+    end
+
+    always_comb begin
+      case (read_index[2:0])
+        3'd0: capture_data = ilas_capture[lane][15:0];
+        3'd1: capture_data = ilas_capture[lane][31:16];
+        3'd2: capture_data = ilas_capture[lane][47:32];
+        3'd3: capture_data = ilas_capture[lane][63:48];
+        3'd4: capture_data = ilas_capture[lane][79:64];
+        3'd5: capture_data = ilas_capture[lane][95:80];
+        default: capture_data = ilas_capture[lane][111:96];
+      endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        status_partial[lane] <= 16'd0;
+        counter_partial[lane] <= 16'd0;
+        capture_partial[lane] <= 16'd0;
+      end else begin
+        status_partial[lane] <= read_group[1] ? status_data : 16'd0;
+        counter_partial[lane] <= (read_group[2] && lane_selected) ? counter_data : 16'd0;
+        capture_partial[lane] <= (read_group[3] && lane_selected) ? capture_data : 16'd0;
+      end
     end
   end
 
-  always_comb begin
-    case (read_index[2:0])
-      3'd0: capture_data = capture[15:0];
-      3'd1: capture_data = capture[31:16];
-      3'd2: capture_data = capture[47:32];
-      3'd3: capture_data = capture[63:48];
-      3'd4: capture_data = capture[79:64];
-      3'd5: capture_data = capture[95:80];
-      default: capture_data = capture[111:96];
-    endcase
-  end
-
-  assign access_read_data = ({16{read_group[0]}} & config_data) | ({16{read_group[1]}} & status_data) | ({16{read_group[2]}} & counter_data) | ({16{read_group[3]}} & capture_data);
+  // combined read word
+  assign access_read_data = config_partial | status_partial[0] | status_partial[1] | counter_partial[0] | counter_partial[1] | capture_partial[0] | capture_partial[1];
 
 endmodule

@@ -1,7 +1,8 @@
 // Ring node of one link. Every message is a header word followed in the next cycle by its data word.
 // A request with hop 1 is executed here and leaves as a response, hop 7 (broadcast write) is executed
-// and forwarded, and anything else is forwarded with hop 2..6 decremented. The response data word is
-// read one cycle after the write, so a write returns the register's value after the write.
+// and forwarded, and anything else is forwarded with hop 2..6 decremented. The register read happens
+// one cycle after the write, so a write returns the value after the write, and the registers hand the
+// read data over one cycle after that, so a response leaves one cycle later than a forwarded message.
 module jrx_ring_node
   import jrx_pkg::*;
 (
@@ -35,9 +36,13 @@ module jrx_ring_node
   logic        header_forward_decrement;
   logic [15:0] data_word;
   logic        data_pending;
+  logic        forward_header;
+  logic        forward_data;
+  logic        response_header;
+  logic        response_data;
+  logic        response_mapped;
 
   logic [15:0] header_out;
-  logic [15:0] data_out;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,25 +89,24 @@ module jrx_ring_node
   // outgoing words
   always_comb begin
     header_out = header;
-    if (header_local) begin
-      header_out = {RING_RESPONSE, 3'd0, ~access_mapped, 2'b00, header[7:0]};
-    end else if (header_forward_decrement) begin
+    if (header_forward_decrement) begin
       header_out[13:11] = header[13:11] - 3'd1;
     end
   end
 
-  always_comb begin
-    data_out = data_word;
-    if (header_local) begin
-      data_out = access_mapped ? access_read_data : 16'd0;
-    end
-  end
+  assign forward_header = in_last & ~header_local;
+  assign forward_data = data_pending & ~header_local;
+  assign response_header = data_pending & header_local;
 
   // output register
+  // A response word wins over a forwarded header that arrives right behind the request. The top keeps
+  // one request outstanding, so this never happens on the ring.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_pending <= 1'b0;
       data_word <= 16'd0;
+      response_data <= 1'b0;
+      response_mapped <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_data <= 16'd0;
     end else begin
@@ -110,11 +114,19 @@ module jrx_ring_node
       if (in_last) begin
         data_word <= in_data;
       end
-      ring_out_valid <= in_last | data_pending;
-      if (in_last) begin
+      response_data <= response_header;
+      if (response_header) begin
+        response_mapped <= access_mapped;
+      end
+      ring_out_valid <= forward_header | forward_data | response_header | response_data;
+      if (response_data) begin
+        ring_out_data <= response_mapped ? access_read_data : 16'd0;
+      end else if (response_header) begin
+        ring_out_data <= {RING_RESPONSE, 3'd0, ~access_mapped, 2'b00, header[7:0]};
+      end else if (forward_header) begin
         ring_out_data <= header_out;
-      end else if (data_pending) begin
-        ring_out_data <= data_out;
+      end else if (forward_data) begin
+        ring_out_data <= data_word;
       end
     end
   end

@@ -1,4 +1,6 @@
-// Top node registers in the corner region, reached over one register hop each way
+// Top node registers in the corner region, reached over one register hop each way. A read selects
+// its source a cycle after the request, registers one partial word per group of sources and combines
+// them into the response register in the cycle after that.
 module jrx_top_regs (
   input  logic            clk,
   input  logic            rst_n,
@@ -54,8 +56,16 @@ module jrx_top_regs (
   logic        control_clk;
   logic        framing_clk;
   logic        rbd_clk;
-  logic        read_mapped;
-  logic [15:0] read_data;
+  logic        gap_select;
+  logic        gap_ref_select;
+  logic        corner_mapped;
+  logic [15:0] corner_data;
+  logic        partial_valid;
+  logic        partial_mapped;
+  logic [15:0] corner_partial;
+  logic [8:0]  gap_partial;
+  logic [8:0]  gap_ref_partial;
+  logic        gap_ref_valid_partial;
 
   // hop register from the east region
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,46 +150,64 @@ module jrx_top_regs (
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_address <= 8'd0;
+      gap_select <= 1'b0;
+      gap_ref_select <= 1'b0;
     end else begin
       read_valid <= hop_valid;
       read_address <= hop_address;
+      gap_select <= hop_address[7:3] == 5'b00001;
+      gap_ref_select <= hop_address[7:3] == 5'b00010;
     end
   end
 
+  // corner registers
   always_comb begin
-    read_mapped = 1'b1;
-    read_data = 16'd0;
-    if (read_address[7:4] == 4'h0 && read_address[3] == 1'b1) begin
-      read_data[8:0] = gap[read_address[2:0]];
-    end else if (read_address[7:4] == 4'h1 && read_address[3] == 1'b0) begin
-      read_data[8:0] = gap_ref[read_address[2:0]];
-      read_data[15] = gap_ref_valid[read_address[2:0]];
+    corner_mapped = 1'b1;
+    corner_data = 16'd0;
+    case (read_address)
+      ADDR_CONTROL: begin
+        corner_data[0] = enable;
+        corner_data[11:4] = lane_mask;
+      end
+      ADDR_FRAMING: begin
+        corner_data[7:0] = frame_octets_m1;
+        corner_data[12:8] = multiframe_frames_m1;
+      end
+      ADDR_RBD: begin
+        corner_data[7:0] = release_delay;
+      end
+      ADDR_STATUS: begin
+        corner_data[0] = aligned;
+        corner_data[1] = phase_error;
+        corner_data[2] = running;
+        corner_data[7:4] = rel_enable;
+      end
+      ADDR_GAP_ERROR: begin
+        corner_data[7:0] = gap_error;
+      end
+      default: begin
+        corner_mapped = 1'b0;
+      end
+    endcase
+  end
+
+  // Partial read words, zero unless selected. The read multiplexer over sources spread across the
+  // regions missed setup, so we register one word per group and OR them in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_mapped <= 1'b0;
+      corner_partial <= 16'd0;
+      gap_partial <= 9'd0;
+      gap_ref_partial <= 9'd0;
+      gap_ref_valid_partial <= 1'b0;
     end else begin
-      case (read_address)
-        ADDR_CONTROL: begin
-          read_data[0] = enable;
-          read_data[11:4] = lane_mask;
-        end
-        ADDR_FRAMING: begin
-          read_data[7:0] = frame_octets_m1;
-          read_data[12:8] = multiframe_frames_m1;
-        end
-        ADDR_RBD: begin
-          read_data[7:0] = release_delay;
-        end
-        ADDR_STATUS: begin
-          read_data[0] = aligned;
-          read_data[1] = phase_error;
-          read_data[2] = running;
-          read_data[7:4] = rel_enable;
-        end
-        ADDR_GAP_ERROR: begin
-          read_data[7:0] = gap_error;
-        end
-        default: begin
-          read_mapped = 1'b0;
-        end
-      endcase
+      partial_valid <= read_valid;
+      partial_mapped <= corner_mapped || gap_select || gap_ref_select;
+      corner_partial <= corner_data;
+      gap_partial <= gap_select ? gap[read_address[2:0]] : 9'd0;
+      gap_ref_partial <= gap_ref_select ? gap_ref[read_address[2:0]] : 9'd0;
+      gap_ref_valid_partial <= gap_ref_select && gap_ref_valid[read_address[2:0]];
     end
   end
 
@@ -190,9 +218,9 @@ module jrx_top_regs (
       resp_error <= 1'b0;
       resp_data <= 16'd0;
     end else begin
-      resp_valid <= read_valid;
-      resp_error <= !read_mapped;
-      resp_data <= read_data;
+      resp_valid <= partial_valid;
+      resp_error <= !partial_mapped;
+      resp_data <= corner_partial | {gap_ref_valid_partial, 6'd0, gap_partial | gap_ref_partial};
     end
   end
 

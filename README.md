@@ -20,6 +20,22 @@ changes need a reason from a report, a review or a failing test. The outlines ar
 | `jrx_link` | 1,411.2 x 823.2 um rectangle | 1,161,699.84 |
 | `jrx` | L of six vertices in a 4,265.6 x 2,902.4 um box, notched at the north-east | 12,380,477.44 as a box (6.185 mm2 inside the L) |
 
+One RTL change has been made after the freeze, for setup at sign-off (review item S1). At the partition,
+run `jrx_link-route-4` measured -0.659 ns on 35 endpoints at the slow corner with extracted parasitics, on the
+path from `u_regs/read_index` (`rtl/jrx_link_regs.sv`) through the read multiplexer to `u_ring/ring_out_data`
+(`rtl/jrx_ring_node.sv`). The multiplexer spans configuration, status, counter, snapshot and ILAS capture
+registers in both lane bands, and its routes detour through the SRAM stack's corridors. At the top, run
+`jrx-route-6` measured -1.486 ns on 146 endpoints, from `read_address` in `u_top_regs` (`rtl/jrx_top_regs.sv`)
+through the read multiplexer over the gap, gap_ref and status sources to `resp_data`, with one address fanning
+out through buffer trees and driving up to 162 fF.
+
+Both read paths are now pipelined. The link registers one partial read word per register group and lane band
+and ORs them into the ring output in the next cycle, and the top does the same per source group into
+`resp_data`. A response from a link node or from the corner registers leaves one cycle later than before
+(22 and 10 cycles from request to response header), while forwarded ring messages, broadcasts, the east
+registers, writes, W1C clears and counter snapshots keep their timing. The ports of both levels are
+unchanged. The partition and top databases from before this change don't contain it yet.
+
 ## Targets and results
 
 The design is **not signed off**. Both levels have a full `signoff run` on their final databases:
