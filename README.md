@@ -12,8 +12,8 @@ the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the
 
 ## RTL freeze
 
-RTL freeze is declared at commit `ecaf8f2`, the last change to `rtl/` (MAP_SOURCES = 16). Later RTL
-changes need a reason from a report, a review or a failing test. The outlines are fixed with it:
+RTL freeze is declared at commit `ecaf8f2` (MAP_SOURCES = 16). Later RTL changes need a reason from a
+report, a review or a failing test, and the one made since is given below (commit `91b3d8e`). The outlines are fixed with it:
 
 | level | outline | die_area_um2 |
 |---|---|---|
