@@ -2,136 +2,356 @@
 Antioquia-JRX integration
 =========================
 
-Antioquia-JRX is delivered to chip integration as one hard block, ``jrx``, an L-shaped outline notched at
-the north-east for the clock-conditioning block. Its bounding box is 4,274.4 by 2,680.6 um, each leg is
-1,073.76 um wide, and the L holds 6.315 mm². It contains the four hardened ``jrx_link`` partitions and
-the top logic. These notes give what the chip must provide around it.
+Antioquia-JRX goes to chip integration as one hard block, ``jrx``. Its outline is an L of six vertices,
+notched at the north-east for the chip's clock-conditioning block. The bounding box is 4,265.6 by
+2,902.4 um, both legs are 1,003.2 um wide, the south leg is the longer, and the L holds 6.185 mm². The
+block contains the four hardened ``jrx_link`` partitions (``u_link0`` to ``u_link3``) and the top logic.
+These notes give what the chip must provide around it.
+
+Figures carry the name of the run that made them. The views described here come from the top's run
+``jrx-route-6`` (routed database, no ECO) and the partition's run ``jrx_link-route-4`` (one ECO round).
+Neither level is signed off yet (see the last section), so the figures below will change with the final
+run and will be brought up to date at release.
 
 
-Hand-off views
-==============
+Outline and abstract
+====================
+
+LEF has no outline other than the rectangle of SIZE, and OpenROAD's ``write_abstract_lef`` writes only
+the bounding box and blocks all of it, notch included, on every layer. The hand-off LEF keeps SIZE as the
+bounding box and carries the L in the obstructions:
+
+* the L, as two rectangles, on the technology's OVERLAP layer, which tools that place blocks by their true
+  outline read, so that another block may sit in the notch
+* the same two rectangles on every masterslice and routing layer from GatPoly to TopMetal2, so that the
+  notch is free for chip routing on every layer and the L is closed on every layer
+
+The south leg is the rectangle from (0, 0) to (4,265.6, 1,003.2) and the west leg from (0, 1,003.2) to
+(1,003.2, 2,902.4), in um from the block's origin. Note that OpenROAD's own placers and checkers treat a
+block as its bounding box, so at the chip a clock block in the notch must be placed by hand and kept
+clear of the L, which the obstructions give.
+
+The hand-off step reads the LEF back and fails unless SIZE equals the bounding box, every obstruction
+lies inside the L, the obstructions of OVERLAP and of Metal1 to TopMetal2 cover exactly the L, every signal
+pin has antenna figures and the supply pins are on TopMetal2 alone. The stock abstract of the same
+database fails it on 156 counts.
+
+
+Clock
+=====
+
+``link_clk`` enters at the notch's inner corner. Its pin is on Metal4, 0.2 um wide, on the notch's south
+edge at x = 1,013.28 um (10 um east of the inner corner at (1,003.2, 1,003.2)), and drives the root
+buffer of the block's tree (``clk_root``, sg13g2_buf_16). ``sysref`` is on Metal3 on the notch's west
+edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks on Metal5 and TopMetal1
+along the strips to the four partition clock pins and the top's leaf clusters. The chip supplies one
+clock edge at the pin and must not balance into the block.
+
+The tree script's report (``build/jrx/reports/clock_tree_summary.txt``) gives these figures for the tree
+built in ``jrx-route-5`` and kept unchanged in ``jrx-route-6``, on placement parasitics:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 20 20 20
 
-   * - View
-     - Contents
-   * - GDS
-     - the top level with the four partitions merged, for the chip's stream-out
-   * - LEF
-     - the top's abstract (outline, pins, obstructions, TopMetal2 strap ends) and the partition's abstract
-   * - Liberty
-     - the partition's timing model at the slow and fast corners, and the top's for chip-level timing
-   * - Netlist
-     - the top's netlist with the partitions as instances, and the partition's netlist
-   * - SPEF
-     - extracted parasitics of both levels, for flat timing
-   * - SDC
-     - constraints by mode (``func`` and ``shift``) for both levels
+   * - Figure (``jrx-route-5`` tree)
+     - Slow
+     - Fast
+     - Limit
+   * - Insertion delay, largest
+     - 3.058 ns
+     - 1.397 ns
+     - 5.1 ns
+   * - Partition insertion, from its views
+     - 1.874 ns
+     - 0.879 ns
+     -
+   * - Skew between partition taps
+     - 28 ps
+     - 28 ps
+     - 150 ps
+   * - Skew over all registers
+     - 217 ps
+     - 143 ps
+     - 600 ps
 
-The Makefile builds every view from the checkout. Figures that rest on the partition's abstract and timing
-model, or on the SRAMs' typical-only data where that is all the kit gives, are estimates until flat timing
-with extracted parasitics confirms them.
+With extracted parasitics, sign-off of ``jrx-route-6`` measured a mean clock arrival at the block's
+registers of 3.573 ns slow, 2.263 ns typical and 1.545 ns fast. The port budgets count from that mean
+arrival, so a chip register that launches into the block or captures from it sees the budget as stated
+only if its own clock arrives that much after the edge at the ``link_clk`` pin. The block's Liberty
+models carry this latency inside their arcs, so chip timing with them needs no latency of its own for
+the block.
 
 
-Clock and reset
-===============
+Port budgets
+============
 
-``link_clk`` enters at the notch's inner corner, next to the clock-conditioning block, and the root of the
-block's own tree sits there. The block balances its own taps (the four partition clock pins and the top's
-leaf clusters). The port budgets count from the mean clock arrival at the block's port registers, which is
-the arrival at the clock pin plus the block's insertion delay, planned at 3.0 ns and at most 5.1 ns. The
-chip balances its own registers that talk to the block against that arrival, using the figures of the tree
-script's report at both corners.
+Every input is timed as driven by sg13g2_buf_4 and every output loads 10 fF, except ``sync_n``, which
+loads 50 fF because it runs to a pad. The budgets are the block's share of the cycle, counted from the
+mean clock arrival above, and every minimum delay is 0.
 
-``sysref`` also enters at the inner corner and is sampled on ``link_clk`` with an input budget of 3.3 ns.
-Its rising edges must come a whole number of multiframes apart.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
 
-``rst_n`` may be asserted at any time and is synchronized inside the block. It must stay low for at least 2
-cycles of a running ``link_clk``. Counting the first rising edge with ``rst_n`` high as edge 1, the
-configuration port takes the words that it samples at edge 4 or later.
+   * - Ports
+     - Budget in ``func``
+     - Edge of the block
+   * - ``phy_lane0`` to ``phy_lane3``
+     - input 2.9 ns
+     - south edge, in front of ``u_link0`` (lanes 0, 1) and ``u_link1`` (lanes 2, 3)
+   * - ``phy_lane4`` to ``phy_lane7``
+     - input 2.9 ns
+     - west edge, in front of ``u_link2`` (lanes 4, 5) and ``u_link3`` (lanes 6, 7)
+   * - ``sysref``
+     - input 3.3 ns
+     - the notch's inner corner
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - input and output 3.3 ns
+     - east edge of the south leg
+   * - ``smp_*``
+     - output 3.6 ns
+     - east edge of the south leg
+   * - ``sync_n``
+     - output 4.0 ns
+     - north end of the west leg
+   * - ``rst_n``
+     - at most 7.272 ns from the pin, no hold check
+     - east edge of the south leg
+   * - ``scan_in``, ``scan_out``
+     - 16 ns in ``shift``, not timed in ``func``
+     - east edge of the south leg
+   * - ``scan_en``, ``test_mode``
+     - held by case analysis in each mode
+     - east edge of the south leg
 
-In scan shift the chip holds ``test_mode`` and ``scan_en`` high and runs ``link_clk`` at 25 MHz. The block
-has 20 chains, on ``scan_in[19:0]`` and ``scan_out[19:0]``.
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the top, then
+retimed once more in each partition and each top region. The chip must hold it low for at least 2 rising
+edges of a running ``link_clk``, which clears all state of both levels. Counting the first rising edge
+with ``rst_n`` high as edge 1, the internal resets end at edge 3, and the configuration port takes the
+words that it samples at edge 4 or later. Earlier words are ignored and not counted.
+
+After reset the host writes the framing and the links' registers and then the top's enable bit. A
+link's SYNC~ stays low until the top and the link are enabled and a ``sysref`` edge has aligned the LMFC.
+Later ``sysref`` edges must come a whole number of multiframes apart, or the block flags a SYSREF phase
+error and keeps its LMFC.
 
 
 SYNC~ round trip
 ================
 
 The release controller ignores a lane's ready signal for 4P cycles after its link's SYNC~ rises, so that
-data which a restart has cancelled is never taken as a new bring-up. This needs the round trip D from a
+data that a restart has cancelled is never taken as a new bring-up. This needs the round trip D from a
 SYNC~ edge at the ``sync_n`` pin, through the pad, the board, the transmitter's response, its serializer,
 the channel and the PHY's deserializer, to the write of the lane's buffer, to meet
 
     D <= 4P + L - 3 cycles,
 
 where L = ceil((5F + 9)/4) + 1 is the minimum SYNC~ low time. D is counted from the edge that turns the
-pin low to the edge that writes the first word that the transmitter sent after it saw SYNC~ low. A word 0
-sent before that comes within one round trip of the fall, and SYNC~ cannot rise again before L cycles have
-passed, so it lands inside the blanking. The 3 cycles are the block's own registers around the blanking.
+pin low to the edge that writes the first word that the transmitter sent after it saw SYNC~ low.
 
-Inside the block a word takes 12 cycles from the ``phy_lane*`` pins to its buffer write, and the rest is
-the chip's. At F = 1, K = 20 (P = 5, L = 5), D may be 20 + 5 - 3 = 22 cycles (160 ns), which leaves
-10 cycles (72.7 ns) from the ``sync_n`` pin to the ``phy_lane*`` pins. That is the tightest supported
-framing. At the reset framing, F = 2, K = 32 (P = 16, L = 6), the chip has 64 + 6 - 3 - 12 = 55 cycles.
-The chip must meet the bound for every framing it uses.
+Inside the block a word takes 12 cycles from the ``phy_lane*`` pins to its buffer write, and the rest of D
+is the chip's and the board's. The tightest supported framing is F = 1, K = 20 (P = 5, L = 5). There D may
+be 20 + 5 - 3 = 22 cycles (160 ns), which leaves 10 cycles (72.7 ns) from the ``sync_n`` pin back to the
+``phy_lane*`` pins. At the reset framing, F = 2, K = 32 (P = 16, L = 6), the chip has 64 + 6 - 3 - 12 =
+55 cycles. The chip must meet the bound for every framing it uses. The block's protocol model assumes a
+round trip of at most 17 cycles, so the bound itself is not exercised there.
 
 
-Clock tree taps
-===============
+Scan
+====
 
-The block's tree runs on Metal5 and TopMetal1 trunks along the strips from the inner corner. Chip routing
-must leave the strips' Metal5 and TopMetal1 tracks to the block. The tree script reports the arrival at
-every tap and every flop at both corners, and those figures go with the hand-off.
+The block has 20 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` carry the four chains of
+``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the netlist of
+``jrx-route-6`` the partition chains are 626 or 627 cells long and the top's 588 to 590, so a load takes
+627 shift cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 15 25 15 15 30
 
-   * - Tap
-     - Place
-   * - ``u_link0``, ``u_link1``
-     - middle of each partition's north edge, on the south leg's strip
-   * - ``u_link2``, ``u_link3``
-     - middle of each partition's east edge, on the west leg's strip
-   * - top clusters
-     - corner region, strips, east region and the ``sync_n`` registers, each set late by the partition's
-       insertion less its own cluster's
+   * - Mode
+     - ``link_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 137.5 MHz (7.272 ns)
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 25 MHz (40 ns)
+     - 1
+     - 1
+     - scan shift
+
+In ``func`` the chip ties ``test_mode`` and ``scan_en`` low. In ``shift`` every reset in the block follows
+``rst_n`` through a bypass, so the tester holds ``rst_n`` high and the functional inputs still. The scan
+ports have a budget of 16 ns in ``shift`` and are not timed in ``func``. The SRAMs' BIST pins are tied
+inactive inside the block.
 
 
 Power
 =====
 
-The block's supply is on TopMetal1 and TopMetal2, and its TopMetal2 straps end at the outline. The chip's
-grid must feed VDD and VSS at those strap ends and nowhere else, since the block's IR analysis places its
-sources there. The block takes 1.5% of static IR drop per rail and the partitions another 1.5%, within
-the 3% per rail of the whole. VDDARRAY of the SRAMs is tied to VDD inside.
-
-Chip straps on TopMetal2 that meet or pass the block must keep the TopMetal2 rule: lines wider than 5 um
-stay 5 um apart wherever they run side by side for more than 50 um (rule TM2.bR of the SG13G2 Layout
-Rules). The block's own straps keep it, and the chip's straps next to the outline must keep it against
-them.
-
-
-Pin sides
-=========
+The block is fed only at the ends of its TopMetal2 straps, which are its supply pins in the LEF. The
+straps run east to west, 10 um wide (the southernmost 4 um), at a pitch of 75.6 um for each net with VDD
+and VSS 37.8 um apart. The south leg's straps cross the whole leg and end at its west and east edges. The
+west leg's straps end at the west edge alone, since they stop 30.9 um (VDD) and 68.7 um (VSS) short of
+the notch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 20 40 40
+
+   * - Net
+     - West edge (x = 0)
+     - East edge of the south leg (x = 4,265.6 um)
+   * - VDD
+     - 39 strap ends, y = 18.51 to 2,893.5 um
+     - 13 strap ends, y = 18.51 to 927.9 um
+   * - VSS
+     - 39 strap ends
+     - 14 strap ends, up to y = 965.7 um
+
+The chip's grid must meet every strap end. The block's TopMetal1 straps also reach the north and south
+edges, but they are not pins, because the block's IR analysis places its sources at the TopMetal2 strap
+ends and nowhere else. Static IR drop is shared as 1.5% per rail in the top and 1.5% in the partition,
+within the 3% of the whole. Sign-off of ``jrx-route-6`` measured 0.844% on VDD and 0.674% on VSS in the
+top, and that of ``jrx_link-route-4`` 0.113% in the partition. VDDARRAY of the SRAMs is tied to VDD
+inside.
+
+TopMetal2 lines must keep 5 um apart where one is wider than 5 um and they run side by side for more
+than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places in
+the project's own check on ``jrx-route-6``). Its straps keep 8.9 um from the north edge, 18.5 um from the
+south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L keeps the rule
+against them. The chip's own straps that continue the block's strap ends must keep it among themselves,
+and the LEF blocks TopMetal2 over the whole L.
+
+
+Antennas at the pins
+====================
+
+Every port of the block meets exactly one cell inside it, with no diode on the port's net. The LEF gives
+each signal pin the figures of that cell, taken from the kit's cell LEF. It gives no partial metal area,
+so the block's own wire from the pin to the cell is not counted at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
 
    * - Pins
-     - Side
-   * - ``phy_lane0`` to ``phy_lane3``
-     - south edge of the south leg, facing the PHYs
-   * - ``phy_lane4`` to ``phy_lane7``
-     - west edge of the west leg, facing the PHYs
-   * - ``smp_*``, ``cfg_*``
-     - east end of the south leg, toward the host interface
-   * - ``rst_n``, ``scan_*``, ``test_mode``
-     - east end of the south leg
-   * - ``sync_n``
-     - north end of the west leg, toward its pads (50 fF load each)
-   * - ``link_clk``, ``sysref``
-     - the notch's inner corner
+     - LEF figure
+     - Cell at the pin
+   * - most inputs
+     - ANTENNAGATEAREA 0.1807 um²
+     - sg13g2_buf_1
+   * - inputs with a hold delay
+     - ANTENNAGATEAREA 0.1092 um²
+     - sg13g2_dlygate4sd3_1
+   * - a few inputs
+     - ANTENNAGATEAREA 0.2132 or 0.3146 um²
+     - sg13g2_buf_2, sg13g2_buf_4
+   * - ``link_clk``
+     - ANTENNAGATEAREA 1.4508 um²
+     - sg13g2_buf_16 (tree root)
+   * - every output
+     - ANTENNADIFFAREA 0.7086 um²
+     - sg13g2_buf_1 driver
+
+An input pin is therefore a bare gate. Under the kit's cumulative ratio of 200 without a diode, a gate of
+0.1807 um² tolerates only about 36 um² of chip metal joined to it before its net reaches a driver or a
+diode. The chip must protect every input net that it routes, with an sg13g2_antennanp diode
+(2.0154 um² of diffusion) near the pin or by joining the pin last on a higher metal. OpenROAD's
+``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
+diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``build/handoff`` with a manifest,
+``build/handoff/MANIFEST.txt``, that lists each file with its size and md5, how it was written, and the
+files it was written from with their md5. The databases and partition views are not prerequisites of
+the hand-off rules, because their own rules would rebuild the flow from synthesis whenever a source is
+newer. A stamp of each input's md5 stands in for it instead, and a missing database or partition view is
+built first (an order-only prerequisite). The run on ``jrx-route-6`` and ``jrx_link-route-4`` took 56 s
+on 4 threads, about 10 s for each OpenROAD session, and wrote 238 MB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Files (``jrx/``, ``jrx_link/``)
+     - Written from
+   * - ``jrx.gds``, ``jrx_link.gds``
+     - copies of the top's GDS (the four partitions merged) and of the partition's GDS
+   * - ``jrx.lef``
+     - the top's final database, by the hand-off script (outline, antenna figures and supply pins as above)
+   * - ``jrx_link.lef``, ``jrx_link.v``, ``jrx_link_CORNER.lib``
+     - copies of the partition's own hand-off views (``make link-handoff``)
+   * - ``jrx.v``
+     - the top's final database, without fill cells, with the partitions as instances of ``jrx_link``
+   * - ``jrx_CORNER.lib``
+     - the top's final database with that corner's cell and partition libraries and parasitics, in
+       ``func``, one OpenROAD session for each corner
+   * - ``jrx_CORNER.spef``, ``jrx_link_CORNER.spef``
+     - copies of sign-off's extraction at that corner
+   * - ``jrx_MODE.sdc``, ``jrx_link_MODE.sdc``
+     - the level's constraints for ``func`` and ``shift``, written out by ``write_sdc`` on the final
+       database with the slow corner's parasitics
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, named as the cell libraries are.
+
+Each Liberty model is written in a session with its corner alone, since with several corners loaded
+every model would get the slow corner's clock-to-output. The constraints are read without their
+``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models hold
+``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
+the netlist, parasitics and SDC. The models carry the block's
+clock latency in their arcs (``sync_n[0]`` leaves 4.05 ns after the clock edge at the slow corner and
+1.69 ns at the fast corner). The sessions that wrote them timed the block at -1.485 ns of setup and
+0.409 ns of hold (slow), 1.882 and 0.196 ns (typical) and 2.632 and 0.086 ns (fast), within 26 ps of
+sign-off, from which they differ only by the input drivers.
+
+The SPEF files are sign-off's extraction and not the flow's ``8_final_{slow,fast}.spef``. Both come from
+the same rules and the kit's cut resistances, but only sign-off's has the typical corner, and it is the
+one that sign-off timed. The hand-off step copies it only when the sign-off record names the database
+that the other views come from, by its SHA-256. The hand-off netlist, SPEF and ``func`` SDC of the top,
+read by themselves in OpenSTA with the slow libraries, give the same -1.485 and 0.409 ns.
+
+The constraints of both levels find the reference of their port budgets, the register nearest the mean
+clock arrival, when they are read, through a helper of the sign-off tool. The hand-off SDC files have
+that register written out by name (``u_mapper.smp_data[132]$_DFF_PN0_/CLK`` at the top, for example),
+so they read in any SDC tool without the helper. They hold only for this layout.
+
+
+State of the views
+==================
+
+Neither level is signed off. The sign-off runs of the views above ended OPEN:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Run
+     - Passing
+     - Open
+   * - ``jrx-route-6``
+     - DRC, LVS, IR drop, routing, hold in both modes (0.057 ns, ``shift`` at the fast corner), clock
+       checks
+     - setup -1.486 ns in ``func`` at the slow corner (146 of 5,142 endpoints), 110 nets over the antenna
+       ratio, 10 slew and 13 capacitance pins over their limits, and the partition's own verdict
+   * - ``jrx_link-route-4``
+     - hold (0.050 ns)
+     - setup -0.659 ns, and slew and capacitance pins over their limits
+
+The project's flat timing of both levels in ``jrx-route-6`` also failed (setup -1.485 ns, hold -0.032 ns
+in ``shift`` at the fast corner), as did its own insertion-and-skew check on extracted parasitics
+(flop skew 0.768 ns and tap skew 0.220 ns slow). Views for chip integration should be taken again from
+the release run, and the manifest tells which databases a set came from.
