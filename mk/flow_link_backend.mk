@@ -32,8 +32,6 @@ $(LINK_BUILD)/6_cts.odb: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/cts.tcl $(LINK
 $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ROUTE_STEP=global; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_1_grt.log $(LINK_FLOW)/route.tcl
 
-# Detailed routing is most of the partition's run time, so it gets eight threads of its own.
-$(LINK_BUILD)/7_2_route.odb: LINK_CORES := 8
 $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 
@@ -43,7 +41,6 @@ $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/7_2_rou
 	  --out $(LINK_BUILD)/eco_signoff > $(LINK_BUILD)/logs/7_2_parasitics.log 2>&1 \
 	  || { tail -5 $(LINK_BUILD)/logs/7_2_parasitics.log; exit 1; }
 
-$(LINK_BUILD)/7_3_eco.odb: LINK_CORES := 8
 $(LINK_BUILD)/7_3_eco.odb: $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef $(LINK_FLOW)/eco.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ECO_PARASITICS=$(LINK_BUILD)/eco_signoff/parasitics; \
 	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_3_eco.log $(LINK_FLOW)/eco.tcl
