@@ -6,169 +6,224 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it step by step and reported only faults
 that they could show with a failing case (DR1 to DR11). The later cases (C1 to C5) came from a second
 reading of the plan as it stood after those fixes, M1 to M3 from the protocol models of the link
-bring-up, whose notes are in ``model/findings.rst``, and L1 from the partition's routing runs. Every fix
-below is part of the specification and the RTL.
+bring-up (notes in Link bring-up protocol models), L1 from the partition's routing runs, S1 from the
+sign-off runs and I1 from checking the interface document against the RTL. Every fix except that of I1
+is part of the specification and the RTL.
+
+The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
+signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
+runs on the netlists last passed in the sign-off of runs jrx_link-route-3 and jrx-route-6, which come
+before the S1 change. Layout figures are from the named runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 8 32 18
+   :widths: 5 29 7 21 24 14
 
    * - Id
      - Case
      - Severity
      - Fix
+     - State
      - Covered by
    * - DR1
-     - During code-group sync every symbol is /K/, so the comma matches at four offsets 10 bits apart. Locking
-       any one of them puts the /R/ in slot 1, 2 or 3 in three bring-ups of four, so multiframes straddle
-       buffer words and the ILAS octets are read one slot off.
+     - During code-group sync every symbol is /K/, so the comma matches at four offsets 10 bits apart.
+       Locking any one of them puts the /R/ in slot 1, 2 or 3 in three bring-ups of four, so multiframes
+       straddle buffer words and the ILAS octets are read one slot off.
      - high
-     - Lock only the offset modulo 10 during code-group sync and choose the slot at the first /R/ so that it
-       lands in octet 0. A later /R/ or /A/ out of place is flagged.
-     - offsets
+     - Lock only the offset modulo 10 during code-group sync and choose the slot at the first /R/ so
+       that it lands in octet 0. A later /R/ or /A/ out of place is flagged.
+     - Fixed. offsets passes, and lane_faults flags an extra /R/ and /A/ in the ILAS.
+     - offsets, lane_faults
    * - DR2
      - At P = 256 with lane 7 a few cycles behind lane 0, a check of the write address modulo P at the
        strobe passes both lanes although lane 7 reads the previous multiframe.
      - high
-     - Count each lane's gap from the write of word 0 to its first read, require every gap in range on one
-       strobe, raise all SYNC~ on one LMFC boundary at start-up, and make a rejoining lane show its
+     - Count each lane's gap from the write of word 0 to its first read, require every gap in range on
+       one strobe, raise all SYNC~ on one LMFC boundary at start-up, and make a rejoining lane show its
        start-up gap.
+     - Fixed. Both runs pass.
      - skew_gap, partial_resync
    * - DR3
-     - The register that retimes the reset in each region was a scan cell driving asynchronous resets, so
-       shifting a 0 through it cleared the region in mid-shift. A soft reset bit would do the same.
+     - The register that retimes the reset in each region was a scan cell driving asynchronous resets,
+       so shifting a 0 through it cleared the region in mid-shift. A soft reset bit would do the same.
      - high
      - Put the ``test_mode`` bypass after the last retiming register and hold the soft resets off in
        ``test_mode``.
-     - scan shift check
+     - Fixed. check-scan passes on run jrx-route-6 (20 chains, 1,945 shift cycles).
+     - check-scan
    * - DR4
-     - With two lanes swapped on the board, or a transmitter at F = 4, K = 5 against a receiver at F = 2,
-       K = 10, the ILAS check flags the fault but the lanes are still released as good data.
+     - With two lanes swapped on the board, or a transmitter at F = 4, K = 5 against a receiver at F =
+       2, K = 10, the ILAS check flags the fault but the lanes are still released as good data.
      - medium
      - A failed check keeps the lane unready, sets a sticky error and makes the link request SYNC~ low.
+     - Fixed. ilas_fail passes.
      - ilas_fail
    * - DR5
-     - With a threshold of 16 and a burst of 16 errors, the 32-bit counters still read 16 after the resync,
-       so a level compare holds SYNC~ low for ever and an edge compare never fires again.
+     - With a threshold of 16 and a burst of 16 errors, the 32-bit counters still read 16 after the
+       resync, so a level compare holds SYNC~ low for ever and an edge compare never fires again.
      - medium
      - Compare the threshold with a separate count that is cleared when the lane enters code-group sync.
-     - error_bursts
+     - Fixed. error_bursts and lane_faults pass.
+     - error_bursts, lane_faults
    * - DR6
-     - With 16 sources per output octet chosen by parity, an F = 1 sample split over two lanes at the same
-       slot uses two inputs of equal parity and can't fill an output octet pair.
+     - With 16 sources per output octet chosen by parity, an F = 1 sample split over two lanes at the
+       same slot uses two inputs of equal parity and can't fill an output octet pair.
      - medium
      - Candidate groups of whole links (8 per link, 16 per link pair), and the specification lists the
        framings each size supports.
+     - Fixed for the built S of 16, where layouts passes. S of 8 and 32 are not simulated, since the
+       bench runs the built size only.
      - layouts
    * - DR7
      - With scrambling on, an error in one octet corrupts the next two, whose markers stayed clear.
        Without scrambling, an /F/ restored from a bad octet came out with a clear marker.
      - medium
-     - A restored octet takes its source's marker, and with descrambling on each marker is also set on the
-       next two octets, across words.
+     - A restored octet takes its source's marker, and with descrambling on each marker is also set on
+       the next two octets, across words.
+     - Fixed. error_markers passes.
      - error_markers
    * - DR8
-     - Offsetting every top tap by the whole partition insertion puts a large top cluster's flops 0.55 to
-       0.75 ns after the partition flops, against the 0.6 ns skew limit.
+     - Offsetting every top tap by the whole partition insertion puts a large top cluster's flops 0.55
+       to 0.75 ns after the partition flops, against the 0.6 ns skew limit.
      - medium
      - Offset each top tap by the partition insertion less its own cluster's insertion, and report every
        flop's arrival.
-     - clock tree check
+     - Fix in the tree script, target missed. check-clock-tree on run jrx-route-6 gives 0.768 ns over
+       all flops at the slow corner (u_link3 lane a to the mapper table) against 0.6, and 0.220 ns
+       between taps against 0.150. Open, listed as pending.
+     - check-clock-tree
    * - DR9
      - A partition of 1,300 by 950 um needs 22.3 um² per cell at 52% utilization, well above what the
        kit's cells average, so the outline can't reach its utilization.
      - low
      - Keep the 1,300 um width that the SRAM row needs and take the height from synthesis (893.76 um).
-     - utilization check
+     - Superseded by L1. check-utilization passes at 53.9% as placed (run jrx-route-6 with
+       jrx_link-route-4).
+     - check-utilization
    * - DR10
-     - The SRAM hold figure came from the address. DIN needs about 1.0 ns and the address 1.16 to 1.38 ns
-       at high clock slew, more than one delay cell gives.
+     - The SRAM hold figure came from the address. DIN needs about 1.0 ns and the address 1.16 to 1.38
+       ns at high clock slew, more than one delay cell gives.
      - low
      - Plan two delay cells per write-port and address pin (about 2% of the cell area) and keep the SRAM
        clock slew low.
-     - hold-buffer share check
+     - Fixed. check-hold-share passes at 2.21% of the cell area in jrx_link and 4.60% in jrx (run
+       jrx-route-6), and the partition meets hold (+0.050 ns, run jrx_link-route-4).
+     - check-hold-share
    * - DR11
      - Partition taps branch at the root, so a ring hop loses 5% of both insertions on hold, 300 ps at
        3.0 ns, where only one side had been counted. Two insertion figures were also in use.
      - low
-     - One insertion figure (3.0 ns) and a hold budget of 10% of the uncommon insertion plus tap skew plus
-       uncertainty, about 0.5 ns.
-     - flat timing check
+     - One insertion figure (3.0 ns) and a hold budget of 10% of the uncommon insertion plus tap skew
+       plus uncertainty, about 0.5 ns.
+     - Fixed for the ring. check-flat-timing on run jrx-route-6 passes every ring hop and partition port
+       in both modes and corners (worst ring hold 0.692 ns). The check fails as a whole on the setup of
+       S1 (-1.485 ns) and on hold at shift/fast at scan_in[17] (-0.032 ns).
+     - check-flat-timing
    * - C1
      - At P = 32 one link fails its ILAS at start-up. While it re-initializes the other lanes' gaps keep
        growing, so no start-up check ever passes and no link is released.
      - high
-     - Until the first release succeeds, restart all enabled links together on any sync request, gap error
-       or write to RBD, K or F.
+     - Until the first release succeeds, restart all enabled links together on any sync request, gap
+       error or write to RBD, K or F.
+     - Fixed. ilas_fail passes.
      - ilas_fail
    * - C2
-     - A link whose PHY word boundary moved across a resync shows a gap one word different and is refused,
-       although its latency is right.
+     - A link whose PHY word boundary moved across a resync shows a gap one word different and is
+       refused, although its latency is right.
      - medium
      - Accept a rejoin gap within one word of the start-up gap, and keep one spare word at both start-up
        limits (gap 2 to P-2).
-     - partial_resync
+     - Fixed. partial_resync accepts a relock one word later at the same latency, and framing does so at
+       P = 256.
+     - partial_resync, framing
    * - C3
      - Depending on the edge to which the gap was counted, the upper limit allowed a read and a write of
        one address at the same edge in every cycle.
      - medium
      - Count the gap from SRAM edge to SRAM edge.
+     - Fixed. skew_gap refuses gaps P and P-1.
      - skew_gap
    * - C4
-     - A link soft reset through asynchronous reset pins changes running logic on reset-to-output arcs that
-       timing does not check.
+     - A link soft reset through asynchronous reset pins changes running logic on reset-to-output arcs
+       that timing does not check.
      - medium
      - Apply the soft reset synchronously at the D inputs, with the affected clock gates held open.
+     - Fixed. Both runs pass.
      - resets, partial_resync
    * - C5
      - At F = 1, K = 20 (P = 5) the round trip from ``stat_ready`` to ``rel_enable`` is longer than the
        multiframe, so the release can't be decided in time.
      - medium
-     - The top measures each lane's gap from the time it captures ``stat_ready`` and the LMFC, and releases
-       on a later strobe that all lanes share.
+     - The top measures each lane's gap from the time it captures ``stat_ready`` and the LMFC, and
+       releases on a later strobe that all lanes share.
+     - Fixed. framing starts up at P = 5, and ilas_fail passes.
      - framing, ilas_fail
    * - M1
      - A restart written a few cycles before the lanes write word 0 finds word 0 already sent. At P = 5
        and RBD = 3, SYNC~ is low for its minimum of 6 cycles and rises again, the cancelled word 0 is
-       written after the rise and captured with a gap of 5, and the start-up is refused on healthy links.
-       With other skews it is accepted on cancelled data.
+       written after the rise and captured with a gap of 5, and the start-up is refused on healthy
+       links. With other skews it is accepted on cancelled data.
      - high
-     - Count a capture only on a ``stat_ready`` rise at least 4P cycles after the link's SYNC~ rose, with
-       the SYNC~ round trip at most 4P + L - 3 cycles (integration notes), and treat a falling
+     - Count a capture only on a ``stat_ready`` rise at least 4P cycles after the link's SYNC~ rose,
+       with the SYNC~ round trip at most 4P + L - 3 cycles (integration notes), and treat a falling
        ``stat_ready`` of a captured or released lane as a sync request.
-     - release model, offsets
+     - Fixed. make model finds no error in the release model (4,720,056 states), and offsets passes.
+     - release model (make model), offsets
    * - M2
      - A transmitter that restarts on its own sends four /K/, and its lane drops ``stat_ready`` without
-       ``stat_sync_req``, so the link keeps ``rel_enable``. At P = 5 and RBD = 1 the lane relocks two words
-       later and is released again at a gap of 1 against a reference of 3, with no gap error.
+       ``stat_sync_req``, so the link keeps ``rel_enable``. At P = 5 and RBD = 1 the lane relocks two
+       words later and is released again at a gap of 1 against a reference of 3, with no gap error.
      - high
-     - A falling ``stat_ready`` of a captured or released lane counts as a sync request from its link, so
-       the link loses ``rel_enable`` and rejoins through the gap check.
-     - message model, release model, partial_resync
+     - A falling ``stat_ready`` of a captured or released lane counts as a sync request from its link,
+       so the link loses ``rel_enable`` and rejoins through the gap check.
+     - Fixed. make model finds no error in either model, and partial_resync passes.
+     - message and release models (make model), partial_resync
    * - M3
      - Between an accepted start-up decision and the strobe that releases it, a lane is neither released
-       nor waiting for a capture, so a falling ``stat_ready`` rule that looks only at released lanes misses
-       a fall in that window.
+       nor waiting for a capture, so a falling ``stat_ready`` rule that looks only at released lanes
+       misses a fall in that window.
      - medium
      - Keep each lane's capture bit until its link's SYNC~ falls, so the rule covers the window.
-     - message model
+     - Fixed. make model finds no error in the message model (33,015,516 states).
+     - message model (make model)
    * - L1
      - At 1,300.32 um wide the partition's end corridors are 52 um, and the 476 nets between the bands
        need nearly every upright track there. Detailed routing stood at 1,984 markers after four rounds.
      - medium
      - Widen the partition to 1,411.2 um (end corridors of 107 um) and lower it to 823.2 um, which keeps
        the area and the 52% utilization. This departs from the width kept in DR9.
-     - routing runs, utilization check
+     - Fixed. Run jrx_link-route-2b routed the new outline to 0 markers, runs jrx_link-route-3 and
+       jrx_link-route-4 pass DRC and LVS, and check-utilization passes.
+     - runs jrx_link-route-2b to jrx_link-route-4, check-utilization
    * - S1
-     - Setup on extracted parasitics at the slow corner fails on both register read paths. In the partition
-       (run jrx_link-route-4) the path from ``u_regs/read_index`` through the read multiplexer to
-       ``u_ring/ring_out_data`` spans both lane bands and detours through the SRAM stack's corridors
-       (-0.659 ns, 35 endpoints). In the top (run jrx-route-6) the read address in ``u_top_regs`` fans out
-       through buffer trees to gap, gap_ref and status sources across the regions and on to ``resp_data``
-       (-1.486 ns, 146 endpoints).
+     - Setup on extracted parasitics at the slow corner fails on both register read paths. In the
+       partition (run jrx_link-route-4) the path from ``u_regs/read_index`` through the read multiplexer
+       to ``u_ring/ring_out_data`` spans both lane bands and detours through the SRAM stack's corridors
+       (-0.659 ns, 35 endpoints). In the top (run jrx-route-6) the read address in ``u_top_regs`` fans
+       out through buffer trees to gap, gap_ref and status sources across the regions and on to
+       ``resp_data`` (-1.486 ns, 146 endpoints).
      - high
      - Register one partial read word per register group and lane band, and per source group in the top,
        and OR the partial words into the response register in the next cycle. Responses from a link take
        22 cycles and from the corner registers 10, one more than before. Writes, W1C clears and counter
        snapshots keep their cycle.
+     - RTL changed, setup not confirmed. Every bench run checks the new latencies of the interface and
+       passes on the RTL. No routed run or gate-level run of the changed RTL is in the repository yet.
+       The last figures (-0.659 ns in jrx_link-route-4, -1.486 ns in jrx-route-6) come from before the
+       change.
      - every bench run at both levels, setup in the next routed runs
+   * - I1
+     - With P = 16, RBD = 10 and every lane released at a gap of 8, a SYSREF edge comes 8 cycles out of
+       phase and sets the phase error. The host writes the re-arm bit with the enable bit at 1 (top
+       CONTROL 0x0FF5), which the register map allowed. The next SYSREF edge loads the LMFC 8 cycles
+       late, the strobe moves with it and every released read address returns to 0 at the moved strobe,
+       so every gap becomes 16 = P and each lane reads and writes one SRAM address at one edge.
+       smp_valid stays high, no status bit is set (STATUS bit 0 stays set through a re-arm), and every
+       later rejoin is refused against the old reference gaps.
+     - medium
+     - No RTL change, since the RTL is frozen. The interface requires the re-arm to be written with the
+       enable bit at 0, as the bench does when it reframes, and states the outcome otherwise. A fix in
+       the RTL would restart all links on an LMFC load while enabled and show the armed state in STATUS.
+     - Open in the RTL. The rule and the outcome stand in the interface (Collisions and ordering,
+       SYSREF).
+     - none. No run loads the LMFC while the enable bit is 1, and framing re-arms with it at 0.
