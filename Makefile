@@ -12,6 +12,7 @@ help:
 	@echo "make bench       testbench at both levels"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make top-tree     top clock tree from the placed database, tap arrivals and skew at both corners"
 	@echo "make handoff     hand-off views of both levels, with their manifest, in build/handoff"
 
 -include mk/*.mk

@@ -21,8 +21,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# The partition's Liberty comes from the tree stage: its final views as written, or its
-# placement-stage views with the stated insertion of its tree added to every arc.
+# The partition's views as the tree stage copied them from its final hand-off views.
 [[macro]]
 name = "jrx_link"
 lef = "build/jrx/link_views/jrx_link.lef"

@@ -1,87 +1,32 @@
 # Top-level clock tree: trunks from the inner corner to the partition and cluster taps, then leaf trees
 
-# Partition insertion at each corner. A view written from a built tree carries it as its clock tree
-# path, and is used as it is. A placement-stage view has an ideal clock inside, so we add the stated
-# insertion to its clock-to-output and constraint arcs. The top then sees the partition's registers
-# where the finished block will have them, and balances its own registers to them.
+# Partition insertion at each corner, from its final views. Each view is written in a session of
+# its own from the partition's built tree, and gives the earliest and latest arrival at its
+# registers as min and max clock tree paths of link_clk. A view without them has no built tree.
 set source_views $::env(LINK_VIEWS)
 set tree_views $::env(TREE_VIEWS)
 file mkdir $tree_views
-set stated [expr {[info exists ::env(LINK_INSERTION)] ? $::env(LINK_INSERTION) : ""}]
-
-proc view_insertion {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s+cell_rise\(scalar\) \x7b\s+values\("([0-9.]+)"\)}]
-    if {[regexp $pattern $text -> value]} {
-      dict set found $side $value
-    }
-  }
-  return $found
-}
-
-proc shifted_values {line offset absolute} {
-  if {![regexp {^(\s*values\()(.*)(\);.*)$} $line -> head numbers tail]} { return $line }
-  set numbers [regsub -all {[-0-9.]+} $numbers "\[format %.5f \[expr {$absolute ? $offset : \\0 + $offset}\]\]"]
-  return "$head[subst -nobackslashes -novariables $numbers]$tail"
-}
-
-proc derive_view {source target insertion clock_pin_pf} {
-  set in [open $source]
-  set out [open $target w]
-  set type ""
-  set group ""
-  set clock_pin 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*pin\("(\w+)"\)} $line -> pin]} { set clock_pin [expr {$pin eq "link_clk"}] }
-    if {$clock_pin && [regexp {^(\s*capacitance : )} $line -> head]} {
-      set line "$head$clock_pin_pf;"
-      set clock_pin 0
-    }
-    regexp {timing_type : (\w+);} $line -> type
-    if {[regexp {^\s*(\w+)\s*\(} $line -> name] && $name ni {values index_1 index_2}} { set group $name }
-    if {[regexp {^\s*values\(} $line]} {
-      switch -- $type/$group {
-        rising_edge/cell_rise - rising_edge/cell_fall - hold_rising/rise_constraint - hold_rising/fall_constraint {
-          set line [shifted_values $line $insertion 0]
-        }
-        setup_rising/rise_constraint - setup_rising/fall_constraint {
-          set line [shifted_values $line [expr {-$insertion}] 0]
-        }
-        min_clock_tree_path/cell_rise - min_clock_tree_path/cell_fall - max_clock_tree_path/cell_rise - max_clock_tree_path/cell_fall {
-          set line [shifted_values $line $insertion 1]
-        }
-      }
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
-
-# The placement-stage clock pin carries the partition's whole unbuffered clock net (about 1 pF),
-# which its tree will replace by one root buffer. The derived view takes 0.02 pF for it.
-set link_clock_pin_pf 0.02
-set link_insertion {}
+set link_window {}
 foreach corner {slow typ fast} {
   set view $source_views/jrx_link_$corner.lib
-  set found [view_insertion $view]
-  if {[dict exists $found min] && [dict get $found min] > 0} {
-    dict set link_insertion $corner [expr {([dict get $found min] + [dict get $found max]) / 2}]
-    file copy -force $view $tree_views/jrx_link_$corner.lib
-    puts "partition insertion at $corner from its view: [dict get $found min] to [dict get $found max] ns"
-  } else {
-    if {![dict exists $stated $corner]} { error "the view at $corner has no built tree, and LINK_INSERTION gives no figure for it" }
-    dict set link_insertion $corner [dict get $stated $corner]
-    derive_view $view $tree_views/jrx_link_$corner.lib [dict get $stated $corner] $link_clock_pin_pf
-    puts "partition insertion at $corner: stated [dict get $stated $corner] ns, added to its placement-stage view"
+  set file [open $view]
+  set text [read $file]
+  close $file
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s+cell_rise\(scalar\) \x7b\s+values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value] || $value <= 0} {
+      error "$view: no ${side}_clock_tree_path on link_clk, so the view was not written from a built tree"
+    }
+    dict set link_window $corner $side $value
   }
+  file copy -force $view $tree_views/jrx_link_$corner.lib
+  puts "partition registers at $corner: [dict get $link_window $corner min] to [dict get $link_window $corner max] ns after its clock pin"
 }
 file copy -force $source_views/jrx_link.lef $tree_views/jrx_link.lef
 set ::env(LINK_VIEWS) $tree_views
+proc link_middle {corner} {
+  return [expr {([dict get $::link_window $corner min] + [dict get $::link_window $corner max]) / 2}]
+}
 
 source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
@@ -114,8 +59,10 @@ file mkdir $reports
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
-# clock wires estimated on the trunks' layers, Metal5 across and TopMetal1 up and down
-set_wire_rc -clock -layers {Metal5 TopMetal1}
+# Clock wires are estimated on the trunks' layers (Metal5 across, TopMetal1 up and down), from the
+# layer RC that open.tcl fitted to sign-off's extraction. The leaf nets are short, so the trunks'
+# figure costs them little.
+foreach corner {slow fast} { set_wire_rc -corner $corner -clock -layers {Metal5 TopMetal1} }
 set_propagated_clock [all_clocks]
 
 # clock source, its net and every sink
@@ -165,19 +112,12 @@ puts [format "root (%.1f, %.1f), notch (%.1f, %.1f), south trunk at y %.1f, west
 # (SYNC~ registers) and the corner region around the root.
 set north_start [expr {[tcl::mathfunc::max {*}[lmap inst $turned { [$inst getBBox] yMax }]] - 300 * $dbu}]
 proc partition_name {inst} { return [lindex [split [$inst getName] .] end] }
-# Placement can also leave a strip register in the bands of rows in front of the PHY edges,
-# under a channel, 900 um from the corner. Those form a cluster of their own, so that no leaf wire
-# runs that far.
-set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
-set band_right [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]]
 set clusters {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set cluster corner
   if {$x > $east_edge} {
     set cluster east
-  } elseif {$y < $band_top || $x < $band_right} {
-    set cluster band
   } elseif {$y < $leg_y && $x > $leg_x} {
     foreach inst $upright {
       set box [$inst getBBox]
@@ -248,10 +188,25 @@ set tap_cell [[ord::get_db] findMaster sg13g2_buf_8]
 set pad_cell [[ord::get_db] findMaster sg13g2_buf_2]
 set spacing [dbu 400.0]
 set pad_step [dbu 30.0]
+# A buffer that lands in the strip register rows joins their region's group, or legalization
+# would push it out of the rows, away from the partition clock pin that it drives.
+set strip_group [$block findGroup strip_registers]
+set strip_boxes {}
+if {$strip_group ne "NULL"} {
+  set strip_boxes [lmap box [[$strip_group getRegion] getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+}
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  foreach strip $::strip_boxes {
+    lassign $strip left bottom right top
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      $::strip_group addInst $inst
+      break
+    }
+  }
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
@@ -263,9 +218,8 @@ proc add_buffer {name master x y input} {
 set root_feed [add_buffer clk_root $trunk_cell $root_x [lindex [row_point $root_x $root_y] 1] $clock_net]
 
 # Trunks: a buffer at every feed point along each strip, and more wherever two are over the
-# spacing apart. Each returns the net at every feed point. The routing stage holds the clock nets
-# that drive buffers (trunks, branches, pads) to Metal5 and TopMetal1 by the global router's clock
-# layer range, and the detailed router follows those routes.
+# spacing apart. Each returns the net at every feed point. The nets of these buffers are routed on
+# Metal5 and TopMetal1 in a stage of their own (trunk_route.tcl), ahead of the signals.
 proc build_trunk {name axis start points} {
   global spacing trunk_cell root_feed
   set stops [lsort -integer -unique $points]
@@ -419,11 +373,12 @@ proc cluster_insertion {name corner} {
 }
 
 # Balance at the slow corner: every partition tap at one arrival, and every cluster tap later by the
-# partition's insertion less the cluster's own. Taps only gain delay, so the common arrival is the
+# middle of the partition's register window less the cluster's own insertion, so that the top's
+# registers sit in the middle of the partitions'. Taps only gain delay, so the common arrival is the
 # latest that any tap needs without pads.
 proc balance {insertions} {
-  global taps link_insertion
-  set insertion [dict get $link_insertion slow]
+  global taps
+  set insertion [link_middle slow]
   set steps {}
   set last {}
   for {set round 1} {$round <= 8} {incr round} {
@@ -565,34 +520,94 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# Trim. A pad is about 0.1 ns, so partition taps can end that far apart. The wire between a
-# tap's pads takes up the rest: we stretch it once to measure its effect, then set it.
+# Trim at both corners. A pad is mostly cell delay and the wire between pads mostly wire delay, and
+# the two scale apart from slow to fast, so each padded partition tap gets a pad count and a pad
+# wire that put it on the unpadded taps' arrival at both corners. The effect of one more pad and of
+# a longer pad wire is measured on each tap first.
+proc partition_times {} {
+  set times {}
+  dict for {name tap} $::taps {
+    if {[dict get $tap kind] ne "partition"} continue
+    dict set times $name [list [tap_arrival $name slow] [tap_arrival $name fast]]
+  }
+  return $times
+}
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 proc trim {} {
   global taps pad_step
   set names {}
   set fixed {}
   dict for {name tap} $taps {
     if {[dict get $tap kind] ne "partition"} continue
-    if {[dict get $tap pads]} { lappend names $name } else { lappend fixed [tap_arrival $name slow] }
+    if {[dict get $tap pads]} { lappend names $name } else { lappend fixed $name }
   }
-  set target [expr {[llength $fixed] ? [tcl::mathfunc::max {*}$fixed] : $::common_arrival}]
-  set before {}
+  if {![llength $names]} { return 0.0 }
+  set before [partition_times]
+  set targets {}
+  foreach corner {0 1} {
+    set values [lmap name $fixed { lindex [dict get $before $name] $corner }]
+    if {![llength $values]} { set values [lmap name $names { lindex [dict get $before $name] $corner }] }
+    lappend targets [tcl::mathfunc::max {*}$values]
+  }
+
+  foreach name $names { set_pads $name [expr {[dict get $taps $name pads] + 1}] }
+  settle
+  set more_pads [partition_times]
+  set steps {}
   foreach name $names {
-    dict set before $name [tap_arrival $name slow]
-    dict set taps $name step [expr {2 * $pad_step}]
+    set_pads $name [expr {[dict get $taps $name pads] - 1}]
+    dict set steps $name [expr {[dict exists $taps $name step] ? [dict get $taps $name step] : $pad_step}]
+    dict set taps $name step [expr {[dict get $steps $name] + $pad_step}]
     set_pads $name [dict get $taps $name pads]
   }
-  detailed_placement
-  estimate_parasitics -placement
+  settle
+  set longer [partition_times]
+
   foreach name $names {
-    set effect [expr {([tap_arrival $name slow] - [dict get $before $name]) / $pad_step}]
-    set step [expr {$pad_step + ($target - [dict get $before $name]) / max($effect, 1e-6)}]
-    dict set taps $name step [expr {round(min(max($step, 0.2 * $pad_step), 4 * $pad_step))}]
-    set_pads $name [dict get $taps $name pads]
-    puts [format "trim %s: %.3f ns against %.3f, pad wire %.1f um" $name [dict get $before $name] $target \
-      [expr {[dict get $taps $name step] / double($::dbu)}]]
+    set pads [dict get $taps $name pads]
+    set slopes {}
+    foreach corner {0 1} {
+      set base [lindex [dict get $before $name] $corner]
+      lappend slopes [expr {[lindex [dict get $more_pads $name] $corner] - $base}] \
+        [expr {max(1e-6, ([lindex [dict get $longer $name] $corner] - $base) / $pad_step)}]
+    }
+    lassign $slopes pad_slow wire_slow pad_fast wire_fast
+    set best {}
+    for {set count [expr {max(1, $pads - 1)}]} {$count <= $pads + 1} {incr count} {
+      set error_slow [expr {[lindex $targets 0] - [lindex [dict get $before $name] 0] - ($count - $pads) * $pad_slow}]
+      set error_fast [expr {[lindex $targets 1] - [lindex [dict get $before $name] 1] - ($count - $pads) * $pad_fast}]
+      # Pad wire change that leaves the larger of the two errors least. Each pad stays within half a
+      # step of its first place, since a long chain runs past the trunk on a partition's short branch.
+      set low [expr {0.5 * $pad_step - [dict get $steps $name]}]
+      set high [expr {1.5 * $pad_step - [dict get $steps $name]}]
+      set candidates [list $low $high [expr {$error_slow / $wire_slow}] [expr {$error_fast / $wire_fast}]]
+      if {abs($wire_slow - $wire_fast) > 1e-9} {
+        lappend candidates [expr {($error_slow - $error_fast) / ($wire_slow - $wire_fast)}] \
+          [expr {($error_slow + $error_fast) / ($wire_slow + $wire_fast)}]
+      }
+      foreach change $candidates {
+        set change [expr {min(max($change, $low), $high)}]
+        set worst [expr {max(abs($error_slow - $wire_slow * $change), abs($error_fast - $wire_fast * $change))}]
+        if {![llength $best] || $worst < [lindex $best 0]} { set best [list $worst $count $change] }
+      }
+    }
+    lassign $best worst count change
+    dict set taps $name step [expr {round([dict get $steps $name] + $change)}]
+    set_pads $name $count
+    puts [format "trim %s: %.3f/%.3f ns against %.3f/%.3f, %d pads, pad wire %.1f um, expected error %.0f ps" $name \
+      {*}[dict get $before $name] {*}$targets $count [expr {[dict get $taps $name step] / double($::dbu)}] [expr {1000 * $worst}]]
   }
-  detailed_placement
+  settle
+  set times [partition_times]
+  set worst 0.0
+  foreach corner {0 1} {
+    set values [lmap {name pair} $times { lindex $pair $corner }]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $worst
 }
 
 # balance with each cluster's measured insertion
@@ -603,72 +618,112 @@ dict for {name tap} $taps {
   dict set measured $name [expr {[dict get $tap kind] eq "partition" ? 0.0 : [cluster_insertion $name slow]}]
 }
 balance $measured
-trim
+# The taps interact through the trunk's load, so the best of three rounds is kept.
+proc pad_state {} {
+  set state {}
+  dict for {name tap} $::taps {
+    if {[dict get $tap kind] ne "partition"} continue
+    dict set state $name [list [dict get $tap pads] [expr {[dict exists $tap step] ? [dict get $tap step] : $::pad_step}]]
+  }
+  return $state
+}
+set best [list [trim] [pad_state]]
+puts [format "trim round 1: partition taps within %.0f ps at both corners" [expr {1000 * [lindex $best 0]}]]
+for {set round 2} {$round <= 3 && [lindex $best 0] >= 0.03} {incr round} {
+  set spread [trim]
+  puts [format "trim round %d: partition taps within %.0f ps at both corners" $round [expr {1000 * $spread}]]
+  if {$spread < [lindex $best 0]} { set best [list $spread [pad_state]] }
+}
+if {[pad_state] ne [lindex $best 1]} {
+  dict for {name state} [lindex $best 1] {
+    lassign $state pads step
+    dict set taps $name step $step
+    set_pads $name $pads
+  }
+  settle
+  puts "trim: back to the best round"
+}
+
+# The tree's own buffers stay where they are from here on, since the trunk routes end on their pins.
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_root|trunk_|branch_|tap_|pad_)} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+detailed_placement
 global_connect
 check_placement
 
-# report: every tap and every register at both corners
+# Report: the arrival at every tap and partition clock pin, and at every register, at both
+# corners. A partition's registers lie from its pin's arrival plus the view's min clock tree path
+# to its arrival plus the max one.
 estimate_parasitics -placement
+set insertion_limit 5.1
+set tap_skew_limit 0.150
+set flop_skew_limit 0.6
 set report [open $reports/clock_tree.rpt w]
-puts $report [format "%-22s %-9s %6s %9s %9s %9s %9s" tap kind pads slow_ns fast_ns leaf_slow leaf_fast]
+puts $report [format "%-16s %-9s %5s %9s %9s %9s %9s  %-11s %-11s" tap kind pads buffer_slow buffer_fast \
+  pin_slow pin_fast registers_slow registers_fast]
 set partition_taps {slow {} fast {}}
 set flops {slow {} fast {}}
+set cluster_lines {}
+set register_lines {}
 dict for {name tap} $taps {
-  set row [list $name [dict get $tap kind] [dict get $tap pads]]
-  set leaf {}
-  foreach corner {slow fast} {
-    set time [tap_arrival $name $corner]
-    lappend row $time
-    if {[dict get $tap kind] eq "partition"} {
-      dict lappend partition_taps $corner $time
-      lappend leaf [dict get $link_insertion $corner]
-      # the partition's registers, as its view or the stated figure gives them
-      dict lappend flops $corner [expr {$time + [dict get $link_insertion $corner]}]
-    } else {
-      lappend leaf [cluster_insertion $name $corner]
-    }
-  }
-  puts $report [format "%-22s %-9s %6d %9.3f %9.3f %9.3f %9.3f" {*}$row {*}$leaf]
-}
-set lines {}
-set spreads {}
-dict for {name tap} $taps {
-  if {[dict get $tap kind] ne "cluster"} continue
-  set times {slow {} fast {}}
-  foreach iterm [cluster_registers $name] {
-    set arrivals [arrival $iterm]
+  set output [arrival [[dict get $tap buffer] findITerm X]]
+  set row [list $name [dict get $tap kind] [dict get $tap pads] [dict get $output slow] [dict get $output fast]]
+  set spans {}
+  if {[dict get $tap kind] eq "partition"} {
     foreach corner {slow fast} {
-      dict lappend flops $corner [dict get $arrivals $corner]
-      dict lappend times $corner [dict get $arrivals $corner]
+      set time [tap_arrival $name $corner]
+      lappend row [format %9.3f $time]
+      dict lappend partition_taps $corner $time
+      set first [expr {$time + [dict get $link_window $corner min]}]
+      set last [expr {$time + [dict get $link_window $corner max]}]
+      dict lappend flops $corner $first $last
+      lappend spans $first $last
     }
-    lappend lines [format "%-16s %-70s %9.3f %9.3f" $name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-      [dict get $arrivals slow] [dict get $arrivals fast]]
+  } else {
+    set times {slow {} fast {}}
+    foreach iterm [cluster_registers $name] {
+      set arrivals [arrival $iterm]
+      foreach corner {slow fast} {
+        dict lappend flops $corner [dict get $arrivals $corner]
+        dict lappend times $corner [dict get $arrivals $corner]
+      }
+      lappend register_lines [format "%-16s %-70s %9.3f %9.3f" $name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [dict get $arrivals slow] [dict get $arrivals fast]]
+    }
+    foreach corner {slow fast} {
+      lappend row "        -"
+      lappend spans [tcl::mathfunc::min {*}[dict get $times $corner]] [tcl::mathfunc::max {*}[dict get $times $corner]]
+    }
   }
-  set row [list $name [llength [dict get $times slow]]]
-  foreach corner {slow fast} {
-    set values [dict get $times $corner]
-    lappend row [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
-  }
-  lappend spreads [format "%-22s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" {*}$row]
+  puts $report [format "%-16s %-9s %5d %9.3f %9.3f %9s %9s  %5.3f-%5.3f %5.3f-%5.3f" {*}$row {*}$spans]
 }
-puts $report ""
-puts $report [format "%-22s %9s %9s %9s %9s %9s %9s %9s" cluster registers slow_min slow_mean slow_max fast_min fast_mean fast_max]
-puts $report [join $spreads \n]
 puts $report ""
 puts $report [format "%-16s %-70s %9s %9s" cluster register slow_ns fast_ns]
-puts $report [join $lines \n]
+puts $report [join $register_lines \n]
 close $report
 
+# The partition taps are the arrivals at the partitions' clock pins, driven each by its own tap buffer.
 set summary [open $reports/clock_tree_summary.txt w]
 foreach corner {slow fast} {
   set times [dict get $flops $corner]
   set tap_times [dict get $partition_taps $corner]
-  set line [format "%s: insertion max %.3f ns (limit 5.1), partition tap skew %.0f ps (limit 150), all-register skew %.0f ps (limit 600), partition insertion %.3f ns" \
-    $corner [tcl::mathfunc::max {*}$times] \
-    [expr {1000 * ([tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times])}] \
-    [expr {1000 * ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}] [dict get $link_insertion $corner]]
-  puts $line
-  puts $summary $line
+  set latest [tcl::mathfunc::max {*}$times]
+  set tap_skew [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]
+  set flop_skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  set lines [list \
+    [format "%s: partition clock pins %s ns" $corner [join [lmap time $tap_times { format %.3f $time }] " "]] \
+    [format "%-4s %s: tap skew %.0f ps, limit %.0f" [expr {$tap_skew <= $tap_skew_limit ? "ok" : "FAIL"}] $corner \
+      [expr {1000 * $tap_skew}] [expr {1000 * $tap_skew_limit}]] \
+    [format "%-4s %s: all-register skew %.0f ps over %d top registers and 4 partitions, limit %.0f" \
+      [expr {$flop_skew <= $flop_skew_limit ? "ok" : "FAIL"}] $corner [expr {1000 * $flop_skew}] \
+      [expr {[llength $times] - 8}] [expr {1000 * $flop_skew_limit}]] \
+    [format "%-4s %s: insertion %.3f ns, limit %.1f" [expr {$latest <= $insertion_limit ? "ok" : "FAIL"}] $corner \
+      $latest $insertion_limit]]
+  foreach line $lines {
+    puts $line
+    puts $summary $line
+  }
 }
 set buffers 0
 foreach inst [$block getInsts] {
