@@ -9,9 +9,8 @@ LINK_RTL ?= $(addprefix $(LINK_ROOT)/,$(shell python3 -c \
 LINK_SDC := $(addprefix $(LINK_ROOT)/constraints/, jrx_link_func.sdc jrx_link_shift.sdc jrx_link_flow.sdc)
 LINK_COMMON := $(LINK_FLOW)/settings.tcl $(LINK_FLOW)/common.tcl $(LINK_ROOT)/flow/common/parasitics.tcl
 
-# Eight threads at every stage, so that runs repeat exactly. (The routing stages' own setting of
-# eight used to reach every stage before them through make's inheritance, so this is what ran.)
-LINK_CORES := 8
+# Four threads at every stage, so that runs repeat exactly.
+LINK_CORES := 4
 LINK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LINK_FLOW)/config.mk \
   WORK_HOME=$(LINK_BUILD)/orfs NUM_CORES=$(LINK_CORES) VERILOG_FILES="$(LINK_RTL)"
 LINK_ORFS_RESULTS = $(LINK_BUILD)/orfs/results/ihp-sg13g2/jrx_link/base

@@ -32,6 +32,9 @@ $(LINK_BUILD)/6_cts.odb: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/cts.tcl $(LINK
 $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ROUTE_STEP=global; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_1_grt.log $(LINK_FLOW)/route.tcl
 
+# Detailed routing and the ECO's routing get eight threads. The setting is private, since make
+# would pass it on to every stage before them.
+$(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb: private LINK_CORES := 8
 $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 

@@ -22,7 +22,7 @@ if {$step eq "global"} {
   # Signals and the clock stay on Metal2 to Metal4. Every net between the bands (476 of them)
   # crosses the SRAM stack in one of three corridors, where Metal2 and Metal4 give about 680
   # upright tracks in all, so those layers keep the platform's 0.05 there. In the bands above
-  # and below the stack Metal2 is derated by 0.65, since the detailed router was stuck at 8,000
+  # and below the stack Metal2 is derated by 0.6, since the detailed router was stuck at 8,000
   # shorts on Metal2 when the global router left Metal2 at four times the demand of Metal4.
   set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
     -clock $link_min_routing_layer-$link_max_routing_layer
@@ -39,10 +39,13 @@ if {$step eq "global"} {
   set left [link_um [$core xMin]]
   set right [link_um [$core xMax]]
   foreach {bottom top} [list [link_um [$core yMin]] $stack_bottom $stack_top [link_um [$core yMax]]] {
-    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.65
+    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.6
   }
   pin_access
-  global_route -congestion_report_file $link_build/reports/7_1_congestion.rpt -verbose
+  # The routes come out with a handful of overflowing edges in over half a million (3 in run
+  # jrx_link-route-5), in the end corridors. The detailed router clears those, so the global
+  # router is let go on, and the report lists them.
+  global_route -congestion_report_file $link_build/reports/7_1_congestion.rpt -verbose -allow_congestion
   estimate_parasitics -global_routing
   link_report 7_1_grt_before_repair
 
@@ -52,13 +55,13 @@ if {$step eq "global"} {
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.08
   detailed_placement
-  global_route -end_incremental -congestion_report_file $link_build/reports/7_1_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_repair.rpt
 
   # Diodes go in now, so that the detailed router sees them.
   global_route -start_incremental
   repair_antennas $diode -iterations 5 -ratio_margin 20
   detailed_placement
-  global_route -end_incremental -congestion_report_file $link_build/reports/7_1_congestion_antenna.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_antenna.rpt
   check_placement -verbose
   estimate_parasitics -global_routing
 
