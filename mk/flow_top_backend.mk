@@ -1,17 +1,12 @@
 # Top-level back end: clock tree, repair, routing, finish, GDS and sign-off.
 # Each stage starts from the database of the one before it, from build/jrx/5_place.odb on.
 
-# The partition's final views replace its placement-stage views once they are written.
+# The tree and every later stage time the partition on its final views, written from its built tree.
 TOP_FINAL_VIEWS := $(PROJECT)/build/jrx_link/views/final
-TOP_SOURCE_VIEWS ?= $(if $(wildcard $(TOP_FINAL_VIEWS)/jrx_link.lef),$(TOP_FINAL_VIEWS),$(TOP_LINK_VIEWS))
 TOP_TREE_VIEWS := $(TOP_BUILD)/link_views
 TOP_LINK_GDS ?= $(TOP_FINAL_VIEWS)/jrx_link.gds
 # The SRAMs' LEF names edge and tap cells that the kit ships no layout for, as at the partition.
 TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-
-# Partition insertion while its views come from placement, at each corner, in ns: the mean register
-# arrival of the partition's own tree at its tree stage (new outline, placement parasitics).
-TOP_LINK_INSERTION ?= slow 2.1 typ 1.4 fast 1.0
 
 TOP_BACKEND = LINK_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
   STAGE_REPORTS=$(TOP_REPORTS) openroad -no_init -threads $(THREADS) -exit
@@ -19,7 +14,10 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
-.PHONY: top-cts top-route top-eco top-eco2 top-final top-gds top-signoff top-tree-picture top-final-picture
+.PHONY: top-tree top-trunk top-cts top-route top-eco top-eco2 top-final top-gds top-signoff top-tree-picture top-final-picture
+top-tree: $(TOP_BUILD)/6_1_tree.odb
+	@cat $(TOP_REPORTS)/clock_tree_summary.txt
+top-trunk: $(TOP_BUILD)/6_3_trunk.odb
 top-cts: $(TOP_BUILD)/6_2_cts.odb
 top-route: $(TOP_BUILD)/7_2_route.odb
 top-eco: $(TOP_BUILD)/7_3_eco.odb
@@ -29,30 +27,37 @@ top-gds: $(TOP_BUILD)/8_final.gds
 top-tree-picture: $(TOP_BUILD)/6_1_tree.png
 top-final-picture: $(TOP_BUILD)/8_final.png
 
-# Contents of the views that the tree times against, with the stated insertion. The file changes only
-# when they do, so new views rerun the top from its tree stage: make top-gds TOP_SOURCE_VIEWS=FOLDER.
+# Contents of the partition's final views. The file changes only when they do, so that new views
+# rerun the top from its tree stage. A missing view stops the rule.
 TOP_TREE_STAMP := $(TOP_BUILD)/link_views.md5
+TOP_FINAL_FILES := $(TOP_FINAL_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/jrx_link_$(corner).lib)
 $(TOP_TREE_STAMP): top-force
 	@mkdir -p $(TOP_BUILD)
-	@cat $(TOP_SOURCE_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_SOURCE_VIEWS)/jrx_link_$(corner).lib) > /dev/null
-	@{ cat $(TOP_SOURCE_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP_SOURCE_VIEWS)/jrx_link_$(corner).lib); \
-	  echo "$(TOP_LINK_INSERTION)"; } | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition views for the tree changed: $(TOP_SOURCE_VIEWS)"; fi
+	@cat $(TOP_FINAL_FILES) > /dev/null
+	@cat $(TOP_FINAL_FILES) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition views for the tree changed: $(TOP_FINAL_VIEWS)"; fi
 
-# Clock tree from the floorplan, and the partition views that it times against. The views are not
-# prerequisites, since their own rule would rebuild the partition's placement.
-$(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/5_place.odb flow/jrx/clock_tree.tcl $(TOP_SCRIPTS) constraints/jrx_flow.sdc $(TOP_TREE_STAMP)
+# Clock tree from the placed floorplan, timed against the partition's final views, which the script
+# copies to $(TOP_TREE_VIEWS) for the later stages. The views are not prerequisites, since their
+# own rule would rebuild the partition.
+$(TOP_BUILD)/6_1_tree.odb: $(TOP_BUILD)/5_place.odb flow/jrx/clock_tree.tcl $(TOP_SCRIPTS) constraints/jrx_flow.sdc $(TOP_TREE_STAMP) \
+  $(wildcard flow/common/parasitics.tcl)
 	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_REPORTS=$(TOP_REPORTS) LINK_VIEWS=$(TOP_SOURCE_VIEWS) \
-	  TREE_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) LINK_INSERTION="$(TOP_LINK_INSERTION)" TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_REPORTS=$(TOP_REPORTS) LINK_VIEWS=$(TOP_FINAL_VIEWS) \
+	  TREE_VIEWS=$(PROJECT)/$(TOP_TREE_VIEWS) TOP_SDC=$(PROJECT)/constraints/jrx_flow.sdc \
 	  openroad -no_init -threads $(THREADS) -exit flow/jrx/clock_tree.tcl 2>&1 | tee $(TOP_LOGS)/6_1_tree.log
 
 # setup and hold repair on the built tree
 $(TOP_BUILD)/6_2_cts.odb: $(TOP_BUILD)/6_1_tree.odb flow/jrx/cts.tcl constraints/jrx_flow.sdc
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/cts.tcl 2>&1 | tee $(TOP_LOGS)/6_2_cts.log
 
-# partition-edge diodes and global route, then fill and detailed route
-$(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/6_2_cts.odb flow/jrx/route.tcl
+# clock trunks on Metal5 and TopMetal1, routed before the signals and held as special wires
+$(TOP_BUILD)/6_3_trunk.odb: $(TOP_BUILD)/6_2_cts.odb flow/jrx/trunk_route.tcl
+	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/trunk_route.tcl 2>&1 | tee $(TOP_LOGS)/6_3_trunk.log
+
+# partition-edge diodes, global route, repair and diodes on the guides, then fill, detailed route
+# and diodes for what the detailed routes break; the step fails on any marker, open or antenna net
+$(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/6_3_trunk.odb flow/jrx/route.tcl $(wildcard flow/common/parasitics.tcl)
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ ROUTE_STEP=global $(TOP_BACKEND) flow/jrx/route.tcl 2>&1 | tee $(TOP_LOGS)/7_1_groute.log
 
 # Detailed routing is most of the top's run time, so it and the ECO's routing get eight threads.
@@ -60,8 +65,9 @@ $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: pr
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_groute.odb flow/jrx/route.tcl
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ ROUTE_STEP=detail $(TOP_BACKEND) flow/jrx/route.tcl 2>&1 | tee $(TOP_LOGS)/7_2_route.log
 
-# ECO on sign-off's extraction of the routed database (parasitics alone): setup and hold, antennas
-# and signal nets on TopMetal1. The flow keeps one round. A second round (make top-eco2) repairs
+# ECO on sign-off's extraction of the routed database (parasitics alone): sizing first and a few
+# buffers, then only the changed nets routed again, with diodes where they need them. It fails on
+# any marker, open or antenna net left. The flow keeps one round. A second round (make top-eco2) repairs
 # what the first round's new wires show, but the repair estimates its new nets from placement, and
 # at the partition a second round came out worse than the first.
 TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
@@ -74,15 +80,14 @@ $(TOP_BUILD)/7_3_eco.odb: ECO_INPUT := 7_2_route
 $(TOP_BUILD)/7_4_eco.odb: ECO_INPUT := 7_3_eco
 $(TOP_BUILD)/7_3_eco.odb: $(TOP_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef
 $(TOP_BUILD)/7_4_eco.odb: $(TOP_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef
-$(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl constraints/jrx_flow.sdc
+$(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl constraints/jrx_flow.sdc $(wildcard flow/common/parasitics.tcl)
 	set -o pipefail; STAGE_INPUT=$(TOP_BUILD)/$(ECO_INPUT).odb STAGE_OUTPUT=$@ \
 	  ECO_PARASITICS=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/parasitics \
 	  $(TOP_BACKEND) flow/jrx/eco.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F)).log
 
-# Supplies, final database and DEF, extracted timing. The routed database is finished without the
-# ECO, whose detailed route stalled (22 minutes on one pass in jrx-route-6); TOP_FINAL_INPUT=7_3_eco
-# takes the ECO's database.
-TOP_FINAL_INPUT ?= 7_2_route
+# Supplies, final database and DEF, extracted timing, from the ECO's database. TOP_FINAL_INPUT=7_2_route
+# finishes the routed database without the ECO.
+TOP_FINAL_INPUT ?= 7_3_eco
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/jrx/finish.tcl constraints/jrx_flow.sdc
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/finish.tcl 2>&1 | tee $(TOP_LOGS)/8_final.log
 

@@ -6,7 +6,6 @@ source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
-set_wire_rc -clock -layers {Metal5 TopMetal1}
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
@@ -24,8 +23,10 @@ report_worst_slack -min -digits 3
 
 # Electrical repair of what the tree moved, then setup, then hold. Repair leaves a net under case
 # analysis alone, so test_mode, which runs to every region and partition, is freed while it runs.
+# Nets that cross the L route about half as long again as their placement suggests, so every net
+# over 800 um gets repeaters here already.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20

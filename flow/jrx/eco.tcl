@@ -1,4 +1,4 @@
-# Top-level ECO round on a routed database: timing on sign-off's extraction, antennas, signal layers
+# Top-level ECO on a routed database: sizing and a few buffers on sign-off's extraction, then the changed nets routed again
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
@@ -10,12 +10,11 @@ set diode sg13g2_antennanp
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
 
-# Sign-off's own extraction of the routed database, one file for each corner.
+# Sign-off's own extraction of the routed database, one file for each corner. New and changed
+# nets are estimated from their placement: without a source every buffering move failed (RSZ-0075).
 set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
-# New and changed nets are estimated from their placement. Without a source every buffering move
-# failed (RSZ-0075).
 est::set_parasitics_src placement
 
 # partition margins of the tree stage
@@ -35,7 +34,7 @@ proc write_figures {path} {
   close $figures
 }
 write_figures $reports/eco_before_figures.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/eco_before_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -64,30 +63,40 @@ proc nets_on_layer {layer_name} {
   return $found
 }
 
-# Nets that break the antenna rule, by the report of check_antennas
-proc antenna_nets {report} {
-  set found {}
-  if {![check_antennas -report_file $report]} { return $found }
+# Markers in a report of the detailed router
+proc route_markers {report} {
   set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
-      if {$net ne "NULL"} { lappend found $net }
-    }
-  }
+  set count [regexp -all -line {^violation type:} [read $file]]
   close $file
-  return $found
+  return $count
 }
 
-# Nets to route again whatever the repair does: signal nets on TopMetal1 and nets over the antenna
-# ratio, both judged on the routed wires.
-set high [lmap net [nets_on_layer TopMetal1] { $net getName }]
-set antennas [lmap net [antenna_nets $reports/eco_antenna_before.rpt] { $net getName }]
-puts "ECO: signal nets on TopMetal1: $high, antenna nets: $antennas"
+# Detailed route in runs of five iterations (0 to 4). Nets that still hold markers lose their
+# wires and are routed again, twice at most. At one crowded spot in the east region the router's
+# later passes ("stubborn tiles") took ten to twenty minutes each for nine markers.
+proc route_clean {options report} {
+  for {set attempt 0} {1} {incr attempt} {
+    detailed_route {*}$options -output_drc $report -droute_end_iter 4
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^violation type:} $text] || $attempt == 2} return
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set nets $name $net
+    }
+    puts "detailed route: [dict size $nets] nets with markers routed again"
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
-# Every cell and every net's pins as routed, to find afterwards what the repair moved, resized,
-# added or removed.
+# Every cell and every net's pins as routed, to find afterwards what the repair resized, added or
+# removed.
 proc net_pins {net} {
   return [lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]]
 }
@@ -101,33 +110,63 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair. It leaves a net under case analysis alone, so test_mode is freed for the electrical
-# repair, whose margins leave room for the detours of the new routes (a net that only just met the
-# capacitance limit here was over it once routed again). The repair runs outside an incremental
-# route: with one, buffering stopped at a pin that had no route (GRT-0703), and the incremental
-# passes gave signals TopMetal1 guides.
+# Repair, sizing first. Setup takes only sizing and pin swaps, so that it adds no net. The
+# electrical repair runs only where a slew or capacitance limit is broken: OpenROAD counts the
+# antenna diodes as fanout, which sign-off does not, and its buffers for them alone were the
+# only new nets of one round. It sizes where that suffices, and leaves a net under case analysis
+# alone, so test_mode is freed while it runs. Its margins leave room for the detours of the new
+# routes: a net that only just met the capacitance limit here was over it once routed again.
+# The repair runs inside the incremental route, which otherwise gave its new nets no guides, and
+# the detailed router left them unrouted.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
 remove_fillers
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-detailed_placement
-check_placement
+global_route -start_incremental
+est::set_parasitics_src placement
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: $electrical slew and capacitance violations"
+if {$electrical} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 
-# Nets whose pins changed or moved lose their wires and are routed again, with those found above.
-set touched [dict create]
+# Cells the repair did not change are locked, so that legalisation moves only the new and resized
+# ones.
+set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets on the changed cells, and nets whose pins changed, lose their wires and are routed again.
+# A removed buffer leaves its loads on the net that drove it, and those pins have no wires yet.
+set touched [dict create]
+foreach inst $changed {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
-# A removed buffer leaves its loads on the net that drove it, and those pins have no wires yet.
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -135,22 +174,15 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-puts "ECO: [dict size $touched] nets with changed pins"
-foreach name [concat $high $antennas] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { dict set touched $name $net }
+foreach net [nets_on_layer TopMetal1] {
+  dict set touched [$net getName] $net
 }
+puts "ECO: [dict size $touched] nets to route again"
 
-# Only the changed nets are routed again. The repair ran outside the incremental route, so each of
-# them is marked for it by connecting its pins again. A fresh route of every net instead counted
-# the kept wires as usage on top of their new guides, and the rerouted nets came out up to 920 fF
-# long (-6.36 ns at sign-off after the first round).
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 0.15
-global_route -start_incremental
+# Only the changed nets are routed again, each marked for the incremental route by connecting its
+# pins again. A fresh route of every net instead counted the kept wires as usage on top of their
+# new guides, and the rerouted nets came out up to 920 fF long (-6.36 ns at sign-off after the
+# first round).
 dict for {name net} $touched {
   foreach pin [$net getITerms] {
     $pin disconnect
@@ -184,18 +216,31 @@ puts "ECO: TopMetal1 guides of signal nets moved to Metal4: $lowered"
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 filler_placement $fill_cells
 global_connect
-set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_options
+set route_options [list -drc_report_iter_step 1 -verbose 1]
+route_clean $route_options $reports/eco_drc.rpt
 
-# Antennas that the new wires break, and signal nets that the router still took to TopMetal1:
-# diodes for the first, and the second lose their wires and are routed again on their guides.
+# Diodes for the rerouted nets that break the antenna rule, and signal nets that the router still
+# took to TopMetal1 lose their wires and are routed again on their guides.
+# A net that its diode did not mend in the round before also loses its wires, so that the router
+# can join the diode on the gate's own layer.
+set previous {}
 for {set round 1} {$round <= 3} {incr round} {
-  set antennas [antenna_nets $reports/eco_antenna_$round.rpt]
+  set antenna_count [check_antennas -report_file $reports/eco_antenna_$round.rpt]
   set high [nets_on_layer TopMetal1]
-  puts "ECO round $round: [llength $antennas] antenna nets, signal nets on TopMetal1: [lmap net $high { $net getName }]"
-  if {![llength $antennas] && ![llength $high]} break
+  puts "ECO round $round: $antenna_count antenna nets, signal nets on TopMetal1: [lmap net $high { $net getName }]"
+  if {!$antenna_count && ![llength $high]} break
+  set file [open $reports/eco_antenna_$round.rpt]
+  set names [lmap {match name} [regexp -all -inline -line {^Net: (\S+)} [read $file]] { set name }]
+  close $file
+  foreach name $names {
+    if {$name ni $previous} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set previous $names
   remove_fillers
-  if {[llength $antennas]} {
+  if {$antenna_count} {
     repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
   }
   foreach net $high {
@@ -204,8 +249,30 @@ for {set round 1} {$round <= 3} {incr round} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  detailed_route {*}$route_options
+  route_clean $route_options $reports/eco_drc.rpt
 }
-check_antennas -report_file $reports/eco_antenna_after.rpt
-puts "ECO: signal nets on TopMetal1 after routing: [lmap net [nets_on_layer TopMetal1] { $net getName }]"
+
+# The stage fails on any marker, unrouted net or antenna net that is left. A signal net on
+# TopMetal1 is within the rules, and is only reported.
+set markers [route_markers $reports/eco_drc.rpt]
+set antenna_count [check_antennas -report_file $reports/eco_antenna_after.rpt]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "ECO: $markers markers, [llength $unrouted] unrouted nets $unrouted, $antenna_count antenna nets,\
+  signal nets on TopMetal1: [lmap net [nets_on_layer TopMetal1] { $net getName }]"
+if {$markers || [llength $unrouted] || $antenna_count} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
+  error "ECO left $markers markers, [llength $unrouted] unrouted nets and $antenna_count antenna nets"
+}
 write_db $::env(STAGE_OUTPUT)
+
+# timing on sign-off's extraction, with the repair's own estimates for the nets it changed
+write_figures $reports/eco_after_figures.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_electrical.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

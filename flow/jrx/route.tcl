@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
-set_wire_rc -clock -layers {Metal5 TopMetal1}
 set_propagated_clock [all_clocks]
 
 # Signals stay on Metal2 to Metal5. Clock nets that drive buffers (the trunks, branches and the upper
@@ -31,28 +30,38 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
   set count 0
   proc add_diode {net x y} {
+    foreach pin [$net getITerms] {
+      set other [$pin getInst]
+      if {[$other getMaster] ne $::diode} continue
+      lassign [$other getLocation] other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) <= 20 * $::dbu} return
+    }
     set inst [odb::dbInst_create $::block $::diode partition_diode_[incr ::count]]
     $inst setLocation {*}[row_point $x $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
   }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$iterm getIoType] eq "INPUT"} {
-        lassign [$iterm getAvgXY] found x y
-        add_diode $net $x $y
-      } elseif {[$iterm getIoType] eq "OUTPUT"} {
-        foreach load [$net getITerms] {
-          if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
-          lassign [[$load getInst] getLocation] x y
+  proc partition_diodes {} {
+    foreach inst [$::block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "INPUT"} {
+          lassign [$iterm getAvgXY] found x y
           add_diode $net $x $y
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+          foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load getIoType] ne "INPUT" || [$master isBlock] || $master eq $::diode} continue
+            lassign [[$load getInst] getLocation] x y
+            add_diode $net $x $y
+          }
         }
       }
     }
   }
+  partition_diodes
   puts "partition-edge diodes: $count"
   global_connect
   detailed_placement
@@ -87,15 +96,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_global_routing_region_adjustment $east -layer Metal5 -adjustment 0.15
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-  # Routed wires load some weak gates far more than placement guessed (a mapper gate at 1.6 ns of
-  # slew), so repair runs again on the global routes, with the partition margins of the tree stage.
+  # Repair on the global routes, with the partition margins of the tree stage. Nets that cross the
+  # L route half as long again as their placement suggests (a strip register's output 1.2 mm from
+  # its load and 370 fF routed), so the margins allow for the detours of the final route. Repair
+  # leaves a net under case analysis alone, so test_mode is freed while it runs.
   set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == jrx_link" *] -filter "name == link_clk"]
   set_clock_uncertainty -setup 0.295 $partition_pins
   set_clock_uncertainty -hold 0.125 $partition_pins
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
   # Hold takes a margin of 0.2 ns here, since the global routes make long wires slower than
   # extraction does. With 0.05 ns the scan inputs into u_link0 read +0.070 ns here and -0.135 ns
@@ -107,16 +120,48 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-  # Diodes only: a jumper would lift a signal to TopMetal1, which the signals must not use.
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
+  # The incremental passes route some nets with the clock range's top layer. Twelve signal nets
+  # got TopMetal1 guides so, four of them straight across a partition, where no signal layer is
+  # free, and the detailed router left 116 shorts there. A fresh route of every net gives no
+  # signal a TopMetal1 guide.
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt
+
+  # The fresh route takes other paths than the repair saw, so the electrical repair runs again on
+  # it. The routes of jrx-route-6 had 22 slew and 29 capacitance pins over its margins.
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical_before.rpt
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports test_mode]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
+
+  # Diodes on the final guides, with room for the detailed routes, which run longer on the upper
+  # layers than their guides. Diodes only: a jumper would lift a signal to TopMetal1, which the
+  # signals must not use.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
   check_antennas -report_file $reports/antenna_global.rpt
   global_connect
 
-  # The incremental passes of repair and antenna repair route some nets with the clock range's
-  # top layer. Twelve signal nets got TopMetal1 guides so, four of them straight across a
-  # partition, where no signal layer is free, and the detailed router left 116 shorts there. A
-  # fresh route of every net gives no signal a TopMetal1 guide.
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt
+  # The diodes' reroutes can take long detours (a net of 700 um came out at 860 fF), so the
+  # electrical repair runs once more. Nets that the repairs gave the partition's edge get their
+  # diodes here: a repeater that the first repair put on phy_b[7] of u_link1 and u_link2 had left
+  # those two inputs without one.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports test_mode]
+  set count_before $count
+  partition_diodes
+  puts "partition-edge diodes for new nets: [expr {$count - $count_before}]"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+  check_antennas -report_file $reports/antenna_global_final.rpt
 
   # Any signal guide on TopMetal1 that remains moves to Metal4, the upright layer below. The
   # detailed router mostly keeps to the guides, but takes one layer range for every net.
@@ -143,6 +188,30 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   estimate_parasitics -global_routing
 } else {
+  # Detailed route in runs of five iterations (0 to 4). Nets that still hold markers lose their
+  # wires and are routed again, twice at most. At one crowded spot in the east region the router's
+  # later passes ("stubborn tiles") took ten to twenty minutes each for nine markers.
+  proc route_clean {options report} {
+    for {set attempt 0} {1} {incr attempt} {
+      detailed_route {*}$options -output_drc $report -droute_end_iter 4
+      set file [open $report]
+      set text [read $file]
+      close $file
+      if {![regexp -line {^violation type:} $text] || $attempt == 2} return
+      set nets [dict create]
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set nets $name $net
+      }
+      puts "detailed route: [dict size $nets] nets with markers routed again"
+      dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
   # The detailed router takes one layer range for every net, and follows the global routes, which
   # keep signals to Metal5 and the trunks to Metal5 and TopMetal1.
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
@@ -151,17 +220,60 @@ if {$::env(ROUTE_STEP) eq "global"} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  set route_options [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1]
-  detailed_route {*}$route_options
+  set route_options [list -drc_report_iter_step 1 -verbose 1]
+  detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+    -droute_end_iter 30
 
-  # The detailed routes break the antenna rule on some long nets that the global routes did not
-  # (110 on the first clean route). The ECO stage gives them diodes: a diode round here took three
-  # minutes a pass with one marker left for over ten passes.
-  check_antennas -report_file $reports/antenna_detail.rpt
+  # The detailed routes break the antenna rule on some nets that the guides did not, so diodes go
+  # on those and the router mends its own wires around them. A net that its diode did not mend in
+  # the round before also loses its wires: a scan input's Metal2 stayed at a ratio of 281 through
+  # two more diodes.
+  set previous {}
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $reports/antenna_detail_$round.rpt]} break
+    set file [open $reports/antenna_detail_$round.rpt]
+    set names [lmap {match name} [regexp -all -inline -line {^Net: (\S+)} [read $file]] { set name }]
+    close $file
+    foreach name $names {
+      if {$name ni $previous} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set previous $names
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    route_clean $route_options $reports/route_drc.rpt
+  }
+  # The trunks were held as special wires through the signal route. They go back to plain nets with
+  # their routed wires, so that extraction, the antenna check and the ECO see them like any other.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} continue
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+  }
+  set antenna_nets [check_antennas -report_file $reports/antenna_detail.rpt]
+
+  # The stage fails on any marker, unrouted net or antenna net that is left.
+  set file [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "detailed route: $markers markers, [llength $unrouted] unrouted nets $unrouted, $antenna_nets antenna nets"
+  if {$markers || [llength $unrouted] || $antenna_nets} {
+    write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
+    error "detailed route left $markers markers, [llength $unrouted] unrouted nets and $antenna_nets antenna nets"
+  }
   write_db $::env(STAGE_OUTPUT)
-
-  set_wire_rc -clock -layers {Metal5 TopMetal1}
   estimate_parasitics -placement
 }
 
