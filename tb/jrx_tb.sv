@@ -41,6 +41,13 @@ module jrx_tb;
   localparam logic [7:0] TOP_GAP_REF = 8'h10;
   localparam logic [7:0] TOP_MAP = 8'h20;
 
+  // response latency, request header to response header, in cycles
+  localparam int LATENCY_CORNER = 10;
+  localparam int LATENCY_EAST = 6;
+  localparam int LATENCY_LINK = 22;
+  localparam int LATENCY_BROADCAST = 21;
+  localparam int LATENCY_INVALID = 4;
+
   // clock and ports
   real period_ns;
   // Declared start values, since values set in an initial block make an edge at time 0 from some start states.
@@ -106,6 +113,12 @@ module jrx_tb;
   logic in_reset;
   logic reset_applied;
   longint reset_cycle;
+  longint reset_fall_cycle;
+  logic reset_noise;
+  logic phy_noise;
+  logic judge_outputs;
+  logic [3:0] tx_sync_high;
+  longint line_on_cycle[LANES];
   logic top_enabled;
   logic startup_mode;
   logic [3:0] fall_allowed;
@@ -141,7 +154,11 @@ module jrx_tb;
   longint response_cycle;
   logic response_half;
   logic [15:0] response_first;
-  int requests_pending;
+  logic request_open;
+  logic [15:0] request_header;
+  longint request_cycle;
+  int request_spacing;
+  longint last_response_cycle;
   logic map_write_pending;
   int map_write_index;
   logic [4:0] map_write_value;
@@ -208,6 +225,11 @@ module jrx_tb;
     in_reset = 1'b1;
     reset_applied = 1'b0;
     reset_cycle = 0;
+    reset_fall_cycle = 0;
+    reset_noise = 1'b0;
+    phy_noise = 1'b0;
+    judge_outputs = 1'b1;
+    tx_sync_high = 4'h0;
     top_enabled = 1'b0;
     startup_mode = 1'b1;
     fall_allowed = 4'h0;
@@ -226,7 +248,11 @@ module jrx_tb;
     response_cycle = -1;
     response_half = 1'b0;
     response_first = 16'h0;
-    requests_pending = 0;
+    request_open = 1'b0;
+    request_header = 16'h0;
+    request_cycle = -1;
+    request_spacing = 0;
+    last_response_cycle = -1;
     map_write_pending = 1'b0;
     map_write_index = 0;
     map_write_value = 5'h0;
@@ -239,6 +265,7 @@ module jrx_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       phy_lane[lane] = 40'h0;
       lane_state[lane] = LANE_OFF;
+      line_on_cycle[lane] = -1;
       lane_latency[lane] = 0;
       lane_reference[lane] = -1;
       lane_on_cycle[lane] = -1;
@@ -264,23 +291,41 @@ module jrx_tb;
 
     if (!in_reset && cycle > reset_cycle + 2) begin
       check_outputs_known();
-      check_sync(sync_sample);
       monitor_responses();
-      check_samples();
+      if (judge_outputs) begin
+        check_sync(sync_sample);
+        check_samples();
+      end
     end else begin
       check_reset_outputs();
     end
 
     // transmitters and the receive view of the model
-    u_tx.step(cycle, u_model.lmfc_known ? cycle - u_model.lmfc_base : -1, in_reset ? 4'h0 : sync_sample);
+    u_tx.step(cycle, u_model.lmfc_known ? cycle - u_model.lmfc_base : -1, in_reset ? 4'h0 : sync_sample | tx_sync_high);
     for (int lane = 0; lane < LANES; lane++) begin
       u_model.receive_word(lane, cycle, u_tx.out_mode[lane], u_tx.out_first_r[lane], u_tx.out_line[lane],
                            u_tx.out_kind[lane], u_tx.out_data[lane], u_tx.out_frame_end[lane],
                            u_tx.out_multiframe_end[lane]);
-      phy_lane[lane] = u_tx.phy[lane];
+      if (phy_noise) begin
+        phy_lane[lane] = {8'($urandom), 32'($urandom)};
+      end else begin
+        phy_lane[lane] = cycle < line_on_cycle[lane] ? 40'h0 : u_tx.phy[lane];
+      end
     end
 
     drive_sysref();
+
+    // Words in every cycle in which the decoder is still in reset, which it must ignore
+    if (reset_noise) begin
+      if (in_reset || cycle < reset_cycle + 3) begin
+        cfg_in_valid = 1'b1;
+        cfg_in_data = 16'($urandom);
+      end else begin
+        cfg_in_valid = 1'b0;
+        cfg_in_data = 16'h0;
+        reset_noise = 1'b0;
+      end
+    end
     -> cycle_done;
   end
 
@@ -331,10 +376,12 @@ module jrx_tb;
 
   // Nothing is judged before rst_n first falls, since the state before it is arbitrary.
   function automatic void check_reset_outputs();
-    if (reset_applied && cycle > reset_cycle + 1) begin
+    if (reset_applied && cycle > reset_fall_cycle + 1) begin
       check(sync_n == 4'h0, $sformatf("sync_n %h during reset", sync_n));
       check(smp_valid == 1'b0, "smp_valid high during reset");
+      check(smp_data == 256'h0 && smp_ctrl == 16'hFFFF, "smp_data or smp_ctrl not at its reset value during reset");
       check(cfg_out_valid == 1'b0, "cfg_out_valid high during reset");
+      check(cfg_out_data == 16'h0, $sformatf("cfg_out_data %04h during reset", cfg_out_data));
     end
   endfunction
 
@@ -508,19 +555,23 @@ module jrx_tb;
       end
     end
 
-    // waiting lanes released together on an output cycle of read address 0
+    // Waiting lanes released together on an output cycle of read address 0. Links that rejoin on the same
+    // strobe are taken group by group, each when its own lanes match.
     if (bad != 9'h0 && u_model.is_output_start(cycle)) begin
       for (int group = 0; group < 5 && bad != 9'h0; group++) begin
         int trial[LANES];
         longint latency[LANES];
         logic any;
+        logic [7:0] members;
         logic [8:0] trial_bad;
         any = 1'b0;
+        members = 8'h00;
         for (int lane = 0; lane < LANES; lane++) begin
           trial[lane] = show[lane];
           latency[lane] = lane_latency[lane];
           if (lane_state[lane] == LANE_WAIT && wait_group[lane] == group && u_model.lane_mask[lane]) begin
             any = 1'b1;
+            members[lane] = 1'b1;
             trial[lane] = SHOW_ON;
             if (group == WAIT_STARTUP || lane_reference[lane] < 0) begin
               lane_latency[lane] = cycle - (u_tx.ilas_start[lane] + 5 * longint'(u_model.words));
@@ -531,7 +582,7 @@ module jrx_tb;
         end
         if (any) begin
           trial_bad = compare(trial, 1'b0, 1'b0);
-          if (trial_bad == 9'h0) begin
+          if (trial_bad == 9'h0 || (group != WAIT_STARTUP && (trial_bad[7:0] & members) == 8'h00)) begin
             for (int lane = 0; lane < LANES; lane++) begin
               if (trial[lane] == SHOW_ON && show[lane] != SHOW_ON) begin
                 lane_state[lane] = LANE_ON;
@@ -540,7 +591,7 @@ module jrx_tb;
                 $display("cycle %0d: lane %0d released, latency %0d", cycle, lane, lane_latency[lane]);
               end
             end
-            bad = 9'h0;
+            bad = trial_bad;
           end else begin
             if (smp_valid && errors < 30) begin
               $display("cycle %0d: release of wait group %0d does not match:", cycle, group);
@@ -582,10 +633,18 @@ module jrx_tb;
         response_words.push_back(response_first);
         response_words.push_back(cfg_out_data);
         response_half = 1'b0;
+        request_open = 1'b0;
+        last_response_cycle = cycle;
       end else begin
         response_first = cfg_out_data;
         response_half = 1'b1;
         response_cycle = cycle;
+        check(request_open, $sformatf("response %04h with no request open", cfg_out_data));
+        check({cfg_out_data[15:11], cfg_out_data[9:0]} == {request_header[15:11], request_header[9:0]},
+              $sformatf("response header %04h to request %04h", cfg_out_data, request_header));
+        check(cycle - request_cycle == longint'(response_latency(request_header) + request_spacing),
+              $sformatf("response to %04h after %0d cycles, expected %0d", request_header, cycle - request_cycle,
+                        response_latency(request_header) + request_spacing));
         if (map_write_pending) begin
           u_model.map_entry[map_write_index] = map_write_value;
           map_write_pending = 1'b0;
@@ -597,12 +656,37 @@ module jrx_tb;
     end
   endfunction
 
+  // Response latency of a request by its target. Every link answers alike, since every message goes
+  // round the whole ring.
+  function automatic int response_latency(input logic [15:0] head);
+    logic [1:0] op;
+    logic [2:0] node;
+    logic [7:0] address;
+    op = head[15:14];
+    node = head[13:11];
+    address = head[7:0];
+    if (op > 2'd1 || node == 3'd5 || node == 3'd6 || (node == 3'd7 && op == 2'd0)) begin
+      return LATENCY_INVALID;
+    end
+    if (node == 3'd0) begin
+      return address == TOP_DROPPED || (address >= TOP_MAP && address <= 8'h3F) ? LATENCY_EAST : LATENCY_CORNER;
+    end
+    return node == 3'd7 ? LATENCY_BROADCAST : LATENCY_LINK;
+  endfunction
+
   function automatic logic [15:0] header(input int op, input int node, input logic [7:0] address);
     return {2'(op), 3'(node), 3'b000, address};
   endfunction
 
-  // Send the two words of a request, starting in the current cycle.
+  // Send the two words of a request, starting in the current cycle. A header is taken from cycle 3 after
+  // rst_n rises, while no request is pending, and not in the cycle of the last response word.
   task automatic send_request(input logic [15:0] head, input logic [15:0] data, input int spacing);
+    if (!in_reset && cycle >= reset_cycle + 3 && !request_open && last_response_cycle != cycle) begin
+      request_open = 1'b1;
+      request_header = head;
+      request_cycle = cycle;
+      request_spacing = spacing;
+    end
     cfg_in_valid = 1'b1;
     cfg_in_data = head;
     next_cycle();
@@ -687,6 +771,10 @@ module jrx_tb;
     in_reset = 1'b1;
     reset_applied = 1'b1;
     reset_cycle = cycle;
+    reset_fall_cycle = cycle;
+    reset_noise = 1'b1;
+    request_open = 1'b0;
+    map_write_pending = 1'b0;
     wait_cycles(low_cycles);
     rst_n = 1'b1;
     reset_cycle = cycle;
@@ -707,7 +795,15 @@ module jrx_tb;
       lane_reference[lane] = -1;
       leave_allowed[lane] = 1'b0;
       u_model.latency_known[lane] = 1'b0;
+      u_model.position_error[lane] = 1'b0;
+      for (int kind = 0; kind < 3; kind++) begin
+        u_model.counts[lane][kind] = 0;
+      end
     end
+    for (int j = 0; j < 32; j++) begin
+      u_model.map_entry[j] = 5'(j % u_model.SOURCES);
+    end
+    judge_outputs = 1'b1;
     in_reset = 1'b0;
   endtask
 
@@ -975,8 +1071,7 @@ module jrx_tb;
     $display("run %s", test_name);
     @(cycle_done);
     wait_cycles(2);
-    apply_reset(4);
-    wait_cycles(3);
+    apply_reset(2);
     case (test_name)
       "workload", "error_markers", "error_bursts", "ilas_fail", "layouts", "resets", "framing", "offsets",
       "skew_gap", "partial_resync", "lane_faults", "link_control": -> run_start;
@@ -1387,6 +1482,7 @@ module jrx_tb;
 
   // Link registers after a soft reset or while it lasts
   task automatic expect_link_cleared(input int link, input string what);
+    reg_expect(link + 1, LINK_ALIGN, 16'h0000, $sformatf("%s: ALIGN", what));
     for (int half = 0; half < 2; half++) begin
       reg_expect(link + 1, LINK_STATUS_A + 8'(half), 16'h0000, $sformatf("%s: STATUS", what));
       for (int r = 0; r < 6; r++) begin
@@ -1427,12 +1523,41 @@ module jrx_tb;
     note_ilas(counts);
     reg_write(link + 1, LINK_CONTROL, link_control(link) | 16'h0001, link_control(link) | 16'h0001);
     if (hold > 0) begin
+      errors_while_held(link);
       expect_link_cleared(link, what);
+      u_tx.inject_in_cgs = 1'b0;
     end
     reg_write(link + 1, LINK_CONTROL, link_control(link), link_control(link));
+    expect_soft_reset_ended(link, what);
     await_rejoin(link, counts, 0, what);
     reg_expect(link + 1, LINK_FRAMING, {3'b000, 5'(run_k - 1), 8'(run_f - 1)}, $sformatf("%s: FRAMING kept", what));
     settle();
+  endtask
+
+  // Errors on both lanes of a link in soft reset, which its counters must not take. They are sent while the
+  // transmitter is in code-group sync, so none reaches the ILAS or data that follows.
+  task automatic errors_while_held(input int link);
+    while (sync_seen[link]) begin
+      next_cycle();
+    end
+    u_tx.inject_in_cgs = 1'b1;
+    for (int step = 0; step < 40; step++) begin
+      for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+        u_tx.inject(cycle + 3 + longint'(4 * step), lane, int'($urandom % 4), SYM_NOT_IN_TABLE, 8'h00);
+        u_tx.inject(cycle + 5 + longint'(4 * step), lane, int'($urandom % 4), SYM_DISPARITY,
+                    disparity_octet(int'($urandom % 52)));
+      end
+    end
+  endtask
+
+  // Requests right behind the write that ends a soft reset: no state of the link survived it.
+  task automatic expect_soft_reset_ended(input int link, input string what);
+    for (int half = 0; half < 2; half++) begin
+      logic [15:0] value;
+      reg_read(link + 1, LINK_STATUS_A + 8'(half), value);
+      check(value[15:1] == 15'h0, $sformatf("%s: STATUS %04h after the soft reset", what, value));
+    end
+    reg_expect(link + 1, LINK_COUNTERS_A + 8'(2 * ($urandom % 3)), 16'h0000, $sformatf("%s: counter", what));
   endtask
 
   // reset values of every register of both levels
@@ -1627,6 +1752,19 @@ module jrx_tb;
 
     // soft reset held, then released, on a link at different strobe phases
     soft_reset(1, 1, "partial_resync soft reset link 1");
+
+    // the same link reset again at a random point of the ILAS that follows a soft reset
+    begin
+      logic started;
+      expect_resync(1);
+      note_ilas(counts);
+      reg_write(2, LINK_CONTROL, link_control(1) | 16'h0001, link_control(1) | 16'h0001);
+      reg_write(2, LINK_CONTROL, link_control(1), link_control(1));
+      await_ilas(4'b0010, counts, 30 * u_model.words + 400, started);
+      check(started, "partial_resync: link 1 sent no ILAS after its soft reset");
+      wait_cycles(int'($urandom % (2 * u_model.words)));
+      soft_reset(1, 0, "partial_resync soft reset link 1 in its ILAS");
+    end
     wait_cycles(int'($urandom % 16));
     soft_reset(2, 0, "partial_resync short soft reset link 2");
     wait_cycles(int'($urandom % 16));
@@ -2035,7 +2173,7 @@ module jrx_tb;
     logic [15:0] head;
     logic [15:0] value;
     longint rise;
-    cycle_limit = 10000;
+    cycle_limit = 24000;
     u_tx.quiet = 1'b1;
     check_reset_values(1'b1);
 
@@ -2108,15 +2246,36 @@ module jrx_tb;
           $sformatf("resets: request with a gap between its words answered %04h %04h", head, value));
     reg_write(NODE_TOP, TOP_DROPPED, 16'h0000, 16'h0000);
 
-    // reset values again after a minimum reset, with the line still quiet
-    apply_reset(2);
-    check_reset_values(1'b0);
+    // rst_n in every cycle of a request and its response, then a request in the first cycle after it
+    reset_during_request(header(1, 4, LINK_THRESHOLD), 16'h00A5, 16'h0000, "resets: link 3 write");
+    reset_during_request(header(1, NODE_ALL, LINK_LANE_ID), 16'h1F1F, 16'h0100, "resets: broadcast write");
+    reset_during_request(header(1, NODE_TOP, TOP_RBD), 16'h0007, 16'h0000, "resets: top RBD write");
+    reset_during_request(header(1, NODE_TOP, TOP_MAP + 8'h03), 16'h001C, 16'h0003, "resets: top MAP write");
+    reset_during_request(header(0, 2, LINK_FRAMING), 16'h0000, 16'h1F01, "resets: link 1 read");
     u_tx.quiet = 1'b0;
 
-    // traffic, then rst_n alone in mid-traffic, with a request in the first cycle it can be taken
+    // From a random state: traffic, random writes to both levels, SYSREF pulses and noise on every lane,
+    // then the shortest rst_n with SYSREF and configuration words inside it. The line is quiet from the
+    // first cycle after the reset, so every register must read its reset value.
     startup(2, 32, 4'b0101, int'($urandom % 16), 0, "resets first start-up");
     wait_cycles(int'($urandom % 16) + 20);
+    random_state();
+    sysref_extra = cycle + 1;
+    next_cycle();
     apply_reset(2);
+    sysref_extra = cycle + 1;
+    wait_cycles(2);
+    phy_noise = 1'b0;
+    u_tx.quiet = 1'b1;
+    check_reset_spread("resets: after a random state");
+    u_tx.quiet = 1'b0;
+
+    // rst_n alone in mid-traffic, with a request and a SYSREF edge in the first cycle that can take them
+    startup(2, 32, 4'b0101, int'($urandom % 16), 0, "resets second start-up");
+    wait_cycles(int'($urandom % 16) + 20);
+    apply_reset(2);
+    sysref_period = 8 * u_model.words;
+    sysref_next = cycle + 3;
     wait_cycles(2);
     cfg_in_valid = 1'b1;
     cfg_in_data = header(0, NODE_TOP, TOP_CONTROL);
@@ -2125,12 +2284,14 @@ module jrx_tb;
     await_response(head, value);
     check(head == header(0, NODE_TOP, TOP_FRAMING) && value == 16'h1F01,
           $sformatf("resets: request in the first cycle after reset answered %04h %04h", head, value));
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h0001, "resets: STATUS after a SYSREF edge in the first cycle");
     reg_expect(NODE_TOP, TOP_DROPPED, 16'h0000, "resets: DROPPED after words during reset");
     reg_expect(NODE_TOP, TOP_CONTROL, 16'h0FF0, "resets: top CONTROL after reset in mid-traffic");
     reg_expect(2, LINK_CONTROL, 16'h0006, "resets: link CONTROL after reset in mid-traffic");
+    expect_traffic_cleared("resets: after rst_n in mid-traffic");
 
-    // traffic again, a link soft reset alone, then one that rst_n ends
-    startup(2, 32, 4'b1010, int'($urandom % 16), 0, "resets second start-up");
+    // a link soft reset alone, then one that rst_n ends
+    startup(2, 32, 4'b1010, int'($urandom % 16), 0, "resets third start-up");
     soft_reset(3, 0, "resets soft reset link 3");
     wait_cycles(int'($urandom % 16) + 10);
     expect_resync(2);
@@ -2142,9 +2303,226 @@ module jrx_tb;
     await_response(head, value);
     check(head == header(0, 3, LINK_CONTROL) && value == 16'h0006,
           $sformatf("resets: link CONTROL after rst_n during a soft reset %04h %04h", head, value));
-    startup(2, 32, 4'b0000, int'($urandom % 16), 0, "resets third start-up");
-    wait_cycles(40);
+
+    // every link's soft reset at once by a broadcast, the shortest that the host can make, in mid-traffic
+    startup(2, 32, 4'b0000, int'($urandom % 16), 0, "resets fourth start-up");
+    wait_cycles(int'($urandom % 16) + 10);
+    soft_reset_every_link("resets soft reset of every link");
+
+    // every link in soft reset again, ended by rst_n, with a request to the last link in the first cycle
+    for (int n = 0; n < 4; n++) begin
+      expect_resync(n);
+    end
+    reg_write(NODE_ALL, LINK_CONTROL, 16'h0007, 16'h0007);
+    wait_cycles(int'($urandom % 8));
+    apply_reset(2);
+    reg_expect(4, LINK_CONTROL, 16'h0006, "resets: link 3 CONTROL after rst_n during every soft reset");
+    expect_traffic_cleared("resets: after rst_n during every soft reset");
+    ilas_after_reset(0, 4, "resets: ILAS four words after rst_n");
+    ilas_after_reset(1, 4, "resets: ILAS after a broken /K/ word and four more");
+    ilas_after_soft_reset(4, "resets: ILAS four words after a soft reset");
     $display("resets: register rules, dropped requests, rst_n and soft resets checked");
+  endtask
+
+  // Assert rst_n for its minimum in each cycle from a request's header to one cycle after its last
+  // response word, then read the register in the first cycle after the reset. A request cut by the
+  // reset gets no response. A broadcast is read back from each link in turn.
+  task automatic reset_during_request(input logic [15:0] head, input logic [15:0] data,
+                                      input logic [15:0] reset_value, input string what);
+    for (int offset = 0; offset <= response_latency(head) + 2; offset++) begin
+      logic [15:0] answer;
+      logic [15:0] value;
+      int node;
+      node = head[13:11] == 3'(NODE_ALL) ? offset % 4 + 1 : int'(head[13:11]);
+      next_cycle();
+      if (offset < 2) begin
+        cfg_in_valid = 1'b1;
+        cfg_in_data = head;
+        if (offset == 1) begin
+          next_cycle();
+          cfg_in_data = data;
+        end
+      end else begin
+        send_request(head, data, 0);
+        wait_cycles(offset - 2);
+      end
+      apply_reset(2);
+      request(0, node, head[7:0], 16'h0000, answer, value);
+      check(answer == header(0, node, head[7:0]) && value == reset_value,
+            $sformatf("%s, rst_n %0d cycles after the header: first request answered %04h %04h", what, offset,
+                      answer, value));
+    end
+    wait_cycles(30);
+    check(response_words.size() == 0, $sformatf("%s: a request cut by rst_n was answered", what));
+    reg_expect(NODE_TOP, TOP_DROPPED, 16'h0000, $sformatf("%s: DROPPED", what));
+  endtask
+
+  // Link 0 sends /K/ from the first cycle after rst_n that its lanes can take and its ILAS a few words
+  // later, at the reset framing and link octets. Its transmitter starts the ILAS without waiting for
+  // SYNC~, which stays low since the top is not enabled. Both lanes must pass that ILAS and be ready.
+  // The first words may carry a not-in-table symbol, which breaks the run of /K/ and is not counted,
+  // since the lanes are still searching.
+  task automatic ilas_after_reset(input int broken_words, input int k_words, input string what);
+    longint ilas_cycle;
+    u_tx.frame_octets[0] = 2;
+    u_tx.frames[0] = 32;
+    u_tx.scramble_on[0] = 1'b0;
+    for (int o = 0; o < 14; o++) begin
+      u_tx.link_octets[0][o] = 8'h00;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      u_tx.skew_bits[lane] = 0;
+      u_tx.lane_id[lane] = 5'(lane);
+    end
+    apply_reset(2);
+    ilas_cycle = reset_cycle + 3 + longint'(broken_words + k_words);
+    u_tx.inject_in_cgs = 1'b1;
+    for (int w = 0; w < broken_words; w++) begin
+      u_tx.inject(reset_cycle + 3 + longint'(w), 0, 2, SYM_NOT_IN_TABLE, 8'h00);
+      u_tx.inject(reset_cycle + 3 + longint'(w), 1, 2, SYM_NOT_IN_TABLE, 8'h00);
+    end
+    u_model.set_framing(2, 32);
+    u_model.lmfc_known = 1'b1;
+    u_model.lmfc_base = ilas_cycle - longint'(u_tx.phase_offset);
+    tx_sync_high = 4'b0001;
+    wait_cycles(int'(ilas_cycle - cycle) + 5 * u_model.words);
+    u_tx.inject_in_cgs = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      check(u_tx.ilas_start[lane] == ilas_cycle, $sformatf("%s: lane %0d ILAS sent in cycle %0d after rst_n", what,
+                                                           lane, u_tx.ilas_start[lane] - reset_cycle));
+      reg_expect(1, LINK_STATUS_A + 8'(lane), 16'h000F, $sformatf("%s: lane %0d STATUS", what, lane));
+      reg_expect(1, counter_address(lane, COUNT_NOT_IN_TABLE), 16'h0000, $sformatf("%s: lane %0d counter", what, lane));
+      check_capture(lane, what);
+    end
+    tx_sync_high = 4'h0;
+  endtask
+
+  // The same after a soft reset of link 0, which the host holds while the line is quiet. The write that
+  // ends it has its header in cycle c and loads CONTROL at edge c+6, so the lanes run again from edge c+7
+  // and take the word driven in cycle c+6 first. The ILAS follows the /K/ words at a multiframe boundary.
+  task automatic ilas_after_soft_reset(input int k_words, input string what);
+    logic [15:0] head;
+    logic [15:0] value;
+    longint boundary;
+    longint header_cycle;
+    tx_sync_high = 4'b0001;
+    line_on_cycle[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+    line_on_cycle[1] = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_write(1, LINK_CONTROL, 16'h0007, 16'h0007);
+    boundary = cycle + 40;
+    while (u_tx.tx_position(boundary - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
+      boundary++;
+    end
+    header_cycle = boundary - longint'(k_words) - 6;
+    u_tx.interrupt(0, int'(boundary - cycle) - 8);
+    u_tx.interrupt(1, int'(boundary - cycle) - 8);
+    while (cycle < header_cycle - 1) begin
+      next_cycle();
+    end
+    line_on_cycle[0] = header_cycle + 6;
+    line_on_cycle[1] = header_cycle + 6;
+    next_cycle();
+    send_request(header(1, 1, LINK_CONTROL), 16'h0006, 0);
+    await_response(head, value);
+    check(head == header(1, 1, LINK_CONTROL) && value == 16'h0006,
+          $sformatf("%s: CONTROL write answered %04h %04h", what, head, value));
+    wait_cycles(int'(boundary - cycle) + 5 * u_model.words);
+    for (int lane = 0; lane < 2; lane++) begin
+      check(u_tx.ilas_start[lane] == boundary, $sformatf("%s: lane %0d ILAS sent in cycle %0d, planned %0d", what,
+                                                         lane, u_tx.ilas_start[lane], boundary));
+      reg_expect(1, LINK_STATUS_A + 8'(lane), 16'h000F, $sformatf("%s: lane %0d STATUS", what, lane));
+      check_capture(lane, what);
+    end
+    tx_sync_high = 4'h0;
+  endtask
+
+  // Random writes to both levels, SYSREF pulses and noise on the lanes. Only the configuration port is
+  // judged until the next reset.
+  task automatic random_state();
+    logic [15:0] head;
+    logic [15:0] value;
+    judge_outputs = 1'b0;
+    phy_noise = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      int node;
+      logic [7:0] address;
+      node = int'($urandom % 6);
+      node = node == 5 ? NODE_ALL : node;
+      if (node == NODE_TOP) begin
+        case ($urandom % 4)
+          0: address = TOP_CONTROL;
+          1: address = TOP_FRAMING;
+          2: address = TOP_RBD;
+          default: address = TOP_MAP + 8'($urandom % 32);
+        endcase
+      end else begin
+        address = 8'($urandom % 11);
+      end
+      if (i % 5 == 2) begin
+        sysref_extra = cycle + 2 + longint'($urandom % 8);
+      end
+      phy_noise = i % 3 != 0;
+      request(1, node, address, 16'($urandom), head, value);
+    end
+  endtask
+
+  // a spread of registers of both levels at their reset values, the ILAS capture of every lane included
+  task automatic check_reset_spread(input string what);
+    reg_expect(NODE_TOP, TOP_CONTROL, 16'h0FF0, {what, ": top CONTROL"});
+    reg_expect(NODE_TOP, TOP_FRAMING, 16'h1F01, {what, ": top FRAMING"});
+    reg_expect(NODE_TOP, TOP_RBD, 16'h0000, {what, ": top RBD"});
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h0000, {what, ": top STATUS"});
+    reg_expect(NODE_TOP, TOP_GAP_ERROR, 16'h0000, {what, ": top GAP_ERROR"});
+    reg_expect(NODE_TOP, TOP_DROPPED, 16'h0000, {what, ": top DROPPED"});
+    for (int j = 0; j < 32; j += 5) begin
+      reg_expect(NODE_TOP, TOP_MAP + 8'(j), 16'(j % u_model.SOURCES), {what, ": top MAP"});
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(n + 1, LINK_CONTROL, 16'h0006, {what, ": link CONTROL"});
+      reg_expect(n + 1, LINK_FRAMING, 16'h1F01, {what, ": link FRAMING"});
+      reg_expect(n + 1, LINK_THRESHOLD, 16'h0000, {what, ": link THRESHOLD"});
+      reg_expect(n + 1, LINK_LANE_ID, 16'h0100, {what, ": link LANE_ID"});
+      reg_expect(n + 1, LINK_ILAS_EXPECT + 8'(n), 16'h0000, {what, ": link ILAS_EXPECT"});
+      reg_expect(n + 1, LINK_ILAS_EXPECT + 8'(6 - n), 16'h0000, {what, ": link ILAS_EXPECT"});
+      reg_expect(n + 1, LINK_ALIGN, 16'h0000, {what, ": link ALIGN"});
+    end
+    expect_traffic_cleared(what);
+  endtask
+
+  // What traffic leaves behind, read after a reset: gaps, status, counters and ILAS captures. Code-group
+  // sync may already be back, so the cgs bit is not checked.
+  task automatic expect_traffic_cleared(input string what);
+    logic [15:0] value;
+    reg_read(NODE_TOP, TOP_STATUS, value);
+    check(value[15:1] == 15'h0, $sformatf("%s: top STATUS %04h", what, value));
+    reg_expect(NODE_TOP, TOP_GAP_ERROR, 16'h0000, {what, ": top GAP_ERROR"});
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(NODE_TOP, TOP_GAP + 8'(lane), 16'h0000, {what, ": top GAP"});
+      reg_expect(NODE_TOP, TOP_GAP_REF + 8'(lane), 16'h0000, {what, ": top GAP_REF"});
+      reg_read(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), value);
+      check(value[15:1] == 15'h0, $sformatf("%s: lane %0d STATUS %04h", what, lane, value));
+      reg_expect(lane / 2 + 1, (lane % 2 != 0 ? LINK_COUNTERS_B : LINK_COUNTERS_A) + 8'(2 * (lane % 3)), 16'h0000,
+                 {what, ": counter"});
+      reg_expect(lane / 2 + 1, (lane % 2 != 0 ? LINK_CAPTURE_B : LINK_CAPTURE_A) + 8'(lane % 7), 16'h0000,
+                 {what, ": ILAS capture"});
+    end
+  endtask
+
+  // A broadcast write sets the soft reset bit of every link and the next clears it, so the links reset
+  // three cycles apart. Every link rejoins alone at its start-up latency.
+  task automatic soft_reset_every_link(input string what);
+    longint counts[LANES];
+    for (int n = 0; n < 4; n++) begin
+      expect_resync(n);
+    end
+    note_ilas(counts);
+    reg_write(NODE_ALL, LINK_CONTROL, link_control(0) | 16'h0001, link_control(0) | 16'h0001);
+    reg_write(NODE_ALL, LINK_CONTROL, link_control(0), link_control(0));
+    expect_soft_reset_ended(3, what);
+    for (int n = 0; n < 4; n++) begin
+      await_rejoin(n, counts, 0, $sformatf("%s, link %0d", what, n));
+    end
+    settle();
   endtask
 
   // framing corners and others of the supported table
