@@ -635,13 +635,23 @@ is two words on ``cfg_out_data`` in consecutive cycles. Requests for node 0 are 
 request for link N travels the ring as a two-word message with a hop count of N+1, which each link node
 decrements, and the node that sees a hop count of 1 executes it and sends back a response that the other
 nodes pass on. A broadcast write to every link carries hop count 7 and is executed by each node in turn.
+One request is outstanding at a time, and a request that arrives while one is pending is dropped and
+counted. The formats, the registers, the response latency of every target and the outcome of all
+collisions are in the Antioquia-JRX interface (sections Configuration packets, Ring, and Collisions and
+ordering).
+
 Each ring node registers its input and its output. The read multiplexers of a link and of the corner
 registers span registers far apart, so their read data is registered once more as one partial word per
-register group (in a link, per group and lane band), and the partial words are combined in the next
-cycle. This adds one cycle to every response from a link or from the corner registers. One request is
-outstanding at a time, and a request that arrives while one is pending is dropped and counted. The formats,
-the registers, the response latency of every target and the outcome of all collisions are in the
-Antioquia-JRX interface (sections Configuration packets, Ring, and Collisions and ordering).
+register group (in a link, per group and lane band), and the partial words are ORed into the response
+register in the next cycle. This stage was added after the RTL freeze, because both read paths missed
+setup on extracted parasitics at the slow corner. In the partition the path from ``u_regs/read_index``
+through the read multiplexer to ``u_ring/ring_out_data`` crosses both lane bands and the SRAM stack's
+corridors (-0.659 ns, run jrx_link-route-4). In the top the read address in ``u_top_regs`` fans out
+through buffer trees to the gap, gap_ref and status sources and on to ``resp_data`` (-1.486 ns, run
+jrx-route-6). The stage makes a response from a link take 22 cycles and one from the corner registers 10,
+one more than before. The east registers (6 cycles), broadcast writes (21) and invalid requests (4) keep
+their latency, and writes, W1C clears and counter snapshots keep their cycle. Setup on the changed RTL
+waits for the next routed runs.
 
 
 Resets
@@ -770,28 +780,41 @@ outline 1,300.32 um wide left corridors of 52 um, where those nets needed nearly
 its detailed routing was still at 1,984 markers after four rounds of ten minutes. Both sides of the outline
 are multiples of 3.36 um, so that the pins stay on the routing grid in R0 and when turned.
 
-The two lanes' SRAM rows sit back to back across the middle. Lane a's row is mirrored so that its pins face
-north and lane b's row faces south. Lane b's logic fills the south band and lane a's the north band. The
-PHY pins of both lanes are on the south edge, and lane a's PHY bits reach the north band through the west
-corridor. Lane b's outputs reach the north edge through the east corridor. Every other pin is on the north
-edge, which faces the top strip, with the clock pin at its middle.
+The two lanes' SRAM rows sit back to back across the middle, starting on a row boundary that also lies on
+the global router's 7.2 um grid. Lane a's row is mirrored (MX) so that its pins face north, and lane b's
+row is placed R0 with its pins facing south. Lane b's logic fills the south band and lane a's the north
+band, each held in its band by a fence. The PHY pins of both lanes are on the south edge, ``phy_a`` in its
+west 250 um and ``phy_b`` from 290 um on, and lane a's PHY bits reach the north band through the west
+corridor. Lane b's outputs leave from the east 300 um of the north edge, which they reach through the east
+corridor. Every other pin is on the north edge, which faces the top strip, with the clock pin at its
+middle.
+
+The port registers are placed by the flow. After a first global placement, which the pin placer needs,
+every register that drives an output port or takes an input port at its D pin is moved to the row next to
+its pin. Along each edge they fill the outer row in pin order and spill into the next row in where a
+spot is taken. A register that lands in the other band joins that band's fence, and all of them stay
+fixed through the timing-driven placement that follows. The lane data and error registers are the
+exception, because they take SRAM read data with about 1.3 ns of the cycle left (see SRAM timing), so
+they stay beside their SRAM.
 
 The height comes from the utilization of 52%, counted as cells and SRAMs over the core. The four SRAMs
 cover 2 x (96,266.6 + 57,520.6) = 307,574 um². The first synthesis, with every flop counted as a scan flop,
 projected 577,602 um² of cells and SRAMs, or 51.1% of the core below. The outline is 1,411.2 by 823.2 um
-(1,161,700 um²). After the 6.72 um core margin and rounding to whole rows, the core is 1,397.76 by
-808.92 um, or 1,130,676 um², and the placed partition fills 53.5% of it, inside the target of 52 plus or
-minus 3 points. The SRAMs take 26.5% of the outline. The outline is fixed with the RTL freeze (see
-the end of this document). Neighbouring partitions are at most 40 um apart.
+(1,161,699.84 um²). After the 6.72 um core margin and rounding to whole rows, the core is 1,397.76 by
+808.92 um, or 1,130,676 um², and the placed partition of run jrx_link-route-4 fills 53.9% of it, inside
+the target of 52 plus or minus 3 points. The SRAMs take 26.5% of the outline. The outline is fixed with
+the RTL freeze (see the end of this document).
 
 Top
 ---
 
 The die is an L of six vertices, notched at the north-east for the chip's clock-conditioning block, with
 the south leg the longer. Each leg holds a row of partitions, 823.2 um deep, behind a 30 um edge band that
-keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner edge,
-so a leg is 30 + 823.2 + 150 = 1,003.2 um wide. Neighbouring partitions and the east region are 40 um
-apart. The strips meet at the notch's inner corner.
+keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner
+edge, so a leg is 30 + 823.2 + 150 = 1,003.2 um wide. Along the south edge the partitions are 39.84 um
+apart, which is 40 um brought onto the placement grid, the east region starts 40 um east of ``u_link0``,
+and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). The widest channel measured by the own checks
+of run jrx-route-6 is 39.84 um, against the limit of 40 um. The strips meet at the notch's inner corner.
 
 .. list-table::
    :header-rows: 1
@@ -837,6 +860,23 @@ polygon, so the notch has none. Rows are then removed under each partition and i
 north edge, where no strap could power them. Each partition is covered by a TopMetal1 obstruction, since
 its own grid is on that layer.
 
+The strip registers, which capture the partitions' lane, ring and status outputs, are placed by the flow
+beside the partition pins that drive them. Over each upright partition they fill four rows along its north
+edge, and beside each turned partition a band 100 um wide along its east edge, from the height of the
+south strip upward, because the turned partition's pins below that face a channel without rows. They are
+held through global placement, which would otherwise pull the west partitions' registers halfway to the
+mapper. A region ``strip_registers`` over the same rows then keeps them there through every later
+legalization, and a clock tree buffer that lands in those rows joins it. The region is created only after
+global placement, since the placer diverges on a region whose cells are all held.
+
+The partition's abstract carries no antenna figures, so the top protects the partition edges itself.
+Before global routing it places a diode (sg13g2_antennanp) beside each partition input pin and beside each
+gate that a partition output drives, and again on the nets that repair gives the partition edge. After the
+detailed route it checks the antenna rule and, in up to three rounds, adds diodes where the routes break
+it and routes the affected nets again. The routing stage fails on any antenna net that is left. The
+partition clock pins get theirs in the trunk routing stage (see Clock tree), because the routing stage
+leaves the trunk nets alone.
+
 .. list-table:: Pin sides
    :header-rows: 1
    :widths: 35 65
@@ -861,36 +901,68 @@ Clocking
 Clock tree
 ----------
 
-The top's tree is built by our own script from the floorplan. The root is at the notch's inner corner,
-where ``link_clk`` enters. Trunks on Metal5 and TopMetal1 run along the strips to the taps, which are the
-four partition clock pins and the top's leaf clusters. In the placed floorplan the partition clock pins
-are about 550 um (``u_link2``), 680 um (``u_link1``), 1,090 um (``u_link3``) and 2,020 um (``u_link0``) of
-Manhattan distance from the ``link_clk`` pin at (1,083.7, 1,072.8), so the shorter branches are brought up
-to the longest by buffer placement and wire length.
+The top's tree is built by our own script from the floorplan. The root buffer (sg13g2_buf_16) sits at the
+``link_clk`` pin (1,013.3, 1,003.2), 10 um east of the notch's inner corner. Two trunks leave it along the
+center lines of the strips, east at y 928.1 and north at x 928.3, with a sg13g2_buf_16 at every feed point
+and at most 400 um between buffers. The taps are a buffer beside each partition clock pin and one at the
+centroid of each of the top's leaf clusters, which are the east region, the strip beside each partition,
+the north end of the west leg and the corner region. Each tap is fed from the trunk where it projects onto
+the strip's center line, through repeaters on its branch and a chain of pads (sg13g2_buf_2, about 30 um
+apart) ahead of the tap buffer, whose number sets the tap's delay. The tree builder then puts the leaf
+trees under the cluster taps and under every clock gate. In the floorplan above the partition clock pins
+are about 430 um (``u_link2``), 740 um (``u_link1``), 1,330 um (``u_link3``) and 2,190 um (``u_link0``) of
+Manhattan distance from the root, so the pads bring the shorter branches up to the longest.
 
-Each top tap is set late by the partition's insertion less the insertion of that top cluster's own tree,
-so that the top flops line up with the partition flops. A cluster of about 1,100 flops under two or three
-buffer levels has 0.4 to 0.6 ns of its own, and offsetting its tap by the whole partition insertion
-would put its flops 0.55 to 0.75 ns after the partition flops once tap skew is added. The script reports
-the arrival at every tap and every flop at the slow and fast corners. Inside a partition the SRAM clock
-pins are balanced with the flops.
+The balance aims at the partitions' registers, not at their clock pins. The partition views give the
+earliest and latest register arrival after the clock pin as the min and max clock tree paths of
+``link_clk``, which for the views of run jrx_link-route-4 are 1.68 to 2.07 ns at the slow corner and 0.77
+to 0.99 ns at the fast corner. The script stops on a view without them. At the slow corner every partition
+tap is brought to one common arrival, and every cluster tap to that arrival plus the middle of the
+partitions' window less the cluster's own measured insertion, so that the top's registers sit in the
+middle of the partitions'. Pad delay and pad wire delay scale differently from slow to fast, so the
+partition taps are then trimmed in both, to agree at the fast corner as well. Pads ahead of each clock
+gate bring its registers to the mean of the cluster's free-running registers. Inside a partition the SRAM
+clock pins are balanced with the flops.
+
+The trunk nets, from the ``link_clk`` port through the root, trunks, branches, pads and taps to the
+partition clock pins, are routed on Metal5 and TopMetal1 in a stage of their own before the signal route,
+stepping down to Metal4 only at the pins. The routed trunks are then held as special wires, so that the signal route goes round them and leaves them
+as they are, and they are released to plain nets after the detailed route, for extraction, the antenna
+check and the ECO.
+
+The script reports the arrival at every tap and register at the slow and fast corners, with a partition's
+registers counted from its pin's arrival plus the view's window. The latest tree build, made on the
+current placement with the views of run jrx_link-route-4 and not yet recorded as a run, gives the
+estimates below on placement parasitics. The routed figures are in the run records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 20 20 20
 
-   * - Figure
+   * - Figure (estimate, placement parasitics)
      - Limit
-     - Plan
-   * - Insertion delay
+     - Slow
+     - Fast
+   * - Insertion delay, largest
      - 5.1 ns
-     - 3.0 ns, about 1.5 ns of top trunk and 1.5 ns in the partition
+     - 3.484 ns
+     - 1.604 ns
+   * - Partition clock pins
+     -
+     - 1.374 to 1.415 ns
+     - 0.569 to 0.610 ns
    * - Skew between partition taps
      - 150 ps
-     - tree balance
+     - 41 ps
+     - 41 ps
    * - Skew over all flops
      - 0.6 ns
-     - top taps offset as above
+     - 430 ps
+     - 269 ps
+
+We planned 3.0 ns of insertion, about 1.5 ns of top trunk and 1.5 ns in the partition, and the hold
+budget below rests on that figure. The estimate is higher because the partition's registers lie up to
+2.07 ns after its clock pin.
 
 Hold across boundaries
 ----------------------
@@ -935,6 +1007,29 @@ those of the turned ``u_link2`` and ``u_link3`` at the same pitch.
 The static IR limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top, because the
 drops of the two levels add. The top is fed only at the outline ends of its TopMetal2 straps, where the
 chip's grid meets it, and its IR analysis places the sources there and nowhere else.
+
+Sign-off's static analysis, with ideal supplies at each level's supply pins (the TopMetal1 pins of
+the partition and the TopMetal2 strap ends of the top), gives the drops below. Together they use less than a third of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - Limit
+   * - ``jrx_link``
+     - jrx_link-route-4
+     - 0.113% (1.35 mV)
+     - 0.077% (0.93 mV)
+     - 1.5%
+   * - ``jrx``
+     - jrx-route-6
+     - 0.844% (10.1 mV)
+     - 0.674% (8.09 mV)
+     - 1.5%
 
 TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um (rule
 TM2.bR of the SG13G2 Layout Rules), in straps and rings too. We measure this on the final layout with our
@@ -1075,6 +1170,18 @@ all of these is the 0.5 ns of the previous section.
 The long paths inside are the comma search and barrel shift, the symbol decode with the disparity chain,
 the 32-bit counters with four increments a cycle, the SRAM read and the mapper's 32-way selection. Flat
 timing over both levels with extracted parasitics is the final judge.
+
+Wire model
+----------
+
+Both flows estimate their wires with layer and via RC fitted to sign-off's own extraction, not with the
+platform's figures. ``scripts/fit_layer_rc.py`` (``make rc-fit``) fits the resistance and capacitance per
+um of each layer, and the resistance per cut, to the routed layouts and slow SPEF of both levels and
+generates ``flow/common/parasitics.tcl``, which both flows read. The fit gives Metal5 0.218 fF/um against
+0.086 fF/um before and 20 ohm per cut on Via1 to Via4 against 2 ohm, and the capacitance is scaled by 1.12
+at the slow corner and 0.88 at the fast corner, as sign-off does. On the 20 worst endpoints of the top's
+global route the estimate was 1.837 ns optimistic on average with the platform's figures and 0.075 ns with
+the fitted ones (run rc-correlation-1).
 
 
 Verification
@@ -1285,8 +1392,10 @@ trunk out. Flat timing fails when either level has no parasitics.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``ecaf8f2``, the last change to ``rtl/`` (MAP_SOURCES = 16). A later RTL change
-needs a reason from a report, a review or a failing test. The outlines are fixed with it.
+The RTL is frozen at commit ``ecaf8f2`` (MAP_SOURCES = 16). A later RTL change needs a reason from a
+report, a review or a failing test. One has been made since, the pipelined register reads of the links
+and the corner registers (commit ``91b3d8e``), for the reason given in Configuration and ring. The
+outlines are fixed with the freeze.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1
