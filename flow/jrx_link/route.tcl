@@ -57,11 +57,11 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_repair.rpt
 
-  # Diodes go in now, so that the detailed router sees them.
-  global_route -start_incremental
-  repair_antennas $diode -iterations 5 -ratio_margin 20
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_antenna.rpt
+  # Diodes go in now, so that the detailed router sees them. An incremental route that ends with
+  # overflow keeps no routes for the antenna repair (GRT-0045), so the nets are routed afresh and
+  # the repair places its diodes and reroutes their nets itself.
+  global_route -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_antenna.rpt
+  repair_antennas $diode -iterations 5 -ratio_margin 20 -allow_congestion
   check_placement -verbose
   estimate_parasitics -global_routing
 
@@ -89,7 +89,7 @@ detailed_route -output_drc $link_build/reports/7_2_route_drc.rpt \
 set rounds 0
 while {[check_antennas -report_file $link_build/reports/7_2_antenna_$rounds.rpt] && $rounds < 3} {
   remove_fillers
-  repair_antennas $diode -iterations 1 -ratio_margin 20
+  repair_antennas $diode -iterations 1 -ratio_margin 20 -allow_congestion
   detailed_placement
   filler_placement $fill_cells
   global_connect
