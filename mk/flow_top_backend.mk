@@ -56,8 +56,12 @@ $(TOP_BUILD)/6_3_trunk.odb: $(TOP_BUILD)/6_2_cts.odb flow/jrx/trunk_route.tcl
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/trunk_route.tcl 2>&1 | tee $(TOP_LOGS)/6_3_trunk.log
 
 # partition-edge diodes, global route, repair and diodes on the guides, then fill, detailed route
-# and diodes for what the detailed routes break; the step fails on any marker, open or antenna net
-$(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/6_3_trunk.odb flow/jrx/route.tcl $(wildcard flow/common/parasitics.tcl)
+# and diodes for what the detailed routes break; the step fails on any marker, open or antenna net.
+# The trunk stage is left out by default: with the trunks held on Metal5 along the strips and the
+# strip registers held in the strips, global routing overflowed in the strip over u_link1 and the
+# detailed route stalled at about 300 markers (run jrx-route-7). TOP_ROUTE_INPUT=6_3_trunk takes it.
+TOP_ROUTE_INPUT ?= 6_2_cts
+$(TOP_BUILD)/7_1_groute.odb: $(TOP_BUILD)/$(TOP_ROUTE_INPUT).odb flow/jrx/route.tcl $(wildcard flow/common/parasitics.tcl)
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ ROUTE_STEP=global $(TOP_BACKEND) flow/jrx/route.tcl 2>&1 | tee $(TOP_LOGS)/7_1_groute.log
 
 # Detailed routing is most of the top's run time, so it and the ECO's routing get eight threads.

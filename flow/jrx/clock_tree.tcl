@@ -112,12 +112,19 @@ puts [format "root (%.1f, %.1f), notch (%.1f, %.1f), south trunk at y %.1f, west
 # (SYNC~ registers) and the corner region around the root.
 set north_start [expr {[tcl::mathfunc::max {*}[lmap inst $turned { [$inst getBBox] yMax }]] - 300 * $dbu}]
 proc partition_name {inst} { return [lindex [split [$inst getName] .] end] }
+# Placement can leave a strip register in the bands of rows in front of the PHY edges, under a
+# channel, 900 um from the corner. Those form a cluster of their own, so that no leaf wire runs
+# across a partition to them.
+set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+set band_right [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]]
 set clusters {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set cluster corner
   if {$x > $east_edge} {
     set cluster east
+  } elseif {$y < $band_top || $x < $band_right} {
+    set cluster band
   } elseif {$y < $leg_y && $x > $leg_x} {
     foreach inst $upright {
       set box [$inst getBBox]

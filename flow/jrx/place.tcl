@@ -15,7 +15,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo [expr {round(10.0 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 proc partition_driver {net} {
   if {$net eq "NULL"} { return "" }
   foreach iterm [$net getITerms] {
@@ -30,56 +29,27 @@ proc partition_driver {net} {
   }
   return ""
 }
-
-# Strip register rows: four rows over each upright partition, and a band 100 um wide beside each
-# turned one, all inside the strips. A turned partition's pins below the south strip face the
-# channel to the upright partition, which has no rows, so its registers go to the strip's south
-# end. Legalization had moved them into the rows in front of the PHY edges instead.
-set partitions [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
-set upright [lmap inst $partitions { if {[$inst getOrient] eq "R0"} { set inst } else continue }]
-set row_origin [[lindex [$block getRows] 0] getBBox]
-proc on_rows {value origin pitch up} {
-  set steps [expr {double($value - $origin) / $pitch}]
-  return [expr {$origin + $pitch * int($up ? ceil($steps) : floor($steps))}]
-}
-set strip_bottom [on_rows [expr {[[[lindex $upright 0] getBBox] yMax] + $halo}] [$row_origin yMin] $row_height 1]
-set turned_right [tcl::mathfunc::max {*}[lmap inst $partitions { if {[$inst getOrient] ne "R0"} { [$inst getBBox] xMax } else continue }]]
-set band_left [on_rows [expr {$turned_right + $halo}] [$row_origin xMin] $site_width 1]
-set band_right [on_rows [expr {$band_left + round(100.0 * $dbu)}] [$row_origin xMin] $site_width 0]
-set register_boxes {}
-foreach inst $partitions {
-  set outline [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set box [list [on_rows [expr {max([$outline xMin], $band_right)}] [$row_origin xMin] $site_width 1] $strip_bottom \
-      [on_rows [$outline xMax] [$row_origin xMin] $site_width 0] [expr {$strip_bottom + 4 * $row_height}]]
-  } else {
-    set box [list $band_left [on_rows [expr {max([$outline yMin], $strip_bottom)}] [$row_origin yMin] $row_height 1] \
-      $band_right [on_rows [$outline yMax] [$row_origin yMin] $row_height 0]]
-  }
-  dict set register_boxes [$inst getName] $box
-}
 set held {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set pin [partition_driver [[$inst findITerm D] getNet]]
   if {$pin eq ""} continue
   lassign [$pin getAvgXY] found x y
-  lassign [dict get $register_boxes [[$pin getInst] getName]] box_left box_bottom box_right box_top
+  set outline [[$pin getInst] getBBox]
   set tier [expr {[llength $held] % 4}]
   if {[[$pin getInst] getOrient] eq "R0"} {
-    set x [expr {min(max($x, $box_left), $box_right - [[$inst getMaster] getWidth])}]
-    $inst setLocation $x [expr {$box_bottom + $tier * $row_height}]
+    $inst setLocation $x [expr {[$outline yMax] + $halo + $tier * $row_height}]
   } else {
-    set y [expr {min(max($y, $box_bottom), $box_top - $row_height)}]
-    $inst setLocation [expr {$box_left + $tier * 20 * $dbu}] [on_rows $y [$row_origin yMin] $row_height 0]
+    $inst setLocation [expr {[$outline xMax] + $halo + $tier * 20 * $dbu}] $y
   }
   $inst setPlacementStatus FIRM
   lappend held $inst
 }
-puts "strip registers held in the strips: [llength $held]"
+puts "strip registers held beside their partition pins: [llength $held]"
 
 # The bands of rows in front of the partitions' PHY edges are kept for the port buffers, so they
 # are blocked while the logic is placed.
+set partitions [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
 set core [$block getCoreArea]
 set south_top [expr {[tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]] - $halo}]
 set west_right [expr {[tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]] - $halo}]
@@ -93,13 +63,14 @@ set bands [list \
 # release logic into it, where every lane bus runs east, and the detailed router found no room
 # there. With it blocked, the mapper and decoder go to the east region and the release controller
 # with its registers to the strip beside the corner.
+set upright [lmap inst $partitions { if {[$inst getOrient] eq "R0"} { set inst } else continue }]
 set last [lindex [lsort -integer -index 1 [lmap inst $upright { list $inst [[$inst getBBox] xMin] }]] end 0]
-set blocked_bottom [expr {[[$last getBBox] yMax] + $halo + 4 * $row_height}]
+set strip_bottom [expr {[[$last getBBox] yMax] + $halo + 4 * $row_height}]
 set points [[$block getDieAreaPolygon] getPoints]
 set levels {}
 for {set i 0} {$i < [$points size]} {incr i} { lappend levels [[$points get $i] getY] }
 set leg_top [lindex [lsort -integer -unique $levels] 1]
-lappend bands [odb::dbBlockage_create $block [[$last getBBox] xMin] $blocked_bottom [expr {[[$last getBBox] xMax] + $halo}] $leg_top]
+lappend bands [odb::dbBlockage_create $block [[$last getBBox] xMin] $strip_bottom [expr {[[$last getBBox] xMax] + $halo}] $leg_top]
 
 # Anchors, held through global placement like the strip registers. With the strip blocked and
 # nothing held, the placer sent the decoder's registers west with the register file that they
@@ -126,6 +97,7 @@ set anchors {}
 set core_right [$core xMax]
 set core_top [$core yMax]
 set east_left [expr {[[$last getBBox] xMax] + $halo}]
+set turned_right [tcl::mathfunc::max {*}[lmap inst $partitions { if {[$inst getOrient] ne "R0"} { [$inst getBBox] xMax } else continue }]]
 set upright_top [[$last getBBox] yMax]
 set strip_middle [expr {($upright_top + $leg_top) / 2}]
 set west_middle [expr {($turned_right + $leg_top) / 2}]
@@ -208,13 +180,6 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -max_ph
 
 foreach inst [concat $held $anchors] { $inst setPlacementStatus PLACED }
 foreach band $bands { odb::dbBlockage_destroy $band }
-
-# From here on a region keeps the strip registers in their rows, through every later legalization.
-# The global placer diverges on a region whose cells are all held, so it comes after it.
-set strip_region [odb::dbRegion_create $block strip_registers]
-dict for {name box} $register_boxes { odb::dbBox_create $strip_region {*}$box }
-set strip_group [odb::dbGroup_create $strip_region strip_registers]
-foreach inst $held { $strip_group addInst $inst }
 
 # scan chains by location
 source [file dirname [info script]]/stitch.tcl
