@@ -77,7 +77,7 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_groute.odb flow/jrx/route.tcl
 TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
 $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 	mkdir -p $(TOP_LOGS)
-	signoff run signoff/jrx.toml -D stage=$* --only parasitics --out $(TOP_ECO_SIGNOFF)/$* \
+	signoff run signoff/jrx.toml -D layout=$(TOP_BUILD) -D stage=$* --only parasitics --out $(TOP_ECO_SIGNOFF)/$* \
 	  > $(TOP_LOGS)/$*_parasitics.log 2>&1 || { tail -5 $(TOP_LOGS)/$*_parasitics.log; exit 1; }
 
 $(TOP_BUILD)/7_3_eco.odb: ECO_INPUT := 7_2_route

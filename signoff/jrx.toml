@@ -24,9 +24,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 # The partition's views as the tree stage copied them from its final hand-off views.
 [[macro]]
 name = "jrx_link"
-lef = "build/jrx/link_views/jrx_link.lef"
+lef = "$layout/link_views/jrx_link.lef"
 gds = "build/jrx_link/views/final/jrx_link.gds"
-lib = { slow = "build/jrx/link_views/jrx_link_slow.lib", typical = "build/jrx/link_views/jrx_link_typ.lib", fast = "build/jrx/link_views/jrx_link_fast.lib" }
+lib = { slow = "$layout/link_views/jrx_link_slow.lib", typical = "$layout/link_views/jrx_link_typ.lib", fast = "$layout/link_views/jrx_link_fast.lib" }
 
 # mission mode
 [[mode]]
