@@ -32,6 +32,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -allow_setup_violations
+return_band_strays
 detailed_placement
 check_placement
 global_connect

@@ -197,6 +197,7 @@ set_case_analysis 0 [get_ports test_mode]
 # setup repair with ideal clocks; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+return_band_strays
 detailed_placement
 check_placement -verbose
 global_connect

@@ -117,6 +117,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # delay cells on PHY inputs into u_link1, which then missed setup by 1.07 ns on sign-off's
   # extraction (jrx-route-5).
   repair_timing -hold -hold_margin 0.2 -max_buffer_percent 10
+  return_band_strays
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -134,6 +135,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 30 -cap_margin 30
   set_case_analysis 0 [get_ports test_mode]
+  return_band_strays
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
 
@@ -156,6 +158,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set count_before $count
   partition_diodes
   puts "partition-edge diodes for new nets: [expr {$count - $count_before}]"
+  return_band_strays
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
   global_connect
