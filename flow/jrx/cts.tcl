@@ -23,16 +23,16 @@ report_worst_slack -min -digits 3
 
 # Electrical repair of what the tree moved, then setup, then hold. Repair leaves a net under case
 # analysis alone, so test_mode, which runs to every region and partition, is freed while it runs.
-# Nets that cross the L route about half as long again as their placement suggests, so every net
-# over 800 um gets repeaters here already.
+# Repeaters on length alone are left to the routing stage: placed on the straight line between
+# their pins, those of nets that go round a partition landed in the PHY-edge bands, and the
+# detailed route stalled at 700 shorts on their routes across the partitions (run jrx-route-7).
 unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10 -allow_setup_violations
-return_band_strays
 detailed_placement
 check_placement
 global_connect

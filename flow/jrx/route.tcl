@@ -117,7 +117,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # delay cells on PHY inputs into u_link1, which then missed setup by 1.07 ns on sign-off's
   # extraction (jrx-route-5).
   repair_timing -hold -hold_margin 0.2 -max_buffer_percent 10
-  return_band_strays
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -135,7 +134,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 30 -cap_margin 30
   set_case_analysis 0 [get_ports test_mode]
-  return_band_strays
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
 
@@ -158,10 +156,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set count_before $count
   partition_diodes
   puts "partition-edge diodes for new nets: [expr {$count - $count_before}]"
-  return_band_strays
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
   global_connect
+
+  # The incremental passes gave 48 signal nets TopMetal1 guides, most of them repeater nets that
+  # must go round a partition (run jrx-route-7). Moved to Metal4 they ran straight across it, and
+  # the detailed router stayed at 700 shorts with the partitions' obstructions. A fresh route of
+  # every net sends them round through the channels.
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_last.rpt
   estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
   check_antennas -report_file $reports/antenna_global_final.rpt
