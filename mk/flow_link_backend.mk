@@ -48,9 +48,11 @@ $(LINK_BUILD)/7_3_eco.odb: $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.
 	export LINK_ECO_PARASITICS=$(LINK_BUILD)/eco_signoff/parasitics; \
 	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_3_eco.log $(LINK_FLOW)/eco.tcl
 
-# final checks, DEF, netlist and parasitics of the ECO's database
-$(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/7_3_eco.odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
-	export LINK_FINAL_SOURCE=7_3_eco; $(LINK_OPENROAD) $(LINK_BUILD)/logs/8_final.log $(LINK_FLOW)/finish.tcl
+# Final checks, DEF, netlist and parasitics of the ECO's database. LINK_FINAL_SOURCE=7_2_route
+# finishes the routed database without the ECO.
+LINK_FINAL_SOURCE ?= 7_3_eco
+$(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/$(LINK_FINAL_SOURCE).odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
+	export LINK_FINAL_SOURCE=$(LINK_FINAL_SOURCE); $(LINK_OPENROAD) $(LINK_BUILD)/logs/8_final.log $(LINK_FLOW)/finish.tcl
 
 # GDS, streamed from the DEF with the kit's cell and SRAM layouts. The technology file's LEF
 # paths count from the DEF's folder, so it is written there; from elsewhere the vias are lost.
