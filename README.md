@@ -38,11 +38,15 @@ unchanged. The partition and top databases from before this change don't contain
 
 ## Targets and results
 
-The design is **not signed off**. Both levels have a full `signoff run` on their final databases:
-`jrx_link` is SIGNOFF OPEN (26 checks pass, slack and electrical open) and `jrx` is SIGNOFF OPEN
-(26 checks pass, among them drc and lvs; antenna, slack, electrical and levels are open). The
-figures below come from runs `jrx_link-route-4` and `jrx-route-6` (records in `runs/`, sign-off
-figures in `runs/signoff.csv`), made with the flow of commit `bdf6731`.
+The design is **not signed off**. The last full `signoff run` at each level was made on databases that
+predate the read-path change after the freeze (S1, below): `jrx_link` SIGNOFF OPEN (26 checks pass,
+slack and electrical open, run `jrx_link-route-4`) and `jrx` SIGNOFF OPEN (26 checks pass, among them
+drc and lvs; antenna, slack, electrical and levels open, run `jrx-route-6`), with the flow of commit
+`bdf6731`. The RTL in this repository, with S1, has passed the bench, coverage and mutants at both
+levels (CI), but neither level has been routed and signed off on it: the partition's rebuild
+(`jrx_link-route-5`) stopped in global and detailed routing, and the top's (`jrx-route-7`) is
+recorded with its trials. The table gives the last signed-off figures, marked with their run, and
+what the flow changes of this round measured.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -51,52 +55,67 @@ figures in `runs/signoff.csv`), made with the flow of commit `bdf6731`.
 | Release strobe: one register to every partition input, buffers only | structure | one register, 2 or 3 buffer stages | `make check-strobe` | met |
 | Scan shift through every chain | pass | 20 chains, 1,945 shift cycles | `make check-scan` | met |
 | No unknown control output after reset | pass | pass | `make check-xprop` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 19, jrx 28 and 18 | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | jrx_link 100% and 99.7%, jrx 100% and 99.6% | sign-off `coverage` | met |
-| Gate-level simulation, all runs, four starts | pass | pass at both levels | sign-off `gatesim` | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S1) | sign-off `mutants`, CI at `19dd585` | met |
+| Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S1) | sign-off `coverage`, CI at `19dd585` | met |
+| Gate-level simulation, all runs, four starts | pass | pass at both levels on the netlists before S1 | sign-off `gatesim`, jrx_link-route-4 and jrx-route-6 | not run on S1 |
 | Partition utilization | 52% | 53.9% placed | `make check-utilization` | met |
 | Partition setup, extracted, slow corner | >= 0 | -0.659 ns (register read path to the ring output, 35 endpoints); output -0.532 ns (lane b) | jrx_link-route-4 | open |
 | Partition hold, extracted, fast corner | >= 0 | +0.050 ns | jrx_link-route-4 | met |
 | Partition slew and capacitance | Liberty limits | 6 slew and 7 capacitance pins over (3.515 ns, 764 fF) | jrx_link-route-4 | open |
 | Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR passes | jrx_link-route-4 | met |
-| Top setup, extracted, slow corner | >= 0 | -1.486 ns (register read path in u_top_regs, 146 endpoints) | jrx-route-6 | open |
+| Top setup, extracted, slow corner | >= 0 | -1.486 ns (register read path in u_top_regs, 146 endpoints); +0.111 ns after this round's ECO on the same database (trial, sign-off `slack` alone) | jrx-route-6; trial in jrx-route-7 | open |
 | Top hold, extracted, fast corner | >= 0 | +0.057 ns | jrx-route-6 | met |
-| Top slew and capacitance | Liberty limits | 10 slew and 13 capacitance pins over (2.839 ns, 382 fF) | jrx-route-6 | open |
-| Top antenna | clean | 110 nets over the ratio | jrx-route-6 | open |
+| Top slew and capacitance | Liberty limits | 10 slew and 13 capacitance pins over (2.839 ns, 382 fF); 0 and 0 with this round's routing stage and ECO on the same placement (trial, sign-off `electrical` alone) | jrx-route-6; trial in jrx-route-7 | open |
+| Top antenna | clean | 110 nets over the ratio; 0 with diodes in the routing stage (trial, sign-off `antenna` alone); stricter deck 5 gates over 200, 3 over 220, inside u_link1 and u_link2 | jrx-route-6; trial in jrx-route-7 | open |
 | Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR passes | jrx-route-6 | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup -1.485 ns func/slow; hold -0.032 ns shift/fast; every ring hop and port passes | `make check-flat-timing` | open |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup -1.485 ns func/slow; hold -0.032 ns shift/fast, +0.055 ns with one reference for the top's budgets; PHY setup -0.033 to -0.100 ns at u_link1 to u_link3 with that reference | `make check-flat-timing` on jrx-route-6 and jrx_link-route-4 | open |
 | Hold buffers | < 10% of cell area | jrx_link 2.21%, jrx 4.60% | `make check-hold-share` | met |
 | Insertion delay | 5.1 ns | 3.927 ns slow | `make check-clock-tree` | met |
-| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast | `make check-clock-tree` | open |
-| Skew over all flops | 0.6 ns | 0.768 ns slow, 0.389 ns fast | `make check-clock-tree` | open |
+| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast routed; 35 ps and 44 ps at the rebuilt tree's placement estimate | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-7 | open |
+| Skew over all flops | 0.6 ns | 0.768 ns slow, 0.389 ns fast routed; 0.424 and 0.291 ns at the rebuilt tree's placement estimate | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-7 | open |
 | Clock trunks on Metal5 and TopMetal1 | layers | 7 trunk pieces over 25 um on Metal4 or Metal2 | `make check-layers` | open |
 | Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` | met |
-| Top cell count | about 14,000 | 14,408 synthesized | sign-off figures | as estimated |
-| Partition cell count | about 15,000 | 15,213 synthesized | sign-off figures | as estimated |
+| Top cell count | about 14,000 | 14,409 synthesized with S1 | synthesis | as estimated |
+| Partition cell count | about 15,000 | 14,822 synthesized with S1 | synthesis | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the protocol models (`make model`); the whole RTL at
-full size, frozen; the testbench with its transmitter and reference models, which meets the mutant,
-coverage and gate-level bars at both levels; constraints by mode at both levels; both levels routed to
-zero router markers with the designed floorplans, power grids, scan insertion and stitching, clock trees
-(the top's own H-tree) and GDS; DRC and LVS clean at both levels; the partition's timing ECO on
-sign-off's own extraction (setup -1.145 to -0.659 ns, hold met); a full sign-off run at both levels;
-flat timing over both levels; the project's own checks, each refusing its broken input.
+Closed: the specification, interface (every port and register, with the outcome of every collision)
+and review table; the protocol models (`make model`); the whole RTL at full size, with one change
+after the freeze (S1); the testbench with its transmitter and reference models, with resets at their
+minimum length and an exact check of every response latency, which meets the mutant and coverage bars
+at both levels; constraints by mode at both levels, with the partition's port budgets split from the
+flat timing of each path and one reference for the top's budgets in the flat run; the flow's wire RC
+fitted to sign-off's extraction (`make rc-fit`, run `rc-correlation-1`: the top's global-route
+estimate of its worst endpoints moved from 1.84 ns optimistic to 0.08 ns); the top's tree script on
+the partition's final views alone, balanced against the partitions' register window at both corners
+(`make top-tree`); diodes at the partition's edge in the top's routing stage, repair with margins after
+every reroute, and a top ECO that sizes first and reroutes only what it changed (each shown on the
+`jrx-route-6` databases); the hand-off views of both levels (`make handoff`) and the integration notes;
+the project's own checks, each refusing its broken input.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Setup at both levels. The ECO repairs new nets on placement estimates, and the routes come out
-  longer: at the partition the nets between the bands detour through the SRAM stack's corridors
-  (+0.106 ns estimated, -0.659 ns at sign-off). At the top the ECO's database did not reach the
-  final one: a fresh global route of every net gave -6.356 ns, and routing only the changed nets
-  stalled the detailed router (22 minutes on one pass). The top's final database is the routed one.
-- The top's 110 antenna nets, whose diodes are the ECO's, and the electrical limits at both levels.
-- Clock skew over all flops and between partition taps, and seven trunk pieces off the trunk layers.
-- Flat hold at shift/fast (-0.032 ns), where the SDC's port budgets count from the mean over both
-  levels' registers.
+- Neither level is routed and signed off on the RTL with S1. At the partition, the new read registers
+  sit beside the ring node and lane b's read bits still cross the SRAM stack: global routing
+  overflowed (3 to 382 edges) and the detailed router did not converge in the session
+  (`jrx_link-route-5`). At the top, repeaters placed by length across the partitions stalled the
+  detailed router in five trials (`jrx-route-7`); the flow that removes them reached global route at
+  -0.064 ns setup and +0.151 ns hold.
+- Setup, slew, capacitance and antenna at the last signed-off databases, as in the table.
+- Clock skew over all flops and between partition taps on a routed top, and the trunks off their
+  layers: the trunk stage (`make top-trunk`) routes them on Metal5 and TopMetal1, but with it the
+  strip over u_link1 overflowed, so the flow leaves it out by default.
+- Strip registers in the bands in front of the PHY edges: holding them to the strips by region
+  overflowed the strip over u_link1 (`jrx-route-7`, trial 7a), so the tree keeps its band cluster.
+- Flat setup at func/slow on the PHY inputs with the single reference, and a clean flat run on
+  final databases with S1.
+- Three gates inside u_link1 and u_link2 above a ratio of 220 on the stricter antenna deck.
+- Review row I1: a re-arm written while the link is enabled can move the release strobe under
+  released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not
+  enforce it.
 
 ## Building and testing
 
@@ -115,7 +134,10 @@ Other entry points:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make link-place`, `make top-place` | each level through placement; every stage saves a database in `build/` |
 | `make link-gds link-handoff` | the partition to GDS through its ECO stage, and its hand-off views |
-| `make top-gds` | the top to GDS on the partition's final views, from the routed database; `TOP_FINAL_INPUT=7_3_eco` takes the ECO's (`make top-eco`) |
+| `make top-gds` | the top to GDS on the partition's final views, through its ECO (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
+| `make top-tree` | the top's clock tree from the placed database, with tap and register arrivals at both corners |
+| `make rc-fit` | the flow's wire RC, fitted to sign-off's extraction of both levels' routed layouts |
+| `make handoff` | every hand-off view of both levels, with its manifest, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the own checks (hours) |
 | `make check-xprop` and the other `check-*` targets | the project's own checks, each with a `-bad` twin |
 
