@@ -227,3 +227,46 @@ before the S1 change. Layout figures are from the named runs.
      - Open in the RTL. The rule and the outcome stand in the interface (Collisions and ordering,
        SYSREF).
      - none. No run loads the LMFC while the enable bit is 1, and framing re-arms with it at 0.
+   * - R1
+     - The partition's lane b outputs miss their budget by 0.532 ns (run jrx_link-route-4): the path
+       from ``u_read_b``'s register to the pin runs 1,200 um, and the port budgets had been set before
+       any flat figure existed.
+     - medium
+     - Port registers go to the row next to their pins (lane data and error registers stay beside
+       their SRAM), and each port budget is split from the flat timing of the worst path through it
+       (Partition ports in the specification).
+     - Placed and globally routed on the old RTL: lane b output slack +0.217 ns at global route
+       (-1.829 ns before). Not routed on S1.
+     - jrx_link-route-5 (global route only)
+   * - R2
+     - OpenROAD's abstract of the partition carries no antenna values, so top nets into partition
+       inputs can break the antenna rule in the GDS while the flow's check passes; the top's final
+       database had 110 antenna nets (run jrx-route-6).
+     - medium
+     - A diode beside every partition input and every gate that a partition output drives before
+       global routing, repair on the guides, and diode rounds after the detailed route that fail the
+       stage on any net left.
+     - On the jrx-route-6 placement: 0 antenna nets at sign-off's antenna check; the stricter deck
+       finds 5 gates over 200 inside u_link1 and u_link2. Not yet on a database with S1.
+     - jrx-route-7 (trial on the jrx-route-6 databases)
+   * - R3
+     - The top's tree was balanced at its taps only, against a stated partition insertion written
+       into rewritten Liberty, so the east cluster's registers arrived 0.77 ns after u_link3's lane a
+       registers (all-flop skew 0.768 ns against 0.6, run jrx-route-6).
+     - high
+     - The tree reads only the partition's final views and balances each cluster tap so that its
+       registers sit in the middle of the partitions' register window (the views' minimum and maximum
+       clock tree path), with the partition taps trimmed at slow and fast together.
+     - Placement estimate: all-flop skew 0.424 ns slow and 0.291 ns fast, tap skew 35 and 44 ps. Not
+       yet measured on a routed top.
+     - ``make top-tree`` (jrx-route-7); routed in the next run
+   * - R4
+     - Repeaters placed by length at the tree stage on nets that go round a partition land in the
+       band in front of the partition's PHY edge, and their routes cross the partition: the detailed
+       router stalled at 560 to 730 shorts in five trials (run jrx-route-7).
+     - high
+     - No length repeaters at the tree stage, cells stranded in the bands go back beside their pins
+       at placement, and a fresh global route follows the last incremental pass.
+     - No signal net has a TopMetal1 guide; global route -0.064 ns setup, +0.151 ns hold. The
+       detailed route of that run was not finished in the session.
+     - jrx-route-7
