@@ -49,3 +49,12 @@ rc-correlation-1,jrx,global route (old RC),-0.615,-1.871,,,,,,c8ff126,flow estim
 rc-correlation-1,jrx,global route (fitted RC),-1.435,-111.1,,,,,,c8ff126+uncommitted,flow/common/parasitics.tcl; worst 20 endpoints within +0.075 mean and 0.458 max of sign-off
 rc-correlation-1,jrx_link,global route (old RC),-1.053,-2.53,,,,,,c8ff126,7_1_grt with the platform RC; sign-off SPEF of the final layout -0.906 with the flow SDC
 rc-correlation-1,jrx_link,global route (fitted RC),-0.838,-29.9,,,,,,c8ff126+uncommitted,worst 20 endpoints +0.129 mean and 1.156 max; guides on the final layout -0.114 and 0.463
+jrx_link-route-5,jrx_link,global route,0.073,0.0,0.080,3,,,,805d35e,RTL with S1; port registers at pins; fitted RC; Metal2 derate 0.6 in the bands; repair at global route -1.084 -> +0.073 ns
+jrx_link-route-5,jrx_link,detailed route (stopped),,,,3,3216,,,805d35e,18752 8948 8491 4255 3216 markers in five passes of ten minutes; Metal2 and Metal3 shorts; stopped to go back to a derate of 0.65
+jrx_link-route-5b,jrx_link,global route (stopped),,,,17,,,,df07ad0,derate 0.65; an hour of extra iterations (GRT-0232 inside repair); stopped at the end of the session
+jrx-route-7a,jrx,detailed route (stopped),,,,10,300,,,92ba5ef+uncommitted,strip registers held in the strips; trunks held on Metal5; global route allowed 10 overflowing edges; stalled at about 300 markers after 22 passes
+jrx-route-7b,jrx,detailed route (stopped),-0.034,,0.189,0,560,,,9c40889,strip registers placed as before; tree on jrx_link-route-4 views; tree-stage length repeaters across the partitions; stalled at about 560 markers
+jrx-route-7c,jrx,cts,-4.166,,0.050,,,,,6f33837+uncommitted,stranded band cells moved after every repair: setup broken after the move; not continued
+jrx-route-7d,jrx,detailed route (stopped),-1.065,,0.190,0,700,,,6f33837,stranded band cells moved at placement only; 48 signal nets with TopMetal1 guides moved to Metal4; stalled at about 700 markers
+jrx-route-7e,jrx,detailed route (stopped),-0.282,,0.191,0,730,,,6f33837+uncommitted,fresh global route after the last incremental pass; 36 nets with TopMetal1 guides; stalled at about 730 markers
+jrx-route-7f,jrx,global route,-0.064,,0.151,0,,,,2c8082c,no length repeaters at the tree stage; no signal net with a TopMetal1 guide; tree: tap skew 35/44 ps and all-flop skew 424/291 ps slow/fast on placement parasitics
