@@ -54,3 +54,20 @@ Fix
 
 With these, no signal net has a TopMetal1 guide, and global route reads -0.064 ns setup and
 +0.151 ns hold at the slow and fast corners on the fitted RC (run 7f).
+
+Run 7f
+------
+
+With the fix, the detailed route of every net reached 0 markers after eight passes (15,424,
+4,326, 3,986, 73, 14, 13, 13, 0). The routes then broke the antenna rule on 101 nets, and the
+first diode round's reroute, with two rip-ups of the nets left with markers (15 and 19 nets), stood
+at 445, 74, 59 and 58 markers, on passes of ten minutes and more ("stubborn tiles"). The session
+ended during that round, so run 7f has no routed database, no ECO, no GDS and no sign-off run. The
+top's last signed-off database remains that of ``jrx-route-6``, which predates S1.
+
+The diode rounds are the next thing to change: the routing stage adds them after the detailed
+route, where each reroute of a crowded spot costs a long pass. Diodes on the guides before the
+detailed route (margin 40) left 101 nets here, against 31 on the ``jrx-route-6`` placement.
+
+Not run: the ECO, finish, GDS, ``signoff run``, ``make check-clock-tree``, ``make check-layers`` and
+flat timing on this run.
