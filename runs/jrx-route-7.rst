@@ -55,6 +55,31 @@ Fix
 With these, no signal net has a TopMetal1 guide, and global route reads -0.064 ns setup and
 +0.151 ns hold at the slow and fast corners on the fitted RC (run 7f).
 
+Routing stage and ECO on the jrx-route-6 databases
+--------------------------------------------------
+
+The new routing stage and ECO were first run on the databases of ``jrx-route-6`` (old RTL, its
+tree stage), in a build folder of their own, and judged with ``signoff run --only
+parasitics,antenna,slack,electrical`` on each database:
+
+=============================  ==================  ==================
+Sign-off figure                jrx-route-6         after the new ECO
+=============================  ==================  ==================
+setup, slow                    -1.486 ns           +0.111 ns
+hold, fast                     +0.057 ns           +0.152 ns
+antenna nets                   110                 0
+slew / capacitance pins        10 / 13             0 / 0
+=============================  ==================  ==================
+
+The global-route estimate there already matched sign-off on the strip nets (188 fF against 192 fF);
+the electrical misses came from repair that ran before the hold buffers, the fresh route and the
+diodes' reroutes, so the stage now repairs again after each of them. The ECO resized 20 cells,
+swapped 6 pins, added no buffer and rerouted 62 nets in 319 s. The stricter antenna deck (the kit's
+deck with diodes not counted where only a higher metal joins them, 580 s on one thread) found 5
+gates over 200, all on Metal3 inside u_link2 and u_link1 (256.6, 243.3, 223.1, 203.9, 200.7),
+against about 140 on the ``jrx-route-6`` GDS. These are trial figures on a database that predates
+S1, not a sign-off run.
+
 Run 7f
 ------
 
