@@ -22,7 +22,7 @@ if {$step eq "global"} {
   # Signals and the clock stay on Metal2 to Metal4. Every net between the bands (476 of them)
   # crosses the SRAM stack in one of three corridors, where Metal2 and Metal4 give about 680
   # upright tracks in all, so those layers keep the platform's 0.05 there. In the bands above
-  # and below the stack Metal2 is derated by 0.6, since the detailed router was stuck at 8,000
+  # and below the stack Metal2 is derated by 0.65, since the detailed router was stuck at 8,000
   # shorts on Metal2 when the global router left Metal2 at four times the demand of Metal4.
   set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
     -clock $link_min_routing_layer-$link_max_routing_layer
@@ -39,12 +39,12 @@ if {$step eq "global"} {
   set left [link_um [$core xMin]]
   set right [link_um [$core xMax]]
   foreach {bottom top} [list [link_um [$core yMin]] $stack_bottom $stack_top [link_um [$core yMax]]] {
-    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.6
+    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.65
   }
   pin_access
-  # The routes come out with a handful of overflowing edges in over half a million (3 in run
-  # jrx_link-route-5), in the end corridors. The detailed router clears those, so the global
-  # router is let go on, and the report lists them.
+  # With the read-path registers of S1 the routes come out with a few overflowing edges in over
+  # half a million (17 in run jrx_link-route-5), in the end corridors. The router is let go on, and
+  # the report lists them for the detailed router.
   global_route -congestion_report_file $link_build/reports/7_1_congestion.rpt -verbose -allow_congestion
   estimate_parasitics -global_routing
   link_report 7_1_grt_before_repair
