@@ -18,6 +18,7 @@
     "rtl/jrx_lane_rx.sv",
     "rtl/jrx_link_config_reg.sv",
     "rtl/jrx_link_regs.sv",
+    "rtl/jrx_lane_regs.sv",
     "rtl/jrx_ring_node.sv",
     "rtl/jrx_lane_read.sv",
     "rtl/jrx_link.sv"

@@ -212,6 +212,21 @@ before the S1 change. Layout figures are from the named runs.
        The last figures (-0.659 ns in jrx_link-route-4, -1.486 ns in jrx-route-6) come from before the
        change.
      - every bench run at both levels, setup in the next routed runs
+   * - S2
+     - With S1 the partial read words of both lanes were registered in ``u_regs``, which sits in the north
+       band, so every bit of lane b's status, counters, snapshots and ILAS capture (about 260 nets)
+       still crossed the SRAM stack's corridors to reach them. Global routing overflowed there for the
+       first time since the outline was widened (3 to 382 edges), and the detailed router stood at
+       3,216 markers after five passes (run jrx_link-route-5).
+     - high
+     - Move each lane's snapshots, read selects and partial read word into a module of its own,
+       ``jrx_lane_regs`` (``u_regs_a``, ``u_regs_b``), which the flow places in the lane's band by name.
+       Only the 16-bit partial word and the ring node's access signals cross the stack. The register map,
+       the latencies of S1 and the ports are unchanged.
+     - RTL changed. Bench and coverage pass at both levels. The mutants in the new module's snapshot
+       logic survived at first, since no run counted 65,536 errors on one counter, and the bench gained
+       a check of non-zero snapshots.
+     - every bench run at both levels, jrx_link-route-6
    * - I1
      - With P = 16, RBD = 10 and every lane released at a gap of 8, a SYSREF edge comes 8 cycles out of
        phase and sets the phase error. The host writes the re-arm bit with the enable bit at 1 (top

@@ -642,16 +642,21 @@ ordering).
 
 Each ring node registers its input and its output. The read multiplexers of a link and of the corner
 registers span registers far apart, so their read data is registered once more as one partial word per
-register group (in a link, per group and lane band), and the partial words are ORed into the response
-register in the next cycle. This stage was added after the RTL freeze, because both read paths missed
+register group, and the partial words are ORed into the response register in the next cycle. In a link
+there are three partial words. The configuration word is read in ``u_regs``, and each lane's status,
+counters, snapshots and ILAS capture are read in that lane's ``jrx_lane_regs`` (``u_regs_a``,
+``u_regs_b``), which is placed in the lane's own band. Only the 16-bit word of lane b and the ring node's
+access signals then cross the SRAM stack. This stage was added after the RTL freeze, because both read paths missed
 setup on extracted parasitics at the slow corner. In the partition the path from ``u_regs/read_index``
 through the read multiplexer to ``u_ring/ring_out_data`` crosses both lane bands and the SRAM stack's
 corridors (-0.659 ns, run jrx_link-route-4). In the top the read address in ``u_top_regs`` fans out
 through buffer trees to the gap, gap_ref and status sources and on to ``resp_data`` (-1.486 ns, run
 jrx-route-6). The stage makes a response from a link take 22 cycles and one from the corner registers 10,
 one more than before. The east registers (6 cycles), broadcast writes (21) and invalid requests (4) keep
-their latency, and writes, W1C clears and counter snapshots keep their cycle. Setup on the changed RTL
-waits for the next routed runs.
+their latency, and writes, W1C clears and counter snapshots keep their cycle. The first form of the
+change registered both lanes' partial words in ``u_regs``, in the north band, so every bit of lane b's
+registers crossed the SRAM stack, and global routing overflowed in its corridors (run jrx_link-route-5).
+The per-lane module replaced it (review item S2).
 
 
 Resets

@@ -102,6 +102,7 @@ module jrx_link (
   logic          access_read;
   logic          access_mapped;
   logic [15:0]   access_read_data;
+  logic [1:0][15:0] lane_read_partial;
 
   // reset
   jrx_reset_retime u_reset (
@@ -360,25 +361,65 @@ module jrx_link (
     .threshold(threshold),
     .lane_id(lane_id),
     .ilas_expect(ilas_expect),
-    .cgs(cgs),
-    .ilas_passed(ilas_passed),
-    .data_phase(data_phase),
-    .ready(stat_ready),
-    .released(released),
-    .ilas_error(ilas_error),
-    .position_error(position_error),
-    .read_alignment_error(read_alignment_error),
-    .align_offset(align_offset),
-    .count_disparity(count_disparity),
-    .count_not_in_table(count_not_in_table),
-    .count_unexpected(count_unexpected),
-    .ilas_capture(ilas_capture),
+    .lane_read_partial(lane_read_partial),
     .clear_disparity(clear_disparity),
     .clear_not_in_table(clear_not_in_table),
     .clear_unexpected(clear_unexpected),
     .clear_ilas_error(clear_ilas_error),
     .clear_position_error(clear_position_error),
     .clear_read_alignment_error(clear_read_alignment_error)
+  );
+
+  // lane a's registers, in lane a's band
+  jrx_lane_regs #(
+    .LANE(0)
+  ) u_regs_a (
+    .clk(link_clk),
+    .rst_n(reset_n),
+    .soft_reset(soft_reset),
+    .access_address(access_address),
+    .access_write(access_write),
+    .access_read(access_read),
+    .cgs(cgs[0]),
+    .ilas_passed(ilas_passed[0]),
+    .data_phase(data_phase[0]),
+    .ready(stat_ready[0]),
+    .released(released[0]),
+    .ilas_error(ilas_error[0]),
+    .position_error(position_error[0]),
+    .read_alignment_error(read_alignment_error[0]),
+    .align_offset(align_offset[0]),
+    .count_disparity(count_disparity[0]),
+    .count_not_in_table(count_not_in_table[0]),
+    .count_unexpected(count_unexpected[0]),
+    .ilas_capture(ilas_capture[0]),
+    .read_partial(lane_read_partial[0])
+  );
+
+  // lane b's registers, in lane b's band
+  jrx_lane_regs #(
+    .LANE(1)
+  ) u_regs_b (
+    .clk(link_clk),
+    .rst_n(reset_n),
+    .soft_reset(soft_reset),
+    .access_address(access_address),
+    .access_write(access_write),
+    .access_read(access_read),
+    .cgs(cgs[1]),
+    .ilas_passed(ilas_passed[1]),
+    .data_phase(data_phase[1]),
+    .ready(stat_ready[1]),
+    .released(released[1]),
+    .ilas_error(ilas_error[1]),
+    .position_error(position_error[1]),
+    .read_alignment_error(read_alignment_error[1]),
+    .align_offset(align_offset[1]),
+    .count_disparity(count_disparity[1]),
+    .count_not_in_table(count_not_in_table[1]),
+    .count_unexpected(count_unexpected[1]),
+    .ilas_capture(ilas_capture[1]),
+    .read_partial(lane_read_partial[1])
   );
 
   // Scan chains are stitched by the flow.

@@ -1,9 +1,9 @@
-// Link registers: configuration, lane status, counters and ILAS captures, as seen from the ring node.
-// Configuration registers sit on gated clocks and keep their values through the link soft reset.
-// Reading a counter's low half copies its high half into that counter's snapshot, which the high
-// address returns. A write to either half clears the counter in the lane and the snapshot. The read
-// data is registered twice, first the selects and then one partial word per group and lane band, so it
-// reaches the ring node two cycles after the address.
+// Link registers: the configuration registers, the address map, the clear pulses to the lanes and
+// the read word, as seen from the ring node. Configuration registers sit on gated clocks and keep
+// their values through the link soft reset. A write to either half of a counter clears the counter in
+// the lane (and its snapshot in jrx_lane_regs). Status, counters and captures are read in each lane's
+// own jrx_lane_regs; the configuration read here is registered the same way, first the selects and then
+// a partial word, and the three partial words are ORed into the read word two cycles after the address.
 module jrx_link_regs (
   input  logic              clk,
   input  logic              rst_n,
@@ -27,20 +27,8 @@ module jrx_link_regs (
   output logic [1:0][4:0]   lane_id,
   output logic [103:0]      ilas_expect,
 
-  // lane status, index 0 is lane a
-  input  logic [1:0]        cgs,
-  input  logic [1:0]        ilas_passed,
-  input  logic [1:0]        data_phase,
-  input  logic [1:0]        ready,
-  input  logic [1:0]        released,
-  input  logic [1:0]        ilas_error,
-  input  logic [1:0]        position_error,
-  input  logic [1:0]        read_alignment_error,
-  input  logic [1:0][5:0]   align_offset,
-  input  logic [1:0][31:0]  count_disparity,
-  input  logic [1:0][31:0]  count_not_in_table,
-  input  logic [1:0][31:0]  count_unexpected,
-  input  logic [1:0][111:0] ilas_capture,
+  // partial read words of the lanes' registers, index 0 is lane a
+  input  logic [1:0][15:0]  lane_read_partial,
 
   // clear pulses to the lanes
   output logic [1:0]        clear_disparity,
@@ -61,16 +49,10 @@ module jrx_link_regs (
   logic [12:0]      framing;
   logic [9:0]       lane_id_bits;
   logic [5:0]       counter_write;
-  logic [95:0]      snapshot;
-  logic [191:0]     count;
-  logic [3:0]       read_group;
+  logic             read_config;
   logic [3:0]       read_index;
   logic [15:0]      config_data;
   logic [15:0]      config_partial;
-  logic [1:0][15:0] status_partial;
-  logic [1:0][15:0] counter_partial;
-  logic [1:0][15:0] capture_partial;
-  logic [1:0][15:0] status;
   logic [9:0]       words_per_multiframe_x4;
 
   // configuration registers
@@ -173,24 +155,12 @@ module jrx_link_regs (
     end
   end
 
-  // Counter clears and snapshots. Counter i is kind i mod 3 (disparity, not in table, unexpected)
-  // of lane i / 3, at address 0x20 + 8 * lane + 2 * kind.
-  assign count = {count_unexpected[1], count_not_in_table[1], count_disparity[1], count_unexpected[0], count_not_in_table[0], count_disparity[0]};
-
+  // Counter clears. Counter i is kind i mod 3 (disparity, not in table, unexpected) of lane i / 3,
+  // at address 0x20 + 8 * lane + 2 * kind.
   for (genvar i = 0; i < 6; i++) begin : g_counter
     localparam logic [7:0] ADDRESS = 8'h20 + 8'(8 * (i / 3) + 2 * (i % 3));
 
     assign counter_write[i] = access_write && access_address[7:1] == ADDRESS[7:1];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        snapshot[16*i+15:16*i] <= 16'd0;
-      end else if (soft_reset || counter_write[i]) begin
-        snapshot[16*i+15:16*i] <= 16'd0;
-      end else if (access_read && access_address == ADDRESS) begin
-        snapshot[16*i+15:16*i] <= count[32*i+31:32*i+16];
-      end
-    end
   end
 
   assign clear_disparity = {counter_write[3], counter_write[0]};
@@ -205,8 +175,6 @@ module jrx_link_regs (
     assign clear_ilas_error[lane] = status_write & access_write_data[8];
     assign clear_position_error[lane] = status_write & access_write_data[9];
     assign clear_read_alignment_error[lane] = status_write & access_write_data[10];
-
-    assign status[lane] = {5'd0, read_alignment_error[lane], position_error[lane], ilas_error[lane], 3'd0, released[lane], ready[lane], data_phase[lane], ilas_passed[lane], cgs[lane]};
   end
 
   // address map
@@ -223,13 +191,10 @@ module jrx_link_regs (
   // read selects
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_group <= 4'd0;
+      read_config <= 1'b0;
       read_index <= 4'd0;
     end else begin
-      read_group[0] <= access_address[7:4] == 4'h0;
-      read_group[1] <= access_address[7:4] == 4'h1;
-      read_group[2] <= access_address[7:4] == 4'h2;
-      read_group[3] <= access_address[7:4] == 4'h3;
+      read_config <= access_address[7:4] == 4'h0;
       read_index <= access_address[3:0];
     end
   end
@@ -256,67 +221,11 @@ module jrx_link_regs (
     if (!rst_n) begin
       config_partial <= 16'd0;
     end else begin
-      config_partial <= read_group[0] ? config_data : 16'd0;
-    end
-  end
-
-  // Status, counters and captures are read in their own lane band into a partial word that is zero
-  // unless selected. The multiplexer over both bands missed setup, so we register the partial words and
-  // only OR them in the next cycle.
-  for (genvar lane = 0; lane < 2; lane++) begin : g_read
-    logic        lane_selected;
-    logic [15:0] status_data;
-    logic [15:0] counter_data;
-    logic [15:0] capture_data;
-
-    assign lane_selected = read_index[3] == 1'(lane);
-
-    always_comb begin
-      status_data = 16'd0;
-      if (read_index[1:0] == 2'(lane)) begin
-        status_data = status[lane];
-      end else if (read_index[1:0] == 2'd2) begin
-        status_data[8*lane +: 6] = align_offset[lane];
-      end
-    end
-
-    always_comb begin
-      case (read_index[2:0])
-        3'd0: counter_data = count[32*(3*lane) +: 16];
-        3'd1: counter_data = snapshot[16*(3*lane) +: 16];
-        3'd2: counter_data = count[32*(3*lane+1) +: 16];
-        3'd3: counter_data = snapshot[16*(3*lane+1) +: 16];
-        3'd4: counter_data = count[32*(3*lane+2) +: 16];
-        default: counter_data = snapshot[16*(3*lane+2) +: 16];
-      endcase
-    end
-
-    always_comb begin
-      case (read_index[2:0])
-        3'd0: capture_data = ilas_capture[lane][15:0];
-        3'd1: capture_data = ilas_capture[lane][31:16];
-        3'd2: capture_data = ilas_capture[lane][47:32];
-        3'd3: capture_data = ilas_capture[lane][63:48];
-        3'd4: capture_data = ilas_capture[lane][79:64];
-        3'd5: capture_data = ilas_capture[lane][95:80];
-        default: capture_data = ilas_capture[lane][111:96];
-      endcase
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        status_partial[lane] <= 16'd0;
-        counter_partial[lane] <= 16'd0;
-        capture_partial[lane] <= 16'd0;
-      end else begin
-        status_partial[lane] <= read_group[1] ? status_data : 16'd0;
-        counter_partial[lane] <= (read_group[2] && lane_selected) ? counter_data : 16'd0;
-        capture_partial[lane] <= (read_group[3] && lane_selected) ? capture_data : 16'd0;
-      end
+      config_partial <= read_config ? config_data : 16'd0;
     end
   end
 
   // combined read word
-  assign access_read_data = config_partial | status_partial[0] | status_partial[1] | counter_partial[0] | counter_partial[1] | capture_partial[0] | capture_partial[1];
+  assign access_read_data = config_partial | lane_read_partial[0] | lane_read_partial[1];
 
 endmodule

@@ -13,14 +13,14 @@ the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the
 ## RTL freeze
 
 RTL freeze is declared at commit `ecaf8f2` (MAP_SOURCES = 16). Later RTL changes need a reason from a
-report, a review or a failing test, and the one made since is given below (commit `91b3d8e`). The outlines are fixed with it:
+report, a review or a failing test, and the two made since are given below (S1 in commit `91b3d8e`). The outlines are fixed with it:
 
 | level | outline | die_area_um2 |
 |---|---|---|
 | `jrx_link` | 1,411.2 x 823.2 um rectangle | 1,161,699.84 |
 | `jrx` | L of six vertices in a 4,265.6 x 2,902.4 um box, notched at the north-east | 12,380,477.44 as a box (6.185 mm2 inside the L) |
 
-One RTL change has been made after the freeze, for setup at sign-off (review item S1). At the partition,
+Two RTL changes have been made after the freeze. The first is for setup at sign-off (review item S1). At the partition,
 run `jrx_link-route-4` measured -0.659 ns on 35 endpoints at the slow corner with extracted parasitics, on the
 path from `u_regs/read_index` (`rtl/jrx_link_regs.sv`) through the read multiplexer to `u_ring/ring_out_data`
 (`rtl/jrx_ring_node.sv`). The multiplexer spans configuration, status, counter, snapshot and ILAS capture
@@ -34,7 +34,14 @@ and ORs them into the ring output in the next cycle, and the top does the same p
 `resp_data`. A response from a link node or from the corner registers leaves one cycle later than before
 (22 and 10 cycles from request to response header), while forwarded ring messages, broadcasts, the east
 registers, writes, W1C clears and counter snapshots keep their timing. The ports of both levels are
-unchanged. The partition and top databases from before this change don't contain it yet.
+unchanged.
+
+A second RTL change (review item S2) followed from the partition's routing. With S1 both lanes' partial
+read words were registered in `u_regs`, in the north band, so every bit of lane b's status, counters,
+snapshots and ILAS capture crossed the SRAM stack, and global routing overflowed in its corridors (3 to
+382 edges, run `jrx_link-route-5`). Each lane's snapshots, read selects and partial word now sit in a
+module of their own (`rtl/jrx_lane_regs.sv`, instances `u_regs_a` and `u_regs_b`) in the lane's band, and
+only one 16-bit word crosses the stack. Latencies, register map and ports are unchanged.
 
 ## Targets and results
 
