@@ -165,6 +165,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # the detailed router stayed at 700 shorts with the partitions' obstructions. A fresh route of
   # every net sends them round through the channels.
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_last.rpt
+
+  # The fresh route takes its own paths, so the diodes placed on the earlier guides no longer
+  # cover every net: it left 90 nets over the ratio, and 101 more after the detailed route, whose
+  # diode round then stalled at 58 markers (run jrx-route-7, trial 7f). Diodes go on the final
+  # guides too, so that the detailed route starts with every net under the ratio and its margin.
+  check_antennas -report_file $reports/antenna_global_last.rpt
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
+  global_connect
   estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
   check_antennas -report_file $reports/antenna_global_final.rpt

@@ -42,10 +42,15 @@ if {$step eq "global"} {
     set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.65
   }
   pin_access
-  # With the read-path registers of S1 the routes come out with a few overflowing edges in over
-  # half a million (17 in run jrx_link-route-5), in the end corridors. The router is let go on, and
-  # the report lists them for the detailed router.
+  # The router is let go on past a few overflowing edges, should there be any, and the report lists
+  # them for the detailed router.
   global_route -congestion_report_file $link_build/reports/7_1_congestion.rpt -verbose -allow_congestion
+
+  # Diodes go in first, so that the repair below times their nets as they will be routed. A fresh
+  # route for the diodes after the repair took other paths than the repair had timed, and setup went
+  # from +0.058 to -0.768 ns (run jrx_link-route-6, first attempt).
+  repair_antennas $diode -iterations 5 -ratio_margin 20 -allow_congestion
+  check_placement -verbose
   estimate_parasitics -global_routing
   link_report 7_1_grt_before_repair
 
@@ -57,12 +62,11 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_repair.rpt
 
-  # Diodes go in now, so that the detailed router sees them. An incremental route that ends with
-  # overflow keeps no routes for the antenna repair (GRT-0045), so the nets are routed afresh and
-  # the repair places its diodes and reroutes their nets itself.
-  global_route -allow_congestion -congestion_report_file $link_build/reports/7_1_congestion_antenna.rpt
-  repair_antennas $diode -iterations 5 -ratio_margin 20 -allow_congestion
-  check_placement -verbose
+  # Nets that the repair rerouted or split get their diodes on the kept routes.
+  if {[check_antennas -report_file $link_build/reports/7_1_antenna_repair.rpt]} {
+    repair_antennas $diode -iterations 3 -ratio_margin 20 -allow_congestion
+    check_placement -verbose
+  }
   estimate_parasitics -global_routing
 
   link_report 7_1_grt
