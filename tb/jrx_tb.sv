@@ -1962,7 +1962,7 @@ module jrx_tb;
     logic [15:0] value;
     longint count;
     int threshold;
-    cycle_limit = 9000;
+    cycle_limit = 30000;
     threshold = 5;
     u_tx.phase_offset = int'($urandom % 16);
     random_skews(2);
@@ -2045,6 +2045,179 @@ module jrx_tb;
     wait_cycles(u_model.words + 40);
     check_counters(8'h0C, "error_bursts after resyncs");
     $display("error_bursts: two bursts resynced and rejoined, counters checked");
+
+    counter_snapshots();
+  endtask
+
+  // Counters past 65,536, so that their high halves read 1. Lane a of links 0 and 2 and lane b of links 1
+  // and 3 get /Q/ of the wrong disparity in every symbol, which counts as a disparity error and as an
+  // unexpected character, and the other lanes get not-in-table symbols. Each lane runs eight words longer
+  // than the one before it, so every lane ends with a count of its own. Lanes 0, 1 and 7 start 300, 600
+  // and 900 words after the others, so that each passes 65,536 after the pair read on the lane before it
+  // is done.
+  task automatic counter_snapshots();
+    logic [7:0] control_lanes;
+    logic [2:0] counted[LANES];
+    int run_words;
+    int total_words;
+    int start_word[LANES];
+    int pair_lane[4];
+    longint first;
+    control_lanes = 8'h99;
+    run_words = 16400;
+    pair_lane = '{6, 0, 1, 7};
+    total_words = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_word[lane] = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (pair_lane[i] == lane) begin
+          start_word[lane] = 300 * i;
+        end
+      end
+      if (start_word[lane] + run_words + 8 * lane > total_words) begin
+        total_words = start_word[lane] + run_words + 8 * lane;
+      end
+    end
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'h0000, 16'h0000);
+    for (int n = 0; n < 4; n++) begin
+      u_model.threshold[n] = 0;
+    end
+    clear_counters();
+
+    // four errors a word, and pair reads of four lanes while they pass 65,536
+    first = cycle + 4;
+    fork
+      for (int w = 0; w < total_words; w++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (w >= start_word[lane] && w < start_word[lane] + run_words + 8 * lane) begin
+            for (int slot = 0; slot < 4; slot++) begin
+              if (control_lanes[lane]) begin
+                u_tx.inject(first + longint'(w), lane, slot, SYM_CONTROL_DISPARITY, OCTET_Q);
+              end else begin
+                u_tx.inject(first + longint'(w), lane, slot, SYM_NOT_IN_TABLE, 8'h00);
+              end
+            end
+          end
+        end
+        next_cycle();
+      end
+      for (int i = 0; i < 4; i++) begin
+        while (cycle < first + longint'(start_word[pair_lane[i]] + 16384 - 250)) begin
+          next_cycle();
+        end
+        pair_across_carry(pair_lane[i], control_lanes[pair_lane[i]] ? COUNT_DISPARITY : COUNT_NOT_IN_TABLE);
+      end
+    join
+    wait_cycles(u_model.words + 20);
+
+    // model against the count sent, then both halves of every counter
+    for (int lane = 0; lane < LANES; lane++) begin
+      counted[lane] = control_lanes[lane] ? 3'b101 : 3'b010;
+      for (int kind = 0; kind < 3; kind++) begin
+        longint sent;
+        sent = counted[lane][kind] ? 4 * longint'(run_words + 8 * lane) : 0;
+        check(u_model.counts[lane][kind] == sent, $sformatf("error_bursts: lane %0d counter %0d, model %0d, sent %0d",
+                                                            lane, kind, u_model.counts[lane][kind], sent));
+      end
+    end
+    check_counters(8'hFF, "error_bursts counters past 65,536");
+
+    // clears on links 0 and 3, each followed by a read of every loaded snapshot of the link
+    for (int link = 0; link < 4; link += 3) begin
+      snapshot_clears(link, control_lanes, counted);
+    end
+
+    // link 1 untouched by the clears
+    for (int lane = 2; lane < 4; lane++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        if (counted[lane][kind]) begin
+          reg_expect(2, counter_address(lane, kind) + 8'h01, 16'h0001,
+                     $sformatf("error_bursts: lane %0d counter %0d snapshot after clears on other links", lane, kind));
+        end
+      end
+    end
+
+    // Soft reset of link 2 with its snapshots loaded. Apart from the one low half that soft_reset reads, every
+    // high half is read ahead of its low half.
+    soft_reset(2, 0, "error_bursts soft reset with snapshots loaded");
+    for (int lane = 4; lane < 6; lane++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        u_model.counts[lane][kind] = 0;
+        reg_expect(3, counter_address(lane, kind) + 8'h01, 16'h0000,
+                   $sformatf("error_bursts: lane %0d counter %0d snapshot after a soft reset", lane, kind));
+      end
+    end
+    check_counters(8'h30, "error_bursts counters after a soft reset");
+    $display("error_bursts: counters past 65,536 read, snapshots kept and cleared");
+  endtask
+
+  // Reads of a counter's low half while it counts four a cycle, until one is within a read's spacing of
+  // 65,536, then a read of its high half. The counter passes 65,536 between the two reads, and the high half
+  // must still read 0, as it was in the cycle of the low read.
+  task automatic pair_across_carry(input int lane, input int kind);
+    logic [7:0] address;
+    logic [15:0] low;
+    logic [15:0] high;
+    int previous;
+    int step;
+    int reads;
+    address = counter_address(lane, kind);
+    reg_read(lane / 2 + 1, address, low);
+    previous = -1;
+    step = 0;
+    reads = 1;
+    while ((previous < 0 || int'(low) + step < 65536) && reads < 40) begin
+      previous = int'(low);
+      reg_read(lane / 2 + 1, address, low);
+      step = int'(low) - previous;
+      reads++;
+      check(step > 0, $sformatf("error_bursts: lane %0d counter %0d low half went from %0d to %0d while counting", lane,
+                                kind, previous, low));
+    end
+    check(reads < 40, $sformatf("error_bursts: lane %0d counter %0d did not come near 65,536", lane, kind));
+    reg_expect(lane / 2 + 1, address + 8'h01, 16'h0000,
+               $sformatf("error_bursts: lane %0d counter %0d high half after the low half read %0d", lane, kind, low));
+    reg_read(lane / 2 + 1, address, high);
+    check(high < low, $sformatf("error_bursts: lane %0d counter %0d low half %0d after %0d, not past 65,536", lane, kind,
+                                high, low));
+    $display("error_bursts: lane %0d counter %0d low half %0d, %0d a read, high half 0", lane, kind, low, step);
+  endtask
+
+  // Six clears on one link, alternating between the low and the high half: the uncounted kinds of both
+  // lanes, then one counted kind of the control lane, the counted kind of the other lane, and the last
+  // counted kind of the control lane. After each clear, the high half of every counted kind of the link is
+  // read without a low read before it, so it returns the snapshot of the last low read or 0 after a clear.
+  task automatic snapshot_clears(input int link, input logic [7:0] control_lanes, input logic [2:0] counted[LANES]);
+    int control_lane;
+    int other_lane;
+    int clear_lane[6];
+    int clear_kind[6];
+    control_lane = control_lanes[2 * link] ? 2 * link : 2 * link + 1;
+    other_lane = control_lane ^ 1;
+    clear_lane = '{control_lane, other_lane, other_lane, control_lane, other_lane, control_lane};
+    clear_kind[0] = COUNT_NOT_IN_TABLE;
+    clear_kind[1] = COUNT_DISPARITY;
+    clear_kind[2] = COUNT_UNEXPECTED;
+    clear_kind[3] = link % 2 == 0 ? COUNT_UNEXPECTED : COUNT_DISPARITY;
+    clear_kind[4] = COUNT_NOT_IN_TABLE;
+    clear_kind[5] = link % 2 == 0 ? COUNT_DISPARITY : COUNT_UNEXPECTED;
+    for (int step = 0; step < 6; step++) begin
+      reg_write(link + 1, counter_address(clear_lane[step], clear_kind[step]) + 8'(step % 2), 16'($urandom), 16'h0000);
+      u_model.counts[clear_lane[step]][clear_kind[step]] = 0;
+      for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          if (counted[lane][kind]) begin
+            reg_expect(link + 1, counter_address(lane, kind) + 8'h01, 16'(u_model.counts[lane][kind] >> 16),
+                       $sformatf("error_bursts: lane %0d counter %0d snapshot after clear %0d (lane %0d counter %0d)",
+                                 lane, kind, step, clear_lane[step], clear_kind[step]));
+          end
+        end
+      end
+      if (step == 4) begin
+        check_counters(8'(3 << (2 * link)), $sformatf("error_bursts: link %0d counters during the clears", link));
+      end
+    end
+    check_counters(8'(3 << (2 * link)), $sformatf("error_bursts: link %0d counters after the clears", link));
   endtask
 
   // DR4 and C1: failed ILAS checks
