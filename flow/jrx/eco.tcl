@@ -76,7 +76,10 @@ proc route_markers {report} {
 # later passes ("stubborn tiles") took ten to twenty minutes each for nine markers.
 proc route_clean {options report} {
   for {set attempt 0} {1} {incr attempt} {
-    detailed_route {*}$options -output_drc $report -droute_end_iter 4
+    # The router repeats itself on a net routed again from the same guides, so the last attempt
+    # runs the later passes too. They cleared a Metal5 spacing marker beside a strap that three
+    # attempts of five passes had left (run jrx-route-8, trial H).
+    detailed_route {*}$options -output_drc $report -droute_end_iter [expr {$attempt < 2 ? 4 : 20}]
     set file [open $report]
     set text [read $file]
     close $file
@@ -177,6 +180,17 @@ foreach net [$block getNets] {
 foreach net [nets_on_layer TopMetal1] {
   dict set touched [$net getName] $net
 }
+# nets with markers that the routing stage left
+set leftover $::env(STAGE_REPORTS)/route_marker_nets.txt
+if {[file rootname [file tail $::env(STAGE_INPUT)]] eq "7_2_route" && [file exists $leftover]} {
+  set file [open $leftover]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+  close $file
+}
 puts "ECO: [dict size $touched] nets to route again"
 
 # Only the changed nets are routed again, each marked for the incremental route by connecting its
@@ -240,8 +254,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set previous $names
   remove_fillers
-  if {$antenna_count} {
+  if {$antenna_count && $round == 1} {
     repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
+  } elseif {$antenna_count} {
+    repair_antennas $diode -iterations 1 -ratio_margin 20 -allow_congestion
   }
   foreach net $high {
     odb::dbWire_destroy [$net getWire]

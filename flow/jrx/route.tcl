@@ -207,7 +207,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # later passes ("stubborn tiles") took ten to twenty minutes each for nine markers.
   proc route_clean {options report} {
     for {set attempt 0} {1} {incr attempt} {
-      detailed_route {*}$options -output_drc $report -droute_end_iter 4
+      # The router repeats itself on a net routed again from the same guides, so the last attempt
+      # runs the later passes too. They cleared a Metal5 spacing marker beside a strap that three
+      # attempts of five passes had left (run jrx-route-8, trial H).
+      detailed_route {*}$options -output_drc $report -droute_end_iter [expr {$attempt < 2 ? 4 : 20}]
       set file [open $report]
       set text [read $file]
       close $file
@@ -256,7 +259,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
     set previous $names
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+    # A diode that the legalizer puts away from its gate joins the net above the violating layer
+    # and mends nothing: three Metal2 nets kept their ratio through two rounds so (run jrx-route-8,
+    # trial H). From the second round on, the repair may also bridge the wire with a jumper.
+    if {$round == 1} {
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+    } else {
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
@@ -271,9 +281,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
   set antenna_nets [check_antennas -report_file $reports/antenna_detail.rpt]
 
-  # The stage fails on any marker, unrouted net or antenna net that is left.
+  # An unrouted net stops the stage. Markers and antenna nets that the rounds left go on to the ECO
+  # stage, whose own routing and diode rounds fail on any that remain.
   set file [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $file]]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^violation type:} $text]
+  set marker_nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] { set name }]]
+  set file [open $reports/route_marker_nets.txt w]
+  puts $file [join [lsearch -all -inline -not -regexp $marker_nets {^(VDD|VSS)$}] \n]
   close $file
   set unrouted {}
   foreach net [$block getNets] {
@@ -283,9 +299,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
   }
   puts "detailed route: $markers markers, [llength $unrouted] unrouted nets $unrouted, $antenna_nets antenna nets"
-  if {$markers || [llength $unrouted] || $antenna_nets} {
+  if {[llength $unrouted]} {
     write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
-    error "detailed route left $markers markers, [llength $unrouted] unrouted nets and $antenna_nets antenna nets"
+    error "detailed route left [llength $unrouted] unrouted nets"
+  }
+  if {$markers || $antenna_nets} {
+    puts "WARNING: $markers markers and $antenna_nets antenna nets left for the ECO stage"
   }
   write_db $::env(STAGE_OUTPUT)
   estimate_parasitics -placement
