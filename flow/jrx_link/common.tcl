@@ -128,7 +128,7 @@ proc link_report {stage} {
 # the north one. By location, a cell inside a fence joins it, a cell in a corridor stays free,
 # and any other cell goes by name.
 proc link_join_fences {rule} {
-  global link_lane_pattern
+  global link_south_pattern
   set block [ord::get_db_block]
   set fences {}
   foreach band {south north} {
@@ -141,7 +141,7 @@ proc link_join_fences {rule} {
   set joined 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-    set group [expr {[regexp $link_lane_pattern(b) [$inst getName]] ? [lindex $fences 0] : [lindex $fences 2]}]
+    set group [expr {[regexp $link_south_pattern [$inst getName]] ? [lindex $fences 0] : [lindex $fences 2]}]
     if {$rule eq "location"} {
       lassign [$inst getLocation] x y
       foreach box $corridors {

@@ -25,6 +25,12 @@ set link_sram_halo 10.0
 set link_lane_pattern(a) {^[^/]*_a(/|\\\[)}
 set link_lane_pattern(b) {^[^/]*_b(/|\\\[)}
 
+# Cells for the south band: lane b's, and the configuration registers. With the registers in the
+# north band, their gated-clock trees and lane a's partial read word packed the mouth of the middle
+# corridor to full rows, and detailed routing stalled there at 600 markers (run jrx_link-route-6,
+# first attempt). The north band holds 56% of its area in cells, the south band 38%.
+set link_south_pattern {^([^/]*_b(/|\\\[)|u_regs/)}
+
 # Lane a's row is mirrored so that its pins face north, lane b's faces south.
 set link_lane_orientation(a) MX
 set link_lane_orientation(b) R0
