@@ -85,9 +85,33 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $link_build/reports/7_2_route_drc.rpt \
-  -output_maze $link_build/reports/7_2_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+# Nets that hold markers after twenty passes lose their wires and are routed again in a session of
+# their own, twice with five passes and then with twenty. The router's later passes had stood at 75
+# markers in the read multiplexers of both lanes for ten passes (run jrx_link-route-6).
+proc link_route_clean {report first_passes} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    set passes [expr {$attempt == 0 ? $first_passes : ($attempt < 3 ? 5 : 20)}]
+    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 -droute_end_iter $passes
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^violation type:} $text] || $attempt == 3} return
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set nets $name $net
+    }
+    puts "detailed route: [dict size $nets] nets with markers routed again"
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+link_route_clean $link_build/reports/7_2_route_drc.rpt 20
 
 # antennas that the routed wires still break
 set rounds 0
@@ -97,8 +121,17 @@ while {[check_antennas -report_file $link_build/reports/7_2_antenna_$rounds.rpt]
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $link_build/reports/7_2_route_drc_$rounds.rpt -verbose 1
+  link_route_clean $link_build/reports/7_2_route_drc_$rounds.rpt 20
   incr rounds
+}
+
+# The stage fails on any marker that is left.
+set file [open $link_build/reports/7_2_route_drc[expr {$rounds ? "_[expr {$rounds - 1}]" : ""}].rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$markers} {
+  link_save 7_2_route_failed
+  error "detailed route left $markers markers"
 }
 
 link_save 7_2_route
