@@ -61,6 +61,46 @@ if {$::env(ROUTE_STEP) eq "global"} {
       }
     }
   }
+  # A repeater that the repair put on the straight line from a strip register to the mapper lands
+  # in the rows in front of the PHY edge, on the far side of a partition from its driver, and its
+  # input net can then only run straight over the partition (seven nets with TopMetal1 guides in
+  # run jrx-route-8, which stalled the detailed router at 83 shorts). Such a buffer moves along its
+  # row to just outside the partition's nearer end, so that the net turns round the corner.
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "jrx_link"} { lappend partitions [$inst getBBox] }
+  }
+  set moved_repeaters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_buf_} [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "SIGNAL"} continue
+    set driver {}
+    foreach pin [[$input getNet] getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} continue
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    foreach box $partitions {
+      if {$x < [$box xMin] || $x > [$box xMax] || $driver_x < [$box xMin] || $driver_x > [$box xMax]} continue
+      if {!(min($y, $driver_y) < [$box yMin] && max($y, $driver_y) > [$box yMax])} continue
+      set loads {}
+      foreach pin [[[$inst findITerm X] getNet] getITerms] {
+        if {[$pin isInputSignal]} { lappend loads [lindex [[$pin getInst] getLocation] 0] }
+      }
+      set target [expr {[llength $loads] ? [tcl::mathop::+ {*}$loads] / [llength $loads] : $x}]
+      set left [expr {[$box xMin] - 10 * $dbu - [$master getWidth]}]
+      set right [expr {[$box xMax] + 10 * $dbu}]
+      set new_x [expr {abs($target - $left) < abs($target - $right) ? $left : $right}]
+      $inst setLocation $new_x $y
+      lappend moved_repeaters [$inst getName]
+      break
+    }
+  }
+  puts "repeaters moved round a partition: [llength $moved_repeaters] $moved_repeaters"
+
   partition_diodes
   puts "partition-edge diodes: $count"
   global_connect
@@ -170,12 +210,48 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # cover every net: it left 90 nets over the ratio, and 101 more after the detailed route, whose
   # diode round then stalled at 58 markers (run jrx-route-7, trial 7f). Diodes go on the final
   # guides too, so that the detailed route starts with every net under the ratio and its margin.
+  # The repair reroutes its nets incrementally, and the incremental route takes the clock range's
+  # top layer for signals too: seven nets came out with TopMetal1 guides across a partition, and
+  # moved to Metal4 they stalled the detailed router at 83 shorts on the partitions' edges (run
+  # jrx-route-8). The clock range is held to Metal5 while the repair runs.
   check_antennas -report_file $reports/antenna_global_last.rpt
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
+  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
   global_connect
   estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
   check_antennas -report_file $reports/antenna_global_final.rpt
+
+  # Repeater nets between the strip and the rows in front of a PHY edge can still come out of the
+  # fresh route on TopMetal1, straight over a partition. Seven did so in run jrx-route-8, and moved
+  # to Metal4 they stalled the detailed router at 83 shorts on the partitions' edges. They are routed
+  # again with both ranges held to Metal5, which leaves only the way round through the channels.
+  set high {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach guide [$net getGuides] {
+      set via [$guide getViaLayer]
+      if {[[$guide getLayer] getName] eq "TopMetal1" || ($via ne "NULL" && [$via getName] eq "TopMetal1")} {
+        lappend high $net
+        break
+      }
+    }
+  }
+  puts "signal nets with TopMetal1 guides routed again below it: [llength $high] [lmap net $high { $net getName }]"
+  if {[llength $high]} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    global_route -start_incremental
+    foreach net $high {
+      foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_high.rpt
+    set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+    check_antennas -report_file $reports/antenna_global_high.rpt
+  }
 
   # Any signal guide on TopMetal1 that remains moves to Metal4, the upright layer below. The
   # detailed router mostly keeps to the guides, but takes one layer range for every net.
