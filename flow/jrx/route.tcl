@@ -210,10 +210,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # cover every net: it left 90 nets over the ratio, and 101 more after the detailed route, whose
   # diode round then stalled at 58 markers (run jrx-route-7, trial 7f). Diodes go on the final
   # guides too, so that the detailed route starts with every net under the ratio and its margin.
-  # The repair reroutes its nets incrementally, and the incremental route takes the clock range's
-  # top layer for signals too: seven nets came out with TopMetal1 guides across a partition, and
-  # moved to Metal4 they stalled the detailed router at 83 shorts on the partitions' edges (run
-  # jrx-route-8). The clock range is held to Metal5 while the repair runs.
+  # The repair reroutes its nets incrementally, and the incremental route can take the clock
+  # range's top layer for signals too, so the clock range is held to Metal5 while it runs.
   check_antennas -report_file $reports/antenna_global_last.rpt
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
@@ -223,10 +221,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
   check_antennas -report_file $reports/antenna_global_final.rpt
 
-  # Repeater nets between the strip and the rows in front of a PHY edge can still come out of the
-  # fresh route on TopMetal1, straight over a partition. Seven did so in run jrx-route-8, and moved
-  # to Metal4 they stalled the detailed router at 83 shorts on the partitions' edges. They are routed
-  # again with both ranges held to Metal5, which leaves only the way round through the channels.
+  # Signal nets that still have TopMetal1 guides are routed again with both ranges held to Metal5.
+  # In run jrx-route-8 this left seven repeater nets on TopMetal1, since their repeaters sat on the
+  # far side of a partition. Those repeaters are now moved before the global route (above), and
+  # the reroute stays as a guard.
   set high {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
