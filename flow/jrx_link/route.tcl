@@ -85,7 +85,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Nets that hold markers after twenty passes lose their wires and are routed again in a session of
+# Nets that hold markers after the first route lose their wires and are routed again in a session of
 # their own, twice with five passes and then with twenty. The router's later passes had stood at 75
 # markers in the read multiplexers of both lanes for ten passes (run jrx_link-route-6).
 proc link_route_clean {report first_passes} {
@@ -111,7 +111,7 @@ proc link_route_clean {report first_passes} {
   }
 }
 
-link_route_clean $link_build/reports/7_2_route_drc.rpt 20
+link_route_clean $link_build/reports/7_2_route_drc.rpt 64
 
 # antennas that the routed wires still break
 set rounds 0
