@@ -224,9 +224,13 @@ before the S1 change. Layout figures are from the named runs.
        Only the 16-bit partial word and the ring node's access signals cross the stack. The register map,
        the latencies of S1 and the ports are unchanged.
      - RTL changed. Bench and coverage pass at both levels. The mutants in the new module's snapshot
-       logic survived at first, since no run counted 65,536 errors on one counter, and the bench gained
-       a check of non-zero snapshots.
-     - every bench run at both levels, jrx_link-route-6
+       logic survived at first, since no run counted 65,536 errors on one counter, and error_bursts now
+       checks non-zero snapshots (mutants 26 of 30 and 29 of 30). Global routing no longer overflows
+       (0 edges, setup -0.018 ns at global route). The configuration registers then packed the
+       north mouth of the middle corridor, so the flow places them in the south band. The detailed
+       route had not reached 0 markers on S2 when this table was last updated (run
+       jrx_link-route-6).
+     - every bench run at both levels, error_bursts, jrx_link-route-6
    * - I1
      - With P = 16, RBD = 10 and every lane released at a gap of 8, a SYSREF edge comes 8 cycles out of
        phase and sets the phase error. The host writes the re-arm bit with the enable bit at 1 (top

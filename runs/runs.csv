@@ -58,3 +58,10 @@ jrx-route-7c,jrx,cts,-4.166,,0.050,,,,,6f33837+uncommitted,stranded band cells m
 jrx-route-7d,jrx,detailed route (stopped),-1.065,,0.190,0,700,,,6f33837,stranded band cells moved at placement only; 48 signal nets with TopMetal1 guides moved to Metal4; stalled at about 700 markers
 jrx-route-7e,jrx,detailed route (stopped),-0.282,,0.191,0,730,,,6f33837+uncommitted,fresh global route after the last incremental pass; 36 nets with TopMetal1 guides; stalled at about 730 markers
 jrx-route-7f,jrx,global route,-0.064,,0.151,0,,,,2c8082c,no length repeaters at the tree stage; no signal net with a TopMetal1 guide; tree: tap skew 35/44 ps and all-flop skew 424/291 ps slow/fast on placement parasitics
+jrx_link-route-6a,jrx_link,detailed route (stopped),-0.018,,0.077,0,605,652240,57.7,07400d0,S2; diodes before repair at global route; detailed route stalled at the north mouth of the middle corridor (605 markers after 9 passes)
+jrx_link-route-6q1,jrx_link,global route,-0.375,-3.26,0.004,0,,645613,57.1,07400d0+uncommitted,trial: tree buffers buf_4 and buf_8 only; densest 50 um bin still 102%
+jrx_link-route-6q2,jrx_link,global route,-1.327,-449.88,-0.147,0,,658929,58.3,07400d0+uncommitted,trial: register-block cells padded by two sites; densest bin 101%
+jrx_link-route-6b,jrx_link,detailed route (stopped),-0.525,-2.08,-0.195,0,4,660468,58.4,011e2f5,configuration registers in the south band; 4 markers after about 43 passes when stopped
+jrx_link-route-6r,jrx_link,detailed route (stopped),-0.525,-2.08,-0.195,0,150,660468,58.4,bff2cc5,20 passes then rip-up sessions: 54 then 101 and 150 markers
+jrx-route-8h,jrx,ECO (stopped),0.062,,0.140,0,2,,,07400d0+uncommitted,trial H on the jrx-route-7 placement: diodes on the final guides; 19 antenna nets after detailed route (was 101); twenty-pass clean-up cleared the stubborn marker
+jrx-route-8,jrx,ECO and final,0.175,0.000,0.123,0,0,355938,40.7,cc298e0,S2 partition pins; tree on the partition's tree-stage views; 36 repeaters moved round u_link0; sign-off without drc and lvs: slack electrical antenna pass; check-layers 13 trunk pieces off

@@ -8,7 +8,7 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level routed on the partition's final views, 0 router markers (run jrx-route-6)](runs/jrx-route-6.png)
+![Top level with S2 after its ECO, 0 router markers, on the partition's tree-stage views (run jrx-route-8)](runs/jrx-route-8.png)
 
 ## RTL freeze
 
@@ -46,14 +46,15 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 ## Targets and results
 
 The design is **not signed off**. The last full `signoff run` at each level was made on databases that
-predate the read-path change after the freeze (S1, below): `jrx_link` SIGNOFF OPEN (26 checks pass,
-slack and electrical open, run `jrx_link-route-4`) and `jrx` SIGNOFF OPEN (26 checks pass, among them
-drc and lvs; antenna, slack, electrical and levels open, run `jrx-route-6`), with the flow of commit
-`bdf6731`. The RTL in this repository, with S1, has passed the bench, coverage and mutants at both
-levels (CI), but neither level has been routed and signed off on it: the partition's rebuild
-(`jrx_link-route-5`) stopped in global and detailed routing, and the top's (`jrx-route-7`) is
-recorded with its trials. The table gives the last signed-off figures, marked with their run, and
-what the flow changes of this round measured.
+predate the read-path changes after the freeze (S1 and S2, above): `jrx_link` SIGNOFF OPEN (26 checks
+pass, slack and electrical open, run `jrx_link-route-4`) and `jrx` SIGNOFF OPEN (26 checks pass, among
+them drc and lvs, run `jrx-route-6`). On the RTL in this repository, with S1 and S2, bench, coverage and
+mutants pass at both levels (CI). The partition with S2 (`jrx_link-route-6`) routes globally with no
+overflow, but its detailed route stalled in two placements and its third detailed route had not ended
+when these figures were written. The top with S2 (`jrx-route-8`, flow of commit `cc298e0`) was built on
+the partition's tree-stage views and routed through its ECO to 0 markers and 0 antenna nets, and sign-off
+without drc and lvs (whose GDS needs the partition's final layout) passes slack (+0.175 ns setup, +0.123
+ns hold), electrical, antenna, power and IR on it. The table names the run of every figure.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -62,67 +63,67 @@ what the flow changes of this round measured.
 | Release strobe: one register to every partition input, buffers only | structure | one register, 2 or 3 buffer stages | `make check-strobe` | met |
 | Scan shift through every chain | pass | 20 chains, 1,945 shift cycles | `make check-scan` | met |
 | No unknown control output after reset | pass | pass | `make check-xprop` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S1) | sign-off `mutants`, CI at `19dd585` | met |
-| Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S1) | sign-off `coverage`, CI at `19dd585` | met |
-| Gate-level simulation, all runs, four starts | pass | pass at both levels on the netlists before S1 | sign-off `gatesim`, jrx_link-route-4 and jrx-route-6 | not run on S1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
+| Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
+| Gate-level simulation, all runs, four starts | pass | pass at both levels on the netlists before S1 | sign-off `gatesim`, jrx_link-route-4 and jrx-route-6 | not run on S1 and S2 |
 | Partition utilization | 52% | 53.9% placed | `make check-utilization` | met |
 | Partition setup, extracted, slow corner | >= 0 | -0.659 ns (register read path to the ring output, 35 endpoints); output -0.532 ns (lane b) | jrx_link-route-4 | open |
 | Partition hold, extracted, fast corner | >= 0 | +0.050 ns | jrx_link-route-4 | met |
 | Partition slew and capacitance | Liberty limits | 6 slew and 7 capacitance pins over (3.515 ns, 764 fF) | jrx_link-route-4 | open |
 | Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR passes | jrx_link-route-4 | met |
-| Top setup, extracted, slow corner | >= 0 | -1.486 ns (register read path in u_top_regs, 146 endpoints); +0.111 ns after this round's ECO on the same database (trial, sign-off `slack` alone) | jrx-route-6; trial in jrx-route-7 | open |
-| Top hold, extracted, fast corner | >= 0 | +0.057 ns | jrx-route-6 | met |
-| Top slew and capacitance | Liberty limits | 10 slew and 13 capacitance pins over (2.839 ns, 382 fF); 0 and 0 with this round's routing stage and ECO on the same placement (trial, sign-off `electrical` alone) | jrx-route-6; trial in jrx-route-7 | open |
-| Top antenna | clean | 110 nets over the ratio; 0 with diodes in the routing stage (trial, sign-off `antenna` alone); stricter deck 5 gates over 200, 3 over 220, inside u_link1 and u_link2 | jrx-route-6; trial in jrx-route-7 | open |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR passes | jrx-route-6 | met |
+| Top setup, extracted, slow corner | >= 0 | +0.175 ns with S2 against the partition's tree-stage views (-1.486 ns before S1) | jrx-route-8 (jrx-route-6) | met on S2, not yet on the final views |
+| Top hold, extracted, fast corner | >= 0 | +0.123 ns with S2 against the partition's tree-stage views | jrx-route-8 | met on S2, not yet on the final views |
+| Top slew and capacitance | Liberty limits | none over (10 slew and 13 capacitance pins over before S1) | jrx-route-8 (jrx-route-6) | met on S2 |
+| Top antenna | clean | none over (110 nets before S1); stricter deck not yet read on S2, 3 gates over 220 before | jrx-route-8 (jrx-route-6) | met on S2, stricter deck open |
+| Top power on the sustained workload | figure | 224.4 mW, of which 181.0 mW for the four partitions (45.24 mW each from the partition's own run) | jrx-route-8 | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | routing clean, IR 0.82% on S2; DRC and LVS clean before S1, not run on S2 | jrx-route-8 (jrx-route-6) | DRC and LVS open on S2 |
 | Flat timing over both levels, every ring hop and partition port | >= 0 | setup -1.485 ns func/slow; hold -0.032 ns shift/fast, +0.055 ns with one reference for the top's budgets; PHY setup -0.033 to -0.100 ns at u_link1 to u_link3 with that reference | `make check-flat-timing` on jrx-route-6 and jrx_link-route-4 | open |
 | Hold buffers | < 10% of cell area | jrx_link 2.21%, jrx 4.60% | `make check-hold-share` | met |
-| Insertion delay | 5.1 ns | 3.927 ns slow | `make check-clock-tree` | met |
-| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast routed; 35 ps and 44 ps at the rebuilt tree's placement estimate | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-7 | open |
-| Skew over all flops | 0.6 ns | 0.768 ns slow, 0.389 ns fast routed; 0.424 and 0.291 ns at the rebuilt tree's placement estimate | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-7 | open |
-| Clock trunks on Metal5 and TopMetal1 | layers | 7 trunk pieces over 25 um on Metal4 or Metal2 | `make check-layers` | open |
+| Insertion delay | 5.1 ns | 3.927 ns slow routed before S1; 4.217 ns slow at the tree's placement estimate on S2 | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-8 | met |
+| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast routed before S1; 34 ps and 45 ps at the tree's placement estimate on S2 | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-8 | open |
+| Skew over all flops | 0.6 ns | 0.768 ns slow routed before S1; 0.741 ns slow and 0.528 ns fast at the tree's placement estimate on S2 | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-8 | open |
+| Clock trunks on Metal5 and TopMetal1 | layers | 13 trunk pieces over 25 um on Metal4, Metal3 or Metal2 | `make check-layers` on jrx-route-8 | open |
 | Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` | met |
-| Top cell count | about 14,000 | 14,409 synthesized with S1 | synthesis | as estimated |
-| Partition cell count | about 15,000 | 14,822 synthesized with S1 | synthesis | as estimated |
+| Top cell count | about 14,000 | 14,413 synthesized with S2 | synthesis | as estimated |
+| Partition cell count | about 15,000 | 15,360 synthesized with S2 | synthesis | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
 ## What is closed and what is open
 
 Closed: the specification, interface (every port and register, with the outcome of every collision)
-and review table; the protocol models (`make model`); the whole RTL at full size, with one change
-after the freeze (S1); the testbench with its transmitter and reference models, with resets at their
-minimum length and an exact check of every response latency, which meets the mutant and coverage bars
-at both levels; constraints by mode at both levels, with the partition's port budgets split from the
-flat timing of each path and one reference for the top's budgets in the flat run; the flow's wire RC
-fitted to sign-off's extraction (`make rc-fit`, run `rc-correlation-1`: the top's global-route
-estimate of its worst endpoints moved from 1.84 ns optimistic to 0.08 ns); the top's tree script on
-the partition's final views alone, balanced against the partitions' register window at both corners
-(`make top-tree`); diodes at the partition's edge in the top's routing stage, repair with margins after
-every reroute, and a top ECO that sizes first and reroutes only what it changed (each shown on the
-`jrx-route-6` databases); the hand-off views of both levels (`make handoff`) and the integration notes;
-the project's own checks, each refusing its broken input.
+and review table; the protocol models (`make model`); the whole RTL at full size, with two changes after
+the freeze (S1, S2); the testbench with its transmitter and reference models, with resets at their
+minimum length, an exact check of every response latency and counters past 65,536 with their
+snapshots, which meets the mutant and coverage bars at both levels; constraints by mode at both levels,
+with the partition's port budgets split from the flat timing of each path; the flow's wire RC fitted to
+sign-off's extraction (`make rc-fit`, run `rc-correlation-1`); the top's tree script on the partition's
+views alone (`make top-tree`); the top's routing stage with diodes at the partition's edge and on the
+final guides, repeaters kept off the far side of a partition, and an ECO that sizes first, reroutes only
+what it changed and fails on any marker or antenna net (run `jrx-route-8`: 0 markers, and slack,
+electrical and antenna pass at sign-off on S2); the hand-off views of both levels (`make handoff`) and
+the integration notes; the project's own checks, each refusing its broken input.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Neither level is routed and signed off on the RTL with S1. At the partition, the new read registers
-  sit beside the ring node and lane b's read bits still cross the SRAM stack: global routing
-  overflowed (3 to 382 edges) and the detailed router did not converge in the session
-  (`jrx_link-route-5`). At the top, repeaters placed by length across the partitions stalled the
-  detailed router in five trials (`jrx-route-7`); the flow that removes them reached global route at
-  -0.064 ns setup and +0.151 ns hold.
-- Setup, slew, capacitance and antenna at the last signed-off databases, as in the table.
-- Clock skew over all flops and between partition taps on a routed top, and the trunks off their
-  layers: the trunk stage (`make top-trunk`) routes them on Metal5 and TopMetal1, but with it the
-  strip over u_link1 overflowed, so the flow leaves it out by default.
-- Strip registers in the bands in front of the PHY edges: holding them to the strips by region
-  overflowed the strip over u_link1 (`jrx-route-7`, trial 7a), so the tree keeps its band cluster.
-- Flat setup at func/slow on the PHY inputs with the single reference, and a clean flat run on
-  final databases with S1.
-- Three gates inside u_link1 and u_link2 above a ratio of 220 on the stricter antenna deck.
+- The partition is not routed on S2. Global routing has no overflow and meets setup within 18 ps, but
+  the detailed route stalled at the mouths of the SRAM stack's middle corridor, where the register
+  block, its gated-clock trees and the lanes' read multiplexers fill the rows (605 markers with the
+  register block in the north band; 4 markers after about 43 passes with it in the south band). A run
+  with the full pass schedule and rip-up sessions after it was still routing when this was written
+  (`jrx_link-route-6`).
+- The top's sign-off on the partition's final views: drc and lvs need the partition's final GDS, and
+  levels needs a passing partition run. Run `jrx-route-8` used the partition's tree-stage views.
+- Clock skew over all flops (0.741 ns estimate on S2) and between partition taps on a routed top, and
+  the trunks off their layers (13 pieces): the trunk stage (`make top-trunk`) routes them on Metal5 and
+  TopMetal1 with no overflow on the jrx-route-7 placement, but cost 0.2 ns of setup at global route,
+  so the flow leaves it out by default.
+- Flat timing over both levels on S2, gate-level simulation on the S2 netlists, the stricter antenna
+  deck on the top's GDS, and the model-to-flat port comparison.
 - Review row I1: a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not
   enforce it.
+- Release 1.0 has not been made, since closure has not ended.
 
 ## Building and testing
 
