@@ -143,3 +143,25 @@ final views, GDS and its own passing run.
 
 Not run on this database: drc, lvs, ``make check-clock-tree`` and the flat timing, which all need the
 partition's final database.
+
+Variant T: trunks held, on the same tree
+----------------------------------------
+
+The main run's tree database went through the trunk stage and the same routing stage, by hand with
+the stage scripts (``build/jrxT``):
+
+==========================================  ==================================
+trunk wire by layer                         Metal4 1,181 um, Metal5 11,704,
+                                            TopMetal1 4,182
+repeaters moved round a partition           36
+signal nets with TopMetal1 guides           1 (``u_strip2.lane_b_data[19]``),
+                                            moved to Metal4
+setup / hold at global route (ns)           +0.033 / +0.192
+detailed route, markers by pass             15,120 3,791 3,743 83 2 2 0
+antenna nets after the detailed route       24
+==========================================  ==================================
+
+OpenROAD then crashed in the first diode round, in the detailed router's data preparation right
+after the fill cells went in (``Signal 11 received``, then ``corrupted size vs. prev_size``), and
+the session hung until it was stopped. The stage saves no database before its diode rounds, so the
+variant has no routed database, and the trunk layers stay open with the main run's figure.
