@@ -66,3 +66,27 @@ passes, then 101 and 150 after the first two rip-up sessions, since each new ses
 without the router's cost history. The stage now runs the full schedule of 64 passes first, as in
 attempt 2, and the rip-up sessions only for what is left. The same session stood at 4 markers
 after about 43 passes before it was stopped.
+
+Attempt 3 reran that schedule from the same global routes (commit ``53df814``). It repeated attempt
+2 pass for pass and stood at 4 markers from pass 43 to pass 46, where each pass took five to six
+minutes. The markers sit in two spots (Metal2 spacing between ``u_regs_b`` and lane b's ILAS capture
+clock at (945, 157), and Metal2 shorts among ``u_regs_a``'s multiplexer nets at (976, 671))::
+
+    violation type: Metal Spacing
+        srcs: net:u_regs_b/net8455 net:clknet_0_u_lane_b\/u_ilas\/capture_clk\[2\]
+    violation type: Short
+        srcs: net:u_regs_a/_0189_ net:u_regs_a/_0193_
+
+The session had not ended when the work stopped, so the partition has no routed database on S2, and
+its ECO, finish, GDS, hand-off views and sign-off were not run. The top's sign-off on the final views
+(``jrx-route-8``) waits for them.
+
+Cause and next step
+-------------------
+
+The lanes' read multiplexers and the register block sit where the corridor's nets fan out into the
+bands, and the tree stage adds their gated-clock buffers there, so the rows fill up (93 to 103% in
+50 um bins after the tree). Moving the register block to the other band moved the spot with it, and
+smaller clock buffers or padding did not empty it. The next attempt should give those cells room
+in the global placement itself: a lower target density in the bands, or a placement blockage of
+partial density at the corridor mouths, read at the global route before a detailed route is started.

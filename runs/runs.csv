@@ -66,3 +66,4 @@ jrx_link-route-6r,jrx_link,detailed route (stopped),-0.525,-2.08,-0.195,0,150,66
 jrx-route-8h,jrx,ECO (stopped),0.062,,0.140,0,2,,,07400d0+uncommitted,trial H on the jrx-route-7 placement: diodes on the final guides; 19 antenna nets after detailed route (was 101); twenty-pass clean-up cleared the stubborn marker
 jrx-route-8,jrx,ECO and final,0.175,0.000,0.123,0,0,355938,40.7,cc298e0,S2 partition pins; tree on the partition's tree-stage views; 36 repeaters moved round u_link0; sign-off without drc and lvs: slack electrical antenna pass; check-layers 13 trunk pieces off
 jrx-route-8t,jrx,detailed route (crashed),0.033,,0.192,0,0,,,f6c73da,variant with the trunk stage: 0 markers after 6 passes; OpenROAD crashed (signal 11) in the first diode round's detailed route
+jrx_link-route-6c,jrx_link,detailed route (not ended),-0.525,-2.08,-0.195,0,4,660468,58.4,53df814,full 64-pass schedule from attempt 2's global routes: 4 markers from pass 43 to 46 at five to six minutes a pass; not ended when the work stopped

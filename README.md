@@ -50,8 +50,8 @@ predate the read-path changes after the freeze (S1 and S2, above): `jrx_link` SI
 pass, slack and electrical open, run `jrx_link-route-4`) and `jrx` SIGNOFF OPEN (26 checks pass, among
 them drc and lvs, run `jrx-route-6`). On the RTL in this repository, with S1 and S2, bench, coverage and
 mutants pass at both levels (CI). The partition with S2 (`jrx_link-route-6`) routes globally with no
-overflow, but its detailed route stalled in two placements and its third detailed route had not ended
-when these figures were written. The top with S2 (`jrx-route-8`, flow of commit `cc298e0`) was built on
+overflow, but its detailed route stalled in two placements and its third detailed route stood at 4
+markers after 46 passes when the work stopped. The top with S2 (`jrx-route-8`, flow of commit `cc298e0`) was built on
 the partition's tree-stage views and routed through its ECO to 0 markers and 0 antenna nets, and sign-off
 without drc and lvs (whose GDS needs the partition's final layout) passes slack (+0.175 ns setup, +0.123
 ns hold), electrical, antenna, power and IR on it. The table names the run of every figure.
@@ -109,9 +109,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - The partition is not routed on S2. Global routing has no overflow and meets setup within 18 ps, but
   the detailed route stalled at the mouths of the SRAM stack's middle corridor, where the register
   block, its gated-clock trees and the lanes' read multiplexers fill the rows (605 markers with the
-  register block in the north band; 4 markers after about 43 passes with it in the south band). A run
-  with the full pass schedule and rip-up sessions after it was still routing when this was written
-  (`jrx_link-route-6`).
+  register block in the north band; 4 markers after 43 to 46 passes with it in the south band, twice).
+  The second of those runs had not ended when the work stopped (`jrx_link-route-6`), so the partition's
+  ECO, GDS, final views and sign-off on S2 were not run. The record gives the next step.
 - The top's sign-off on the partition's final views: drc and lvs need the partition's final GDS, and
   levels needs a passing partition run. Run `jrx-route-8` used the partition's tree-stage views.
 - Clock skew over all flops (0.741 ns estimate on S2) and between partition taps on a routed top, and
