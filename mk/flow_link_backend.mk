@@ -35,7 +35,7 @@ $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK
 # Detailed routing and the ECO's routing get eight threads. The setting is private, since make
 # would pass it on to every stage before them.
 $(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb: private LINK_CORES := 8
-$(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl
+$(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(LINK_FLOW)/route_clean.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 
 # Timing ECO on the routed database against sign-off's extraction of it (parasitics alone).
@@ -44,7 +44,7 @@ $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/7_2_rou
 	  --out $(LINK_BUILD)/eco_signoff > $(LINK_BUILD)/logs/7_2_parasitics.log 2>&1 \
 	  || { tail -5 $(LINK_BUILD)/logs/7_2_parasitics.log; exit 1; }
 
-$(LINK_BUILD)/7_3_eco.odb: $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef $(LINK_FLOW)/eco.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/7_3_eco.odb: $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ECO_PARASITICS=$(LINK_BUILD)/eco_signoff/parasitics; \
 	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_3_eco.log $(LINK_FLOW)/eco.tcl
 

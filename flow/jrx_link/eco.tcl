@@ -36,6 +36,53 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Markers that the routing stage left (reports/7_2_route_markers.rpt): the cells with a pin of a
+# marker's nets within a micrometre of it move, under a placement blockage over the spot while the
+# placer legalizes, and the marker's nets lose their wires. In the third attempt of run
+# jrx_link-route-6 two such spots stood through twenty passes of the router, beside a lane's
+# capture clock net and in a read multiplexer.
+set nudged [dict create]
+set marker_nets [dict create]
+set spots {}
+set marker_file $link_build/reports/7_2_route_markers.rpt
+if {$input eq "7_2_route"} {
+  if {![file exists $marker_file]} {
+    error "the routing stage's marker list $marker_file is missing"
+  }
+  set file [open $marker_file]
+  set text [read $file]
+  close $file
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.0 * $dbu)}]
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
+    lappend spots $box
+    foreach {m name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set marker_nets [$net getName] $net
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+        set ib [$inst getBBox]
+        if {[$ib xMax] < [lindex $box 0] - $margin || [$ib xMin] > [lindex $box 2] + $margin ||
+            [$ib yMax] < [lindex $box 1] - $margin || [$ib yMin] > [lindex $box 3] + $margin} continue
+        dict set nudged [$inst getName] [list $inst [$inst getLocation]]
+      }
+    }
+  }
+  set count [regexp -all -line {^violation type:} $text]
+  if {[llength $spots] != $count} {
+    error "read [llength $spots] of $count markers in $marker_file"
+  }
+  puts "ECO: $count markers of the routing stage, [dict size $marker_nets] nets, cells to move: [dict keys $nudged]"
+  if {$count && ![dict size $nudged]} {
+    puts "ECO: no movable cell beside the markers; their nets are routed again as they are"
+  }
+}
+
 # repair
 # The routed register read path lost about 1 ns to its detours, mostly in weak fanout buffers
 # and one small gate that drives a long wire. The repair runs outside an incremental route, whose
@@ -51,14 +98,29 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
   if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict exists $nudged $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set blockages {}
+foreach box $spots {
+  if {![dict size $nudged]} break
+  lassign $box x0 y0 x1 y1
+  lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+    [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+dict for {name entry} $nudged {
+  lassign $entry inst from
+  puts "ECO: $name moved from $from to [$inst getLocation]"
+}
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set touched [dict create]
@@ -78,6 +140,9 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
     dict set touched $name $net
   }
+}
+dict for {name net} $marker_nets {
+  dict set touched $name $net
 }
 puts "ECO: [dict size $touched] nets to route again"
 dict for {name net} $touched {
@@ -107,7 +172,8 @@ global_route -allow_congestion -congestion_report_file $link_build/reports/${out
 
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $link_build/reports/${output}_drc.rpt -verbose 1
+source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
+link_route_clean $link_build/reports/${output}_drc.rpt 64
 
 # antennas that the new wires break
 set rounds 0
@@ -117,8 +183,19 @@ while {[check_antennas -report_file $link_build/reports/${output}_antenna_$round
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $link_build/reports/${output}_drc_$rounds.rpt -verbose 1
+  link_route_clean $link_build/reports/${output}_drc_$rounds.rpt 64
   incr rounds
+}
+
+# The ECO fails on any marker or antenna net that it leaves.
+set file [open $link_build/reports/${output}_drc[expr {$rounds ? "_[expr {$rounds - 1}]" : ""}].rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+set antenna_nets [check_antennas -report_file $link_build/reports/${output}_antenna_final.rpt]
+puts "ECO: $markers markers and $antenna_nets antenna nets left"
+if {$markers || $antenna_nets} {
+  link_save ${output}_failed
+  error "the ECO left $markers markers and $antenna_nets antenna nets"
 }
 
 link_save $output

@@ -85,33 +85,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Nets that hold markers after the first route lose their wires and are routed again in a session of
-# their own, twice with five passes and then with twenty. The router's later passes had stood at 75
-# markers in the read multiplexers of both lanes for ten passes (run jrx_link-route-6).
-proc link_route_clean {report first_passes} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {1} {incr attempt} {
-    set passes [expr {$attempt == 0 ? $first_passes : ($attempt < 3 ? 5 : 20)}]
-    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 -droute_end_iter $passes
-    set file [open $report]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^violation type:} $text] || $attempt == 3} return
-    set nets [dict create]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      dict set nets $name $net
-    }
-    puts "detailed route: [dict size $nets] nets with markers routed again"
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
 
-link_route_clean $link_build/reports/7_2_route_drc.rpt 64
+link_route_clean $link_build/reports/7_2_route_drc.rpt 30
 
 # antennas that the routed wires still break
 set rounds 0
@@ -125,13 +101,26 @@ while {[check_antennas -report_file $link_build/reports/7_2_antenna_$rounds.rpt]
   incr rounds
 }
 
-# The stage fails on any marker that is left.
+# Markers that are left go to the ECO in reports/7_2_route_markers.rpt, which it reads; the ECO fails
+# on any marker that it leaves. Unrouted nets fail the stage here.
 set file [open $link_build/reports/7_2_route_drc[expr {$rounds ? "_[expr {$rounds - 1}]" : ""}].rpt]
-set markers [regexp -all -line {^violation type:} [read $file]]
+set text [read $file]
 close $file
-if {$markers} {
+set file [open $link_build/reports/7_2_route_markers.rpt w]
+puts -nonewline $file $text
+close $file
+set markers [regexp -all -line {^violation type:} $text]
+puts "detailed route: $markers markers left for the ECO"
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts "unrouted: [$net getName]"
+  incr unrouted
+}
+if {$unrouted} {
   link_save 7_2_route_failed
-  error "detailed route left $markers markers"
+  error "detailed route left $unrouted nets unrouted"
 }
 
 link_save 7_2_route
