@@ -319,18 +319,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # on those and the router mends its own wires around them. A net that its diode did not mend in
   # the round before also loses its wires: a scan input's Metal2 stayed at a ratio of 281 through
   # two more diodes.
-  # With the trunks held as special wires (the trunk stage), OpenROAD crashed (signal 11) in the
-  # detailed route of the first diode round (run jrx-route-8, variant T). The rounds are then left
-  # to the ECO stage, whose session sees the trunks as plain nets with their wires.
-  set held_trunks 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net isSpecial]} { incr held_trunks }
-  }
-  if {$held_trunks} {
-    puts "detailed route: $held_trunks trunk nets held as special wires; the diode rounds are left to the ECO"
-  }
   set previous {}
-  for {set round 1} {$round <= ($held_trunks ? 0 : 3)} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $reports/antenna_detail_$round.rpt]} break
     set file [open $reports/antenna_detail_$round.rpt]
     set names [lmap {match name} [regexp -all -inline -line {^Net: (\S+)} [read $file]] { set name }]
