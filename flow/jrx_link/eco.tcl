@@ -62,7 +62,8 @@ if {$input eq "7_2_route"} {
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set marker_nets [$net getName] $net
+      # A clock net keeps its wire; its cells beside the marker still move.
+      if {[$net getSigType] eq "SIGNAL"} { dict set marker_nets [$net getName] $net }
       foreach pin [$net getITerms] {
         set inst [$pin getInst]
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
@@ -173,7 +174,7 @@ global_route -allow_congestion -congestion_report_file $link_build/reports/${out
 filler_placement $fill_cells
 global_connect
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
-link_route_clean $link_build/reports/${output}_drc.rpt 64
+link_route_clean $link_build/reports/${output}_drc.rpt 64 {5 20}
 
 # antennas that the new wires break
 set rounds 0
@@ -183,7 +184,7 @@ while {[check_antennas -report_file $link_build/reports/${output}_antenna_$round
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  link_route_clean $link_build/reports/${output}_drc_$rounds.rpt 64
+  link_route_clean $link_build/reports/${output}_drc_$rounds.rpt 64 {5 20}
   incr rounds
 }
 

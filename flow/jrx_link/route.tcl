@@ -87,7 +87,8 @@ check_placement -verbose
 
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
 
-link_route_clean $link_build/reports/7_2_route_drc.rpt 30
+link_route_clean $link_build/reports/7_2_route_drc.rpt 30 {}
+link_save 7_2_route_first
 
 # antennas that the routed wires still break
 set rounds 0
@@ -97,7 +98,7 @@ while {[check_antennas -report_file $link_build/reports/7_2_antenna_$rounds.rpt]
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  link_route_clean $link_build/reports/7_2_route_drc_$rounds.rpt 20
+  link_route_clean $link_build/reports/7_2_route_drc_$rounds.rpt 20 {}
   incr rounds
 }
 
