@@ -1,6 +1,8 @@
 # jrx_link clock tree, then timing repair against the port budgets on the built tree
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+# Clock buffers join the nearer band (cts_fences.tcl), not the one their name picks.
+source [file join [file dirname [file normalize [info script]]] cts_fences.tcl]
 link_load 5_2_place
 
 # tree
@@ -43,10 +45,16 @@ proc link_split_clock_fanout {limit} {
   }
 }
 link_split_clock_fanout 8
+# the registers' clock arrivals as built, and again once the buffers are legalized in their bands
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
 
 # Clock buffers join no fence until they are given one.
 link_join_fences location
 detailed_placement
+estimate_parasitics -placement
+report_clock_latency -scenes slow
 
 # The port budgets count from the mean register clock arrival, which exists only now, so the
 # constraints are read again.
