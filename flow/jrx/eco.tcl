@@ -233,6 +233,103 @@ global_connect
 set route_options [list -drc_report_iter_step 1 -verbose 1]
 route_clean $route_options $reports/eco_drc.rpt
 
+# Markers that the route above left. The cells with a pin of a marker's nets within a micrometre
+# of it move, under a placement blockage over the spot while the placer legalizes with every other
+# cell locked, and their nets and the marker's signal nets are routed again. In the first ECO on the
+# jrx_link-route-7 views five Metal3 shorts among three nets in the east region stood through four
+# reroutes of those nets from the same places, and again after their two cells had moved. The second
+# round therefore moves every cell within three micrometres of a marker (reach), and routes all of
+# their nets again.
+proc nudge_marker_cells {report reach every} {
+  set block $::block
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  set movers [dict create]
+  set reroute [dict create]
+  set spots {}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
+    lappend spots $box
+    foreach {m name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set ib [$inst getBBox]
+        if {[$ib xMax] < [lindex $box 0] - $margin || [$ib xMin] > [lindex $box 2] + $margin ||
+            [$ib yMax] < [lindex $box 1] - $margin || [$ib yMin] > [lindex $box 3] + $margin} continue
+        dict set movers [$inst getName] [list $inst [$inst getLocation]]
+      }
+    }
+    if {!$every} continue
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[[$inst getMaster] getName] in $::fill_cells} continue
+      set ib [$inst getBBox]
+      if {[$ib xMax] < [lindex $box 0] - $margin || [$ib xMin] > [lindex $box 2] + $margin ||
+          [$ib yMax] < [lindex $box 1] - $margin || [$ib yMin] > [lindex $box 3] + $margin} continue
+      dict set movers [$inst getName] [list $inst [$inst getLocation]]
+    }
+  }
+  if {[llength $spots] != [route_markers $report]} {
+    error "read [llength $spots] of [route_markers $report] markers in $report"
+  }
+  puts "ECO: [llength $spots] markers, cells to move: [dict keys $movers]"
+  remove_fillers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $movers [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set blockages {}
+  foreach box $spots {
+    lassign $box x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  detailed_placement
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  dict for {name entry} $movers {
+    lassign $entry inst from
+    puts "ECO: $name moved from $from to [$inst getLocation]"
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set reroute [$net getName] $net
+    }
+  }
+  dict for {name net} $reroute {
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $net
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: [dict size $reroute] nets at the markers routed again"
+  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/eco_congestion_nudge.rpt
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  filler_placement $::fill_cells
+  global_connect
+}
+for {set nudge 1} {$nudge <= 2 && [route_markers $reports/eco_drc.rpt]} {incr nudge} {
+  nudge_marker_cells $reports/eco_drc.rpt [expr {$nudge == 1 ? 1.0 : 3.0}] [expr {$nudge == 2}]
+  route_clean $route_options $reports/eco_drc.rpt
+}
+
 # Diodes for the rerouted nets that break the antenna rule, and signal nets that the router still
 # took to TopMetal1 lose their wires and are routed again on their guides.
 # A net that its diode did not mend in the round before also loses its wires, so that the router
