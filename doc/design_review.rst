@@ -289,3 +289,15 @@ before the S1 change. Layout figures are from the named runs.
      - No signal net has a TopMetal1 guide; global route -0.064 ns setup, +0.151 ns hold. The
        detailed route of that run was not finished in the session.
      - jrx-route-7
+   * - R5
+     - The partition's tree stage gives each clock buffer a band by its name when it lies in neither
+       band. The tree builder's own buffers match neither lane's name, so those over the SRAM stack's
+       keep-out that drive lane b went to the north band, up to 305 um away. The partition's
+       registers' clock arrivals then spread over 1.03 ns at the slow corner, its tree-stage view
+       over 0.707 ns, and the top's all-flop skew could not meet 0.6 ns (0.741 ns estimate, run
+       jrx-route-8); setup at global route read -0.525 ns.
+     - high
+     - A clock buffer outside both bands joins the nearer band (``flow/jrx_link/cts_fences.tcl``).
+     - On the same placement: spread 0.63 ns, view window 0.399 ns, global route -0.193 ns setup and
+       +0.080 ns hold, and the top's tree estimate 433 ps all-flop skew at slow and 328 ps at fast.
+     - jrx_link-route-7, ``make top-tree``

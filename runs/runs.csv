@@ -67,3 +67,7 @@ jrx-route-8h,jrx,ECO (stopped),0.062,,0.140,0,2,,,07400d0+uncommitted,trial H on
 jrx-route-8,jrx,ECO and final,0.175,0.000,0.123,0,0,355938,40.7,cc298e0,S2 partition pins; tree on the partition's tree-stage views; 36 repeaters moved round u_link0; sign-off without drc and lvs: slack electrical antenna pass; check-layers 13 trunk pieces off
 jrx-route-8t,jrx,detailed route (crashed),0.033,,0.192,0,0,,,f6c73da,variant with the trunk stage: 0 markers after 6 passes; OpenROAD crashed (signal 11) in the first diode round's detailed route
 jrx_link-route-6c,jrx_link,detailed route (not ended),-0.525,-2.08,-0.195,0,4,660468,58.4,53df814,full 64-pass schedule from attempt 2's global routes: 4 markers from pass 43 to 46 at five to six minutes a pass; not ended when the work stopped
+jrx_link-route-7a,jrx_link,detailed route (stopped),-0.525,-2.08,-0.195,0,57,660468,58.4,229bb48,route-6 global routes: 7 markers after 30 passes; two rip-up sessions 66 then 24 markers; first antenna round at 57 markers when stopped
+jrx_link-route-7k,jrx_link,ECO and final,-0.017,-0.021,0.024,0,0,340120,,efbe7b6,clock buffers in the nearer band (R5): global route -0.193/+0.080; detailed route 0 markers at pass 13; sign-off: slack -0.017 ns (2 input paths) and one register's clock slew 216 ps at typ; drc lvs antenna ir pass; 46.67 mW
+jrx_link-route-7m,jrx_link,ECO (reverted),-0.092,,-0.219,0,0,,,efbe7b6+uncommitted,15 clock buffers moved to their loads across the stack: worse at sign-off's extraction; second ECO round crashed OpenROAD three times
+jrx-route-9,jrx,ECO (stopped),-1.379,-3.5,0.114,0,6,,,3827aed,tree on jrx_link-route-7 final views: estimate skew 426/352 ps all-register, taps 34/44 ps, insertion 3.858 ns; global route -0.624 then -1.229 ns; detailed route 0 markers; ECO left 6 markers at net1598

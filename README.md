@@ -10,6 +10,8 @@ the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the
 
 ![Top level with S2 after its ECO, 0 router markers, on the partition's tree-stage views (run jrx-route-8)](runs/jrx-route-8.png)
 
+![Partition jrx_link with S2, final database, SIGNOFF OPEN on slack and clocks (run jrx_link-route-7)](runs/jrx_link-route-7.png)
+
 ## RTL freeze
 
 RTL freeze is declared at commit `ecaf8f2` (MAP_SOURCES = 16). Later RTL changes need a reason from a
@@ -45,16 +47,16 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-The design is **not signed off**. The last full `signoff run` at each level was made on databases that
-predate the read-path changes after the freeze (S1 and S2, above): `jrx_link` SIGNOFF OPEN (26 checks
-pass, slack and electrical open, run `jrx_link-route-4`) and `jrx` SIGNOFF OPEN (26 checks pass, among
-them drc and lvs, run `jrx-route-6`). On the RTL in this repository, with S1 and S2, bench, coverage and
-mutants pass at both levels (CI). The partition with S2 (`jrx_link-route-6`) routes globally with no
-overflow, but its detailed route stalled in two placements and its third detailed route stood at 4
-markers after 46 passes when the work stopped. The top with S2 (`jrx-route-8`, flow of commit `cc298e0`) was built on
-the partition's tree-stage views and routed through its ECO to 0 markers and 0 antenna nets, and sign-off
-without drc and lvs (whose GDS needs the partition's final layout) passes slack (+0.175 ns setup, +0.123
-ns hold), electrical, antenna, power and IR on it. The table names the run of every figure.
+The design is **not signed off**. `jrx_link` on the current RTL (with S1 and S2) is SIGNOFF OPEN in
+run `jrx_link-route-7` (flow of commit `efbe7b6`): every check passes, drc, lvs, antenna, routing, IR,
+gatesim, equivalence and mutants among them, except slack (-0.017 ns on two input paths from
+`phy_a`) and clocks (one register's clock slew, 216 ps against 150 at the typical corner), both
+open in `signoff/pending`. `jrx` has no sign-off on the current RTL: its last whole run, SIGNOFF
+OPEN with drc and lvs clean, is `jrx-route-6`, before S1. Rebuilt from its tree on the partition's
+final views (`jrx-route-9`), the top's tree meets every skew and insertion target at its placement
+estimate and its detailed route ends at 0 markers, but global route read -1.229 ns of setup and
+the ECO stopped on 6 markers, so that run has no final database. The table names the run of every
+figure.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -65,12 +67,14 @@ ns hold), electrical, antenna, power and IR on it. The table names the run of ev
 | No unknown control output after reset | pass | pass | `make check-xprop` | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass at both levels on the netlists before S1 | sign-off `gatesim`, jrx_link-route-4 and jrx-route-6 | not run on S1 and S2 |
+| Gate-level simulation, all runs, four starts | pass | pass on the partition's final netlist with S2; the top's last on the netlist before S1 | sign-off `gatesim`, jrx_link-route-7 and jrx-route-6 | met at the partition, not run at the top on S2 |
 | Partition utilization | 52% | 53.9% placed | `make check-utilization` | met |
-| Partition setup, extracted, slow corner | >= 0 | -0.659 ns (register read path to the ring output, 35 endpoints); output -0.532 ns (lane b) | jrx_link-route-4 | open |
-| Partition hold, extracted, fast corner | >= 0 | +0.050 ns | jrx_link-route-4 | met |
-| Partition slew and capacitance | Liberty limits | 6 slew and 7 capacitance pins over (3.515 ns, 764 fF) | jrx_link-route-4 | open |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR passes | jrx_link-route-4 | met |
+| Partition setup, extracted, slow corner | >= 0 | -0.017 ns on 2 input paths from `phy_a` (-0.659 ns before S1 and S2) | jrx_link-route-7 (jrx_link-route-4) | open |
+| Partition hold, extracted, fast corner | >= 0 | +0.024 ns | jrx_link-route-7 | met |
+| Partition slew and capacitance | Liberty limits | none over (6 slew and 7 capacitance pins before S1 and S2) | jrx_link-route-7 (jrx_link-route-4) | met |
+| Partition clock slew | 150 ps at the typical corner | 216 ps at one register, `u_read_b/released` | jrx_link-route-7 | open |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR passes | jrx_link-route-7 | met |
+| Partition power on the sustained workload | figure | 46.67 mW | jrx_link-route-7 | reported |
 | Top setup, extracted, slow corner | >= 0 | +0.175 ns with S2 against the partition's tree-stage views (-1.486 ns before S1) | jrx-route-8 (jrx-route-6) | met on S2, not yet on the final views |
 | Top hold, extracted, fast corner | >= 0 | +0.123 ns with S2 against the partition's tree-stage views | jrx-route-8 | met on S2, not yet on the final views |
 | Top slew and capacitance | Liberty limits | none over (10 slew and 13 capacitance pins over before S1) | jrx-route-8 (jrx-route-6) | met on S2 |
@@ -79,13 +83,13 @@ ns hold), electrical, antenna, power and IR on it. The table names the run of ev
 | Top DRC, LVS, routing, IR | clean, 1.5% | routing clean, IR 0.82% on S2; DRC and LVS clean before S1, not run on S2 | jrx-route-8 (jrx-route-6) | DRC and LVS open on S2 |
 | Flat timing over both levels, every ring hop and partition port | >= 0 | setup -1.485 ns func/slow; hold -0.032 ns shift/fast, +0.055 ns with one reference for the top's budgets; PHY setup -0.033 to -0.100 ns at u_link1 to u_link3 with that reference | `make check-flat-timing` on jrx-route-6 and jrx_link-route-4 | open |
 | Hold buffers | < 10% of cell area | jrx_link 2.21%, jrx 4.60% | `make check-hold-share` | met |
-| Insertion delay | 5.1 ns | 3.927 ns slow routed before S1; 4.217 ns slow at the tree's placement estimate on S2 | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-8 | met |
-| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast routed before S1; 34 ps and 45 ps at the tree's placement estimate on S2 | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-8 | open |
-| Skew over all flops | 0.6 ns | 0.768 ns slow routed before S1; 0.741 ns slow and 0.528 ns fast at the tree's placement estimate on S2 | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-8 | open |
+| Insertion delay | 5.1 ns | 3.927 ns slow routed before S1; 3.858 ns slow at the tree's placement estimate on the partition's final views | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-9 | met at the estimate, not routed |
+| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast routed before S1; 34 ps and 44 ps at the tree's placement estimate on the partition's final views | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-9 | met at the estimate, not routed |
+| Skew over all flops | 0.6 ns | 0.768 ns slow routed before S1; 0.426 ns slow and 0.352 ns fast at the tree's placement estimate on the partition's final views (0.741 ns before review item R5) | `make check-clock-tree` on jrx-route-6; tree reports of jrx-route-9 and jrx-route-8 | met at the estimate, not routed |
 | Clock trunks on Metal5 and TopMetal1 | layers | 13 trunk pieces over 25 um on Metal4, Metal3 or Metal2 | `make check-layers` on jrx-route-8 | open |
 | Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` | met |
 | Top cell count | about 14,000 | 14,413 synthesized with S2 | synthesis | as estimated |
-| Partition cell count | about 15,000 | 15,360 synthesized with S2 | synthesis | as estimated |
+| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-route-7 | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -101,25 +105,29 @@ sign-off's extraction (`make rc-fit`, run `rc-correlation-1`); the top's tree sc
 views alone (`make top-tree`); the top's routing stage with diodes at the partition's edge and on the
 final guides, repeaters kept off the far side of a partition, and an ECO that sizes first, reroutes only
 what it changed and fails on any marker or antenna net (run `jrx-route-8`: 0 markers, and slack,
-electrical and antenna pass at sign-off on S2); the hand-off views of both levels (`make handoff`) and
+electrical and antenna pass at sign-off on S2); the partition's tree with its clock buffers in the nearer
+band (review item R5: register window 0.392 ns instead of 0.707 ns) and its routing stage that hands its
+last markers to an ECO that moves the cells at them; the partition's layout on S2, with drc, lvs,
+antenna, IR, gatesim and electrical passing at sign-off (`jrx_link-route-7`); the hand-off views of both levels (`make handoff`) and
 the integration notes; the project's own checks, each refusing its broken input.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- The partition is not routed on S2. Global routing has no overflow and meets setup within 18 ps, but
-  the detailed route stalled at the mouths of the SRAM stack's middle corridor, where the register
-  block, its gated-clock trees and the lanes' read multiplexers fill the rows (605 markers with the
-  register block in the north band; 4 markers after 43 to 46 passes with it in the south band, twice).
-  The second of those runs had not ended when the work stopped (`jrx_link-route-6`), so the partition's
-  ECO, GDS, final views and sign-off on S2 were not run. The record gives the next step.
-- The top's sign-off on the partition's final views: drc and lvs need the partition's final GDS, and
-  levels needs a passing partition run. Run `jrx-route-8` used the partition's tree-stage views.
-- Clock skew over all flops (0.741 ns estimate on S2) and between partition taps on a routed top, and
-  the trunks off their layers (13 pieces): the trunk stage (`make top-trunk`) routes them on Metal5 and
-  TopMetal1 with no overflow on the jrx-route-7 placement, but cost 0.2 ns of setup at global route,
-  so the flow leaves it out by default.
-- Flat timing over both levels on S2, gate-level simulation on the S2 netlists, the stricter antenna
-  deck on the top's GDS, and the model-to-flat port comparison.
+- The partition's last two misses (`jrx_link-route-7`): setup -0.017 ns on two `phy_a` input paths,
+  and the clock slew at `u_read_b/released`, whose leaf buffer the tree builder left in the north band,
+  310 um from its loads in the south band. Moving such buffers in the ECO made timing worse, and a
+  second ECO round crashed OpenROAD; the fix belongs in the tree stage (a buffer joins the band of
+  its loads), with a rerun of the partition from its tree.
+- The top on the partition's final views (`jrx-route-9`): setup at global route (-0.624 ns after the
+  repair, -1.229 ns at the stage's end, on the mapper-table read into `u_cfg.resp_data` and the
+  mapper's pipeline), and 6 markers that the ECO left beside a net on TopMetal1. With it go the top's
+  sign-off on the current RTL (drc, lvs, slack, levels), `make check-clock-tree` and check-layers on a
+  routed top, and the flat timing.
+- The trunks off their layers (13 pieces on `jrx-route-8`): the trunk stage routes them on Metal5 and
+  TopMetal1, but the detailed router drops the plain wires of the special nets that hold them, so the
+  flow leaves it out by default.
+- Gate-level simulation of the top's S2 netlist, the stricter antenna deck on the top's GDS, and the
+  model-to-flat port comparison.
 - Review row I1: a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not
   enforce it.
