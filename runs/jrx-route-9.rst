@@ -36,9 +36,10 @@ detailed route, markers by pass            15,020 3,858 3,826 39 0
 diode rounds                               1,234 71 49 0; 33 9 4 0; 0 markers, 0 antenna nets
 =========================================  ====================================================
 
-Global route timing fell from -0.624 to -1.229 ns between the repair and the stage's end, where the
-routes are made again after the diodes and the stray cells go back; the detailed route started
-with that miss. The worst path at global route on the tree-stage trial was the top's configuration
+Global route timing fell from -0.624 to -1.229 ns between the repair and the stage's end. In
+between, the hold repair found 1,243 endpoints under its margin and inserted 998 hold buffers (the
+tree stage had read hold +0.074 ns at fast with no margin), and the routes were made again after the
+diodes and the stray cells went back; the detailed route started with that miss. The worst path at global route on the tree-stage trial was the top's configuration
 read of the mapper table (``u_mapper.g_entry[22].value[2]`` to ``u_cfg.resp_data[2]``, -0.708 ns),
 through seven ``buf_1`` fanout buffers, with its launch clock 0.37 ns after its capture clock.
 

@@ -114,6 +114,12 @@ Two attempts at those two misses after the ECO, both reverted
    under a resize (``dbInst::swapMaster``), each with the repair outside an incremental route. Inside
    an incremental route the repair stopped on RSZ-0074, as the first round's comment records.
 
+A tree-stage trial (K2, not in the flow) let a clock buffer's loads pick its band instead of its own
+position: 10 buffers still had every load across the stack after legalization (15 in K), the
+register clock spread was unchanged at 0.63 ns at slow, and setup after the tree stage's repair read
++0.154 ns. The buffers' loads are themselves buffers that move when legalized, so the rule needs the
+tree's levels taken in order, or the move to the loads made in the tree stage ahead of its repair.
+
 The flow keeps one ECO round without the moves; the database, views and GDS are those of the
 sign-off above. The slack and clock-slew misses stand in ``signoff/pending`` (``jrx_link:slack``,
 ``jrx_link:clocks``). The clock fix belongs in the tree stage: a buffer outside both bands should
