@@ -120,6 +120,11 @@ register clock spread was unchanged at 0.63 ns at slow, and setup after the tree
 +0.154 ns. The buffers' loads are themselves buffers that move when legalized, so the rule needs the
 tree's levels taken in order, or the move to the loads made in the tree stage ahead of its repair.
 
+A second tree-stage trial (K3, not in the flow) made that move ahead of the bands and the repair,
+leaves first, in rounds until nothing moved (15, 4, 2, 2, 2 and 1 buffers): one buffer was left with
+every load across the stack, the register clock spread read 0.65 ns at slow (0.63 ns in K), and the
+tree stage's repair ended at setup +0.100 ns and hold +0.070 ns at fast. It was not routed.
+
 The flow keeps one ECO round without the moves; the database, views and GDS are those of the
 sign-off above. The slack and clock-slew misses stand in ``signoff/pending`` (``jrx_link:slack``,
 ``jrx_link:clocks``). The clock fix belongs in the tree stage: a buffer outside both bands should
