@@ -116,8 +116,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - The partition's last two misses (`jrx_link-route-7`): setup -0.017 ns on two `phy_a` input paths,
   and the clock slew at `u_read_b/released`, whose leaf buffer the tree builder left in the north band,
   310 um from its loads in the south band. Moving such buffers in the ECO made timing worse, and a
-  second ECO round crashed OpenROAD; the fix belongs in the tree stage (a buffer joins the band of
-  its loads), with a rerun of the partition from its tree.
+  second ECO round crashed OpenROAD; the fix belongs in the tree stage, where a trial that moved such
+  buffers to their loads ahead of the bands and the repair left 1 of 15 (trial K3, not routed), with a
+  rerun of the partition from its tree.
 - The top on the partition's final views (`jrx-route-9`): setup at global route (-0.624 ns after the
   repair, -1.229 ns at the stage's end, on the mapper-table read into `u_cfg.resp_data` and the
   mapper's pipeline), and 6 markers that the ECO left beside a net on TopMetal1. With it go the top's
