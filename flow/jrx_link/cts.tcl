@@ -50,6 +50,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 
+# Clock buffers go to their loads where these lie on one side of the SRAM stack (cts_fences.tcl).
+for {set round 0} {$round < 6} {incr round} {
+  set moved [link_clock_to_loads]
+  puts "clock buffers moved to their loads, round $round: $moved"
+  if {!$moved} break
+}
+
 # Clock buffers join no fence until they are given one.
 link_join_fences location
 detailed_placement

@@ -43,3 +43,41 @@ proc link_join_fences {rule} {
   }
   return $joined
 }
+
+# A clock buffer whose loads all lie on one side of the SRAM stack goes to the middle of its loads,
+# before it joins a band. The tree builder places a buffer between its loads and its driver, so
+# some buffers land in the far band although they drive only registers of the near one, and the
+# registers behind them see a long clock wire: 216 ps of clock slew at the typical corner on
+# u_read_b (sign-off of run jrx_link-route-7). One call moves the buffers whose loads are all
+# placed; a parent follows its children in the next call, so the caller repeats it a few times.
+# On the placement of run jrx_link-route-7 this left 1 of 15 buffers across the stack.
+proc link_clock_to_loads {} {
+  set block [ord::get_db_block]
+  set stack_bottom Inf; set stack_top -Inf
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set stack_bottom [expr {min($stack_bottom, [$box yMin])}]
+    set stack_top [expr {max($stack_top, [$box yMax])}]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    set loads [lmap pin [[$out getNet] getITerms] { if {$pin eq $out} continue; set pin }]
+    if {![llength $loads]} continue
+    set ys [lmap pin $loads { lindex [[$pin getInst] getLocation] 1 }]
+    set north [llength [lmap y $ys { if {$y >= $stack_top} { set y } else continue }]]
+    set south [llength [lmap y $ys { if {$y <= $stack_bottom} { set y } else continue }]]
+    lassign [$inst getLocation] x y
+    set side [expr {$y >= $stack_top ? "N" : ($y <= $stack_bottom ? "S" : "M")}]
+    if {($north == [llength $ys] && $side ne "N") || ($south == [llength $ys] && $side ne "S")} {
+      set xs [lmap pin $loads { lindex [[$pin getInst] getLocation] 0 }]
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      incr moved
+    }
+  }
+  return $moved
+}
