@@ -150,13 +150,18 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_design -slew_margin 30 -cap_margin 30
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
-  # Hold takes a margin of 0.2 ns here, since the global routes make long wires slower than
-  # extraction does. With 0.05 ns the scan inputs into u_link0 read +0.070 ns here and -0.135 ns
-  # once extracted, and the larger margin did not reach them either: they wait for a hold repair
-  # on extracted parasitics. Hold repair may not break setup here: allowed to, it put 1.25 ns of
-  # delay cells on PHY inputs into u_link1, which then missed setup by 1.07 ns on sign-off's
-  # extraction (jrx-route-5).
-  repair_timing -hold -hold_margin 0.2 -max_buffer_percent 10
+  # Hold repair may not break setup here: allowed to, it put 1.25 ns of delay cells on PHY inputs
+  # into u_link1, which then missed setup by 1.07 ns on sign-off's extraction (jrx-route-5).
+  # The extra margin goes to the partitions' inputs alone, as clock uncertainty at their clock
+  # pins. In jrx-route-5 the scan inputs into u_link0 read +0.070 ns here and -0.135 ns once
+  # extracted, on partition views whose fast corner was written in a session with the slow one
+  # loaded. A margin of 0.2 ns on every endpoint put 998 hold buffers on the scan inputs of the
+  # mapper's registers (1,243 endpoints, the worst at +0.087 ns before the repair), in the
+  # mapper's own rows, and setup fell from +0.052 to -1.229 ns by the stage's end (jrx-route-9);
+  # the ECO's sign-off extraction of that route read hold +0.114 ns at fast.
+  set_clock_uncertainty -hold 0.275 $partition_pins
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  set_clock_uncertainty -hold 0.125 $partition_pins
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -174,6 +179,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 30 -cap_margin 30
   set_case_analysis 0 [get_ports test_mode]
+  # Setup is repaired again on the fresh routes, without the margin of the first pass.
+  report_worst_slack -max -digits 3
+  repair_timing -setup -repair_tns 100 -max_passes 20
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
 
