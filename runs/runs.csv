@@ -71,3 +71,4 @@ jrx_link-route-7a,jrx_link,detailed route (stopped),-0.525,-2.08,-0.195,0,57,660
 jrx_link-route-7k,jrx_link,ECO and final,-0.017,-0.021,0.024,0,0,340120,,efbe7b6,clock buffers in the nearer band (R5): global route -0.193/+0.080; detailed route 0 markers at pass 13; sign-off: slack -0.017 ns (2 input paths) and one register's clock slew 216 ps at typ; drc lvs antenna ir pass; 46.67 mW
 jrx_link-route-7m,jrx_link,ECO (reverted),-0.092,,-0.219,0,0,,,efbe7b6+uncommitted,15 clock buffers moved to their loads across the stack: worse at sign-off's extraction; second ECO round crashed OpenROAD three times
 jrx-route-9,jrx,ECO (stopped),-1.379,-3.5,0.114,0,6,,,3827aed,tree on jrx_link-route-7 final views: estimate skew 426/352 ps all-register, taps 34/44 ps, insertion 3.858 ns; global route -0.624 then -1.229 ns; detailed route 0 markers; ECO left 6 markers at net1598
+jrx-route-10,jrx,final (trial),0.108,0.000,0.013,0,0,339460,,de4a3b2,trial in build/topX on jrx_link-route-7 views: hold margin 0.05 ns plus 0.15 ns at partition clock pins; 0 hold buffers (998 before); global route -0.082 at stage end; detailed route 0 markers; sign-off extraction +0.035 before ECO; sign-off passes all but levels and record; check-layers 9 trunk pieces on Metal4
