@@ -40,7 +40,7 @@ $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(
 
 # Timing ECO on the routed database against sign-off's extraction of it (parasitics alone).
 $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/7_2_route.odb
-	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml -D stage=7_2_route --only parasitics \
+	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml -D layout=$(LINK_BUILD) -D stage=7_2_route --only parasitics \
 	  --out $(LINK_BUILD)/eco_signoff > $(LINK_BUILD)/logs/7_2_parasitics.log 2>&1 \
 	  || { tail -5 $(LINK_BUILD)/logs/7_2_parasitics.log; exit 1; }
 

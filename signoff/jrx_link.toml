@@ -2,14 +2,15 @@ include = "signoff/jrx_link.limits.toml"
 design = "designs/jrx_link.json"
 
 # The database that is judged. The routed stage (-D stage=7_2_route) serves the extraction that
-# the timing ECO reads.
+# the timing ECO reads, and another folder (-D layout=...) a trial run of the back end.
 [vars]
+layout = "build/jrx_link"
 stage = "8_final"
 
 [files]
-synth = "build/jrx_link/1_synth.v"
-odb = "build/jrx_link/$stage.odb"
-gds = "build/jrx_link/views/final/jrx_link.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/$stage.odb"
+gds = "$layout/views/final/jrx_link.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
