@@ -53,7 +53,7 @@ $(LINK_BUILD)/5_1_global.odb: $(LINK_BUILD)/4_pdn.odb $(LINK_FLOW)/global_place.
 	$(LINK_OPENROAD) $(LINK_BUILD)/logs/5_1_global.log $(LINK_FLOW)/global_place.tcl
 
 # repair and detailed placement
-$(LINK_BUILD)/5_2_place.odb: $(LINK_BUILD)/5_1_global.odb $(LINK_FLOW)/place.tcl $(LINK_FLOW)/cts_fences.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/5_2_place.odb: $(LINK_BUILD)/5_1_global.odb $(LINK_FLOW)/place.tcl $(LINK_COMMON) $(LINK_SDC)
 	$(LINK_OPENROAD) $(LINK_BUILD)/logs/5_2_place.log $(LINK_FLOW)/place.tcl
 
 # Views for the top, one corner per session. link-views-early writes them from the grid stage,

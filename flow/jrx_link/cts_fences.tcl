@@ -1,5 +1,4 @@
-# jrx_link: fence rule of the placement and clock tree stages (place.tcl, cts.tcl), in place of the
-# one in common.tcl
+# jrx_link: fence rule of the clock tree stage (cts.tcl), in place of the one in common.tcl
 #
 # A cell that lies in no fence and no corridor joins the nearer fence, not the one its name picks.
 # The tree builder puts some clock buffers over the SRAM stack's keep-out. By name they joined the
@@ -8,12 +7,6 @@
 # jrx_link-route-6, second and third attempts). With this rule, on the same placement, the buffers
 # moved 191 um at most, the spread was 0.63 ns, and global route read -0.193 ns of setup where it
 # had read -0.525 ns (run jrx_link-route-7).
-#
-# The placement stage takes the rule too. By name, the input buffers that buffer_ports puts at the
-# PHY pins on the south edge joined the north band, so 15 of them sat across the stack from both
-# their port and their register, and phy_a[24] ran from its pin up through a hold buffer and the
-# input buffer in the north band and back down to its register beside the pin: setup -0.038 ns at
-# sign-off (run jrx_link-route-8).
 proc link_join_fences {rule} {
   global link_south_pattern
   set block [ord::get_db_block]

@@ -1,8 +1,6 @@
 # jrx_link repair and detailed placement
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
-# Cells outside the bands join the nearer band (cts_fences.tcl), not the one their name picks.
-source [file join [file dirname [file normalize [info script]]] cts_fences.tcl]
 link_load 5_1_global
 
 # a buffer at every port that switches
