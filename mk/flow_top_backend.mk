@@ -84,10 +84,12 @@ $(TOP_BUILD)/7_3_eco.odb: ECO_INPUT := 7_2_route
 $(TOP_BUILD)/7_4_eco.odb: ECO_INPUT := 7_3_eco
 $(TOP_BUILD)/7_3_eco.odb: $(TOP_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef
 $(TOP_BUILD)/7_4_eco.odb: $(TOP_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef
-$(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl constraints/jrx_flow.sdc $(wildcard flow/common/parasitics.tcl)
+$(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl flow/jrx/eco_check.tcl constraints/jrx_flow.sdc $(wildcard flow/common/parasitics.tcl)
 	set -o pipefail; STAGE_INPUT=$(TOP_BUILD)/$(ECO_INPUT).odb STAGE_OUTPUT=$@ \
 	  ECO_PARASITICS=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/parasitics \
 	  $(TOP_BACKEND) flow/jrx/eco.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F)).log
+	set -o pipefail; STAGE_INPUT=$(basename $@)_routed.odb STAGE_OUTPUT=$@ \
+	  $(TOP_BACKEND) flow/jrx/eco_check.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F))_check.log
 
 # Supplies, final database and DEF, extracted timing, from the ECO's database. TOP_FINAL_INPUT=7_2_route
 # finishes the routed database without the ECO.

@@ -131,10 +131,30 @@ global_route -start_incremental
 est::set_parasitics_src placement
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance violations"
+# A net over the Liberty's fanout limit of 8 only by its diodes is held from the repair, which
+# would otherwise buffer it too: in jrx-route-11 one capacitance violation started the repair, it
+# buffered 11 such nets with 17 buffers, setup on its estimate fell from +0.042 to -0.275 ns, and
+# some of the new nets were routed on TopMetal1 straight over a partition (25 markers).
 if {$electrical} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      if {[[[$pin getInst] getMaster] getName] eq $diode} { incr diodes } else { incr loads }
+    }
+    if {$diodes && $loads <= 8 && $loads + $diodes > 8 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "ECO: [llength $held] nets over the fanout limit by their diodes alone held from the repair"
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
+  foreach net $held { $net setDoNotTouch 0 }
 }
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
@@ -330,6 +350,76 @@ for {set nudge 1} {$nudge <= 2 && [route_markers $reports/eco_drc.rpt]} {incr nu
   route_clean $route_options $reports/eco_drc.rpt
 }
 
+# A gate that still breaks the antenna rule after a diode round goes behind a strong buffer: a
+# buffer that is the gate is sized to sg13g2_buf_16, and any other gate gets a sg13g2_buf_8 beside
+# it that drives it alone, so that the long wire ends on the larger gate of the buffer. In
+# jrx-route-11 two nets kept their Metal2 ratio (236 and 610 against 200) through three diode
+# rounds: the router ran 830 and 680 um of Metal2 up to the gate, a diode that joins the net above
+# Metal2 does not count there, and the kit's cumulative ratio without one is 200. Moving the long
+# Metal2 guides of those nets to Metal4 left the routes as they were.
+set antenna_buffer_nets {}
+proc buffer_antenna_gates {report names round} {
+  set block $::block
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach chunk [lrange [split [string map [list "\nNet: " "\x01"] "\n$text"] "\x01"] 1 end] {
+    set name [lindex [split $chunk \n] 0]
+    if {$name ni $names} continue
+    foreach {match pin cell} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $chunk] {
+      if {[regexp {VIOLATED} $chunk]} { lappend pins $pin $cell }
+    }
+  }
+  if {![llength $pins]} { return 0 }
+  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  global_route -start_incremental
+  set reroute {}
+  set sized {}
+  set count 0
+  foreach {pin cell} $pins {
+    set sta_pin [get_pins $pin]
+    set net [get_nets -of_objects $sta_pin]
+    set inst_name [get_full_name [get_cells -of_objects $sta_pin]]
+    set inst [[sta::sta_to_db_pin $sta_pin] getInst]
+    if {[string match sg13g2_buf_* $cell]} {
+      replace_cell [get_cells -of_objects $sta_pin] sg13g2_buf_16
+      lappend sized $inst
+      puts "ECO round $round: $inst_name sized from $cell to sg13g2_buf_16 for the antenna rule"
+    } else {
+      lassign [$inst getLocation] x y
+      set um [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $sta_pin \
+        -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
+        -buffer_name antenna_buffer_${round}_$count -net_name antenna_buffer_net_${round}_$count
+      lappend reroute [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+      puts "ECO round $round: sg13g2_buf_8 antenna_buffer_${round}_$count inserted before $pin"
+      incr count
+    }
+    lappend reroute [sta::sta_to_db_net $net]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match antenna_buffer_* [$inst getName]] || $inst in $sized} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net $reroute {
+    if {$net eq "NULL"} { error "a net of the antenna buffers was not found" }
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $net
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach net $reroute { lappend ::antenna_buffer_nets [$net getName] }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::reports/eco_congestion_antenna_$round.rpt
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  return [expr {[llength $pins] / 2}]
+}
+
 # Diodes for the rerouted nets that break the antenna rule, and signal nets that the router still
 # took to TopMetal1 lose their wires and are routed again on their guides.
 # A net that its diode did not mend in the round before also loses its wires, so that the router
@@ -349,8 +439,12 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  set previous $names
   remove_fillers
+  if {$round > 1} {
+    set kept [lmap name $names { if {$name in $previous} { set name } else continue }]
+    puts "ECO round $round: gates behind buffers: [buffer_antenna_gates $reports/eco_antenna_$round.rpt $kept $round]"
+  }
+  set previous $names
   if {$antenna_count && $round == 1} {
     repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
   } elseif {$antenna_count} {
@@ -362,6 +456,14 @@ for {set round 1} {$round <= 3} {incr round} {
   filler_placement $fill_cells
   global_connect
   check_placement
+  route_clean $route_options $reports/eco_drc.rpt
+}
+
+# Markers that the diode rounds' routes left get the same moves as those of the first route. In
+# jrx-route-11 the gate that the last round sized to sg13g2_buf_16 was left with two Metal1
+# minimum-area markers at its pins.
+for {set nudge 1} {$nudge <= 2 && [route_markers $reports/eco_drc.rpt]} {incr nudge} {
+  nudge_marker_cells $reports/eco_drc.rpt [expr {$nudge == 1 ? 1.0 : 3.0}] [expr {$nudge == 2}]
   route_clean $route_options $reports/eco_drc.rpt
 }
 
@@ -378,11 +480,23 @@ foreach net [$block getNets] {
 }
 puts "ECO: $markers markers, [llength $unrouted] unrouted nets $unrouted, $antenna_count antenna nets,\
   signal nets on TopMetal1: [lmap net [nets_on_layer TopMetal1] { $net getName }]"
-if {$markers || [llength $unrouted] || $antenna_count} {
+# Markers alone go to a check in a session of its own (eco_check.tcl), which routes once more and
+# fails on any marker left. In jrx-route-11 the router of this session kept two Metal1 minimum-area
+# markers at the old pin of a buffer that the ECO had sized and then moved 23 um, through every
+# later pass; a fresh session read the same database with 0 markers.
+if {[llength $unrouted] || $antenna_count} {
   write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
   error "ECO left $markers markers, [llength $unrouted] unrouted nets and $antenna_count antenna nets"
 }
-write_db $::env(STAGE_OUTPUT)
+# The nets of the antenna buffers lose their wires here and are routed by the check's session. In
+# jrx-route-11 the route of this session left the net into a new antenna buffer open at the
+# buffer's input, which neither router reported (sign-off's routing and LVS checks did).
+foreach name [lsort -unique $::antenna_buffer_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: nets of the antenna buffers left to the check's route: [lsort -unique $::antenna_buffer_nets]"
+write_db [file rootname $::env(STAGE_OUTPUT)]_routed.odb
 
 # timing on sign-off's extraction, with the repair's own estimates for the nets it changed
 write_figures $reports/eco_after_figures.txt
