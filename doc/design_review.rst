@@ -301,3 +301,55 @@ before the S1 change. Layout figures are from the named runs.
      - On the same placement: spread 0.63 ns, view window 0.399 ns, global route -0.193 ns setup and
        +0.080 ns hold, and the top's tree estimate 433 ps all-flop skew at slow and 328 ps at fast.
      - jrx_link-route-7, ``make top-tree``
+   * - R6
+     - The partition's tree builder puts a clock buffer between its loads and its driver, so some
+       buffers that drive only registers of one band sat in the other band or over the SRAM stack;
+       the registers behind them saw a long clock wire, 216 ps of clock slew at the typical corner at
+       ``u_read_b/released`` against 150 ps (sign-off of jrx_link-route-7).
+     - medium
+     - Before the bands are given, every clock buffer whose loads all lie on one side of the stack
+       goes to the middle of its loads, in rounds so that a parent follows its children
+       (``link_clock_to_loads`` in ``flow/jrx_link/cts_fences.tcl``).
+     - Fixed: 1 of 15 such buffers left across the stack; sign-off's clock checks pass
+       (jrx_link-route-8).
+     - jrx_link-route-8
+   * - R7
+     - The partition's placement stage sends a cell outside both bands to the band its name picks.
+       ``buffer_ports`` puts the input buffers at the PHY pins on the south edge, outside the bands,
+       and by name they join the north band: 42 of 204 port buffers lie across the stack from all
+       they connect, and ``phy_a[24]`` runs up across the stack and back to its register beside the
+       pin (-0.038 ns at sign-off, jrx_link-route-8).
+     - medium
+     - The tree stage's nearer-band rule at placement as well.
+     - Open. With the rule no port buffer lay across the stack and placement read +0.040 ns, but
+       that run's ECO stopped three times on an OpenROAD crash (signal 11 in the global router's
+       callback), so the flow keeps the rule by name (jrx_link-route-9).
+     - jrx_link-route-9; signoff/pending ``jrx_link:slack``
+   * - R8
+     - The top's global-route hold repair used a margin of 0.2 ns on every endpoint, for a gap
+       between global route and extraction seen on partition inputs. It put 998 hold buffers on the
+       mapper's scan inputs (1,243 endpoints, the worst at +0.087 ns before the repair) in the
+       mapper's rows, and setup fell from +0.052 to -1.229 ns by the stage's end (jrx-route-9).
+     - high
+     - A margin of 0.05 ns on every endpoint and 0.15 ns more as hold uncertainty at the
+       partitions' clock pins while the repair runs; setup is repaired again on the fresh routes.
+     - Fixed: no hold buffer needed at global route, setup -0.082 ns at the stage's end and +0.035
+       ns on sign-off's extraction of the detailed route (jrx-route-10).
+     - jrx-route-10, jrx-route-11
+   * - R9
+     - The top's ECO failed on the routes it made itself. Its electrical repair, started by one
+       capacitance violation, also buffered nets that break the fanout limit only through their
+       diodes (which sign-off does not count as fanout), and some of the new nets were routed on
+       TopMetal1 straight over a partition (25 markers). Two nets kept their Metal2 antenna ratio
+       (236 and 610 against 200) through three diode rounds, since the router ran 830 and 680 um of
+       Metal2 up to the gate and a diode that joins above Metal2 does not count there. And the
+       router of the ECO's session kept two markers at the old pin of a cell that the ECO had moved
+       (jrx-route-11).
+     - high
+     - The repair holds nets that are over the fanout limit by their diodes alone; a gate that
+       still breaks the antenna rule after a diode round goes behind a strong buffer (a buffer gate
+       is sized to sg13g2_buf_16, another gate gets a sg13g2_buf_8 beside it); markers that the
+       diode rounds leave get the marker moves; the ECO's result is checked by a detailed route
+       in a session of its own (``flow/jrx/eco_check.tcl``), which fails on any marker.
+     - See jrx-route-11.
+     - jrx-route-11

@@ -74,3 +74,4 @@ jrx-route-9,jrx,ECO (stopped),-1.379,-3.5,0.114,0,6,,,3827aed,tree on jrx_link-r
 jrx-route-10,jrx,final (trial),0.108,0.000,0.013,0,0,339460,,de4a3b2,trial in build/topX on jrx_link-route-7 views: hold margin 0.05 ns plus 0.15 ns at partition clock pins; 0 hold buffers (998 before); global route -0.082 at stage end; detailed route 0 markers; sign-off extraction +0.035 before ECO; sign-off passes all but levels and record; check-layers 9 trunk pieces on Metal4
 jrx_link-route-8,jrx_link,ECO and final,-0.038,-0.038,0.054,0,0,340525,,b8ae4a1,clock buffers moved to their loads in the tree stage: tree +0.100/+0.070; global route +0.062/+0.080; detailed route 0 markers; ECO 2 sized and 15 hold buffers; sign-off clocks met (216 ps slew gone); slack -0.038 ns on phy_a[24] whose input buffer sits in the north band; 46.64 mW
 jrx_link-route-9,jrx_link,ECO (stopped),-0.098,-0.13,0.048,0,5,,,7721dfa,trial in build/linkP2: port buffers in the nearer band at placement (0 of 204 across the stack; placement +0.040); global route hold -0.158 slow on two scan paths; 5 markers to the ECO; ECO stopped three times on signal 11 in the global-router callback under the setup repair; reverted in fedda79
+jrx-route-11,jrx,final,0.104,0.000,0.040,0,0,339430,,0b20e92,tree on jrx_link-route-8 final views (estimate 35/44 ps taps, 514/370 ps all-register); global route no hold buffers, +0.005 at end; detailed route 0 markers; ECO 12 diode-fanout nets held, 2 antenna gates buffered, check in own session 0 markers; SIGNOFF OPEN (levels only); flop skew 0.664 slow routed; flat setup -0.277 on phy_a inputs; 229.03 mW; IR 0.83%
