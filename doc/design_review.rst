@@ -351,5 +351,6 @@ before the S1 change. Layout figures are from the named runs.
        is sized to sg13g2_buf_16, another gate gets a sg13g2_buf_8 beside it); markers that the
        diode rounds leave get the marker moves; the ECO's result is checked by a detailed route
        in a session of its own (``flow/jrx/eco_check.tcl``), which fails on any marker.
-     - See jrx-route-11.
+     - Fixed: the ECO's check reads 0 markers, 0 unrouted and 0 antenna nets, and sign-off passes
+       routing, LVS, antenna and electrical (jrx-route-11).
      - jrx-route-11

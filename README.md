@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level with S2 after its ECO, 0 router markers, on the partition's tree-stage views (run jrx-route-8)](runs/jrx-route-8.png)
+![Top level, final database, SIGNOFF OPEN on levels alone (run jrx-route-11)](runs/jrx-route-11.png)
 
-![Partition jrx_link with S2, final database, SIGNOFF OPEN on slack and clocks (run jrx_link-route-7)](runs/jrx_link-route-7.png)
+![Partition jrx_link, final database, SIGNOFF OPEN on slack (run jrx_link-route-8)](runs/jrx_link-route-8.png)
 
 ## RTL freeze
 
@@ -47,16 +47,21 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-The design is **not signed off**. `jrx_link` on the current RTL (with S1 and S2) is SIGNOFF OPEN in
-run `jrx_link-route-7` (flow of commit `efbe7b6`): every check passes, drc, lvs, antenna, routing, IR,
-gatesim, equivalence and mutants among them, except slack (-0.017 ns on two input paths from
-`phy_a`) and clocks (one register's clock slew, 216 ps against 150 at the typical corner), both
-open in `signoff/pending`. `jrx` has no sign-off on the current RTL: its last whole run, SIGNOFF
-OPEN with drc and lvs clean, is `jrx-route-6`, before S1. Rebuilt from its tree on the partition's
-final views (`jrx-route-9`), the top's tree meets every skew and insertion target at its placement
-estimate and its detailed route ends at 0 markers, but global route read -1.229 ns of setup and
-the ECO stopped on 6 markers, so that run has no final database. The table names the run of every
-figure.
+The design is **not signed off**. Both levels were rebuilt on the current RTL (with S1 and S2) with
+the flow of commit `0b20e92`, and the figures below come from those runs.
+
+- `jrx_link` (run `jrx_link-route-8`): SIGNOFF OPEN. It misses setup by 38 ps on one endpoint, an
+  input path from `phy_a[24]`; every other check passes. The clock-slew miss of the run before is
+  gone.
+- `jrx` (run `jrx-route-11`, on the final views of `jrx_link-route-8`): SIGNOFF OPEN. 29 checks
+  pass, among them drc, lvs, antenna, slack, electrical, clocks, gatesim and IR. The only open item
+  is `levels`, since the partition's own run is not signed off.
+- Three of the project's own checks miss, each in `signoff/pending`:
+  - all-flop skew, 0.664 ns at slow against 0.6;
+  - nine clock-trunk pieces off Metal5 and TopMetal1;
+  - the flat setup on the PHY inputs, -0.277 ns.
+
+The table names the run of every figure.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -67,72 +72,85 @@ figure.
 | No unknown control output after reset | pass | pass | `make check-xprop` | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass on the partition's final netlist with S2; the top's last on the netlist before S1 | sign-off `gatesim`, jrx_link-route-7 and jrx-route-6 | met at the partition, not run at the top on S2 |
-| Partition utilization | 52% | 53.9% placed | `make check-utilization` | met |
-| Partition setup, extracted, slow corner | >= 0 | -0.017 ns on 2 input paths from `phy_a` (-0.659 ns before S1 and S2) | jrx_link-route-7 (jrx_link-route-4) | open |
-| Partition hold, extracted, fast corner | >= 0 | +0.024 ns | jrx_link-route-7 | met |
-| Partition slew and capacitance | Liberty limits | none over (6 slew and 7 capacitance pins before S1 and S2) | jrx_link-route-7 (jrx_link-route-4) | met |
-| Partition clock slew | 150 ps at the typical corner | 216 ps at one register, `u_read_b/released` | jrx_link-route-7 | open |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR passes | jrx_link-route-7 | met |
-| Partition power on the sustained workload | figure | 46.67 mW | jrx_link-route-7 | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.175 ns with S2 against the partition's tree-stage views (-1.486 ns before S1) | jrx-route-8 (jrx-route-6) | met on S2, not yet on the final views |
-| Top hold, extracted, fast corner | >= 0 | +0.123 ns with S2 against the partition's tree-stage views | jrx-route-8 | met on S2, not yet on the final views |
-| Top slew and capacitance | Liberty limits | none over (10 slew and 13 capacitance pins over before S1) | jrx-route-8 (jrx-route-6) | met on S2 |
-| Top antenna | clean | none over (110 nets before S1); stricter deck not yet read on S2, 3 gates over 220 before | jrx-route-8 (jrx-route-6) | met on S2, stricter deck open |
-| Top power on the sustained workload | figure | 224.4 mW, of which 181.0 mW for the four partitions (45.24 mW each from the partition's own run) | jrx-route-8 | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | routing clean, IR 0.82% on S2; DRC and LVS clean before S1, not run on S2 | jrx-route-8 (jrx-route-6) | DRC and LVS open on S2 |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup -1.485 ns func/slow; hold -0.032 ns shift/fast, +0.055 ns with one reference for the top's budgets; PHY setup -0.033 to -0.100 ns at u_link1 to u_link3 with that reference | `make check-flat-timing` on jrx-route-6 and jrx_link-route-4 | open |
-| Hold buffers | < 10% of cell area | jrx_link 2.21%, jrx 4.60% | `make check-hold-share` | met |
-| Insertion delay | 5.1 ns | 3.927 ns slow routed before S1; 3.858 ns slow at the tree's placement estimate on the partition's final views | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-9 | met at the estimate, not routed |
-| Skew between partition taps | 150 ps | 220 ps slow, 153 ps fast routed before S1; 34 ps and 44 ps at the tree's placement estimate on the partition's final views | `make check-clock-tree` on jrx-route-6; tree report of jrx-route-9 | met at the estimate, not routed |
-| Skew over all flops | 0.6 ns | 0.768 ns slow routed before S1; 0.426 ns slow and 0.352 ns fast at the tree's placement estimate on the partition's final views (0.741 ns before review item R5) | `make check-clock-tree` on jrx-route-6; tree reports of jrx-route-9 and jrx-route-8 | met at the estimate, not routed |
-| Clock trunks on Metal5 and TopMetal1 | layers | 13 trunk pieces over 25 um on Metal4, Metal3 or Metal2 | `make check-layers` on jrx-route-8 | open |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, jrx_link-route-8 and jrx-route-11 | met |
+| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` | met |
+| Partition setup, extracted, slow corner | >= 0 | -0.038 ns on 1 input path from `phy_a[24]` (-0.659 ns before S1 and S2) | jrx_link-route-8 (jrx_link-route-4) | open |
+| Partition hold, extracted, fast corner | >= 0 | +0.054 ns | jrx_link-route-8 | met |
+| Partition slew and capacitance | Liberty limits | none over | jrx_link-route-8 | met |
+| Partition clock slew | 150 ps at the typical corner | within the limit at every register (216 ps at `u_read_b/released` in jrx_link-route-7) | jrx_link-route-8 | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.09% | jrx_link-route-8 | met |
+| Partition power on the sustained workload | figure | 46.64 mW | jrx_link-route-8 | reported |
+| Top setup, extracted, slow corner | >= 0 | +0.104 ns (-1.486 ns before S1) | jrx-route-11 (jrx-route-6) | met |
+| Top hold, extracted, fast corner | >= 0 | +0.040 ns | jrx-route-11 | met |
+| Top slew and capacitance | Liberty limits | none over | jrx-route-11 | met |
+| Top antenna | clean | none over (110 nets before S1); stricter deck not read on this GDS | jrx-route-11 (jrx-route-6) | met; stricter deck open |
+| Top power on the sustained workload | figure | 229.03 mW, with 46.64 mW for each partition from its own run | jrx-route-11 | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.83% | jrx-route-11 | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup -0.277 ns func/slow on the PHY inputs of all four partitions (phy_a); hold met in both modes at both corners (+0.040 ns shift/fast); every ring hop and other port met | `make check-flat-timing` on jrx-route-11 and jrx_link-route-8 | open |
+| Hold buffers | < 10% of cell area | jrx_link 2.99%, jrx 0.10% | `make check-hold-share` on jrx_link-route-8 and jrx-route-11 | met |
+| Insertion delay | 5.1 ns | 4.262 ns slow, 1.950 ns fast, routed | `make check-clock-tree` on jrx-route-11 | met |
+| Skew between partition taps | 150 ps | 126 ps slow, 100 ps fast, routed | `make check-clock-tree` on jrx-route-11 | met |
+| Skew over all flops | 0.6 ns | 0.664 ns slow, 0.409 ns fast, routed (0.514 and 0.370 ns at the tree's placement estimate) | `make check-clock-tree` on jrx-route-11 | open at slow |
+| Clock trunks on Metal5 and TopMetal1 | layers | 9 trunk pieces over 25 um on Metal4 or Metal2 | `make check-layers` on jrx-route-11 | open |
 | Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` | met |
 | Top cell count | about 14,000 | 14,413 synthesized with S2 | synthesis | as estimated |
-| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-route-7 | as estimated |
+| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-route-8 | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, interface (every port and register, with the outcome of every collision)
-and review table; the protocol models (`make model`); the whole RTL at full size, with two changes after
-the freeze (S1, S2); the testbench with its transmitter and reference models, with resets at their
-minimum length, an exact check of every response latency and counters past 65,536 with their
-snapshots, which meets the mutant and coverage bars at both levels; constraints by mode at both levels,
-with the partition's port budgets split from the flat timing of each path; the flow's wire RC fitted to
-sign-off's extraction (`make rc-fit`, run `rc-correlation-1`); the top's tree script on the partition's
-views alone (`make top-tree`); the top's routing stage with diodes at the partition's edge and on the
-final guides, repeaters kept off the far side of a partition, and an ECO that sizes first, reroutes only
-what it changed and fails on any marker or antenna net (run `jrx-route-8`: 0 markers, and slack,
-electrical and antenna pass at sign-off on S2); the partition's tree with its clock buffers in the nearer
-band (review item R5: register window 0.392 ns instead of 0.707 ns) and its routing stage that hands its
-last markers to an ECO that moves the cells at them; the partition's layout on S2, with drc, lvs,
-antenna, IR, gatesim and electrical passing at sign-off (`jrx_link-route-7`); the hand-off views of both levels (`make handoff`) and
-the integration notes; the project's own checks, each refusing its broken input.
+Closed:
+
+- Specification and documents: the specification, the interface (every port and register, with the
+  outcome of every collision), the review table and the integration notes.
+- Models and RTL: the protocol models (`make model`) and the whole RTL at full size, with two changes
+  after the freeze (S1, S2).
+- Testbench: transmitter and reference models; resets at their minimum length; an exact check of
+  every response latency; counters past 65,536 with their snapshots. It meets the mutant and
+  coverage bars at both levels.
+- Constraints: by mode at both levels, with the partition's port budgets split from the flat timing
+  of each path.
+- Flow: the wire RC fitted to sign-off's extraction (`make rc-fit`, run `rc-correlation-1`) and the
+  top's tree script on the partition's views alone (`make top-tree`).
+- Partition flow:
+  - the tree moves clock buffers to their loads and into the nearer band (review rows R5, R6);
+  - the routing stage hands its last markers to an ECO that moves the cells at them.
+- Top flow:
+  - the global-route hold repair keeps its extra margin for the partition inputs (review row R8);
+  - the ECO holds diode-only fanout nets from the repair and buffers the gates that keep an
+    antenna ratio;
+  - the ECO's result is checked in a session of its own (review row R9).
+- Layout: both levels routed, DRC, LVS, antenna, IR, electrical and gatesim clean at sign-off
+  (`jrx_link-route-8`, `jrx-route-11`).
+  - The top's slack, hold, routed tap skew and insertion meet their targets.
+- Hand-off views of both levels (`make handoff`) and the project's own checks, each refusing its
+  broken input.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- The partition's last two misses (`jrx_link-route-7`): setup -0.017 ns on two `phy_a` input paths,
-  and the clock slew at `u_read_b/released`, whose leaf buffer the tree builder left in the north band,
-  310 um from its loads in the south band. Moving such buffers in the ECO made timing worse, and a
-  second ECO round crashed OpenROAD; the fix belongs in the tree stage, where a trial that moved such
-  buffers to their loads ahead of the bands and the repair left 1 of 15 (trial K3, not routed), with a
-  rerun of the partition from its tree.
-- The top on the partition's final views (`jrx-route-9`): setup at global route (-0.624 ns after the
-  repair, -1.229 ns at the stage's end, on the mapper-table read into `u_cfg.resp_data` and the
-  mapper's pipeline), and 6 markers that the ECO left beside a net on TopMetal1. With it go the top's
-  sign-off on the current RTL (drc, lvs, slack, levels), `make check-clock-tree` and check-layers on a
-  routed top, and the flat timing.
-- The trunks off their layers (13 pieces on `jrx-route-8`): the trunk stage routes them on Metal5 and
-  TopMetal1, but the detailed router drops the plain wires of the special nets that hold them, so the
-  flow leaves it out by default.
-- Gate-level simulation of the top's S2 netlist, the stricter antenna deck on the top's GDS, and the
-  model-to-flat port comparison.
-- Review row I1: a re-arm written while the link is enabled can move the release strobe under
-  released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not
-  enforce it.
-- Release 1.0 has not been made, since closure has not ended.
+- **Partition setup, -0.038 ns on `phy_a[24]` (`jrx_link-route-8`).**
+  - Cause: the port's input buffer sits in the north band, across the SRAM stack from its pin and
+    its register. The placement stage sends cells outside the bands to the band their name picks
+    (review row R7).
+  - The placement stage with the nearer-band rule cleared that (`jrx_link-route-9`). Its ECO,
+    though, stopped three times on an OpenROAD crash (signal 11 in the global router's callback
+    under the repair's first move), so the flow keeps the rule by name.
+  - The same crash stops a second ECO round.
+  - With this miss the top's `levels` stays open, and so does the flat setup on the PHY inputs
+    (-0.277 ns, the top's wire to the pin added).
+- **All-flop skew at slow, 0.664 ns routed against 0.6 (`jrx-route-11`).** The tree's placement
+  estimate read 0.514 ns; the gap is not yet analysed.
+- **Trunks off their layers: 9 pieces on `jrx-route-11`.** The trunk stage routes them on Metal5 and
+  TopMetal1, but the detailed router drops the plain wires of the special nets that hold them, so
+  the flow leaves it out by default.
+- **Not done:**
+  - the stricter antenna deck on the top's GDS;
+  - the model-to-flat port comparison.
+- **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
+  released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
+  it.
+- **Release 1.0 has not been made**, since closure has not ended.
 
 ## Building and testing
 
@@ -151,7 +169,7 @@ Other entry points:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make link-place`, `make top-place` | each level through placement; every stage saves a database in `build/` |
 | `make link-gds link-handoff` | the partition to GDS through its ECO stage, and its hand-off views |
-| `make top-gds` | the top to GDS on the partition's final views, through its ECO (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
+| `make top-gds` | the top to GDS on the partition's final views, through its ECO and the ECO's check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
 | `make top-tree` | the top's clock tree from the placed database, with tap and register arrivals at both corners |
 | `make rc-fit` | the flow's wire RC, fitted to sign-off's extraction of both levels' routed layouts |
 | `make handoff` | every hand-off view of both levels, with its manifest, in `build/handoff` |
