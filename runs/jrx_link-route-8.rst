@@ -68,3 +68,9 @@ name picks, the north one for ``input*``. A query of the final database found 15
 buffers so, across the stack from their port and every cell they connect. This is the cause the
 tree stage's nearer-band rule (review item R5) fixed for the clock buffers; the placement stage
 now takes the same rule (next run).
+
+With the stale ``jrx_link:clocks`` row removed from signoff/pending, sign-off was run again on the
+same final database (``--record``; the figures did not change)::
+
+    OPEN  slack        41 of 42 items passed, 178 s
+    SIGNOFF OPEN jrx_link (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
