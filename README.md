@@ -139,8 +139,11 @@ Open, each with its figure and cause in `signoff/pending`:
   - The same crash stops a second ECO round.
   - With this miss the top's `levels` stays open, and so does the flat setup on the PHY inputs
     (-0.277 ns, the top's wire to the pin added).
-- **All-flop skew at slow, 0.664 ns routed against 0.6 (`jrx-route-11`).** The tree's placement
-  estimate read 0.514 ns; the gap is not yet analysed.
+- **All-flop skew at slow, 0.664 ns routed against 0.6 (`jrx-route-11`).**
+  - The tree's placement estimate read 0.514 ns.
+  - The partition's own register window at slow widened from 0.392 to 0.479 ns with the tree change
+    that fixed its clock slew (review row R6).
+  - The rest of the gap is not yet analysed.
 - **Trunks off their layers: 9 pieces on `jrx-route-11`.** The trunk stage routes them on Metal5 and
   TopMetal1, but the detailed router drops the plain wires of the special nets that hold them, so
   the flow leaves it out by default.
