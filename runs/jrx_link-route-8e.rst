@@ -13,8 +13,8 @@ committed; this record is what the trial gives the next attempt at ``jrx_link:sl
 - The repair saw the same figures as without the moves (setup -0.134 ns to +0.106 ns by two resizes,
   15 hold buffers for -0.009 ns at fast).
 - Sign-off of its final database (``signoff run signoff/jrx_link.toml -D layout=build/linkE --only
-  parasitics,slack,electrical,routing``): parasitics, electrical and routing pass; no setup miss is
-  left, but hold now fails on four PHY inputs::
+  parasitics,slack,electrical,routing``): parasitics, electrical and routing pass; setup is +0.230 ns
+  at slow (from the report's figures), but hold now fails on four PHY inputs::
 
       fail hold/func/slow_1p08V_125C: -0.076414 ns (at least 0), phy_a[11] to phy_word_a[11]$_DFF_PN0_/D; 4 of 5332 endpoints miss
       fail hold/func/typ_1p20V_25C: -0.040904 ns (at least 0), phy_a[17] to phy_word_a[17]$_DFF_PN0_/D; 3 of 5332 endpoints miss
