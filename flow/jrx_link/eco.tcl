@@ -12,15 +12,6 @@ set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
   -clock $link_min_routing_layer-$link_max_routing_layer
 set block [ord::get_db_block]
 
-# Sign-off's own extraction of the routed database, one file for each corner. New and changed
-# nets are estimated from their placement: without a source every buffering move failed
-# (RSZ-0075), and with the global routes as the source repair_design stopped (RSZ-0074).
-set parasitics $::env(LINK_ECO_PARASITICS)
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
-est::set_parasitics_src placement
-link_report ${output}_before
-
 # Every cell and every net's pins as routed, to find afterwards what the repair moved, resized,
 # added or removed.
 proc net_pins {net} {
@@ -35,13 +26,70 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
+set nudged [dict create]
+
+# Port buffers that the placement left across the SRAM stack from everything they connect go to
+# the middle of their connections and move like the cells at markers. In run jrx_link-route-8 the
+# input buffer of phy_a[24] sat in the north band, its pin and register at the south edge, and
+# its detour missed setup by 0.038 ns (design review row R7). Their nets are estimated from the
+# new placement before the timing repair (below).
+set stack_bottom Inf
+set stack_top -Inf
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set stack_bottom [expr {min($stack_bottom, [$box yMin])}]
+  set stack_top [expr {max($stack_top, [$box yMax])}]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set xs {}
+  set ys {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach term [$net getBTerms] {
+      foreach bpin [$term getBPins] {
+        lappend xs [[$bpin getBBox] xMin]
+        lappend ys [[$bpin getBBox] yMin]
+      }
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] getName] eq $diode} continue
+      lassign [$cell getLocation] ox oy
+      lappend xs $ox
+      lappend ys $oy
+    }
+  }
+  if {![llength $ys]} continue
+  set lo [tcl::mathfunc::min {*}$ys]
+  set hi [tcl::mathfunc::max {*}$ys]
+  if {!(($hi <= $stack_bottom && $y >= $stack_top) || ($lo >= $stack_top && $y <= $stack_bottom))} continue
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  dict set nudged [$inst getName] [list $inst [$inst getLocation]]
+  $inst setLocation $cx $cy
+  puts "ECO: port buffer [$inst getName] from $x $y to $cx $cy"
+}
+set moved_buffers [dict keys $nudged]
+puts "ECO: [llength $moved_buffers] port buffers moved across the SRAM stack"
+
+# Sign-off's own extraction of the routed database, one file for each corner. New and changed
+# nets are estimated from their placement: without a source every buffering move failed
+# (RSZ-0075), and with the global routes as the source repair_design stopped (RSZ-0074).
+set parasitics $::env(LINK_ECO_PARASITICS)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+est::set_parasitics_src placement
+link_report ${output}_before
 
 # Markers that the routing stage left (reports/7_2_route_markers.rpt): the cells with a pin of a
 # marker's nets within a micrometre of it move, under a placement blockage over the spot while the
 # placer legalizes, and the marker's nets lose their wires. In the third attempt of run
 # jrx_link-route-6 two such spots stood through twenty passes of the router, beside a lane's
 # capture clock net and in a read multiplexer.
-set nudged [dict create]
 set marker_nets [dict create]
 set spots {}
 set marker_file $link_build/reports/7_2_route_markers.rpt
@@ -90,6 +138,31 @@ if {$input eq "7_2_route"} {
 # congestion had made the detailed router refuse the antenna round's guides (DRT-0352).
 remove_fillers
 repair_design
+# The moved port buffers' nets keep the extracted parasitics of their old routes (the SPEF names
+# them) until they are estimated again; in trial jrx_link-route-8e the repair saw neither the
+# shorter paths nor the hold misses on four PHY inputs, and sign-off found hold at -0.076 ns. The
+# estimate needs the estimator's state that the first repair_design sets up: called before it,
+# OpenROAD stopped with signal 11, and estimating every net before reading the SPEF made the
+# repair stop (EST-0104).
+if {[llength $moved_buffers]} {
+  set moved_nets [dict create]
+  foreach name $moved_buffers {
+    foreach pin [[$block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set moved_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $moved_nets {
+    set sta_net [get_nets -quiet $name]
+    if {![llength $sta_net]} { error "no timing net for $name" }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+  puts "ECO: [dict size $moved_nets] nets of moved port buffers estimated from their placement"
+  link_report ${output}_moved
+  repair_design
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
