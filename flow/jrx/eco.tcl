@@ -113,6 +113,191 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Tap trim on the routed tree. The tree stage balances the partition clock pins on its placement
+# estimate (35 ps at slow in run jrx-route-11), but the routes added 24 to 131 ps per branch, most
+# on the branch with the longest pad chain (u_link1), and routed tap skew came out at 126 ps at
+# slow. With every partition's own register window alike, that spread adds to the all-register
+# skew (0.664 ns against 0.6). The trim times the partition clock pins on sign-off's extraction and
+# takes pads off the latest tap, or puts one in front of the earliest, while the spread at slow
+# falls and the one at fast stays within its limit. A removed pad leaves its input net on the next
+# cell of the chain; a new pad (sg13g2_buf_2, as the tree's) sits beside the tap buffer. Their nets
+# are routed again below with every other changed net.
+proc pin_arrival {name} {
+  set pin [sta::find_pin $name]
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} continue
+      dict lappend times $corner [$path arrival]
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {
+    expr {1e9 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+  }]
+}
+set trim_partitions [lsort [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "jrx_link"} { $inst getName } else continue }]]
+proc tap_spread {} {
+  set arrivals [dict create]
+  foreach name $::trim_partitions {
+    dict set arrivals $name [pin_arrival $name/link_clk]
+  }
+  set spread [dict create]
+  foreach corner {slow fast} {
+    set times [lmap name $::trim_partitions { dict get $arrivals $name $corner }]
+    dict set spread $corner [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  }
+  return [list $arrivals $spread]
+}
+# The pad that drives the tap buffer goes; the net into it then drives the tap buffer. Returns
+# what restore_pad needs to put it back as it was.
+proc remove_pad {name} {
+  set buffer [$::block findInst tap_$name]
+  set input [$buffer findITerm A]
+  set driver ""
+  foreach pin [[$input getNet] getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+  }
+  if {$driver eq "" || ![regexp {^(pad|trim)_} [$driver getName]]} { return "" }
+  set feed [[$driver findITerm A] getNet]
+  set out [$input getNet]
+  set loads [lmap pin [$out getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $feed
+  }
+  set record [list [$driver getName] [[$driver getMaster] getName] [$driver getLocation] \
+    [$driver getOrient] [$out getName] $loads [$driver getGroup]]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $out
+  return $record
+}
+proc restore_pad {record} {
+  lassign $record name master location orient net_name loads group
+  set feed [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  if {$group ne "NULL"} { $group addInst $inst }
+  [$inst findITerm A] connect $feed
+  set net [odb::dbNet_create $::block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+# The pad that drives the tap buffer, if any
+proc tap_pad {name} {
+  set input [[$::block findInst tap_$name] findITerm A]
+  foreach pin [[$input getNet] getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^(pad|trim)_} [[$pin getInst] getName]]} { return [$pin getInst] }
+  }
+  return ""
+}
+# A move and its undo
+proc do_move {move} {
+  lassign $move kind name cell
+  switch $kind {
+    remove {
+      set record [remove_pad $name]
+      return [list "[lindex $record 0] taken off the tap of $name" [list restore_pad $record]]
+    }
+    size {
+      set pad [tap_pad $name]
+      set from [[$pad getMaster] getName]
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+      return [list "[$pad getName] sized from $from to $cell" [list [$pad getName] swapMaster [[ord::get_db] findMaster $from]]]
+    }
+    add {
+      set pad [add_pad $name $cell]
+      return [list "$cell $pad put before the tap of $name" [list remove_pad $name]]
+    }
+  }
+}
+proc undo_move {undo} {
+  if {[lindex $undo 1] eq "swapMaster"} {
+    [$::block findInst [lindex $undo 0]] swapMaster [lindex $undo 2]
+  } else {
+    {*}$undo
+  }
+}
+# Sign-off's extraction again after each change, so that a change undone times as before it and
+# the kept nets keep their routes' parasitics; a new net has none (a wire of a few micrometres).
+proc tap_spread_again {} {
+  read_spef -corner slow $::parasitics/slow_1p08V_125C.spef
+  read_spef -corner fast $::parasitics/fast_1p32V_m40C.spef
+  return [tap_spread]
+}
+set trim_count 0
+proc add_pad {name {cell sg13g2_buf_2}} {
+  set buffer [$::block findInst tap_$name]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set master [[ord::get_db] findMaster $cell]
+  set pad_name trim_${name}_[incr ::trim_count]
+  set inst [odb::dbInst_create $::block $master $pad_name]
+  lassign [$buffer getLocation] x y
+  $inst setLocation [expr {$x - [$master getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  if {[$buffer getGroup] ne "NULL"} { [$buffer getGroup] addInst $inst }
+  $input disconnect
+  [$inst findITerm A] connect $feed
+  set net [odb::dbNet_create $::block ${pad_name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $input connect $net
+  return $pad_name
+}
+lassign [tap_spread] arrivals spread
+puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
+  [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
+  [dict get $spread slow] [dict get $spread fast]]
+for {set round 0} {$round < 8 && [dict get $spread slow] > 0.03} {incr round} {
+  set order [lsort -real -index 1 [lmap name $trim_partitions { list $name [dict get $arrivals $name slow] }]]
+  set early [lindex $order 0 0]
+  set late [lindex $order end 0]
+  set moves {}
+  set pad [tap_pad $late]
+  if {$pad ne ""} {
+    lappend moves [list remove $late]
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    foreach cell [lrange $sizes [expr {[lsearch $sizes [[$pad getMaster] getName]] + 1}] end] {
+      lappend moves [list size $late $cell]
+    }
+  }
+  foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    lappend moves [list add $early $cell]
+  }
+  set best ""
+  foreach move $moves {
+    lassign [do_move $move] what undo
+    lassign [tap_spread_again] new_arrivals new_spread
+    puts [format "ECO trim: %s: spread would be %.3f ns slow, %.3f ns fast" $what [dict get $new_spread slow] [dict get $new_spread fast]]
+    undo_move $undo
+    if {[dict get $new_spread fast] > 0.12} continue
+    if {$best eq "" || [dict get $new_spread slow] < [lindex $best 1]} {
+      set best [list $move [dict get $new_spread slow]]
+    }
+  }
+  if {$best eq "" || [lindex $best 1] > [dict get $spread slow] - 0.005} {
+    lassign [tap_spread_again] arrivals spread
+    break
+  }
+  lassign [do_move [lindex $best 0]] what undo
+  lassign [tap_spread_again] arrivals spread
+  puts [format "ECO trim: kept %s: spread %.3f ns slow, %.3f ns fast" $what [dict get $spread slow] [dict get $spread fast]]
+}
+puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
+  [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
+  [dict get $spread slow] [dict get $spread fast]]
+
 # Repair, sizing first. Setup takes only sizing and pin swaps, so that it adds no net. The
 # electrical repair runs only where a slew or capacitance limit is broken: OpenROAD counts the
 # antenna diodes as fanout, which sign-off does not, and its buffers for them alone were the
@@ -199,6 +384,12 @@ foreach net [$block getNets] {
 }
 foreach net [nets_on_layer TopMetal1] {
   dict set touched [$net getName] $net
+}
+# A net without a wire is routed too: a pad that the tap trim took off and put back comes with a
+# new net of the old name and pins.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set touched [$net getName] $net }
 }
 # nets with markers that the routing stage left
 set leftover $::env(STAGE_REPORTS)/route_marker_nets.txt
