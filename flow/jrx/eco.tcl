@@ -113,15 +113,34 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Repair, sizing first. Setup takes only sizing and pin swaps, so that it adds no net. The
+# electrical repair runs only where a slew or capacitance limit is broken: OpenROAD counts the
+# antenna diodes as fanout, which sign-off does not, and its buffers for them alone were the
+# only new nets of one round. It sizes where that suffices, and leaves a net under case analysis
+# alone, so test_mode is freed while it runs. Its margins leave room for the detours of the new
+# routes: a net that only just met the capacitance limit here was over it once routed again.
+# The repair runs inside the incremental route, which otherwise gave its new nets no guides, and
+# the detailed router left them unrouted.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
+remove_fillers
+global_route -start_incremental
+est::set_parasitics_src placement
+
 # Tap trim on the routed tree. The tree stage balances the partition clock pins on its placement
 # estimate (35 ps at slow in run jrx-route-11), but the routes added 24 to 131 ps per branch, most
 # on the branch with the longest pad chain (u_link1), and routed tap skew came out at 126 ps at
 # slow. With every partition's own register window alike, that spread adds to the all-register
-# skew (0.664 ns against 0.6). The trim times the partition clock pins on sign-off's extraction and
-# takes pads off the latest tap, or puts one in front of the earliest, while the spread at slow
-# falls and the one at fast stays within its limit. A removed pad leaves its input net on the next
-# cell of the chain; a new pad (sg13g2_buf_2, as the tree's) sits beside the tap buffer. Their nets
-# are routed again below with every other changed net.
+# skew (0.664 ns against 0.6). The trim times the partition clock pins on sign-off's extraction.
+# While the spread at slow falls and the one at fast stays within 0.12 ns, it takes the pad that
+# drives the latest tap buffer off or sizes it up, or puts a buffer in front of the earliest tap
+# buffer. Each move is tried on a fresh read of the extraction and undone, and the best one kept.
+# A pad drives the large input of a tap buffer, so one sg13g2_buf_2 pad is worth about 0.11 ns
+# and the stronger cells give the finer steps. The trim runs inside the incremental route, since
+# a net that it made before the route started got no guide (pad_u_link2_8_net, jrx-route-12).
 proc pin_arrival {name} {
   set pin [sta::find_pin $name]
   sta::worst_slack_cmd max
@@ -297,23 +316,9 @@ for {set round 0} {$round < 8 && [dict get $spread slow] > 0.03} {incr round} {
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
   [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
   [dict get $spread slow] [dict get $spread fast]]
-
-# Repair, sizing first. Setup takes only sizing and pin swaps, so that it adds no net. The
-# electrical repair runs only where a slew or capacitance limit is broken: OpenROAD counts the
-# antenna diodes as fanout, which sign-off does not, and its buffers for them alone were the
-# only new nets of one round. It sizes where that suffices, and leaves a net under case analysis
-# alone, so test_mode is freed while it runs. Its margins leave room for the detours of the new
-# routes: a net that only just met the capacitance limit here was over it once routed again.
-# The repair runs inside the incremental route, which otherwise gave its new nets no guides, and
-# the detailed router left them unrouted.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 0.15
-remove_fillers
-global_route -start_incremental
+# The extraction was read again above, after the estimate was chosen.
 est::set_parasitics_src placement
+
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance violations"
 # A net over the Liberty's fanout limit of 8 only by its diodes is held from the repair, which
