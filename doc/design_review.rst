@@ -320,11 +320,14 @@ before the S1 change. Layout figures are from the named runs.
        they connect, and ``phy_a[24]`` runs up across the stack and back to its register beside the
        pin (-0.038 ns at sign-off, jrx_link-route-8).
      - medium
-     - The tree stage's nearer-band rule at placement as well.
-     - Open. With the rule no port buffer lay across the stack and placement read +0.040 ns, but
-       that run's ECO stopped three times on an OpenROAD crash (signal 11 in the global router's
-       callback), so the flow keeps the rule by name (jrx_link-route-9).
-     - jrx_link-route-9; signoff/pending ``jrx_link:slack``
+     - The ECO moves each port buffer that lies across the stack from all it connects to the
+       middle of its connections, and estimates their nets again from the new placement before
+       the timing repair. The nearer-band rule at placement (jrx_link-route-9) cleared the buffers
+       too, but that run's ECO stopped three times on an OpenROAD crash (signal 11 in the global
+       router's callback), so placement keeps the rule by name.
+     - Fixed: 39 buffers moved, 19 hold buffers for the shorter PHY input paths, setup +0.230 ns
+       and hold +0.054 ns at sign-off, SIGNOFF PASS (jrx_link-route-10).
+     - jrx_link-route-8e, jrx_link-route-9, jrx_link-route-10
    * - R8
      - The top's global-route hold repair used a margin of 0.2 ns on every endpoint, for a gap
        between global route and extraction seen on partition inputs. It put 998 hold buffers on the

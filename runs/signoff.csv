@@ -14,15 +14,15 @@ jrx,synth_cells,14409
 jrx,timed_endpoints,12813
 jrx,wire_length_um,3.2544e+06
 jrx_link,bench_sample_bits_per_cycle,256
-jrx_link,cell_area_um2,340525
+jrx_link,cell_area_um2,340588
 jrx_link,core_area_um2,1.13068e+06
 jrx_link,die_area_um2,1.1617e+06
 jrx_link,excepted_endpoints,0
 jrx_link,exceptions,4
-jrx_link,hold_slack_ns,0.05413
+jrx_link,hold_slack_ns,0.054062
 jrx_link,period_ns,7.272
-jrx_link,power_mw,46.6432
-jrx_link,setup_slack_ns,-0.03793
+jrx_link,power_mw,46.3427
+jrx_link,setup_slack_ns,0.230446
 jrx_link,synth_cells,15356
 jrx_link,timed_endpoints,15996
-jrx_link,wire_length_um,1.38665e+06
+jrx_link,wire_length_um,1.35494e+06
