@@ -188,6 +188,24 @@ check-flat-timing:
 	$(call layout_flat,flat_timing.tcl,$(LAYOUT_BUILD)/flat_timing,slow fast,func shift,$(FLAT_TOP_NETLIST))
 	@! grep -m3 '^Warning' $(LAYOUT_BUILD)/flat_timing/*.log || { echo "FAIL flat_timing: warnings in the sessions"; exit 1; }
 
+# Partition pin slacks by its Liberty model against flat, both modes and corners. A report, not a
+# check: it fails only when a session or the comparison can't run.
+FLAT_LINK_VIEWS ?= $(LAYOUT_ROOT)/build/jrx_link/views/final
+.PHONY: compare-model-flat
+compare-model-flat:
+	@rm -rf $(LAYOUT_BUILD)/model_flat
+	$(call layout_flat,model_flat.tcl,$(LAYOUT_BUILD)/model_flat/model,slow fast,func shift,$(FLAT_TOP_NETLIST),\
+	  FLAT_VIEW=model FLAT_TABLE=$(LAYOUT_BUILD)/model_flat/model/$$mode.$$corner.table \
+	  FLAT_LINK_LIBERTY=$(FLAT_LINK_VIEWS)/jrx_link_$$corner.lib)
+	$(call layout_flat,model_flat.tcl,$(LAYOUT_BUILD)/model_flat/flat,slow fast,func shift,$(FLAT_TOP_NETLIST),\
+	  FLAT_VIEW=flat FLAT_TABLE=$(LAYOUT_BUILD)/model_flat/flat/$$mode.$$corner.table)
+	@grep -m3 '^Warning' $(LAYOUT_BUILD)/model_flat/*/*.log || true
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  tclsh $(LAYOUT_SCRIPTS)/model_flat.tcl $(LAYOUT_BUILD)/model_flat/model/$$mode.$$corner.table \
+	    $(LAYOUT_BUILD)/model_flat/flat/$$mode.$$corner.table 2>&1 || status=1; \
+	done; done > $(LAYOUT_BUILD)/model_flat/summary.txt; \
+	cat $(LAYOUT_BUILD)/model_flat/summary.txt; exit $$status
+
 check-flat-timing-bad:
 	$(call layout_bad_top,flat_timing_bad.py,$(LAYOUT_BUILD)/flat_timing_bad)
 	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-flat-timing \

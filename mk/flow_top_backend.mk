@@ -123,3 +123,19 @@ $(TOP_BUILD)/6_1_tree.png $(TOP_BUILD)/8_final.png: $(TOP_BUILD)/%.png: $(TOP_BU
 # sign-off of the GDS and the final database; a full run takes an hour or more
 top-signoff: $(TOP_BUILD)/8_final.gds
 	signoff run signoff/jrx.toml --out $(BUILD)/signoff/jrx
+
+# The kit's antenna deck made stricter for the top's GDS, which holds the partitions' layout. A
+# diode counts only above 0.16 um2, and a gate is no longer passed because a driver joins its net
+# on a higher metal. OpenROAD's abstract of the partition has no antenna values, so the flow's
+# check and sign-off's deck can pass nets across the partition's edge that break the rule.
+# Ratios up to 220 against the limit of 200 may stand. A report, not a check.
+TOP_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: top-antenna-strict
+top-antenna-strict: $(TOP_BUILD)/8_final.gds
+	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(TOP_ANTENNA_DECKS)'|" $(TOP_ANTENNA_DECKS)/antenna.drc > $(TOP_BUILD)/antenna_strict.drc
+	klayout -b -r $(TOP_BUILD)/antenna_strict.drc -rd input=$< -rd topcell=jrx \
+	  -rd report=$(TOP_REPORTS)/antenna_strict.lyrdb > $(TOP_LOGS)/antenna_strict.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/antenna_strict.log; exit 1; }
+	python3 scripts/antenna_items.py $(TOP_REPORTS)/antenna_strict.lyrdb 220 | tee $(TOP_REPORTS)/antenna_strict.txt
