@@ -71,9 +71,11 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_groute.odb flow/jrx/route.tcl
 
 # ECO on sign-off's extraction of the routed database (parasitics alone): sizing first and a few
 # buffers, then only the changed nets routed again, with diodes where they need them. It fails on
-# any marker, open or antenna net left. The flow keeps one round. A second round (make top-eco2) repairs
-# what the first round's new wires show, but the repair estimates its new nets from placement, and
-# at the partition a second round came out worse than the first.
+# any marker, open or antenna net left. The flow runs two rounds, the second on sign-off's extraction
+# of the first. The repair estimates the nets it changes from their placement, and in jrx-route-12
+# the first round read +0.119 ns where sign-off of its routes found -0.030 ns (a sized fanout
+# buffer's nets in the mapper). At the partition a second round had come out worse than the first,
+# so the partition keeps one.
 TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
 $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 	mkdir -p $(TOP_LOGS)
@@ -92,8 +94,8 @@ $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl flow/jrx/eco
 	  $(TOP_BACKEND) flow/jrx/eco_check.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F))_check.log
 
 # Supplies, final database and DEF, extracted timing, from the ECO's database. TOP_FINAL_INPUT=7_2_route
-# finishes the routed database without the ECO.
-TOP_FINAL_INPUT ?= 7_3_eco
+# finishes the routed database without the ECO, and 7_3_eco after one round.
+TOP_FINAL_INPUT ?= 7_4_eco
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/jrx/finish.tcl constraints/jrx_flow.sdc
 	set -o pipefail; STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_BACKEND) flow/jrx/finish.tcl 2>&1 | tee $(TOP_LOGS)/8_final.log
 
@@ -135,7 +137,9 @@ top-antenna-strict: $(TOP_BUILD)/8_final.gds
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(TOP_ANTENNA_DECKS)'|" $(TOP_ANTENNA_DECKS)/antenna.drc > $(TOP_BUILD)/antenna_strict.drc
-	klayout -b -r $(TOP_BUILD)/antenna_strict.drc -rd input=$< -rd topcell=jrx \
-	  -rd report=$(TOP_REPORTS)/antenna_strict.lyrdb > $(TOP_LOGS)/antenna_strict.log 2>&1 \
+	rm -f $(TOP_REPORTS)/antenna_strict.lyrdb
+	klayout -b -r $(TOP_BUILD)/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=jrx \
+	  -rd report=$(abspath $(TOP_REPORTS))/antenna_strict.lyrdb > $(TOP_LOGS)/antenna_strict.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/antenna_strict.log; exit 1; }
+	! grep -m3 "ERROR" $(TOP_LOGS)/antenna_strict.log
 	python3 scripts/antenna_items.py $(TOP_REPORTS)/antenna_strict.lyrdb 220 | tee $(TOP_REPORTS)/antenna_strict.txt

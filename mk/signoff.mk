@@ -5,7 +5,7 @@
 
 signoff:
 	$(MAKE) --no-print-directory link-signoff
-	$(MAKE) --no-print-directory top-signoff TOP_FINAL_INPUT=7_3_eco
+	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory signoff-checks
 	@echo "signoff: every level and every own check ran; read the verdicts above"
 

@@ -260,7 +260,7 @@ proc add_pad {name {cell sg13g2_buf_2}} {
   set input [$buffer findITerm A]
   set feed [$input getNet]
   set master [[ord::get_db] findMaster $cell]
-  set pad_name trim_${name}_[incr ::trim_count]
+  while {[$::block findInst [set pad_name trim_${name}_[incr ::trim_count]]] ne "NULL"} {}
   set inst [odb::dbInst_create $::block $master $pad_name]
   lassign [$buffer getLocation] x y
   $inst setLocation [expr {$x - [$master getWidth]}] $y
