@@ -135,11 +135,12 @@ est::set_parasitics_src placement
 # on the branch with the longest pad chain (u_link1), and routed tap skew came out at 126 ps at
 # slow. With every partition's own register window alike, that spread adds to the all-register
 # skew (0.664 ns against 0.6). The trim times the partition clock pins on sign-off's extraction.
-# While the spread at slow falls and the one at fast stays within 0.12 ns, it takes the pad that
-# drives the latest tap buffer off or sizes it up, or puts a buffer in front of the earliest tap
-# buffer. Each move is tried on a fresh read of the extraction and undone, and the best one kept.
-# A pad drives the large input of a tap buffer, so one sg13g2_buf_2 pad is worth about 0.11 ns
-# and the stronger cells give the finer steps. The trim runs inside the incremental route, since
+# It can take off the pad that drives a tap buffer, size that pad, or put a buffer in front of
+# the tap buffer, while the spread at fast stays within 0.12 ns. Each move is tried on a fresh
+# read of the extraction and undone.
+# A pad drives the large input of a tap buffer, so one pad or a buffer put before a tap is worth
+# about 0.1 ns, and sizing the pad that drives the tap buffer gives the finer steps (about 40 ps
+# from sg13g2_buf_2 to sg13g2_buf_8 at slow). The trim runs inside the incremental route, since
 # a net that it made before the route started got no guide (pad_u_link2_8_net, jrx-route-12).
 proc pin_arrival {name} {
   set pin [sta::find_pin $name]
@@ -278,40 +279,75 @@ lassign [tap_spread] arrivals spread
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
   [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
   [dict get $spread slow] [dict get $spread fast]]
-for {set round 0} {$round < 8 && [dict get $spread slow] > 0.03} {incr round} {
-  set order [lsort -real -index 1 [lmap name $trim_partitions { list $name [dict get $arrivals $name slow] }]]
-  set early [lindex $order 0 0]
-  set late [lindex $order end 0]
+# Each tap's own moves are timed one at a time, and the combination with the smallest spread at
+# slow is then made, one move per tap at most. The branches part above the pads, so a move shifts
+# its own tap alone. A greedy search stalled here: raising one of two early taps widens the spread
+# until the other follows.
+set shifts [dict create]
+foreach name $trim_partitions {
   set moves {}
-  set pad [tap_pad $late]
+  set pad [tap_pad $name]
   if {$pad ne ""} {
-    lappend moves [list remove $late]
-    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-    foreach cell [lrange $sizes [expr {[lsearch $sizes [[$pad getMaster] getName]] + 1}] end] {
-      lappend moves [list size $late $cell]
+    lappend moves [list remove $name]
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+      if {$cell ne [[$pad getMaster] getName]} { lappend moves [list size $name $cell] }
     }
   }
   foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-    lappend moves [list add $early $cell]
+    lappend moves [list add $name $cell]
   }
-  set best ""
+  dict set shifts $name [list [list {} 0.0 0.0]]
   foreach move $moves {
     lassign [do_move $move] what undo
     lassign [tap_spread_again] new_arrivals new_spread
-    puts [format "ECO trim: %s: spread would be %.3f ns slow, %.3f ns fast" $what [dict get $new_spread slow] [dict get $new_spread fast]]
     undo_move $undo
-    if {[dict get $new_spread fast] > 0.12} continue
-    if {$best eq "" || [dict get $new_spread slow] < [lindex $best 1]} {
-      set best [list $move [dict get $new_spread slow]]
+    set slow [expr {[dict get $new_arrivals $name slow] - [dict get $arrivals $name slow]}]
+    set fast [expr {[dict get $new_arrivals $name fast] - [dict get $arrivals $name fast]}]
+    puts [format "ECO trim: %s: %+.3f ns slow, %+.3f ns fast" $what $slow $fast]
+    dict lappend shifts $name [list $move $slow $fast]
+  }
+}
+proc best_combination {names chosen} {
+  if {![llength $names]} {
+    set times {slow {} fast {}}
+    foreach entry $chosen {
+      lassign $entry name move slow fast
+      dict lappend times slow [expr {[dict get $::arrivals $name slow] + $slow}]
+      dict lappend times fast [expr {[dict get $::arrivals $name fast] + $fast}]
     }
+    set spread_slow [expr {[tcl::mathfunc::max {*}[dict get $times slow]] - [tcl::mathfunc::min {*}[dict get $times slow]]}]
+    set spread_fast [expr {[tcl::mathfunc::max {*}[dict get $times fast]] - [tcl::mathfunc::min {*}[dict get $times fast]]}]
+    if {$spread_fast > 0.12} { return "" }
+    set changes [llength [lsearch -all -inline -not -index 1 $chosen {}]]
+    return [list [expr {$spread_slow + 0.002 * $changes}] $spread_slow $spread_fast $chosen]
   }
-  if {$best eq "" || [lindex $best 1] > [dict get $spread slow] - 0.005} {
-    lassign [tap_spread_again] arrivals spread
-    break
+  set best ""
+  set name [lindex $names 0]
+  foreach option [dict get $::shifts $name] {
+    lassign $option move slow fast
+    set result [best_combination [lrange $names 1 end] [concat $chosen [list [list $name $move $slow $fast]]]]
+    if {$result ne "" && ($best eq "" || [lindex $result 0] < [lindex $best 0])} { set best $result }
   }
-  lassign [do_move [lindex $best 0]] what undo
+  return $best
+}
+set best [best_combination $trim_partitions {}]
+if {$best ne "" && [lindex $best 1] < [dict get $spread slow] - 0.005} {
+  puts [format "ECO trim: expected spread %.3f ns slow, %.3f ns fast" [lindex $best 1] [lindex $best 2]]
+  set undos {}
+  foreach entry [lindex $best 3] {
+    set move [lindex $entry 1]
+    if {$move eq ""} continue
+    lassign [do_move $move] what undo
+    lappend undos $undo
+    puts "ECO trim: kept $what"
+  }
+  set before_spread $spread
   lassign [tap_spread_again] arrivals spread
-  puts [format "ECO trim: kept %s: spread %.3f ns slow, %.3f ns fast" $what [dict get $spread slow] [dict get $spread fast]]
+  if {[dict get $spread slow] > [dict get $before_spread slow] || [dict get $spread fast] > 0.12} {
+    puts "ECO trim: the combination came out worse, undone"
+    foreach undo [lreverse $undos] { undo_move $undo }
+    lassign [tap_spread_again] arrivals spread
+  }
 }
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
   [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
