@@ -12,8 +12,8 @@ is part of the specification and the RTL.
 
 The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
 signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
-runs on the netlists last passed in the sign-off of runs jrx_link-route-3 and jrx-route-6, which come
-before the S1 change. Layout figures are from the named runs.
+runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and jrx-route-12
+(``gatesim``). Layout figures are from the named runs.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +357,24 @@ before the S1 change. Layout figures are from the named runs.
      - Fixed: the ECO's check reads 0 markers, 0 unrouted and 0 antenna nets, and sign-off passes
        routing, LVS, antenna and electrical (jrx-route-11).
      - jrx-route-11
+   * - R10
+     - The top's tree balances the partition clock pins on its placement estimate (35 ps apart at
+       slow), but the routes added 24 to 131 ps per branch, most on the branch with the longest pad
+       chain. Routed tap skew was 126 ps at slow, and with each partition's own register window of
+       about 0.56 ns flat, all-flop skew was 0.664 ns against 0.6 (jrx-route-11).
+     - medium
+     - The top's ECO times the partition clock pins on sign-off's extraction and trims the taps:
+       each tap's moves (take off the pad that drives the tap buffer, size it from sg13g2_buf_1 to
+       _8, or put a buffer before the tap buffer) are timed alone, and the combination with the
+       smallest spread at slow is made, with the spread at fast held within 0.12 ns.
+     - Fixed: tap skew 20 ps at slow and 61 ps at fast, all-flop skew 0.581 ns at slow and 0.389 ns
+       at fast, insertion 4.348 ns (jrx-route-12).
+     - jrx-route-12, ``make check-clock-tree``
+   * - R11
+     - The ECO's repair estimates the nets it changes from their placement. On the routes of
+       jrx-route-12 one round read +0.084 ns on a mapper endpoint where sign-off of its routes found
+       -0.030 ns, a sized fanout buffer's nets having come out longer than estimated.
+     - medium
+     - The top's ECO runs a second round on sign-off's extraction of the first (``7_4_eco``).
+     - Fixed: sign-off setup +0.083 ns and hold +0.016 ns, SIGNOFF PASS (jrx-route-12).
+     - jrx-route-12

@@ -1,18 +1,18 @@
 name,figure,value
 jrx,bench_sample_bits_per_cycle,256
-jrx,cell_area_um2,339425
+jrx,cell_area_um2,338807
 jrx,core_area_um2,1.22942e+07
 jrx,die_area_um2,1.23805e+07
 jrx,excepted_endpoints,3076
 jrx,exceptions,10
-jrx,hold_slack_ns,0.040024
+jrx,hold_slack_ns,0.015883
 jrx,max_delays_ns,7.272
 jrx,period_ns,7.272
-jrx,power_mw,229.027
-jrx,setup_slack_ns,0.104482
+jrx,power_mw,227.758
+jrx,setup_slack_ns,0.083149
 jrx,synth_cells,14409
 jrx,timed_endpoints,12813
-jrx,wire_length_um,3.2544e+06
+jrx,wire_length_um,3.24782e+06
 jrx_link,bench_sample_bits_per_cycle,256
 jrx_link,cell_area_um2,340588
 jrx_link,core_area_um2,1.13068e+06

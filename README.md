@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level, final database, SIGNOFF OPEN on levels alone (run jrx-route-11)](runs/jrx-route-11.png)
+![Top level, final database, SIGNOFF PASS (run jrx-route-12)](runs/jrx-route-12.png)
 
-![Partition jrx_link, final database, SIGNOFF OPEN on slack (run jrx_link-route-8)](runs/jrx_link-route-8.png)
+![Partition jrx_link, final database, SIGNOFF PASS (run jrx_link-route-10)](runs/jrx_link-route-10.png)
 
 ## RTL freeze
 
@@ -47,19 +47,20 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-The design is **not signed off**. Both levels were rebuilt on the current RTL (with S1 and S2) with
-the flow of commit `0b20e92`, and the figures below come from those runs.
+Both levels pass sign-off: `signoff run` gives **SIGNOFF PASS** on `jrx_link` (run
+`jrx_link-route-10`) and on `jrx` (run `jrx-route-12`, on the partition's final views of that run).
+The partition's run is the ECO of commit `320da56` on the routed database of `jrx_link-route-8`
+(flow of `b8ae4a1`), and the top's ran with the flow of commit `3fd4126`. The runs were built stage
+by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made.
 
-- `jrx_link` (run `jrx_link-route-8`): SIGNOFF OPEN. It misses setup by 38 ps on one endpoint, an
-  input path from `phy_a[24]`; every other check passes. The clock-slew miss of the run before is
-  gone.
-- `jrx` (run `jrx-route-11`, on the final views of `jrx_link-route-8`): SIGNOFF OPEN. 29 checks
-  pass, among them drc, lvs, antenna, slack, electrical, clocks, gatesim and IR. The only open item
-  is `levels`, since the partition's own run is not signed off.
-- Three of the project's own checks miss, each in `signoff/pending`:
-  - all-flop skew, 0.664 ns at slow against 0.6;
-  - nine clock-trunk pieces off Metal5 and TopMetal1;
-  - the flat setup on the PHY inputs, -0.277 ns.
+- `jrx_link`: setup +0.230 ns and hold +0.054 ns on extracted parasitics, 46.34 mW, IR drop 0.08%.
+- `jrx`: setup +0.083 ns and hold +0.016 ns, 227.76 mW, IR drop 0.82%.
+- The project's own checks pass on these runs except one, the clock trunks' layers (11 pieces on
+  Metal4). Flat timing over both levels passes in both modes at both corners, and all-flop skew
+  is 0.581 ns at slow.
+- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.62 ns of
+  setup slack at slow (`make compare-model-flat`), and the stricter antenna deck finds three gates
+  inside `u_link2` above its ratio. Both are listed under open items.
 
 The table names the run of every figure.
 
@@ -72,29 +73,30 @@ The table names the run of every figure.
 | No unknown control output after reset | pass | pass | `make check-xprop` | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, jrx_link-route-8 and jrx-route-11 | met |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, jrx_link-route-10 and jrx-route-12 | met |
 | Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` | met |
-| Partition setup, extracted, slow corner | >= 0 | -0.038 ns on 1 input path from `phy_a[24]` (-0.659 ns before S1 and S2) | jrx_link-route-8 (jrx_link-route-4) | open |
-| Partition hold, extracted, fast corner | >= 0 | +0.054 ns | jrx_link-route-8 | met |
-| Partition slew and capacitance | Liberty limits | none over | jrx_link-route-8 | met |
-| Partition clock slew | 150 ps at the typical corner | within the limit at every register (216 ps at `u_read_b/released` in jrx_link-route-7) | jrx_link-route-8 | met |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.09% | jrx_link-route-8 | met |
-| Partition power on the sustained workload | figure | 46.64 mW | jrx_link-route-8 | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.104 ns (-1.486 ns before S1) | jrx-route-11 (jrx-route-6) | met |
-| Top hold, extracted, fast corner | >= 0 | +0.040 ns | jrx-route-11 | met |
-| Top slew and capacitance | Liberty limits | none over | jrx-route-11 | met |
-| Top antenna | clean | none over (110 nets before S1); stricter deck not read on this GDS | jrx-route-11 (jrx-route-6) | met; stricter deck open |
-| Top power on the sustained workload | figure | 229.03 mW, with 46.64 mW for each partition from its own run | jrx-route-11 | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.83% | jrx-route-11 | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup -0.277 ns func/slow on the PHY inputs of all four partitions (phy_a); hold met in both modes at both corners (+0.040 ns shift/fast); every ring hop and other port met | `make check-flat-timing` on jrx-route-11 and jrx_link-route-8 | open |
-| Hold buffers | < 10% of cell area | jrx_link 2.99%, jrx 0.10% | `make check-hold-share` on jrx_link-route-8 and jrx-route-11 | met |
-| Insertion delay | 5.1 ns | 4.262 ns slow, 1.950 ns fast, routed | `make check-clock-tree` on jrx-route-11 | met |
-| Skew between partition taps | 150 ps | 126 ps slow, 100 ps fast, routed | `make check-clock-tree` on jrx-route-11 | met |
-| Skew over all flops | 0.6 ns | 0.664 ns slow, 0.409 ns fast, routed (0.514 and 0.370 ns at the tree's placement estimate) | `make check-clock-tree` on jrx-route-11 | open at slow |
-| Clock trunks on Metal5 and TopMetal1 | layers | 9 trunk pieces over 25 um on Metal4 or Metal2 | `make check-layers` on jrx-route-11 | open |
-| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` | met |
+| Partition setup, extracted, slow corner | >= 0 | +0.230 ns (-0.038 ns in jrx_link-route-8, -0.659 ns before S1 and S2) | jrx_link-route-10 | met |
+| Partition hold, extracted, fast corner | >= 0 | +0.054 ns | jrx_link-route-10 | met |
+| Partition slew and capacitance | Liberty limits | none over | jrx_link-route-10 | met |
+| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-route-10 | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.08% | jrx_link-route-10 | met |
+| Partition power on the sustained workload | figure | 46.34 mW | jrx_link-route-10 | reported |
+| Top setup, extracted, slow corner | >= 0 | +0.083 ns (-1.486 ns before S1) | jrx-route-12 (jrx-route-6) | met |
+| Top hold, extracted, fast corner | >= 0 | +0.016 ns | jrx-route-12 | met |
+| Top slew and capacitance | Liberty limits | none over | jrx-route-12 | met |
+| Top antenna | clean | none over at sign-off (110 nets before S1); the stricter deck finds 3 gates inside `u_link2` above 220, worst 1,561 | jrx-route-12, `make top-antenna-strict` | met at sign-off; stricter deck open |
+| Top power on the sustained workload | figure | 227.76 mW, with 46.34 mW for each partition from its own run | jrx-route-12 | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-route-12 | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.083 ns func/slow, hold +0.016 ns shift/fast; every ring hop and port met | `make check-flat-timing` on jrx-route-12 and jrx_link-route-10 | met |
+| Partition model against flat timing at its pins | reported | model optimistic by up to 0.624 ns setup (func/slow, `u_link0/phy_b[20]`) and 0.272 ns hold | `make compare-model-flat` on jrx-route-12 and jrx_link-route-10 | reported; open |
+| Hold buffers | < 10% of cell area | jrx_link 3.01%, jrx 0.10% | `make check-hold-share` on jrx_link-route-10 and jrx-route-12 | met |
+| Insertion delay | 5.1 ns | 4.348 ns slow, 1.988 ns fast, routed | `make check-clock-tree` on jrx-route-12 | met |
+| Skew between partition taps | 150 ps | 20 ps slow, 61 ps fast, routed (126 and 100 ps before the tap trim, jrx-route-11) | `make check-clock-tree` on jrx-route-12 | met |
+| Skew over all flops | 0.6 ns | 0.581 ns slow, 0.389 ns fast, routed (0.664 ns slow in jrx-route-11) | `make check-clock-tree` on jrx-route-12 | met |
+| Clock trunks on Metal5 and TopMetal1 | layers | 11 trunk pieces over 25 um on Metal4 | `make check-layers` on jrx-route-12 | open |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-route-12 | met |
 | Top cell count | about 14,000 | 14,413 synthesized with S2 | synthesis | as estimated |
-| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-route-8 | as estimated |
+| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-route-10 | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -115,45 +117,36 @@ Closed:
   top's tree script on the partition's views alone (`make top-tree`).
 - Partition flow:
   - the tree moves clock buffers to their loads and into the nearer band (review rows R5, R6);
-  - the routing stage hands its last markers to an ECO that moves the cells at them.
+  - the routing stage hands its last markers to an ECO that moves the cells at them;
+  - the ECO moves port buffers left across the SRAM stack back to their connections and times
+    their nets on the new placement (review row R7).
 - Top flow:
   - the global-route hold repair keeps its extra margin for the partition inputs (review row R8);
-  - the ECO holds diode-only fanout nets from the repair and buffers the gates that keep an
-    antenna ratio;
-  - the ECO's result is checked in a session of its own (review row R9).
-- Layout: both levels routed, DRC, LVS, antenna, IR, electrical and gatesim clean at sign-off
-  (`jrx_link-route-8`, `jrx-route-11`).
-  - The top's slack, hold, routed tap skew and insertion meet their targets.
+  - the ECO holds diode-only fanout nets from the repair, buffers the gates that keep an antenna
+    ratio and is checked in a session of its own (review row R9);
+  - the ECO trims the partition taps on sign-off's extraction (review row R10) and runs a second
+    round on the extraction of the first (review row R11).
+- Layout: both levels SIGNOFF PASS (`jrx_link-route-10`, `jrx-route-12`), with flat timing, tap
+  skew, all-flop skew and insertion met.
 - Hand-off views of both levels (`make handoff`) and the project's own checks, each refusing its
   broken input.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, with figures in `signoff/pending` where they are targets:
 
-- **Partition setup, -0.038 ns on `phy_a[24]` (`jrx_link-route-8`).**
-  - Cause: the port's input buffer sits in the north band, across the SRAM stack from its pin and
-    its register. The placement stage sends cells outside the bands to the band their name picks
-    (review row R7).
-  - The placement stage with the nearer-band rule cleared that (`jrx_link-route-9`). Its ECO,
-    though, stopped three times on an OpenROAD crash (signal 11 in the global router's callback
-    under the repair's first move), so the flow keeps the rule by name.
-  - The same crash stops a second ECO round.
-  - With this miss the top's `levels` stays open, and so does the flat setup on the PHY inputs
-    (-0.277 ns, the top's wire to the pin added).
-- **All-flop skew at slow, 0.664 ns routed against 0.6 (`jrx-route-11`).**
-  - The tree's placement estimate read 0.514 ns.
-  - The partition's own register window at slow widened from 0.392 to 0.479 ns with the tree change
-    that fixed its clock slew (review row R6).
-  - The rest of the gap is not yet analysed.
-- **Trunks off their layers: 9 pieces on `jrx-route-11`.** The trunk stage routes them on Metal5 and
-  TopMetal1, but the detailed router drops the plain wires of the special nets that hold them, so
-  the flow leaves it out by default.
-- **Not done:**
-  - the stricter antenna deck on the top's GDS;
-  - the model-to-flat port comparison.
+- **Trunks off their layers: 11 pieces on Metal4 on `jrx-route-12`.** The trunk stage routes them on
+  Metal5 and TopMetal1, but the detailed router drops the plain wires of the special nets that hold
+  them, so the flow leaves it out by default. Three attempts are recorded (`jrx-route-7`,
+  `jrx-route-8`).
+- **Stricter antenna deck:** three gates inside `u_link2` above a ratio of 220 (worst 1,561 on the
+  partition's `scan_in[1]` delay cell); the cause is not analysed.
+- **Partition timing model:** its setup and hold constraints are single values, written without
+  input slew, and overstate the setup slack at the partition's pins by up to 0.62 ns at slow
+  against flat timing. Flat timing is the judge of the top here.
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
-- **Release 1.0 has not been made**, since closure has not ended.
+- **Release 1.0 has not been made.** It needs `make signoff` from a clean checkout, which rebuilds
+  both levels from synthesis (several hours), and then `signoff run --release` at both levels.
 
 ## Building and testing
 
@@ -172,7 +165,9 @@ Other entry points:
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make link-place`, `make top-place` | each level through placement; every stage saves a database in `build/` |
 | `make link-gds link-handoff` | the partition to GDS through its ECO stage, and its hand-off views |
-| `make top-gds` | the top to GDS on the partition's final views, through its ECO and the ECO's check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
+| `make top-gds` | the top to GDS on the partition's final views, through two ECO rounds, each with its check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
+| `make top-antenna-strict` | the top's GDS read with the kit's antenna deck made stricter, items listed by ratio |
+| `make compare-model-flat` | partition pin slacks by the Liberty model against flat timing, both modes and corners |
 | `make top-tree` | the top's clock tree from the placed database, with tap and register arrivals at both corners |
 | `make rc-fit` | the flow's wire RC, fitted to sign-off's extraction of both levels' routed layouts |
 | `make handoff` | every hand-off view of both levels, with its manifest, in `build/handoff` |
