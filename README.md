@@ -67,10 +67,10 @@ The table names the run of every figure.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` | met |
-| Release strobe: one register to every partition input, buffers only | structure | one register, 2 or 3 buffer stages | `make check-strobe` | met |
-| Scan shift through every chain | pass | 20 chains, 1,945 shift cycles | `make check-scan` | met |
-| No unknown control output after reset | pass | pass | `make check-xprop` | met |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-route-12 and jrx_link-route-10 | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register, 2 or 3 buffer stages | `make check-strobe` on jrx-route-12 and jrx_link-route-10 | met |
+| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on jrx-route-12 and jrx_link-route-10 | met |
+| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-route-12 and jrx_link-route-10 | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
 | Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, jrx_link-route-10 and jrx-route-12 | met |
