@@ -9,9 +9,9 @@ block contains the four hardened ``jrx_link`` partitions (``u_link0`` to ``u_lin
 These notes give what the chip must provide around it.
 
 Figures carry the name of the run that made them. The views described here come from the top's run
-``jrx-route-6`` (routed database, no ECO) and the partition's run ``jrx_link-route-4`` (one ECO round).
-Neither level is signed off yet (see the last section), so the figures below will change with the final
-run and will be brought up to date at release.
+``jrx-route-12`` and the partition's run ``jrx_link-route-10``, and both levels pass sign-off (SIGNOFF
+PASS) in these runs. Release 1.0 has not been made, because the runs were built stage by stage and not
+from a clean checkout (see the last section).
 
 
 Outline and abstract
@@ -43,40 +43,40 @@ Clock
 ``link_clk`` enters at the notch's inner corner. Its pin is on Metal4, 0.2 um wide, on the notch's south
 edge at x = 1,013.28 um (10 um east of the inner corner at (1,003.2, 1,003.2)), and drives the root
 buffer of the block's tree (``clk_root``, sg13g2_buf_16). ``sysref`` is on Metal3 on the notch's west
-edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks on Metal5 and TopMetal1
-along the strips to the four partition clock pins and the top's leaf clusters. The chip supplies one
-clock edge at the pin and must not balance into the block.
+edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks along the strips to the
+four partition clock pins and the top's leaf clusters, mostly on Metal5 and TopMetal1. The chip supplies
+one clock edge at the pin and must not balance into the block.
 
-The tree script's report (``build/jrx/reports/clock_tree_summary.txt``) gives these figures for the tree
-built in ``jrx-route-5`` and kept unchanged in ``jrx-route-6``, on placement parasitics:
+``make check-clock-tree`` times the routed tree of ``jrx-route-12`` flat over both levels, with
+sign-off's netlists and extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (``jrx-route-5`` tree)
+   * - Figure (``jrx-route-12``, routed)
      - Slow
      - Fast
      - Limit
    * - Insertion delay, largest
-     - 3.058 ns
-     - 1.397 ns
+     - 4.348 ns
+     - 1.988 ns
      - 5.1 ns
-   * - Partition insertion, from its views
-     - 1.874 ns
-     - 0.879 ns
+   * - Arrival at the partition clock pins
+     - 1.611 to 1.632 ns
+     - 0.685 to 0.746 ns
      -
    * - Skew between partition taps
-     - 28 ps
-     - 28 ps
+     - 20 ps
+     - 61 ps
      - 150 ps
-   * - Skew over all registers
-     - 217 ps
-     - 143 ps
+   * - Skew over all registers of both levels
+     - 581 ps
+     - 389 ps
      - 600 ps
 
-With extracted parasitics, sign-off of ``jrx-route-6`` measured a mean clock arrival at the block's
-registers of 3.573 ns slow, 2.263 ns typical and 1.545 ns fast. The port budgets count from that mean
+With extracted parasitics, sign-off of ``jrx-route-12`` measured a mean clock arrival at the block's
+registers of 3.765 ns slow, 2.378 ns typical and 1.621 ns fast. The port budgets count from that mean
 arrival, so a chip register that launches into the block or captures from it sees the budget as stated
 only if its own clock arrives that much after the edge at the ``link_clk`` pin. The block's Liberty
 models carry this latency inside their arcs, so chip timing with them needs no latency of its own for
@@ -166,9 +166,9 @@ Scan
 ====
 
 The block has 20 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` carry the four chains of
-``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the netlist of
-``jrx-route-6`` the partition chains are 626 or 627 cells long and the top's 588 to 590, so a load takes
-627 shift cycles.
+``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the final netlist
+of ``jrx-route-12`` (``make check-scan``) the partition chains are 642 cells long and the top's 597 to
+599, so a load takes 642 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +222,16 @@ the notch.
 The chip's grid must meet every strap end. The block's TopMetal1 straps also reach the north and south
 edges, but they are not pins, because the block's IR analysis places its sources at the TopMetal2 strap
 ends and nowhere else. Static IR drop is shared as 1.5% per rail in the top and 1.5% in the partition,
-within the 3% of the whole. Sign-off of ``jrx-route-6`` measured 0.844% on VDD and 0.674% on VSS in the
-top, and that of ``jrx_link-route-4`` 0.113% in the partition. VDDARRAY of the SRAMs is tied to VDD
-inside.
+within the 3% of the whole. Sign-off of ``jrx-route-12`` measured 0.824% on VDD and 0.658% on VSS in
+the top, and that of ``jrx_link-route-10`` 0.076% on VDD and 0.081% on VSS in the partition. VDDARRAY of
+the SRAMs is tied to VDD inside.
 
 TopMetal2 lines must keep 5 um apart where one is wider than 5 um and they run side by side for more
-than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places in
-the project's own check on ``jrx-route-6``). Its straps keep 8.9 um from the north edge, 18.5 um from the
-south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L keeps the rule
-against them. The chip's own straps that continue the block's strap ends must keep it among themselves,
-and the LEF blocks TopMetal2 over the whole L.
+than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places
+in ``make check-tm2-spacing`` on ``jrx-route-12``). Its straps keep 8.9 um from the north edge, 18.5 um
+from the south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L
+keeps the rule against them. The chip's own straps that continue the block's strap ends must keep it
+among themselves, and the LEF blocks TopMetal2 over the whole L.
 
 
 Antennas at the pins
@@ -271,6 +271,13 @@ diode. The chip must protect every input net that it routes, with an sg13g2_ante
 ``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
 diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
 
+Inside the block, sign-off's antenna check passes on ``jrx-route-12``, but it does not check the
+partition inputs, since the partition's abstract has no antenna figures. A stricter reading of the kit's
+deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds three gates above a
+ratio of 220 in the GDS of ``jrx-route-12``, all inside ``u_link2``. The worst, at 1,561, is the delay
+cell ``hold10336`` on the partition's ``scan_in[1]`` input, and the other two are gates inside the 256x16
+SRAMs, at 257.5 and 237.8. The cause has not been analysed, and the finding stands as an open item.
+
 
 Hand-off views
 ==============
@@ -280,8 +287,8 @@ Hand-off views
 files it was written from with their md5. The databases and partition views are not prerequisites of
 the hand-off rules, because their own rules would rebuild the flow from synthesis whenever a source is
 newer. A stamp of each input's md5 stands in for it instead, and a missing database or partition view is
-built first (an order-only prerequisite). The run on ``jrx-route-6`` and ``jrx_link-route-4`` took 56 s
-on 4 threads, about 10 s for each OpenROAD session, and wrote 238 MB.
+built first (an order-only prerequisite). The views are written from the final databases of
+``jrx-route-12`` and ``jrx_link-route-10``, and the set comes to 243 MB by the sizes in its manifest.
 
 .. list-table::
    :header-rows: 1
@@ -312,46 +319,119 @@ Each Liberty model is written in a session with its corner alone, since with sev
 every model would get the slow corner's clock-to-output. The constraints are read without their
 ``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models hold
 ``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
-the netlist, parasitics and SDC. The models carry the block's
-clock latency in their arcs (``sync_n[0]`` leaves 4.05 ns after the clock edge at the slow corner and
-1.69 ns at the fast corner). The sessions that wrote them timed the block at -1.485 ns of setup and
-0.409 ns of hold (slow), 1.882 and 0.196 ns (typical) and 2.632 and 0.086 ns (fast), within 26 ps of
-sign-off, from which they differ only by the input drivers.
+the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. In the models
+of ``jrx-route-12``, ``sync_n[0]`` rises 4.49 ns after the clock edge at the slow corner and 1.88 ns at
+the fast corner, at the smallest load of the tables (1 fF). The sessions that wrote them timed the block
+in ``func`` as follows, within 15 ps of sign-off of ``jrx-route-12``, from which they differ only by the
+input drivers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+     - Sign-off, setup and hold
+   * - slow
+     - 0.083 ns
+     - 0.308 ns
+     - 0.083 and 0.308 ns
+   * - typical
+     - 2.226 ns
+     - 0.176 ns
+     - 2.211 and 0.176 ns
+   * - fast
+     - 2.577 ns
+     - 0.092 ns
+     - 2.576 and 0.092 ns
+
+The top's models are written with the partition's Liberty models in place of its netlist, so a path that
+the chip times through them into a partition pin (from the ``phy_lane*`` inputs, for example) carries the
+partition model's error.
+``make compare-model-flat`` compares the slack at every partition pin with the partition's model against
+flat timing of both levels with their netlists and parasitics. On ``jrx-route-12`` and
+``jrx_link-route-10`` the largest differences, model minus flat, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Session
+     - Setup
+     - Hold
+   * - ``func``, slow
+     - +0.624 ns at ``u_link0/phy_b[20]``
+     - +0.272 ns at ``u_link2/phy_a[35]``
+   * - ``func``, fast
+     - +0.188 ns at ``u_link0/ring_in_data[9]``
+     - +0.127 ns at ``u_link2/phy_b[24]``
+   * - ``shift``, slow
+     - +0.598 ns at ``u_link2/ring_in_data[5]``
+     - +0.231 ns at ``u_link1/scan_in[1]``
+   * - ``shift``, fast
+     - +0.187 ns at ``u_link0/ring_in_data[9]``
+     - +0.107 ns at ``u_link2/scan_in[3]``
+
+At every large difference the model is optimistic. The partition's setup and hold constraints are single
+values, written with its inputs undriven, so they hold for sharp edges, while the top drives some
+partition pins with slow edges. Flat timing of both levels passes, so the block meets its targets, but
+the models alone overstate the setup slack at the partition pins by up to 0.62 ns at the slow corner. The
+chip should therefore time the block with its flat netlists and parasitics (``jrx.v`` with
+``jrx_link.v`` and the SPEF files of both levels), or allow that margin on the paths through the
+partition pins.
 
 The SPEF files are sign-off's extraction and not the flow's ``8_final_{slow,fast}.spef``. Both come from
 the same rules and the kit's cut resistances, but only sign-off's has the typical corner, and it is the
 one that sign-off timed. The hand-off step copies it only when the sign-off record names the database
-that the other views come from, by its SHA-256. The hand-off netlist, SPEF and ``func`` SDC of the top,
-read by themselves in OpenSTA with the slow libraries, give the same -1.485 and 0.409 ns.
+that the other views come from, by its SHA-256.
 
 The constraints of both levels find the reference of their port budgets, the register nearest the mean
 clock arrival, when they are read, through a helper of the sign-off tool. The hand-off SDC files have
-that register written out by name (``u_mapper.smp_data[132]$_DFF_PN0_/CLK`` at the top, for example),
+that register written out by name (``u_mapper.in_octet[24]$_DFF_PN0_/CLK`` at the top, for example),
 so they read in any SDC tool without the helper. They hold only for this layout.
 
 
 State of the views
 ==================
 
-Neither level is signed off. The sign-off runs of the views above ended OPEN:
+Both levels pass sign-off (SIGNOFF PASS) in the runs that the views come from, with these figures on
+sign-off's extraction. Setup is the worst at the slow corner and hold the worst over both modes at the
+fast corner, and power is on the sustained workload at the typical corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 20 16 16 16 16 16
 
    * - Run
-     - Passing
-     - Open
-   * - ``jrx-route-6``
-     - DRC, LVS, IR drop, routing, hold in both modes (0.057 ns, ``shift`` at the fast corner), clock
-       checks
-     - setup -1.486 ns in ``func`` at the slow corner (146 of 5,142 endpoints), 110 nets over the antenna
-       ratio, 10 slew and 13 capacitance pins over their limits, and the partition's own verdict
-   * - ``jrx_link-route-4``
-     - hold (0.050 ns)
-     - setup -0.659 ns, and slew and capacitance pins over their limits
+     - Setup slack
+     - Hold slack
+     - IR drop, VDD
+     - IR drop, VSS
+     - Power
+   * - ``jrx_link-route-10``
+     - 0.230 ns
+     - 0.054 ns
+     - 0.076%
+     - 0.081%
+     - 46.34 mW
+   * - ``jrx-route-12``
+     - 0.083 ns
+     - 0.016 ns
+     - 0.824%
+     - 0.658%
+     - 227.76 mW
 
-The project's flat timing of both levels in ``jrx-route-6`` also failed (setup -1.485 ns, hold -0.032 ns
-in ``shift`` at the fast corner), as did its own insertion-and-skew check on extracted parasitics
-(flop skew 0.768 ns and tap skew 0.220 ns slow). Views for chip integration should be taken again from
-the release run, and the manifest tells which databases a set came from.
+The top's power counts each partition with the 46.34 mW of its own run. The project's own checks on these
+two runs pass except one. The clock trunks of ``jrx-route-12`` have 11 pieces longer than 25 um on Metal4
+(``make check-layers``), where the check asks for Metal5 and TopMetal1. Flat timing of both levels passes
+in both modes at both corners, on every ring hop and partition port (``make check-flat-timing``). Two
+reports stand open beside the checks: the partition's Liberty model against flat timing (see Hand-off
+views) and the stricter antenna deck's three gates inside ``u_link2`` (see Antennas at the pins). The
+trunk layers and the stricter antenna reading are the two entries of ``signoff/pending``, the list of open
+items that sign-off reads.
+
+Release 1.0 has not been made. The runs were built stage by stage in a working build folder, not from a
+clean checkout, and the release needs ``make signoff`` from a clean checkout, which rebuilds both levels
+from synthesis, and then ``signoff run --release`` at both levels. Views for chip integration should be
+taken again from the release run, and the manifest tells which databases a set came from.

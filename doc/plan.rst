@@ -777,13 +777,14 @@ Partition
 
 Each partition holds four SRAMs. The RM_IHPSG13_2P_256x32_c2_bm_bist is 702.83 by 136.97 um and the
 RM_IHPSG13_2P_256x16_c2_bm_bist is 419.95 by 136.97 um, by their LEF views in the IHP SG13G2 kit, so one
-lane's pair side by side with at most 40 um between them is a row of 1,162.78 um. With a corridor at each
-end the partition is 1,411.2 um wide, which leaves about 124 um at each end of the row, or 107 um between
-the SRAM keep-outs and the core edge. All 476 nets between the two bands cross the stack in the two end
-corridors and the 20 um between the SRAM columns, on the upright layers Metal2 and Metal4 alone. A first
-outline 1,300.32 um wide left corridors of 52 um, where those nets needed nearly every upright track, and
-its detailed routing was still at 1,984 markers after four rounds of ten minutes. Both sides of the outline
-are multiples of 3.36 um, so that the pins stay on the routing grid in R0 and when turned.
+lane's pair side by side with at most 40 um between them is a row of 1,162.78 um. The channel check
+(``make check-channels``) measures 39.73 um between each pair in run jrx_link-route-10. With a corridor at
+each end the partition is 1,411.2 um wide, which leaves about 124 um at each end of the row, or 107 um
+between the SRAM keep-outs and the core edge. All 476 nets between the two bands cross the stack in the
+two end corridors and the 20 um between the SRAM columns, on the upright layers Metal2 and Metal4 alone.
+A first outline 1,300.32 um wide left corridors of 52 um, where those nets needed nearly every upright
+track, and its detailed routing was still at 1,984 markers after four rounds of ten minutes. Both sides of
+the outline are multiples of 3.36 um, so that the pins stay on the routing grid in R0 and when turned.
 
 The two lanes' SRAM rows sit back to back across the middle, starting on a row boundary that also lies on
 the global router's 7.2 um grid. Lane a's row is mirrored (MX) so that its pins face north, and lane b's
@@ -806,9 +807,9 @@ The height comes from the utilization of 52%, counted as cells and SRAMs over th
 cover 2 x (96,266.6 + 57,520.6) = 307,574 um². The first synthesis, with every flop counted as a scan flop,
 projected 577,602 um² of cells and SRAMs, or 51.1% of the core below. The outline is 1,411.2 by 823.2 um
 (1,161,699.84 um²). After the 6.72 um core margin and rounding to whole rows, the core is 1,397.76 by
-808.92 um, or 1,130,676 um², and the placed partition of run jrx_link-route-4 fills 53.9% of it, inside
-the target of 52 plus or minus 3 points. The SRAMs take 26.5% of the outline. The outline is fixed with
-the RTL freeze (see the end of this document).
+808.92 um, or 1,130,676 um², and the placed partition of run jrx_link-route-10 fills 54.1% of it
+(``make check-utilization``), inside the target of 52 plus or minus 3 points. The SRAMs take 26.5% of the
+outline. The outline is fixed with the RTL freeze (see the end of this document).
 
 Top
 ---
@@ -818,8 +819,9 @@ the south leg the longer. Each leg holds a row of partitions, 823.2 um deep, beh
 keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner
 edge, so a leg is 30 + 823.2 + 150 = 1,003.2 um wide. Along the south edge the partitions are 39.84 um
 apart, which is 40 um brought onto the placement grid, the east region starts 40 um east of ``u_link0``,
-and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). The widest channel measured by the own checks
-of run jrx-route-6 is 39.84 um, against the limit of 40 um. The strips meet at the notch's inner corner.
+and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). In run jrx-route-12 the channel check measures
+39.84 um between the partitions along the south edge and 25.20 um between ``u_link2`` and ``u_link3``,
+against the limit of 40 um. The strips meet at the notch's inner corner.
 
 .. list-table::
    :header-rows: 1
@@ -854,8 +856,8 @@ The die is 4,265.6 by 2,902.4 um, with 4,265.6 x 1,003.2 + 1,003.2 x 1,899.2 = 6
 
 ``u_link3`` is placed R270 or MXR90, 10 to 40 um above ``u_link2``, in whichever orientation and gap put
 its TopMetal1 supply pins on the 75.6 um pattern of ``u_link2``'s, because the top's TopMetal2 straps must
-lie over both. In the current database it is R270, 25.2 um above ``u_link2`` and on the pattern, which
-leaves 25.0 um at the north end.
+lie over both. In the database of run jrx-route-12 it is R270, 25.2 um above ``u_link2`` and on the
+pattern, which leaves 25.0 um at the north end.
 
 In the database the L is the die area itself. The floorplan is initialized with the six vertices as the die
 polygon, whose bounding box is the 4,265.6 by 2,902.4 um rectangle, and with a six-vertex core whose
@@ -878,9 +880,11 @@ The partition's abstract carries no antenna figures, so the top protects the par
 Before global routing it places a diode (sg13g2_antennanp) beside each partition input pin and beside each
 gate that a partition output drives, and again on the nets that repair gives the partition edge. After the
 detailed route it checks the antenna rule and, in up to three rounds, adds diodes where the routes break
-it and routes the affected nets again. The routing stage fails on any antenna net that is left. The
-partition clock pins get theirs in the trunk routing stage (see Clock tree), because the routing stage
-leaves the trunk nets alone.
+it and routes the affected nets again. An antenna net that the rounds leave goes on to the ECO, whose
+routing and diode rounds fail on any that remain (the detailed route of run jrx-route-12 left one). The
+partition clock pins get their diodes with the other partition inputs. When the trunk routing stage is
+run (see Clock tree), they get them in that stage instead, because the routing stage leaves the held
+trunk nets alone.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -920,54 +924,105 @@ Manhattan distance from the root, so the pads bring the shorter branches up to t
 
 The balance aims at the partitions' registers, not at their clock pins. The partition views give the
 earliest and latest register arrival after the clock pin as the min and max clock tree paths of
-``link_clk``, which for the views of run jrx_link-route-4 are 1.68 to 2.07 ns at the slow corner and 0.77
-to 0.99 ns at the fast corner. The script stops on a view without them. At the slow corner every partition
-tap is brought to one common arrival, and every cluster tap to that arrival plus the middle of the
-partitions' window less the cluster's own measured insertion, so that the top's registers sit in the
-middle of the partitions'. Pad delay and pad wire delay scale differently from slow to fast, so the
-partition taps are then trimmed in both, to agree at the fast corner as well. Pads ahead of each clock
-gate bring its registers to the mean of the cluster's free-running registers. Inside a partition the SRAM
-clock pins are balanced with the flops.
+``link_clk``, which for the views of run jrx_link-route-10 are 2.01 to 2.49 ns at the slow corner and 0.91
+to 1.22 ns at the fast corner (tree stage of run jrx-route-12). The script stops on a view without them.
+At the slow corner every partition tap is brought to one common arrival, and every cluster tap to that
+arrival plus the middle of the partitions' window less the cluster's own measured insertion, so that the
+top's registers sit in the middle of the partitions'. Pad delay and pad wire delay scale differently from
+slow to fast, so the partition taps are then trimmed in both, to agree at the fast corner as well. Pads
+ahead of each clock gate bring its registers to the mean of the cluster's free-running registers. Inside a
+partition the SRAM clock pins are balanced with the flops.
 
-The trunk nets, from the ``link_clk`` port through the root, trunks, branches, pads and taps to the
-partition clock pins, are routed on Metal5 and TopMetal1 in a stage of their own before the signal route,
-stepping down to Metal4 only at the pins. The routed trunks are then held as special wires, so that the signal route goes round them and leaves them
-as they are, and they are released to plain nets after the detailed route, for extraction, the antenna
-check and the ECO.
+The trunks are routed with the signals. The routing stage holds clock nets that drive buffers (the
+trunks, branches and the upper levels of the leaf trees) to Metal5 and TopMetal1 at global route, and the
+last level reaches its registers on the signal layers. The detailed router takes one layer range for every
+net, and the signal range reaches Metal4, so in run jrx-route-12 the layers check finds 11 pieces of the
+trunk nets longer than 25 um on Metal4, up to 394 um (``trunk_north_1_net``). This is an open item. A
+stage of its own (``make top-trunk``) routes the trunk nets on Metal5 and TopMetal1 before the signal
+route and holds them as special wires, but the flow leaves it out by default. With the trunks held along
+the strips and the strip registers held in the strips, global routing overflowed in the strip over
+``u_link1`` and the detailed route stalled at about 300 markers (run jrx-route-7), and in a variant of
+run jrx-route-8 the detailed router dropped the plain wires of the held trunk nets.
+``TOP_ROUTE_INPUT=6_3_trunk`` takes the stage.
 
-The script reports the arrival at every tap and register at the slow and fast corners, with a partition's
-registers counted from its pin's arrival plus the view's window. The latest tree build, made on the
-current placement with the views of run jrx_link-route-4 and not yet recorded as a run, gives the
-estimates below on placement parasitics. The routed figures are in the run records.
+The tree stage balances the taps on its placement estimate, and the routes then add a different delay to
+each branch. In run jrx-route-11, without a trim, they added 24 to 131 ps per branch, most on the branch
+with the longest pad chain (``u_link1``), and the routed tap skew came to 126 ps at slow. The top's ECO
+therefore trims the partition taps on sign-off's extraction of the routed database. It can take off the
+pad that drives a tap buffer, size that pad, or put a buffer in front of the tap buffer. A pad or an added
+buffer is worth about 0.1 ns, and sizing the pad gives finer steps (about 40 ps at slow from
+sg13g2_buf_2 to sg13g2_buf_8). Each tap's moves are timed one at a time on a fresh read of the extraction
+and undone, and the combination of at most one move per tap with the smallest spread at slow is then
+made, as long as the spread at fast stays within 0.12 ns. The trim runs inside the ECO's incremental
+route, so that the nets it makes get guides. The ECO runs two rounds, the second on sign-off's extraction
+of the first. In run jrx-route-12 the rounds gave these spreads of the partition clock pins, each read
+before the round's trim and estimated after it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 20 40 40
 
-   * - Figure (estimate, placement parasitics)
+   * - ECO round
+     - Spread at slow
+     - Spread at fast
+   * - 1
+     - 0.098 to 0.016 ns
+     - 0.077 to 0.054 ns
+   * - 2
+     - 0.054 to 0.015 ns
+     - 0.078 to 0.059 ns
+
+The trim raised the partition taps by about 0.1 ns, and the top's registers still sit inside the
+partitions' window (3.81 to 4.09 ns at slow against 3.77 to 4.35 ns, ``make check-clock-tree`` on run
+jrx-route-12).
+
+The tree script reports the arrival at every tap and register at the slow and fast corners on placement
+parasitics, with a partition's registers counted from its pin's arrival plus the view's window.
+``make check-clock-tree`` measures the routed tree flat over both levels with sign-off's netlists and
+extraction. The two give these figures for run jrx-route-12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Figure
      - Limit
-     - Slow
-     - Fast
+     - Tree stage estimate, slow
+     - Tree stage estimate, fast
+     - Routed, slow
+     - Routed, fast
    * - Insertion delay, largest
      - 5.1 ns
-     - 3.484 ns
-     - 1.604 ns
+     - 3.934 ns
+     - 1.849 ns
+     - 4.348 ns
+     - 1.988 ns
    * - Partition clock pins
      -
-     - 1.374 to 1.415 ns
-     - 0.569 to 0.610 ns
+     - 1.409 to 1.444 ns
+     - 0.583 to 0.628 ns
+     - 1.611 to 1.632 ns
+     - 0.685 to 0.746 ns
    * - Skew between partition taps
      - 150 ps
-     - 41 ps
-     - 41 ps
-   * - Skew over all flops
+     - 35 ps
+     - 44 ps
+     - 20 ps
+     - 61 ps
+   * - Skew over all registers
      - 0.6 ns
-     - 430 ps
-     - 269 ps
+     - 514 ps
+     - 370 ps
+     - 581 ps
+     - 389 ps
+
+The estimate is taken from the tree stage's summary report and the routed figures from the check's logs.
+The estimate counts the 2,394 top registers and each partition's window, and the check counts the 12,666
+flops of both levels.
 
 We planned 3.0 ns of insertion, about 1.5 ns of top trunk and 1.5 ns in the partition, and the hold
-budget below rests on that figure. The estimate is higher because the partition's registers lie up to
-2.07 ns after its clock pin.
+budget below rests on that figure. The routed insertion is higher, because the partition's registers lie
+up to 2.49 ns after its clock pin.
 
 Hold across boundaries
 ----------------------
@@ -1005,16 +1060,17 @@ Power
 
 The partition routes signals on Metal1 to Metal4. Its grid is Metal5 straps, which also cross the SRAMs'
 Metal4 supply pins, and TopMetal1 straps, which are the partition's supply pins. VDDARRAY is tied to VDD.
-The top routes signals up to Metal5 and its clock trunks on Metal5 and TopMetal1, with power on TopMetal1
-and TopMetal2. Its TopMetal2 straps cross the TopMetal1 pins of ``u_link0`` and ``u_link1`` and lie over
-those of the turned ``u_link2`` and ``u_link3`` at the same pitch.
+The top routes signals up to Metal5 and its clock trunks mostly on Metal5 and TopMetal1 (see Clock tree),
+with power on TopMetal1 and TopMetal2. Its TopMetal2 straps cross the TopMetal1 pins of ``u_link0`` and
+``u_link1`` and lie over those of the turned ``u_link2`` and ``u_link3`` at the same pitch.
 
 The static IR limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top, because the
 drops of the two levels add. The top is fed only at the outline ends of its TopMetal2 straps, where the
 chip's grid meets it, and its IR analysis places the sources there and nowhere else.
 
 Sign-off's static analysis, with ideal supplies at each level's supply pins (the TopMetal1 pins of
-the partition and the TopMetal2 strap ends of the top), gives the drops below. Together they use less than a third of the 3%.
+the partition and the TopMetal2 strap ends of the top), gives the drops below for the final runs of both
+levels. Together they use less than a third of the 3%.
 
 .. list-table::
    :header-rows: 1
@@ -1026,14 +1082,14 @@ the partition and the TopMetal2 strap ends of the top), gives the drops below. T
      - VSS
      - Limit
    * - ``jrx_link``
-     - jrx_link-route-4
-     - 0.113% (1.35 mV)
-     - 0.077% (0.93 mV)
+     - jrx_link-route-10
+     - 0.076% (0.91 mV)
+     - 0.081% (0.97 mV)
      - 1.5%
    * - ``jrx``
-     - jrx-route-6
-     - 0.844% (10.1 mV)
-     - 0.674% (8.09 mV)
+     - jrx-route-12
+     - 0.824% (9.89 mV)
+     - 0.658% (7.90 mV)
      - 1.5%
 
 TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um (rule
@@ -1049,8 +1105,9 @@ Top ports
 
 Budgets count from the top's register nearest the mean clock arrival over the top's own registers. In the
 top's own run the partitions are macros, whose registers the mean cannot see, and the flat run takes the
-same set, so both pick the same register (``u_mapper.smp_data[132]`` at the slow corner). Counted over
-both levels' registers the mean came about 0.15 ns earlier, which moved every top budget by that much.
+same set, so both pick the same register (``u_mapper.in_octet[24]`` at the slow corner in run
+jrx-route-12). Counted over both levels' registers the mean came about 0.15 ns earlier, which moved every
+top budget by that much.
 Every input is driven by sg13g2_buf_4 and every output loads 10 fF, except ``sync_n``, which loads 50 fF
 because it runs to a pad.
 
