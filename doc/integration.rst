@@ -276,7 +276,11 @@ partition inputs, since the partition's abstract has no antenna figures. A stric
 deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds three gates above a
 ratio of 220 in the GDS of ``jrx-route-12``, all inside ``u_link2``. The worst, at 1,561, is the delay
 cell ``hold10336`` on the partition's ``scan_in[1]`` input, and the other two are gates inside the 256x16
-SRAMs, at 257.5 and 237.8. The cause has not been analysed, and the finding stands as an open item.
+SRAMs, at 257.5 and 237.8. The finding stands as an open item. The two diodes that the top placed
+for ``u_link2``'s ``scan_in[1]`` lie 532 and 551 um from the pin, at the south edge, because that pin
+faces the 40 um channel between ``u_link2`` and ``u_link1``, which has no rows. In that run 130 of
+the 952 partition-edge diodes lie more than 50 um from every pin and gate of their net. The two SRAM
+gates were not analysed.
 
 
 Hand-off views

@@ -105,9 +105,16 @@ Stricter antenna deck and model against flat
 
 The worst (1,561) is ``hold10336`` (sg13g2_dlygate4sd3_1), whose input is the partition's
 ``scan_in[1]`` pin with no buffer between. The other two (257.5 and 237.8) are gates inside the
-256x16 SRAMs of ``u_marks_a`` and ``u_marks_b``. Why the top's diode beside ``u_link2``'s
-``scan_in[1]`` does not count for the first, and why only ``u_link2`` shows them, was not followed
-further. The same three stood on the GDS of ``jrx-route-11`` (worst 1,628).
+256x16 SRAMs of ``u_marks_a`` and ``u_marks_b``.
+
+The two diodes on ``u_link2``'s ``scan_in[1]`` net (``net4707``) sit at (705.6, 11.3) and
+(728.6, 7.6) um, 532 and 551 um from the pin at (853.1, 414.8). The pin faces the 40 um channel
+between ``u_link2`` and ``u_link1``, which has no rows, so the diodes placed at the nearest row
+point were legalized to the south edge. A query of the final database finds 130 of the 952
+partition-edge diodes more than 50 um from every pin and gate of their net, up to 572 um. A trial
+that put such diodes in the strip registers' region group (``build/topD``, from the global route
+on, script not committed) left the same 130 far away, since the rows are missing, not held; it was
+stopped in its ECO. The SRAM gates were not analysed. The same three stood on the GDS of ``jrx-route-11`` (worst 1,628).
 
 ``make compare-model-flat`` (model minus flat slack at each partition pin, largest per session)::
 

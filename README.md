@@ -138,7 +138,11 @@ Open, with figures in `signoff/pending` where they are targets:
   them, so the flow leaves it out by default. Three attempts are recorded (`jrx-route-7`,
   `jrx-route-8`).
 - **Stricter antenna deck:** three gates inside `u_link2` above a ratio of 220 (worst 1,561 on the
-  partition's `scan_in[1]` delay cell); the cause is not analysed.
+  partition's `scan_in[1]` delay cell). That pin faces the channel between `u_link2` and
+  `u_link1`, which has no rows, so its diodes were legalized 532 and 551 um away; 130 of the 952
+  partition-edge diodes lie more than 50 um from their net's pins and gates. Holding the diodes in
+  the strip registers' region (a trial from the global route, not kept) moved none of them. The
+  two gates inside the SRAMs are not analysed.
 - **Partition timing model:** its setup and hold constraints are single values, written without
   input slew, and overstate the setup slack at the partition's pins by up to 0.62 ns at slow
   against flat timing. Flat timing is the judge of the top here.
