@@ -163,7 +163,7 @@ check-layers-bad:
 	$(call layout_expect_failure,CHECK_DB=$(LAYOUT_BUILD)/layers_bad/jrx.odb $(LAYOUT_OPENROAD) \
 	  $(LAYOUT_SCRIPTS)/layers.tcl > $(LAYOUT_BUILD)/layers_bad/check.log 2>&1, \
 	  $(LAYOUT_BUILD)/layers_bad/check.log,^FAIL layers/signal 1 of .*: sysref)
-	@grep -q -E '^FAIL layers/trunk .*tap_u_link0_net 100 um on Metal3' $(LAYOUT_BUILD)/layers_bad/check.log \
+	@grep -q -E '^  off layer: tap_u_link0_net 100 um on Metal3' $(LAYOUT_BUILD)/layers_bad/check.log \
 	  || { echo "the check missed the trunk on Metal3, see $(LAYOUT_BUILD)/layers_bad/check.log"; exit 1; }
 
 # clock-path slew, where the constraints set a limit for it

@@ -93,8 +93,14 @@ Own checks
 
 Flat setup and hold pass in ``func`` and ``shift`` at slow and fast, on every ring hop and every
 partition port. The clock-slew check printed n/a, since no SDC sets a clock-path transition limit
-(the partition's clock slew is judged by sign-off's ``clocks``). The ``-bad`` twins were not rerun
-on these databases.
+(the partition's clock slew is judged by sign-off's ``clocks``).
+
+``make checks-layout-bad`` and the function checks' ``-bad`` twins (``check-xprop-bad``,
+``check-scan-bad``, ``check-strobe-bad``, ``check-latency-bad``) were rerun on these databases. Each
+check refused its bad input, but ``check-layers-bad`` failed at first: the layers check names only
+ten off-layer pieces in its verdict, and with eleven real ones the planted piece (``tap_u_link0_net``
+100 um on Metal3) was the twelfth. The check now lists every piece in its log, where the twin looks
+for it, and the twin passes.
 
 Stricter antenna deck and model against flat
 --------------------------------------------

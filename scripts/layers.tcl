@@ -135,6 +135,8 @@ if {$source eq "wires"} {
   puts [format "%-4s layers/trunk %d pieces of %d trunk nets longer than %.0f um off %s%s" [expr {$ok ? "ok" : "FAIL"}] \
     [llength $off_layer] [array size trunk] $trunk_stub_um [join $trunk_layers " and "] \
     [expr {$ok ? "" : ": [join [lrange $off_layer 0 9] {, }]"}]]
+  # the verdict names ten; the log keeps them all
+  foreach piece $off_layer { puts "  off layer: $piece" }
 } else {
   puts "note: the trunk's layers need routed wires and are not judged on guides"
 }
