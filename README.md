@@ -150,7 +150,8 @@ Open, with figures in `signoff/pending` where they are targets:
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
 - **Release 1.0 has not been made.** It needs `make signoff` from a clean checkout, which rebuilds
-  both levels from synthesis (several hours), and then `signoff run --release` at both levels.
+  both levels from synthesis, and then `signoff run --release` at both levels. On the working
+  builds the release bars pass at both levels (`release-trial-1`).
 
 ## Building and testing
 
