@@ -1155,8 +1155,10 @@ one cycle, so the two sides share 7.272 - 0.22 = 7.052 ns. An input budget is th
 clock to the partition pin, and the partition keeps the rest. An output budget is the top's share from the
 pin onward. Both count from the partition's own mean register clock arrival.
 
-The budgets come from flat timing of both signed-off levels (slow corner, ``func``). We split the worst
-path through each partition pin at the pin. The top's part is the arrival at an input pin, or what the
+The budgets come from the flat timing of runs jrx_link-route-4 and jrx-route-6, the sign-off runs of
+both levels when the budgets were set (slow corner, ``func``). In the final runs (jrx_link-route-10
+and jrx-route-12) every path through a partition port passes flat timing (``make
+check-flat-timing``). We split the worst path through each partition pin at the pin. The top's part is the arrival at an input pin, or what the
 cycle leaves after an output pin, and the partition's part is the rest. The table gives the largest part
 of each kind over the four partitions, and the budget set from them.
 
