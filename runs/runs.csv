@@ -80,3 +80,4 @@ jrx_link-route-10,jrx_link,ECO and final,0.230,0.000,0.054,0,0,340590,,320da56,E
 jrx-route-12,jrx,final,0.083,0.000,0.016,0,0,338810,,3fd4126,tree on jrx_link-route-10 final views (estimate 35/44 ps taps); global route +0.024; detailed route 0 markers; extraction -0.773 on one mapper endpoint; ECO in two rounds with tap trim (spread 0.098 to 0.015 ns slow); first one-round attempt FAIL slack -0.030; SIGNOFF PASS; flop skew 0.581 slow routed; tap skew 20/61 ps; flat timing met; 11 trunk pieces off layers; 227.76 mW; IR 0.82%
 jrx-route-12d,jrx,route (trial),,,,0,0,,,17bcf3e+uncommitted,trial in build/topD from the global route of jrx-route-12: partition-edge diodes put in the strip registers' region group; 0 markers and the same 130 of 952 diodes more than 50 um from their net (the pins of u_link2 below the strip face a channel without rows); stopped in the ECO; script reverted
 release-trial-1,both,sign-off --release,0.083,0.000,0.016,0,0,,,87c5855,--release at both levels on the working builds of jrx_link-route-10 and jrx-route-12: SIGNOFF PASS at both (record check compares runs/signoff.csv); not release 1.0, which needs make signoff from a clean checkout
+jrx_link-clean-1,jrx_link,final,-0.627,-0.780,0.057,0,0,340530,,87c5855,make signoff in a clean clone: tree mirroring differs by one cell from the working build and every later stage differs; 4 markers to the ECO; ECO estimate +0.135 but SIGNOFF FAIL setup -0.627 ns on u_regs/u_control/value[3] to u_lane_a/u_descrambler/wr_data[31] (2 endpoints); make stopped before the top

@@ -152,13 +152,14 @@ Open, with figures in `signoff/pending` where they are targets:
 - **Release 1.0 has not been made.** It needs `make signoff` from a clean checkout, which rebuilds
   both levels from synthesis, and then `signoff run --release` at both levels. On the working
   builds the release bars pass at both levels (`release-trial-1`).
-- **Reproduction:** a clean clone of `87c5855` was started on `make signoff`. From the same placed
-  database (identical md5) its partition tree stage mirrored 7,862 cells against 7,861 in the
-  working build, and the later stages differ from there (global route setup -0.733 ns against
-  -0.948 ns before repair). A release run from a clean checkout is therefore a new run of both
-  levels, not a copy of `jrx_link-route-10` and `jrx-route-12`. That run had reached the
-  partition's diode rounds of detailed routing, after 25 minutes to its detailed route, when this
-  work ended.
+- **Reproduction from a clean checkout fails at the partition (`jrx_link-clean-1`).** `make signoff`
+  in a clean clone of `87c5855` built the partition to GDS. From the same placed database (identical
+  md5) its tree stage mirrored 7,862 cells against 7,861, every later stage differed, and its
+  sign-off failed on setup, -0.627 ns on two endpoints (`u_regs/u_control/value[3]` to
+  `u_lane_a/u_descrambler/wr_data[31]`), where the ECO's estimate had read +0.135 ns. The partition's
+  ECO runs one round, without the second round on sign-off's extraction that the top now has. The
+  signed-off figures above therefore hold for the working builds only, and closure from a clean
+  checkout is open.
 
 ## Building and testing
 
