@@ -51,7 +51,9 @@ Both levels pass sign-off: `signoff run` gives **SIGNOFF PASS** on `jrx_link` (r
 `jrx_link-route-10`) and on `jrx` (run `jrx-route-12`, on the partition's final views of that run).
 The partition's run is the ECO of commit `320da56` on the routed database of `jrx_link-route-8`
 (flow of `b8ae4a1`), and the top's ran with the flow of commit `3fd4126`. The runs were built stage
-by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made.
+by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made. A
+run from a clean checkout failed the partition's sign-off on setup (`jrx_link-clean-1`, under open
+items).
 
 - `jrx_link`: setup +0.230 ns and hold +0.054 ns on extracted parasitics, 46.34 mW, IR drop 0.08%.
 - `jrx`: setup +0.083 ns and hold +0.016 ns, 227.76 mW, IR drop 0.82%.
