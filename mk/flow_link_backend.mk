@@ -15,10 +15,11 @@ LINK_SIGNOFF_OUT := $(LINK_ROOT)/build/signoff/jrx_link
 # The SRAM layouts hold empty placeholder cells of their bit kit.
 LINK_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: link-cts link-route link-eco link-final link-gds link-handoff link-signoff link-picture
+.PHONY: link-cts link-route link-eco link-eco2 link-final link-gds link-handoff link-signoff link-picture
 link-cts: $(LINK_BUILD)/6_cts.odb
 link-route: $(LINK_BUILD)/7_2_route.odb
 link-eco: $(LINK_BUILD)/7_3_eco.odb
+link-eco2: $(LINK_BUILD)/7_4_eco.odb
 link-final: $(LINK_BUILD)/8_final.odb
 link-gds: $(LINK_FINAL)/jrx_link.gds
 link-handoff: $(LINK_FINAL)/jrx_link.lef
@@ -34,23 +35,32 @@ $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK
 
 # Detailed routing and the ECO's routing get eight threads. The setting is private, since make
 # would pass it on to every stage before them.
-$(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb: private LINK_CORES := 8
+$(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: private LINK_CORES := 8
 $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(LINK_FLOW)/route_clean.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 
-# Timing ECO on the routed database against sign-off's extraction of it (parasitics alone).
-$(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/7_2_route.odb
-	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml -D layout=$(LINK_BUILD) -D stage=7_2_route --only parasitics \
-	  --out $(LINK_BUILD)/eco_signoff > $(LINK_BUILD)/logs/7_2_parasitics.log 2>&1 \
-	  || { tail -5 $(LINK_BUILD)/logs/7_2_parasitics.log; exit 1; }
+# Timing ECO on the routed database against sign-off's extraction of it (parasitics alone), in two
+# rounds, the second on sign-off's extraction of the first. The repair estimates the nets that it
+# changes from their placement. In run jrx_link-clean-1 one round read +0.135 ns where sign-off of
+# its routes found -0.627 ns (two gates resized on a register's fanout to the descrambler).
+LINK_ECO_SIGNOFF := $(LINK_BUILD)/eco_signoff
+$(LINK_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/%.odb
+	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml -D layout=$(LINK_BUILD) -D stage=$* --only parasitics \
+	  --out $(LINK_ECO_SIGNOFF)/$* > $(LINK_BUILD)/logs/$*_parasitics.log 2>&1 \
+	  || { tail -5 $(LINK_BUILD)/logs/$*_parasitics.log; exit 1; }
 
-$(LINK_BUILD)/7_3_eco.odb: $(LINK_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_COMMON) $(LINK_SDC)
-	export LINK_ECO_PARASITICS=$(LINK_BUILD)/eco_signoff/parasitics; \
-	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_3_eco.log $(LINK_FLOW)/eco.tcl
+$(LINK_BUILD)/7_3_eco.odb: LINK_ECO_INPUT := 7_2_route
+$(LINK_BUILD)/7_4_eco.odb: LINK_ECO_INPUT := 7_3_eco
+$(LINK_BUILD)/7_3_eco.odb: $(LINK_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef
+$(LINK_BUILD)/7_4_eco.odb: $(LINK_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef
+$(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_COMMON) $(LINK_SDC)
+	export LINK_ECO_INPUT=$(LINK_ECO_INPUT) LINK_ECO_OUTPUT=$(basename $(@F)) \
+	  LINK_ECO_PARASITICS=$(LINK_ECO_SIGNOFF)/$(LINK_ECO_INPUT)/parasitics; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(basename $(@F)).log $(LINK_FLOW)/eco.tcl
 
 # Final checks, DEF, netlist and parasitics of the ECO's database. LINK_FINAL_SOURCE=7_2_route
-# finishes the routed database without the ECO.
-LINK_FINAL_SOURCE ?= 7_3_eco
+# finishes the routed database without the ECO, and 7_3_eco after one round.
+LINK_FINAL_SOURCE ?= 7_4_eco
 $(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/$(LINK_FINAL_SOURCE).odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_FINAL_SOURCE=$(LINK_FINAL_SOURCE); $(LINK_OPENROAD) $(LINK_BUILD)/logs/8_final.log $(LINK_FLOW)/finish.tcl
 

@@ -74,8 +74,7 @@ $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_1_groute.odb flow/jrx/route.tcl
 # any marker, open or antenna net left. The flow runs two rounds, the second on sign-off's extraction
 # of the first. The repair estimates the nets it changes from their placement, and in jrx-route-12
 # the first round read +0.119 ns where sign-off of its routes found -0.030 ns (a sized fanout
-# buffer's nets in the mapper). At the partition a second round had come out worse than the first,
-# so the partition keeps one.
+# buffer's nets in the mapper). The partition runs two rounds as well.
 TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
 $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 	mkdir -p $(TOP_LOGS)
