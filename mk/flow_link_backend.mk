@@ -96,4 +96,4 @@ $(LINK_BUILD)/8_final.png: $(LINK_BUILD)/8_final.odb
 
 # sign-off of the GDS and the final database; a full run takes a while
 link-signoff: $(LINK_FINAL)/jrx_link.gds $(LINK_FINAL)/jrx_link.lef
-	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml --out $(LINK_SIGNOFF_OUT)
+	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml $(SIGNOFF_FLAGS) --out $(LINK_SIGNOFF_OUT)

@@ -123,7 +123,7 @@ $(TOP_BUILD)/6_1_tree.png $(TOP_BUILD)/8_final.png: $(TOP_BUILD)/%.png: $(TOP_BU
 
 # sign-off of the GDS and the final database; a full run takes an hour or more
 top-signoff: $(TOP_BUILD)/8_final.gds
-	signoff run signoff/jrx.toml --out $(BUILD)/signoff/jrx
+	signoff run signoff/jrx.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jrx
 
 # The kit's antenna deck made stricter for the top's GDS, which holds the partitions' layout. A
 # diode counts only above 0.16 um2, and a gate is no longer passed because a driver joins its net

@@ -1,13 +1,18 @@
 # Sign-off of every level from a clean checkout: the partition to GDS and its run, then the top,
-# then the project's own checks. It takes hours and runs outside CI.
+# then the project's own checks. It takes hours and runs outside CI. Every step runs even when one
+# before it fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews the main figures
+# in runs/signoff.csv, to be committed after a run that moved them.
 
 .PHONY: signoff signoff-checks
+SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory link-signoff
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory signoff-checks
-	@echo "signoff: every level and every own check ran; read the verdicts above"
+	@failed=; \
+	$(MAKE) --no-print-directory link-signoff || failed="$$failed link-signoff"; \
+	$(MAKE) --no-print-directory top-signoff || failed="$$failed top-signoff"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed signoff-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check ran; read the verdicts above"
 
 # the targets that the sign-off command does not measure, each beside its refusal of a broken input
 signoff-checks:

@@ -132,11 +132,49 @@ if {$input eq "7_2_route"} {
   }
 }
 
+# Nets that cross the SRAM stack keep their routes: their cells are neither resized nor moved, and
+# the nets get no buffer. A new route of such a net, over or round the stack, can't be estimated
+# from placement: in run jrx_link-clean-1 the repair resized the driver of one (fanout8663, buf_1
+# to buf_2), its new route carried 396 fF of wire against 139 fF before, and sign-off found
+# -0.627 ns where the repair had read +0.135 ns. Cells that move (marker spots, port buffers) and
+# the marker nets are left out, and the flags are cleared after the repair.
+set kept_nets {}
+set kept_insts {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $marker_nets [$net getName]]} continue
+  set below 0
+  set above 0
+  set moving 0
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[dict exists $nudged [$inst getName]]} { set moving 1 }
+    if {[[$inst getMaster] isBlock]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {$y < $stack_bottom} { set below 1 } elseif {$y > $stack_top} { set above 1 }
+  }
+  if {$moving || !($below && $above) || [$net isDoNotTouch]} continue
+  lappend kept_nets $net
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+}
+puts "ECO: [llength $kept_nets] nets across the SRAM stack keep their routes, [llength $kept_insts] cells held"
+
 # repair
 # The routed register read path lost about 1 ns to its detours, mostly in weak fanout buffers
-# and one small gate that drives a long wire. The repair runs outside an incremental route, whose
-# congestion had made the detailed router refuse the antenna round's guides (DRT-0352).
+# and one small gate that drives a long wire. The repair runs inside an incremental global route:
+# on the database of a first round, a resize outside one stopped OpenROAD with signal 11 in the
+# global router's callback (grt::GlobalRouter::addDirtyNet). Its routes are replaced below by a
+# full global route of every net, since the incremental route's congestion had made the detailed
+# router refuse the antenna round's guides (DRT-0352).
 remove_fillers
+global_route -start_incremental
 repair_design
 # The moved port buffers' nets keep the extracted parasitics of their old routes (the SPEF names
 # them) until they are estimated again; in trial jrx_link-route-8e the repair saw neither the
@@ -165,6 +203,9 @@ if {[llength $moved_buffers]} {
 }
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+global_route -end_incremental -allow_congestion
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $kept_insts { $inst setDoNotTouch 0 }
 
 # Only new and resized cells move: the rest are locked while the placer legalizes.
 set locked {}
