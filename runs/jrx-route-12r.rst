@@ -14,7 +14,8 @@ stage                                          figure
 =============================================  ======================================
 tree estimate, slow / fast                     taps 34 / 44 ps, all-register skew
                                                494 / 285 ps, insertion 3.920 / 1.764 ns
-global route after repair, setup / hold        +0.178 / +0.076 ns (estimate)
+global route, setup: after routing, after     -0.554, +0.005, -1.247 ns (estimate;
+the repair, at the stage's end                 jrx-route-12: -0.714, +0.027, -0.697)
 detailed route                                 0 markers, 1 antenna net to the ECO
 extraction of the detailed route, setup        -1.137 ns
 ECO round 1: tap spread slow, before / after   0.113 / 0.027 ns
@@ -36,3 +37,7 @@ Sign-off's lines::
     SIGNOFF PARTIAL jrx (not signed off): 6 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, ir, drc, lvs, corners, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 The top's two ECO rounds took the routed top from -1.137 ns to sign-off's +0.178 ns on these views.
+As in ``jrx-route-12``, the global route stage ends well below zero: after its timing repair it
+read +0.005 ns, and the fanout repair and partition-edge diodes that follow (15 buffers, 143 and
+more diodes) took it to -1.247 ns on the flow's estimate. Detailed routing therefore starts with
+timing not met, and the ECO is the closure step, not a touch-up.
