@@ -90,13 +90,19 @@ place_macro -macro_name [find_partition u_link1] \
 place_macro -macro_name [find_partition u_link0] \
   -location [list [snap [expr {$edge + $link_height + 2 * $channel + $link_width}] 0.48] [snap $edge 0.42]] -orientation R0 -exact
 
-# TopMetal1 supply pins of a placed partition, as {net center} sorted by center
+# TopMetal1 supply pins of a placed partition that run across its whole width, as {net center}
+# sorted by center. The partition also has a short VDD pin over its SRAM stack (298 to 579 um
+# of its 823 um), which is no strap of the pattern: counted as one, it put u_link3 13.44 um off
+# u_link2's pattern and left u_link3's grid without a connection (PDN-0233), in the clean-checkout
+# run jrx_link-clean-2. A pin counts when it spans at least 90% of the partition's short side.
 proc supply_lines {inst} {
   set lines {}
+  set bbox [$inst getBBox]
+  set span [expr {0.9 * min([$bbox getDX], [$bbox getDY])}]
   foreach net {VDD VSS} {
     foreach shape [[$inst findITerm $net] getGeometries] {
       lassign $shape layer box
-      if {[$layer getName] ne "TopMetal1"} continue
+      if {[$layer getName] ne "TopMetal1" || max([$box dx], [$box dy]) < $span} continue
       if {[$box dx] > [$box dy]} {
         lappend lines [list $net [expr {([$box yMin] + [$box yMax]) / 2}]]
       } else {

@@ -21,12 +21,16 @@ set turned {}
 foreach inst $partitions {
   if {[$inst getOrient] ni {R0 MX MY R180}} { lappend turned $inst }
 }
+# Only pins across the partition's whole width count: its short VDD pin over the SRAM stack is
+# no strap of the pattern (see the floorplan).
 set lines {}
 foreach inst $turned {
+  set bbox [$inst getBBox]
+  set span [expr {0.9 * min([$bbox getDX], [$bbox getDY])}]
   foreach net {VDD VSS} {
     foreach shape [[$inst findITerm $net] getGeometries] {
       lassign $shape layer box
-      if {[$layer getName] ne "TopMetal1"} continue
+      if {[$layer getName] ne "TopMetal1" || max([$box dx], [$box dy]) < $span} continue
       lappend lines [list $net [um [$box yMin]] [um [$box yMax]]]
     }
   }
