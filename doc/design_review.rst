@@ -378,3 +378,41 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
      - The top's ECO runs a second round on sign-off's extraction of the first (``7_4_eco``).
      - Fixed: sign-off setup +0.083 ns and hold +0.016 ns, SIGNOFF PASS (jrx-route-12).
      - jrx-route-12
+   * - R12
+     - From a clean checkout the partition's tree differed by one mirrored cell from the working
+       build, and its ECO read +0.135 ns where sign-off found -0.627 ns (jrx_link-clean-1). The
+       repair had resized the driver of a net across the SRAM stack; the net was routed again round
+       the stack with 396 fF of wire against 139 fF, which the repair's placement estimate did not
+       see.
+     - high
+     - The partition's ECO holds the nets across the SRAM stack and their cells during its repair,
+       so that their routes stay as extracted, runs its repair inside an incremental global route
+       (a resize outside one stopped OpenROAD with signal 11 in a second round), and runs a second
+       round on sign-off's extraction of the first.
+     - Open. On the databases of jrx_link-clean-1 the first round held 270 nets and reached its
+       estimate with one resize; the second round took sign-off from -0.627 to -0.091 ns
+       (jrx_link-clean-1r). No partition has been signed off with the two rounds yet.
+     - jrx_link-clean-1, jrx_link-clean-1r
+   * - R13
+     - The partition's routing stage left a net open (net8988, one of its eight loads unreached)
+       with no marker on it. Its check finds only nets with no wire, so the open reached the ECO,
+       whose input extraction sign-off refused (jrx_link-clean-2).
+     - high
+     - ``flow/jrx_link/opens.tcl`` lists nets with partial parasitics from an extraction with the
+       kit's RCX rules, in a session of its own, after the detailed route and after each ECO round;
+       their wires are taken off and routed again, three times at most, and the stage fails on any
+       left.
+     - Open: the listing finds net8988 on that run's routed database and no net on a complete one
+       (jrx_link-clean-1r); the route of the listed net was run on that database, and no partition
+       has been taken through sign-off with it.
+     - jrx_link-clean-2
+   * - R14
+     - The partition's abstract carries a short VDD pin on TopMetal1 over its SRAM stack. The top's
+       floorplan and grid stages counted it as a strap of the supply pattern, put u_link3 13.44 um
+       off u_link2's pattern, and the grid stage stopped (PDN-0233) in the first top built from a
+       clean checkout (jrx_link-clean-2). The working build's synthesis had read an older abstract.
+     - high
+     - Only pins across the partition's whole width set the pattern.
+     - Fixed: from the clean clone's synthesis u_link3 goes to 1,466.22 um, 0.000 um off, and the
+       grid stage passes (build/topF, commit ``4b17288``).
+     - jrx_link-clean-2

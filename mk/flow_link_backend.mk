@@ -36,8 +36,22 @@ $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK
 # Detailed routing and the ECO's routing get eight threads. The setting is private, since make
 # would pass it on to every stage before them.
 $(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: private LINK_CORES := 8
-$(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(LINK_FLOW)/route_clean.tcl
+$(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_FLOW)/opens.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
+	$(call link_opens,7_2_route)
+
+# Open nets of a routed stage (flow/jrx_link/opens.tcl): found from an extraction in a session of
+# their own, routed again and looked for once more, three times at most; the stage fails on any left.
+define link_opens
+	for round in 1 2 3 4; do \
+	  export LINK_OPENS_STAGE=$(1) LINK_OPENS_STEP=find; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(1)_opens_find_$$round.log $(LINK_FLOW)/opens.tcl || exit 1; \
+	  [ -s $(LINK_BUILD)/reports/$(1)_opens.txt ] || exit 0; \
+	  [ $$round -lt 4 ] || { echo "open nets left in $(1):"; cat $(LINK_BUILD)/reports/$(1)_opens.txt; exit 1; }; \
+	  export LINK_OPENS_STEP=fix; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(1)_opens_fix_$$round.log $(LINK_FLOW)/opens.tcl || exit 1; \
+	done
+endef
 
 # Timing ECO on the routed database against sign-off's extraction of it (parasitics alone), in two
 # rounds, the second on sign-off's extraction of the first. The repair estimates the nets that it
@@ -53,10 +67,11 @@ $(LINK_BUILD)/7_3_eco.odb: LINK_ECO_INPUT := 7_2_route
 $(LINK_BUILD)/7_4_eco.odb: LINK_ECO_INPUT := 7_3_eco
 $(LINK_BUILD)/7_3_eco.odb: $(LINK_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef
 $(LINK_BUILD)/7_4_eco.odb: $(LINK_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef
-$(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_FLOW)/opens.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ECO_INPUT=$(LINK_ECO_INPUT) LINK_ECO_OUTPUT=$(basename $(@F)) \
 	  LINK_ECO_PARASITICS=$(LINK_ECO_SIGNOFF)/$(LINK_ECO_INPUT)/parasitics; \
 	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(basename $(@F)).log $(LINK_FLOW)/eco.tcl
+	$(call link_opens,$(basename $(@F)))
 
 # Final checks, DEF, netlist and parasitics of the ECO's database. LINK_FINAL_SOURCE=7_2_route
 # finishes the routed database without the ECO, and 7_3_eco after one round.

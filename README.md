@@ -51,9 +51,10 @@ Both levels pass sign-off: `signoff run` gives **SIGNOFF PASS** on `jrx_link` (r
 `jrx_link-route-10`) and on `jrx` (run `jrx-route-12`, on the partition's final views of that run).
 The partition's run is the ECO of commit `320da56` on the routed database of `jrx_link-route-8`
 (flow of `b8ae4a1`), and the top's ran with the flow of commit `3fd4126`. The runs were built stage
-by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made. A
-run from a clean checkout failed the partition's sign-off on setup (`jrx_link-clean-1`, under open
-items).
+by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made.
+Two runs from a clean checkout have not reached sign-off (`jrx_link-clean-1`, `jrx_link-clean-2`):
+they found three faults of the flow that the working build had not shown, which are now fixed or
+changed (review rows R12 to R14) but not yet proven by a clean run. See the open items.
 
 - `jrx_link`: setup +0.230 ns and hold +0.054 ns on extracted parasitics, 46.34 mW, IR drop 0.08%.
 - `jrx`: setup +0.083 ns and hold +0.016 ns, 227.76 mW, IR drop 0.82%.
@@ -144,7 +145,9 @@ Open, with figures in `signoff/pending` where they are targets:
   `u_link1`, which has no rows, so its diodes were legalized 532 and 551 um away; 130 of the 952
   partition-edge diodes lie more than 50 um from their net's pins and gates. Holding the diodes in
   the strip registers' region (a trial from the global route, not kept) moved none of them. The
-  two gates inside the SRAMs are not analysed.
+  two gates inside the SRAMs lie in u_link2's 256x16 SRAMs, 50 um from their left edge; the kit's
+  view of those inputs gives a gate area and no diode area, and which pin feeds each gate was not
+  traced.
 - **Partition timing model:** its setup and hold constraints are single values, written without
   input slew, and overstate the setup slack at the partition's pins by up to 0.62 ns at slow
   against flat timing. Flat timing is the judge of the top here.
@@ -153,15 +156,27 @@ Open, with figures in `signoff/pending` where they are targets:
   it.
 - **Release 1.0 has not been made.** It needs `make signoff` from a clean checkout, which rebuilds
   both levels from synthesis, and then `signoff run --release` at both levels. On the working
-  builds the release bars pass at both levels (`release-trial-1`).
-- **Reproduction from a clean checkout fails at the partition (`jrx_link-clean-1`).** `make signoff`
-  in a clean clone of `87c5855` built the partition to GDS. From the same placed database (identical
-  md5) its tree stage mirrored 7,862 cells against 7,861, every later stage differed, and its
-  sign-off failed on setup, -0.627 ns on two endpoints (`u_regs/u_control/value[3]` to
-  `u_lane_a/u_descrambler/wr_data[31]`), where the ECO's estimate had read +0.135 ns. The partition's
-  ECO runs one round, without the second round on sign-off's extraction that the top now has. The
-  signed-off figures above therefore hold for the working builds only, and closure from a clean
-  checkout is open.
+  builds the release bars pass at both levels (`release-trial-1`). A clean run of both levels takes
+  about five hours here: the partition's detailed route with its diode rounds took 2 h 45 min in
+  `jrx_link-clean-2`.
+- **Reproduction from a clean checkout.** The signed-off figures above hold for the working builds
+  only. The partition's tree stage is not repeatable: from one placed database (identical md5) three
+  runs mirrored 7,861, 7,862 and 7,861 cells with three different databases, so every clean run
+  closes a different layout. Two clean runs found these faults:
+  - `jrx_link-clean-1` (clean clone of `87c5855`): the partition's sign-off failed on setup,
+    -0.627 ns (`u_regs/u_control/value[3]` to `u_lane_a/u_descrambler/wr_data[31]`), where its
+    one-round ECO read +0.135 ns. The repair had resized the driver of a net across the SRAM stack,
+    and the net's new route round the stack carried 396 fF of wire against 139 fF. The ECO now
+    holds such nets and runs two rounds (review row R12); a second round on that run's databases
+    took sign-off to -0.091 ns (`jrx_link-clean-1r`), still a miss.
+  - `jrx_link-clean-2` (clean clone of `0f75f81`): the partition's detailed route left net8988 open
+    with no marker on it, and sign-off's extraction for the ECO refused it. The routing stage and
+    each ECO round now look for open nets by extraction and route them again (review row R13). The
+    top, which `make signoff` now builds even after a failed partition, stopped in its grid stage:
+    a short VDD pin of the partition's abstract over its SRAM stack had put u_link3 off the supply
+    pattern. Fixed (review row R14, `4b17288`).
+  - The top's flow on other partition views than those it was closed on passed sign-off's timing,
+    routing and antenna checks, +0.178 ns setup and +0.026 ns hold (`jrx-route-12r`).
 
 ## Building and testing
 
@@ -179,14 +194,14 @@ Other entry points:
 |---|---|
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make link-place`, `make top-place` | each level through placement; every stage saves a database in `build/` |
-| `make link-gds link-handoff` | the partition to GDS through its ECO stage, and its hand-off views |
+| `make link-gds link-handoff` | the partition to GDS through two ECO rounds, each followed by a search for open nets, and its hand-off views |
 | `make top-gds` | the top to GDS on the partition's final views, through two ECO rounds, each with its check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
 | `make top-antenna-strict` | the top's GDS read with the kit's antenna deck made stricter, items listed by ratio |
 | `make compare-model-flat` | partition pin slacks by the Liberty model against flat timing, both modes and corners |
 | `make top-tree` | the top's clock tree from the placed database, with tap and register arrivals at both corners |
 | `make rc-fit` | the flow's wire RC, fitted to sign-off's extraction of both levels' routed layouts |
 | `make handoff` | every hand-off view of both levels, with its manifest, in `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the own checks (hours) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the own checks (hours); every step runs even when one before it fails, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-xprop` and the other `check-*` targets | the project's own checks, each with a `-bad` twin |
 
 Tools this project needs, all installed on the build machine: the `signoff` command (the project's sign-off;
