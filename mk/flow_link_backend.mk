@@ -42,6 +42,7 @@ $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(
 
 # Open nets of a routed stage (flow/jrx_link/opens.tcl): found from an extraction in a session of
 # their own, routed again and looked for once more, three times at most; the stage fails on any left.
+# The route's session counts as done when it has written its .done file (see opens.tcl).
 define link_opens
 	for round in 1 2 3 4; do \
 	  export LINK_OPENS_STAGE=$(1) LINK_OPENS_STEP=find; \
@@ -49,7 +50,9 @@ define link_opens
 	  [ -s $(LINK_BUILD)/reports/$(1)_opens.txt ] || exit 0; \
 	  [ $$round -lt 4 ] || { echo "open nets left in $(1):"; cat $(LINK_BUILD)/reports/$(1)_opens.txt; exit 1; }; \
 	  export LINK_OPENS_STEP=fix; \
-	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(1)_opens_fix_$$round.log $(LINK_FLOW)/opens.tcl || exit 1; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(1)_opens_fix_$$round.log $(LINK_FLOW)/opens.tcl \
+	    || echo "open nets: the route's session of $(1) ended with status $$?"; \
+	  [ -f $(LINK_BUILD)/reports/$(1)_opens_fix.done ] || exit 1; \
 	done
 endef
 

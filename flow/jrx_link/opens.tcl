@@ -51,6 +51,7 @@ if {$::env(LINK_OPENS_STEP) eq "find"} {
 }
 
 # fix: the listed nets lose their wires and are routed again
+file delete $link_build/reports/${stage}_opens_fix.done
 set file [open $list_file]
 set names [split [string trim [read $file]] "\n"]
 close $file
@@ -65,8 +66,8 @@ set_routing_layers -signal $link_min_routing_layer-$link_max_routing_layer \
   -clock $link_min_routing_layer-$link_max_routing_layer
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
 # The routing stage's markers go to the ECO, so five passes serve there; an ECO round must end with
-# none. On jrx_link-clean-2's routed database twenty passes took 40 minutes and stayed at the
-# stage's own 5 markers.
+# none. On jrx_link-clean-2's routed database twenty passes took 25 minutes and went from the
+# stage's 7 markers to 2.
 set report $link_build/reports/${stage}_opens_drc.rpt
 link_route_clean $report [expr {$stage eq "7_2_route" ? 5 : 20}] {}
 # The routing stage hands its markers to the ECO: they are now those of this route.
@@ -84,3 +85,8 @@ if {$stage ne "7_2_route" && ($markers || $antenna_nets)} {
   error "open nets: the route left $markers markers and $antenna_nets antenna nets"
 }
 link_save $stage
+# The session that routed net8988 on jrx_link-clean-2 saved its database and then ended with exit
+# status 1, with no error in its log; make reads this file instead, and the next search decides.
+set file [open $link_build/reports/${stage}_opens_fix.done w]
+puts $file "$markers markers, $antenna_nets antenna nets"
+close $file
