@@ -175,6 +175,8 @@ puts "ECO: [llength $kept_nets] nets across the SRAM stack keep their routes, [l
 # router refuse the antenna round's guides (DRT-0352).
 remove_fillers
 global_route -start_incremental
+# The repair estimates changed nets from their placement, as at the top.
+est::set_parasitics_src placement
 repair_design
 # The moved port buffers' nets keep the extracted parasitics of their old routes (the SPEF names
 # them) until they are estimated again; in trial jrx_link-route-8e the repair saw neither the
@@ -201,7 +203,10 @@ if {[llength $moved_buffers]} {
   link_report ${output}_moved
   repair_design
 }
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Sizing and pin swaps only, as at the top: a buffering move builds its tree from the global
+# routes, and in the second round of jrx_link-clean-2 one net's route reached one of its three pins
+# (RSZ-0074) after an incremental or a full global route alike.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 global_route -end_incremental -allow_congestion
 foreach net $kept_nets { $net setDoNotTouch 0 }
