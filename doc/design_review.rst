@@ -389,10 +389,12 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
        so that their routes stay as extracted, runs its repair inside an incremental global route
        (a resize outside one stopped OpenROAD with signal 11 in a second round), and runs a second
        round on sign-off's extraction of the first.
-     - Open. On the databases of jrx_link-clean-1 the first round held 270 nets and reached its
-       estimate with one resize; the second round took sign-off from -0.627 to -0.091 ns
-       (jrx_link-clean-1r). No partition has been signed off with the two rounds yet.
-     - jrx_link-clean-1, jrx_link-clean-1r
+     - Open until a clean run passes. On the databases of jrx_link-clean-1 the second round took
+       sign-off from -0.627 to -0.091 ns (jrx_link-clean-1r). On the partition of
+       jrx_link-clean-2, continued by hand with the fixes, round 1 gave +0.052 ns at sign-off's
+       extraction and round 2 SIGNOFF PASS at +0.100 ns and +0.062 ns hold (jrx_link-clean-2c).
+       The repair now sizes and swaps pins only (a buffering move stopped round 2 with RSZ-0074).
+     - jrx_link-clean-1, jrx_link-clean-1r, jrx_link-clean-2c
    * - R13
      - The partition's routing stage left a net open (net8988, one of its eight loads unreached)
        with no marker on it. Its check finds only nets with no wire, so the open reached the ECO,
@@ -402,10 +404,11 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
        kit's RCX rules, in a session of its own, after the detailed route and after each ECO round;
        their wires are taken off and routed again, three times at most, and the stage fails on any
        left.
-     - Open: the listing finds net8988 on that run's routed database and no net on a complete one
-       (jrx_link-clean-1r); the route of the listed net was run on that database, and no partition
-       has been taken through sign-off with it.
-     - jrx_link-clean-2
+     - Open until a clean run passes. The search lists net8988 on that run's routed database and
+       no net on complete ones (jrx_link-clean-1r, and after both ECO rounds of jrx_link-clean-2c);
+       its route left no open net, and the continued partition passed sign-off
+       (jrx_link-clean-2c). It has not yet run inside a routing stage started by make.
+     - jrx_link-clean-2, jrx_link-clean-2c
    * - R14
      - The partition's abstract carries a short VDD pin on TopMetal1 over its SRAM stack. The top's
        floorplan and grid stages counted it as a strap of the supply pattern, put u_link3 13.44 um

@@ -68,3 +68,56 @@ Fixes
   are taken off and routed again, up to three times, and the stage fails on any left. On this run's
   ``7_2_route`` it lists net8988 and nothing else; on the second ECO round of
   ``jrx_link-clean-1r`` it lists none.
+
+Continuation of the partition (``jrx_link-clean-2c``): SIGNOFF PASS
+-------------------------------------------------------------------
+
+The clean clone's partition build folder was copied to a scratch folder (build/linkC2), and the
+partition continued from its routed database with the fixes, stage by stage by hand and by
+``make LINK_BUILD=...``. This is not a clean run: the open-net search and route ran on the routed
+database by hand, the first ECO round ran with the ECO script of ``e13e439`` and the second with that
+of ``b036115`` (repair by sizing and pin swaps only, see below).
+
+=============================================  =============================================
+step                                           figure
+=============================================  =============================================
+open-net search on ``7_2_route``               net8988 (flow/jrx_link/opens.tcl)
+its route (20 passes, 25 min)                  1 net routed again, markers 7 to 2; the
+                                               session saved and ended with exit status 1,
+                                               no error in its log
+open-net search again                          none
+sign-off's extraction, setup / hold at fast    -0.057 / -0.001 ns
+ECO round 1                                    270 nets across the stack held (862 cells);
+                                               1 fanout buffer, 1 resize, 1 buffer, 1 pin
+                                               swap, 6 hold buffers; estimate +0.106 /
+                                               +0.064 ns; 108 nets routed again, 0 markers
+sign-off's extraction of round 1               +0.052 / +0.062 ns
+ECO round 2 (first try)                        stopped: RSZ-0074 in the setup repair
+ECO round 2                                    275 nets held (872 cells); 1 resize, 1 pin
+                                               swap; estimate +0.080 ns; 4 nets routed
+                                               again, 0 markers, 0 antenna nets, no open net
+sign-off                                       SIGNOFF PASS: setup +0.100 ns, hold +0.062 ns,
+                                               46.33 mW, IR drop 0.098%
+=============================================  =============================================
+
+The first try of round 2, with the repair's full move list, stopped in its setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_regs/_867_/Y' and net 'u_regs/_421_' at grid (781200, 241200): found route to 1 pins, expected 3
+
+A buffering move builds its tree from the global routes. Trials in sessions that stop after the
+repair gave the same error after an incremental and after a full global route, and with the
+estimator set to placement after either. With ``-sequence "sizeup,swap"``, as the top's ECO uses,
+round 2 repaired with one resize and one pin swap, and round 1 on this run's routed database reached
++0.127 ns with two resizes and one swap (against +0.106 ns with buffering). Commit ``b036115`` makes
+that the flow.
+
+Sign-off's lines (``signoff run -j 4`` on build/linkC2)::
+
+    PASS  slack        42 of 42 items passed, 204 s
+    PASS  ir           2 of 2 items passed, 713 s
+    PASS  drc          3 of 3 items passed, 1057 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS jrx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures are setup_slack_ns=0.10007, hold_slack_ns=0.061967, power_mw=46.328 and
+cell_area_um2=3.4066e+05. The picture is ``runs/jrx_link-clean-2c.png``.

@@ -175,6 +175,10 @@ Open, with figures in `signoff/pending` where they are targets:
     top, which `make signoff` now builds even after a failed partition, stopped in its grid stage:
     a short VDD pin of the partition's abstract over its SRAM stack had put u_link3 off the supply
     pattern. Fixed (review row R14, `4b17288`).
+  - The partition of `jrx_link-clean-2`, continued by hand from its routed database with these
+    fixes in a scratch folder, passed sign-off: **SIGNOFF PASS**, setup +0.100 ns, hold +0.062 ns,
+    46.33 mW, IR drop 0.098% (`jrx_link-clean-2c`, ECO of `b036115`). It is no clean run: the
+    open net was routed by hand and its first ECO round ran with the script before `b036115`.
   - The top's flow on other partition views than those it was closed on passed sign-off's timing,
     routing and antenna checks, +0.178 ns setup and +0.026 ns hold (`jrx-route-12r`).
 
