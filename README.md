@@ -180,7 +180,10 @@ Open, with figures in `signoff/pending` where they are targets:
     46.33 mW, IR drop 0.098% (`jrx_link-clean-2c`, ECO of `b036115`). It is no clean run: the
     open net was routed by hand and its first ECO round ran with the script before `b036115`.
   - The top's flow on other partition views than those it was closed on passed sign-off's timing,
-    routing and antenna checks, +0.178 ns setup and +0.026 ns hold (`jrx-route-12r`).
+    routing and antenna checks, +0.178 ns setup and +0.026 ns hold (`jrx-route-12r`). From the
+    clean clone's top synthesis with the grid fix, on the views of `jrx_link-clean-2c`, the same
+    checks passed at +0.150 ns and +0.019 ns (`jrx-route-12f`); DRC, LVS and the rest of the top's
+    sign-off were not run on either trial.
 
 ## Building and testing
 
