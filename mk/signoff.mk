@@ -15,6 +15,9 @@ signoff:
 	echo "signoff: every level and every own check ran; read the verdicts above"
 
 # the targets that the sign-off command does not measure, each beside its refusal of a broken input
+# Both lines run in full (-k) even when one check fails; the target fails at the end.
 signoff-checks:
-	$(MAKE) --no-print-directory check-xprop check-scan check-strobe check-latency checks-layout
-	$(MAKE) --no-print-directory check-xprop-bad check-scan-bad check-strobe-bad check-latency-bad checks-layout-bad
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-xprop check-scan check-strobe check-latency checks-layout || status=1; \
+	$(MAKE) --no-print-directory -k check-xprop-bad check-scan-bad check-strobe-bad check-latency-bad checks-layout-bad || status=1; \
+	exit $$status
