@@ -86,3 +86,4 @@ jrx-route-12r,jrx,final (trial),0.178,0.000,0.026,0,0,,,0f75f81,trial in build/t
 jrx_link-clean-2,both,route,,,,0,7,,,0f75f81,make signoff SIGNOFF_FLAGS=--record in a clean clone: partition tree database differs from jrx_link-clean-1 (7861 vs 7862 mirrored); global route +0.076 (estimate); detailed route 1 h 21 min plus two diode rounds to 2 h 45 min; 7 markers to the ECO; sign-off extraction for the ECO FAIL on open net8988 (fanout8993 to u_regs/_859_/A; no marker); top grid stage PDN-0233 (u_link3 13.44 um off the supply pattern by the short VDD pin over the partition SRAM stack); own checks ran without the layout (check-scan FAIL on the top scan-stage netlist)
 jrx_link-clean-2c,jrx_link,ECO and final (continuation),0.100,0.000,0.062,0,0,340660,,b036115,continuation of the jrx_link-clean-2 partition in build/linkC2 (not a clean run): open-net search and route by hand (net8988; markers 7 to 2); ECO round 1 with the script of e13e439 (270 nets held; estimate +0.106; extraction +0.052/+0.062); round 2 first try RSZ-0074 in a buffering move; round 2 with sizeup and swap only (b036115; estimate +0.080; 4 nets rerouted); SIGNOFF PASS setup +0.100 hold +0.062; 46.33 mW; IR 0.098%
 jrx-route-12f,jrx,final (trial),0.150,0.000,0.019,0,0,,,626a675,trial in build/topF: clean-clone top synthesis of jrx_link-clean-2 with the grid fix 4b17288 (u_link3 at 1466.22 um; grid passes); tree on the final views of jrx_link-clean-2c (taps 35/35 ps; all-register skew 502/351 ps estimate); ECO round 1 extraction +0.040; tap spread 0.009 ns slow after each round; sign-off --only parasitics slack electrical clocks routing antenna all PASS (setup +0.150 hold +0.019); DRC LVS and the rest not run
+jrx_link-model-1,jrx_link,views (trial),,,,,,,,f5b5621,trial models from jrx_link-route-10 8_final.odb in a scratch folder against flat timing of jrx-route-12: optimism at u_link0/phy_b[20] from ideal input slew 0.364 + uncorrected corner capacitance 0.182 + derate left out of input checks 0.171 ns; trial script (scaled SPEF; zero output load; input slews per port group; derated input checks) gives worst setup optimism +0.001 slow (was +0.624); output hold still +0.075 slow +0.040 fast; not in the flow

@@ -148,9 +148,12 @@ Open, with figures in `signoff/pending` where they are targets:
   two gates inside the SRAMs lie in u_link2's 256x16 SRAMs, 50 um from their left edge; the kit's
   view of those inputs gives a gate area and no diode area, and which pin feeds each gate was not
   traced.
-- **Partition timing model:** its setup and hold constraints are single values, written without
-  input slew, and overstate the setup slack at the partition's pins by up to 0.62 ns at slow
-  against flat timing. Flat timing is the judge of the top here.
+- **Partition timing model:** it overstates the setup slack at the partition's pins by up to
+  0.62 ns at slow against flat timing. Flat timing is the judge of the top here. Run
+  `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
+  serves every corner without sign-off's capacitance scale, and `write_timing_model` leaves the
+  timing derate out of the input checks. A trial script brought every group's setup optimism to
+  0.001 ns or less; it is not yet in the flow.
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
