@@ -617,6 +617,13 @@ proc buffer_antenna_gates {report names round} {
     if {[string match sg13g2_buf_* $cell]} {
       replace_cell [get_cells -of_objects $sta_pin] sg13g2_buf_16
       lappend sized $inst
+
+      # The sized buffer is legalized again below, so its output nets lose their wires too. Left
+      # with them, four such nets kept their old pin ends and stayed open without a marker.
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} { lappend reroute $other }
+      }
       puts "ECO round $round: $inst_name sized from $cell to sg13g2_buf_16 for the antenna rule"
     } else {
       lassign [$inst getLocation] x y
@@ -638,6 +645,7 @@ proc buffer_antenna_gates {report names round} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  set reroute [lsort -unique $reroute]
   foreach net $reroute {
     if {$net eq "NULL"} { error "a net of the antenna buffers was not found" }
     foreach pin [$net getITerms] {
