@@ -419,3 +419,13 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
      - Fixed: from the clean clone's synthesis u_link3 goes to 1,466.22 um, 0.000 um off, and the
        grid stage passes (build/topF, commit ``4b17288``).
      - jrx_link-clean-2
+   * - R15
+     - The top's ECO sizes a buffer whose input net keeps breaking the antenna rule to
+       sg13g2_buf_16 and legalizes it again, but only its input net lost its wires. In clone b of
+       clean checkout 3 the four buffers' output nets kept their old pin ends: the router reported
+       nothing and sign-off's extraction of the first round found them open. In clone a the router
+       stopped on the same case (DRT-0206 on the net of a sized wire buffer).
+     - high
+     - Every signal net of a sized buffer loses its wires and is routed again (``6771311``).
+     - Fixed: with the fix, the first round's extraction of clone b has no open net (see runs).
+     - jrx-clean-3a, jrx-clean-3b

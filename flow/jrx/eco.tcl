@@ -357,6 +357,43 @@ est::set_parasitics_src placement
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance violations"
+# Nets over a slew or capacitance limit on the extraction get a sg13g2_buf_8 at their driver.
+# repair_design estimates every net from its placement, so it passes a net that only its route made
+# long: in clean checkout 3 a strip register drove 787 fF after a detour, through every round.
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_long_nets.rpt
+set file [open $reports/eco_long_nets.rpt]
+set long_nets {}
+set long_names [dict create]
+foreach line [split [read $file] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set sta_net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$sta_net eq ""} continue
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || $net in $long_nets || [$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[$net getSigType] ne "SIGNAL"} continue
+  lappend long_nets $net
+  dict set long_names $net [get_full_name $sta_net]
+}
+close $file
+set drive_count 0
+foreach net $long_nets {
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    puts "ECO: [$net getName] is over a limit, with no driver that a buffer can follow"
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set um [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [dict get $long_names $net] \
+    -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
+    -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+  puts "ECO: sg13g2_buf_8 eco_drive_$drive_count put after [$driver getName] on [$net getName]"
+  incr drive_count
+}
+
 # A net over the Liberty's fanout limit of 8 only by its diodes is held from the repair, which
 # would otherwise buffer it too: in jrx-route-11 one capacitance violation started the repair, it
 # buffered 11 such nets with 17 buffers, setup on its estimate fell from +0.042 to -0.275 ns, and
