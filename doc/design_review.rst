@@ -2,13 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it step by step and reported only faults
-that they could show with a failing case (DR1 to DR11). The later cases (C1 to C5) came from a second
-reading of the plan as it stood after those fixes, M1 to M3 from the protocol models of the link
-bring-up (notes in Link bring-up protocol models), L1 from the partition's routing runs, S1 from the
-sign-off runs and I1 from checking the interface document against the RTL. Every fix except that of I1
-is part of the specification and the RTL.
+The plan's review before any design work read only the requirements and the plan, worked concrete
+cases through it step by step and kept only faults that a failing case could show (DR1 to DR11). The
+later cases (C1 to C5) came from a second reading of the plan as it stood after those fixes, M1 to M3
+from the protocol models of the link bring-up (notes in Link bring-up protocol models), L1 from the
+partition's routing runs, S1 from the sign-off runs and I1 from checking the interface document
+against the RTL. Every fix except that of I1 is part of the specification and the RTL.
 
 The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
 signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
@@ -394,7 +393,9 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
        jrx_link-clean-2, continued by hand with the fixes, round 1 gave +0.052 ns at sign-off's
        extraction and round 2 SIGNOFF PASS at +0.100 ns and +0.062 ns hold (jrx_link-clean-2c).
        The repair now sizes and swaps pins only (a buffering move stopped round 2 with RSZ-0074).
-     - jrx_link-clean-1, jrx_link-clean-1r, jrx_link-clean-2c
+       Fixed: in both clones of clean checkout 3 the ECO held 270 to 279 nets, its first round
+       read +0.125 and +0.134 ns on sign-off's extraction, and the partition passed sign-off.
+     - jrx_link-clean-1, jrx_link-clean-1r, jrx_link-clean-2c, jrx_link-clean-3a, jrx_link-clean-3b
    * - R13
      - The partition's routing stage left a net open (net8988, one of its eight loads unreached)
        with no marker on it. Its check finds only nets with no wire, so the open reached the ECO,
@@ -407,8 +408,10 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
      - Open until a clean run passes. The search lists net8988 on that run's routed database and
        no net on complete ones (jrx_link-clean-1r, and after both ECO rounds of jrx_link-clean-2c);
        its route left no open net, and the continued partition passed sign-off
-       (jrx_link-clean-2c). It has not yet run inside a routing stage started by make.
-     - jrx_link-clean-2, jrx_link-clean-2c
+       (jrx_link-clean-2c). Fixed: in both clones of clean checkout 3 the search ran inside the
+       routing stage and after each ECO round, found no open net, and the partition passed
+       sign-off.
+     - jrx_link-clean-2, jrx_link-clean-2c, jrx_link-clean-3a, jrx_link-clean-3b
    * - R14
      - The partition's abstract carries a short VDD pin on TopMetal1 over its SRAM stack. The top's
        floorplan and grid stages counted it as a strap of the supply pattern, put u_link3 13.44 um

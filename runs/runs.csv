@@ -87,3 +87,7 @@ jrx_link-clean-2,both,route,,,,0,7,,,0f75f81,make signoff SIGNOFF_FLAGS=--record
 jrx_link-clean-2c,jrx_link,ECO and final (continuation),0.100,0.000,0.062,0,0,340660,,b036115,continuation of the jrx_link-clean-2 partition in build/linkC2 (not a clean run): open-net search and route by hand (net8988; markers 7 to 2); ECO round 1 with the script of e13e439 (270 nets held; estimate +0.106; extraction +0.052/+0.062); round 2 first try RSZ-0074 in a buffering move; round 2 with sizeup and swap only (b036115; estimate +0.080; 4 nets rerouted); SIGNOFF PASS setup +0.100 hold +0.062; 46.33 mW; IR 0.098%
 jrx-route-12f,jrx,final (trial),0.150,0.000,0.019,0,0,,,626a675,trial in build/topF: clean-clone top synthesis of jrx_link-clean-2 with the grid fix 4b17288 (u_link3 at 1466.22 um; grid passes); tree on the final views of jrx_link-clean-2c (taps 35/35 ps; all-register skew 502/351 ps estimate); ECO round 1 extraction +0.040; tap spread 0.009 ns slow after each round; sign-off --only parasitics slack electrical clocks routing antenna all PASS (setup +0.150 hold +0.019); DRC LVS and the rest not run
 jrx_link-model-1,jrx_link,views (trial),,,,,,,,f5b5621,trial models from jrx_link-route-10 8_final.odb in a scratch folder against flat timing of jrx-route-12: optimism at u_link0/phy_b[20] from ideal input slew 0.364 + uncorrected corner capacitance 0.182 + derate left out of input checks 0.171 ns; trial script (scaled SPEF; zero output load; input slews per port group; derated input checks) gives worst setup optimism +0.001 slow (was +0.624); output hold still +0.075 slow +0.040 fast; not in the flow
+jrx_link-clean-3a,jrx_link,final,0.134,0.000,0.060,0,0,340739,57.3,f5b5621,make signoff SIGNOFF_FLAGS=--record in clean clone a: placement identical to clone b (md5); tree differs; global route +0.035 estimate; detailed route 2 h 38 min with diodes 26 and 3; 7 markers to the ECO; no open nets; route extraction -0.146; ECO round 1 extraction +0.134; SIGNOFF PASS setup +0.134 hold +0.060; 46.35 mW; IR 0.098%
+jrx_link-clean-3b,jrx_link,final,0.127,0.000,0.057,0,0,340514,57.3,f5b5621,make signoff SIGNOFF_FLAGS=--record in clean clone b: detailed route 1 h 55 min with 13 diodes; 4 markers to the ECO; no open nets; route extraction -0.189; ECO round 1 extraction +0.125; SIGNOFF PASS setup +0.127 hold +0.057; 46.35 mW; IR 0.080%
+jrx-clean-3a,jrx,ECO (failed),-1.058,,,0,0,,,f5b5621,top of clean clone a on its partition views: global route stage end -1.938 estimate; detailed route 0 markers 1 antenna net; ECO round 2 sized wire3804 to buf_16 for the antenna rule and the router stopped with DRT-0206 on its output net3800 (review row R15)
+jrx-clean-3b,jrx,sign-off (failed),,,,0,0,,,6771311,top of clean clone b: global route stage end -1.186 estimate; route extraction -0.558; at f5b5621 ECO round 1 left four output nets of buffers sized for the antenna rule open (sign-off parasitics FAIL; review row R15); with 6771311 sign-off FAIL electrical only: u_strip2.lane_b_data_q[23] drives 787.5 fF (limit 600) and wire3784/A 3.05 ns slew, a global-route detour that the ECO's placement-estimated electrical repair did not see

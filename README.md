@@ -53,8 +53,11 @@ The partition's run is the ECO of commit `320da56` on the routed database of `jr
 (flow of `b8ae4a1`), and the top's ran with the flow of commit `3fd4126`. The runs were built stage
 by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made.
 Two runs from a clean checkout have not reached sign-off (`jrx_link-clean-1`, `jrx_link-clean-2`):
-they found three faults of the flow that the working build had not shown, which are now fixed or
-changed (review rows R12 to R14) but not yet proven by a clean run. See the open items.
+they found three faults of the flow that the working build had not shown (review rows R12 to R14).
+With their fixes, the partition passed sign-off from a clean checkout in both clones of clean
+checkout 3 (`jrx_link-clean-3a`, `jrx_link-clean-3b`, commit `f5b5621`), and both tops then
+stopped in their ECO on two more faults of the flow, now fixed (review row R15, run record
+`clean-3`). See the open items.
 
 - `jrx_link`: setup +0.230 ns and hold +0.054 ns on extracted parasitics, 46.34 mW, IR drop 0.08%.
 - `jrx`: setup +0.083 ns and hold +0.016 ns, 227.76 mW, IR drop 0.82%.
@@ -160,8 +163,9 @@ Open, with figures in `signoff/pending` where they are targets:
 - **Release 1.0 has not been made.** It needs `make signoff` from a clean checkout, which rebuilds
   both levels from synthesis, and then `signoff run --release` at both levels. On the working
   builds the release bars pass at both levels (`release-trial-1`). A clean run of both levels takes
-  about five hours here: the partition's detailed route with its diode rounds took 2 h 45 min in
-  `jrx_link-clean-2`.
+  about four to five hours here: the partition's detailed route with its diode rounds took 1 h 55
+  min and 2 h 38 min in the two clones of `clean-3`, and each top about 30 minutes to its detailed
+  route.
 - **Reproduction from a clean checkout.** The signed-off figures above hold for the working builds
   only. The partition's tree stage is not repeatable: from one placed database (identical md5) three
   runs mirrored 7,861, 7,862 and 7,861 cells with three different databases, so every clean run
