@@ -94,8 +94,46 @@ The top's ECO then failed in both clones, on two faults of the flow that no earl
    puts a sg13g2_buf_8 after each such driver (``1924059``). Clone a has a second such net, driven
    by ``u_link2/scan_out[0]`` (4.79 ns at ``wire4506/A``), whose driver is inside the partition.
 
-Both clones were continued from their routed top databases with the fixed ECO, by ``make top-signoff
-SIGNOFF_FLAGS=--record`` and then ``make signoff-checks`` in the same clone, pulled to the fixed
-commit. The partition's sign-off was not repeated, since none of its files changed.
+Both clones were continued from their routed top databases with the fixed ECO, in the same clone
+pulled to the fixed commit: ``make signoff SIGNOFF_FLAGS=--record`` at ``6771311``, which found the
+second fault, then ``make top-signoff SIGNOFF_FLAGS=--record`` and ``make signoff-checks`` at
+``1924059``. Make rebuilt the top from its ECO on; the partition's files did not change, and its
+sign-off at ``6771311`` passed again with the same figures.
 
-The continued tops had not ended when this record was written.
+Clone b's top, continued at ``1924059``, passed sign-off (``jrx-clean-3b``). Its ECO put one
+sg13g2_buf_8 after the strip register, and its rounds went as follows::
+
+    round 1: ECO trim: taps u_link0 1.433/0.672, u_link1 1.503/0.663, u_link2 1.425/0.603, u_link3 1.376/0.592; spread 0.127 ns slow, 0.080 ns fast
+             ECO trim: taps u_link0 1.527/0.707, u_link1 1.503/0.663, u_link2 1.525/0.644, u_link3 1.523/0.654; spread 0.024 ns slow, 0.063 ns fast
+             ECO: sg13g2_buf_8 eco_drive_0 put after u_strip2.lane_b_data_q\[23\]$_DFF_PN0_ on strip_b_data\[55\]
+             ECO: 13 cells added or resized, 31 nets to route again; four buffers sized for the antenna rule
+    round 2: extraction of round 1 +0.080 ns setup; tap spread 0.053 to 0.029 ns slow; 2 cells changed, 8 nets routed again
+    ECO check: 0 markers, 0 unrouted nets , 0 antenna nets
+
+Sign-off's lines::
+
+    PASS  electrical   19 of 19 items passed, 49 s
+    PASS  slack        36 of 36 items passed, 51 s
+    PASS  drc          3 of 3 items passed, 756 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_sample_bits_per_cycle=256 synth_cells=14409 die_area_um2=1.238e+07
+      core_area_um2=1.2294e+07 cell_area_um2=3.398e+05 wire_length_um=3.2396e+06 power_mw=227.79
+      period_ns=7.272 setup_slack_ns=0.06204 hold_slack_ns=0.020342 ...
+    SIGNOFF PASS jrx: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+=====================================  =====================================
+figure                                 jrx-clean-3b
+=====================================  =====================================
+setup / hold (extracted)               +0.062 / +0.020 ns
+power on the sustained workload        227.79 mW
+IR drop                                0.82%
+placed cells, cell area, utilization   20,649, 339,799 um2, 40.6%
+wire length                            3.240 m
+=====================================  =====================================
+
+Clone a's top, continued at a local commit that also buffers a partition output at its pin, put
+two such buffers (on ``u_link2/scan_out[0]``, 4.79 ns at ``wire4506/A``, and on a strip register)
+and then stopped again with ``DRT-0206`` on ``net3800``: ``wire3804``, sized to sg13g2_buf_16 and
+moved 16.1 um by legalisation, gets a new route that the router does not connect to its output
+pin, although the net's old wires are now taken off. That case stays open (review row R15); the
+local commit was not landed.

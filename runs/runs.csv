@@ -90,4 +90,5 @@ jrx_link-model-1,jrx_link,views (trial),,,,,,,,f5b5621,trial models from jrx_lin
 jrx_link-clean-3a,jrx_link,final,0.134,0.000,0.060,0,0,340739,57.3,f5b5621,make signoff SIGNOFF_FLAGS=--record in clean clone a: placement identical to clone b (md5); tree differs; global route +0.035 estimate; detailed route 2 h 38 min with diodes 26 and 3; 7 markers to the ECO; no open nets; route extraction -0.146; ECO round 1 extraction +0.134; SIGNOFF PASS setup +0.134 hold +0.060; 46.35 mW; IR 0.098%
 jrx_link-clean-3b,jrx_link,final,0.127,0.000,0.057,0,0,340514,57.3,f5b5621,make signoff SIGNOFF_FLAGS=--record in clean clone b: detailed route 1 h 55 min with 13 diodes; 4 markers to the ECO; no open nets; route extraction -0.189; ECO round 1 extraction +0.125; SIGNOFF PASS setup +0.127 hold +0.057; 46.35 mW; IR 0.080%
 jrx-clean-3a,jrx,ECO (failed),-1.058,,,0,0,,,f5b5621,top of clean clone a on its partition views: global route stage end -1.938 estimate; detailed route 0 markers 1 antenna net; ECO round 2 sized wire3804 to buf_16 for the antenna rule and the router stopped with DRT-0206 on its output net3800 (review row R15)
-jrx-clean-3b,jrx,sign-off (failed),,,,0,0,,,6771311,top of clean clone b: global route stage end -1.186 estimate; route extraction -0.558; at f5b5621 ECO round 1 left four output nets of buffers sized for the antenna rule open (sign-off parasitics FAIL; review row R15); with 6771311 sign-off FAIL electrical only: u_strip2.lane_b_data_q[23] drives 787.5 fF (limit 600) and wire3784/A 3.05 ns slew, a global-route detour that the ECO's placement-estimated electrical repair did not see
+jrx-clean-3b,jrx,final,0.062,0.000,0.020,0,0,339799,40.6,1924059,top of clean clone b on its partition views: global route stage end -1.186 estimate; route extraction -0.558; at f5b5621 ECO round 1 left four output nets of buffers sized for the antenna rule open (sign-off parasitics FAIL; review row R15); at 6771311 sign-off FAIL electrical only (u_strip2.lane_b_data_q[23] 787.5 fF; limit 600); at 1924059 the ECO buffered that driver on the extraction; round 1 extraction +0.080; SIGNOFF PASS setup +0.062 hold +0.020; 227.79 mW; IR 0.82%
+jrx-clean-3a,jrx,ECO (failed again),,,,,,,,1924059+local,top of clean clone a continued with a local commit that buffers partition outputs at the pin: buffers on u_link2/scan_out[0] and a strip register; ECO round 2 stopped again with DRT-0206 on net3800 (output of wire3804 sized to buf_16 and moved 16.1 um); local commit not landed

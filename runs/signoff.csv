@@ -1,28 +1,28 @@
 name,figure,value
 jrx,bench_sample_bits_per_cycle,256
-jrx,cell_area_um2,338807
+jrx,cell_area_um2,339799
 jrx,core_area_um2,1.22942e+07
 jrx,die_area_um2,1.23805e+07
 jrx,excepted_endpoints,3076
 jrx,exceptions,10
-jrx,hold_slack_ns,0.015883
+jrx,hold_slack_ns,0.020342
 jrx,max_delays_ns,7.272
 jrx,period_ns,7.272
-jrx,power_mw,227.758
-jrx,setup_slack_ns,0.083149
+jrx,power_mw,227.787
+jrx,setup_slack_ns,0.06204
 jrx,synth_cells,14409
 jrx,timed_endpoints,12813
-jrx,wire_length_um,3.24782e+06
+jrx,wire_length_um,3.2396e+06
 jrx_link,bench_sample_bits_per_cycle,256
-jrx_link,cell_area_um2,340588
+jrx_link,cell_area_um2,340514
 jrx_link,core_area_um2,1.13068e+06
 jrx_link,die_area_um2,1.1617e+06
 jrx_link,excepted_endpoints,0
 jrx_link,exceptions,4
-jrx_link,hold_slack_ns,0.054062
+jrx_link,hold_slack_ns,0.057235
 jrx_link,period_ns,7.272
-jrx_link,power_mw,46.3427
-jrx_link,setup_slack_ns,0.230446
+jrx_link,power_mw,46.3509
+jrx_link,setup_slack_ns,0.126883
 jrx_link,synth_cells,15356
 jrx_link,timed_endpoints,15996
-jrx_link,wire_length_um,1.35494e+06
+jrx_link,wire_length_um,1.35429e+06
