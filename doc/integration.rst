@@ -8,10 +8,12 @@ notched at the north-east for the chip's clock-conditioning block. The bounding 
 block contains the four hardened ``jrx_link`` partitions (``u_link0`` to ``u_link3``) and the top logic.
 These notes give what the chip must provide around it.
 
-Figures carry the name of the run that made them. The views described here come from the top's run
-``jrx-route-12`` and the partition's run ``jrx_link-route-10``, and both levels pass sign-off (SIGNOFF
-PASS) in these runs. Release 1.0 has not been made, because the runs were built stage by stage and not
-from a clean checkout (see the last section).
+Figures carry the name of the run that made them. The release runs are the partition's
+``jrx_link-clean-3b``, built from a clean checkout of commit ``f5b5621``, and the top's ``jrx-clean-3b``,
+built on that partition and continued at commit ``1924059``. Both levels pass sign-off (SIGNOFF PASS) in
+these runs, and the release sign-off at commit ``e80e95a`` passed at both levels. Figures that were not
+measured again on the release runs, among them those of the hand-off views and their models, keep the
+names of the working-build runs ``jrx-route-12`` and ``jrx_link-route-10`` (see the last section).
 
 
 Outline and abstract
@@ -47,33 +49,34 @@ edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks
 four partition clock pins and the top's leaf clusters, mostly on Metal5 and TopMetal1. The chip supplies
 one clock edge at the pin and must not balance into the block.
 
-``make check-clock-tree`` times the routed tree of ``jrx-route-12`` flat over both levels, with
+``make check-clock-tree`` times the routed tree of ``jrx-clean-3b`` flat over both levels, with
 sign-off's netlists and extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (``jrx-route-12``, routed)
+   * - Figure (``jrx-clean-3b``, routed)
      - Slow
      - Fast
      - Limit
    * - Insertion delay, largest
-     - 4.348 ns
-     - 1.988 ns
+     - 4.367 ns
+     - 1.924 ns
      - 5.1 ns
-   * - Arrival at the partition clock pins
-     - 1.611 to 1.632 ns
-     - 0.685 to 0.746 ns
-     -
    * - Skew between partition taps
-     - 20 ps
-     - 61 ps
+     - 30 ps
+     - 76 ps
      - 150 ps
    * - Skew over all registers of both levels
-     - 581 ps
-     - 389 ps
+     - 609 ps (missed)
+     - 379 ps
      - 600 ps
+
+The skew over all 12,666 flops at the slow corner misses its limit by 9 ps, from the lane b registers of
+``u_link1`` at 3.758 ns to the lane a registers of ``u_link0`` at 4.367 ns. It stands as an open item.
+The arrivals at the partition clock pins are not recorded for the release run. On the routed tree
+of ``jrx-route-12`` they were 1.611 to 1.632 ns at slow and 0.685 to 0.746 ns at fast.
 
 With extracted parasitics, sign-off of ``jrx-route-12`` measured a mean clock arrival at the block's
 registers of 3.765 ns slow, 2.378 ns typical and 1.621 ns fast. The port budgets count from that mean
@@ -168,7 +171,8 @@ Scan
 The block has 20 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` carry the four chains of
 ``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the final netlist
 of ``jrx-route-12`` (``make check-scan``) the partition chains are 642 cells long and the top's 597 to
-599, so a load takes 642 shift cycles.
+599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-3b`` the same check passes on
+the top's 20 chains and the partition's 4, over 1,990 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +226,12 @@ the notch.
 The chip's grid must meet every strap end. The block's TopMetal1 straps also reach the north and south
 edges, but they are not pins, because the block's IR analysis places its sources at the TopMetal2 strap
 ends and nowhere else. Static IR drop is shared as 1.5% per rail in the top and 1.5% in the partition,
-within the 3% of the whole. Sign-off of ``jrx-route-12`` measured 0.824% on VDD and 0.658% on VSS in
-the top, and that of ``jrx_link-route-10`` 0.076% on VDD and 0.081% on VSS in the partition. VDDARRAY of
-the SRAMs is tied to VDD inside.
+within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-3b`` measured 0.82% in the top,
+and that of ``jrx_link-clean-3b`` 0.080% in the partition. VDDARRAY of the SRAMs is tied to VDD inside.
 
 TopMetal2 lines must keep 5 um apart where one is wider than 5 um and they run side by side for more
 than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places
-in ``make check-tm2-spacing`` on ``jrx-route-12``). Its straps keep 8.9 um from the north edge, 18.5 um
+in ``make check-tm2-spacing`` on ``jrx-clean-3b``). Its straps keep 8.9 um from the north edge, 18.5 um
 from the south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L
 keeps the rule against them. The chip's own straps that continue the block's strap ends must keep it
 among themselves, and the LEF blocks TopMetal2 over the whole L.
@@ -271,16 +274,15 @@ diode. The chip must protect every input net that it routes, with an sg13g2_ante
 ``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
 diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
 
-Inside the block, sign-off's antenna check passes on ``jrx-route-12``, but it does not check the
+Inside the block, sign-off's antenna check passes on ``jrx-clean-3b``, but it does not check the
 partition inputs, since the partition's abstract has no antenna figures. A stricter reading of the kit's
-deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds three gates above a
-ratio of 220 in the GDS of ``jrx-route-12``, all inside ``u_link2``. The worst, at 1,561, is the delay
-cell ``hold10336`` on the partition's ``scan_in[1]`` input, and the other two are gates inside the 256x16
-SRAMs, at 257.5 and 237.8. The finding stands as an open item. The two diodes that the top placed
-for ``u_link2``'s ``scan_in[1]`` lie 532 and 551 um from the pin, at the south edge, because that pin
-faces the 40 um channel between ``u_link2`` and ``u_link1``, which has no rows. In that run 130 of
-the 952 partition-edge diodes lie more than 50 um from every pin and gate of their net. The two SRAM
-gates were not analysed.
+deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds one gate above a
+ratio of 220 in the GDS of ``jrx-clean-3b``, at 1,564.2, at (845.71, 414.03) um. In the GDS of
+``jrx-route-12`` it found three, all inside ``u_link2``. The worst, at 1,561, was the delay cell
+``hold10336`` on the partition's ``scan_in[1]`` input, and the other two were gates inside the 256x16
+SRAMs, at 257.5 and 237.8, which read 208.5 and 201.4 on the release GDS. The finding stands as an open
+item. The diodes that the top places for ``u_link2``'s ``scan_in[1]`` lie over 500 um from the pin,
+because that pin faces the 40 um channel between ``u_link2`` and ``u_link1``, which has no rows.
 
 
 Hand-off views
@@ -377,13 +379,14 @@ flat timing of both levels with their netlists and parasitics. On ``jrx-route-12
      - +0.187 ns at ``u_link0/ring_in_data[9]``
      - +0.107 ns at ``u_link2/scan_in[3]``
 
-At every large difference the model is optimistic. The partition's setup and hold constraints are single
-values, written with its inputs undriven, so they hold for sharp edges, while the top drives some
-partition pins with slow edges. Flat timing of both levels passes, so the block meets its targets, but
-the models alone overstate the setup slack at the partition pins by up to 0.62 ns at the slow corner. The
-chip should therefore time the block with its flat netlists and parasitics (``jrx.v`` with
-``jrx_link.v`` and the SPEF files of both levels), or allow that margin on the paths through the
-partition pins.
+At every large difference the model is optimistic. Run ``jrx_link-model-1`` traced this to three causes
+in the way the partition's models are written. They assume ideal input slews, while the top drives some
+partition pins with slow edges. They take one SPEF for every corner, without the corner's capacitance
+scale, and they leave the derate out of the input checks. Flat timing of both levels passes, so the block
+meets its targets, but the models alone overstate the setup slack at the partition pins by up to 0.62 ns
+at the slow corner. The chip should therefore time the block with its flat netlists and parasitics
+(``jrx.v`` with ``jrx_link.v`` and the SPEF files of both levels), or allow that margin on the paths
+through the partition pins.
 
 The SPEF files are sign-off's extraction and not the flow's ``8_final_{slow,fast}.spef``. Both come from
 the same rules and the kit's cut resistances, but only sign-off's has the typical corner, and it is the
@@ -399,43 +402,94 @@ so they read in any SDC tool without the helper. They hold only for this layout.
 State of the views
 ==================
 
-Both levels pass sign-off (SIGNOFF PASS) in the runs that the views come from, with these figures on
-sign-off's extraction. Setup is the worst at the slow corner and hold the worst over both modes at the
-fast corner, and power is on the sustained workload at the typical corner.
+Both levels pass sign-off (SIGNOFF PASS) in the release runs, with these figures on sign-off's
+extraction. Setup is the worst at the slow corner and hold the worst over both modes at the fast corner,
+the IR drop is that of the worse rail, and power is on the sustained workload at the typical corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 24 19 19 19 19
 
    * - Run
      - Setup slack
      - Hold slack
-     - IR drop, VDD
-     - IR drop, VSS
+     - IR drop
      - Power
-   * - ``jrx_link-route-10``
-     - 0.230 ns
-     - 0.054 ns
-     - 0.076%
-     - 0.081%
-     - 46.34 mW
-   * - ``jrx-route-12``
-     - 0.083 ns
-     - 0.016 ns
-     - 0.824%
-     - 0.658%
-     - 227.76 mW
+   * - ``jrx_link-clean-3b``
+     - 0.127 ns
+     - 0.057 ns
+     - 0.080%
+     - 46.35 mW
+   * - ``jrx-clean-3b``
+     - 0.062 ns
+     - 0.020 ns
+     - 0.82%
+     - 227.79 mW
 
-The top's power counts each partition with the 46.34 mW of its own run. The project's own checks on these
-two runs pass except one. The clock trunks of ``jrx-route-12`` have 11 pieces longer than 25 um on Metal4
-(``make check-layers``), where the check asks for Metal5 and TopMetal1. Flat timing of both levels passes
-in both modes at both corners, on every ring hop and partition port (``make check-flat-timing``). Two
-reports stand open beside the checks: the partition's Liberty model against flat timing (see Hand-off
-views) and the stricter antenna deck's three gates inside ``u_link2`` (see Antennas at the pins). The
-trunk layers and the stricter antenna reading are the two entries of ``signoff/pending``, the list of open
-items that sign-off reads.
+The top's power counts each partition with the 46.35 mW of its own run. DRC, LVS and the antenna check
+are clean at both levels. The layouts measure as follows at sign-off.
 
-Release 1.0 has not been made. The runs were built stage by stage in a working build folder, not from a
-clean checkout, and the release needs ``make signoff`` from a clean checkout, which rebuilds both levels
-from synthesis, and then ``signoff run --release`` at both levels. Views for chip integration should be
-taken again from the release run, and the manifest tells which databases a set came from.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Run
+     - Placed cells
+     - Cell area
+     - Utilization
+     - Wire length
+   * - ``jrx_link-clean-3b``
+     - 19,558
+     - 340,514 um²
+     - 57.3%
+     - 1.354 m
+   * - ``jrx-clean-3b``
+     - 20,649
+     - 339,799 um²
+     - 40.6%
+     - 3.240 m
+
+The project's own checks gave these results on the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``make check-flat-timing``
+     - passes, with setup +0.062 ns (``func``, slow) and hold +0.020 ns (``shift``, fast) and +0.057 ns
+       (``func``, fast), on every ring hop and partition port
+   * - ``make check-clock-tree``
+     - fails on the skew over all registers at slow, 0.609 ns against 0.6 ns (see Clock), and meets the
+       other limits
+   * - ``make check-layers``
+     - fails on 7 pieces of the clock trunks longer than 25 um on Metal4, up to 165 um, where the check
+       asks for Metal5 and TopMetal1, and finds no signal net above Metal5 (0 of 18,780)
+   * - ``make check-latency``
+     - passes, 7 cycles on every lane, on the RTL and the final netlists
+   * - ``make check-scan``
+     - passes on the top's 20 chains and the partition's 4
+   * - ``make check-xprop``
+     - passes
+   * - ``make check-hold-share``
+     - passes, 3.04% of the cell area in the partition and 0.12% in the top
+   * - ``make check-utilization``
+     - passes, 54.1% for the placed partition
+   * - ``make check-channels``
+     - passes, 39.73 um between the SRAM pairs of the partition and 39.84, 39.84 and 25.20 um between
+       the partitions
+   * - ``make check-tm2-spacing``
+     - passes, 0 places
+
+Two reports stand open beside the checks. The partition's Liberty model against flat timing (see
+Hand-off views) was not made again on the release runs, and the stricter antenna deck finds one gate
+above its ratio on the release GDS (see Antennas at the pins). The open items that
+sign-off reads are listed in ``signoff/pending``.
+
+The release runs were built by ``make signoff`` from a clean checkout, which rebuilds both levels from
+synthesis. The partition ran at commit ``f5b5621``, and the top was continued from its routed database at
+commit ``1924059``, after two faults of its ECO had been fixed. ``signoff run --release`` then passed at
+both levels at commit ``e80e95a``. The hand-off set and the models described above were written from the
+working-build runs ``jrx-route-12`` and ``jrx_link-route-10``, so views for chip integration should be
+taken again from the release runs. The manifest tells which databases a set came from.

@@ -778,7 +778,7 @@ Partition
 Each partition holds four SRAMs. The RM_IHPSG13_2P_256x32_c2_bm_bist is 702.83 by 136.97 um and the
 RM_IHPSG13_2P_256x16_c2_bm_bist is 419.95 by 136.97 um, by their LEF views in the IHP SG13G2 kit, so one
 lane's pair side by side with at most 40 um between them is a row of 1,162.78 um. The channel check
-(``make check-channels``) measures 39.73 um between each pair in run jrx_link-route-10. With a corridor at
+(``make check-channels``) measures 39.73 um between each pair in run jrx_link-clean-3b. With a corridor at
 each end the partition is 1,411.2 um wide, which leaves about 124 um at each end of the row, or 107 um
 between the SRAM keep-outs and the core edge. All 476 nets between the two bands cross the stack in the
 two end corridors and the 20 um between the SRAM columns, on the upright layers Metal2 and Metal4 alone.
@@ -807,7 +807,7 @@ The height comes from the utilization of 52%, counted as cells and SRAMs over th
 cover 2 x (96,266.6 + 57,520.6) = 307,574 um². The first synthesis, with every flop counted as a scan flop,
 projected 577,602 um² of cells and SRAMs, or 51.1% of the core below. The outline is 1,411.2 by 823.2 um
 (1,161,699.84 um²). After the 6.72 um core margin and rounding to whole rows, the core is 1,397.76 by
-808.92 um, or 1,130,676 um², and the placed partition of run jrx_link-route-10 fills 54.1% of it
+808.92 um, or 1,130,676 um², and the placed partition of run jrx_link-clean-3b fills 54.1% of it
 (``make check-utilization``), inside the target of 52 plus or minus 3 points. The SRAMs take 26.5% of the
 outline. The outline is fixed with the RTL freeze (see the end of this document).
 
@@ -819,7 +819,7 @@ the south leg the longer. Each leg holds a row of partitions, 823.2 um deep, beh
 keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner
 edge, so a leg is 30 + 823.2 + 150 = 1,003.2 um wide. Along the south edge the partitions are 39.84 um
 apart, which is 40 um brought onto the placement grid, the east region starts 40 um east of ``u_link0``,
-and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). In run jrx-route-12 the channel check measures
+and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). In run jrx-clean-3b the channel check measures
 39.84 um between the partitions along the south edge and 25.20 um between ``u_link2`` and ``u_link3``,
 against the limit of 40 um. The strips meet at the notch's inner corner.
 
@@ -924,26 +924,26 @@ Manhattan distance from the root, so the pads bring the shorter branches up to t
 
 The balance aims at the partitions' registers, not at their clock pins. The partition views give the
 earliest and latest register arrival after the clock pin as the min and max clock tree paths of
-``link_clk``, which for the views of run jrx_link-route-10 are 2.01 to 2.49 ns at the slow corner and 0.91
-to 1.22 ns at the fast corner (tree stage of run jrx-route-12). The script stops on a view without them.
-At the slow corner every partition tap is brought to one common arrival, and every cluster tap to that
+``link_clk``, which in the views written from the final database of run jrx_link-clean-3b are 2.115 to
+2.597 ns at the slow corner and 0.955 to 1.192 ns at the fast corner. The script stops on a view without
+them. At the slow corner every partition tap is brought to one common arrival, and every cluster tap to that
 arrival plus the middle of the partitions' window less the cluster's own measured insertion, so that the
 top's registers sit in the middle of the partitions'. Pad delay and pad wire delay scale differently from
 slow to fast, so the partition taps are then trimmed in both, to agree at the fast corner as well. Pads
 ahead of each clock gate bring its registers to the mean of the cluster's free-running registers. Inside a
 partition the SRAM clock pins are balanced with the flops.
 
-The trunks are routed with the signals. The routing stage holds clock nets that drive buffers (the
-trunks, branches and the upper levels of the leaf trees) to Metal5 and TopMetal1 at global route, and the
-last level reaches its registers on the signal layers. The detailed router takes one layer range for every
-net, and the signal range reaches Metal4, so in run jrx-route-12 the layers check finds 11 pieces of the
-trunk nets longer than 25 um on Metal4, up to 394 um (``trunk_north_1_net``). This is an open item. A
-stage of its own (``make top-trunk``) routes the trunk nets on Metal5 and TopMetal1 before the signal
-route and holds them as special wires, but the flow leaves it out by default. With the trunks held along
-the strips and the strip registers held in the strips, global routing overflowed in the strip over
-``u_link1`` and the detailed route stalled at about 300 markers (run jrx-route-7), and in a variant of
-run jrx-route-8 the detailed router dropped the plain wires of the held trunk nets.
-``TOP_ROUTE_INPUT=6_3_trunk`` takes the stage.
+The trunks are routed with the signals. The routing stage holds clock nets that drive buffers (the trunks,
+branches and the upper levels of the leaf trees) to Metal5 and TopMetal1 at global route, and the last
+level reaches its registers on the signal layers. The detailed router takes one layer range for every net,
+and the signal range reaches Metal4, so in run jrx-clean-3b the layers check finds 7 pieces of the 39
+trunk nets longer than 25 um on Metal4, up to 165 um. Three of them belong to ``clk_root_net`` (129, 43
+and 165 um) and one to ``trunk_east_2_net`` (42 um). This is an open item. A stage of its own (``make
+top-trunk``) routes the trunk nets on Metal5 and TopMetal1 before the signal route and holds them as
+special wires, but the flow leaves it out by default. With the trunks held along the strips and the strip
+registers held in the strips, global routing overflowed in the strip over ``u_link1`` and the detailed
+route stalled at about 300 markers (run jrx-route-7), and in a variant of run jrx-route-8 the detailed
+router dropped the plain wires of the held trunk nets. ``TOP_ROUTE_INPUT=6_3_trunk`` takes the stage.
 
 The tree stage balances the taps on its placement estimate, and the routes then add a different delay to
 each branch. In run jrx-route-11, without a trim, they added 24 to 131 ps per branch, most on the branch
@@ -955,31 +955,29 @@ sg13g2_buf_2 to sg13g2_buf_8). Each tap's moves are timed one at a time on a fre
 and undone, and the combination of at most one move per tap with the smallest spread at slow is then
 made, as long as the spread at fast stays within 0.12 ns. The trim runs inside the ECO's incremental
 route, so that the nets it makes get guides. The ECO runs two rounds, the second on sign-off's extraction
-of the first. In run jrx-route-12 the rounds gave these spreads of the partition clock pins, each read
-before the round's trim and estimated after it:
+of the first. In run jrx-clean-3b the rounds gave these spreads of the partition clock pins at the slow
+corner, each read before the round's trim and estimated after it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 30 70
 
    * - ECO round
      - Spread at slow
-     - Spread at fast
    * - 1
-     - 0.098 to 0.016 ns
-     - 0.077 to 0.054 ns
+     - 0.127 to 0.024 ns
    * - 2
-     - 0.054 to 0.015 ns
-     - 0.078 to 0.059 ns
+     - 0.053 to 0.029 ns
 
-The trim raised the partition taps by about 0.1 ns, and the top's registers still sit inside the
-partitions' window (3.81 to 4.09 ns at slow against 3.77 to 4.35 ns, ``make check-clock-tree`` on run
-jrx-route-12).
+In run jrx-route-12 the spreads at fast were 0.077 to 0.054 ns in round 1 and 0.078 to 0.059 ns in
+round 2. The trim raised the partition taps by about 0.1 ns in that run, and the top's registers still sat
+inside the partitions' window (3.81 to 4.09 ns at slow against 3.77 to 4.35 ns, ``make check-clock-tree``
+on run jrx-route-12).
 
 The tree script reports the arrival at every tap and register at the slow and fast corners on placement
 parasitics, with a partition's registers counted from its pin's arrival plus the view's window.
 ``make check-clock-tree`` measures the routed tree flat over both levels with sign-off's netlists and
-extraction. The two give these figures for run jrx-route-12:
+extraction. The two give these figures for run jrx-clean-3b:
 
 .. list-table::
    :header-rows: 1
@@ -993,36 +991,35 @@ extraction. The two give these figures for run jrx-route-12:
      - Routed, fast
    * - Insertion delay, largest
      - 5.1 ns
-     - 3.934 ns
-     - 1.849 ns
-     - 4.348 ns
-     - 1.988 ns
-   * - Partition clock pins
-     -
-     - 1.409 to 1.444 ns
-     - 0.583 to 0.628 ns
-     - 1.611 to 1.632 ns
-     - 0.685 to 0.746 ns
+     - 3.920 ns
+     - 1.764 ns
+     - 4.367 ns
+     - 1.924 ns
    * - Skew between partition taps
      - 150 ps
      - 35 ps
-     - 44 ps
-     - 20 ps
-     - 61 ps
+     - 35 ps
+     - 30 ps
+     - 76 ps
    * - Skew over all registers
      - 0.6 ns
-     - 514 ps
-     - 370 ps
-     - 581 ps
-     - 389 ps
+     - 493 ps
+     - 286 ps
+     - 609 ps (missed)
+     - 379 ps
 
 The estimate is taken from the tree stage's summary report and the routed figures from the check's logs.
 The estimate counts the 2,394 top registers and each partition's window, and the check counts the 12,666
-flops of both levels.
+flops of both levels. At the slow corner the routed skew over all registers misses its limit by 9 ps. It
+runs from the lane b registers of ``u_link1`` at 3.758 ns to the lane a registers of ``u_link0`` at
+4.367 ns, so the check fails on run jrx-clean-3b and the skew is an open item. The tree stage put the
+partition clock pins at 1.412 to 1.447 ns at slow. The routed arrivals at those pins are not recorded
+for the release run, and in run jrx-route-12 they were 1.611 to 1.632 ns at slow and 0.685 to 0.746 ns at
+fast.
 
 We planned 3.0 ns of insertion, about 1.5 ns of top trunk and 1.5 ns in the partition, and the hold
 budget below rests on that figure. The routed insertion is higher, because the partition's registers lie
-up to 2.49 ns after its clock pin.
+up to 2.597 ns after its clock pin (views of run jrx_link-clean-3b).
 
 Hold across boundaries
 ----------------------
@@ -1053,7 +1050,8 @@ The write port needs about 1.0 ns of hold on DIN at the slow corner, and the add
 to 0.6 ns of clock slew. One delay cell (sg13g2_dlygate4sd3_1) gives 0.54 to 0.66 ns, so we plan two on each
 register-driven SRAM input: 48 data, 32 address and 8 enable pins per lane, 704 in all. The 1,408 cells of
 16.3 um² each take about 23,000 um², about 2% of the cell area against the 10% limit on hold buffers. The
-partition's tree keeps the SRAM clock slew low, since the address hold grows with it.
+partition's tree keeps the SRAM clock slew low, since the address hold grows with it. In run
+jrx_link-clean-3b the hold buffers take 3.04% of the partition's cell area (``make check-hold-share``).
 
 Power
 =====
@@ -1069,27 +1067,24 @@ drops of the two levels add. The top is fed only at the outline ends of its TopM
 chip's grid meets it, and its IR analysis places the sources there and nowhere else.
 
 Sign-off's static analysis, with ideal supplies at each level's supply pins (the TopMetal1 pins of
-the partition and the TopMetal2 strap ends of the top), gives the drops below for the final runs of both
-levels. Together they use less than a third of the 3%.
+the partition and the TopMetal2 strap ends of the top), gives the drops below for the release runs of
+both levels, each on its worse rail. Together they use less than a third of the 3%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 20 20 20
+   :widths: 20 30 25 25
 
    * - Level
      - Run
-     - VDD
-     - VSS
+     - IR drop
      - Limit
    * - ``jrx_link``
-     - jrx_link-route-10
-     - 0.076% (0.91 mV)
-     - 0.081% (0.97 mV)
+     - jrx_link-clean-3b
+     - 0.080%
      - 1.5%
    * - ``jrx``
-     - jrx-route-12
-     - 0.824% (9.89 mV)
-     - 0.658% (7.90 mV)
+     - jrx-clean-3b
+     - 0.82%
      - 1.5%
 
 TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um (rule
@@ -1156,8 +1151,8 @@ clock to the partition pin, and the partition keeps the rest. An output budget i
 pin onward. Both count from the partition's own mean register clock arrival.
 
 The budgets come from the flat timing of runs jrx_link-route-4 and jrx-route-6, the sign-off runs of
-both levels when the budgets were set (slow corner, ``func``). In the final runs (jrx_link-route-10
-and jrx-route-12) every path through a partition port passes flat timing (``make
+both levels when the budgets were set (slow corner, ``func``). In the release runs (jrx_link-clean-3b
+and jrx-clean-3b) every path through a partition port passes flat timing (``make
 check-flat-timing``). We split the worst path through each partition pin at the pin. The top's part is the arrival at an input pin, or what the
 cycle leaves after an output pin, and the partition's part is the rest. The table gives the largest part
 of each kind over the four partitions, and the budget set from them.

@@ -11,17 +11,16 @@ reproduced the committed tables exactly before any change. Nothing of this run i
 Causes
 ------
 
-Four effects add up. At ``u_link0/phy_b[20]`` (slow, func) each was taken out alone.
+Four effects add up. The three largest were each taken out alone at ``u_link0/phy_b[20]`` (slow,
+func).
 
-=================================================================  ============
-cause                                                              share, ns
-=================================================================  ============
-model's checks taken at an ideal input edge (the top drives the   0.364
-phy and ring pins with 0.8 to 1.5 ns slews at slow)
-one SPEF for every corner, without sign-off's capacitance scale   0.182
-(1.12 at slow, 0.88 at fast)
-the timing derate left out of the input checks                    0.171
-=================================================================  ============
+=====================================================  =========
+cause                                                  share, ns
+=====================================================  =========
+checks taken at an ideal input edge                    0.364
+one SPEF for every corner, without the corner scale    0.182
+timing derate left out of the input checks             0.171
+=====================================================  =========
 
 - Input slew. The first cell behind ``phy_b[20]``, a buf_8, takes 0.476 ns at the 1.13 ns slew
   that the top gives it and 0.164 ns at the model's ideal edge. On the ring, ``u_link2``'s first

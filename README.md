@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level, final database, SIGNOFF PASS (run jrx-route-12)](runs/jrx-route-12.png)
+![Top level, final database of release 1.0 (run jrx-clean-3b)](runs/jrx-clean-3b.png)
 
-![Partition jrx_link, final database, SIGNOFF PASS (run jrx_link-route-10)](runs/jrx_link-route-10.png)
+![Partition jrx_link, final database of release 1.0 (run jrx_link-clean-3b)](runs/jrx_link-clean-3b.png)
 
 ## RTL freeze
 
@@ -47,62 +47,63 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-Both levels pass sign-off: `signoff run` gives **SIGNOFF PASS** on `jrx_link` (run
-`jrx_link-route-10`) and on `jrx` (run `jrx-route-12`, on the partition's final views of that run).
-The partition's run is the ECO of commit `320da56` on the routed database of `jrx_link-route-8`
-(flow of `b8ae4a1`), and the top's ran with the flow of commit `3fd4126`. The runs were built stage
-by stage in a working build folder, not from a clean checkout, so release 1.0 has not been made.
-Two runs from a clean checkout have not reached sign-off (`jrx_link-clean-1`, `jrx_link-clean-2`):
-they found three faults of the flow that the working build had not shown (review rows R12 to R14).
-With their fixes, the partition passed sign-off from a clean checkout in both clones of clean
-checkout 3 (`jrx_link-clean-3a`, `jrx_link-clean-3b`, commit `f5b5621`), and both tops then
-stopped in their ECO on two more faults of the flow, now fixed (review row R15, run record
-`clean-3`). See the open items.
+Release 1.0 is commit `e80e95a`. Both levels were built from a clean checkout by `make signoff`,
+and `signoff run --release` gives **SIGNOFF PASS** on `jrx_link` (run `jrx_link-clean-3b`) and on
+`jrx` (run `jrx-clean-3b`, on that partition's final views), with the locked limits compared
+(record `release-1`). The partition was built at commit `f5b5621`. The top's ECO found two faults
+of the flow in that run, and the top was continued from its routed database in the same checkout
+at `6771311` and `1924059` (review row R15, record `clean-3`). The design is signed off at both
+levels. The release carries two misses of the project's own checks, which are listed under open
+items and in `signoff/pending`: all-flop skew 9 ps over its limit, and clock trunk pieces on
+Metal4.
 
-- `jrx_link`: setup +0.230 ns and hold +0.054 ns on extracted parasitics, 46.34 mW, IR drop 0.08%.
-- `jrx`: setup +0.083 ns and hold +0.016 ns, 227.76 mW, IR drop 0.82%.
-- The project's own checks pass on these runs except one, the clock trunks' layers (11 pieces on
-  Metal4). Flat timing over both levels passes in both modes at both corners, and all-flop skew
-  is 0.581 ns at slow.
+- `jrx_link`: setup +0.127 ns and hold +0.057 ns on extracted parasitics, 46.35 mW, IR drop 0.080%.
+- `jrx`: setup +0.062 ns and hold +0.020 ns, 227.79 mW, IR drop 0.82%.
+- Flat timing over both levels passes in both modes at both corners, with every ring hop and
+  partition port. Two of the project's own checks miss. All-flop skew is 0.609 ns at slow
+  against 0.6 ns, and 7 pieces of the clock trunks run on Metal4.
 - The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.62 ns of
-  setup slack at slow (`make compare-model-flat`), and the stricter antenna deck finds three gates
-  inside `u_link2` above its ratio. Both are listed under open items.
+  setup slack at slow on the working build (`make compare-model-flat`, `jrx-route-12`), and the
+  stricter antenna deck finds one gate above its ratio in the release GDS. Both are listed under
+  open items.
 
-The table names the run of every figure.
+The earlier signed-off runs of the working build, `jrx_link-route-10` and `jrx-route-12`, are
+kept in `runs/`. The table names the run of every figure.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-route-12 and jrx_link-route-10 | met |
-| Release strobe: one register to every partition input, buffers only | structure | one register, 2 or 3 buffer stages | `make check-strobe` on jrx-route-12 and jrx_link-route-10 | met |
-| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on jrx-route-12 and jrx_link-route-10 | met |
-| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-route-12 and jrx_link-route-10 | met |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on clean-3b | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on clean-3b | met |
+| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on clean-3b | met |
+| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on clean-3b | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, jrx_link-route-10 and jrx-route-12 | met |
-| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` | met |
-| Partition setup, extracted, slow corner | >= 0 | +0.230 ns (-0.038 ns in jrx_link-route-8, -0.659 ns before S1 and S2) | jrx_link-route-10 | met |
-| Partition hold, extracted, fast corner | >= 0 | +0.054 ns | jrx_link-route-10 | met |
-| Partition slew and capacitance | Liberty limits | none over | jrx_link-route-10 | met |
-| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-route-10 | met |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.08% | jrx_link-route-10 | met |
-| Partition power on the sustained workload | figure | 46.34 mW | jrx_link-route-10 | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.083 ns (-1.486 ns before S1) | jrx-route-12 (jrx-route-6) | met |
-| Top hold, extracted, fast corner | >= 0 | +0.016 ns | jrx-route-12 | met |
-| Top slew and capacitance | Liberty limits | none over | jrx-route-12 | met |
-| Top antenna | clean | none over at sign-off (110 nets before S1); the stricter deck finds 3 gates inside `u_link2` above 220, worst 1,561 | jrx-route-12, `make top-antenna-strict` | met at sign-off; stricter deck open |
-| Top power on the sustained workload | figure | 227.76 mW, with 46.34 mW for each partition from its own run | jrx-route-12 | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-route-12 | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.083 ns func/slow, hold +0.016 ns shift/fast; every ring hop and port met | `make check-flat-timing` on jrx-route-12 and jrx_link-route-10 | met |
-| Partition model against flat timing at its pins | reported | model optimistic by up to 0.624 ns setup (func/slow, `u_link0/phy_b[20]`) and 0.272 ns hold | `make compare-model-flat` on jrx-route-12 and jrx_link-route-10 | reported; open |
-| Hold buffers | < 10% of cell area | jrx_link 3.01%, jrx 0.10% | `make check-hold-share` on jrx_link-route-10 and jrx-route-12 | met |
-| Insertion delay | 5.1 ns | 4.348 ns slow, 1.988 ns fast, routed | `make check-clock-tree` on jrx-route-12 | met |
-| Skew between partition taps | 150 ps | 20 ps slow, 61 ps fast, routed (126 and 100 ps before the tap trim, jrx-route-11) | `make check-clock-tree` on jrx-route-12 | met |
-| Skew over all flops | 0.6 ns | 0.581 ns slow, 0.389 ns fast, routed (0.664 ns slow in jrx-route-11) | `make check-clock-tree` on jrx-route-12 | met |
-| Clock trunks on Metal5 and TopMetal1 | layers | 11 trunk pieces over 25 um on Metal4 | `make check-layers` on jrx-route-12 | open |
-| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-route-12 | met |
-| Top cell count | about 14,000 | 14,413 synthesized with S2 | synthesis | as estimated |
-| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-route-10 | as estimated |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, release-1 | met |
+| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-3b | met |
+| Partition setup, extracted, slow corner | >= 0 | +0.127 ns (-0.659 ns before S1 and S2) | jrx_link-clean-3b | met |
+| Partition hold, extracted, fast corner | >= 0 | +0.057 ns | jrx_link-clean-3b | met |
+| Partition slew and capacitance | Liberty limits | none over | jrx_link-clean-3b | met |
+| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-3b | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.080% | jrx_link-clean-3b | met |
+| Partition power on the sustained workload | figure | 46.35 mW | jrx_link-clean-3b | reported |
+| Top setup, extracted, slow corner | >= 0 | +0.062 ns (-1.486 ns before S1) | jrx-clean-3b (jrx-route-6) | met |
+| Top hold, extracted, fast corner | >= 0 | +0.020 ns | jrx-clean-3b | met |
+| Top slew and capacitance | Liberty limits | none over | jrx-clean-3b | met |
+| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-3b | met at sign-off |
+| Top antenna, stricter deck | ratio 220 | one gate above 220, worst 1,564.2 at (845.71, 414.03) um, where jrx-route-12 had the partition's `scan_in[1]` hold cell in `u_link2` (1,561); the SRAM gates there now read 208.5 and 201.4 | the commands of `make top-antenna-strict` on the GDS of jrx-clean-3b | open |
+| Top power on the sustained workload | figure | 227.79 mW, with 46.35 mW for each partition from its own run | jrx-clean-3b | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3b | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.020 ns shift/fast; every ring hop and port met | `make check-flat-timing` on clean-3b | met |
+| Partition model against flat timing at its pins | reported | model optimistic by up to 0.624 ns setup (func/slow, `u_link0/phy_b[20]`) and 0.272 ns hold; causes in `jrx_link-model-1` | `make compare-model-flat` on jrx-route-12 and jrx_link-route-10 | reported; open |
+| Hold buffers | < 10% of cell area | jrx_link 3.04%, jrx 0.12% | `make check-hold-share` on clean-3b | met |
+| Insertion delay | 5.1 ns | 4.367 ns slow, 1.924 ns fast, routed | `make check-clock-tree` on jrx-clean-3b | met |
+| Skew between partition taps | 150 ps | 30 ps slow, 76 ps fast, routed | `make check-clock-tree` on jrx-clean-3b | met |
+| Skew over all flops | 0.6 ns | 0.609 ns slow, 0.379 ns fast, routed (0.581 ns slow in jrx-route-12) | `make check-clock-tree` on jrx-clean-3b | missed by 9 ps; open |
+| Clock trunks on Metal5 and TopMetal1 | layers | 7 trunk pieces over 25 um on Metal4 | `make check-layers` on jrx-clean-3b | open |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-3b | met |
+| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-3b | as estimated |
+| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-clean-3b | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -132,25 +133,37 @@ Closed:
     ratio and is checked in a session of its own (review row R9);
   - the ECO trims the partition taps on sign-off's extraction (review row R10) and runs a second
     round on the extraction of the first (review row R11).
-- Layout: both levels SIGNOFF PASS (`jrx_link-route-10`, `jrx-route-12`), with flat timing, tap
-  skew, all-flop skew and insertion met.
+- Top ECO: a buffer sized for the antenna rule has all its nets routed again, and a net over a
+  slew or capacitance limit on sign-off's extraction gets a strong buffer at its driver (review
+  row R15).
+- Partition flow from a clean checkout: the ECO holds the nets across the SRAM stack (review row
+  R12), open nets are found by extraction and routed again (R13), and the top's grid follows only
+  full-width supply pins (R14).
+- Layout: both levels SIGNOFF PASS from a clean checkout, with the release bars and the locked
+  limits (release 1.0, `jrx_link-clean-3b`, `jrx-clean-3b`), and flat timing, tap skew and
+  insertion met.
 - Hand-off views of both levels (`make handoff`) and the project's own checks, each refusing its
   broken input.
 
 Open, with figures in `signoff/pending` where they are targets:
 
-- **Trunks off their layers: 11 pieces on Metal4 on `jrx-route-12`.** The trunk stage routes them on
-  Metal5 and TopMetal1, but the detailed router drops the plain wires of the special nets that hold
-  them, so the flow leaves it out by default. Three attempts are recorded (`jrx-route-7`,
-  `jrx-route-8`).
-- **Stricter antenna deck:** three gates inside `u_link2` above a ratio of 220 (worst 1,561 on the
-  partition's `scan_in[1]` delay cell). That pin faces the channel between `u_link2` and
-  `u_link1`, which has no rows, so its diodes were legalized 532 and 551 um away; 130 of the 952
-  partition-edge diodes lie more than 50 um from their net's pins and gates. Holding the diodes in
-  the strip registers' region (a trial from the global route, not kept) moved none of them. The
-  two gates inside the SRAMs lie in u_link2's 256x16 SRAMs, 50 um from their left edge; the kit's
-  view of those inputs gives a gate area and no diode area, and which pin feeds each gate was not
-  traced.
+- **All-flop skew: 0.609 ns at slow against 0.6 ns on `jrx-clean-3b`**, from `u_link1` lane b at
+  3.758 ns to `u_link0` lane a at 4.367 ns (0.581 ns on `jrx-route-12`). The partition's own
+  registers spread over 0.481 ns at slow in this layout, and the ECO's tap trim balances the
+  partition clock pins, not the registers' extremes. A trim that weighs each partition's earliest
+  and latest register is the next step; this is the first miss of this target since the trim.
+- **Trunks off their layers: 7 pieces on Metal4 on `jrx-clean-3b`** (11 on `jrx-route-12`). The
+  trunk stage routes them on Metal5 and TopMetal1, but the detailed router drops the plain wires of
+  the special nets that hold them, so the flow leaves it out by default. Three attempts are
+  recorded (`jrx-route-7`, `jrx-route-8`).
+- **Stricter antenna deck:** on the release GDS one gate stands above a ratio of 220 (1,564.2 at
+  (845.71, 414.03) um). On `jrx-route-12` three did, the worst 1,561 on the partition's
+  `scan_in[1]` delay cell in `u_link2`, whose pin faces the channel between `u_link2` and `u_link1`.
+  That channel has no rows, so the pin's diodes were legalized 532 and 551 um away; holding the
+  diodes in the strip registers' region (a trial from the global route, not kept) moved none of
+  them. The two gates of that run inside u_link2's 256x16 SRAMs read 208.5 and 201.4 now, under
+  220. Those gates lie 105 to 118 um from the SRAMs' pin edge, inside the kit's macro, which gives
+  its inputs a gate area and no diode area.
 - **Partition timing model:** it overstates the setup slack at the partition's pins by up to
   0.62 ns at slow against flat timing. Flat timing is the judge of the top here. Run
   `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
@@ -160,16 +173,17 @@ Open, with figures in `signoff/pending` where they are targets:
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
-- **Release 1.0 has not been made.** It needs `make signoff` from a clean checkout, which rebuilds
-  both levels from synthesis, and then `signoff run --release` at both levels. On the working
-  builds the release bars pass at both levels (`release-trial-1`). A clean run of both levels takes
-  about four to five hours here: the partition's detailed route with its diode rounds took 1 h 55
-  min and 2 h 38 min in the two clones of `clean-3`, and each top about 30 minutes to its detailed
-  route.
-- **Reproduction from a clean checkout.** The signed-off figures above hold for the working builds
-  only. The partition's tree stage is not repeatable: from one placed database (identical md5) three
-  runs mirrored 7,861, 7,862 and 7,861 cells with three different databases, so every clean run
-  closes a different layout. Two clean runs found these faults:
+- **The top's ECO with a sized antenna buffer:** in clone a of `clean-3` the router stopped with
+  DRT-0206 on the output net of a wire buffer that the ECO had sized to sg13g2_buf_16 and that
+  legalisation moved 16.1 um, even with the net's old wires taken off (review row R15). Clone b,
+  the release, did not meet that case.
+- **The top's global route** ends 1.2 to 1.9 ns short of setup on its own estimate in both clones
+  of `clean-3`, so its ECO does the closing (from -0.558 ns on sign-off's extraction to +0.062 ns),
+  not a touch-up.
+- **Reproduction from a clean checkout.** The partition's tree stage is not repeatable: from one
+  placed database (identical md5) runs mirrored 7,861, 7,862 and 7,861 cells with different
+  databases, and the two clones of `clean-3` closed two layouts, so every clean run closes a
+  different layout. The earlier clean runs found these faults, all fixed in the release:
   - `jrx_link-clean-1` (clean clone of `87c5855`): the partition's sign-off failed on setup,
     -0.627 ns (`u_regs/u_control/value[3]` to `u_lane_a/u_descrambler/wr_data[31]`), where its
     one-round ECO read +0.135 ns. The repair had resized the driver of a net across the SRAM stack,
