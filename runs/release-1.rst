@@ -42,8 +42,9 @@ Own checks
 ----------
 
 ``make signoff-checks`` in clone b at ``1924059`` ran every own check and its broken-input twin.
-Every check passed except two. Every broken-input twin that had ended when this record was written
-refused its input, which is all of them but the flat-timing twin, still running then::
+Every check passed except two, and every broken-input twin refused its input, the flat-timing
+twin last (``refused as expected: FAIL port/u_link1/release/func/slow ... setup -6.106 ns at
+u_link1/rel_strobe``)::
 
     LATENCY PASS: 7 cycles on every lane
     SCAN PASS: 20 chains, 1990 shift cycles
