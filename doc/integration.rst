@@ -293,8 +293,9 @@ Hand-off views
 files it was written from with their md5. The databases and partition views are not prerequisites of
 the hand-off rules, because their own rules would rebuild the flow from synthesis whenever a source is
 newer. A stamp of each input's md5 stands in for it instead, and a missing database or partition view is
-built first (an order-only prerequisite). The views are written from the final databases of
-``jrx-route-12`` and ``jrx_link-route-10``, and the set comes to 243 MB by the sizes in its manifest.
+built first (an order-only prerequisite). For release 1.0 the views were written from the final
+databases of ``jrx-clean-3b`` and ``jrx_link-clean-3b``, which the release run signed off, and the set
+comes to 243.6 MB in 22 files by the sizes in its manifest (record ``handoff-release-1``).
 
 .. list-table::
    :header-rows: 1
@@ -325,39 +326,34 @@ Each Liberty model is written in a session with its corner alone, since with sev
 every model would get the slow corner's clock-to-output. The constraints are read without their
 ``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models hold
 ``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
-the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. In the models
-of ``jrx-route-12``, ``sync_n[0]`` rises 4.49 ns after the clock edge at the slow corner and 1.88 ns at
-the fast corner, at the smallest load of the tables (1 fF). The sessions that wrote them timed the block
-in ``func`` as follows, within 15 ps of sign-off of ``jrx-route-12``, from which they differ only by the
-input drivers:
+the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. The sessions
+that wrote the release's models (record ``handoff-release-1``) timed the block in ``func`` as follows;
+at the slow corner the setup slack is sign-off's, +0.062 ns:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - Corner
      - Setup slack
      - Hold slack
-     - Sign-off, setup and hold
    * - slow
-     - 0.083 ns
-     - 0.308 ns
-     - 0.083 and 0.308 ns
+     - 0.062 ns
+     - 0.276 ns
    * - typical
-     - 2.226 ns
-     - 0.176 ns
-     - 2.211 and 0.176 ns
+     - 2.168 ns
+     - 0.156 ns
    * - fast
-     - 2.577 ns
-     - 0.092 ns
-     - 2.576 and 0.092 ns
+     - 2.614 ns
+     - 0.079 ns
 
 The top's models are written with the partition's Liberty models in place of its netlist, so a path that
 the chip times through them into a partition pin (from the ``phy_lane*`` inputs, for example) carries the
 partition model's error.
 ``make compare-model-flat`` compares the slack at every partition pin with the partition's model against
-flat timing of both levels with their netlists and parasitics. On ``jrx-route-12`` and
-``jrx_link-route-10`` the largest differences, model minus flat, are:
+flat timing of both levels with their netlists and parasitics. On the release databases
+(``jrx-clean-3b`` and ``jrx_link-clean-3b``, record ``handoff-release-1``) the largest differences,
+model minus flat, are:
 
 .. list-table::
    :header-rows: 1
@@ -367,23 +363,24 @@ flat timing of both levels with their netlists and parasitics. On ``jrx-route-12
      - Setup
      - Hold
    * - ``func``, slow
-     - +0.624 ns at ``u_link0/phy_b[20]``
-     - +0.272 ns at ``u_link2/phy_a[35]``
+     - +0.637 ns at ``u_link3/phy_b[1]``
+     - +0.278 ns at ``u_link2/phy_a[11]``
    * - ``func``, fast
-     - +0.188 ns at ``u_link0/ring_in_data[9]``
-     - +0.127 ns at ``u_link2/phy_b[24]``
+     - +0.228 ns at ``u_link0/ring_in_data[7]``
+     - +0.111 ns at ``u_link2/phy_b[24]``
    * - ``shift``, slow
-     - +0.598 ns at ``u_link2/ring_in_data[5]``
-     - +0.231 ns at ``u_link1/scan_in[1]``
+     - +0.537 ns at ``u_link2/scan_in[1]``
+     - -0.235 ns at ``u_link2/scan_in[1]``
    * - ``shift``, fast
-     - +0.187 ns at ``u_link0/ring_in_data[9]``
-     - +0.107 ns at ``u_link2/scan_in[3]``
+     - +0.321 ns at ``u_link2/scan_in[1]``
+     - -0.160 ns at ``u_link2/scan_in[1]``
 
-At every large difference the model is optimistic. Run ``jrx_link-model-1`` traced this to three causes
+At every large setup difference the model is optimistic; in ``shift`` the largest hold difference
+is pessimistic, and in ``func`` the hold slack of some pins is overstated by up to 0.278 ns. Run ``jrx_link-model-1`` traced this to three causes
 in the way the partition's models are written. They assume ideal input slews, while the top drives some
 partition pins with slow edges. They take one SPEF for every corner, without the corner's capacitance
 scale, and they leave the derate out of the input checks. Flat timing of both levels passes, so the block
-meets its targets, but the models alone overstate the setup slack at the partition pins by up to 0.62 ns
+meets its targets, but the models alone overstate the setup slack at the partition pins by up to 0.64 ns
 at the slow corner. The chip should therefore time the block with its flat netlists and parasitics
 (``jrx.v`` with ``jrx_link.v`` and the SPEF files of both levels), or allow that margin on the paths
 through the partition pins.

@@ -93,3 +93,4 @@ jrx-clean-3a,jrx,ECO (failed),-1.058,,,0,0,,,f5b5621,top of clean clone a on its
 jrx-clean-3b,jrx,final,0.062,0.000,0.020,0,0,339799,40.6,1924059,top of clean clone b on its partition views: global route stage end -1.186 estimate; route extraction -0.558; at f5b5621 ECO round 1 left four output nets of buffers sized for the antenna rule open (sign-off parasitics FAIL; review row R15); at 6771311 sign-off FAIL electrical only (u_strip2.lane_b_data_q[23] 787.5 fF; limit 600); at 1924059 the ECO buffered that driver on the extraction; round 1 extraction +0.080; SIGNOFF PASS setup +0.062 hold +0.020; 227.79 mW; IR 0.82%
 jrx-clean-3a,jrx,ECO (failed again),,,,,,,,1924059+local,top of clean clone a continued with a local commit that buffers partition outputs at the pin: buffers on u_link2/scan_out[0] and a strip register; ECO round 2 stopped again with DRT-0206 on net3800 (output of wire3804 sized to buf_16 and moved 16.1 um); local commit not landed
 release-1,both,release,0.062,0.000,0.020,0,0,,,e80e95a,signoff run --release at both levels on the databases of jrx_link-clean-3b and jrx-clean-3b from a clean checkout of e80e95a beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all-flop skew 0.609 ns slow FAIL (limit 0.6); trunk layers 7 pieces FAIL; strict antenna deck one gate at 1564.2
+handoff-release-1,both,handoff,,,,,,,,e80e95a,make handoff (22 files; 243.6 MB) and make compare-model-flat on the databases of jrx_link-clean-3b and jrx-clean-3b: partition model optimistic by up to 0.637 ns setup (func/slow u_link3/phy_b[1]) and 0.278 ns hold (func/slow u_link2/phy_a[11])
