@@ -81,13 +81,34 @@ $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 	signoff run signoff/jrx.toml -D layout=$(TOP_BUILD) -D stage=$* --only parasitics --out $(TOP_ECO_SIGNOFF)/$* \
 	  > $(TOP_LOGS)/$*_parasitics.log 2>&1 || { tail -5 $(TOP_LOGS)/$*_parasitics.log; exit 1; }
 
+# The register clock windows of the ECO's input database, over both levels flat on sign-off's
+# extraction of the top and of the final partition, for the tap trim. The partition's sign-off
+# runs before the top's in make signoff; without it the windows can't be read and the ECO stops.
+TOP_LINK_SIGNOFF := $(BUILD)/signoff/jrx_link
+$(TOP_LINK_SIGNOFF)/layout/final.v $(TOP_LINK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_LINK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef:
+	@echo "$@ is missing: the top's ECO reads the partition's sign-off (make link-signoff)"; exit 1
+$(TOP_ECO_SIGNOFF)/%/clock_window.txt: $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef flow/jrx/clock_window.tcl \
+  scripts/flat_timing_load.tcl constraints/jrx_func.sdc $(TOP_LINK_SIGNOFF)/layout/final.v \
+  $(TOP_LINK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_LINK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	rm -f $@.new
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  FLAT_CORNER=$${corner%%_*} FLAT_MODE=func FLAT_LINK_NETLIST=$(TOP_LINK_SIGNOFF)/layout/final.v \
+	    FLAT_TOP_NETLIST=$(TOP_ECO_SIGNOFF)/$*/layout/final.v FLAT_TOP_SPEF=$(TOP_ECO_SIGNOFF)/$*/parasitics/$$corner.spef \
+	    FLAT_LINK_SPEF=$(TOP_LINK_SIGNOFF)/parasitics/$$corner.spef CLOCK_WINDOW_OUT=$@.$$corner \
+	    timeout 1800 sta -no_init -no_splash -exit -threads 4 flow/jrx/clock_window.tcl > $(TOP_LOGS)/$*_clock_window_$$corner.log 2>&1 \
+	    || { tail -5 $(TOP_LOGS)/$*_clock_window_$$corner.log; exit 1; }; \
+	  cat $@.$$corner >> $@.new && rm $@.$$corner; \
+	done
+	mv $@.new $@
+
 $(TOP_BUILD)/7_3_eco.odb: ECO_INPUT := 7_2_route
 $(TOP_BUILD)/7_4_eco.odb: ECO_INPUT := 7_3_eco
-$(TOP_BUILD)/7_3_eco.odb: $(TOP_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef
-$(TOP_BUILD)/7_4_eco.odb: $(TOP_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SIGNOFF)/7_2_route/clock_window.txt
+$(TOP_BUILD)/7_4_eco.odb: $(TOP_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SIGNOFF)/7_3_eco/clock_window.txt
 $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl flow/jrx/eco_check.tcl constraints/jrx_flow.sdc $(wildcard flow/common/parasitics.tcl)
 	set -o pipefail; STAGE_INPUT=$(TOP_BUILD)/$(ECO_INPUT).odb STAGE_OUTPUT=$@ \
 	  ECO_PARASITICS=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/parasitics \
+	  ECO_CLOCK_WINDOW=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/clock_window.txt \
 	  $(TOP_BACKEND) flow/jrx/eco.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F)).log
 	set -o pipefail; STAGE_INPUT=$(basename $@)_routed.odb STAGE_OUTPUT=$@ \
 	  $(TOP_BACKEND) flow/jrx/eco_check.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F))_check.log

@@ -279,74 +279,171 @@ lassign [tap_spread] arrivals spread
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
   [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
   [dict get $spread slow] [dict get $spread fast]]
-# Each tap's own moves are timed one at a time, and the combination with the smallest spread at
-# slow is then made, one move per tap at most. The branches part above the pads, so a move shifts
-# its own tap alone. A greedy search stalled here: raising one of two early taps widens the spread
-# until the other follows.
-set shifts [dict create]
-foreach name $trim_partitions {
-  set moves {}
+# The trim aims at the all-register skew, not at the tap spread alone. Each partition's own
+# registers spread over about 0.58 ns at slow in the top's context, alike in all four, and the
+# top's own registers lie within that window (run jrx-clean-3b, make check-clock-tree: u_link1
+# 3.758 to 4.336 ns, top 3.762 to 4.102 ns). The taps then have about 20 ps of the 0.6 ns limit,
+# and a partition's window that moves later than the top's earliest register widens the skew as
+# much as the tap spread does. The first trim balanced the taps alone, one move per tap, and the
+# taps came out 29 ps apart at 0.609 ns of skew (jrx-clean-3b). So each round reads the register
+# windows of its input database over both levels flat on sign-off's extraction
+# (clock_window.tcl, ECO_CLOCK_WINDOW), takes each partition's window as an offset from its
+# clock pin's arrival here, and predicts the skew of every combination at slow from the pin
+# arrivals. A trim move upstream of the tap buffer leaves the partition's window as an offset
+# from its pin. A tap takes a plan of two moves: its pad kept, taken off or sized, then a buffer
+# put before the tap buffer or not, in sizes from sg13g2_buf_1 to sg13g2_buf_16, which gives steps
+# of a few picoseconds (the pad taken off and a sg13g2_buf_4 in its place, say). With one move per
+# tap and no sg13g2_buf_16, a tap without a pad (u_link0) had +0.094 ns as its smallest step. The branches part above the pads, so a plan shifts its own
+# tap alone, and one fresh read of the extraction times one plan on every tap together. The
+# combination with the smallest predicted skew at slow is made, while the taps stay within
+# 0.12 ns of each other at both corners.
+set window_path $::env(ECO_CLOCK_WINDOW)
+set windows [dict create]
+set window_file [open $window_path]
+foreach line [split [read $window_file] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^window (slow|fast) (\S+) (\S+) (\S+) (\d+)$} $line -> corner level first last count]} {
+    error "$window_path: unparsed line '$line'"
+  }
+  dict set windows $corner $level [list $first $last]
+}
+close $window_file
+set window_offsets [dict create]
+foreach corner {slow fast} {
+  foreach level [concat top $trim_partitions] {
+    if {![dict exists $windows $corner $level]} { error "$window_path: no $corner window of $level" }
+  }
+  foreach name $trim_partitions {
+    lassign [dict get $windows $corner $name] first last
+    set pin [dict get $arrivals $name $corner]
+    dict set window_offsets $corner $name [list [expr {$first - $pin}] [expr {$last - $pin}]]
+  }
+}
+# predicted all-register skew and tap spread at a corner, from the pin arrivals of each partition
+proc predicted_skew {corner times} {
+  lassign [dict get $::windows $corner top] low high
+  foreach name $::trim_partitions time $times {
+    lassign [dict get $::window_offsets $corner $name] first last
+    set low [expr {min($low, $time + $first)}]
+    set high [expr {max($high, $time + $last)}]
+  }
+  return [expr {$high - $low}]
+}
+proc predicted {arrivals} {
+  set figures {}
+  foreach corner {slow fast} {
+    set times [lmap name $::trim_partitions { dict get $arrivals $name $corner }]
+    dict set figures $corner skew [predicted_skew $corner $times]
+    dict set figures $corner spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  }
+  return $figures
+}
+set figures [predicted $arrivals]
+puts [format "ECO trim: register windows of the input database, all-register skew %.3f ns slow, %.3f ns fast" \
+  [dict get $figures slow skew] [dict get $figures fast skew]]
+proc tap_plans {name} {
+  set pad_moves [list {}]
   set pad [tap_pad $name]
   if {$pad ne ""} {
-    lappend moves [list remove $name]
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-      if {$cell ne [[$pad getMaster] getName]} { lappend moves [list size $name $cell] }
+    lappend pad_moves [list remove $name]
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if {$cell ne [[$pad getMaster] getName]} { lappend pad_moves [list size $name $cell] }
     }
   }
-  foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-    lappend moves [list add $name $cell]
+  set plans {}
+  foreach pad_move $pad_moves {
+    foreach cell {{} sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+      set plan [expr {$pad_move eq "" ? {} : [list $pad_move]}]
+      if {$cell ne ""} { lappend plan [list add $name $cell] }
+      if {[llength $plan]} { lappend plans $plan }
+    }
   }
-  dict set shifts $name [list [list {} 0.0 0.0]]
-  foreach move $moves {
+  return $plans
+}
+proc do_plan {plan} {
+  set whats {}
+  set undos {}
+  foreach move $plan {
     lassign [do_move $move] what undo
-    lassign [tap_spread_again] new_arrivals new_spread
-    undo_move $undo
+    lappend whats $what
+    set undos [linsert $undos 0 $undo]
+  }
+  return [list [join $whats ", "] $undos]
+}
+set shifts [dict create]
+set plans [dict create]
+foreach name $trim_partitions {
+  dict set plans $name [tap_plans $name]
+  dict set shifts $name [list [list {} 0.0 0.0]]
+}
+set rounds [tcl::mathfunc::max {*}[lmap name $trim_partitions { llength [dict get $plans $name] }]]
+for {set round 0} {$round < $rounds} {incr round} {
+  set tried [dict create]
+  foreach name $trim_partitions {
+    set plan [lindex [dict get $plans $name] $round]
+    if {$plan eq ""} continue
+    dict set tried $name [list $plan {*}[do_plan $plan]]
+  }
+  lassign [tap_spread_again] new_arrivals new_spread
+  foreach name [lreverse [dict keys $tried]] {
+    foreach undo [lindex [dict get $tried $name] 2] { undo_move $undo }
+  }
+  dict for {name entry} $tried {
+    lassign $entry plan what
     set slow [expr {[dict get $new_arrivals $name slow] - [dict get $arrivals $name slow]}]
     set fast [expr {[dict get $new_arrivals $name fast] - [dict get $arrivals $name fast]}]
     puts [format "ECO trim: %s: %+.3f ns slow, %+.3f ns fast" $what $slow $fast]
-    dict lappend shifts $name [list $move $slow $fast]
+    dict lappend shifts $name [list $plan $slow $fast]
   }
 }
 proc best_combination {names chosen} {
   if {![llength $names]} {
     set times {slow {} fast {}}
+    set changes 0
     foreach entry $chosen {
-      lassign $entry name move slow fast
+      lassign $entry name plan slow fast
       dict lappend times slow [expr {[dict get $::arrivals $name slow] + $slow}]
       dict lappend times fast [expr {[dict get $::arrivals $name fast] + $fast}]
+      incr changes [llength $plan]
     }
-    set spread_slow [expr {[tcl::mathfunc::max {*}[dict get $times slow]] - [tcl::mathfunc::min {*}[dict get $times slow]]}]
-    set spread_fast [expr {[tcl::mathfunc::max {*}[dict get $times fast]] - [tcl::mathfunc::min {*}[dict get $times fast]]}]
-    if {$spread_fast > 0.12} { return "" }
-    set changes [llength [lsearch -all -inline -not -index 1 $chosen {}]]
-    return [list [expr {$spread_slow + 0.002 * $changes}] $spread_slow $spread_fast $chosen]
+    foreach corner {slow fast} {
+      set spread($corner) [expr {[tcl::mathfunc::max {*}[dict get $times $corner]] - [tcl::mathfunc::min {*}[dict get $times $corner]]}]
+      if {$spread($corner) > 0.12} { return "" }
+    }
+    set skew [predicted_skew slow [dict get $times slow]]
+    return [list [expr {$skew + 0.002 * $changes}] $skew [predicted_skew fast [dict get $times fast]] $chosen $spread(slow) $spread(fast)]
   }
   set best ""
   set name [lindex $names 0]
   foreach option [dict get $::shifts $name] {
-    lassign $option move slow fast
-    set result [best_combination [lrange $names 1 end] [concat $chosen [list [list $name $move $slow $fast]]]]
+    lassign $option plan slow fast
+    set result [best_combination [lrange $names 1 end] [concat $chosen [list [list $name $plan $slow $fast]]]]
     if {$result ne "" && ($best eq "" || [lindex $result 0] < [lindex $best 0])} { set best $result }
   }
   return $best
 }
 set best [best_combination $trim_partitions {}]
-if {$best ne "" && [lindex $best 1] < [dict get $spread slow] - 0.005} {
-  puts [format "ECO trim: expected spread %.3f ns slow, %.3f ns fast" [lindex $best 1] [lindex $best 2]]
+if {$best ne "" && [lindex $best 1] < [dict get $figures slow skew] - 0.003} {
+  puts [format "ECO trim: expected all-register skew %.3f ns slow, %.3f ns fast; tap spread %.3f ns slow, %.3f ns fast" \
+    [lindex $best 1] [lindex $best 2] [lindex $best 4] [lindex $best 5]]
   set undos {}
   foreach entry [lindex $best 3] {
-    set move [lindex $entry 1]
-    if {$move eq ""} continue
-    lassign [do_move $move] what undo
-    lappend undos $undo
+    set plan [lindex $entry 1]
+    if {$plan eq ""} continue
+    lassign [do_plan $plan] what plan_undos
+    set undos [concat $plan_undos $undos]
     puts "ECO trim: kept $what"
   }
-  set before_spread $spread
+  set before_figures $figures
   lassign [tap_spread_again] arrivals spread
-  if {[dict get $spread slow] > [dict get $before_spread slow] || [dict get $spread fast] > 0.12} {
+  set figures [predicted $arrivals]
+  puts [format "ECO trim: all-register skew %.3f ns slow, %.3f ns fast, from the pin arrivals" \
+    [dict get $figures slow skew] [dict get $figures fast skew]]
+  if {[dict get $figures slow skew] > [dict get $before_figures slow skew] || [dict get $spread fast] > 0.12} {
     puts "ECO trim: the combination came out worse, undone"
-    foreach undo [lreverse $undos] { undo_move $undo }
+    foreach undo $undos { undo_move $undo }
     lassign [tap_spread_again] arrivals spread
+    set figures [predicted $arrivals]
   }
 }
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
