@@ -84,11 +84,13 @@ $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 # The register clock windows of the ECO's input database, over both levels flat on sign-off's
 # extraction of the top and of the final partition, for the tap trim. The partition's sign-off
 # runs before the top's in make signoff; without it the windows can't be read and the ECO stops.
+# Its files are order-only: a sign-off run extracts the same final database again, and a changed
+# partition reaches the top through its views, which rebuild the top from its floorplan.
 TOP_LINK_SIGNOFF := $(BUILD)/signoff/jrx_link
 $(TOP_LINK_SIGNOFF)/layout/final.v $(TOP_LINK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_LINK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef:
 	@echo "$@ is missing: the top's ECO reads the partition's sign-off (make link-signoff)"; exit 1
 $(TOP_ECO_SIGNOFF)/%/clock_window.txt: $(TOP_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef flow/jrx/clock_window.tcl \
-  scripts/flat_timing_load.tcl constraints/jrx_func.sdc $(TOP_LINK_SIGNOFF)/layout/final.v \
+  scripts/flat_timing_load.tcl constraints/jrx_func.sdc | $(TOP_LINK_SIGNOFF)/layout/final.v \
   $(TOP_LINK_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_LINK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	rm -f $@.new
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
