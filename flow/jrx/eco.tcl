@@ -841,6 +841,22 @@ for {set nudge 1} {$nudge <= 2 && [route_markers $reports/eco_drc.rpt]} {incr nu
   route_clean $route_options $reports/eco_drc.rpt
 }
 
+# The marker moves route their nets again, with no diode round after them. In the first round of
+# jrx-clean-3c they moved a gate in the mapper (_17646_) and its new route broke the antenna rule
+# on Metal4 (net2701, 335.75 against 200), where jrx-clean-3b's same moves had routed it within.
+# Such a net gets a diode as in the first round above, twice at most.
+for {set fix 1} {$fix <= 2} {incr fix} {
+  set antenna_count [check_antennas -report_file $reports/eco_antenna_moved_$fix.rpt]
+  if {!$antenna_count} break
+  puts "ECO: $antenna_count antenna nets after the marker moves, diodes round $fix"
+  remove_fillers
+  repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  route_clean $route_options $reports/eco_drc.rpt
+}
+
 # The stage fails on any marker, unrouted net or antenna net that is left. A signal net on
 # TopMetal1 is within the rules, and is only reported.
 set markers [route_markers $reports/eco_drc.rpt]
