@@ -446,6 +446,94 @@ if {$best ne "" && [lindex $best 1] < [dict get $figures slow skew] - 0.003} {
     set figures [predicted $arrivals]
   }
 }
+# Finer steps: a dummy load on a tap buffer's input net. The plans above leave gaps of up to
+# 60 ps at a tap (u_link1 in the second round of jrx-clean-3c had nothing between -0.004 and
+# +0.057 ns), so the all-register skew was predicted at 0.599 ns and came out at 0.604 ns. The
+# input of one more cell on the net into the tap buffer (2.7 to 21 fF, sg13g2_inv_1 to
+# sg13g2_inv_8 and sg13g2_buf_4 to sg13g2_buf_16) slows the edge that the pad or trim buffer gives
+# the tap by a few picoseconds, as the dummy loads of the tree stage (clkload*, inverters) do.
+# Its output is left open. Each size is timed on every tap together, and the loads that bring
+# the predicted skew down are kept; a weak driver moves most (+9 ps for 2.5 fF behind a
+# sg13g2_buf_1 in a trial on jrx-clean-3c's first round).
+set trim_load_count 0
+proc add_load {name cell} {
+  set buffer [$::block findInst tap_$name]
+  set net [[$buffer findITerm A] getNet]
+  set master [[ord::get_db] findMaster $cell]
+  while {[$::block findInst [set load_name trim_load_${name}_[incr ::trim_load_count]]] ne "NULL"} {}
+  set inst [odb::dbInst_create $::block $master $load_name]
+  lassign [$buffer getLocation] x y
+  $inst setLocation [expr {$x + [[$buffer getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  if {[$buffer getGroup] ne "NULL"} { [$buffer getGroup] addInst $inst }
+  [$inst findITerm A] connect $net
+  return $load_name
+}
+proc remove_load {load_name} {
+  odb::dbInst_destroy [$::block findInst $load_name]
+}
+set load_shifts [dict create]
+foreach name $trim_partitions { dict set load_shifts $name [list [list {} 0.0 0.0]] }
+foreach cell {sg13g2_inv_1 sg13g2_buf_4 sg13g2_inv_2 sg13g2_buf_8 sg13g2_inv_4 sg13g2_buf_16 sg13g2_inv_8} {
+  set loads [dict create]
+  foreach name $trim_partitions { dict set loads $name [add_load $name $cell] }
+  lassign [tap_spread_again] new_arrivals new_spread
+  dict for {name load_name} $loads {
+    remove_load $load_name
+    set slow [expr {[dict get $new_arrivals $name slow] - [dict get $arrivals $name slow]}]
+    set fast [expr {[dict get $new_arrivals $name fast] - [dict get $arrivals $name fast]}]
+    puts [format "ECO trim: %s load on the tap of %s: %+.3f ns slow, %+.3f ns fast" $cell $name $slow $fast]
+    dict lappend load_shifts $name [list $cell $slow $fast]
+  }
+}
+proc best_loads {names chosen} {
+  if {![llength $names]} {
+    set times {slow {} fast {}}
+    set count 0
+    foreach entry $chosen {
+      lassign $entry name cell slow fast
+      dict lappend times slow [expr {[dict get $::arrivals $name slow] + $slow}]
+      dict lappend times fast [expr {[dict get $::arrivals $name fast] + $fast}]
+      if {$cell ne ""} { incr count }
+    }
+    foreach corner {slow fast} {
+      set spread [expr {[tcl::mathfunc::max {*}[dict get $times $corner]] - [tcl::mathfunc::min {*}[dict get $times $corner]]}]
+      if {$spread > 0.12} { return "" }
+    }
+    set skew [predicted_skew slow [dict get $times slow]]
+    return [list [expr {$skew + 0.001 * $count}] $skew [predicted_skew fast [dict get $times fast]] $chosen]
+  }
+  set best ""
+  set name [lindex $names 0]
+  foreach option [dict get $::load_shifts $name] {
+    lassign $option cell slow fast
+    set result [best_loads [lrange $names 1 end] [concat $chosen [list [list $name $cell $slow $fast]]]]
+    if {$result ne "" && ($best eq "" || [lindex $result 0] < [lindex $best 0])} { set best $result }
+  }
+  return $best
+}
+set best [best_loads $trim_partitions {}]
+if {$best ne "" && [lindex $best 1] < [dict get $figures slow skew] - 0.002} {
+  puts [format "ECO trim: expected all-register skew with loads %.3f ns slow, %.3f ns fast" [lindex $best 1] [lindex $best 2]]
+  set kept_loads {}
+  foreach entry [lindex $best 3] {
+    lassign $entry name cell
+    if {$cell eq ""} continue
+    lappend kept_loads [add_load $name $cell]
+    puts "ECO trim: kept $cell [lindex $kept_loads end] as a load on the tap of $name"
+  }
+  set before_figures $figures
+  lassign [tap_spread_again] arrivals spread
+  set figures [predicted $arrivals]
+  puts [format "ECO trim: all-register skew %.3f ns slow, %.3f ns fast, from the pin arrivals" \
+    [dict get $figures slow skew] [dict get $figures fast skew]]
+  if {[dict get $figures slow skew] > [dict get $before_figures slow skew] || [dict get $spread fast] > 0.12} {
+    puts "ECO trim: the loads came out worse, taken off"
+    foreach load_name $kept_loads { remove_load $load_name }
+    lassign [tap_spread_again] arrivals spread
+    set figures [predicted $arrivals]
+  }
+}
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
   [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
   [dict get $spread slow] [dict get $spread fast]]
