@@ -94,3 +94,4 @@ jrx-clean-3b,jrx,final,0.062,0.000,0.020,0,0,339799,40.6,1924059,top of clean cl
 jrx-clean-3a,jrx,ECO (failed again),,,,,,,,1924059+local,top of clean clone a continued with a local commit that buffers partition outputs at the pin: buffers on u_link2/scan_out[0] and a strip register; ECO round 2 stopped again with DRT-0206 on net3800 (output of wire3804 sized to buf_16 and moved 16.1 um); local commit not landed
 release-1,both,release,0.062,0.000,0.020,0,0,,,e80e95a,signoff run --release at both levels on the databases of jrx_link-clean-3b and jrx-clean-3b from a clean checkout of e80e95a beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all-flop skew 0.609 ns slow FAIL (limit 0.6); trunk layers 7 pieces FAIL; strict antenna deck one gate at 1564.2
 handoff-release-1,both,handoff,,,,,,,,e80e95a,make handoff (22 files; 243.6 MB) and make compare-model-flat on the databases of jrx_link-clean-3b and jrx-clean-3b: partition model optimistic by up to 0.637 ns setup (func/slow u_link3/phy_b[1]) and 0.278 ns hold (func/slow u_link2/phy_a[11])
+jrx-clean-3c,jrx,final,0.062,0.000,0.020,0,0,339880,40.6,e4a8242,top continued from jrx-clean-3b's route at 0470966 then e4a8242 (tap trim on the register windows read flat; two-move plans): first try stopped on net2701 antenna after marker moves (fixed by e4a8242 diode round); trim predicted 0.591 then 0.599 ns; SIGNOFF PASS setup +0.062 hold +0.020 227.83 mW; all-flop skew 0.604 ns slow FAIL (0.609 before); trunk pieces 8; run stopped during flat timing for jrx-clean-3d

@@ -62,8 +62,8 @@ Metal4.
 - Flat timing over both levels passes in both modes at both corners, with every ring hop and
   partition port. Two of the project's own checks miss. All-flop skew is 0.609 ns at slow
   against 0.6 ns, and 7 pieces of the clock trunks run on Metal4.
-- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.62 ns of
-  setup slack at slow on the working build (`make compare-model-flat`, `jrx-route-12`), and the
+- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.64 ns of
+  setup slack at slow on the release databases (`make compare-model-flat`, `handoff-release-1`), and the
   stricter antenna deck finds one gate above its ratio in the release GDS. Both are listed under
   open items.
 
@@ -95,7 +95,7 @@ kept in `runs/`. The table names the run of every figure.
 | Top power on the sustained workload | figure | 227.79 mW, with 46.35 mW for each partition from its own run | jrx-clean-3b | reported |
 | Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3b | met |
 | Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.020 ns shift/fast; every ring hop and port met | `make check-flat-timing` on clean-3b | met |
-| Partition model against flat timing at its pins | reported | model optimistic by up to 0.624 ns setup (func/slow, `u_link0/phy_b[20]`) and 0.272 ns hold; causes in `jrx_link-model-1` | `make compare-model-flat` on jrx-route-12 and jrx_link-route-10 | reported; open |
+| Partition model against flat timing at its pins | reported | model optimistic by up to 0.637 ns setup (func/slow, `u_link3/phy_b[1]`) and 0.278 ns hold (0.624 and 0.272 ns on jrx-route-12); causes in `jrx_link-model-1` | `make compare-model-flat` on the release databases (`handoff-release-1`) | reported; open |
 | Hold buffers | < 10% of cell area | jrx_link 3.04%, jrx 0.12% | `make check-hold-share` on clean-3b | met |
 | Insertion delay | 5.1 ns | 4.367 ns slow, 1.924 ns fast, routed | `make check-clock-tree` on jrx-clean-3b | met |
 | Skew between partition taps | 150 ps | 30 ps slow, 76 ps fast, routed | `make check-clock-tree` on jrx-clean-3b | met |
@@ -142,8 +142,8 @@ Closed:
 - Layout: both levels SIGNOFF PASS from a clean checkout, with the release bars and the locked
   limits (release 1.0, `jrx_link-clean-3b`, `jrx-clean-3b`), and flat timing, tap skew and
   insertion met.
-- Hand-off views of both levels (`make handoff`) and the project's own checks, each refusing its
-  broken input.
+- Hand-off views of both levels (`make handoff`), written from the release databases (22 files,
+  record `handoff-release-1`), and the project's own checks, each refusing its broken input.
 
 Open, with figures in `signoff/pending` where they are targets:
 
@@ -165,7 +165,7 @@ Open, with figures in `signoff/pending` where they are targets:
   220. Those gates lie 105 to 118 um from the SRAMs' pin edge, inside the kit's macro, which gives
   its inputs a gate area and no diode area.
 - **Partition timing model:** it overstates the setup slack at the partition's pins by up to
-  0.62 ns at slow against flat timing. Flat timing is the judge of the top here. Run
+  0.637 ns at slow against flat timing on the release databases (`handoff-release-1`). Flat timing is the judge of the top here. Run
   `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
   serves every corner without sign-off's capacitance scale, and `write_timing_model` leaves the
   timing derate out of the input checks. A trial script brought every group's setup optimism to
