@@ -1,18 +1,18 @@
 name,figure,value
 jrx,bench_sample_bits_per_cycle,256
-jrx,cell_area_um2,339799
+jrx,cell_area_um2,339913
 jrx,core_area_um2,1.22942e+07
 jrx,die_area_um2,1.23805e+07
 jrx,excepted_endpoints,3076
 jrx,exceptions,10
-jrx,hold_slack_ns,0.020342
+jrx,hold_slack_ns,0.020016
 jrx,max_delays_ns,7.272
 jrx,period_ns,7.272
-jrx,power_mw,227.787
-jrx,setup_slack_ns,0.06204
+jrx,power_mw,227.841
+jrx,setup_slack_ns,0.062053
 jrx,synth_cells,14409
 jrx,timed_endpoints,12813
-jrx,wire_length_um,3.2396e+06
+jrx,wire_length_um,3.23963e+06
 jrx_link,bench_sample_bits_per_cycle,256
 jrx_link,cell_area_um2,340514
 jrx_link,core_area_um2,1.13068e+06
