@@ -432,3 +432,28 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
      - Every signal net of a sized buffer loses its wires and is routed again (``6771311``).
      - Fixed: with the fix, the first round's extraction of clone b has no open net (see runs).
      - jrx-clean-3a, jrx-clean-3b
+   * - R16
+     - The all-register skew of the release 1.0 run was 0.609 ns at slow against 0.6 ns. Each
+       partition's own registers spread over 0.578 ns at slow in the top's context, and the top's
+       own registers lie within that window. The ECO's tap trim balanced the partition clock pins
+       alone, one move per tap, and left the taps 24 ps apart at their pins.
+     - medium
+     - Each ECO round reads the register windows of its input database, flat over both levels on
+       sign-off's extraction (``clock_window.tcl``). It predicts the all-register skew of each
+       combination from the pin arrivals, and a tap takes a plan of two moves in sizes up to
+       sg13g2_buf_16 (``a298e98``, ``0470966``). After the plans, dummy loads on the taps' input nets
+       give finer steps (``a38fd18``).
+     - Open: 0.604 ns on jrx-clean-3c and again on jrx-clean-3d (release 1.1), against 0.596 ns
+       predicted. The 22 ps left beside the partition's window is below what the trim can predict.
+       The window's cause lies in the partition's tree: lane a's clock gate drives a 306 um net to
+       the root of its tree. That is listed in ``signoff/pending``.
+     - jrx-clean-3c, jrx-clean-3d (``make check-clock-tree``)
+   * - R17
+     - The top ECO's marker moves route their nets again with no diode round after them. In the
+       first run of the new tap trim they routed ``net2701`` in the mapper over the antenna rule on
+       Metal4 (335.75 against 200), and the stage stopped.
+     - medium
+     - A net that the marker moves leave over the rule gets a diode round, twice at most
+       (``e4a8242``).
+     - Fixed: jrx-clean-3c and jrx-clean-3d end both rounds with 0 antenna nets.
+     - jrx-clean-3c, jrx-clean-3d

@@ -8,12 +8,12 @@ notched at the north-east for the chip's clock-conditioning block. The bounding 
 block contains the four hardened ``jrx_link`` partitions (``u_link0`` to ``u_link3``) and the top logic.
 These notes give what the chip must provide around it.
 
-Figures carry the name of the run that made them. The release runs are the partition's
-``jrx_link-clean-3b``, built from a clean checkout of commit ``f5b5621``, and the top's ``jrx-clean-3b``,
-built on that partition and continued at commit ``1924059``. Both levels pass sign-off (SIGNOFF PASS) in
-these runs, and the release sign-off at commit ``e80e95a`` passed at both levels. Figures that were not
-measured again on the release runs, among them those of the hand-off views and their models, keep the
-names of the working-build runs ``jrx-route-12`` and ``jrx_link-route-10`` (see the last section).
+Figures carry the name of the run that made them. The runs of release 1.1 (commit ``a249ad1``) are the
+partition's ``jrx_link-clean-3b``, built from a clean checkout of commit ``f5b5621``, and the top's
+``jrx-clean-3d``, built on that partition and continued at commit ``a38fd18``. Both levels pass sign-off
+(SIGNOFF PASS) in these runs, and the release sign-off at commit ``a249ad1`` passed at both levels. Release
+1.0 (commit ``e80e95a``) had the top's ``jrx-clean-3b``, from which ``jrx-clean-3d`` was continued at its
+ECO. Figures that were not measured again on the release runs keep the names of the runs that made them.
 
 
 Outline and abstract
@@ -49,34 +49,36 @@ edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks
 four partition clock pins and the top's leaf clusters, mostly on Metal5 and TopMetal1. The chip supplies
 one clock edge at the pin and must not balance into the block.
 
-``make check-clock-tree`` times the routed tree of ``jrx-clean-3b`` flat over both levels, with
+``make check-clock-tree`` times the routed tree of ``jrx-clean-3d`` flat over both levels, with
 sign-off's netlists and extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (``jrx-clean-3b``, routed)
+   * - Figure (``jrx-clean-3d``, routed)
      - Slow
      - Fast
      - Limit
    * - Insertion delay, largest
-     - 4.367 ns
-     - 1.924 ns
+     - 4.366 ns
+     - 1.920 ns
      - 5.1 ns
    * - Skew between partition taps
-     - 30 ps
-     - 76 ps
+     - 19 ps
+     - 59 ps
      - 150 ps
    * - Skew over all registers of both levels
-     - 609 ps (missed)
-     - 379 ps
+     - 604 ps (missed)
+     - 375 ps
      - 600 ps
 
-The skew over all 12,666 flops at the slow corner misses its limit by 9 ps, from the lane b registers of
-``u_link1`` at 3.758 ns to the lane a registers of ``u_link0`` at 4.367 ns. It stands as an open item.
-The arrivals at the partition clock pins are not recorded for the release run. On the routed tree
-of ``jrx-route-12`` they were 1.611 to 1.632 ns at slow and 0.685 to 0.746 ns at fast.
+The skew over all 12,666 flops at the slow corner misses its limit by 4 ps, from the top's ``u_strip3``
+registers at 3.762 ns to the lane a registers of ``u_link2`` at 4.366 ns. It stands as an open item after
+three attempts (0.609 ns in release 1.0). Each partition's own registers spread over 0.578 ns at slow,
+because lane a's clock gate drives a long net to the root of its register tree. Inside the block the
+partition clock pins see their edge at 1.605 to 1.624 ns at slow and 0.699 to 0.758 ns at fast, at the
+first cells behind them (``jrx-clean-3d``).
 
 With extracted parasitics, sign-off of ``jrx-route-12`` measured a mean clock arrival at the block's
 registers of 3.765 ns slow, 2.378 ns typical and 1.621 ns fast. The port budgets count from that mean
@@ -171,7 +173,7 @@ Scan
 The block has 20 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` carry the four chains of
 ``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the final netlist
 of ``jrx-route-12`` (``make check-scan``) the partition chains are 642 cells long and the top's 597 to
-599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-3b`` the same check passes on
+599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-3d`` the same check passes on
 the top's 20 chains and the partition's 4, over 1,990 shift cycles.
 
 .. list-table::
@@ -226,12 +228,12 @@ the notch.
 The chip's grid must meet every strap end. The block's TopMetal1 straps also reach the north and south
 edges, but they are not pins, because the block's IR analysis places its sources at the TopMetal2 strap
 ends and nowhere else. Static IR drop is shared as 1.5% per rail in the top and 1.5% in the partition,
-within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-3b`` measured 0.82% in the top,
+within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-3d`` measured 0.82% in the top,
 and that of ``jrx_link-clean-3b`` 0.080% in the partition. VDDARRAY of the SRAMs is tied to VDD inside.
 
 TopMetal2 lines must keep 5 um apart where one is wider than 5 um and they run side by side for more
 than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places
-in ``make check-tm2-spacing`` on ``jrx-clean-3b``). Its straps keep 8.9 um from the north edge, 18.5 um
+in ``make check-tm2-spacing`` on ``jrx-clean-3d``). Its straps keep 8.9 um from the north edge, 18.5 um
 from the south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L
 keeps the rule against them. The chip's own straps that continue the block's strap ends must keep it
 among themselves, and the LEF blocks TopMetal2 over the whole L.
@@ -274,10 +276,11 @@ diode. The chip must protect every input net that it routes, with an sg13g2_ante
 ``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
 diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
 
-Inside the block, sign-off's antenna check passes on ``jrx-clean-3b``, but it does not check the
+Inside the block, sign-off's antenna check passes on ``jrx-clean-3d``, but it does not check the
 partition inputs, since the partition's abstract has no antenna figures. A stricter reading of the kit's
 deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds one gate above a
-ratio of 220 in the GDS of ``jrx-clean-3b``, at 1,564.2, at (845.71, 414.03) um. In the GDS of
+ratio of 220 in the GDS of ``jrx-clean-3d``, at 1,564.2, at (845.71, 414.03) um, as in that of
+``jrx-clean-3b``. In the GDS of
 ``jrx-route-12`` it found three, all inside ``u_link2``. The worst, at 1,561, was the delay cell
 ``hold10336`` on the partition's ``scan_in[1]`` input, and the other two were gates inside the 256x16
 SRAMs, at 257.5 and 237.8, which read 208.5 and 201.4 on the release GDS. The finding stands as an open
@@ -293,9 +296,10 @@ Hand-off views
 files it was written from with their md5. The databases and partition views are not prerequisites of
 the hand-off rules, because their own rules would rebuild the flow from synthesis whenever a source is
 newer. A stamp of each input's md5 stands in for it instead, and a missing database or partition view is
-built first (an order-only prerequisite). For release 1.0 the views were written from the final
-databases of ``jrx-clean-3b`` and ``jrx_link-clean-3b``, which the release run signed off, and the set
-comes to 243.6 MB in 22 files by the sizes in its manifest (record ``handoff-release-1``).
+built first (an order-only prerequisite). For release 1.1 the views were written from the final
+databases of ``jrx-clean-3d`` and ``jrx_link-clean-3b``, which the release run signed off, and the set
+comes to 243.5 MB in 22 files by the sizes in its manifest (record ``release-2``; ``handoff-release-1``
+for release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +331,7 @@ every model would get the slow corner's clock-to-output. The constraints are rea
 ``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models hold
 ``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
 the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. The sessions
-that wrote the release's models (record ``handoff-release-1``) timed the block in ``func`` as follows;
+that wrote the models of release 1.1 (record ``release-2``) timed the block in ``func`` as follows;
 at the slow corner the setup slack is sign-off's, +0.062 ns:
 
 .. list-table::
@@ -341,19 +345,19 @@ at the slow corner the setup slack is sign-off's, +0.062 ns:
      - 0.062 ns
      - 0.276 ns
    * - typical
-     - 2.168 ns
+     - 2.181 ns
      - 0.156 ns
    * - fast
-     - 2.614 ns
+     - 2.615 ns
      - 0.079 ns
 
 The top's models are written with the partition's Liberty models in place of its netlist, so a path that
 the chip times through them into a partition pin (from the ``phy_lane*`` inputs, for example) carries the
 partition model's error.
 ``make compare-model-flat`` compares the slack at every partition pin with the partition's model against
-flat timing of both levels with their netlists and parasitics. On the release databases
-(``jrx-clean-3b`` and ``jrx_link-clean-3b``, record ``handoff-release-1``) the largest differences,
-model minus flat, are:
+flat timing of both levels with their netlists and parasitics. On the databases of both releases
+(``jrx-clean-3b`` or ``jrx-clean-3d`` with ``jrx_link-clean-3b``, records ``handoff-release-1`` and
+``release-2``) the largest differences, model minus flat, are the same to the picosecond:
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +421,11 @@ the IR drop is that of the worse rail, and power is on the sustained workload at
      - 0.057 ns
      - 0.080%
      - 46.35 mW
-   * - ``jrx-clean-3b``
+   * - ``jrx-clean-3d``
      - 0.062 ns
      - 0.020 ns
      - 0.82%
-     - 227.79 mW
+     - 227.84 mW
 
 The top's power counts each partition with the 46.35 mW of its own run. DRC, LVS and the antenna check
 are clean at both levels. The layouts measure as follows at sign-off.
@@ -440,9 +444,9 @@ are clean at both levels. The layouts measure as follows at sign-off.
      - 340,514 um²
      - 57.3%
      - 1.354 m
-   * - ``jrx-clean-3b``
-     - 20,649
-     - 339,799 um²
+   * - ``jrx-clean-3d``
+     - 20,652
+     - 339,913 um²
      - 40.6%
      - 3.240 m
 
@@ -458,11 +462,11 @@ The project's own checks gave these results on the release runs.
      - passes, with setup +0.062 ns (``func``, slow) and hold +0.020 ns (``shift``, fast) and +0.057 ns
        (``func``, fast), on every ring hop and partition port
    * - ``make check-clock-tree``
-     - fails on the skew over all registers at slow, 0.609 ns against 0.6 ns (see Clock), and meets the
+     - fails on the skew over all registers at slow, 0.604 ns against 0.6 ns (see Clock), and meets the
        other limits
    * - ``make check-layers``
-     - fails on 7 pieces of the clock trunks longer than 25 um on Metal4, up to 165 um, where the check
-       asks for Metal5 and TopMetal1, and finds no signal net above Metal5 (0 of 18,780)
+     - fails on 8 pieces of the clock trunks longer than 25 um off Metal5 and TopMetal1 (six on Metal4,
+       up to 401 um, and two on Metal2), and finds no signal net above Metal5 (0 of 18,780)
    * - ``make check-latency``
      - passes, 7 cycles on every lane, on the RTL and the final netlists
    * - ``make check-scan``
@@ -479,14 +483,14 @@ The project's own checks gave these results on the release runs.
    * - ``make check-tm2-spacing``
      - passes, 0 places
 
-Two reports stand open beside the checks. The partition's Liberty model against flat timing (see
-Hand-off views) was not made again on the release runs, and the stricter antenna deck finds one gate
-above its ratio on the release GDS (see Antennas at the pins). The open items that
+Two reports stand open beside the checks. The partition's Liberty model is optimistic against flat
+timing at its pins (see Hand-off views), and the stricter antenna deck finds one gate above its ratio
+on the release GDS (see Antennas at the pins). The open items that
 sign-off reads are listed in ``signoff/pending``.
 
 The release runs were built by ``make signoff`` from a clean checkout, which rebuilds both levels from
-synthesis. The partition ran at commit ``f5b5621``, and the top was continued from its routed database at
-commit ``1924059``, after two faults of its ECO had been fixed. ``signoff run --release`` then passed at
-both levels at commit ``e80e95a``. The hand-off set and the models described above were written from the
-working-build runs ``jrx-route-12`` and ``jrx_link-route-10``, so views for chip integration should be
-taken again from the release runs. The manifest tells which databases a set came from.
+synthesis. The partition ran at commit ``f5b5621``. The top was continued from its routed database at
+commit ``1924059`` for release 1.0, after two faults of its ECO had been fixed, and again at ``a38fd18``
+for release 1.1, from its first ECO round. ``signoff run --release`` then passed at both levels at commits
+``e80e95a`` and ``a249ad1``. The hand-off set and the models described above were written from the
+databases of release 1.1; the manifest tells which databases a set came from.

@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level, final database of release 1.0 (run jrx-clean-3b)](runs/jrx-clean-3b.png)
+![Top level, final database of release 1.1 (run jrx-clean-3d)](runs/jrx-clean-3d.png)
 
-![Partition jrx_link, final database of release 1.0 (run jrx_link-clean-3b)](runs/jrx_link-clean-3b.png)
+![Partition jrx_link, final database of release 1.1 (run jrx_link-clean-3b)](runs/jrx_link-clean-3b.png)
 
 ## RTL freeze
 
@@ -47,25 +47,41 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-Release 1.0 is commit `e80e95a`. Both levels were built from a clean checkout by `make signoff`,
-and `signoff run --release` gives **SIGNOFF PASS** on `jrx_link` (run `jrx_link-clean-3b`) and on
-`jrx` (run `jrx-clean-3b`, on that partition's final views), with the locked limits compared
-(record `release-1`). The partition was built at commit `f5b5621`. The top's ECO found two faults
-of the flow in that run, and the top was continued from its routed database in the same checkout
-at `6771311` and `1924059` (review row R15, record `clean-3`). The design is signed off at both
-levels. The release carries two misses of the project's own checks, which are listed under open
-items and in `signoff/pending`: all-flop skew 9 ps over its limit, and clock trunk pieces on
-Metal4.
+Release 1.1 is commit `a249ad1`. `signoff run --release` gives **SIGNOFF PASS** on both levels,
+with the locked limits compared (record `release-2`):
+
+- `jrx_link`, run `jrx_link-clean-3b`;
+- `jrx`, run `jrx-clean-3d`, on that partition's final views.
+
+The design is signed off at both levels. How the two databases were built:
+
+- The partition was built by `make signoff` from a clean checkout of `f5b5621`. Its inputs have not
+  changed since.
+- The top was first built in the same checkout. It was continued from its routed database at
+  `6771311` and `1924059` for release 1.0 (commit `e80e95a`, record `release-1`).
+- It was continued again at `a38fd18` by `make signoff`, after three attempts at the all-register
+  skew in the top's ECO (records `jrx-clean-3c` and `jrx-clean-3d`). Each continuation rebuilt only
+  the stages whose inputs had changed.
+
+Release 1.1 replaces release 1.0 and carries two misses of the project's own checks. Each has had
+three attempts and is listed under open items and in `signoff/pending`:
+
+- all-flop skew, 4 ps over its limit;
+- clock trunk pieces off Metal5 and TopMetal1.
+
+Figures of the release:
 
 - `jrx_link`: setup +0.127 ns and hold +0.057 ns on extracted parasitics, 46.35 mW, IR drop 0.080%.
-- `jrx`: setup +0.062 ns and hold +0.020 ns, 227.79 mW, IR drop 0.82%.
+- `jrx`: setup +0.062 ns and hold +0.020 ns, 227.84 mW, IR drop 0.82%.
 - Flat timing over both levels passes in both modes at both corners, with every ring hop and
-  partition port. Two of the project's own checks miss. All-flop skew is 0.609 ns at slow
-  against 0.6 ns, and 7 pieces of the clock trunks run on Metal4.
-- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.64 ns of
-  setup slack at slow on the release databases (`make compare-model-flat`, `handoff-release-1`), and the
-  stricter antenna deck finds one gate above its ratio in the release GDS. Both are listed under
-  open items.
+  partition port.
+- Two of the project's own checks miss. All-flop skew is 0.604 ns at slow against 0.6 ns, and 8
+  pieces of the clock trunks run off their layers.
+- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.637 ns
+  of setup slack at slow (`make compare-model-flat` on the release databases).
+- The stricter antenna deck finds one gate above its ratio in the release GDS.
+- The model and the antenna gate are listed under open items.
+- `make handoff` wrote the 22 hand-off views from the release databases.
 
 The earlier signed-off runs of the working build, `jrx_link-route-10` and `jrx-route-12`, are
 kept in `runs/`. The table names the run of every figure.
@@ -73,13 +89,13 @@ kept in `runs/`. The table names the run of every figure.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on clean-3b | met |
-| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on clean-3b | met |
-| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on clean-3b | met |
-| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on clean-3b | met |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-clean-3d | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-3d | met |
+| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on jrx-clean-3d | met |
+| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-3d | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, release-1 | met |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, release-2 | met |
 | Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-3b | met |
 | Partition setup, extracted, slow corner | >= 0 | +0.127 ns (-0.659 ns before S1 and S2) | jrx_link-clean-3b | met |
 | Partition hold, extracted, fast corner | >= 0 | +0.057 ns | jrx_link-clean-3b | met |
@@ -87,22 +103,22 @@ kept in `runs/`. The table names the run of every figure.
 | Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-3b | met |
 | Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.080% | jrx_link-clean-3b | met |
 | Partition power on the sustained workload | figure | 46.35 mW | jrx_link-clean-3b | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.062 ns (-1.486 ns before S1) | jrx-clean-3b (jrx-route-6) | met |
-| Top hold, extracted, fast corner | >= 0 | +0.020 ns | jrx-clean-3b | met |
-| Top slew and capacitance | Liberty limits | none over | jrx-clean-3b | met |
-| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-3b | met at sign-off |
-| Top antenna, stricter deck | ratio 220 | one gate above 220, worst 1,564.2 at (845.71, 414.03) um, where jrx-route-12 had the partition's `scan_in[1]` hold cell in `u_link2` (1,561); the SRAM gates there now read 208.5 and 201.4 | the commands of `make top-antenna-strict` on the GDS of jrx-clean-3b | open |
-| Top power on the sustained workload | figure | 227.79 mW, with 46.35 mW for each partition from its own run | jrx-clean-3b | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3b | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.020 ns shift/fast; every ring hop and port met | `make check-flat-timing` on clean-3b | met |
-| Partition model against flat timing at its pins | reported | model optimistic by up to 0.637 ns setup (func/slow, `u_link3/phy_b[1]`) and 0.278 ns hold (0.624 and 0.272 ns on jrx-route-12); causes in `jrx_link-model-1` | `make compare-model-flat` on the release databases (`handoff-release-1`) | reported; open |
-| Hold buffers | < 10% of cell area | jrx_link 3.04%, jrx 0.12% | `make check-hold-share` on clean-3b | met |
-| Insertion delay | 5.1 ns | 4.367 ns slow, 1.924 ns fast, routed | `make check-clock-tree` on jrx-clean-3b | met |
-| Skew between partition taps | 150 ps | 30 ps slow, 76 ps fast, routed | `make check-clock-tree` on jrx-clean-3b | met |
-| Skew over all flops | 0.6 ns | 0.609 ns slow, 0.379 ns fast, routed (0.581 ns slow in jrx-route-12) | `make check-clock-tree` on jrx-clean-3b | missed by 9 ps; open |
-| Clock trunks on Metal5 and TopMetal1 | layers | 7 trunk pieces over 25 um on Metal4 | `make check-layers` on jrx-clean-3b | open |
-| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-3b | met |
-| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-3b | as estimated |
+| Top setup, extracted, slow corner | >= 0 | +0.062 ns (-1.486 ns before S1) | jrx-clean-3d (jrx-route-6) | met |
+| Top hold, extracted, fast corner | >= 0 | +0.020 ns | jrx-clean-3d | met |
+| Top slew and capacitance | Liberty limits | none over | jrx-clean-3d | met |
+| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-3d | met at sign-off |
+| Top antenna, stricter deck | ratio 220 | one gate above 220, worst 1,564.2 at (845.71, 414.03) um, where jrx-route-12 had the partition's `scan_in[1]` hold cell in `u_link2` (1,561); the SRAM gates there now read 208.5 and 201.4 | the commands of `make top-antenna-strict` on the GDS of jrx-clean-3d (the same on jrx-clean-3b) | open |
+| Top power on the sustained workload | figure | 227.84 mW, with 46.35 mW for each partition from its own run | jrx-clean-3d | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3d | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.020 ns shift/fast; every ring hop and port met | `make check-flat-timing` on jrx-clean-3d | met |
+| Partition model against flat timing at its pins | reported | model optimistic by up to 0.637 ns setup (func/slow, `u_link3/phy_b[1]`) and 0.278 ns hold (0.624 and 0.272 ns on jrx-route-12); causes in `jrx_link-model-1` | `make compare-model-flat` on the databases of release 1.1 (`release-2`; the same on release 1.0) | reported; open |
+| Hold buffers | < 10% of cell area | jrx_link 3.04%, jrx 0.12% | `make check-hold-share` on jrx-clean-3d | met |
+| Insertion delay | 5.1 ns | 4.366 ns slow, 1.920 ns fast, routed | `make check-clock-tree` on jrx-clean-3d | met |
+| Skew between partition taps | 150 ps | 19 ps slow, 59 ps fast, routed | `make check-clock-tree` on jrx-clean-3d | met |
+| Skew over all flops | 0.6 ns | 0.604 ns slow, 0.375 ns fast, routed (0.609 ns on jrx-clean-3b, 0.604 ns on jrx-clean-3c) | `make check-clock-tree` on jrx-clean-3d | missed by 4 ps after three attempts; open |
+| Clock trunks on Metal5 and TopMetal1 | layers | 8 trunk pieces over 25 um off those layers, six on Metal4 and two on Metal2 (7 on jrx-clean-3b) | `make check-layers` on jrx-clean-3d | missed after three attempts; open |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-3d | met |
+| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-3d | as estimated |
 | Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-clean-3b | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
@@ -139,20 +155,32 @@ Closed:
 - Partition flow from a clean checkout: the ECO holds the nets across the SRAM stack (review row
   R12), open nets are found by extraction and routed again (R13), and the top's grid follows only
   full-width supply pins (R14).
-- Layout: both levels SIGNOFF PASS from a clean checkout, with the release bars and the locked
-  limits (release 1.0, `jrx_link-clean-3b`, `jrx-clean-3b`), and flat timing, tap skew and
-  insertion met.
+- Layout: both levels SIGNOFF PASS, with the release bars and the locked limits (release 1.1,
+  `jrx_link-clean-3b`, `jrx-clean-3d`; release 1.0 on `jrx-clean-3b` before it), and flat timing,
+  tap skew and insertion met.
+- Top ECO: the tap trim aims at the all-register skew on the register windows read flat, with
+  two-move plans and dummy loads (review row R16), and a net that the marker moves route over the
+  antenna rule gets a diode round (review row R17).
 - Hand-off views of both levels (`make handoff`), written from the release databases (22 files,
-  record `handoff-release-1`), and the project's own checks, each refusing its broken input.
+  records `handoff-release-1` and `release-2`), and the project's own checks, each refusing its broken input.
 
 Open, with figures in `signoff/pending` where they are targets:
 
-- **All-flop skew: 0.609 ns at slow against 0.6 ns on `jrx-clean-3b`**, from `u_link1` lane b at
-  3.758 ns to `u_link0` lane a at 4.367 ns (0.581 ns on `jrx-route-12`). The partition's own
-  registers spread over 0.481 ns at slow in this layout, and the ECO's tap trim balances the
-  partition clock pins, not the registers' extremes. A trim that weighs each partition's earliest
-  and latest register is the next step; this is the first miss of this target since the trim.
-- **Trunks off their layers: 7 pieces on Metal4 on `jrx-clean-3b`** (11 on `jrx-route-12`). The
+- **All-flop skew: 0.604 ns at slow against 0.6 ns on `jrx-clean-3d`**, from the top's
+  `u_strip3` register at 3.762 ns to `u_link2` lane a at 4.366 ns. There have been three attempts,
+  all in the top's ECO trim of the partition taps:
+  - balancing the clock pins gave 0.609 ns (`jrx-clean-3b`);
+  - predicting the skew from the register windows read flat, with two-move plans, gave 0.604 ns
+    (`jrx-clean-3c`);
+  - adding dummy loads on the taps gave 0.604 ns again (`jrx-clean-3d`, predicted 0.596 ns).
+
+  What limits it is the partition's own window. Its registers spread over 0.578 ns at slow in the
+  top's context, which leaves 22 ps for the taps, and that is less than the trim's prediction
+  error. The window comes from the partition's tree: lane a's clock gate drives a 306 um net, at
+  0.895 ns slew, to the root of its register tree in the other band. Moving that root next to the
+  gate needs new runs of the partition and the top.
+- **Trunks off their layers: 8 pieces on `jrx-clean-3d`** (7 on `jrx-clean-3b`, 11 on `jrx-route-12`); the
+  eighth is the net into the trim buffer before `u_link0`'s tap. The
   trunk stage routes them on Metal5 and TopMetal1, but the detailed router drops the plain wires of
   the special nets that hold them, so the flow leaves it out by default. Three attempts are
   recorded (`jrx-route-7`, `jrx-route-8`).
@@ -165,7 +193,7 @@ Open, with figures in `signoff/pending` where they are targets:
   220. Those gates lie 105 to 118 um from the SRAMs' pin edge, inside the kit's macro, which gives
   its inputs a gate area and no diode area.
 - **Partition timing model:** it overstates the setup slack at the partition's pins by up to
-  0.637 ns at slow against flat timing on the release databases (`handoff-release-1`). Flat timing is the judge of the top here. Run
+  0.637 ns at slow against flat timing on the databases of both releases (`handoff-release-1`, `release-2`). Flat timing is the judge of the top here. Run
   `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
   serves every corner without sign-off's capacitance scale, and `write_timing_model` leaves the
   timing derate out of the input checks. A trial script brought every group's setup optimism to
