@@ -1,5 +1,5 @@
 jrx-clean-3c: the tap trim aimed at the all-register skew (second attempt)
-=========================================================================
+==========================================================================
 
 A copy of clone b of clean checkout 3 (record ``clean-3``), with its build folder, was brought to
 ``0470966`` and then ``e4a8242``. The partition's inputs did not change, so make rebuilt only the top's

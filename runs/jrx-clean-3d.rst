@@ -1,5 +1,5 @@
 jrx-clean-3d: dummy loads on the taps (third attempt at the all-register skew)
-=============================================================================
+==============================================================================
 
 The checkout of ``jrx-clean-3c`` was brought to ``a38fd18``, and ``make signoff SIGNOFF_FLAGS=--record``
 ran there from start to end:
