@@ -76,3 +76,12 @@ second round's changes then add their own few picoseconds. So the three attempts
 0.578 ns, and that margin is below what the trim can predict. The window's cause is in the
 partition's tree (record ``jrx-clean-3c``): lane a's clock gate drives a 306 um net to its tree's
 root.
+
+The tree stage's database of ``jrx_link-clean-3b`` (``6_cts``) was read once more for this record, on
+its placement estimate with both corners loaded (a script in a scratch folder, not in the flow).
+There the window is 0.410 ns: lane a's registers arrive 2.562 to 2.946 ns after the partition's clock
+pin, lane b's 2.548 to 2.886 ns. Lane a's gate already drives 0.131 pF at that stage and slews over
+0.821 ns. So the tree balances the gated branch behind an edge that slow. The routes and the
+extraction then widen the window to 0.578 ns in the top's context, most of it in lane a. A short net
+from each clock gate to a strong buffer would take that edge out of the branch. That is the next step
+for this target, and it is a change to the partition's tree stage.
