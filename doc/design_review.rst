@@ -11,8 +11,8 @@ against the RTL. Every fix except that of I1 is part of the specification and th
 
 The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
 signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
-runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and jrx-route-12
-(``gatesim``). Layout figures are from the named runs.
+runs on the final netlists passed in the sign-off of the release runs, jrx_link-clean-3b and
+jrx-clean-3d (``gatesim``, record release-2). Layout figures are from the named runs.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +430,10 @@ runs on the final netlists passed in the sign-off of runs jrx_link-route-10 and 
        stopped on the same case (DRT-0206 on the net of a sized wire buffer).
      - high
      - Every signal net of a sized buffer loses its wires and is routed again (``6771311``).
-     - Fixed: with the fix, the first round's extraction of clone b has no open net (see runs).
+     - Fixed for the open nets: with the fix, the first round's extraction of clone b has no open
+       net (see runs). Open: in clone a the router still stopped with DRT-0206 on the output net of
+       a wire buffer that was sized and then moved 16.1 um by legalization. Clone b and the runs
+       after it (jrx-clean-3c, jrx-clean-3d) did not meet that case.
      - jrx-clean-3a, jrx-clean-3b
    * - R16
      - The all-register skew of the release 1.0 run was 0.609 ns at slow against 0.6 ns. Each
