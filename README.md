@@ -197,7 +197,9 @@ Open, with figures in `signoff/pending` where they are targets:
   `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
   serves every corner without sign-off's capacitance scale, and `write_timing_model` leaves the
   timing derate out of the input checks. A trial script brought every group's setup optimism to
-  0.001 ns or less; it is not yet in the flow.
+  0.001 ns or less, but it left some pins pessimistic by up to 0.5 ns at slow, since it takes the
+  largest input slew that any copy sees; it is not in the flow. A model that changes also changes
+  the views that the top is built and signed off on.
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
