@@ -804,9 +804,9 @@ for {set nudge 1} {$nudge <= 2 && [route_markers $reports/eco_drc.rpt]} {incr nu
   route_clean $route_options $reports/eco_drc.rpt
 }
 
-# A gate that still breaks the antenna rule after a diode round goes behind a strong buffer: a
-# buffer that is the gate is sized to sg13g2_buf_16, and any other gate gets a sg13g2_buf_8 beside
-# it that drives it alone, so that the long wire ends on the larger gate of the buffer. In
+# A gate that still breaks the antenna rule after a diode round goes behind a strong buffer beside
+# it that drives it alone (sg13g2_buf_16 before a buffer, sg13g2_buf_8 before any other gate), so
+# that the long wire ends on the larger gate of the new buffer. In
 # jrx-route-11 two nets kept their Metal2 ratio (236 and 610 against 200) through three diode
 # rounds: the router ran 830 and 680 um of Metal2 up to the gate, a diode that joins the net above
 # Metal2 does not count there, and the kit's cumulative ratio without one is 200. Moving the long
@@ -836,27 +836,20 @@ proc buffer_antenna_gates {report names round} {
     set net [get_nets -of_objects $sta_pin]
     set inst_name [get_full_name [get_cells -of_objects $sta_pin]]
     set inst [[sta::sta_to_db_pin $sta_pin] getInst]
-    if {[string match sg13g2_buf_* $cell]} {
-      replace_cell [get_cells -of_objects $sta_pin] sg13g2_buf_16
-      lappend sized $inst
-
-      # The sized buffer is legalized again below, so its output nets lose their wires too. Left
-      # with them, four such nets kept their old pin ends and stayed open without a marker.
-      foreach iterm [$inst getITerms] {
-        set other [$iterm getNet]
-        if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} { lappend reroute $other }
-      }
-      puts "ECO round $round: $inst_name sized from $cell to sg13g2_buf_16 for the antenna rule"
-    } else {
-      lassign [$inst getLocation] x y
-      set um [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $sta_pin \
-        -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
-        -buffer_name antenna_buffer_${round}_$count -net_name antenna_buffer_net_${round}_$count
-      lappend reroute [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
-      puts "ECO round $round: sg13g2_buf_8 antenna_buffer_${round}_$count inserted before $pin"
-      incr count
-    }
+    # A buffer gets a sg13g2_buf_16 in front of it, whose gate is larger than its own, and any
+    # other gate a sg13g2_buf_8. The buffer was once sized to sg13g2_buf_16 in place, but
+    # legalization then moved it (16.1 um for wire3804 in three runs on clone a of clean checkout 3),
+    # and the router stopped with DRT-0206 on its output net, short of a neighbour's pin (wire3803/A).
+    # An inserted buffer moves alone, and every existing cell keeps its place.
+    set buffer_cell [expr {[string match sg13g2_buf_* $cell] ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    lassign [$inst getLocation] x y
+    set um [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $sta_pin \
+      -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
+      -buffer_name antenna_buffer_${round}_$count -net_name antenna_buffer_net_${round}_$count
+    lappend reroute [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+    puts "ECO round $round: $buffer_cell antenna_buffer_${round}_$count inserted before $pin ($inst_name, $cell)"
+    incr count
     lappend reroute [sta::sta_to_db_net $net]
   }
   set locked {}
