@@ -12,7 +12,7 @@ against the RTL. Every fix except that of I1 is part of the specification and th
 The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
 signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
 runs on the final netlists passed in the sign-off of the release runs, jrx_link-clean-3b and
-jrx-clean-3d (``gatesim``, record release-2). Layout figures are from the named runs.
+jrx-clean-3d (``gatesim``, record release-2), and jrx_link-clean-3a and jrx-clean-3e (record release-3). Layout figures are from the named runs.
 
 .. list-table::
    :header-rows: 1
@@ -430,11 +430,12 @@ jrx-clean-3d (``gatesim``, record release-2). Layout figures are from the named 
        stopped on the same case (DRT-0206 on the net of a sized wire buffer).
      - high
      - Every signal net of a sized buffer loses its wires and is routed again (``6771311``).
-     - Fixed for the open nets: with the fix, the first round's extraction of clone b has no open
-       net (see runs). Open: in clone a the router still stopped with DRT-0206 on the output net of
-       a wire buffer that was sized and then moved 16.1 um by legalization. Clone b and the runs
-       after it (jrx-clean-3c, jrx-clean-3d) did not meet that case.
-     - jrx-clean-3a, jrx-clean-3b
+     - Fixed. With ``6771311`` the first round's extraction of clone b has no open net. In clone a
+       the router still stopped with DRT-0206 on the output net of a wire buffer that was sized and
+       then moved 16.1 um by legalization, three times. Since ``5e09aac`` such a buffer gets a
+       sg13g2_buf_16 inserted before it instead, and clone a's ECO routed clean (jrx-clean-3e,
+       release 1.2).
+     - jrx-clean-3a, jrx-clean-3b, jrx-clean-3e
    * - R16
      - The all-register skew of the release 1.0 run was 0.609 ns at slow against 0.6 ns. Each
        partition's own registers spread over 0.578 ns at slow in the top's context, and the top's
@@ -446,11 +447,12 @@ jrx-clean-3d (``gatesim``, record release-2). Layout figures are from the named 
        combination from the pin arrivals, and a tap takes a plan of two moves in sizes up to
        sg13g2_buf_16 (``a298e98``, ``0470966``). After the plans, dummy loads on the taps' input nets
        give finer steps (``a38fd18``).
-     - Open: 0.604 ns on jrx-clean-3c and again on jrx-clean-3d (release 1.1), against 0.596 ns
-       predicted. The 22 ps left beside the partition's window is below what the trim can predict.
-       The window's cause lies in the partition's tree: lane a's clock gate drives a 306 um net to
-       the root of its tree. That is listed in ``signoff/pending``.
-     - jrx-clean-3c, jrx-clean-3d (``make check-clock-tree``)
+     - Met on clone a's layout: 0.593 ns (jrx-clean-3e, release 1.2, 0.574 ns predicted). On clone
+       b's layout it was 0.604 ns on jrx-clean-3c and jrx-clean-3d (release 1.1), against 0.596 ns
+       predicted, so the margin depends on the layout. The partition's own window (0.573 and
+       0.578 ns) leaves the taps about 25 ps. Its cause lies in the partition's tree: lane a's clock
+       gate drives a 306 um net to the root of its tree.
+     - jrx-clean-3c, jrx-clean-3d, jrx-clean-3e (``make check-clock-tree``)
    * - R17
      - The top ECO's marker moves route their nets again with no diode round after them. In the
        first run of the new tap trim they routed ``net2701`` in the mapper over the antenna rule on

@@ -8,12 +8,13 @@ notched at the north-east for the chip's clock-conditioning block. The bounding 
 block contains the four hardened ``jrx_link`` partitions (``u_link0`` to ``u_link3``) and the top logic.
 These notes give what the chip must provide around it.
 
-Figures carry the name of the run that made them. The runs of release 1.1 (commit ``a249ad1``) are the
-partition's ``jrx_link-clean-3b``, built from a clean checkout of commit ``f5b5621``, and the top's
-``jrx-clean-3d``, built on that partition and continued at commit ``a38fd18``. Both levels pass sign-off
-(SIGNOFF PASS) in these runs, and the release sign-off at commit ``a249ad1`` passed at both levels. Release
-1.0 (commit ``e80e95a``) had the top's ``jrx-clean-3b``, from which ``jrx-clean-3d`` was continued at its
-ECO. Figures that were not measured again on the release runs keep the names of the runs that made them.
+Figures carry the name of the run that made them. The runs of release 1.2 (commit ``28000c7``) are the
+partition's ``jrx_link-clean-3a``, built from a clean checkout of commit ``f5b5621`` (clone a), and the
+top's ``jrx-clean-3e``, built on that partition and continued from its routed database at commit
+``5e09aac``. Both levels pass sign-off (SIGNOFF PASS) in these runs, and the release sign-off at commit
+``28000c7`` passed at both levels. Releases 1.0 (``e80e95a``) and 1.1 (``a249ad1``) were built on clone
+b's layout (``jrx_link-clean-3b`` with ``jrx-clean-3b`` and ``jrx-clean-3d``). Figures that were not
+measured again on the release runs keep the names of the runs that made them.
 
 
 Outline and abstract
@@ -49,36 +50,35 @@ edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks
 four partition clock pins and the top's leaf clusters, mostly on Metal5 and TopMetal1. The chip supplies
 one clock edge at the pin and must not balance into the block.
 
-``make check-clock-tree`` times the routed tree of ``jrx-clean-3d`` flat over both levels, with
+``make check-clock-tree`` times the routed tree of ``jrx-clean-3e`` flat over both levels, with
 sign-off's netlists and extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (``jrx-clean-3d``, routed)
+   * - Figure (``jrx-clean-3e``, routed)
      - Slow
      - Fast
      - Limit
    * - Insertion delay, largest
-     - 4.366 ns
-     - 1.920 ns
+     - 4.349 ns
+     - 1.907 ns
      - 5.1 ns
    * - Skew between partition taps
-     - 19 ps
-     - 59 ps
+     - 33 ps
+     - 57 ps
      - 150 ps
    * - Skew over all registers of both levels
-     - 604 ps (missed)
-     - 375 ps
+     - 593 ps
+     - 325 ps
      - 600 ps
 
-The skew over all 12,666 flops at the slow corner misses its limit by 4 ps, from the top's ``u_strip3``
-registers at 3.762 ns to the lane a registers of ``u_link2`` at 4.366 ns. It stands as an open item after
-three attempts (0.609 ns in release 1.0). Each partition's own registers spread over 0.578 ns at slow,
-because lane a's clock gate drives a long net to the root of its register tree. Inside the block the
-partition clock pins see their edge at 1.605 to 1.624 ns at slow and 0.699 to 0.758 ns at fast, at the
-first cells behind them (``jrx-clean-3d``).
+The skew over all 12,666 flops at the slow corner meets its limit with 7 ps to spare. On clone b's
+layout (release 1.1) it was 0.604 ns. Each partition's own registers spread over about 0.575 ns at slow,
+because lane a's clock gate drives a long net to the root of its register tree, so the margin is small.
+Inside the block the partition clock pins see their edge at 1.580 to 1.614 ns at slow and 0.679 to
+0.737 ns at fast, at the first cells behind them (``jrx-clean-3e``).
 
 With extracted parasitics, sign-off of ``jrx-route-12`` measured a mean clock arrival at the block's
 registers of 3.765 ns slow, 2.378 ns typical and 1.621 ns fast. The port budgets count from that mean
@@ -228,12 +228,12 @@ the notch.
 The chip's grid must meet every strap end. The block's TopMetal1 straps also reach the north and south
 edges, but they are not pins, because the block's IR analysis places its sources at the TopMetal2 strap
 ends and nowhere else. Static IR drop is shared as 1.5% per rail in the top and 1.5% in the partition,
-within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-3d`` measured 0.82% in the top,
-and that of ``jrx_link-clean-3b`` 0.080% in the partition. VDDARRAY of the SRAMs is tied to VDD inside.
+within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-3e`` measured 0.82% in the top,
+and that of ``jrx_link-clean-3a`` 0.098% in the partition. VDDARRAY of the SRAMs is tied to VDD inside.
 
 TopMetal2 lines must keep 5 um apart where one is wider than 5 um and they run side by side for more
 than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places
-in ``make check-tm2-spacing`` on ``jrx-clean-3d``). Its straps keep 8.9 um from the north edge, 18.5 um
+in ``make check-tm2-spacing`` on ``jrx-clean-3e``). Its straps keep 8.9 um from the north edge, 18.5 um
 from the south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L
 keeps the rule against them. The chip's own straps that continue the block's strap ends must keep it
 among themselves, and the LEF blocks TopMetal2 over the whole L.
@@ -276,11 +276,12 @@ diode. The chip must protect every input net that it routes, with an sg13g2_ante
 ``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
 diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
 
-Inside the block, sign-off's antenna check passes on ``jrx-clean-3d``, but it does not check the
+Inside the block, sign-off's antenna check passes on ``jrx-clean-3e``, but it does not check the
 partition inputs, since the partition's abstract has no antenna figures. A stricter reading of the kit's
-deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds one gate above a
-ratio of 220 in the GDS of ``jrx-clean-3d``, at 1,564.2, at (845.71, 414.03) um, as in that of
-``jrx-clean-3b``. In the GDS of
+deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds five gates above
+a ratio of 220 in the GDS of ``jrx-clean-3e``: 1,572.9 at (845.71, 426.03) um, 767.0 at (841.72, 411.63)
+um, and 249.4, 241.8 and 228.3. Those of ``jrx-clean-3b`` and ``jrx-clean-3d`` had one, 1,564.2 at
+(845.71, 414.03) um. In the GDS of
 ``jrx-route-12`` it found three, all inside ``u_link2``. The worst, at 1,561, was the delay cell
 ``hold10336`` on the partition's ``scan_in[1]`` input, and the other two were gates inside the 256x16
 SRAMs, at 257.5 and 237.8, which read 208.5 and 201.4 on the release GDS. The finding stands as an open
@@ -296,10 +297,9 @@ Hand-off views
 files it was written from with their md5. The databases and partition views are not prerequisites of
 the hand-off rules, because their own rules would rebuild the flow from synthesis whenever a source is
 newer. A stamp of each input's md5 stands in for it instead, and a missing database or partition view is
-built first (an order-only prerequisite). For release 1.1 the views were written from the final
-databases of ``jrx-clean-3d`` and ``jrx_link-clean-3b``, which the release run signed off, and the set
-comes to 243.5 MB in 22 files by the sizes in its manifest (record ``release-2``; ``handoff-release-1``
-for release 1.0).
+built first (an order-only prerequisite). For release 1.2 the views were written from the final
+databases of ``jrx-clean-3e`` and ``jrx_link-clean-3a``, which the release run signed off, in 22 files
+(record ``release-3``; ``release-2`` and ``handoff-release-1`` for releases 1.1 and 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,8 @@ every model would get the slow corner's clock-to-output. The constraints are rea
 ``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
 the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. The sessions
 that wrote the models of release 1.1 (record ``release-2``) timed the block in ``func`` as follows;
-at the slow corner the setup slack is sign-off's, +0.062 ns:
+at the slow corner the setup slack is sign-off's, +0.062 ns (release 1.2's sessions: record
+``release-3``):
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +356,10 @@ The top's models are written with the partition's Liberty models in place of its
 the chip times through them into a partition pin (from the ``phy_lane*`` inputs, for example) carries the
 partition model's error.
 ``make compare-model-flat`` compares the slack at every partition pin with the partition's model against
-flat timing of both levels with their netlists and parasitics. On the databases of both releases
+flat timing of both levels with their netlists and parasitics. On the databases of releases 1.0 and 1.1
 (``jrx-clean-3b`` or ``jrx-clean-3d`` with ``jrx_link-clean-3b``, records ``handoff-release-1`` and
-``release-2``) the largest differences, model minus flat, are the same to the picosecond:
+``release-2``) the largest differences, model minus flat, are the same to the picosecond; on those of
+release 1.2 they are up to 0.607 ns of setup and 0.287 ns of hold at slow (record ``release-3``):
 
 .. list-table::
    :header-rows: 1
@@ -416,16 +418,16 @@ the IR drop is that of the worse rail, and power is on the sustained workload at
      - Hold slack
      - IR drop
      - Power
-   * - ``jrx_link-clean-3b``
-     - 0.127 ns
-     - 0.057 ns
-     - 0.080%
+   * - ``jrx_link-clean-3a``
+     - 0.134 ns
+     - 0.060 ns
+     - 0.098%
      - 46.35 mW
-   * - ``jrx-clean-3d``
-     - 0.062 ns
-     - 0.020 ns
+   * - ``jrx-clean-3e``
+     - 0.054 ns
+     - 0.066 ns
      - 0.82%
-     - 227.84 mW
+     - 227.90 mW
 
 The top's power counts each partition with the 46.35 mW of its own run. DRC, LVS and the antenna check
 are clean at both levels. The layouts measure as follows at sign-off.
@@ -439,16 +441,16 @@ are clean at both levels. The layouts measure as follows at sign-off.
      - Cell area
      - Utilization
      - Wire length
-   * - ``jrx_link-clean-3b``
-     - 19,558
-     - 340,514 um²
+   * - ``jrx_link-clean-3a``
+     - 19,574
+     - 340,739 um²
      - 57.3%
-     - 1.354 m
-   * - ``jrx-clean-3d``
-     - 20,652
-     - 339,913 um²
+     - 1.358 m
+   * - ``jrx-clean-3e``
+     - 20,667
+     - 339,997 um²
      - 40.6%
-     - 3.240 m
+     - 3.249 m
 
 The project's own checks gave these results on the release runs.
 
@@ -459,14 +461,14 @@ The project's own checks gave these results on the release runs.
    * - Check
      - Result
    * - ``make check-flat-timing``
-     - passes, with setup +0.062 ns (``func``, slow) and hold +0.020 ns (``shift``, fast) and +0.057 ns
-       (``func``, fast), on every ring hop and partition port
+     - passes, with setup +0.054 ns (``func``, slow) and hold +0.060 ns (``func`` and ``shift``, fast),
+       on every ring hop and partition port
    * - ``make check-clock-tree``
-     - fails on the skew over all registers at slow, 0.604 ns against 0.6 ns (see Clock), and meets the
-       other limits
+     - passes: skew over all registers 0.593 ns at slow against 0.6 ns (see Clock), tap skew and
+       insertion
    * - ``make check-layers``
-     - fails on 8 pieces of the clock trunks longer than 25 um off Metal5 and TopMetal1 (six on Metal4,
-       up to 401 um, and two on Metal2), and finds no signal net above Metal5 (0 of 18,780)
+     - fails on 11 pieces of the clock trunks longer than 25 um off Metal5 and TopMetal1 (six on Metal4,
+       two on Metal3 up to 574 um, three on Metal2), and finds no signal net above Metal5 (0 of 18,785)
    * - ``make check-latency``
      - passes, 7 cycles on every lane, on the RTL and the final netlists
    * - ``make check-scan``
@@ -474,7 +476,7 @@ The project's own checks gave these results on the release runs.
    * - ``make check-xprop``
      - passes
    * - ``make check-hold-share``
-     - passes, 3.04% of the cell area in the partition and 0.12% in the top
+     - passes, 3.07% of the cell area in the partition and 0.11% in the top
    * - ``make check-utilization``
      - passes, 54.1% for the placed partition
    * - ``make check-channels``
@@ -491,6 +493,7 @@ sign-off reads are listed in ``signoff/pending``.
 The release runs were built by ``make signoff`` from a clean checkout, which rebuilds both levels from
 synthesis. The partition ran at commit ``f5b5621``. The top was continued from its routed database at
 commit ``1924059`` for release 1.0, after two faults of its ECO had been fixed, and again at ``a38fd18``
-for release 1.1, from its first ECO round. ``signoff run --release`` then passed at both levels at commits
-``e80e95a`` and ``a249ad1``. The hand-off set and the models described above were written from the
-databases of release 1.1; the manifest tells which databases a set came from.
+for release 1.1, from its first ECO round. Release 1.2 took clone a's partition and its top, continued
+from its routed database at ``5e09aac``. ``signoff run --release`` passed at both levels at commits
+``e80e95a``, ``a249ad1`` and ``28000c7``. The hand-off set of release 1.2 was written from its
+databases; the manifest tells which databases a set came from.

@@ -819,7 +819,7 @@ the south leg the longer. Each leg holds a row of partitions, 823.2 um deep, beh
 keeps rows for the port buffers in front of the PHY edges, with a top strip of 150 um along its inner
 edge, so a leg is 30 + 823.2 + 150 = 1,003.2 um wide. Along the south edge the partitions are 39.84 um
 apart, which is 40 um brought onto the placement grid, the east region starts 40 um east of ``u_link0``,
-and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). In runs jrx-clean-3b and jrx-clean-3d the channel check measures
+and ``u_link3`` sits 10 to 40 um above ``u_link2`` (below). In runs jrx-clean-3b, 3d and 3e the channel check measures
 39.84 um between the partitions along the south edge and 25.20 um between ``u_link2`` and ``u_link3``,
 against the limit of 40 um. The strips meet at the notch's inner corner.
 
@@ -936,11 +936,10 @@ partition the SRAM clock pins are balanced with the flops.
 The trunks are routed with the signals. The routing stage holds clock nets that drive buffers (the trunks,
 branches and the upper levels of the leaf trees) to Metal5 and TopMetal1 at global route, and the last
 level reaches its registers on the signal layers. The detailed router takes one layer range for every net,
-and the signal range reaches Metal4. In run jrx-clean-3d, the run of release 1.1, the layers check finds
-8 pieces of the 39 trunk nets longer than 25 um off Metal5 and TopMetal1: six on Metal4, up to 401 um
-(``trunk_north_1_net``), and two on Metal2. Three of them belong to ``clk_root_net`` (129, 43 and
-165 um). One, ``trunk_east_7_net`` (33 um on Metal2), feeds the trim buffer before ``u_link0``'s tap;
-run jrx-clean-3b had the other 7. This is an open item after three attempts. A stage of its own (``make
+and the signal range reaches Metal4. In run jrx-clean-3e, the run of release 1.2, the layers check finds
+11 pieces of the 39 trunk nets longer than 25 um off Metal5 and TopMetal1. Six are on Metal4, up to
+401 um; two are on Metal3, up to 574 um (``trunk_north_1_net``); three are on Metal2. Four belong to
+``clk_root_net``. Run jrx-clean-3d (release 1.1) had 8. This is an open item after three attempts. A stage of its own (``make
 top-trunk``) routes the trunk nets on Metal5 and TopMetal1 before the signal route and holds them as
 special wires, but the flow leaves it out by default. With the trunks held along the strips and the strip
 registers held in the strips, global routing overflowed in the strip over ``u_link1`` and the detailed
@@ -970,8 +969,9 @@ of each other at both corners. After the plans, dummy loads of 2.7 to 21 fF on e
 (sg13g2_inv_1 to sg13g2_inv_8, sg13g2_buf_4 to sg13g2_buf_16, outputs open, as the tree stage's own
 ``clkload`` cells) give finer steps, and those that lower the prediction are kept. The trim runs inside
 the ECO's incremental route, so that the nets it makes get guides. The ECO runs two rounds, the second on
-sign-off's extraction of the first. In run jrx-clean-3d the rounds predicted these figures at the slow
-corner, each read before the round's trim and predicted after it:
+sign-off's extraction of the first. In runs jrx-clean-3e (release 1.2, clone a's layout) and
+jrx-clean-3d (release 1.1, clone b's) the rounds predicted these figures at the slow corner, each read
+before the round's trim and predicted after it:
 
 .. list-table::
    :header-rows: 1
@@ -980,22 +980,28 @@ corner, each read before the round's trim and predicted after it:
    * - ECO round
      - Spread of the partition clock pins
      - Skew over all registers
-   * - 1
+   * - 1, jrx-clean-3e
+     - 0.135 to 0.015 ns
+     - 0.699 to 0.576 ns
+   * - 2, jrx-clean-3e
+     - 0.030 to 0.020 ns
+     - 0.608 to 0.574 ns
+   * - 1, jrx-clean-3d
      - 0.127 to 0.025 ns
      - 0.714 to 0.586 ns
-   * - 2
+   * - 2, jrx-clean-3d
      - 0.051 to 0.015 ns
      - 0.634 to 0.596 ns
 
-The first round's routes moved ``u_link3``'s tap 43 ps early, and the second round's changes added
-8 ps to ``u_link2``'s latest register. Timing on the extraction sees a dummy load's pin but not the wire
-to it. The routed skew came out at 0.604 ns (see below).
+In jrx-clean-3d the first round's routes moved ``u_link3``'s tap 43 ps early, and the second round's
+changes added 8 ps to ``u_link2``'s latest register, since timing on the extraction sees a dummy load's
+pin but not the wire to it; the routed skew came out at 0.604 ns there and at 0.593 ns in jrx-clean-3e
+(see below).
 
 The tree script reports the arrival at every tap and register at the slow and fast corners on placement
 parasitics, with a partition's registers counted from its pin's arrival plus the view's window.
 ``make check-clock-tree`` measures the routed tree flat over both levels with sign-off's netlists and
-extraction. The two give these figures for run jrx-clean-3d (the tree stage of run jrx-clean-3b, whose
-routed database that run continued):
+extraction. The two give these figures for run jrx-clean-3e, the top of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -1009,36 +1015,35 @@ routed database that run continued):
      - Routed, fast
    * - Insertion delay, largest
      - 5.1 ns
-     - 3.920 ns
-     - 1.764 ns
-     - 4.366 ns
-     - 1.920 ns
+     - 3.916 ns
+     - 1.776 ns
+     - 4.349 ns
+     - 1.907 ns
    * - Skew between partition taps
      - 150 ps
      - 35 ps
      - 35 ps
-     - 19 ps
-     - 59 ps
+     - 33 ps
+     - 57 ps
    * - Skew over all registers
      - 0.6 ns
-     - 493 ps
-     - 286 ps
-     - 604 ps (missed)
-     - 375 ps
+     - 485 ps
+     - 298 ps
+     - 593 ps
+     - 325 ps
 
 The estimate is taken from the tree stage's summary report and the routed figures from the check's logs.
 The estimate counts the 2,394 top registers and each partition's window, and the check counts the 12,666
-flops of both levels. At the slow corner the routed skew over all registers misses its limit by 4 ps. It
-runs from the top's ``u_strip3`` registers at 3.762 ns to the lane a registers of ``u_link2`` at 4.366 ns,
-so the check fails on run jrx-clean-3d. The skew is an open item after three attempts: 0.609 ns on
-jrx-clean-3b with the pins balanced alone, and 0.604 ns on jrx-clean-3c and jrx-clean-3d.
+flops of both levels. At the slow corner the routed skew over all registers meets its limit with 7 ps
+to spare, from ``u_link2``'s ``u_regs_a`` registers at 3.756 ns to the lane a registers of ``u_link1`` at
+4.349 ns. On clone b's layout the same flow gave 0.604 ns (jrx-clean-3d, release 1.1), after 0.609 ns
+with the pins balanced alone (jrx-clean-3b) and 0.604 ns without the dummy loads (jrx-clean-3c).
 
-The partition's window is what limits it. Lane a's clock gate (``u_gate_a/u_gate``, sg13g2_slgcp_1) drives
+The partition's own window sets the margin: 0.573 ns at slow in clone a's partition and 0.578 ns in
+clone b's. Lane a's clock gate (``u_gate_a/u_gate``, sg13g2_slgcp_1) drives
 ``clk_a`` over 306 um to the root of lane a's register tree, which the tree stage placed in the other band.
 On that 0.143 pF net the gate's edge slews over 0.895 ns at slow. Lane a's registers then arrive 3.93 to
-4.37 ns after the clock and lane b's 3.79 to 3.91 ns (run jrx-clean-3b, ``u_link0``). The tree stage put
-the partition clock pins at 1.412 to 1.447 ns at slow, and the second ECO round left them at 1.513 to
-1.529 ns on its prediction.
+4.37 ns after the clock and lane b's 3.79 to 3.91 ns (run jrx-clean-3b, ``u_link0``).
 
 We planned 3.0 ns of insertion, about 1.5 ns of top trunk and 1.5 ns in the partition, and the hold
 budget below rests on that figure. The routed insertion is higher, because the partition's registers lie
@@ -1102,11 +1107,11 @@ both levels, each on its worse rail. Together they use less than a third of the 
      - IR drop
      - Limit
    * - ``jrx_link``
-     - jrx_link-clean-3b
-     - 0.080%
+     - jrx_link-clean-3a (0.080% on jrx_link-clean-3b)
+     - 0.098%
      - 1.5%
    * - ``jrx``
-     - jrx-clean-3d (0.82% on jrx-clean-3b too)
+     - jrx-clean-3e (0.82% on jrx-clean-3b and 3d too)
      - 0.82%
      - 1.5%
 
@@ -1175,7 +1180,8 @@ pin onward. Both count from the partition's own mean register clock arrival.
 
 The budgets come from the flat timing of runs jrx_link-route-4 and jrx-route-6, the sign-off runs of
 both levels when the budgets were set (slow corner, ``func``). In the release runs (jrx_link-clean-3b
-with jrx-clean-3b for release 1.0 and jrx-clean-3d for release 1.1) every path through a partition port passes flat timing (``make
+with jrx-clean-3b for release 1.0 and jrx-clean-3d for release 1.1, jrx_link-clean-3a with
+jrx-clean-3e for release 1.2) every path through a partition port passes flat timing (``make
 check-flat-timing``). We split the worst path through each partition pin at the pin. The top's part is the arrival at an input pin, or what the
 cycle leaves after an output pin, and the partition's part is the rest. The table gives the largest part
 of each kind over the four partitions, and the budget set from them.

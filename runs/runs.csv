@@ -98,3 +98,4 @@ jrx-clean-3c,jrx,final,0.062,0.000,0.020,0,0,339880,40.6,e4a8242,top continued f
 jrx-clean-3d,jrx,final,0.062,0.000,0.020,0,0,339913,40.6,a38fd18,top continued from jrx-clean-3b's route at a38fd18 by make signoff SIGNOFF_FLAGS=--record (partition sign-off PASS again): trim with dummy loads predicted 0.586 then 0.596 ns; SIGNOFF PASS setup +0.062 hold +0.020 227.84 mW; all-flop skew 0.604 ns slow FAIL (u_strip3 3.762 to u_link2 4.366); trunk pieces 8 FAIL; every other own check and every twin passed
 release-2,both,release,0.062,0.000,0.020,0,0,,,a249ad1,release 1.1: signoff run --release at both levels on the databases of jrx_link-clean-3b and jrx-clean-3d from a clean checkout of a249ad1 beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all-flop skew 0.604 ns slow FAIL (three attempts); trunk layers 8 pieces FAIL; strict antenna deck one gate at 1564.2; make handoff 22 files; compare-model-flat +0.637 ns setup
 jrx-clean-3e,jrx,final,0.054,0.000,0.066,0,0,339997,40.6,5e09aac,top of clean clone a continued from its route (7_2_route of f5b5621) at 5e09aac by make signoff: at d8bc104 the ECO stopped again with DRT-0206 (wire3804 sized to buf_16 and moved 16.1 um); with 5e09aac an inserted buf_16 before it routed clean; trim predicted 0.574 ns; SIGNOFF PASS jrx_link (clone a partition +0.134/+0.060) and jrx setup +0.054 hold +0.066 227.90 mW IR 0.82%; all-flop skew 0.593 ns slow met; trunk pieces 11 FAIL; every other own check and twin passed
+release-3,both,release,0.054,0.000,0.066,0,0,,,28000c7,release 1.2: signoff run --release at both levels on the databases of jrx_link-clean-3a and jrx-clean-3e from a clean checkout of 28000c7 beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all met except trunk layers 11 pieces (three attempts); all-flop skew 0.593 ns met; strict antenna deck five gates above 220 worst 1572.9; make handoff 22 files; compare-model-flat +0.607 ns setup +0.287 ns hold

@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level, final database of release 1.1 (run jrx-clean-3d)](runs/jrx-clean-3d.png)
+![Top level, final database of release 1.2 (run jrx-clean-3e)](runs/jrx-clean-3e.png)
 
-![Partition jrx_link, final database of release 1.1 (run jrx_link-clean-3b)](runs/jrx_link-clean-3b.png)
+![Partition jrx_link, final database of release 1.2 (run jrx_link-clean-3a)](runs/jrx_link-clean-3a.png)
 
 ## RTL freeze
 
@@ -47,40 +47,41 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-Release 1.1 is commit `a249ad1`. `signoff run --release` gives **SIGNOFF PASS** on both levels,
-with the locked limits compared (record `release-2`):
+Release 1.2 is commit `28000c7`. `signoff run --release` gives **SIGNOFF PASS** on both levels,
+with the locked limits compared (record `release-3`):
 
-- `jrx_link`, run `jrx_link-clean-3b`;
-- `jrx`, run `jrx-clean-3d`, on that partition's final views.
+- `jrx_link`, run `jrx_link-clean-3a`;
+- `jrx`, run `jrx-clean-3e`, on that partition's final views.
 
-The design is signed off at both levels. How the two databases were built:
+The design is signed off at both levels. Both databases come from clone a of clean checkout 3
+(record `clean-3`):
 
-- The partition was built by `make signoff` from a clean checkout of `f5b5621`. Its inputs have not
-  changed since.
-- The top was first built in the same checkout. It was continued from its routed database at
-  `6771311` and `1924059` for release 1.0 (commit `e80e95a`, record `release-1`).
-- It was continued again at `a38fd18` by `make signoff`, after three attempts at the all-register
-  skew in the top's ECO (records `jrx-clean-3c` and `jrx-clean-3d`). Each continuation rebuilt only
-  the stages whose inputs had changed.
+- The partition was built by `make signoff` from a clean checkout of `f5b5621`.
+- The top's ECO in that checkout stopped three times on a buffer sized for the antenna rule and
+  moved by legalization (review row R15).
+- With `5e09aac` it inserts a buffer instead. Make rebuilt the top from its first ECO round, on
+  its routed database.
+- Among the files that build a stage, only the top's ECO has changed since `f5b5621`, so every other stage is that
+  commit's.
 
-Release 1.1 replaces release 1.0 and carries two misses of the project's own checks. Each has had
-three attempts and is listed under open items and in `signoff/pending`:
-
-- all-flop skew, 4 ps over its limit;
-- clock trunk pieces off Metal5 and TopMetal1.
+Release 1.2 replaces release 1.1 (`a249ad1`, top `jrx-clean-3d` on clone b's partition) and
+release 1.0 (`e80e95a`). It carries one miss of the project's own checks: clock trunk pieces off
+Metal5 and TopMetal1, after three attempts. That miss is listed under open items and in
+`signoff/pending`.
 
 Figures of the release:
 
-- `jrx_link`: setup +0.127 ns and hold +0.057 ns on extracted parasitics, 46.35 mW, IR drop 0.080%.
-- `jrx`: setup +0.062 ns and hold +0.020 ns, 227.84 mW, IR drop 0.82%.
+- `jrx_link`: setup +0.134 ns and hold +0.060 ns on extracted parasitics, 46.35 mW, IR drop 0.098%.
+- `jrx`: setup +0.054 ns and hold +0.066 ns, 227.90 mW, IR drop 0.82%.
 - Flat timing over both levels passes in both modes at both corners, with every ring hop and
   partition port.
-- Two of the project's own checks miss. All-flop skew is 0.604 ns at slow against 0.6 ns, and 8
-  pieces of the clock trunks run off their layers.
-- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.637 ns
+- All-flop skew is 0.593 ns at slow against 0.6 ns, which meets the limit. It missed by 4 ps on
+  clone b's layout (release 1.1).
+- 11 pieces of the clock trunks run off their layers.
+- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.607 ns
   of setup slack at slow (`make compare-model-flat` on the release databases).
-- The stricter antenna deck finds one gate above its ratio in the release GDS.
-- The model and the antenna gate are listed under open items.
+- The stricter antenna deck finds five gates above its ratio in the release GDS, worst 1,572.9.
+- The model and the antenna gates are listed under open items.
 - `make handoff` wrote the 22 hand-off views from the release databases.
 
 The earlier signed-off runs of the working build, `jrx_link-route-10` and `jrx-route-12`, are
@@ -89,37 +90,37 @@ kept in `runs/`. The table names the run of every figure.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-clean-3d | met |
-| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-3d | met |
-| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on jrx-clean-3d | met |
-| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-3d | met |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-clean-3e | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-3e | met |
+| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on jrx-clean-3e | met |
+| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-3e | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, release-2 | met |
-| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-3b | met |
-| Partition setup, extracted, slow corner | >= 0 | +0.127 ns (-0.659 ns before S1 and S2) | jrx_link-clean-3b | met |
-| Partition hold, extracted, fast corner | >= 0 | +0.057 ns | jrx_link-clean-3b | met |
-| Partition slew and capacitance | Liberty limits | none over | jrx_link-clean-3b | met |
-| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-3b | met |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.080% | jrx_link-clean-3b | met |
-| Partition power on the sustained workload | figure | 46.35 mW | jrx_link-clean-3b | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.062 ns (-1.486 ns before S1) | jrx-clean-3d (jrx-route-6) | met |
-| Top hold, extracted, fast corner | >= 0 | +0.020 ns | jrx-clean-3d | met |
-| Top slew and capacitance | Liberty limits | none over | jrx-clean-3d | met |
-| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-3d | met at sign-off |
-| Top antenna, stricter deck | ratio 220 | one gate above 220, worst 1,564.2 at (845.71, 414.03) um, where jrx-route-12 had the partition's `scan_in[1]` hold cell in `u_link2` (1,561); the SRAM gates there now read 208.5 and 201.4 | the commands of `make top-antenna-strict` on the GDS of jrx-clean-3d (the same on jrx-clean-3b) | open |
-| Top power on the sustained workload | figure | 227.84 mW, with 46.35 mW for each partition from its own run | jrx-clean-3d | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3d | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.020 ns shift/fast; every ring hop and port met | `make check-flat-timing` on jrx-clean-3d | met |
-| Partition model against flat timing at its pins | reported | model optimistic by up to 0.637 ns setup (func/slow, `u_link3/phy_b[1]`) and 0.278 ns hold (0.624 and 0.272 ns on jrx-route-12); causes in `jrx_link-model-1` | `make compare-model-flat` on the databases of release 1.1 (`release-2`; the same on release 1.0) | reported; open |
-| Hold buffers | < 10% of cell area | jrx_link 3.04%, jrx 0.12% | `make check-hold-share` on jrx-clean-3d | met |
-| Insertion delay | 5.1 ns | 4.366 ns slow, 1.920 ns fast, routed | `make check-clock-tree` on jrx-clean-3d | met |
-| Skew between partition taps | 150 ps | 19 ps slow, 59 ps fast, routed | `make check-clock-tree` on jrx-clean-3d | met |
-| Skew over all flops | 0.6 ns | 0.604 ns slow, 0.375 ns fast, routed (0.609 ns on jrx-clean-3b, 0.604 ns on jrx-clean-3c) | `make check-clock-tree` on jrx-clean-3d | missed by 4 ps after three attempts; open |
-| Clock trunks on Metal5 and TopMetal1 | layers | 8 trunk pieces over 25 um off those layers, six on Metal4 and two on Metal2 (7 on jrx-clean-3b) | `make check-layers` on jrx-clean-3d | missed after three attempts; open |
-| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-3d | met |
-| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-3d | as estimated |
-| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-clean-3b | as estimated |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, release-3 | met |
+| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-3a | met |
+| Partition setup, extracted, slow corner | >= 0 | +0.134 ns (-0.659 ns before S1 and S2) | jrx_link-clean-3a | met |
+| Partition hold, extracted, fast corner | >= 0 | +0.060 ns | jrx_link-clean-3a | met |
+| Partition slew and capacitance | Liberty limits | none over | jrx_link-clean-3a | met |
+| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-3a | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.098% | jrx_link-clean-3a | met |
+| Partition power on the sustained workload | figure | 46.35 mW | jrx_link-clean-3a | reported |
+| Top setup, extracted, slow corner | >= 0 | +0.054 ns (-1.486 ns before S1) | jrx-clean-3e (jrx-route-6) | met |
+| Top hold, extracted, fast corner | >= 0 | +0.066 ns | jrx-clean-3e | met |
+| Top slew and capacitance | Liberty limits | none over | jrx-clean-3e | met |
+| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-3e | met at sign-off |
+| Top antenna, stricter deck | ratio 220 | five gates above 220: 1,572.9 at (845.71, 426.03) um, 767.0, 249.4, 241.8 and 228.3 (one gate, 1,564.2, on jrx-clean-3d) | the commands of `make top-antenna-strict` on the GDS of jrx-clean-3e | open |
+| Top power on the sustained workload | figure | 227.90 mW, with 46.35 mW for each partition from its own run | jrx-clean-3e | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3e | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.054 ns func/slow, hold +0.060 ns func/fast and shift/fast; every ring hop and port met | `make check-flat-timing` on jrx-clean-3e | met |
+| Partition model against flat timing at its pins | reported | model optimistic by up to 0.607 ns setup (func/slow, `u_link3/phy_b[20]`) and 0.287 ns hold (0.637 and 0.278 ns on releases 1.0 and 1.1); causes in `jrx_link-model-1` | `make compare-model-flat` on the databases of release 1.2 (`release-3`) | reported; open |
+| Hold buffers | < 10% of cell area | jrx_link 3.07%, jrx 0.11% | `make check-hold-share` on jrx-clean-3e | met |
+| Insertion delay | 5.1 ns | 4.349 ns slow, 1.907 ns fast, routed | `make check-clock-tree` on jrx-clean-3e | met |
+| Skew between partition taps | 150 ps | 33 ps slow, 57 ps fast, routed | `make check-clock-tree` on jrx-clean-3e | met |
+| Skew over all flops | 0.6 ns | 0.593 ns slow, 0.325 ns fast, routed (0.609, 0.604 and 0.604 ns on clone b's layout: jrx-clean-3b, 3c, 3d) | `make check-clock-tree` on jrx-clean-3e | met |
+| Clock trunks on Metal5 and TopMetal1 | layers | 11 trunk pieces over 25 um off those layers: six on Metal4, two on Metal3 (up to 574 um), three on Metal2 (8 on jrx-clean-3d) | `make check-layers` on jrx-clean-3e | missed after three attempts; open |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-3e | met |
+| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-3e | as estimated |
+| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-clean-3a | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -155,37 +156,36 @@ Closed:
 - Partition flow from a clean checkout: the ECO holds the nets across the SRAM stack (review row
   R12), open nets are found by extraction and routed again (R13), and the top's grid follows only
   full-width supply pins (R14).
-- Layout: both levels SIGNOFF PASS, with the release bars and the locked limits (release 1.1,
-  `jrx_link-clean-3b`, `jrx-clean-3d`; release 1.0 on `jrx-clean-3b` before it), and flat timing,
-  tap skew and insertion met.
+- Layout: both levels SIGNOFF PASS, with the release bars and the locked limits (release 1.2,
+  `jrx_link-clean-3a`, `jrx-clean-3e`; releases 1.1 and 1.0 on clone b's layout before it), and
+  flat timing, tap skew, insertion and all-flop skew met (0.593 ns at slow).
 - Top ECO: the tap trim aims at the all-register skew on the register windows read flat, with
-  two-move plans and dummy loads (review row R16), and a net that the marker moves route over the
-  antenna rule gets a diode round (review row R17).
+  two-move plans and dummy loads (review row R16); a net that the marker moves route over the
+  antenna rule gets a diode round (review row R17); a buffer that keeps an antenna ratio gets a
+  strong buffer inserted before it instead of being sized and moved (review row R15).
 - Hand-off views of both levels (`make handoff`), written from the release databases (22 files,
-  records `handoff-release-1` and `release-2`), and the project's own checks, each refusing its broken input.
+  records `handoff-release-1`, `release-2` and `release-3`), and the project's own checks, each refusing its broken input.
 
 Open, with figures in `signoff/pending` where they are targets:
 
-- **All-flop skew: 0.604 ns at slow against 0.6 ns on `jrx-clean-3d`**, from the top's
-  `u_strip3` register at 3.762 ns to `u_link2` lane a at 4.366 ns. There have been three attempts,
-  all in the top's ECO trim of the partition taps:
-  - balancing the clock pins gave 0.609 ns (`jrx-clean-3b`);
-  - predicting the skew from the register windows read flat, with two-move plans, gave 0.604 ns
-    (`jrx-clean-3c`);
-  - adding dummy loads on the taps gave 0.604 ns again (`jrx-clean-3d`, predicted 0.596 ns).
-
-  What limits it is the partition's own window. Its registers spread over 0.578 ns at slow in the
-  top's context, which leaves 22 ps for the taps, and that is less than the trim's prediction
-  error. The window comes from the partition's tree: lane a's clock gate drives a 306 um net, at
-  0.895 ns slew, to the root of its register tree in the other band. Moving that root next to the
-  gate needs new runs of the partition and the top.
-- **Trunks off their layers: 8 pieces on `jrx-clean-3d`** (7 on `jrx-clean-3b`, 11 on `jrx-route-12`); the
-  eighth is the net into the trim buffer before `u_link0`'s tap. The
+- **All-flop skew depends on the layout.** Release 1.2 meets it, at 0.593 ns at slow
+  (`jrx-clean-3e`, clone a's layout, whose partition spreads its registers over 0.573 ns). On clone
+  b's layout the same flow gave 0.604 ns (`jrx-clean-3d`, release 1.1), since that partition
+  spreads its registers over 0.578 ns. The partition's window leaves the taps about 25 ps, which is
+  close to what the ECO's trim can predict. The window comes from the partition's tree: lane a's
+  clock gate drives a 306 um net, at 0.895 ns slew, to the root of its register tree in the other
+  band. A short net from each gate to a strong buffer would widen the margin; that needs new runs
+  of the partition and the top.
+- **Trunks off their layers: 11 pieces on `jrx-clean-3e`**, release 1.2: six on Metal4, two on
+  Metal3 (up to 574 um on `trunk_north_1_net`) and three on Metal2 (8 on `jrx-clean-3d`, 7 on
+  `jrx-clean-3b`, 11 on `jrx-route-12`). The
   trunk stage routes them on Metal5 and TopMetal1, but the detailed router drops the plain wires of
   the special nets that hold them, so the flow leaves it out by default. Three attempts are
   recorded (`jrx-route-7`, `jrx-route-8`).
-- **Stricter antenna deck:** on the release GDS one gate stands above a ratio of 220 (1,564.2 at
-  (845.71, 414.03) um). On `jrx-route-12` three did, the worst 1,561 on the partition's
+- **Stricter antenna deck:** on the GDS of release 1.2 (`jrx-clean-3e`) five gates stand above a
+  ratio of 220: 1,572.9 at (845.71, 426.03) um, 767.0 at (841.72, 411.63) um, and 249.4, 241.8 and
+  228.3. On release 1.1's GDS one gate did (1,564.2 at (845.71, 414.03) um), at the same spot. On
+  `jrx-route-12` three did, the worst 1,561 on the partition's
   `scan_in[1]` delay cell in `u_link2`, whose pin faces the channel between `u_link2` and `u_link1`.
   That channel has no rows, so the pin's diodes were legalized 532 and 551 um away; holding the
   diodes in the strip registers' region (a trial from the global route, not kept) moved none of
@@ -193,7 +193,7 @@ Open, with figures in `signoff/pending` where they are targets:
   220. Those gates lie 105 to 118 um from the SRAMs' pin edge, inside the kit's macro, which gives
   its inputs a gate area and no diode area.
 - **Partition timing model:** it overstates the setup slack at the partition's pins by up to
-  0.637 ns at slow against flat timing on the databases of both releases (`handoff-release-1`, `release-2`). Flat timing is the judge of the top here. Run
+  0.607 ns at slow against flat timing on the databases of release 1.2 (`release-3`; 0.637 ns on those of releases 1.0 and 1.1). Flat timing is the judge of the top here. Run
   `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
   serves every corner without sign-off's capacitance scale, and `write_timing_model` leaves the
   timing derate out of the input checks. A trial script brought every group's setup optimism to
@@ -203,13 +203,9 @@ Open, with figures in `signoff/pending` where they are targets:
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
-- **The top's ECO with a sized antenna buffer:** in clone a of `clean-3` the router stopped with
-  DRT-0206 on the output net of a wire buffer that the ECO had sized to sg13g2_buf_16 and that
-  legalisation moved 16.1 um, even with the net's old wires taken off (review row R15). Clone b,
-  the release, did not meet that case.
 - **The top's global route** ends 1.2 to 1.9 ns short of setup on its own estimate in both clones
-  of `clean-3`, so its ECO does the closing (from -0.558 ns on sign-off's extraction to +0.062 ns),
-  not a touch-up.
+  of `clean-3`, so its ECO does the closing (from -0.558 ns on sign-off's extraction to +0.062 ns
+  in clone b), not a touch-up.
 - **Reproduction from a clean checkout.** The partition's tree stage is not repeatable: from one
   placed database (identical md5) runs mirrored 7,861, 7,862 and 7,861 cells with different
   databases, and the two clones of `clean-3` closed two layouts, so every clean run closes a
