@@ -173,7 +173,7 @@ Scan
 The block has 20 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` carry the four chains of
 ``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the final netlist
 of ``jrx-route-12`` (``make check-scan``) the partition chains are 642 cells long and the top's 597 to
-599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-3d`` the same check passes on
+599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-3e`` the same check passes on
 the top's 20 chains and the partition's 4, over 1,990 shift cycles.
 
 .. list-table::
