@@ -284,7 +284,7 @@ um, and 249.4, 241.8 and 228.3. Those of ``jrx-clean-3b`` and ``jrx-clean-3d`` h
 (845.71, 414.03) um. In the GDS of
 ``jrx-route-12`` it found three, all inside ``u_link2``. The worst, at 1,561, was the delay cell
 ``hold10336`` on the partition's ``scan_in[1]`` input, and the other two were gates inside the 256x16
-SRAMs, at 257.5 and 237.8, which read 208.5 and 201.4 on the release GDS. The finding stands as an open
+SRAMs, at 257.5 and 237.8, which read 208.5 and 201.4 on the GDS of ``jrx-clean-3d``. The finding stands as an open
 item. The diodes that the top places for ``u_link2``'s ``scan_in[1]`` lie over 500 um from the pin,
 because that pin faces the 40 um channel between ``u_link2`` and ``u_link1``, which has no rows.
 

@@ -189,7 +189,7 @@ Open, with figures in `signoff/pending` where they are targets:
   `scan_in[1]` delay cell in `u_link2`, whose pin faces the channel between `u_link2` and `u_link1`.
   That channel has no rows, so the pin's diodes were legalized 532 and 551 um away; holding the
   diodes in the strip registers' region (a trial from the global route, not kept) moved none of
-  them. The two gates of that run inside u_link2's 256x16 SRAMs read 208.5 and 201.4 now, under
+  them. The two gates of that run inside u_link2's 256x16 SRAMs read 208.5 and 201.4 on release 1.1's GDS, under
   220. Those gates lie 105 to 118 um from the SRAMs' pin edge, inside the kit's macro, which gives
   its inputs a gate area and no diode area.
 - **Partition timing model:** it overstates the setup slack at the partition's pins by up to
