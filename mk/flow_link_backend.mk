@@ -26,7 +26,7 @@ link-handoff: $(LINK_FINAL)/jrx_link.lef
 link-picture: $(LINK_BUILD)/8_final.png
 
 # clock tree and repair on the built tree
-$(LINK_BUILD)/6_cts.odb: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/cts.tcl $(LINK_FLOW)/cts_fences.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/6_cts.odb: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/cts.tcl $(LINK_FLOW)/cts_fences.tcl $(LINK_FLOW)/cts_balance.tcl $(LINK_COMMON) $(LINK_SDC)
 	$(LINK_OPENROAD) $(LINK_BUILD)/logs/6_cts.log $(LINK_FLOW)/cts.tcl
 
 # global route with repair and diodes, then fill and detailed route

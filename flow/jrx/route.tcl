@@ -220,6 +220,26 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # guides too, so that the detailed route starts with every net under the ratio and its margin.
   # The repair reroutes its nets incrementally, and the incremental route can take the clock
   # range's top layer for signals too, so the clock range is held to Metal5 while it runs.
+  # The fresh route takes its own paths, and nothing repaired them: on the tree database of
+  # jrx-clean-3e the stage ended 1.938 ns short of setup on its estimate, where the repair before
+  # the fresh route had left -0.021 ns. u_link2's scan_out[0] had been routed with 0.81 pF at a
+  # slew of 5.1 ns, and the configuration read path stood at -0.577 ns (record jrx-groute-1). So
+  # the electrical and setup repair run once more, on the last routes, ahead of their diodes; in
+  # that trial the stage then ended at -0.041 ns.
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+  set count_before $count
+  partition_diodes
+  puts "partition-edge diodes after the last repair: [expr {$count - $count_before}]"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_last_repair.rpt
+  global_connect
+
   check_antennas -report_file $reports/antenna_global_last.rpt
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only

@@ -3,6 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 # Clock buffers join the nearer band (cts_fences.tcl), not the one their name picks.
 source [file join [file dirname [file normalize [info script]]] cts_fences.tcl]
+# Clock gates and the earliest registers are balanced after the tree builder (cts_balance.tcl).
+source [file join [file dirname [file normalize [info script]]] cts_balance.tcl]
 link_load 5_2_place
 
 # tree
@@ -58,6 +60,15 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Clock buffers join no fence until they are given one.
+link_join_fences location
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
+# Gated branches and the earliest registers, on the legalized tree (cts_balance.tcl); the new
+# buffers then join the nearer band.
+puts "clock gates balanced: [link_balance_gates 150]"
+puts "buffers ahead of early registers: [link_trim_early 30 0.1]"
 link_join_fences location
 detailed_placement
 estimate_parasitics -placement
