@@ -39,5 +39,10 @@ The 143 diodes are those of partition pins whose diodes the legalizer had put mo
 away, where the channel has no rows; each call of the partition-edge diode step adds them again
 (145 in the stage's second call too). That was not changed.
 
-Only the global route stage ran. The detailed route, the ECO and sign-off of this trial were not
-run.
+Only the global route stage ran in this trial. The detailed route, the ECO and sign-off of the
+trial's database were not run.
+
+The repair went into the flow with ``6e37c15``. In ``jrx-clean-5`` (record ``clean-5``) the stage
+read -0.294 ns on the last fresh routes and ended at -0.013 ns; sign-off's extraction of its
+detailed route read -0.099 ns, against -0.558 ns on the route of release 1.0, and the ECO's two
+rounds took it to +0.134 ns.

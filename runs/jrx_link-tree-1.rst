@@ -71,5 +71,23 @@ runs):
   gate's edge and made the branch 0.082 ns earlier (window 0.444 ns), so the buffers go ahead of
   the gate.
 
-What the balance stage gives after routing and extraction is read from the first run that routes
-it; at the time of this record none had.
+Result after routing
+--------------------
+
+The first run that routed the balance stage is ``jrx_link-clean-5`` (record ``clean-5``, commit
+``6e37c15``). Its tree stage repeated the trial's balance log line for line. On sign-off's
+extraction at slow:
+
+=============================  ==========  =================
+branch                         registers   extraction (ns)
+=============================  ==========  =================
+``u_gate_b`` (lane b)          737         2.478 to 2.600
+``port`` (ungated)             389         2.484 to 2.789
+``u_gate_a`` (lane a)          737         2.486 to 2.791
+all registers                  2,568       2.478 to 2.791
+window                                     **0.313**
+=============================  ==========  =================
+
+The window fell from 0.569 and 0.578 ns to 0.313 ns, and the top built on that partition
+(``jrx-clean-5``) had an all-register skew of 0.341 ns at slow against 0.6 ns. Partition setup and
+hold stayed met (+0.074 and +0.061 ns).

@@ -1,28 +1,28 @@
 name,figure,value
 jrx,bench_sample_bits_per_cycle,256
-jrx,cell_area_um2,339997
+jrx,cell_area_um2,340688
 jrx,core_area_um2,1.22942e+07
 jrx,die_area_um2,1.23805e+07
 jrx,excepted_endpoints,3076
 jrx,exceptions,10
-jrx,hold_slack_ns,0.065727
+jrx,hold_slack_ns,0.043546
 jrx,max_delays_ns,7.272
 jrx,period_ns,7.272
-jrx,power_mw,227.896
-jrx,setup_slack_ns,0.053888
+jrx,power_mw,228.133
+jrx,setup_slack_ns,0.134052
 jrx,synth_cells,14409
 jrx,timed_endpoints,12813
-jrx,wire_length_um,3.24916e+06
+jrx,wire_length_um,3.24553e+06
 jrx_link,bench_sample_bits_per_cycle,256
-jrx_link,cell_area_um2,340739
+jrx_link,cell_area_um2,340352
 jrx_link,core_area_um2,1.13068e+06
 jrx_link,die_area_um2,1.1617e+06
 jrx_link,excepted_endpoints,0
 jrx_link,exceptions,4
-jrx_link,hold_slack_ns,0.059882
+jrx_link,hold_slack_ns,0.060756
 jrx_link,period_ns,7.272
-jrx_link,power_mw,46.351
-jrx_link,setup_slack_ns,0.133769
+jrx_link,power_mw,46.4099
+jrx_link,setup_slack_ns,0.074253
 jrx_link,synth_cells,15356
 jrx_link,timed_endpoints,15996
-jrx_link,wire_length_um,1.35832e+06
+jrx_link,wire_length_um,1.34519e+06
