@@ -12,7 +12,8 @@ against the RTL. Every fix except that of I1 is part of the specification and th
 The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
 signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
 runs on the final netlists passed in the sign-off of the release runs, jrx_link-clean-3b and
-jrx-clean-3d (``gatesim``, record release-2), and jrx_link-clean-3a and jrx-clean-3e (record release-3). Layout figures are from the named runs.
+jrx-clean-3d (``gatesim``, record release-2), jrx_link-clean-3a and jrx-clean-3e (record release-3), and
+jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the named runs.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +452,9 @@ jrx-clean-3d (``gatesim``, record release-2), and jrx_link-clean-3a and jrx-clea
        b's layout it was 0.604 ns on jrx-clean-3c and jrx-clean-3d (release 1.1), against 0.596 ns
        predicted, so the margin depends on the layout. The partition's own window (0.573 and
        0.578 ns) leaves the taps about 25 ps. Its cause lies in the partition's tree: lane a's clock
-       gate drives a 306 um net to the root of its tree.
-     - jrx-clean-3c, jrx-clean-3d, jrx-clean-3e (``make check-clock-tree``)
+       gate drives a 306 um net to the root of its tree. With the partition's balance stage (R18)
+       the all-register skew is 0.341 ns at slow (jrx-clean-5, release 1.3; trim predicted 0.330 ns).
+     - jrx-clean-3c, jrx-clean-3d, jrx-clean-3e, jrx-clean-5 (``make check-clock-tree``)
    * - R17
      - The top ECO's marker moves route their nets again with no diode round after them. In the
        first run of the new tap trim they routed ``net2701`` in the mapper over the antenna rule on
@@ -462,3 +464,32 @@ jrx-clean-3d (``gatesim``, record release-2), and jrx_link-clean-3a and jrx-clea
        (``e4a8242``).
      - Fixed: jrx-clean-3c and jrx-clean-3d end both rounds with 0 antenna nets.
      - jrx-clean-3c, jrx-clean-3d
+   * - R18
+     - The partition's registers spread over 0.569 and 0.578 ns at slow on sign-off's extraction
+       (0.410 ns on the tree stage's estimate), which left the top's tap trim about 25 ps against the
+       all-register skew limit. The tree builder had brought the other branches to lane a's by chains
+       of 12 and 15 sg13g2_buf_16, which extraction made 0.12 ns faster, while lane a's clock gate
+       (sg13g2_slgcp_1) drove a 312 um net across the SRAM stack that extraction made 0.11 ns slower.
+     - medium
+     - After the tree builder and the band legalization, a gate whose net reaches 150 um gets a
+       sg13g2_buf_16 beside it; a gate that clocks 100 registers or more gets sg13g2_buf_16 ahead of
+       its clock pin while the window narrows; the earliest registers get a buffer ahead of them while
+       that narrows it by 5 ps or more (``flow/jrx_link/cts_balance.tcl``, ``6e37c15``).
+     - Met: window 0.279 ns on the estimate and 0.313 ns on sign-off's extraction
+       (jrx_link-clean-5), all-register skew 0.341 ns at slow over both levels (jrx-clean-5), with
+       partition setup +0.074 ns and hold +0.061 ns.
+     - jrx_link-tree-1, jrx_link-clean-5, jrx-clean-5 (``make check-clock-tree``)
+   * - R19
+     - The top's global route stage ended 1.2 to 1.9 ns short of setup on its estimate, where its
+       repair had left -0.021 ns: the last fresh route, which keeps signals off TopMetal1, took new
+       paths that nothing repaired (u_link2's ``scan_out[0]`` at 0.81 pF and 5.1 ns slew, the
+       configuration read path at -0.577 ns). Sign-off's extraction of the detailed route read
+       -0.558 ns, and the ECO did the closing.
+     - medium
+     - The electrical and setup repair run once more, incrementally, on the last fresh routes and
+       ahead of their diodes (``6e37c15``).
+     - Met at global route: the stage ends at -0.013 ns on its estimate (jrx-clean-5; -0.041 ns in
+       the trial on jrx-clean-3e's tree database). Sign-off's extraction of the detailed route reads
+       -0.099 ns, and the ECO's two rounds take it to +0.134 ns; the ECO still closes about 0.1 to
+       0.23 ns.
+     - jrx-groute-1, jrx-clean-5

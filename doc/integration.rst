@@ -8,12 +8,13 @@ notched at the north-east for the chip's clock-conditioning block. The bounding 
 block contains the four hardened ``jrx_link`` partitions (``u_link0`` to ``u_link3``) and the top logic.
 These notes give what the chip must provide around it.
 
-Figures carry the name of the run that made them. The runs of release 1.2 (commit ``28000c7``) are the
-partition's ``jrx_link-clean-3a``, built from a clean checkout of commit ``f5b5621`` (clone a), and the
-top's ``jrx-clean-3e``, built on that partition and continued from its routed database at commit
-``5e09aac``. Both levels pass sign-off (SIGNOFF PASS) in these runs, and the release sign-off at commit
-``28000c7`` passed at both levels. Releases 1.0 (``e80e95a``) and 1.1 (``a249ad1``) were built on clone
-b's layout (``jrx_link-clean-3b`` with ``jrx-clean-3b`` and ``jrx-clean-3d``). Figures that were not
+Figures carry the name of the run that made them. The runs of release 1.3 (commit ``9507e5e``) are the
+partition's ``jrx_link-clean-5`` and the top's ``jrx-clean-5``, built on that partition, both by one
+``make signoff`` from a clean checkout of commit ``6e37c15`` (record ``clean-5``). Both levels pass
+sign-off (SIGNOFF PASS) in these runs, and the release sign-off at commit ``9507e5e`` passed at both
+levels (record ``release-4``). Release 1.2 (``28000c7``) was built on clone a of clean checkout 3
+(``jrx_link-clean-3a`` with ``jrx-clean-3e``), and releases 1.0 (``e80e95a``) and 1.1 (``a249ad1``) on
+clone b (``jrx_link-clean-3b`` with ``jrx-clean-3b`` and ``jrx-clean-3d``). Figures that were not
 measured again on the release runs keep the names of the runs that made them.
 
 
@@ -50,35 +51,36 @@ edge at y = 1,013.04 um. The block builds and balances its own tree, with trunks
 four partition clock pins and the top's leaf clusters, mostly on Metal5 and TopMetal1. The chip supplies
 one clock edge at the pin and must not balance into the block.
 
-``make check-clock-tree`` times the routed tree of ``jrx-clean-3e`` flat over both levels, with
+``make check-clock-tree`` times the routed tree of ``jrx-clean-5`` flat over both levels, with
 sign-off's netlists and extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (``jrx-clean-3e``, routed)
+   * - Figure (``jrx-clean-5``, routed)
      - Slow
      - Fast
      - Limit
    * - Insertion delay, largest
-     - 4.349 ns
-     - 1.907 ns
+     - 4.109 ns
+     - 1.878 ns
      - 5.1 ns
    * - Skew between partition taps
-     - 33 ps
-     - 57 ps
+     - 35 ps
+     - 69 ps
      - 150 ps
    * - Skew over all registers of both levels
-     - 593 ps
-     - 325 ps
+     - 341 ps
+     - 302 ps
      - 600 ps
 
-The skew over all 12,666 flops at the slow corner meets its limit with 7 ps to spare. On clone b's
-layout (release 1.1) it was 0.604 ns. Each partition's own registers spread over about 0.575 ns at slow,
-because lane a's clock gate drives a long net to the root of its register tree, so the margin is small.
-Inside the block the partition clock pins see their edge at 1.580 to 1.614 ns at slow and 0.679 to
-0.737 ns at fast, at the first cells behind them (``jrx-clean-3e``).
+The skew over all 12,666 flops at the slow corner meets its limit with 259 ps to spare. In release
+1.2 it was 0.593 ns, and 0.604 ns on clone b's layout (release 1.1), because each partition's own
+registers spread over about 0.575 ns; the partition's tree stage now balances its gated branches, and
+its registers spread over 0.313 ns at slow. Inside the block the partition clock pins see their edge at
+1.501 to 1.535 ns at slow and 0.628 to 0.696 ns at fast, at the first cells behind them
+(``jrx-clean-5``).
 
 With extracted parasitics, sign-off of ``jrx-route-12`` measured a mean clock arrival at the block's
 registers of 3.765 ns slow, 2.378 ns typical and 1.621 ns fast. The port budgets count from that mean
@@ -173,7 +175,7 @@ Scan
 The block has 20 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` carry the four chains of
 ``u_linkN``, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's own four. In the final netlist
 of ``jrx-route-12`` (``make check-scan``) the partition chains are 642 cells long and the top's 597 to
-599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-3e`` the same check passes on
+599, so a load takes 642 shift cycles. On the final netlists of ``jrx-clean-5`` the same check passes on
 the top's 20 chains and the partition's 4, over 1,990 shift cycles.
 
 .. list-table::
@@ -228,12 +230,12 @@ the notch.
 The chip's grid must meet every strap end. The block's TopMetal1 straps also reach the north and south
 edges, but they are not pins, because the block's IR analysis places its sources at the TopMetal2 strap
 ends and nowhere else. Static IR drop is shared as 1.5% per rail in the top and 1.5% in the partition,
-within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-3e`` measured 0.82% in the top,
-and that of ``jrx_link-clean-3a`` 0.098% in the partition. VDDARRAY of the SRAMs is tied to VDD inside.
+within the 3% of the whole. On the worse rail, sign-off of ``jrx-clean-5`` measured 0.82% in the top,
+and that of ``jrx_link-clean-5`` 0.097% in the partition. VDDARRAY of the SRAMs is tied to VDD inside.
 
 TopMetal2 lines must keep 5 um apart where one is wider than 5 um and they run side by side for more
 than 50 um (rule TM2.bR of the SG13G2 Layout Rules). The block keeps this among its own straps (0 places
-in ``make check-tm2-spacing`` on ``jrx-clean-3e``). Its straps keep 8.9 um from the north edge, 18.5 um
+in ``make check-tm2-spacing`` on ``jrx-clean-5``). Its straps keep 8.9 um from the north edge, 18.5 um
 from the south edge and 37.5 um from the notch's south edge, so a chip line that stays outside the L
 keeps the rule against them. The chip's own straps that continue the block's strap ends must keep it
 among themselves, and the LEF blocks TopMetal2 over the whole L.
@@ -276,17 +278,18 @@ diode. The chip must protect every input net that it routes, with an sg13g2_ante
 ``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
 diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
 
-Inside the block, sign-off's antenna check passes on ``jrx-clean-3e``, but it does not check the
+Inside the block, sign-off's antenna check passes on ``jrx-clean-5``, but it does not check the
 partition inputs, since the partition's abstract has no antenna figures. A stricter reading of the kit's
-deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds five gates above
-a ratio of 220 in the GDS of ``jrx-clean-3e``: 1,572.9 at (845.71, 426.03) um, 767.0 at (841.72, 411.63)
-um, and 249.4, 241.8 and 228.3. Those of ``jrx-clean-3b`` and ``jrx-clean-3d`` had one, 1,564.2 at
-(845.71, 414.03) um. In the GDS of
-``jrx-route-12`` it found three, all inside ``u_link2``. The worst, at 1,561, was the delay cell
-``hold10336`` on the partition's ``scan_in[1]`` input, and the other two were gates inside the 256x16
-SRAMs, at 257.5 and 237.8, which read 208.5 and 201.4 on the GDS of ``jrx-clean-3d``. The finding stands as an open
-item. The diodes that the top places for ``u_link2``'s ``scan_in[1]`` lie over 500 um from the pin,
-because that pin faces the 40 um channel between ``u_link2`` and ``u_link1``, which has no rows.
+deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds three gates above
+a ratio of 220 in the GDS of ``jrx-clean-5``: 271.4 at (501.17, 523.83) um, 249.8 at (450.17, 528.49) um
+and 228.1 at (461.39, 536.89) um. All three lie inside ``u_link2``'s 256x16 SRAMs, whose kit view gives
+their inputs a gate area and no diode area; on the GDS of ``jrx-clean-3d`` two such gates read 208.5
+and 201.4. The GDS of ``jrx-clean-3e`` (release 1.2) had five gates above 220, the worst 1,572.9 at
+(845.71, 426.03) um, and those of ``jrx-clean-3b`` and ``jrx-clean-3d`` had one, 1,564.2 at
+(845.71, 414.03) um: the delay cell on ``u_link2``'s ``scan_in[1]`` input, whose pin faces the 40 um
+channel between ``u_link2`` and ``u_link1``, which has no rows, so the diodes that the top places for it
+lie over 500 um away. That gate is under 220 on ``jrx-clean-5`` with no change in the flow for it. The
+finding stands as an open item.
 
 
 Hand-off views
@@ -297,9 +300,10 @@ Hand-off views
 files it was written from with their md5. The databases and partition views are not prerequisites of
 the hand-off rules, because their own rules would rebuild the flow from synthesis whenever a source is
 newer. A stamp of each input's md5 stands in for it instead, and a missing database or partition view is
-built first (an order-only prerequisite). For release 1.2 the views were written from the final
-databases of ``jrx-clean-3e`` and ``jrx_link-clean-3a``, which the release run signed off, in 22 files
-(record ``release-3``; ``release-2`` and ``handoff-release-1`` for releases 1.1 and 1.0).
+built first (an order-only prerequisite). For release 1.3 the views were written from the final
+databases of ``jrx-clean-5`` and ``jrx_link-clean-5``, which the release run signed off, in 22 files
+(record ``release-4``; ``release-3``, ``release-2`` and ``handoff-release-1`` for releases 1.2, 1.1
+and 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +335,8 @@ every model would get the slow corner's clock-to-output. The constraints are rea
 ``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models hold
 ``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
 the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. The sessions
-that wrote the models of release 1.1 (record ``release-2``) timed the block in ``func`` as follows;
-at the slow corner the setup slack is sign-off's, +0.062 ns (release 1.2's sessions: record
-``release-3``):
+that wrote the models of release 1.3 (record ``release-4``) timed the block in ``func`` as follows;
+at the slow corner the setup slack is sign-off's, +0.134 ns:
 
 .. list-table::
    :header-rows: 1
@@ -343,23 +346,23 @@ at the slow corner the setup slack is sign-off's, +0.062 ns (release 1.2's sessi
      - Setup slack
      - Hold slack
    * - slow
-     - 0.062 ns
-     - 0.276 ns
+     - 0.134 ns
+     - 0.248 ns
    * - typical
-     - 2.181 ns
-     - 0.156 ns
+     - 1.983 ns
+     - 0.137 ns
    * - fast
-     - 2.615 ns
-     - 0.079 ns
+     - 2.600 ns
+     - 0.066 ns
 
 The top's models are written with the partition's Liberty models in place of its netlist, so a path that
 the chip times through them into a partition pin (from the ``phy_lane*`` inputs, for example) carries the
 partition model's error.
 ``make compare-model-flat`` compares the slack at every partition pin with the partition's model against
-flat timing of both levels with their netlists and parasitics. On the databases of releases 1.0 and 1.1
-(``jrx-clean-3b`` or ``jrx-clean-3d`` with ``jrx_link-clean-3b``, records ``handoff-release-1`` and
-``release-2``) the largest differences, model minus flat, are the same to the picosecond; on those of
-release 1.2 they are up to 0.607 ns of setup and 0.287 ns of hold at slow (record ``release-3``):
+flat timing of both levels with their netlists and parasitics. On the databases of release 1.3
+(``jrx-clean-5`` with ``jrx_link-clean-5``, record ``release-4``) the largest differences, model minus
+flat, are these (0.607 ns of setup and 0.287 ns of hold at slow on release 1.2, record ``release-3``,
+and 0.637 and 0.278 ns on releases 1.0 and 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -369,24 +372,24 @@ release 1.2 they are up to 0.607 ns of setup and 0.287 ns of hold at slow (recor
      - Setup
      - Hold
    * - ``func``, slow
-     - +0.637 ns at ``u_link3/phy_b[1]``
-     - +0.278 ns at ``u_link2/phy_a[11]``
+     - +0.670 ns at ``u_link3/phy_b[0]``
+     - -0.284 ns at ``u_link1/phy_a[33]``
    * - ``func``, fast
-     - +0.228 ns at ``u_link0/ring_in_data[7]``
-     - +0.111 ns at ``u_link2/phy_b[24]``
+     - +0.198 ns at ``u_link0/ring_in_data[4]``
+     - +0.127 ns at ``u_link2/phy_b[0]``
    * - ``shift``, slow
-     - +0.537 ns at ``u_link2/scan_in[1]``
-     - -0.235 ns at ``u_link2/scan_in[1]``
+     - +0.557 ns at ``u_link2/scan_in[2]``
+     - -0.241 ns at ``u_link2/ring_in_data[3]``
    * - ``shift``, fast
-     - +0.321 ns at ``u_link2/scan_in[1]``
-     - -0.160 ns at ``u_link2/scan_in[1]``
+     - +0.198 ns at ``u_link0/ring_in_data[4]``
+     - +0.092 ns at ``u_link3/ring_in_data[8]``
 
-At every large setup difference the model is optimistic; in ``shift`` the largest hold difference
-is pessimistic, and in ``func`` the hold slack of some pins is overstated by up to 0.278 ns. Run ``jrx_link-model-1`` traced this to three causes
+At every large setup difference the model is optimistic; at slow the largest hold difference is
+pessimistic, and at fast the hold slack of some pins is overstated by up to 0.127 ns. Run ``jrx_link-model-1`` traced this to three causes
 in the way the partition's models are written. They assume ideal input slews, while the top drives some
 partition pins with slow edges. They take one SPEF for every corner, without the corner's capacitance
 scale, and they leave the derate out of the input checks. Flat timing of both levels passes, so the block
-meets its targets, but the models alone overstate the setup slack at the partition pins by up to 0.64 ns
+meets its targets, but the models alone overstate the setup slack at the partition pins by up to 0.67 ns
 at the slow corner. The chip should therefore time the block with its flat netlists and parasitics
 (``jrx.v`` with ``jrx_link.v`` and the SPEF files of both levels), or allow that margin on the paths
 through the partition pins.
@@ -418,18 +421,18 @@ the IR drop is that of the worse rail, and power is on the sustained workload at
      - Hold slack
      - IR drop
      - Power
-   * - ``jrx_link-clean-3a``
+   * - ``jrx_link-clean-5``
+     - 0.074 ns
+     - 0.061 ns
+     - 0.097%
+     - 46.41 mW
+   * - ``jrx-clean-5``
      - 0.134 ns
-     - 0.060 ns
-     - 0.098%
-     - 46.35 mW
-   * - ``jrx-clean-3e``
-     - 0.054 ns
-     - 0.066 ns
+     - 0.044 ns
      - 0.82%
-     - 227.90 mW
+     - 228.13 mW
 
-The top's power counts each partition with the 46.35 mW of its own run. DRC, LVS and the antenna check
+The top's power counts each partition with the 46.41 mW of its own run. DRC, LVS and the antenna check
 are clean at both levels. The layouts measure as follows at sign-off.
 
 .. list-table::
@@ -441,16 +444,16 @@ are clean at both levels. The layouts measure as follows at sign-off.
      - Cell area
      - Utilization
      - Wire length
-   * - ``jrx_link-clean-3a``
-     - 19,574
-     - 340,739 um²
+   * - ``jrx_link-clean-5``
+     - 19,527
+     - 340,352 um²
      - 57.3%
-     - 1.358 m
-   * - ``jrx-clean-3e``
-     - 20,667
-     - 339,997 um²
+     - 1.345 m
+   * - ``jrx-clean-5``
+     - 20,839
+     - 340,688 um²
      - 40.6%
-     - 3.249 m
+     - 3.246 m
 
 The project's own checks gave these results on the release runs.
 
@@ -461,14 +464,14 @@ The project's own checks gave these results on the release runs.
    * - Check
      - Result
    * - ``make check-flat-timing``
-     - passes, with setup +0.054 ns (``func``, slow) and hold +0.060 ns (``func`` and ``shift``, fast),
-       on every ring hop and partition port
+     - passes, with setup +0.062 ns (``func``, slow) and hold +0.044 ns (``shift``, fast; +0.061 ns in
+       ``func``), on every ring hop and partition port
    * - ``make check-clock-tree``
-     - passes: skew over all registers 0.593 ns at slow against 0.6 ns (see Clock), tap skew and
+     - passes: skew over all registers 0.341 ns at slow against 0.6 ns (see Clock), tap skew and
        insertion
    * - ``make check-layers``
-     - fails on 11 pieces of the clock trunks longer than 25 um off Metal5 and TopMetal1 (six on Metal4,
-       two on Metal3 up to 574 um, three on Metal2), and finds no signal net above Metal5 (0 of 18,785)
+     - fails on 9 pieces of the clock trunks longer than 25 um off Metal5 and TopMetal1 (eight on Metal4
+       up to 401 um, one on Metal2), and finds no signal net above Metal5 (0 of 18,787)
    * - ``make check-latency``
      - passes, 7 cycles on every lane, on the RTL and the final netlists
    * - ``make check-scan``
@@ -476,7 +479,7 @@ The project's own checks gave these results on the release runs.
    * - ``make check-xprop``
      - passes
    * - ``make check-hold-share``
-     - passes, 3.07% of the cell area in the partition and 0.11% in the top
+     - passes, 2.88% of the cell area in the partition and 0.14% in the top
    * - ``make check-utilization``
      - passes, 54.1% for the placed partition
    * - ``make check-channels``
@@ -486,14 +489,14 @@ The project's own checks gave these results on the release runs.
      - passes, 0 places
 
 Two reports stand open beside the checks. The partition's Liberty model is optimistic against flat
-timing at its pins (see Hand-off views), and the stricter antenna deck finds one gate above its ratio
-on the release GDS (see Antennas at the pins). The open items that
+timing at its pins (see Hand-off views), and the stricter antenna deck finds three gates above its
+ratio, inside the kit's SRAMs, on the release GDS (see Antennas at the pins). The open items that
 sign-off reads are listed in ``signoff/pending``.
 
-The release runs were built by ``make signoff`` from a clean checkout, which rebuilds both levels from
-synthesis. The partition ran at commit ``f5b5621``. The top was continued from its routed database at
-commit ``1924059`` for release 1.0, after two faults of its ECO had been fixed, and again at ``a38fd18``
-for release 1.1, from its first ECO round. Release 1.2 took clone a's partition and its top, continued
-from its routed database at ``5e09aac``. ``signoff run --release`` passed at both levels at commits
-``e80e95a``, ``a249ad1`` and ``28000c7``. The hand-off set of release 1.2 was written from its
-databases; the manifest tells which databases a set came from.
+The release runs of release 1.3 were built by one ``make signoff`` from a clean checkout of ``6e37c15``,
+which rebuilds both levels from synthesis, with nothing continued by hand. Earlier releases took
+continued runs: the partition ran at commit ``f5b5621``, and the top was continued from its routed
+database at commit ``1924059`` for release 1.0, again at ``a38fd18`` for release 1.1, and at ``5e09aac``
+for release 1.2 (clone a's layout). ``signoff run --release`` passed at both levels at commits
+``e80e95a``, ``a249ad1``, ``28000c7`` and ``9507e5e``. The hand-off set of release 1.3 was written from
+its databases; the manifest tells which databases a set came from.

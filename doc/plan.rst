@@ -936,10 +936,11 @@ partition the SRAM clock pins are balanced with the flops.
 The trunks are routed with the signals. The routing stage holds clock nets that drive buffers (the trunks,
 branches and the upper levels of the leaf trees) to Metal5 and TopMetal1 at global route, and the last
 level reaches its registers on the signal layers. The detailed router takes one layer range for every net,
-and the signal range reaches Metal4. In run jrx-clean-3e, the run of release 1.2, the layers check finds
-11 pieces of the 39 trunk nets longer than 25 um off Metal5 and TopMetal1. Six are on Metal4, up to
-401 um; two are on Metal3, up to 574 um (``trunk_north_1_net``); three are on Metal2. Four belong to
-``clk_root_net``. Run jrx-clean-3d (release 1.1) had 8. This is an open item after three attempts. A stage of its own (``make
+and the signal range reaches Metal4. In run jrx-clean-5, the run of release 1.3, the layers check finds
+9 pieces of the 36 trunk nets longer than 25 um off Metal5 and TopMetal1. Eight are on Metal4, up to
+401 um (``trunk_north_1_net``), and one is on Metal2 (``tap_u_link2_net``, 140 um). Three belong to
+``clk_root_net``. Runs jrx-clean-3e (release 1.2) and jrx-clean-3d (release 1.1) had 11 and 8. This is
+an open item after three attempts. A stage of its own (``make
 top-trunk``) routes the trunk nets on Metal5 and TopMetal1 before the signal route and holds them as
 special wires, but the flow leaves it out by default. With the trunks held along the strips and the strip
 registers held in the strips, global routing overflowed in the strip over ``u_link1`` and the detailed
@@ -952,8 +953,9 @@ with the longest pad chain (``u_link1``), and the routed tap skew came to 126 ps
 therefore trims the partition taps on sign-off's extraction of the routed database, and it aims at the
 skew over all registers.
 
-Each partition's own registers spread over 0.578 ns at slow in the top's context, and the top's registers
-lie within that window, so the taps have about 22 ps of the 0.6 ns limit. Each ECO round reads the register
+Each partition's own registers spread over 0.313 ns at slow in the top's context (release 1.3; 0.573 and
+0.578 ns before the partition's balance stage, below), and the top's registers lie within that window.
+Each ECO round reads the register
 windows of its input database over both levels flat on sign-off's extraction (``clock_window.tcl``). It
 takes each partition's window as an offset from its clock pin's arrival, and predicts the skew over all
 registers from the pin arrivals.
@@ -969,9 +971,9 @@ of each other at both corners. After the plans, dummy loads of 2.7 to 21 fF on e
 (sg13g2_inv_1 to sg13g2_inv_8, sg13g2_buf_4 to sg13g2_buf_16, outputs open, as the tree stage's own
 ``clkload`` cells) give finer steps, and those that lower the prediction are kept. The trim runs inside
 the ECO's incremental route, so that the nets it makes get guides. The ECO runs two rounds, the second on
-sign-off's extraction of the first. In runs jrx-clean-3e (release 1.2, clone a's layout) and
-jrx-clean-3d (release 1.1, clone b's) the rounds predicted these figures at the slow corner, each read
-before the round's trim and predicted after it:
+sign-off's extraction of the first. In runs jrx-clean-5 (release 1.3), jrx-clean-3e (release 1.2,
+clone a's layout) and jrx-clean-3d (release 1.1, clone b's) the rounds predicted these figures at the slow
+corner, each read before the round's trim and predicted after it:
 
 .. list-table::
    :header-rows: 1
@@ -980,6 +982,12 @@ before the round's trim and predicted after it:
    * - ECO round
      - Spread of the partition clock pins
      - Skew over all registers
+   * - 1, jrx-clean-5
+     - 0.089 to 0.020 ns
+     - 0.409 to 0.323 ns
+   * - 2, jrx-clean-5
+     - 0.034 to 0.024 ns
+     - 0.341 to 0.330 ns
    * - 1, jrx-clean-3e
      - 0.135 to 0.015 ns
      - 0.699 to 0.576 ns
@@ -1001,7 +1009,7 @@ pin but not the wire to it; the routed skew came out at 0.604 ns there and at 0.
 The tree script reports the arrival at every tap and register at the slow and fast corners on placement
 parasitics, with a partition's registers counted from its pin's arrival plus the view's window.
 ``make check-clock-tree`` measures the routed tree flat over both levels with sign-off's netlists and
-extraction. The two give these figures for run jrx-clean-3e, the top of release 1.2:
+extraction. The two give these figures for run jrx-clean-5, the top of release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -1015,35 +1023,50 @@ extraction. The two give these figures for run jrx-clean-3e, the top of release 
      - Routed, fast
    * - Insertion delay, largest
      - 5.1 ns
-     - 3.916 ns
-     - 1.776 ns
-     - 4.349 ns
-     - 1.907 ns
+     - 3.856 ns
+     - 1.783 ns
+     - 4.109 ns
+     - 1.878 ns
    * - Skew between partition taps
      - 150 ps
      - 35 ps
      - 35 ps
-     - 33 ps
-     - 57 ps
+     - 35 ps
+     - 69 ps
    * - Skew over all registers
      - 0.6 ns
-     - 485 ps
-     - 298 ps
-     - 593 ps
-     - 325 ps
+     - 341 ps
+     - 305 ps
+     - 341 ps
+     - 302 ps
 
 The estimate is taken from the tree stage's summary report and the routed figures from the check's logs.
 The estimate counts the 2,394 top registers and each partition's window, and the check counts the 12,666
-flops of both levels. At the slow corner the routed skew over all registers meets its limit with 7 ps
-to spare, from ``u_link2``'s ``u_regs_a`` registers at 3.756 ns to the lane a registers of ``u_link1`` at
-4.349 ns. On clone b's layout the same flow gave 0.604 ns (jrx-clean-3d, release 1.1), after 0.609 ns
-with the pins balanced alone (jrx-clean-3b) and 0.604 ns without the dummy loads (jrx-clean-3c).
+flops of both levels. At the slow corner the routed skew over all registers meets its limit with 259 ps
+to spare, from ``u_strip3``'s ``lane_a_data_q[4]`` at 3.768 ns to the lane a registers of ``u_link1`` at
+4.109 ns. In release 1.2 (jrx-clean-3e) it was 0.593 ns, and on clone b's layout 0.604 ns (jrx-clean-3d,
+release 1.1, and jrx-clean-4c).
 
-The partition's own window sets the margin: 0.573 ns at slow in clone a's partition and 0.578 ns in
-clone b's. Lane a's clock gate (``u_gate_a/u_gate``, sg13g2_slgcp_1) drives
-``clk_a`` over 306 um to the root of lane a's register tree, which the tree stage placed in the other band.
-On that 0.143 pF net the gate's edge slews over 0.895 ns at slow. Lane a's registers then arrive 3.93 to
-4.37 ns after the clock and lane b's 3.79 to 3.91 ns (run jrx-clean-3b, ``u_link0``).
+The partition's own window set that margin: 0.569 ns at slow on sign-off's extraction in clone a's
+partition (jrx_link-clean-3a) and 0.578 ns in clone b's. The tree builder balances the gated branches
+coarsely. Lane a's clock gate (``u_gate_a/u_gate``, sg13g2_slgcp_1) drove ``clk_a`` over 312 um, across
+the SRAM stack, to the root of lane a's register tree, with a 0.82 ns edge on the estimate, and the
+builder brought the ungated branch and lane b's to it by chains of 12 and 15 sg13g2_buf_16. Extraction
+made the chains 0.12 ns faster and the gate's net 0.11 ns slower, so the window grew from 0.410 ns on
+the tree stage's estimate to 0.569 ns (record jrx_link-tree-1).
+
+The partition's tree stage therefore balances after the tree builder and the band legalization
+(``flow/jrx_link/cts_balance.tcl``):
+
+- a clock gate whose output net reaches 150 um gets a sg13g2_buf_16 beside it;
+- a gate that clocks 100 registers or more gets sg13g2_buf_16 ahead of its clock pin, one at a time,
+  while the window over all registers narrows (four ahead of lane a's gate and one ahead of lane b's in
+  jrx_link-clean-5);
+- the earliest registers get a sg13g2_buf_2 ahead of them while that narrows the window by 5 ps or more.
+
+In jrx_link-clean-5 the window is 0.279 ns on the stage's estimate and 0.313 ns on sign-off's extraction
+(2.478 to 2.791 ns after the partition's clock pin at slow), set by the ungated branch (2.484 to
+2.789 ns) and lane a's (2.486 to 2.791 ns).
 
 We planned 3.0 ns of insertion, about 1.5 ns of top trunk and 1.5 ns in the partition, and the hold
 budget below rests on that figure. The routed insertion is higher, because the partition's registers lie
@@ -1107,11 +1130,11 @@ both levels, each on its worse rail. Together they use less than a third of the 
      - IR drop
      - Limit
    * - ``jrx_link``
-     - jrx_link-clean-3a (0.080% on jrx_link-clean-3b)
-     - 0.098%
+     - jrx_link-clean-5 (0.098% on jrx_link-clean-3a, 0.080% on jrx_link-clean-3b)
+     - 0.097%
      - 1.5%
    * - ``jrx``
-     - jrx-clean-3e (0.82% on jrx-clean-3b and 3d too)
+     - jrx-clean-5 (0.82% on jrx-clean-3b, 3d and 3e too)
      - 0.82%
      - 1.5%
 
@@ -1181,7 +1204,7 @@ pin onward. Both count from the partition's own mean register clock arrival.
 The budgets come from the flat timing of runs jrx_link-route-4 and jrx-route-6, the sign-off runs of
 both levels when the budgets were set (slow corner, ``func``). In the release runs (jrx_link-clean-3b
 with jrx-clean-3b for release 1.0 and jrx-clean-3d for release 1.1, jrx_link-clean-3a with
-jrx-clean-3e for release 1.2) every path through a partition port passes flat timing (``make
+jrx-clean-3e for release 1.2, jrx_link-clean-5 with jrx-clean-5 for release 1.3) every path through a partition port passes flat timing (``make
 check-flat-timing``). We split the worst path through each partition pin at the pin. The top's part is the arrival at an input pin, or what the
 cycle leaves after an output pin, and the partition's part is the rest. The table gives the largest part
 of each kind over the four partitions, and the budget set from them.

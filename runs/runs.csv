@@ -101,3 +101,4 @@ jrx-clean-3e,jrx,final,0.054,0.000,0.066,0,0,339997,40.6,5e09aac,top of clean cl
 release-3,both,release,0.054,0.000,0.066,0,0,,,28000c7,release 1.2: signoff run --release at both levels on the databases of jrx_link-clean-3a and jrx-clean-3e from a clean checkout of 28000c7 beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all met except trunk layers 11 pieces (three attempts); all-flop skew 0.593 ns met; strict antenna deck five gates above 220 worst 1572.9; make handoff 22 files; compare-model-flat +0.607 ns setup +0.287 ns hold
 jrx_link-clean-5,jrx_link,final,0.074,0.000,0.061,0,0,340352,57.3,6e37c15,make signoff SIGNOFF_FLAGS=--record in a clean clone of 6e37c15 (partition balance stage after the tree builder): placement identical to clean-4 (md5); register window at slow 0.279 ns estimate at the tree stage and 0.313 ns extracted (0.569 and 0.578 ns on releases 1.2 and 1.1); global route +0.014 estimate; detailed route 1 h with 1 marker to the ECO; no open nets; route extraction -0.216; ECO round 1 extraction +0.089; SIGNOFF PASS setup +0.074 hold +0.061 46.41 mW IR 0.097%
 jrx-clean-5,jrx,final,0.134,0.000,0.044,0,0,340688,,6e37c15,top of the same clean clone on its partition views: global route stage end -0.013 estimate (last-route repair; -0.294 before it); detailed route 0 markers 1 antenna net; route extraction -0.099 setup +0.066 hold; ECO round 1 trim 0.409 to 0.341 ns all-register skew; round 1 extraction -0.120; SIGNOFF PASS setup +0.134 hold +0.044 228.13 mW IR 0.82%; all-flop skew 0.341 ns slow 0.302 fast; tap skew 35/69 ps; insertion 4.109 ns; trunk pieces 9 FAIL; every other own check and twin passed; strict antenna deck three gates above 220 (worst 271.4) inside u_link2's 256x16 SRAMs
+release-4,both,release,0.074,0.000,0.044,0,0,,,9507e5e,release 1.3: signoff run --release at both levels on the databases of jrx_link-clean-5 and jrx-clean-5 (one make signoff of a clean checkout of 6e37c15) from a clean checkout of 9507e5e beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all met except trunk layers 9 pieces (three attempts); all-flop skew 0.341 ns; strict antenna deck three gates above 220 worst 271.4 inside u_link2's SRAMs; make handoff 22 files 243.8 MB; compare-model-flat +0.670 ns setup func/slow, +0.127 ns hold func/fast

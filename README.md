@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level, final database of release 1.2 (run jrx-clean-3e)](runs/jrx-clean-3e.png)
+![Top level, final database of release 1.3 (run jrx-clean-5)](runs/jrx-clean-5.png)
 
-![Partition jrx_link, final database of release 1.2 (run jrx_link-clean-3a)](runs/jrx_link-clean-3a.png)
+![Partition jrx_link, final database of release 1.3 (run jrx_link-clean-5)](runs/jrx_link-clean-5.png)
 
 ## RTL freeze
 
@@ -47,80 +47,81 @@ only one 16-bit word crosses the stack. Latencies, register map and ports are un
 
 ## Targets and results
 
-Release 1.2 is commit `28000c7`. `signoff run --release` gives **SIGNOFF PASS** on both levels,
-with the locked limits compared (record `release-3`):
+Release 1.3 is commit `9507e5e`. Both levels were built by one `make signoff` from a clean
+checkout of `6e37c15`, with nothing held, continued or rebuilt by hand (record `clean-5`); commit
+`9507e5e` adds only that run's records, pictures and sign-off figures. `signoff run --release`
+gives **SIGNOFF PASS** on both levels, with the locked limits compared (record `release-4`):
 
-- `jrx_link`, run `jrx_link-clean-3a`;
-- `jrx`, run `jrx-clean-3e`, on that partition's final views.
+- `jrx_link`, run `jrx_link-clean-5`;
+- `jrx`, run `jrx-clean-5`, on that partition's final views.
 
-The design is signed off at both levels. Both databases come from clone a of clean checkout 3
-(record `clean-3`):
+The design is signed off at both levels. Release 1.3 replaces release 1.2 (`28000c7`, databases
+of clone a of clean checkout 3), release 1.1 (`a249ad1`) and release 1.0 (`e80e95a`). Two flow
+changes came with it:
 
-- The partition was built by `make signoff` from a clean checkout of `f5b5621`.
-- The top's ECO in that checkout stopped three times on a buffer sized for the antenna rule and
-  moved by legalization (review row R15).
-- With `5e09aac` it inserts a buffer instead. Make rebuilt the top from its first ECO round, on
-  its routed database.
-- Among the files that build a stage, only the top's ECO has changed since `f5b5621`, so every other stage is that
-  commit's.
+- The partition's tree stage balances the gated branches and the earliest registers after the
+  tree builder. The partition's own register window at slow fell from 0.569 ns (release 1.2) to
+  0.313 ns on sign-off's extraction, and the all-flop skew from 0.593 to 0.341 ns (record
+  `jrx_link-tree-1`, review row R18).
+- The top's global route stage repairs its last fresh routes. It now ends 13 ps short of setup on
+  its estimate, where it ended 1.2 to 1.9 ns short, and sign-off's extraction of the detailed
+  route reads -0.099 ns, where it read -0.558 ns (record `jrx-groute-1`, review row R19).
 
-Release 1.2 replaces release 1.1 (`a249ad1`, top `jrx-clean-3d` on clone b's partition) and
-release 1.0 (`e80e95a`). It carries one miss of the project's own checks: clock trunk pieces off
-Metal5 and TopMetal1, after three attempts. That miss is listed under open items and in
-`signoff/pending`.
+The release carries one miss of the project's own checks: clock trunk pieces off Metal5 and
+TopMetal1, after three attempts. That miss is listed under open items and in `signoff/pending`.
 
 Figures of the release:
 
-- `jrx_link`: setup +0.134 ns and hold +0.060 ns on extracted parasitics, 46.35 mW, IR drop 0.098%.
-- `jrx`: setup +0.054 ns and hold +0.066 ns, 227.90 mW, IR drop 0.82%.
+- `jrx_link`: setup +0.074 ns and hold +0.061 ns on extracted parasitics, 46.41 mW, IR drop 0.097%.
+- `jrx`: setup +0.134 ns and hold +0.044 ns, 228.13 mW, IR drop 0.82%.
 - Flat timing over both levels passes in both modes at both corners, with every ring hop and
   partition port.
-- All-flop skew is 0.593 ns at slow against 0.6 ns, which meets the limit. It missed by 4 ps on
-  clone b's layout (release 1.1).
-- 11 pieces of the clock trunks run off their layers.
-- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.607 ns
+- All-flop skew is 0.341 ns at slow against 0.6 ns.
+- 9 pieces of the clock trunks run off their layers.
+- The stricter antenna deck finds three gates above its ratio in the release GDS, worst 271.4,
+  all inside the kit's 256x16 SRAMs of `u_link2`.
+- The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.670 ns
   of setup slack at slow (`make compare-model-flat` on the release databases).
-- The stricter antenna deck finds five gates above its ratio in the release GDS, worst 1,572.9.
-- The model and the antenna gates are listed under open items.
 - `make handoff` wrote the 22 hand-off views from the release databases.
 
-The earlier signed-off runs of the working build, `jrx_link-route-10` and `jrx-route-12`, are
-kept in `runs/`. The table names the run of every figure.
+The first clean run of this session, of `5e6dea3` (record `clean-4`), stopped in the top's ECO on a
+pin without an access point (DRT-1231). The fix came after release 1.3's commit (review row R20).
+The earlier signed-off runs are kept in `runs/`. The table names the run of every figure.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-clean-3e | met |
-| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-3e | met |
-| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles | `make check-scan` on jrx-clean-3e | met |
-| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-3e | met |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-clean-5 | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-5 | met |
+| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles; all 12,666 and 2,568 flip-flops on the chains | `make check-scan` on jrx-clean-5 | met |
+| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-5 | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
 | Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
-| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, release-3 | met |
-| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-3a | met |
-| Partition setup, extracted, slow corner | >= 0 | +0.134 ns (-0.659 ns before S1 and S2) | jrx_link-clean-3a | met |
-| Partition hold, extracted, fast corner | >= 0 | +0.060 ns | jrx_link-clean-3a | met |
-| Partition slew and capacitance | Liberty limits | none over | jrx_link-clean-3a | met |
-| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-3a | met |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.098% | jrx_link-clean-3a | met |
-| Partition power on the sustained workload | figure | 46.35 mW | jrx_link-clean-3a | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.054 ns (-1.486 ns before S1) | jrx-clean-3e (jrx-route-6) | met |
-| Top hold, extracted, fast corner | >= 0 | +0.066 ns | jrx-clean-3e | met |
-| Top slew and capacitance | Liberty limits | none over | jrx-clean-3e | met |
-| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-3e | met at sign-off |
-| Top antenna, stricter deck | ratio 220 | five gates above 220: 1,572.9 at (845.71, 426.03) um, 767.0, 249.4, 241.8 and 228.3 (one gate, 1,564.2, on jrx-clean-3d) | the commands of `make top-antenna-strict` on the GDS of jrx-clean-3e | open |
-| Top power on the sustained workload | figure | 227.90 mW, with 46.35 mW for each partition from its own run | jrx-clean-3e | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-3e | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.054 ns func/slow, hold +0.060 ns func/fast and shift/fast; every ring hop and port met | `make check-flat-timing` on jrx-clean-3e | met |
-| Partition model against flat timing at its pins | reported | model optimistic by up to 0.607 ns setup (func/slow, `u_link3/phy_b[20]`) and 0.287 ns hold (0.637 and 0.278 ns on releases 1.0 and 1.1); causes in `jrx_link-model-1` | `make compare-model-flat` on the databases of release 1.2 (`release-3`) | reported; open |
-| Hold buffers | < 10% of cell area | jrx_link 3.07%, jrx 0.11% | `make check-hold-share` on jrx-clean-3e | met |
-| Insertion delay | 5.1 ns | 4.349 ns slow, 1.907 ns fast, routed | `make check-clock-tree` on jrx-clean-3e | met |
-| Skew between partition taps | 150 ps | 33 ps slow, 57 ps fast, routed | `make check-clock-tree` on jrx-clean-3e | met |
-| Skew over all flops | 0.6 ns | 0.593 ns slow, 0.325 ns fast, routed (0.609, 0.604 and 0.604 ns on clone b's layout: jrx-clean-3b, 3c, 3d) | `make check-clock-tree` on jrx-clean-3e | met |
-| Clock trunks on Metal5 and TopMetal1 | layers | 11 trunk pieces over 25 um off those layers: six on Metal4, two on Metal3 (up to 574 um), three on Metal2 (8 on jrx-clean-3d) | `make check-layers` on jrx-clean-3e | missed after three attempts; open |
-| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-3e | met |
-| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-3e | as estimated |
-| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-clean-3a | as estimated |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, clean-5 | met |
+| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-5 | met |
+| Partition setup, extracted, slow corner | >= 0 | +0.074 ns (-0.659 ns before S1 and S2) | jrx_link-clean-5 | met |
+| Partition hold, extracted, fast corner | >= 0 | +0.061 ns | jrx_link-clean-5 | met |
+| Partition slew and capacitance | Liberty limits | none over | jrx_link-clean-5 | met |
+| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-5 | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.097% | jrx_link-clean-5 | met |
+| Partition power on the sustained workload | figure | 46.41 mW | jrx_link-clean-5 | reported |
+| Top setup, extracted, slow corner | >= 0 | +0.134 ns (-1.486 ns before S1) | jrx-clean-5 (jrx-route-6) | met |
+| Top hold, extracted, fast corner | >= 0 | +0.044 ns | jrx-clean-5 | met |
+| Top slew and capacitance | Liberty limits | none over | jrx-clean-5 | met |
+| Top antenna | clean | none over at sign-off (110 nets before S1) | jrx-clean-5 | met at sign-off |
+| Top antenna, stricter deck | ratio 220 | three gates above 220, all inside the kit's 256x16 SRAMs of `u_link2`: 271.4 at (501.17, 523.83) um, 249.8 and 228.1 (five on jrx-clean-3e, worst 1,572.9 on a scan input gate) | the commands of `make top-antenna-strict` on the GDS of jrx-clean-5 | open |
+| Top power on the sustained workload | figure | 228.13 mW, with 46.41 mW for each partition from its own run | jrx-clean-5 | reported |
+| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-5 | met |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.044 ns shift/fast and +0.061 ns func/fast; every ring hop and port met | `make check-flat-timing` on jrx-clean-5 | met |
+| Partition model against flat timing at its pins | reported | model optimistic by up to 0.670 ns setup (func/slow, `u_link3/phy_b[0]`) and 0.127 ns hold (func/fast, `u_link2/phy_b[0]`) (0.607 and 0.287 ns on release 1.2); causes in `jrx_link-model-1` | `make compare-model-flat` on the databases of release 1.3 (`release-4`) | reported; open |
+| Hold buffers | < 10% of cell area | jrx_link 2.88%, jrx 0.14% | `make check-hold-share` on jrx-clean-5 | met |
+| Insertion delay | 5.1 ns | 4.109 ns slow, 1.878 ns fast, routed | `make check-clock-tree` on jrx-clean-5 | met |
+| Skew between partition taps | 150 ps | 35 ps slow, 69 ps fast, routed | `make check-clock-tree` on jrx-clean-5 | met |
+| Skew over all flops | 0.6 ns | 0.341 ns slow, 0.302 ns fast, routed (0.593 ns on jrx-clean-3e; 0.604 ns on clone b's layout and on jrx-clean-4c) | `make check-clock-tree` on jrx-clean-5 | met |
+| Clock trunks on Metal5 and TopMetal1 | layers | 9 trunk pieces over 25 um off those layers: eight on Metal4 (up to 401 um), one on Metal2 (11 on jrx-clean-3e) | `make check-layers` on jrx-clean-5 | missed after three attempts; open |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-5 | met |
+| Top cell count | about 14,000 | 14,409 synthesized with S2 | sign-off `size`, jrx-clean-5 | as estimated |
+| Partition cell count | about 15,000 | 15,356 synthesized with S2 | sign-off `size`, jrx_link-clean-5 | as estimated |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -156,81 +157,69 @@ Closed:
 - Partition flow from a clean checkout: the ECO holds the nets across the SRAM stack (review row
   R12), open nets are found by extraction and routed again (R13), and the top's grid follows only
   full-width supply pins (R14).
-- Layout: both levels SIGNOFF PASS, with the release bars and the locked limits (release 1.2,
-  `jrx_link-clean-3a`, `jrx-clean-3e`; releases 1.1 and 1.0 on clone b's layout before it), and
-  flat timing, tap skew, insertion and all-flop skew met (0.593 ns at slow).
+- Layout: both levels SIGNOFF PASS from one `make signoff` of a clean checkout, with the release
+  bars and the locked limits (release 1.3, `jrx_link-clean-5`, `jrx-clean-5`; releases 1.2, 1.1
+  and 1.0 before it), and flat timing, tap skew, insertion and all-flop skew met (0.341 ns at slow).
 - Top ECO: the tap trim aims at the all-register skew on the register windows read flat, with
   two-move plans and dummy loads (review row R16); a net that the marker moves route over the
   antenna rule gets a diode round (review row R17); a buffer that keeps an antenna ratio gets a
-  strong buffer inserted before it instead of being sized and moved (review row R15).
-- Hand-off views of both levels (`make handoff`), written from the release databases (22 files,
-  records `handoff-release-1`, `release-2` and `release-3`), and the project's own checks, each refusing its broken input.
+  strong buffer inserted before it instead of being sized and moved (review row R15); a cell whose
+  pin has no access point is moved along its row and routed again (review row R20, after release
+  1.3).
+- Partition tree: the gated branches and the earliest registers are balanced after the tree
+  builder, which took the partition's register window from 0.569 to 0.313 ns (review row R18).
+- Top global route: the last fresh routes are repaired, and the stage ends within 13 ps of setup
+  on its estimate (review row R19).
+- Hand-off views of both levels (`make handoff`), written from the release databases (records
+  `handoff-release-1`, `release-2`, `release-3` and `release-4`), and the project's own checks,
+  each refusing its broken input.
 
 Open, with figures in `signoff/pending` where they are targets:
 
-- **All-flop skew depends on the layout.** Release 1.2 meets it, at 0.593 ns at slow
-  (`jrx-clean-3e`, clone a's layout, whose partition spreads its registers over 0.573 ns). On clone
-  b's layout the same flow gave 0.604 ns (`jrx-clean-3d`, release 1.1), since that partition
-  spreads its registers over 0.578 ns. The partition's window leaves the taps about 25 ps, which is
-  close to what the ECO's trim can predict. The window comes from the partition's tree: lane a's
-  clock gate drives a 306 um net, at 0.895 ns slew, to the root of its register tree in the other
-  band. A short net from each gate to a strong buffer would widen the margin; that needs new runs
-  of the partition and the top.
-- **Trunks off their layers: 11 pieces on `jrx-clean-3e`**, release 1.2: six on Metal4, two on
-  Metal3 (up to 574 um on `trunk_north_1_net`) and three on Metal2 (8 on `jrx-clean-3d`, 7 on
-  `jrx-clean-3b`, 11 on `jrx-route-12`). The
-  trunk stage routes them on Metal5 and TopMetal1, but the detailed router drops the plain wires of
-  the special nets that hold them, so the flow leaves it out by default. Three attempts are
-  recorded (`jrx-route-7`, `jrx-route-8`).
-- **Stricter antenna deck:** on the GDS of release 1.2 (`jrx-clean-3e`) five gates stand above a
-  ratio of 220: 1,572.9 at (845.71, 426.03) um, 767.0 at (841.72, 411.63) um, and 249.4, 241.8 and
-  228.3. On release 1.1's GDS one gate did (1,564.2 at (845.71, 414.03) um), at the same spot. On
-  `jrx-route-12` three did, the worst 1,561 on the partition's
-  `scan_in[1]` delay cell in `u_link2`, whose pin faces the channel between `u_link2` and `u_link1`.
-  That channel has no rows, so the pin's diodes were legalized 532 and 551 um away; holding the
-  diodes in the strip registers' region (a trial from the global route, not kept) moved none of
-  them. The two gates of that run inside u_link2's 256x16 SRAMs read 208.5 and 201.4 on release 1.1's GDS, under
-  220. Those gates lie 105 to 118 um from the SRAMs' pin edge, inside the kit's macro, which gives
-  its inputs a gate area and no diode area.
-- **Partition timing model:** it overstates the setup slack at the partition's pins by up to
-  0.607 ns at slow against flat timing on the databases of release 1.2 (`release-3`; 0.637 ns on those of releases 1.0 and 1.1). Flat timing is the judge of the top here. Run
-  `jrx_link-model-1` found the causes: the input checks are taken at an ideal input edge, one SPEF
-  serves every corner without sign-off's capacitance scale, and `write_timing_model` leaves the
-  timing derate out of the input checks. A trial script brought every group's setup optimism to
-  0.001 ns or less, but it left some pins pessimistic by up to 0.5 ns at slow, since it takes the
-  largest input slew that any copy sees; it is not in the flow. A model that changes also changes
-  the views that the top is built and signed off on.
+- **Trunks off their layers: 9 pieces on `jrx-clean-5`**, release 1.3: eight on Metal4 (up to
+  401 um on `trunk_north_1_net`) and one on Metal2 (11 on `jrx-clean-3e`, 8 on `jrx-clean-3d` and
+  `jrx-clean-4c`, 7 on `jrx-clean-3b`). The trunk stage routes them on Metal5 and TopMetal1, but
+  the detailed router drops the plain wires of the special nets that hold them, so the flow leaves
+  it out by default. Three attempts are recorded (`jrx-route-7`, `jrx-route-8`).
+- **Stricter antenna deck:** on the GDS of release 1.3 (`jrx-clean-5`) three gates stand above a
+  ratio of 220: 271.4 at (501.17, 523.83) um, 249.8 at (450.17, 528.49) um and 228.1 at
+  (461.39, 536.89) um. All three lie inside `u_link2`'s 256x16 SRAMs, whose kit view gives their
+  inputs a gate area and no diode area; on earlier GDS files two such gates read 208.5 and 201.4.
+  The scan input gate of `u_link2` that read 1,572.9 on release 1.2's GDS (a pin facing the
+  row-less channel to `u_link1`, its diodes legalized over 500 um away) is not among them on this
+  layout; nothing in the flow changed for it, so it may return on another layout.
+- **Partition timing model:** it overstates the setup slack at the partition's pins against flat
+  timing by up to 0.670 ns of setup slack at slow on the databases of release 1.3 (`release-4`; 0.607 ns
+  on release 1.2). Flat timing is the judge
+  of the top here. Run `jrx_link-model-1` found the causes: the input checks are taken at an ideal
+  input edge, one SPEF serves every corner without sign-off's capacitance scale, and
+  `write_timing_model` leaves the timing derate out of the input checks. A trial script brought
+  every group's setup optimism to 0.001 ns or less, but it left some pins pessimistic by up to
+  0.5 ns at slow, since it takes the largest input slew that any copy sees; it is not in the flow.
+  A model that changes also changes the views that the top is built and signed off on.
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
-- **The top's global route** ends 1.2 to 1.9 ns short of setup on its own estimate in both clones
-  of `clean-3`, so its ECO does the closing (from -0.558 ns on sign-off's extraction to +0.062 ns
-  in clone b), not a touch-up.
-- **Reproduction from a clean checkout.** The partition's tree stage is not repeatable: from one
-  placed database (identical md5) runs mirrored 7,861, 7,862 and 7,861 cells with different
-  databases, and the two clones of `clean-3` closed two layouts, so every clean run closes a
-  different layout. The earlier clean runs found these faults, all fixed in the release:
+- **The top's ECO is more than a touch-up:** the global route now ends within 13 ps on its
+  estimate, but sign-off's extraction of the detailed route reads -0.099 ns (-0.120 ns after the
+  first round) and the ECO's rounds close it to +0.134 ns (`jrx-clean-5`).
+- **The partition's tree stage is not repeatable:** from one placed database (identical md5) runs
+  mirrored 7,861, 7,862 and 7,861 cells with different databases, so clean runs of one commit can
+  close different layouts. The first clean run of this session (`clean-4`, commit `5e6dea3`) got
+  the tree database of clone b of `clean-3` (same md5) and its all-flop skew again (0.604 ns on
+  `jrx-clean-4c`). With the balance stage the window no longer depends on that margin.
+- **Earlier faults of clean runs**, all fixed:
   - `jrx_link-clean-1` (clean clone of `87c5855`): the partition's sign-off failed on setup,
-    -0.627 ns (`u_regs/u_control/value[3]` to `u_lane_a/u_descrambler/wr_data[31]`), where its
-    one-round ECO read +0.135 ns. The repair had resized the driver of a net across the SRAM stack,
-    and the net's new route round the stack carried 396 fF of wire against 139 fF. The ECO now
-    holds such nets and runs two rounds (review row R12); a second round on that run's databases
-    took sign-off to -0.091 ns (`jrx_link-clean-1r`), still a miss.
-  - `jrx_link-clean-2` (clean clone of `0f75f81`): the partition's detailed route left net8988 open
-    with no marker on it, and sign-off's extraction for the ECO refused it. The routing stage and
-    each ECO round now look for open nets by extraction and route them again (review row R13). The
-    top, which `make signoff` now builds even after a failed partition, stopped in its grid stage:
-    a short VDD pin of the partition's abstract over its SRAM stack had put u_link3 off the supply
-    pattern. Fixed (review row R14, `4b17288`).
-  - The partition of `jrx_link-clean-2`, continued by hand from its routed database with these
-    fixes in a scratch folder, passed sign-off: **SIGNOFF PASS**, setup +0.100 ns, hold +0.062 ns,
-    46.33 mW, IR drop 0.098% (`jrx_link-clean-2c`, ECO of `b036115`). It is no clean run: the
-    open net was routed by hand and its first ECO round ran with the script before `b036115`.
-  - The top's flow on other partition views than those it was closed on passed sign-off's timing,
-    routing and antenna checks, +0.178 ns setup and +0.026 ns hold (`jrx-route-12r`). From the
-    clean clone's top synthesis with the grid fix, on the views of `jrx_link-clean-2c`, the same
-    checks passed at +0.150 ns and +0.019 ns (`jrx-route-12f`); DRC, LVS and the rest of the top's
-    sign-off were not run on either trial.
+    -0.627 ns; the ECO now holds the nets across the SRAM stack and runs two rounds (review row
+    R12).
+  - `jrx_link-clean-2` (clean clone of `0f75f81`): the detailed route left net8988 open with no
+    marker on it; the routing stage and each ECO round now look for open nets by extraction
+    (review row R13). The top's grid stage stopped on a short VDD pin of the partition's abstract
+    (review row R14, `4b17288`).
+  - Clean checkout 3 (`f5b5621`): the top's ECO stopped on a buffer sized for the antenna rule and
+    moved by legalization (review row R15).
+  - Clean checkout 4 (`5e6dea3`): the top's ECO stopped on a pin without an access point
+    (DRT-1231) on a buffer it had inserted, in every session (review row R20).
 
 ## Building and testing
 
