@@ -74,12 +74,53 @@ proc route_markers {report} {
 # Detailed route in runs of five iterations (0 to 4). Nets that still hold markers lose their
 # wires and are routed again, twice at most. At one crowded spot in the east region the router's
 # later passes ("stubborn tiles") took ten to twenty minutes each for nine markers.
+# A cell whose pin the router finds no access point for stops it (DRT-1231). In clean checkout 4
+# that was antenna_buffer_2_05461/X, a sg13g2_buf_16 that the ECO had inserted; the router stopped
+# on it in every session. Moved three sites along its row, it routed with 0 markers (record
+# clean-4). Such a cell moves alone, three sites one way, then the other, then six, and the route
+# runs again.
+proc route_access {options report iterations} {
+  set offsets {-3 3 -6}
+  for {set move 0} {1} {incr move} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options -output_drc $report -droute_end_iter $iterations} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    if {$move >= [llength $offsets] || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text match name]} {
+      error $message
+    }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "$message: no cell $name" }
+    remove_fillers
+    set locked {}
+    foreach other [$::block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+    if {$move == 0} { set ::access_origin [$inst getLocation] }
+    lassign $::access_origin x y
+    set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+    $inst setLocation [expr {$x + [lindex $offsets $move] * $site}] $y
+    detailed_placement
+    foreach other $locked { $other setPlacementStatus PLACED }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    filler_placement $::fill_cells
+    global_connect
+    puts "ECO: no access point on a pin of $name, moved to [$inst getLocation] and routed again"
+  }
+}
+
 proc route_clean {options report} {
   for {set attempt 0} {1} {incr attempt} {
     # The router repeats itself on a net routed again from the same guides, so the last attempt
     # runs the later passes too. They cleared a Metal5 spacing marker beside a strap that three
     # attempts of five passes had left (run jrx-route-8, trial H).
-    detailed_route {*}$options -output_drc $report -droute_end_iter [expr {$attempt < 2 ? 4 : 20}]
+    route_access $options $report [expr {$attempt < 2 ? 4 : 20}]
     set file [open $report]
     set text [read $file]
     close $file
