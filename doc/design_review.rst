@@ -493,3 +493,16 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
        -0.099 ns, and the ECO's two rounds take it to +0.134 ns; the ECO still closes about 0.1 to
        0.23 ns.
      - jrx-groute-1, jrx-clean-5
+   * - R20
+     - The top's ECO inserted a sg13g2_buf_16 before a gate for the antenna rule (R15), and the
+       detailed router stopped on its output pin with DRT-1231 (no access point) in every session,
+       although pin access reported none missing (clean checkout 4, ``5e6dea3``).
+     - high
+     - The ECO's routes run with the router's log copied; on DRT-1231 the named cell moves three
+       sites along its row, then three the other way, then six, with every other cell locked, and the
+       route runs again; any other error or a fourth stop fails the stage (``45a572a``, after release
+       1.3).
+     - Fixed: the checkout continued with the change routed both ECO rounds to 0 markers and passed
+       sign-off (jrx-clean-4c). Release 1.3 (jrx-clean-5) did not meet the case and ran without the
+       change.
+     - clean-4, jrx-clean-4c

@@ -102,3 +102,6 @@ release-3,both,release,0.054,0.000,0.066,0,0,,,28000c7,release 1.2: signoff run 
 jrx_link-clean-5,jrx_link,final,0.074,0.000,0.061,0,0,340352,57.3,6e37c15,make signoff SIGNOFF_FLAGS=--record in a clean clone of 6e37c15 (partition balance stage after the tree builder): placement identical to clean-4 (md5); register window at slow 0.279 ns estimate at the tree stage and 0.313 ns extracted (0.569 and 0.578 ns on releases 1.2 and 1.1); global route +0.014 estimate; detailed route 1 h with 1 marker to the ECO; no open nets; route extraction -0.216; ECO round 1 extraction +0.089; SIGNOFF PASS setup +0.074 hold +0.061 46.41 mW IR 0.097%
 jrx-clean-5,jrx,final,0.134,0.000,0.044,0,0,340688,,6e37c15,top of the same clean clone on its partition views: global route stage end -0.013 estimate (last-route repair; -0.294 before it); detailed route 0 markers 1 antenna net; route extraction -0.099 setup +0.066 hold; ECO round 1 trim 0.409 to 0.341 ns all-register skew; round 1 extraction -0.120; SIGNOFF PASS setup +0.134 hold +0.044 228.13 mW IR 0.82%; all-flop skew 0.341 ns slow 0.302 fast; tap skew 35/69 ps; insertion 4.109 ns; trunk pieces 9 FAIL; every other own check and twin passed; strict antenna deck three gates above 220 (worst 271.4) inside u_link2's 256x16 SRAMs
 release-4,both,release,0.074,0.000,0.044,0,0,,,9507e5e,release 1.3: signoff run --release at both levels on the databases of jrx_link-clean-5 and jrx-clean-5 (one make signoff of a clean checkout of 6e37c15) from a clean checkout of 9507e5e beside the project folder (lock compared): SIGNOFF PASS jrx_link (30 passed; record 15 of 15) and jrx (31 passed; record 16 of 16); own checks: all met except trunk layers 9 pieces (three attempts); all-flop skew 0.341 ns; strict antenna deck three gates above 220 worst 271.4 inside u_link2's SRAMs; make handoff 22 files 243.8 MB; compare-model-flat +0.670 ns setup func/slow, +0.127 ns hold func/fast
+jrx_link-clean-4,jrx_link,final,0.127,0.000,0.057,0,0,340514,57.3,5e6dea3,make signoff SIGNOFF_FLAGS=--record in a clean clone of 5e6dea3 (release 1.2's flow): placement identical to every clean checkout (md5); tree database identical to clone b of clean-3 (md5); every later figure as jrx_link-clean-3b; register window 0.578 ns extracted; SIGNOFF PASS setup +0.127 hold +0.057 46.35 mW
+jrx-clean-4,jrx,ECO (failed),-0.558,,0.075,,,,,5e6dea3,top of the same clean clone: global route stage end -1.186 estimate; route extraction -0.558 setup +0.075 hold (as jrx-clean-3b); ECO round 1 antenna round 2 inserted four buf_16 and the router stopped with DRT-1231 on antenna_buffer_2_05461/X in every session; moved three sites the route ran to 0 markers (review row R20)
+jrx-clean-4c,jrx,final,0.060,0.000,0.020,0,0,339960,40.6,5e6dea3+45a572a,top of clean-4 continued from its route with the DRT-1231 fix alone (local branch; 45a572a on main): the buffer moved three sites and both ECO rounds ended at 0 markers after the check's route; SIGNOFF PASS setup +0.060 hold +0.020 227.84 mW (jrx-clean-3d's figures); all-flop skew 0.604 ns slow FAIL; trunk pieces 8 FAIL; every other own check and twin passed
