@@ -3,7 +3,7 @@
 # before it fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews the main figures
 # in runs/signoff.csv, to be committed after a run that moved them.
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks stage-md5
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -11,6 +11,7 @@ signoff:
 	$(MAKE) --no-print-directory link-signoff || failed="$$failed link-signoff"; \
 	$(MAKE) --no-print-directory top-signoff || failed="$$failed top-signoff"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed signoff-checks"; \
+	scripts/stage_md5.sh $(BUILD) | tee $(BUILD)/stage_md5.txt || failed="$$failed stage-md5"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check ran; read the verdicts above"
 
@@ -21,3 +22,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k check-xprop check-scan check-strobe check-latency checks-layout || status=1; \
 	$(MAKE) --no-print-directory -k check-xprop-bad check-scan-bad check-strobe-bad check-latency-bad checks-layout-bad || status=1; \
 	exit $$status
+
+# md5 of every stage database, which the record of a clean run lists
+stage-md5:
+	scripts/stage_md5.sh $(BUILD)

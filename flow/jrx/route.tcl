@@ -14,6 +14,66 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
 
 if {$::env(ROUTE_STEP) eq "global"} {
+  # Guide extent of the clock trunks (the clock nets from link_clk to the partitions' clock pins) by
+  # layer, after each global-route step, in reports/trunk_guides.txt. A trunk must stay on Metal5
+  # and TopMetal1, and a step that reroutes one with another range can move it off.
+  proc trunk_guides {step} {
+    global block reports
+    set dbu [$block getDbUnitsPerMicron]
+    set order {}
+    set waiting [list [[$block findBTerm link_clk] getNet]]
+    array set below {}
+    while {[llength $waiting]} {
+      set net [lindex $waiting 0]
+      set waiting [lrange $waiting 1 end]
+      if {[info exists below($net)]} continue
+      set below($net) {}
+      lappend order $net
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$pin getInst] getMaster] getName]]} continue
+        foreach output [[$pin getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend below($net) [$output getNet]
+            lappend waiting [$output getNet]
+          }
+        }
+      }
+    }
+    array set trunk {}
+    foreach net [lreverse $order] {
+      foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} { set trunk($net) 1 }
+      }
+      foreach next $below($net) {
+        if {[info exists trunk($next)]} { set trunk($net) 1 }
+      }
+    }
+    set totals [dict create]
+    set off {}
+    foreach net [lsort [array names trunk]] {
+      set low 0.0
+      foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set box [$guide getBox]
+        set extent [expr {max([$box dx], [$box dy]) / double($dbu)}]
+        set sum [expr {[dict exists $totals $layer] ? [dict get $totals $layer] : 0.0}]
+        dict set totals $layer [expr {$sum + $extent}]
+        # one global cell is a pin's access, a longer guide a run on that layer
+        if {$layer ni {Metal5 TopMetal1} && max([$box dx], [$box dy]) > 2 * min([$box dx], [$box dy])} {
+          set low [expr {$low + $extent}]
+        }
+      }
+      if {$low > 0} { lappend off [format "%s %.0f" [$net getName] $low] }
+    }
+    set file [open $reports/trunk_guides.txt a]
+    puts $file [format "%s: %d trunk nets, guides %s; %d nets with runs below Metal5 (um): %s" $step \
+      [array size trunk] [join [lmap layer [lsort [dict keys $totals]] { format "%s %.0f um" $layer [dict get $totals $layer] }] ", "] \
+      [llength $off] [join [lsort $off] ", "]]
+    close $file
+  }
+  file delete $reports/trunk_guides.txt
+
   # The partition's abstract has no antenna figures, so a diode goes beside each of its inputs and
   # beside each gate that one of its outputs drives.
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -135,6 +195,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_global_routing_region_adjustment $east -layer Metal3 -adjustment 0.4
   set_global_routing_region_adjustment $east -layer Metal5 -adjustment 0.15
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+  trunk_guides first
 
   # Repair on the global routes, with the partition margins of the tree stage. Nets that cross the
   # L route half as long again as their placement suggests (a strip register's output 1.2 mm from
@@ -164,12 +225,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_clock_uncertainty -hold 0.125 $partition_pins
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  trunk_guides repair
 
   # The incremental passes route some nets with the clock range's top layer. Twelve signal nets
   # got TopMetal1 guides so, four of them straight across a partition, where no signal layer is
   # free, and the detailed router left 116 shorts there. A fresh route of every net gives no
   # signal a TopMetal1 guide.
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt
+  trunk_guides fresh
 
   # The fresh route takes other paths than the repair saw, so the electrical repair runs again on
   # it. The routes of jrx-route-6 had 22 slew and 29 capacitance pins over its margins.
@@ -184,12 +247,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_timing -setup -repair_tns 100 -max_passes 20
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
+  trunk_guides electrical
 
   # Diodes on the final guides, with room for the detailed routes, which run longer on the upper
   # layers than their guides. Diodes only: a jumper would lift a signal to TopMetal1, which the
   # signals must not use.
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
   check_antennas -report_file $reports/antenna_global.rpt
+  trunk_guides diodes
   global_connect
 
   # The diodes' reroutes can take long detours (a net of 700 um came out at 860 fF), so the
@@ -206,6 +271,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts "partition-edge diodes for new nets: [expr {$count - $count_before}]"
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+  trunk_guides antenna_repair
   global_connect
 
   # The incremental passes gave 48 signal nets TopMetal1 guides, most of them repeater nets that
@@ -213,6 +279,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # the detailed router stayed at 700 shorts with the partitions' obstructions. A fresh route of
   # every net sends them round through the channels.
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_last.rpt
+  trunk_guides last
 
   # The fresh route takes its own paths, so the diodes placed on the earlier guides no longer
   # cover every net: it left 90 nets over the ratio, and 101 more after the detailed route, whose
@@ -238,12 +305,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts "partition-edge diodes after the last repair: [expr {$count - $count_before}]"
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_last_repair.rpt
+  trunk_guides last_repair
   global_connect
 
   check_antennas -report_file $reports/antenna_global_last.rpt
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
   set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  trunk_guides last_diodes
   global_connect
   estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
@@ -275,6 +344,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
       }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_high.rpt
+    trunk_guides high
     set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
     check_antennas -report_file $reports/antenna_global_high.rpt
   }
@@ -300,6 +370,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     if {$moved} { lappend lowered [$net getName] }
   }
   puts "signal nets with TopMetal1 guides moved to Metal4: [llength $lowered] [lrange $lowered 0 9]"
+  trunk_guides end
   write_db $::env(STAGE_OUTPUT)
 
   estimate_parasitics -global_routing

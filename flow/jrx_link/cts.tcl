@@ -91,9 +91,10 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08
 
+# No optimize_mirroring: its result from one database depended on what the session had run before
+# (four outcomes in six runs of this stage, run repeat-1).
 link_join_fences location
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -85,6 +85,25 @@ read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 est::set_parasitics_src placement
 link_report ${output}_before
 
+# Nets over a slew or capacitance limit on the extraction. repair_design estimates every net from
+# its placement, so it passes a net that only its route made long: on a clean rebuild of release
+# 1.3 the lane's partial read register u_regs_a/read_partial[6] drove 391.8 fF after the routing
+# (limit 300) through both rounds, since the net crosses the SRAM stack and was held below.
+# Such a net gets a sg13g2_buf_8 beside its driver and loses its hold.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $link_build/reports/${output}_electrical_before.rpt
+set long_nets [dict create]
+set file [open $link_build/reports/${output}_electrical_before.rpt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set sta_net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$sta_net eq ""} continue
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  dict set long_nets [$net getName] [list $net [get_full_name $sta_net]]
+}
+close $file
+puts "ECO: [dict size $long_nets] nets over a slew, capacitance or fanout limit on the extraction: [dict keys $long_nets]"
+
 # Markers that the routing stage left (reports/7_2_route_markers.rpt): the cells with a pin of a
 # marker's nets within a micrometre of it move, under a placement blockage over the spot while the
 # placer legalizes, and the marker's nets lose their wires. In the third attempt of run
@@ -152,7 +171,7 @@ foreach net [$block getNets] {
     set y [lindex [$inst getLocation] 1]
     if {$y < $stack_bottom} { set below 1 } elseif {$y > $stack_top} { set above 1 }
   }
-  if {$moving || !($below && $above) || [$net isDoNotTouch]} continue
+  if {$moving || !($below && $above) || [$net isDoNotTouch] || [dict exists $long_nets [$net getName]]} continue
   lappend kept_nets $net
 }
 foreach net $kept_nets {
@@ -177,6 +196,26 @@ remove_fillers
 global_route -start_incremental
 # The repair estimates changed nets from their placement, as at the top.
 est::set_parasitics_src placement
+
+# drivers for the long nets
+set drive_count 0
+dict for {name entry} $long_nets {
+  lassign $entry net sta_name
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    puts "ECO: $name is over a limit, with no driver that a buffer can follow"
+    continue
+  }
+  while {[$block findInst eco_drive_$drive_count] ne "NULL"} { incr drive_count }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_name -location [list [link_um $x] [link_um $y]] \
+    -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+  puts "ECO: sg13g2_buf_8 eco_drive_$drive_count put after [$driver getName] on $name"
+  incr drive_count
+}
 repair_design
 # The moved port buffers' nets keep the extracted parasitics of their old routes (the SPEF names
 # them) until they are estimated again; in trial jrx_link-route-8e the repair saw neither the
@@ -208,6 +247,25 @@ if {[llength $moved_buffers]} {
 # (RSZ-0074) after an incremental or a full global route alike.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
+# The stage fails on a slew or capacitance violation that the repair leaves on its own figures
+# (the extraction for the nets it kept, the placement for those it changed), and on a net over the
+# fanout limit by more than its diodes.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $link_build/reports/${output}_electrical_after.rpt
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set fanout_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] ne $diode} { incr loads }
+  }
+  if {$loads > 8} { lappend fanout_nets [$net getName] }
+}
+puts "ECO: $electrical slew and capacitance violations and [llength $fanout_nets] nets over the fanout limit after the repair"
+if {$electrical || [llength $fanout_nets]} {
+  link_save ${output}_failed
+  error "the ECO's repair left $electrical slew and capacitance violations and nets over the fanout limit: $fanout_nets"
+}
 global_route -end_incremental -allow_congestion
 foreach net $kept_nets { $net setDoNotTouch 0 }
 foreach inst $kept_insts { $inst setDoNotTouch 0 }

@@ -35,9 +35,9 @@ repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
 
 # The few hold misses that rebuffering leaves are mended on the routes.
 repair_timing -hold -hold_margin 0.05
+# No optimize_mirroring, as in the tree stage, so that the stage repeats.
 link_join_fences location
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # A fresh route, since the incremental one underflowed an edge's usage under the stack (GRT-0228)
