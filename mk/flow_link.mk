@@ -68,7 +68,7 @@ define link-views-from
 	done
 endef
 
-$(LINK_BUILD)/views/jrx_link.lef: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/views.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/views/jrx_link.lef: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/views.tcl $(LINK_FLOW)/lef_antenna.tcl $(LINK_FLOW)/model.tcl $(LINK_ROOT)/constraints/partition_pins.tcl $(LINK_COMMON) $(LINK_SDC)
 	$(call link-views-from,5_2_place)
 
 .PHONY: link-views-early link-views-tree

@@ -99,7 +99,7 @@ $(LINK_FINAL)/jrx_link.gds: $(LINK_BUILD)/8_final.odb
 
 # Hand-off views for the top: Liberty for each corner, each in a session of its own, then the
 # abstract, netlist and constraints.
-$(LINK_FINAL)/jrx_link.lef: $(LINK_BUILD)/8_final.odb $(LINK_FLOW)/handoff.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_FINAL)/jrx_link.lef: $(LINK_BUILD)/8_final.odb $(LINK_FLOW)/handoff.tcl $(LINK_FLOW)/lef_antenna.tcl $(LINK_FLOW)/model.tcl $(LINK_ROOT)/constraints/partition_pins.tcl $(LINK_COMMON) $(LINK_SDC)
 	mkdir -p $(LINK_FINAL)
 	for corner in fast typ slow; do \
 	  export LINK_CORNER=$$corner; \

@@ -37,11 +37,13 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_RTL) flow/jrx/config.mk constraints/jrx_flow.sdc
 
 # The partition's outline and pins, as its abstract gives them. The file changes only when they do,
 # so that views with a new clock tree or timing rerun the top from its tree stage, not its floorplan.
+# The pins' antenna areas are left out: they follow every resize in the partition, and only the
+# top's routing reads them, from the final abstract.
 TOP_ABSTRACT := $(TOP_BUILD)/link_abstract.md5
 .PHONY: top-force
 $(TOP_ABSTRACT): top-force | $(TOP_MISSING_VIEWS)
 	@mkdir -p $(TOP_BUILD)
-	@awk '/^ *SIZE /; /^ *PIN /, /^ *END /' $(TOP_LINK_VIEWS)/jrx_link.lef | md5sum > $@.new
+	@awk '/^ *SIZE /; /^ *PIN /, /^ *END / { if (!/^ *ANTENNA/) print }' $(TOP_LINK_VIEWS)/jrx_link.lef | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition abstract changed: $(TOP_LINK_VIEWS)/jrx_link.lef"; fi
 
 # own stages, each from the database of the one before

@@ -2,6 +2,8 @@
 # With several corners loaded, every timing model would get the slow corner's clock-to-output.
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] lef_antenna.tcl]
+source [file join [file dirname [file normalize [info script]]] model.tcl]
 set corner $::env(LINK_CORNER)
 set final $link_build/views/final
 file mkdir $final
@@ -15,7 +17,10 @@ link_load 8_final func $corner
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock link_clk 1.0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
-read_spef $link_build/8_final.spef
+# The final extraction at this corner's capacitance scale, as sign-off extracts each corner
+link_scaled_spef $link_build/8_final.spef $corner $final/jrx_link_$corner.spef
+read_spef $final/jrx_link_$corner.spef
+file delete $final/jrx_link_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 
 # clock figures at this corner
@@ -43,7 +48,7 @@ foreach sram $srams {
 close $report
 report_clock_skew -scenes $corner > $link_build/reports/8_clock_skew_$corner.txt
 
-write_timing_model -library_name jrx_link_$corner -cell_name jrx_link $final/jrx_link_$corner.lib
+link_write_model $corner $final/jrx_link_$corner.lib
 if {$corner ne "slow"} {
   exit
 }
@@ -104,4 +109,5 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 file delete $lef.occupied $lef.shapes
+link_lef_antennas $lef
 puts "views written to $final"

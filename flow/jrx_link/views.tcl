@@ -2,6 +2,8 @@
 # With several corners loaded, every model would get the slow corner's clock-to-output.
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] lef_antenna.tcl]
+source [file join [file dirname [file normalize [info script]]] model.tcl]
 set corner $::env(LINK_CORNER)
 set stage $::env(LINK_VIEWS_SOURCE)
 
@@ -26,7 +28,7 @@ if {$built || [string match 5_* $stage]} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $link_build/views
-write_timing_model -library_name jrx_link_$corner -cell_name jrx_link $link_build/views/jrx_link_$corner.lib
+link_write_model $corner $link_build/views/jrx_link_$corner.lib
 if {$corner ne "slow"} {
   puts "views of $stage written for $corner"
   exit
@@ -48,4 +50,5 @@ if {$done != 2} {
 set file [open $lef w]
 puts -nonewline $file $text
 close $file
+link_lef_antennas $lef
 puts "views of $stage written for $corner"
