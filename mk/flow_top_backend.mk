@@ -112,6 +112,8 @@ $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_4_eco.odb: flow/jrx/eco.tcl flow/jrx/eco
 	  ECO_PARASITICS=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/parasitics \
 	  ECO_CLOCK_WINDOW=$(PROJECT)/$(TOP_ECO_SIGNOFF)/$(ECO_INPUT)/clock_window.txt \
 	  $(TOP_BACKEND) flow/jrx/eco.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F)).log
+	@! grep -m5 'STA-1651' $(TOP_LOGS)/$(basename $(@F)).log \
+	  || { echo "$(basename $(@F)): the extraction read in the ECO names pins that its nets no longer have"; exit 1; }
 	set -o pipefail; STAGE_INPUT=$(basename $@)_routed.odb STAGE_OUTPUT=$@ \
 	  $(TOP_BACKEND) flow/jrx/eco_check.tcl 2>&1 | tee $(TOP_LOGS)/$(basename $(@F))_check.log
 

@@ -290,11 +290,167 @@ proc undo_move {undo} {
   }
 }
 # Sign-off's extraction again after each change, so that a change undone times as before it and
-# the kept nets keep their routes' parasitics; a new net has none (a wire of a few micrometres).
+# the kept nets keep their routes' parasitics. The nets that a change rewires get parasitics of
+# their own in a copy of the extraction (trim_spef below): read as they stand, their old networks
+# named pins that had left them (STA-1651) and left out the new ones.
 proc tap_spread_again {} {
-  read_spef -corner slow $::parasitics/slow_1p08V_125C.spef
-  read_spef -corner fast $::parasitics/fast_1p32V_m40C.spef
+  foreach corner {slow fast} {
+    set path $::reports/trim_$corner.spef
+    set file [open $path w]
+    puts -nonewline $file [trim_spef $corner]
+    close $file
+    read_spef -corner $corner $path
+  }
   return [tap_spread]
+}
+
+# extraction text and name map of each corner
+set spef_texts [dict create]
+set spef_names [dict create]
+foreach {corner file_name} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  set file [open $parasitics/$file_name]
+  dict set spef_texts $corner [read $file]
+  close $file
+  set map_start [string first "\n*NAME_MAP\n" [dict get $spef_texts $corner]]
+  set map_end [string first "\n*PORTS" [dict get $spef_texts $corner]]
+  if {$map_end < 0} { set map_end [string first "\n*D_NET" [dict get $spef_texts $corner]] }
+  if {$map_start < 0 || $map_end < $map_start} { error "no name map in $parasitics/$file_name" }
+  set names [dict create]
+  foreach {line index name} [regexp -all -inline -line {^(\*\d+) (\S+)$} \
+      [string range [dict get $spef_texts $corner] $map_start $map_end]] {
+    dict set names [string map {\\ {}} $name] $index
+  }
+  dict set spef_names $corner $names
+}
+proc spef_name {corner name} {
+  set names [dict get $::spef_names $corner]
+  return [expr {[dict exists $names $name] ? [dict get $names $name] : ""}]
+}
+proc spef_section {corner index} {
+  set text [dict get $::spef_texts $corner]
+  set start [string first "\n*D_NET $index " $text]
+  if {$start < 0} { error "no section for net $index in the $corner extraction" }
+  set end [string first "\n*END\n" $text $start]
+  return [string range $text [expr {$start + 1}] [expr {$end + 5}]]
+}
+# header, pins, capacitances and resistances of one section
+proc spef_parts {section} {
+  set parts [dict create header {} conn {} cap {} res {}]
+  set part header
+  foreach line [split [string trim $section] \n] {
+    switch -regexp -- $line {
+      {^\*CONN} { set part conn }
+      {^\*CAP} { set part cap }
+      {^\*RES} { set part res }
+      {^\*END} { set part end }
+      default { if {$part ne "end" && [string trim $line] ne ""} { dict lappend parts $part $line } }
+    }
+  }
+  return $parts
+}
+proc spef_join {header total conn cap res} {
+  set lines [list "*D_NET $header $total" *CONN {*}$conn *CAP]
+  set count 0
+  foreach line $cap { lappend lines [regsub {^\d+ } $line "[incr count] "] }
+  lappend lines *RES
+  set count 0
+  foreach line $res { lappend lines [regsub {^\d+ } $line "[incr count] "] }
+  lappend lines *END
+  return "[join $lines \n]\n"
+}
+
+# The nets of each tap as routed: the tap buffer's input net, its pad and the pad's input net.
+set trim_nets [dict create]
+foreach name $trim_partitions {
+  set tap_input [[[$block findInst tap_$name] findITerm A] getNet]
+  set pad [tap_pad $name]
+  set feed [expr {$pad eq "" ? "" : [[[$pad findITerm A] getNet] getName]}]
+  dict set trim_nets $name [list [$tap_input getName] [expr {$pad eq "" ? "" : [$pad getName]}] $feed]
+}
+
+# The extraction of one corner, with the tap nets as the trim has left them. A pad taken off joins
+# its input and output networks at its place. A buffer put before the tap takes over the tap's pin
+# on the old network, and its own net to the tap, a few micrometres, gets 1 ohm to each pin. So
+# does a dummy load, at the tap's pin.
+proc trim_spef {corner} {
+  set text [dict get $::spef_texts $corner]
+  set replacements {}
+  set nodes {}
+  foreach name $::trim_partitions {
+    lassign [dict get $::trim_nets $name] out_name pad_name feed_name
+    set tap_index [spef_name $corner tap_$name]
+    set out_index [spef_name $corner $out_name]
+    if {$tap_index eq "" || $out_index eq ""} { error "tap_$name or $out_name is not in the $corner extraction" }
+    set tap_input [[[$::block findInst tap_$name] findITerm A] getNet]
+    set driver ""
+    set loads {}
+    foreach pin [$tap_input getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+      if {[$pin isInputSignal] && [regexp {^trim_load_} [[$pin getInst] getName]]} {
+        lappend loads [list [[$pin getInst] getName] [[[$pin getInst] getMaster] getName]]
+      }
+    }
+    set added ""
+    if {$driver ne "" && [regexp {^trim_} [$driver getName]] && [spef_name $corner [$driver getName]] eq ""} {
+      set added $driver
+    }
+    set removed [expr {$pad_name ne "" && [$::block findInst $pad_name] eq "NULL"}]
+    if {!$removed && $added eq "" && ![llength $loads]} continue
+
+    # the routed network that now ends at the tap or at the new buffer
+    set out_section [spef_section $corner $out_index]
+    set out_parts [spef_parts $out_section]
+    if {$removed} {
+      set pad_index [spef_name $corner $pad_name]
+      set feed_index [spef_name $corner $feed_name]
+      if {$pad_index eq "" || $feed_index eq ""} { error "$pad_name or $feed_name is not in the $corner extraction" }
+      set feed_section [spef_section $corner $feed_index]
+      set feed_parts [spef_parts $feed_section]
+      set join "$feed_index:99999"
+      set moved [list "$out_index:" "$feed_index:10000" "$pad_index:X" $join "$pad_index:A" $join]
+      set conn {}
+      foreach line [concat [dict get $feed_parts conn] [dict get $out_parts conn]] {
+        if {[string first "*I $pad_index:A " $line] != 0 && [string first "*I $pad_index:X " $line] != 0} {
+          lappend conn $line
+        }
+      }
+      set cap [lmap line [concat [dict get $feed_parts cap] [dict get $out_parts cap]] { string map $moved $line }]
+      set res [lmap line [concat [dict get $feed_parts res] [dict get $out_parts res]] { string map $moved $line }]
+      set total [expr {[lindex [split [lindex [dict get $feed_parts header] 0]] 2] + [lindex [split [lindex [dict get $out_parts header] 0]] 2]}]
+      set index $feed_index
+      lappend replacements $out_section "" $feed_section
+      lappend nodes "$out_index:" "$feed_index:10000"
+    } else {
+      set conn [dict get $out_parts conn]
+      set cap [dict get $out_parts cap]
+      set res [dict get $out_parts res]
+      set total [lindex [split [lindex [dict get $out_parts header] 0]] 2]
+      set index $out_index
+      lappend replacements $out_section
+    }
+    set new_net ""
+    if {$added ne ""} {
+      set pin "[$added getName]:A"
+      set conn [lmap line $conn { string map [list "*I $tap_index:A " "*I $pin "] $line }]
+      set cap [lmap line $cap { string map [list "$tap_index:A " "$pin "] $line }]
+      set res [lmap line $res { string map [list "$tap_index:A " "$pin "] $line }]
+      set net [[[$added findITerm X] getNet] getName]
+      set new_conn [list "*I [$added getName]:X O *D [[$added getMaster] getName]" "*I $tap_index:A I *D sg13g2_buf_16"]
+      set new_res [list "0 [$added getName]:X $net:1 1" "0 $net:1 $tap_index:A 1"]
+      foreach load $loads {
+        lappend new_conn "*I [lindex $load 0]:A I *D [lindex $load 1]"
+        lappend new_res "0 $net:1 [lindex $load 0]:A 1"
+      }
+      set new_net [spef_join $net 0.0001 $new_conn [list "0 $net:1 0.0001"] $new_res]
+    } else {
+      foreach load $loads {
+        lappend conn "*I [lindex $load 0]:A I *D [lindex $load 1]"
+        lappend res "0 $tap_index:A [lindex $load 0]:A 1"
+      }
+    }
+    lappend replacements "[spef_join $index $total $conn $cap $res]$new_net"
+  }
+  return [string map [concat $replacements $nodes] $text]
 }
 set trim_count 0
 proc add_pad {name {cell sg13g2_buf_2}} {
