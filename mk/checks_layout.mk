@@ -24,7 +24,7 @@ FLAT_TOP_SPEF_slow ?= $(firstword $(wildcard $(LAYOUT_ROOT)/build/signoff/jrx/pa
 FLAT_TOP_SPEF_fast ?= $(firstword $(wildcard $(LAYOUT_ROOT)/build/signoff/jrx/parasitics/fast*.spef))
 
 LAYOUT_CHECKS := check-clock-tree check-hold-share check-utilization check-channels check-tm2-spacing \
-  check-layers check-clock-slew check-flat-timing
+  check-layers check-clock-slew check-flat-timing check-partition-slew
 .PHONY: checks-layout checks-layout-bad $(LAYOUT_CHECKS) $(addsuffix -bad,$(LAYOUT_CHECKS))
 
 # Every check runs, and the target fails if any did.
@@ -188,8 +188,8 @@ check-flat-timing:
 	$(call layout_flat,flat_timing.tcl,$(LAYOUT_BUILD)/flat_timing,slow fast,func shift,$(FLAT_TOP_NETLIST))
 	@! grep -m3 '^Warning' $(LAYOUT_BUILD)/flat_timing/*.log || { echo "FAIL flat_timing: warnings in the sessions"; exit 1; }
 
-# Partition pin slacks by its Liberty model against flat, both modes and corners. A report, not a
-# check: it fails only when a session or the comparison can't run.
+# Partition pin slacks by its Liberty model against flat, both modes and corners. Model minus flat
+# slack must lie within +0.020 and -0.150 ns at every pin (scripts/model_flat.tcl).
 FLAT_LINK_VIEWS ?= $(LAYOUT_ROOT)/build/jrx_link/views/final
 .PHONY: compare-model-flat
 compare-model-flat:
@@ -211,3 +211,20 @@ check-flat-timing-bad:
 	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-flat-timing \
 	  $(call layout_bad_spefs,$(LAYOUT_BUILD)/flat_timing_bad), \
 	  $(LAYOUT_BUILD)/flat_timing_bad/flat_timing/func.slow.log,^FAIL port/u_link1/release/func/slow .*setup -)
+
+# Slew at every partition pin in the top against the bound of constraints/partition_pins.tcl, on
+# the partition's final Liberty model and the top's extraction. The bad input is a copy of the
+# slow model whose phy_a[0] pin loads 2 pF.
+check-partition-slew:
+	$(call layout_flat,partition_slew.tcl,$(LAYOUT_BUILD)/partition_slew,slow fast,func,$(FLAT_TOP_NETLIST),\
+	  FLAT_LINK_LIBERTY=$(FLAT_LINK_VIEWS)/jrx_link_$$corner.lib)
+
+check-partition-slew-bad:
+	@mkdir -p $(LAYOUT_BUILD)/partition_slew_bad
+	@awk '/pin\("phy_a\[0\]"\)/ { found = 1 } found && /capacitance :/ { sub(/capacitance : [0-9.]+/, "capacitance : 2.0"); found = 0; changed++ } \
+	  { print } END { if (changed != 1) exit 1 }' $(FLAT_LINK_VIEWS)/jrx_link_slow.lib > $(LAYOUT_BUILD)/partition_slew_bad/jrx_link_slow.lib \
+	  || { echo "no capacitance line for phy_a[0] in $(FLAT_LINK_VIEWS)/jrx_link_slow.lib"; exit 1; }
+	@cp $(FLAT_LINK_VIEWS)/jrx_link_fast.lib $(LAYOUT_BUILD)/partition_slew_bad/
+	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-partition-slew \
+	  FLAT_LINK_VIEWS=$(LAYOUT_BUILD)/partition_slew_bad LAYOUT_BUILD=$(LAYOUT_BUILD)/partition_slew_bad, \
+	  $(LAYOUT_BUILD)/partition_slew_bad/partition_slew/func.slow.log,^FAIL partition_slew/func/slow/phy_a )

@@ -76,51 +76,79 @@ if {[info commands link_design] eq ""} {
   }
 
   # Largest model - flat difference for each group and side
+  # Bars on model minus flat slack: at most 20 ps optimistic and 150 ps pessimistic at every pin
+  set optimism_bar 0.020
+  set pessimism_bar -0.150
   set untimed {}
-  set largest {setup {} hold {}}
+  set unconstrained {}
+  set outside {}
+  set extremes [dict create]
   puts "model_flat $session: [dict size $model_pins] pins, model - flat in ns"
   puts "reference model [dict get $model reference], flat [dict get $flat reference]"
   if {[lindex [dict get $model reference] 1] ne [lindex [dict get $flat reference] 1]} {
     puts "note $session: the port budgets count from different registers in the two views"
   }
-  puts [format "%-10s %5s  %-8s %-28s %-8s %s" group pins setup "at pin" hold "at pin"]
+  puts [format "%-10s %5s  %-36s %-36s %-36s %s" group pins "setup most optimistic" "setup most pessimistic" \
+    "hold most optimistic" "hold most pessimistic"]
   dict for {group pins} $groups {
     set line [format "%-10s %5d" $group [llength $pins]]
     foreach side {setup hold} column {1 2} {
-      set worst {}
+      set high {}
+      set low {}
       foreach pin $pins {
         set by_model [lindex [dict get $model_pins $pin] $column]
         set by_flat [lindex [dict get $flat_pins $pin] $column]
+        if {$by_model eq "-" && $by_flat eq "-"} {
+          lappend unconstrained "$pin $side"
+          continue
+        }
         if {$by_model eq "-" || $by_flat eq "-"} {
           lappend untimed "$pin $side: model $by_model, flat $by_flat"
           continue
         }
         set difference [expr {$by_model - $by_flat}]
-        if {![llength $worst] || abs($difference) > abs([lindex $worst 0])} {
-          set worst [list $difference $pin $by_model $by_flat]
+        if {$difference > $optimism_bar || $difference < $pessimism_bar} {
+          lappend outside [format "%s %s %+.3f (model %.3f, flat %.3f)" $pin $side $difference $by_model $by_flat]
+        }
+        if {![llength $high] || $difference > [lindex $high 0]} { set high [list $difference $pin] }
+        if {![llength $low] || $difference < [lindex $low 0]} { set low [list $difference $pin] }
+      }
+      foreach worst [list $high $low] {
+        if {![llength $worst]} {
+          append line [format "  %-35s" "none timed in both views"]
+        } else {
+          append line [format "  %+7.3f %-27s" {*}$worst]
         }
       }
-      if {![llength $worst]} {
-        append line [format "  %-8s %-28s" none "(no pin timed in both views)"]
-        continue
+      if {[llength $high]} {
+        if {![dict exists $extremes $side] || [lindex $high 0] > [lindex [dict get $extremes $side] 0 0]} {
+          dict set extremes $side [list $high [expr {[dict exists $extremes $side] ? [lindex [dict get $extremes $side] 1] : $low}]]
+        }
+        if {[lindex $low 0] < [lindex [dict get $extremes $side] 1 0]} {
+          dict set extremes $side [list [lindex [dict get $extremes $side] 0] $low]
+        }
       }
-      append line [format "  %+8.3f %-28s" {*}[lrange $worst 0 1]]
-      set overall [dict get $largest $side]
-      if {![llength $overall] || abs([lindex $worst 0]) > abs([lindex $overall 0])} { dict set largest $side $worst }
     }
     puts [string trimright $line]
   }
 
   foreach side {setup hold} {
-    set worst [dict get $largest $side]
-    if {![llength $worst]} {
+    if {![dict exists $extremes $side]} {
       puts "largest $side $session: none, no pin timed in both views"
       continue
     }
-    puts [format "largest %s %s: %+.3f ns at %s (model %.3f, flat %.3f)" $side $session {*}$worst]
+    lassign [dict get $extremes $side] high low
+    puts [format "largest %s %s: optimism %+.3f ns at %s, pessimism %+.3f ns at %s" $side $session {*}$high {*}$low]
   }
   foreach entry $untimed { puts "untimed $session: $entry" }
-  puts "untimed $session: [llength $untimed] pin sides"
+  puts "untimed $session: [llength $untimed] pin sides timed in one view only, [llength $unconstrained] in neither"
+  foreach entry $outside { puts "outside $session: $entry" }
+  if {[llength $outside] || [llength $untimed]} {
+    puts [format "FAIL model_flat %s: %d pin sides outside %+.3f to %+.3f ns, %d timed in one view only" $session [llength $outside] \
+      $optimism_bar $pessimism_bar [llength $untimed]]
+    exit 1
+  }
+  puts [format "ok   model_flat %s: every pin within %+.3f to %+.3f ns" $session $optimism_bar $pessimism_bar]
   exit 0
 }
 
