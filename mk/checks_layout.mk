@@ -228,3 +228,41 @@ check-partition-slew-bad:
 	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk check-partition-slew \
 	  FLAT_LINK_VIEWS=$(LAYOUT_BUILD)/partition_slew_bad LAYOUT_BUILD=$(LAYOUT_BUILD)/partition_slew_bad, \
 	  $(LAYOUT_BUILD)/partition_slew_bad/partition_slew/func.slow.log,^FAIL partition_slew/func/slow/phy_a )
+# Top port slacks by the top's hand-off Liberty model against flat, both modes and corners, under
+# the hand-off SDC. Unlike compare-model-flat this one holds bars, set in top_model_flat.tcl, and
+# fails on any port outside them or timed by one view only. The flat sessions run first, since
+# the model's port budgets take the reference register's clock arrival from them.
+FLAT_HANDOFF ?= $(LAYOUT_ROOT)/build/handoff/jrx
+FLAT_TOP_LIBERTY_slow ?= $(FLAT_HANDOFF)/jrx_slow_1p08V_125C.lib
+FLAT_TOP_LIBERTY_fast ?= $(FLAT_HANDOFF)/jrx_fast_1p32V_m40C.lib
+.PHONY: compare-top-model-flat compare-top-model-flat-bad
+compare-top-model-flat:
+	@rm -rf $(LAYOUT_BUILD)/top_model_flat
+	@for file in $(FLAT_TOP_LIBERTY_slow) $(FLAT_TOP_LIBERTY_fast) $(FLAT_HANDOFF)/jrx_func.sdc $(FLAT_HANDOFF)/jrx_shift.sdc; do \
+	  test -f $$file || { echo "FAIL top_model_flat: no file $$file"; exit 1; }; \
+	done
+	$(call layout_flat,top_model_flat.tcl,$(LAYOUT_BUILD)/top_model_flat/flat,slow fast,func shift,$(FLAT_TOP_NETLIST),\
+	  FLAT_VIEW=flat FLAT_TABLE=$(LAYOUT_BUILD)/top_model_flat/flat/$$mode.$$corner.table FLAT_SDC=$(FLAT_HANDOFF)/jrx_$$mode.sdc)
+	$(call layout_flat,top_model_flat.tcl,$(LAYOUT_BUILD)/top_model_flat/model,slow fast,func shift,$(FLAT_TOP_NETLIST),\
+	  FLAT_VIEW=model FLAT_TABLE=$(LAYOUT_BUILD)/top_model_flat/model/$$mode.$$corner.table FLAT_SDC=$(FLAT_HANDOFF)/jrx_$$mode.sdc \
+	  FLAT_REFERENCE_TABLE=$(LAYOUT_BUILD)/top_model_flat/flat/$$mode.$$corner.table \
+	  FLAT_TOP_LIBERTY_slow=$(FLAT_TOP_LIBERTY_slow) FLAT_TOP_LIBERTY_fast=$(FLAT_TOP_LIBERTY_fast))
+	@! grep -m3 '^Warning' $(LAYOUT_BUILD)/top_model_flat/*/*.log || { echo "FAIL top_model_flat: warnings in the sessions"; exit 1; }
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  tclsh $(LAYOUT_SCRIPTS)/top_model_flat.tcl $(LAYOUT_BUILD)/top_model_flat/model/$$mode.$$corner.table \
+	    $(LAYOUT_BUILD)/top_model_flat/flat/$$mode.$$corner.table 2>&1 || status=1; \
+	done; done > $(LAYOUT_BUILD)/top_model_flat/summary.txt; \
+	cat $(LAYOUT_BUILD)/top_model_flat/summary.txt; exit $$status
+
+compare-top-model-flat-bad:
+	rm -rf $(LAYOUT_BUILD)/top_model_flat_bad
+	mkdir -p $(LAYOUT_BUILD)/top_model_flat_bad/handoff
+	cp $(FLAT_HANDOFF)/jrx_func.sdc $(FLAT_HANDOFF)/jrx_shift.sdc $(LAYOUT_BUILD)/top_model_flat_bad/handoff/
+	python3 $(LAYOUT_CASES)/top_model_bad.py $(FLAT_TOP_LIBERTY_slow) $(LAYOUT_BUILD)/top_model_flat_bad/handoff/jrx_slow.lib
+	python3 $(LAYOUT_CASES)/top_model_bad.py $(FLAT_TOP_LIBERTY_fast) $(LAYOUT_BUILD)/top_model_flat_bad/handoff/jrx_fast.lib
+	$(call layout_expect_failure,$(MAKE) --no-print-directory -f $(LAYOUT_ROOT)/mk/checks_layout.mk compare-top-model-flat \
+	  LAYOUT_BUILD=$(LAYOUT_BUILD)/top_model_flat_bad FLAT_HANDOFF=$(LAYOUT_BUILD)/top_model_flat_bad/handoff \
+	  FLAT_TOP_LIBERTY_slow=$(LAYOUT_BUILD)/top_model_flat_bad/handoff/jrx_slow.lib \
+	  FLAT_TOP_LIBERTY_fast=$(LAYOUT_BUILD)/top_model_flat_bad/handoff/jrx_fast.lib \
+	  > $(LAYOUT_BUILD)/top_model_flat_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/top_model_flat_bad/check.log,^FAIL top_model_flat func/slow cfg_in_data: .*optimism setup \+0\.[4-9])

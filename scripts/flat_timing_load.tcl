@@ -98,10 +98,12 @@ proc flat_top_reference {clock} {
 # The mode's constraints, with the clock propagated through the built tree. The SDC places its
 # port budgets from the registers' clock arrivals, so the parasitics come first. set_load in the
 # SDC comes after them, so they are read again to time the ports' loads.
+# FLAT_SDC names a written-out SDC, such as the hand-off's, which has its reference register by name.
 set flat_constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "$flat_root/constraints"}]
+set flat_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : ""}]
 if {$flat_parasitics} { flat_read_parasitics }
 set ::clock_tree_built 1
-read_sdc [flat_file $flat_constraints/jrx_$flat_mode.sdc]
+read_sdc [flat_file [expr {$flat_sdc ne "" ? $flat_sdc : "$flat_constraints/jrx_$flat_mode.sdc"}]]
 set_propagated_clock [all_clocks]
 if {$flat_parasitics} { flat_read_parasitics }
 puts [format "flat: mode %s, corner %s, %d instances, parasitics %s" $flat_mode $flat_corner \
@@ -110,7 +112,7 @@ puts [format "flat: mode %s, corner %s, %d instances, parasitics %s" $flat_mode 
 foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "note [lindex [split $key ,] 0] port budgets from [get_full_name $pin], the top register nearest the mean arrival"
 }
-if {![info exists ::flat_top_referenced]} { error "the top's SDC took its reference from no flat_top_reference" }
+if {$flat_sdc eq "" && ![info exists ::flat_top_referenced]} { error "the top's SDC took its reference from no flat_top_reference" }
 
 # Every driver with a load must be annotated in full, in each partition and in the top. Those
 # without parasitics drive nothing (unused SRAM outputs, dummy clock loads).

@@ -241,6 +241,7 @@ Other entry points:
 | `make top-gds` | the top to GDS on the partition's final views, through two ECO rounds, each with its check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
 | `make top-antenna-strict` | the top's GDS read with the kit's antenna deck made stricter, items listed by ratio |
 | `make compare-model-flat` | partition pin slacks by the Liberty model against flat timing, both modes and corners |
+| `make compare-top-model-flat` | top port slacks by the hand-off Liberty model (`FLAT_HANDOFF`) against flat timing under the hand-off SDC, both modes and corners, with bars of +0.020 and -0.150 ns; `compare-top-model-flat-bad` feeds it a model with the `cfg_in_data` setup values 0.5 ns low |
 | `make top-tree` | the top's clock tree from the placed database, with tap and register arrivals at both corners |
 | `make rc-fit` | the flow's wire RC, fitted to sign-off's extraction of both levels' routed layouts |
 | `make handoff` | every hand-off view of both levels, with its manifest, in `build/handoff` |
