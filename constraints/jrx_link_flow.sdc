@@ -23,3 +23,10 @@ set_multicycle_path -hold 4 -from [get_ports rst_n]
 # The scan outputs keep the shift mode's hold budget here, so that the flow's hold repair covers
 # it. Mission mode asks less of them.
 set_output_delay {*}$outside -min -0.5 [get_ports {scan_out[*]}]
+
+# The top loads the ring and scan outputs with up to 0.24 pF of wire (run jrx-clean-5), and every
+# partition pin is to switch within the bound of partition_pins.tcl there, so the flow sizes the
+# output drivers for that load. Sign-off keeps the mode's own 10 fF.
+source [file join [file dirname [file normalize [info script]]] partition_pins.tcl]
+set_load 0.25 [all_outputs]
+set_max_transition [dict get $partition_pin_slew slow] [all_outputs]

@@ -6,7 +6,7 @@ LINK_FLOW := $(LINK_ROOT)/flow/jrx_link
 LINK_BUILD ?= $(LINK_ROOT)/build/jrx_link
 LINK_RTL ?= $(addprefix $(LINK_ROOT)/,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(LINK_ROOT)/designs/jrx_link.json'))['files']))"))
-LINK_SDC := $(addprefix $(LINK_ROOT)/constraints/, jrx_link_func.sdc jrx_link_shift.sdc jrx_link_flow.sdc)
+LINK_SDC := $(addprefix $(LINK_ROOT)/constraints/, jrx_link_func.sdc jrx_link_shift.sdc jrx_link_flow.sdc partition_pins.tcl)
 LINK_COMMON := $(LINK_FLOW)/settings.tcl $(LINK_FLOW)/common.tcl $(LINK_ROOT)/flow/common/parasitics.tcl
 
 # Four threads at every stage, so that runs repeat exactly.

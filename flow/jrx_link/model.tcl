@@ -40,8 +40,10 @@ proc link_check_values {inputs} {
 # the input slew, from the smallest edge to the bound, since a scalar taken at either end was up
 # to 0.5 ns off at the other (run jrx_link-model-1). The input checks take the clock edge that is
 # worse for each, and the clock-to-output arcs, which serve setup and hold alike, the smallest
-# clock edge. Outputs carry no load of their own, so the tables hold only the top's. Every pin
-# gets the bound as its max_transition.
+# clock edge. Outputs carry no load of their own, so the tables hold only the top's. The bound is
+# not written into the pins as max_transition yet: the top's flow, which would then repair to
+# it, put 311 buffers and 136 hold buffers on the tree of jrx-clean-5 and its global route
+# overflowed 242 edges (record jrx-bound-1).
 proc link_write_model {corner path} {
   global partition_pin_slew partition_pin_slew_min partition_clock_slew
   set bound [dict get $partition_pin_slew $corner]
@@ -93,11 +95,7 @@ proc link_write_model {corner path} {
       lappend out $line
       continue
     }
-    if {$pin ne "" && [regexp {^(\s*)direction : (input|output);} $line -> indent]} {
-      lappend out $line "${indent}max_transition : $bound;"
-      incr pins
-      continue
-    }
+    if {$pin ne "" && [regexp {^(\s*)direction : (input|output);} $line]} { incr pins }
     if {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
       lappend out $line
       continue
@@ -130,5 +128,5 @@ proc link_write_model {corner path} {
   puts -nonewline $file [join $out \n]
   close $file
   file delete $path.raw
-  puts "model $path: $replaced checks as tables over [join $points {, }] ns of input slew, max_transition $bound ns on $pins pins"
+  puts "model $path: $replaced checks of $pins pins as tables over [join $points {, }] ns of input slew"
 }
