@@ -26,7 +26,10 @@ set_output_delay {*}$outside -min -0.5 [get_ports {scan_out[*]}]
 
 # The top loads the ring and scan outputs with up to 0.24 pF of wire (run jrx-clean-5), and every
 # partition pin is to switch within the bound of partition_pins.tcl there, so the flow sizes the
-# output drivers for that load. Sign-off keeps the mode's own 10 fF.
+# output drivers for that load. Hold keeps the mode's own 10 fF, which sign-off times: with the
+# heavier load for hold as well, the stronger drivers left 10 of 98 outputs short of hold at fast
+# in sign-off (-0.036 ns func, -0.097 ns shift, run jrx_link-clean-6a).
 source [file join [file dirname [file normalize [info script]]] partition_pins.tcl]
-set_load 0.25 [all_outputs]
+set_load -max 0.25 [all_outputs]
+set_load -min 0.010 [all_outputs]
 set_max_transition [dict get $partition_pin_slew slow] [all_outputs]

@@ -47,6 +47,40 @@ proc link_split_clock_fanout {limit} {
   }
 }
 link_split_clock_fanout 8
+
+# The tree builder can hang a register on a branch net, beside the buffers that the net drives.
+# On one clean run of 3772830 u_read_a/multiframe_end[1] sat so on a net from the south band to
+# leaf buffers in the north, and its clock slew at the typical corner was 238 ps against 150 ps.
+# Such registers get a buffer of their own beside them.
+proc link_leaf_registers {} {
+  set count 0
+  foreach driver [get_pins -hierarchical clkbuf_*/X] {
+    set net [get_nets -of_objects $driver]
+    set buffers 0
+    set registers {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match sg13g2_buf_* $master]} { incr buffers }
+      if {[string match sg13g2_*df* $master]} { lappend registers $pin }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set xs {}
+    set ys {}
+    foreach pin $registers {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [link_um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [link_um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $registers \
+      -location [list $x $y] -buffer_name clock_leaf_$count -net_name clock_leaf_net_$count
+    puts "clock net [get_full_name $net]: [llength $registers] registers beside $buffers buffers get clock_leaf_$count"
+    incr count
+  }
+  return $count
+}
+puts "registers on branch nets given a buffer: [link_leaf_registers]"
 # the registers' clock arrivals as built, and again once the buffers are legalized in their bands
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
