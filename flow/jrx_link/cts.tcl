@@ -48,7 +48,7 @@ proc link_split_clock_fanout {limit} {
 }
 link_split_clock_fanout 8
 
-# The tree builder can hang a register on a branch net, beside the buffers that the net drives.
+# The tree builder can hang a register on a branch net, beside the tree buffers that it drives.
 # On one clean run of 3772830 u_read_a/multiframe_end[1] sat so on a net from the south band to
 # leaf buffers in the north, and its clock slew at the typical corner was 238 ps against 150 ps.
 # Such registers get a buffer of their own beside them.
@@ -60,7 +60,7 @@ proc link_leaf_registers {} {
     set registers {}
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match sg13g2_buf_* $master]} { incr buffers }
+      if {[string match clkbuf_* [get_name [get_cells -of_objects $pin]]]} { incr buffers }
       if {[string match sg13g2_*df* $master]} { lappend registers $pin }
     }
     if {!$buffers || ![llength $registers]} continue
