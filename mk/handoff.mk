@@ -5,6 +5,7 @@ HANDOFF_INPUT_STAMPS := $(HANDOFF)/.sources
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPT := flow/jrx/handoff.tcl
+HANDOFF_MODEL := flow/jrx/model.tcl flow/jrx_link/model.tcl constraints/top_ports.tcl constraints/partition_pins.tcl
 HANDOFF_OPENROAD = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) LINK_VIEWS=$(LINK_FINAL) \
   openroad -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_SCRIPT)
 HANDOFF_LOGS := $(HANDOFF_INPUT_STAMPS)/logs
@@ -69,7 +70,7 @@ $(HANDOFF)/jrx/jrx.v: $(HANDOFF_INPUT_STAMPS)/top-odb.md5 $(HANDOFF_SCRIPT)
 
 # one session for each corner's model
 $(HANDOFF)/jrx/jrx_%.lib: $(HANDOFF_INPUT_STAMPS)/top-odb.md5 $(HANDOFF_INPUT_STAMPS)/top-spef-%.md5 \
-    $(HANDOFF_INPUT_STAMPS)/link-lib-%.md5 $(HANDOFF_INPUT_STAMPS)/top-sdc-func.md5 $(HANDOFF_SCRIPT)
+    $(HANDOFF_INPUT_STAMPS)/link-lib-%.md5 $(HANDOFF_INPUT_STAMPS)/top-sdc-func.md5 $(HANDOFF_SCRIPT) $(HANDOFF_MODEL)
 	mkdir -p $(HANDOFF_LOGS)
 	$(call handoff-signed-off,jrx,$(call handoff-path,top-odb))
 	HANDOFF_STEP=liberty HANDOFF_CORNER=$* HANDOFF_ODB=$(call handoff-path,top-odb) \

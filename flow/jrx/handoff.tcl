@@ -1,5 +1,6 @@
 # Hand-off views of a final database, one step a session: the top's LEF, netlist and Liberty, either level's SDC
 
+set root [file normalize [file join [file dirname [info script]] .. ..]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set step $::env(HANDOFF_STEP)
@@ -295,7 +296,18 @@ if {$step eq "liberty"} {
   set_clock_latency -source 0 [all_clocks]
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  write_timing_model -library_name ${level}_$corner -cell_name $level $out.tmp
+
+  # scan_en is left free and the chains' ports timed, so that the model has the scan arcs beside
+  # the mission ones, as the partition's have; shift's SDC holds scan_en high for the chip.
+  # test_mode stays low, so rst_n reaches only the reset synchronizer.
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  set inputs [get_ports -filter "direction == input" *]
+  set inputs [lsearch -all -inline -not -exact $inputs [get_ports link_clk]]
+  set inputs [lsearch -all -inline -not -exact $inputs [get_ports test_mode]]
+  source $root/flow/jrx/model.tcl
+  top_write_model $corner [lindex [dict get $corner_files $corner] 2] $out.tmp $inputs [get_ports rst_n]
   file rename -force $out.tmp $out
   exit
 }
