@@ -506,3 +506,101 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
        sign-off (jrx-clean-4c). Release 1.3 (jrx-clean-5) did not meet the case and ran without the
        change.
      - clean-4, jrx-clean-4c
+   * - R21
+     - A clean ``make signoff`` of ``e8f0105`` on a second machine gave the partition another tree
+       database from the same placed database, and its verdict differed. ``optimize_mirroring``
+       mirrored 7,858 or 7,859 cells on one database, depending on what the session had run before,
+       and after ``repair_antennas`` the database file differs from run to run in one bit of 932
+       records while its DEF and guides are equal (record repeat-1).
+     - high
+     - ``optimize_mirroring`` is left out of the partition's placement and tree stages. ``make
+       signoff`` lists every stage database's md5 and the md5 of its DEF and guides
+       (``scripts/stage_md5.sh``).
+     - Fixed: two clean runs of ``3772830`` at two paths gave the same md5 at all 24 stage databases of both levels (record clean-6). The bit after ``repair_antennas`` did not differ there; the digests stand for it.
+     - repeat-1, clean-6
+   * - R22
+     - On the same rebuild the partition failed sign-off on ``u_regs_a/read_partial[6]``, which drove
+       391.8 fF at slow (limit 300 fF) and gave ``u_regs/_606_`` a slew of 2.541 ns. The net crosses
+       the SRAM stack, and the partition's ECO kept every such net as routed, so neither round
+       repaired it.
+     - high
+     - The ECO buffers every net over a slew, capacitance or fanout limit on sign-off's extraction at
+       its driver, nets across the stack included, and fails when its repair leaves one. The
+       rebuild's layout was not at hand, so the detour itself was not traced (on ``jrx_link-clean-5``
+       the net runs 330 um straight across the stack).
+     - In the flow: in clean-6 both rounds found no such net and left none. Not traced where it arises.
+     - clean-6
+   * - R23
+     - The partition's abstract had no antenna figures, so the top's sign-off left the partition's
+       inputs unchecked and the top's antenna repair could not see them.
+     - medium
+     - Both abstracts carry ANTENNAGATEAREA and ANTENNADIFFAREA on every signal pin, summed from the
+       cells and diodes on the pin's net (``flow/jrx_link/lef_antenna.tcl``). ``partition_diodes`` stays,
+       since no run without it was made.
+     - In the flow: on release 1.3's top with the new abstract, sign-off's antenna item no longer names the partition's inputs as unchecked; clean-6 stopped before the top's sign-off.
+     - clean-6
+   * - R24
+     - Nothing bounded the slew at the partition pins: up to 1.67 ns at slow on the PHY pins and 1.54 ns
+       on the ring outputs of release 1.3.
+     - medium
+     - A bound of 1.00, 0.75 and 0.50 ns (Slew at the partition pins), the partition's output drivers
+       sized for 0.25 pF, and ``make check-partition-slew``. As a pin limit of the model, the top's
+       repair to it overflowed the global route (record jrx-bound-1), so it is not yet one.
+     - Open: bound and check in place, not yet a pin limit; the top does not meet it (1.670 ns at slow on release 1.3).
+     - jrx-bound-1, clean-6
+   * - R25
+     - The partition's Liberty model was up to 0.670 ns optimistic for setup against flat timing at
+       its pins (ideal input edges, one SPEF for every corner, no derate in the checks).
+     - high
+     - Each input check is a table over input slew from the derated paths, at the corner's capacitance
+       scale, with unloaded outputs (``flow/jrx_link/model.tcl``); ``make compare-model-flat`` holds
+       bars of +0.020 and -0.150 ns.
+     - Partly met: on release 1.3's databases every input group lies within +0.006 and -0.047 ns at fast and within the bars at slow where the pins' slew is inside the table; the outputs read up to +0.093 ns optimistic for hold at slow. Not yet compared on a new layout.
+     - jrx-bound-1, clean-6
+   * - R26
+     - The top's own hand-off Liberty was not compared with flat timing.
+     - medium
+     - ``make compare-top-model-flat``, with the same bars.
+     - Partly met: with the top model's derated check tables (``f36cd5c``) cfg_in, sysref and rst_n lie within the bars on release 1.3's databases; phy_lane, sync_n and the scan ports do not.
+     - clean-6
+   * - R27
+     - The top ECO's tap trim timed the nets it rewired on an extraction that no longer matched them
+       (STA-1651 in every ECO session).
+     - medium
+     - The trim reads a copy of the extraction with those nets' networks rebuilt, and the ECO stage
+       fails on STA-1651.
+     - Fixed: no STA-1651 in the first ECO rounds of clean-6 or in the trial on ``jrx-clean-5``.
+     - clean-6
+   * - R28
+     - Clock trunks leave Metal5 and TopMetal1 (9 pieces on release 1.3, 13 on the rebuild). The
+       earlier attempts aimed at the detailed router.
+     - low
+     - The global route stage writes each trunk's guides by layer after every step
+       (``reports/trunk_guides.txt``). In the trials of jrx-bound-1 and in clean-6 the trunks' upright runs
+       lie on Metal4 from the first global route, before any step that changes the clock range.
+     - Open: the cause lies in the first global route, not in the repair steps; a TopMetal1 derate of 0 left the same runs (trial on ``jrx-clean-5``'s tree database). Range 7 to 13 pieces over the layouts seen.
+     - jrx-bound-1, clean-6
+   * - R29
+     - In clean-6 the partition's outputs missed hold at fast in sign-off (-0.036 ns func, -0.097 ns
+       shift), since the flow SDC's 0.25 pF output load served hold as well, and the tree builder hung
+       a register on a branch net across the SRAM stack (238 ps of clock slew at typ).
+     - high
+     - The heavier load applies to the max side only, and registers beside tree buffers get a leaf
+       buffer after the tree builder (``36130de``, ``bb86ba2``).
+     - In the flow; not yet through a clean run (trial t3b: six nets, window 0.342 ns).
+     - clean-6
+   * - R30
+     - In clean-6 ``branch_band_2_net``, 530 um along the south edge, was routed up TopMetal1 and back,
+       0.536 ns of wire, and 39 strip registers arrived 0.6 ns late (all-register skew 1.084 ns after
+       the trim).
+     - high
+     - None yet.
+     - Open.
+     - clean-6
+   * - R31
+     - In clean-6 the top ECO's first round routed ``net3795`` on TopMetal1 over a partition, and its
+       check stopped on 6 markers.
+     - high
+     - None yet.
+     - Open.
+     - clean-6

@@ -278,8 +278,10 @@ diode. The chip must protect every input net that it routes, with an sg13g2_ante
 ``check_antennas`` and ``repair_antennas`` at the chip read these figures. The outputs have the driver's
 diffusion, above the 0.16 um² at which the kit's ratio rises steeply, and need nothing more.
 
-Inside the block, sign-off's antenna check passes on ``jrx-clean-5``, but it does not check the
-partition inputs, since the partition's abstract has no antenna figures. A stricter reading of the kit's
+Inside the block the partition's abstract gives each of its 205 signal pins the gate and diffusion
+area of the cells and diodes on the pin's net, from the partition's own layout
+(``flow/jrx_link/lef_antenna.tcl``), so the top's antenna repair and sign-off's antenna check judge the
+nets into the partitions too (release 1.3's abstract had none). A stricter reading of the kit's
 deck (``make top-antenna-strict``), in which a diode counts only above 0.16 um², finds three gates above
 a ratio of 220 in the GDS of ``jrx-clean-5``: 271.4 at (501.17, 523.83) um, 249.8 at (450.17, 528.49) um
 and 228.1 at (461.39, 536.89) um. All three lie inside ``u_link2``'s 256x16 SRAMs, whose kit view gives
@@ -332,9 +334,13 @@ The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, named as the
 
 Each Liberty model is written in a session with its corner alone, since with several corners loaded
 every model would get the slow corner's clock-to-output. The constraints are read without their
-``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models hold
-``scan_en`` low as ``func`` does, so they have no scan arcs, and the chains are timed in ``shift`` with
-the netlist, parasitics and SDC. The models carry the block's clock latency in their arcs. The sessions
+``set_driving_cell``, which ``write_timing_model`` would add to every arc. The top's models leave
+``scan_en`` free and time the chains' ports, so they carry the scan arcs beside the mission ones; the
+``shift`` SDC holds ``scan_en`` high, and ``test_mode`` stays low in the models. Each input check is a
+table over the input slew (``constraints/top_ports.tcl``), measured with the derate, since
+``write_timing_model`` leaves the derate out of its checks. The check of ``rst_n`` holds no clock
+latency, since the SDC bounds its paths with ``set_max_delay -ignore_clock_latency``. The models carry
+the block's clock latency in their other arcs. The sessions
 that wrote the models of release 1.3 (record ``release-4``) timed the block in ``func`` as follows;
 at the slow corner the setup slack is sign-off's, +0.134 ns:
 

@@ -1282,6 +1282,44 @@ The long paths inside are the comma search and barrel shift, the symbol decode w
 the 32-bit counters with four increments a cycle, the SRAM read and the mapper's 32-way selection. Flat
 timing over both levels with extracted parasitics is the final judge.
 
+Slew at the partition pins
+--------------------------
+
+Every partition pin, input or output, must switch within the bound below at the top, clock pin
+included. The bound is kept in ``constraints/partition_pins.tcl``, which the partition's flow and views
+and the project's check read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - slow
+     - typ
+     - fast
+   * - Largest slew
+     - 1.00 ns
+     - 0.75 ns
+     - 0.50 ns
+   * - Smallest edge in the model
+     - 0.05 ns
+     - 0.04 ns
+     - 0.03 ns
+
+On release 1.3 the PHY pins saw up to 1.67 ns at slow (sg13g2_buf_1 drivers into about 0.18 pF), the
+ring inputs 1.43 ns behind their hold delay cells, and the ring and scan outputs up to 1.54 ns into
+0.24 pF of the top's wire. A PHY input's first cell takes about 0.3 ns more per ns of input slew, so an
+edge of 1 ns costs about 0.3 ns of the PHY pair's budget at most, and 77 of the 828 pins lay above
+1.0 ns against 240 above 0.75 ns (record jrx-bound-1). At fast the slews were 0.39 to 0.67 times those at
+slow, and 28 pins lay above 0.5 ns.
+
+The partition's timing model writes each input's setup and hold as a table over input slew between
+the smallest edge and the bound, so the top times an input at the slew it gives. Beyond the bound the
+table is extrapolated. The partition's flow sizes its output drivers for 0.25 pF within the bound. The
+bound is not yet a pin limit of the model, because the top's flow, which would then repair to it,
+overflowed its global route on the layout of release 1.3 (record jrx-bound-1). ``make
+check-partition-slew`` reports the worst slew of every pin group at slow and fast against the bound.
+
 Wire model
 ----------
 

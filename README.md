@@ -84,7 +84,34 @@ Figures of the release:
   of setup slack at slow (`make compare-model-flat` on the release databases).
 - `make handoff` wrote the 22 hand-off views from the release databases.
 
-The first clean run of this session, of `5e6dea3` (record `clean-4`), stopped in the top's ECO on a
+### After release 1.3: repeatable runs and partition views, not yet signed off
+
+Two clean checkouts of `3772830` at two paths, run side by side (record `clean-6`), gave the same
+md5 at all 24 stage databases of both levels, from synthesis to the top's first ECO round. Before,
+the partition's tree stage gave four databases in eight runs of one placement, since
+`optimize_mirroring` depended on what its session had run (record `repeat-1`); the flow no longer
+runs it, and `make signoff` lists every stage database's md5 with the md5 of its DEF and guides in
+`build/stage_md5.txt`. The same commit brought:
+
+- the partition's ECO repairing slew, capacitance and fanout on sign-off's extraction, nets across
+  the SRAM stack included, and failing on any it leaves (review row R22);
+- antenna figures on all 205 signal pins of the partition's abstracts (R23);
+- a slew bound at the partition pins of 1.00, 0.75 and 0.50 ns, with `make check-partition-slew`
+  (R24, not yet met and not yet a pin limit, record `jrx-bound-1`);
+- a partition timing model with derated input checks as tables over input slew, compared with flat
+  timing against bars of +0.020 and -0.150 ns by `make compare-model-flat` (R25), and
+  `make compare-top-model-flat` for the top's hand-off model (R26, with its fix in `f36cd5c`);
+- the tap trim timing the nets it rewires on parasitics of their own, and the ECO failing on
+  STA-1651 (R27);
+- a report of the clock trunks' guides after every global-route step (R28).
+
+Neither run signed off. The partition failed on hold at fast at 10 of 98 outputs (-0.036 ns func,
+-0.097 ns shift) and on one register's clock slew (238 ps at typ); both causes are fixed in the flow
+after the runs (R29) but not yet run clean. The top's first ECO round stopped on 6 markers of a
+signal routed on TopMetal1 (R31), and a clock branch along the south edge was routed up TopMetal1
+and back, leaving 39 strip registers 0.6 ns late (R30). Release 1.3 stays the signed-off release.
+
+The first clean run of the session before, of `5e6dea3` (record `clean-4`), stopped in the top's ECO on a
 pin without an access point (DRT-1231). The fix came after release 1.3's commit (review row R20).
 The earlier signed-off runs are kept in `runs/`. The table names the run of every figure.
 
@@ -188,26 +215,26 @@ Open, with figures in `signoff/pending` where they are targets:
   The scan input gate of `u_link2` that read 1,572.9 on release 1.2's GDS (a pin facing the
   row-less channel to `u_link1`, its diodes legalized over 500 um away) is not among them on this
   layout; nothing in the flow changed for it, so it may return on another layout.
-- **Partition timing model:** it overstates the setup slack at the partition's pins against flat
-  timing by up to 0.670 ns of setup slack at slow on the databases of release 1.3 (`release-4`; 0.607 ns
-  on release 1.2). Flat timing is the judge
-  of the top here. Run `jrx_link-model-1` found the causes: the input checks are taken at an ideal
-  input edge, one SPEF serves every corner without sign-off's capacitance scale, and
-  `write_timing_model` leaves the timing derate out of the input checks. A trial script brought
-  every group's setup optimism to 0.001 ns or less, but it left some pins pessimistic by up to
-  0.5 ns at slow, since it takes the largest input slew that any copy sees; it is not in the flow.
-  A model that changes also changes the views that the top is built and signed off on.
+- **Partition timing model:** release 1.3's model overstates the setup slack at the partition's
+  pins by up to 0.670 ns at slow (`release-4`). The flow now writes derated check tables over input
+  slew (R25); on release 1.3's databases the input groups meet the bars where the slew is inside the
+  table, and the outputs read up to 0.093 ns optimistic for hold at slow. No signed-off layout is
+  built on it yet. Flat timing is the judge of the top.
+- **Slew at the partition pins:** the bound is not met on any layout yet (1.670 ns at slow on
+  release 1.3) and is not a pin limit of the model (R24, `jrx-bound-1`).
+- **Top hand-off model:** `make compare-top-model-flat` fails on phy_lane, sync_n and the scan ports
+  (R26).
+- **Clean run `clean-6`:** the partition's output hold and a register's clock slew (fixed in the flow,
+  R29), the clock branch detour (R30) and the ECO's TopMetal1 net (R31).
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
 - **The top's ECO is more than a touch-up:** the global route now ends within 13 ps on its
   estimate, but sign-off's extraction of the detailed route reads -0.099 ns (-0.120 ns after the
   first round) and the ECO's rounds close it to +0.134 ns (`jrx-clean-5`).
-- **The partition's tree stage is not repeatable:** from one placed database (identical md5) runs
-  mirrored 7,861, 7,862 and 7,861 cells with different databases, so clean runs of one commit can
-  close different layouts. The first clean run of this session (`clean-4`, commit `5e6dea3`) got
-  the tree database of clone b of `clean-3` (same md5) and its all-flop skew again (0.604 ns on
-  `jrx-clean-4c`). With the balance stage the window no longer depends on that margin.
+- **Repeatability:** fixed in the flow; two clean runs at two paths gave equal md5 at every stage
+  (`clean-6`). OpenROAD writes one bit of some records differently after `repair_antennas` in some
+  runs, with the same DEF and guides (`repeat-1`); the stage list gives both md5s for that reason.
 - **Earlier faults of clean runs**, all fixed:
   - `jrx_link-clean-1` (clean clone of `87c5855`): the partition's sign-off failed on setup,
     -0.627 ns; the ECO now holds the nets across the SRAM stack and runs two rounds (review row
@@ -240,7 +267,9 @@ Other entry points:
 | `make link-gds link-handoff` | the partition to GDS through two ECO rounds, each followed by a search for open nets, and its hand-off views |
 | `make top-gds` | the top to GDS on the partition's final views, through two ECO rounds, each with its check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
 | `make top-antenna-strict` | the top's GDS read with the kit's antenna deck made stricter, items listed by ratio |
-| `make compare-model-flat` | partition pin slacks by the Liberty model against flat timing, both modes and corners |
+| `make compare-model-flat` | partition pin slacks by the Liberty model against flat timing, both modes and corners, with bars of +0.020 and -0.150 ns per pin group |
+| `make check-partition-slew` | the worst slew of every partition pin group in the top at slow and fast against the bound of `constraints/partition_pins.tcl`, with its `-bad` twin |
+| `make stage-md5` | md5 of every stage database of both levels, and of its DEF and guides, as `make signoff` writes it to `build/stage_md5.txt` |
 | `make compare-top-model-flat` | top port slacks by the hand-off Liberty model (`FLAT_HANDOFF`) against flat timing under the hand-off SDC, both modes and corners, with bars of +0.020 and -0.150 ns; `compare-top-model-flat-bad` feeds it a model with the `cfg_in_data` setup values 0.5 ns low |
 | `make top-tree` | the top's clock tree from the placed database, with tap and register arrivals at both corners |
 | `make rc-fit` | the flow's wire RC, fitted to sign-off's extraction of both levels' routed layouts |
