@@ -100,6 +100,9 @@ module jrx_tb;
   string test_name;
   logic verbose;
 
+  // Error lines printed; a run stops after twice as many errors. +error_lines=N raises it for a diagnosis.
+  int error_lines = 30;
+
   // Loop bound for register checks. It is a variable, so the simulator does not unroll loops of register
   // accesses into one large function that takes long to compile.
   int lane_total;
@@ -168,7 +171,7 @@ module jrx_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 30) begin
+    if (errors <= error_lines) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -284,7 +287,7 @@ module jrx_tb;
       fail("watchdog: run did not end");
       finish_run();
     end
-    if (errors > 60) begin
+    if (errors > 2 * error_lines) begin
       $display("too many errors, stopping");
       finish_run();
     end
@@ -593,7 +596,7 @@ module jrx_tb;
             end
             bad = trial_bad;
           end else begin
-            if (smp_valid && errors < 30) begin
+            if (smp_valid && errors < error_lines) begin
               $display("cycle %0d: release of wait group %0d does not match:", cycle, group);
               void'(compare(trial, 1'b1, 1'b0));
             end
@@ -613,7 +616,7 @@ module jrx_tb;
       end
       fail($sformatf("sample outputs disagree with the model (lane states%s, LMFC %0d)", states,
                      u_model.lmfc_known ? u_model.lmfc(cycle) : -1));
-      void'(compare(show, errors < 30, 1'b0));
+      void'(compare(show, errors < error_lines, 1'b0));
     end else begin
       checks++;
       if (measure) begin
@@ -1065,6 +1068,7 @@ module jrx_tb;
   // runs
 
   initial begin
+    void'($value$plusargs("error_lines=%d", error_lines));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1639,10 +1643,40 @@ module jrx_tb;
     end
   endtask
 
+  // Transmitter restart of one link from the data phase with k_words words of /K/ before its ILAS, which
+  // starts on a multiframe boundary without waiting for SYNC~. Four /K/ take a lane from DATA to code-group
+  // sync, so the /R/ right after them is the first /R/: the lanes pass that ILAS, at the same bit offset,
+  // with no count and no sticky bit, and the link rejoins at its start-up latency.
+  task automatic k_words_then_ilas(input int link, input int k_words, input string what);
+    longint counts[LANES];
+    longint ilas_cycle;
+    expect_resync(link);
+    note_ilas(counts);
+    trigger_sync[link] = 1'b0;
+    next_cycle();
+    while (u_tx.tx_position(cycle + 1 + longint'(k_words) - u_model.lmfc_base, u_tx.multiframe_words(link)) != 0) begin
+      next_cycle();
+    end
+    ilas_cycle = cycle + 1 + longint'(k_words);
+    u_tx.interrupt(2 * link, 0);
+    u_tx.interrupt(2 * link + 1, 0);
+    await_rejoin(link, counts, 0, what);
+    settle();
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      check(u_tx.ilas_start[lane] == ilas_cycle && u_tx.ilas_count[lane] == counts[lane] + 1,
+            $sformatf("%s: lane %0d sent %0d ILAS, the first in cycle %0d, planned one in cycle %0d", what, lane,
+                      u_tx.ilas_count[lane] - counts[lane], u_tx.ilas_start[lane], ilas_cycle));
+      expect_lane_status(lane, 16'h0000, what);
+    end
+    reg_expect(link + 1, LINK_ALIGN, {2'b00, 6'(u_tx.skew_bits[2 * link + 1] % 40), 2'b00, 6'(u_tx.skew_bits[2 * link] % 40)},
+               $sformatf("%s: ALIGN", what));
+    check_counters(8'(3 << (2 * link)), what);
+  endtask
+
   // DR1: every bit offset, so /R/ arrives in every symbol slot of the PHY word
   task automatic run_offsets();
     logic released;
-    cycle_limit = 9000;
+    cycle_limit = 14000;
     u_tx.phase_offset = int'($urandom % 16);
     for (int lane = 0; lane < LANES; lane++) begin
       u_tx.skew_bits[lane] = 5 * lane + 40 * (lane % 3);
@@ -1651,6 +1685,12 @@ module jrx_tb;
     check_capture(0, "offsets round 0");
     check_align("offsets round 0");
     wait_cycles(64);
+
+    // one, two and three words of /K/ between the data and the ILAS, the lanes at symbol slots 0 to 3
+    k_words_then_ilas(0, 1, "offsets one /K/ word, slot 0");
+    k_words_then_ilas(1, 2, "offsets two /K/ words, slot 1");
+    k_words_then_ilas(2, 3, "offsets three /K/ words, slot 2");
+    k_words_then_ilas(3, 1, "offsets one /K/ word, slot 3");
     for (int round = 1; round < 5; round++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         next_skew[lane] = (5 * lane + round) % 40 + 40 * ((lane + round) % 3);
@@ -1663,6 +1703,12 @@ module jrx_tb;
         expect_lane_status(lane, 16'h0000, "offsets");
       end
       wait_cycles(64);
+      if (round == 2) begin
+        k_words_then_ilas(0, 2, "offsets two /K/ words, slot 0, phase 2 and 7");
+        k_words_then_ilas(1, 1, "offsets one /K/ word, slot 1, phase 2 and 7");
+        k_words_then_ilas(2, 1, "offsets one /K/ word, slot 2, phase 2 and 7");
+        k_words_then_ilas(3, 3, "offsets three /K/ words, slot 3, phase 2 and 7");
+      end
     end
     $display("offsets: all 40 bit offsets released with equal latency");
   endtask
@@ -2221,13 +2267,84 @@ module jrx_tb;
   endtask
 
   // DR4 and C1: failed ILAS checks
+  // Failed ILAS on one link, bad FCHK on both lanes, with a not-in-table symbol in the last ILAS word and
+  // one in each of the first two data words after it. The lanes are in ILAS for the first, which counts,
+  // and in FAIL from the first data word on, where nothing counts.
+  task automatic failed_ilas_then_errors(input int link, input int first_slot[2], input int second_slot[2],
+                                         input string what);
+    int words;
+    words = u_model.words;
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      lane = 2 * link + i;
+      u_tx.fchk_corrupt[lane] = 1;
+      u_tx.ilas_fault(lane, 4 * words - 1, 1 + i, SYM_NOT_IN_TABLE, 8'h00);
+      u_tx.ilas_fault(lane, 4 * words, first_slot[i], SYM_NOT_IN_TABLE, 8'h00);
+      u_tx.ilas_fault(lane, 4 * words + 1, second_slot[i], SYM_NOT_IN_TABLE, 8'h00);
+    end
+    restart_with_faults(link, 1'b1, what);
+    for (int i = 0; i < 2; i++) begin
+      int lane;
+      lane = 2 * link + i;
+      check(u_tx.fchk_corrupt[lane] == 0, $sformatf("%s: lane %0d sent no bad FCHK", what, lane));
+      // the model counted the two data words as received, the lane takes only the ILAS word
+      u_model.counts[lane][COUNT_NOT_IN_TABLE] += 1 - 2;
+    end
+    check_counters(8'(3 << (2 * link)), what);
+    for (int i = 0; i < 2; i++) begin
+      expect_lane_status(2 * link + i, 16'h0100, what);
+      reg_write(link + 1, LINK_STATUS_A + 8'(i), 16'h0100, 16'h001F);
+    end
+  endtask
+
+  // Soft reset of one link ended while /K/ words whose running disparity is positive at every word start
+  // fill its lanes' receive path. The decoder starts negative after the reset, so the first /K/ it sees
+  // has the wrong disparity, but the lanes search then, and nothing is counted.
+  task automatic soft_reset_opposite_disparity(input int link, input string what);
+    longint counts[LANES];
+    expect_resync(link);
+    note_ilas(counts);
+    reg_write(link + 1, LINK_CONTROL, link_control(link) | 16'h0001, link_control(link) | 16'h0001);
+    while (sync_seen[link]) begin
+      next_cycle();
+    end
+    wait_cycles(4);
+    check(u_tx.out_mode[2 * link] == 0 && u_tx.out_mode[2 * link + 1] == 0,
+          $sformatf("%s: transmitter not sending /K/", what));
+    u_tx.rd[2 * link] = 1'b1;
+    u_tx.rd[2 * link + 1] = 1'b1;
+    wait_cycles(24);
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      check(u_tx.out_mode[lane] == 0 && u_tx.rd[lane], $sformatf("%s: lane %0d /K/ words not at RD+", what, lane));
+    end
+    reg_write(link + 1, LINK_CONTROL, link_control(link), link_control(link));
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        u_model.counts[lane][kind] = 0;
+      end
+    end
+    await_rejoin(link, counts, 0, what);
+    settle();
+    check_counters(8'(3 << (2 * link)), what);
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      expect_lane_status(lane, 16'h0000, what);
+    end
+  endtask
+
   task automatic run_ilas_fail();
     logic [15:0] value;
     longint counts[LANES];
     int rises;
-    cycle_limit = 12000;
+    cycle_limit = 18000;
     u_tx.phase_offset = int'($urandom % 32);
     random_skews(3);
+    // bit offsets: lanes 0 and 1 at symbol phase 0 (slots 2 and 0), lanes 2, 3, 6 and 7 at slots 1, 2, 3, 0
+    u_tx.skew_bits[0] = u_tx.skew_bits[0] - u_tx.skew_bits[0] % 40 + 20;
+    u_tx.skew_bits[1] = u_tx.skew_bits[1] - u_tx.skew_bits[1] % 40 + 0;
+    u_tx.skew_bits[2] = u_tx.skew_bits[2] - u_tx.skew_bits[2] % 40 + 14;
+    u_tx.skew_bits[3] = u_tx.skew_bits[3] - u_tx.skew_bits[3] % 40 + 25;
+    u_tx.skew_bits[6] = u_tx.skew_bits[6] - u_tx.skew_bits[6] % 40 + 38;
+    u_tx.skew_bits[7] = u_tx.skew_bits[7] - u_tx.skew_bits[7] % 40 + 3;
 
     // one failed ILAS at start-up delays the release of every link
     u_tx.fchk_corrupt[5] = 1;
@@ -2236,6 +2353,25 @@ module jrx_tb;
     reg_expect(3, LINK_STATUS_A + 8'h01, 16'h011F, "ilas_fail: lane 5 STATUS after a bad ILAS");
     reg_write(3, LINK_STATUS_A + 8'h01, 16'h0100, 16'h001F);
     wait_cycles(50);
+
+    // Failed ILAS with a not-in-table symbol in the last ILAS word (counted) and in each of the first two
+    // data words (not counted: the lane is in FAIL), lanes at symbol slots 1, 2, 3 and 0
+    clear_counters();
+    begin
+      int first_slot[2];
+      int second_slot[2];
+      first_slot = '{2, 3};
+      second_slot = '{0, 1};
+      failed_ilas_then_errors(1, first_slot, second_slot, "ilas_fail failed ILAS, errors in data, slots 1 and 2");
+      first_slot = '{1, 0};
+      second_slot = '{0, 3};
+      failed_ilas_then_errors(3, first_slot, second_slot, "ilas_fail failed ILAS, errors in data, slots 3 and 0");
+    end
+    check_counters(8'hFF, "ilas_fail after the failed ILAS");
+
+    // soft resets ended on /K/ of the opposite running disparity: link 0 at symbol phase 0, link 2 at any
+    soft_reset_opposite_disparity(0, "ilas_fail soft reset on /K/ at RD+, link 0");
+    soft_reset_opposite_disparity(2, "ilas_fail soft reset on /K/ at RD+, link 2");
 
     // swapped lane IDs on link 1: nothing is released, SYNC~ drops again
     expect_restart();
@@ -2816,11 +2952,121 @@ module jrx_tb;
     settle();
   endtask
 
+  // Codes in no 8b/10b table, written abcdei fghj, that a decoder reading the sub-blocks alone takes for
+  // control characters: the 6b block of K28 with a 4b block that no K28 character has after it, and the
+  // 6b blocks of K23, K27, K29 and K30 with the alternate 4b block of the wrong running disparity.
+  localparam int LOOKALIKES = 14;
+
+  function automatic logic [9:0] lookalike_code(input int index);
+    case (index % LOOKALIKES)
+      0: return 10'b110000_0000;   // 4b block 0000, read as /F/
+      1: return 10'b110000_1000;   // K28.7's 6b block of RD+ with its 4b block of RD-, read as /F/
+      2: return 10'b001111_0111;   // K28.7's 6b block of RD- with its 4b block of RD+, read as /F/
+      3: return 10'b110000_0011;   // read as /A/
+      4: return 10'b110000_0100;   // read as /R/
+      5: return 10'b110000_0010;   // read as /Q/
+      6: return 10'b111010_0111;   // K23
+      7: return 10'b000101_1000;
+      8: return 10'b110110_0111;   // K27
+      9: return 10'b001001_1000;
+      10: return 10'b101110_0111;  // K29
+      11: return 10'b010001_1000;
+      12: return 10'b011110_0111;  // K30
+      default: return 10'b100001_1000;
+    endcase
+  endfunction
+
+  // The look-alike codes are in no table, and the table check knows the characters they resemble.
+  function automatic void check_lookalike_codes();
+    for (int c = 0; c < LOOKALIKES; c++) begin
+      check(!code_in_table(lookalike_code(c)), $sformatf("bench: look-alike code %b is in the 8b/10b table",
+                                                         lookalike_code(c)));
+    end
+    check(code_in_table(10'b001111_1000) && code_in_table(10'b110000_0111) && code_in_table(10'b111010_1000)
+          && code_in_table(10'b000101_0111) && code_in_table(10'b100011_0111) && code_in_table(10'b110000_1100),
+          "bench: the 8b/10b table check misses K28.7, K23.7, D17.7 or K28.3");
+  endfunction
+
+  // Every look-alike code on every lane in every octet of the word, then each at a multiframe end. The
+  // reference model takes them as not-in-table symbols: one count each, never unexpected, an error marker,
+  // and no /F/ or /A/ undone in their place.
+  task automatic lookalikes_in_data();
+    for (int step = 0; step < 4 * LOOKALIKES; step++) begin
+      longint at;
+      at = cycle + 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        u_tx.inject_not_in_table(at, lane, (step + lane) % 4, lookalike_code(step / 4 + lane));
+      end
+      wait_cycles(3);
+    end
+    for (int k = 0; k < LOOKALIKES; k++) begin
+      longint at;
+      at = cycle + 4;
+      while (tx_word_position(at) != u_model.words - 1) begin
+        at++;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        u_tx.inject_not_in_table(at, lane, 3, lookalike_code(k + lane));
+      end
+      wait_cycles(int'(at - cycle) + 1);
+    end
+  endtask
+
+  // Transmitter restart of link 0 from the data phase with eight words of /K/, with look-alikes of /R/ and
+  // /A/ among them (code-group sync: not in table, and no /R/), and look-alikes in the ILAS that follows,
+  // none at a place of /R/, /Q/, /A/ or a configuration octet. Each counts once as not in table, and the
+  // ILAS passes.
+  task automatic lookalikes_in_cgs_and_ilas(input string what);
+    longint counts[LANES];
+    longint ilas_cycle;
+    int words;
+    words = u_model.words;
+    expect_resync(0);
+    note_ilas(counts);
+    trigger_sync[0] = 1'b0;
+    next_cycle();
+    while (u_tx.tx_position(cycle + 9 - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
+      next_cycle();
+    end
+    ilas_cycle = cycle + 9;
+    u_tx.inject_in_cgs = 1'b1;
+    u_tx.inject_not_in_table(ilas_cycle - 3, 0, 1, lookalike_code(4));
+    u_tx.inject_not_in_table(ilas_cycle - 2, 0, 2, lookalike_code(4));
+    u_tx.inject_not_in_table(ilas_cycle - 3, 1, 3, lookalike_code(4));
+    u_tx.inject_not_in_table(ilas_cycle - 2, 1, 0, lookalike_code(3));
+    u_tx.ilas_fault_not_in_table(0, 2, 1, lookalike_code(0));
+    u_tx.ilas_fault_not_in_table(0, words + 5, 2, lookalike_code(4));
+    u_tx.ilas_fault_not_in_table(0, 2 * words + 9, 3, lookalike_code(3));
+    u_tx.ilas_fault_not_in_table(0, 3 * words + 3, 0, lookalike_code(5));
+    u_tx.ilas_fault_not_in_table(0, 4 * words - 1, 2, lookalike_code(6));
+    u_tx.ilas_fault_not_in_table(1, 1, 0, lookalike_code(1));
+    u_tx.ilas_fault_not_in_table(1, words + 6, 1, lookalike_code(2));
+    u_tx.ilas_fault_not_in_table(1, 3 * words - 1, 1, lookalike_code(8));
+    u_tx.ilas_fault_not_in_table(1, 3 * words + 2, 3, lookalike_code(11));
+    u_tx.ilas_fault_not_in_table(1, 3 * words + 8, 2, lookalike_code(4));
+    u_tx.interrupt(0, 0);
+    u_tx.interrupt(1, 0);
+    await_rejoin(0, counts, 0, what);
+    u_tx.inject_in_cgs = 1'b0;
+    settle();
+    for (int lane = 0; lane < 2; lane++) begin
+      check(u_tx.ilas_start[lane] == ilas_cycle && u_tx.ilas_count[lane] == counts[lane] + 1,
+            $sformatf("%s: lane %0d sent %0d ILAS, the first in cycle %0d, planned one in cycle %0d", what, lane,
+                      u_tx.ilas_count[lane] - counts[lane], u_tx.ilas_start[lane], ilas_cycle));
+      u_model.counts[lane][COUNT_NOT_IN_TABLE] += 2 + 5;
+    end
+    check_counters(8'h03, what);
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_lane_status(lane, 16'h0000, what);
+      check_capture(lane, what);
+    end
+  endtask
+
   task automatic run_lane_faults();
     longint counts[LANES];
     logic started;
     int words;
-    cycle_limit = 16000;
+    cycle_limit = 22000;
     u_tx.phase_offset = int'($urandom % 16);
     random_skews(2);
 
@@ -2897,6 +3143,17 @@ module jrx_tb;
     wait_cycles(words + 20);
     check_counters(8'hFF, "lane_faults every kind");
     check_position_errors(8'hFF, "lane_faults every kind");
+
+    // Not-in-table codes that look like control characters: counted once as not in table, marked, never
+    // unexpected, never undone as /F/ or /A/, no position error; in code-group sync no /R/, and in the ILAS
+    // no character at all, so the ILAS passes.
+    check_lookalike_codes();
+    clear_counters();
+    lookalikes_in_data();
+    wait_cycles(words + 20);
+    check_counters(8'hFF, "lane_faults control look-alikes in data");
+    check_position_errors(8'hFF, "lane_faults control look-alikes in data");
+    lookalikes_in_cgs_and_ilas("lane_faults control look-alikes in CGS and ILAS");
 
     // Four not-in-table symbols a word for 300 words with the threshold off: the counters pass 1,024.
     clear_counters();

@@ -208,6 +208,31 @@ package jrx_tb_pkg;
     return line_order(written[9:4], written[3:0]);
   endfunction
 
+  // Whether a code, written abcdei fghj, is in the 8b/10b tables: a data or control character of either
+  // running disparity, as encode sends them.
+  function automatic logic code_in_table(input logic [9:0] written);
+    logic [9:0] line;
+    logic [7:0] controls[12] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC, 8'hF7, 8'hFB, 8'hFD, 8'hFE};
+    line = line_order(written[9:4], written[3:0]);
+    for (int r = 0; r < 2; r++) begin
+      for (int octet = 0; octet < 256; octet++) begin
+        logic rd;
+        rd = 1'(r);
+        if (encode(8'(octet), 1'b0, rd) == line) begin
+          return 1'b1;
+        end
+      end
+      for (int c = 0; c < 12; c++) begin
+        logic rd;
+        rd = 1'(r);
+        if (encode(controls[c], 1'b1, rd) == line) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // JESD204B FCHK: sum of the fields of octets 0 to 12
   function automatic logic [7:0] fchk(input logic [7:0] octets[14]);
     int sum;

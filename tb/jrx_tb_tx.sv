@@ -44,9 +44,14 @@ module jrx_tb_tx;
   logic [7:0] inject_value[longint];
   logic inject_in_cgs;
 
-  // faults in the next ILAS of a lane, keyed by (lane * 4096 + ILAS word) * 4 + slot
+  // A not-in-table symbol of a given code instead of the usual one, written abcdei fghj, by the same key
+  logic [9:0] inject_code[longint];
+
+  // faults in the next ILAS of a lane and the data words that follow it, keyed by
+  // (lane * 4096 + word counted from the first /R/) * 4 + slot
   int ilas_fault_kind[longint];
   logic [7:0] ilas_fault_value[longint];
+  logic [9:0] ilas_fault_code[longint];
 
   // D28.0 in every slot of the last /K/ word before the next ILAS, per lane
   int r_lookalike[LANES];
@@ -149,6 +154,21 @@ module jrx_tb_tx;
     key = (longint'(lane) * 4096 + longint'(word)) * 4 + longint'(slot);
     ilas_fault_kind[key] = kind;
     ilas_fault_value[key] = value;
+  endfunction
+
+  // A not-in-table symbol of the given code (abcdei fghj) in a cycle. The line's running disparity then
+  // follows its two sub-blocks, as the receiver's must.
+  function automatic void inject_not_in_table(input longint cycle, input int lane, input int slot,
+                                              input logic [9:0] code);
+    inject(cycle, lane, slot, SYM_NOT_IN_TABLE, 8'h00);
+    inject_code[inject_key(cycle, lane, slot)] = code;
+  endfunction
+
+  // The same in a word of the next ILAS, or in a data word after it (word 4 * P and on)
+  function automatic void ilas_fault_not_in_table(input int lane, input int word, input int slot,
+                                                  input logic [9:0] code);
+    ilas_fault(lane, word, slot, SYM_NOT_IN_TABLE, 8'h00);
+    ilas_fault_code[(longint'(lane) * 4096 + longint'(word)) * 4 + longint'(slot)] = code;
   endfunction
 
   // The transmitter goes back to /K/ and stays there until its SYNC~ has been low and high again.
@@ -302,12 +322,16 @@ module jrx_tb_tx;
         longint key;
         logic injected;
         key = inject_key(cycle, lane, s);
-        if (mode[lane] == MODE_ILAS) begin
+        if (mode[lane] == MODE_ILAS || (mode[lane] == MODE_DATA && cycle - ilas_start[lane] < 4096)) begin
           longint fault;
           fault = (longint'(lane) * 4096 + (cycle - ilas_start[lane])) * 4 + longint'(s);
           if (ilas_fault_kind.exists(fault)) begin
             inject_kind[key] = ilas_fault_kind[fault];
             inject_value[key] = ilas_fault_value[fault];
+            if (ilas_fault_code.exists(fault)) begin
+              inject_code[key] = ilas_fault_code[fault];
+              ilas_fault_code.delete(fault);
+            end
             ilas_fault_kind.delete(fault);
             ilas_fault_value.delete(fault);
           end
@@ -373,7 +397,14 @@ module jrx_tb_tx;
         end
 
         case (kind)
-          SYM_NOT_IN_TABLE: symbol = not_in_table(rd[lane]);
+          SYM_NOT_IN_TABLE: begin
+            if (inject_code.exists(key)) begin
+              symbol = line_order(inject_code[key][9:4], inject_code[key][3:0]);
+              rd[lane] = disparity_after(symbol, rd[lane]);
+            end else begin
+              symbol = not_in_table(rd[lane]);
+            end
+          end
           SYM_DISPARITY: symbol = encode_wrong_disparity(line, rd[lane]);
           SYM_CONTROL_DISPARITY: symbol = encode_control_wrong_disparity(line, rd[lane]);
           SYM_CONTROL: symbol = encode(line, 1'b1, rd[lane]);
@@ -382,6 +413,9 @@ module jrx_tb_tx;
         if (inject_kind.exists(key)) begin
           inject_kind.delete(key);
           inject_value.delete(key);
+        end
+        if (inject_code.exists(key)) begin
+          inject_code.delete(key);
         end
 
         word[10 * s +: 10] = symbol;
