@@ -1643,13 +1643,15 @@ module jrx_tb;
     end
   endtask
 
-  // Transmitter restart of one link from the data phase with k_words words of /K/ before its ILAS, which
-  // starts on a multiframe boundary without waiting for SYNC~. Four /K/ take a lane from DATA to code-group
-  // sync, so the /R/ right after them is the first /R/: the lanes pass that ILAS, at the same bit offset,
-  // with no count and no sticky bit, and the link rejoins at its start-up latency.
+  // Transmitter restart of one released link from the data phase with k_words words of /K/ before an ILAS
+  // that starts on a multiframe boundary without waiting for SYNC~. Four /K/ take the lanes from DATA to
+  // code-group sync, and the top takes their falling stat_ready as a sync request of the link, so SYNC~
+  // falls and the transmitter starts again. The link rejoins at its start-up latency after the next ILAS,
+  // with no count, no sticky bit and the same bit offsets.
   task automatic k_words_then_ilas(input int link, input int k_words, input string what);
     longint counts[LANES];
     longint ilas_cycle;
+    logic started;
     expect_resync(link);
     note_ilas(counts);
     trigger_sync[link] = 1'b0;
@@ -1660,12 +1662,15 @@ module jrx_tb;
     ilas_cycle = cycle + 1 + longint'(k_words);
     u_tx.interrupt(2 * link, 0);
     u_tx.interrupt(2 * link + 1, 0);
+    await_ilas(4'(1 << link), counts, 4 * k_words + 8, started);
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      check(started && u_tx.ilas_start[lane] == ilas_cycle, $sformatf("%s: lane %0d ILAS in cycle %0d, planned %0d",
+                                                                      what, lane, u_tx.ilas_start[lane], ilas_cycle));
+    end
+    note_ilas(counts);
     await_rejoin(link, counts, 0, what);
     settle();
     for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
-      check(u_tx.ilas_start[lane] == ilas_cycle && u_tx.ilas_count[lane] == counts[lane] + 1,
-            $sformatf("%s: lane %0d sent %0d ILAS, the first in cycle %0d, planned one in cycle %0d", what, lane,
-                      u_tx.ilas_count[lane] - counts[lane], u_tx.ilas_start[lane], ilas_cycle));
       expect_lane_status(lane, 16'h0000, what);
     end
     reg_expect(link + 1, LINK_ALIGN, {2'b00, 6'(u_tx.skew_bits[2 * link + 1] % 40), 2'b00, 6'(u_tx.skew_bits[2 * link] % 40)},
@@ -2482,7 +2487,7 @@ module jrx_tb;
     logic [15:0] head;
     logic [15:0] value;
     longint rise;
-    cycle_limit = 24000;
+    cycle_limit = 26000;
     u_tx.quiet = 1'b1;
     check_reset_values(1'b1);
 
@@ -2630,6 +2635,7 @@ module jrx_tb;
     ilas_after_reset(0, 4, "resets: ILAS four words after rst_n");
     ilas_after_reset(1, 4, "resets: ILAS after a broken /K/ word and four more");
     ilas_after_soft_reset(4, "resets: ILAS four words after a soft reset");
+    short_k_runs_from_data("resets: restart from DATA");
     $display("resets: register rules, dropped requests, rst_n and soft resets checked");
   endtask
 
@@ -2741,6 +2747,59 @@ module jrx_tb;
                                                          lane, u_tx.ilas_start[lane], boundary));
       reg_expect(1, LINK_STATUS_A + 8'(lane), 16'h000F, $sformatf("%s: lane %0d STATUS", what, lane));
       check_capture(lane, what);
+    end
+    tx_sync_high = 4'h0;
+  endtask
+
+  // Link 0 after ilas_after_soft_reset, with the top not enabled, so no lane is captured or released and
+  // SYNC~ stays low, which the transmitter is told to ignore. Its lanes are moved to bit offsets 13 and 36
+  // (symbol slots 1 and 3) through a soft reset and pass an ILAS. Then the transmitter goes from data to
+  // k_words words of /K/ and starts an ILAS on the next multiframe boundary: four /K/ take a lane from DATA
+  // to code-group sync, so the /R/ right after them is the lane's first /R/, and it passes that ILAS. Each
+  // of k_words 1, 2, 3 and 1 again: one ILAS sent, STATUS 0x000F, no count, ALIGN kept.
+  task automatic short_k_runs_from_data(input string what);
+    longint boundary;
+    int words;
+    words = u_model.words;
+    tx_sync_high = 4'b0001;
+    reg_write(1, LINK_CONTROL, 16'h0007, 16'h0007);
+    u_tx.skew_bits[0] = 13;
+    u_tx.skew_bits[1] = 36;
+    u_tx.interrupt(0, 60);
+    u_tx.interrupt(1, 60);
+    reg_write(1, LINK_CONTROL, 16'h0006, 16'h0006);
+    wait_cycles(60 + 6 * words);
+    for (int lane = 0; lane < 2; lane++) begin
+      reg_expect(1, LINK_STATUS_A + 8'(lane), 16'h000F, $sformatf("%s: lane %0d STATUS at offset %0d", what, lane,
+                                                                 u_tx.skew_bits[lane]));
+    end
+    reg_expect(1, LINK_ALIGN, 16'h240D, $sformatf("%s: ALIGN", what));
+    for (int round = 0; round < 4; round++) begin
+      int k_words;
+      longint count[2];
+      string name;
+      k_words = round % 3 + 1;
+      name = $sformatf("%s, %0d /K/ word%s", what, k_words, k_words > 1 ? "s" : "");
+      count[0] = u_tx.ilas_count[0];
+      count[1] = u_tx.ilas_count[1];
+      next_cycle();
+      while (u_tx.tx_position(cycle + 1 + longint'(k_words) - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
+        next_cycle();
+      end
+      boundary = cycle + 1 + longint'(k_words);
+      u_tx.interrupt(0, 0);
+      u_tx.interrupt(1, 0);
+      wait_cycles(int'(boundary - cycle) + 5 * words);
+      for (int lane = 0; lane < 2; lane++) begin
+        check(u_tx.ilas_start[lane] == boundary && u_tx.ilas_count[lane] == count[lane] + 1,
+              $sformatf("%s: lane %0d sent %0d ILAS, the last in cycle %0d, planned one in cycle %0d", name, lane,
+                        u_tx.ilas_count[lane] - count[lane], u_tx.ilas_start[lane], boundary));
+        reg_expect(1, LINK_STATUS_A + 8'(lane), 16'h000F, $sformatf("%s: lane %0d STATUS", name, lane));
+        for (int kind = 0; kind < 3; kind++) begin
+          reg_expect(1, counter_address(lane, kind), 16'h0000, $sformatf("%s: lane %0d counter %0d", name, lane, kind));
+        end
+      end
+      reg_expect(1, LINK_ALIGN, 16'h240D, $sformatf("%s: ALIGN", name));
     end
     tx_sync_high = 4'h0;
   endtask
@@ -3012,28 +3071,16 @@ module jrx_tb;
     end
   endtask
 
-  // Transmitter restart of link 0 from the data phase with eight words of /K/, with look-alikes of /R/ and
-  // /A/ among them (code-group sync: not in table, and no /R/), and look-alikes in the ILAS that follows,
-  // none at a place of /R/, /Q/, /A/ or a configuration octet. Each counts once as not in table, and the
-  // ILAS passes.
+  // Transmitter restart of link 0 (SYNC~ low, then high) with look-alikes of /R/ and /A/ in the last /K/
+  // word before the ILAS (code-group sync: not in table, and no /R/), and look-alikes in that ILAS, none at
+  // a place of /R/, /Q/, /A/ or a configuration octet. Each counts once as not in table, and the ILAS passes.
   task automatic lookalikes_in_cgs_and_ilas(input string what);
-    longint counts[LANES];
-    longint ilas_cycle;
     int words;
     words = u_model.words;
-    expect_resync(0);
-    note_ilas(counts);
-    trigger_sync[0] = 1'b0;
-    next_cycle();
-    while (u_tx.tx_position(cycle + 9 - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
-      next_cycle();
-    end
-    ilas_cycle = cycle + 9;
-    u_tx.inject_in_cgs = 1'b1;
-    u_tx.inject_not_in_table(ilas_cycle - 3, 0, 1, lookalike_code(4));
-    u_tx.inject_not_in_table(ilas_cycle - 2, 0, 2, lookalike_code(4));
-    u_tx.inject_not_in_table(ilas_cycle - 3, 1, 3, lookalike_code(4));
-    u_tx.inject_not_in_table(ilas_cycle - 2, 1, 0, lookalike_code(3));
+    clear_counters();
+    u_tx.before_ilas_not_in_table(0, 1, lookalike_code(4));
+    u_tx.before_ilas_not_in_table(1, 0, lookalike_code(4));
+    u_tx.before_ilas_not_in_table(1, 2, lookalike_code(3));
     u_tx.ilas_fault_not_in_table(0, 2, 1, lookalike_code(0));
     u_tx.ilas_fault_not_in_table(0, words + 5, 2, lookalike_code(4));
     u_tx.ilas_fault_not_in_table(0, 2 * words + 9, 3, lookalike_code(3));
@@ -3044,17 +3091,14 @@ module jrx_tb;
     u_tx.ilas_fault_not_in_table(1, 3 * words - 1, 1, lookalike_code(8));
     u_tx.ilas_fault_not_in_table(1, 3 * words + 2, 3, lookalike_code(11));
     u_tx.ilas_fault_not_in_table(1, 3 * words + 8, 2, lookalike_code(4));
-    u_tx.interrupt(0, 0);
-    u_tx.interrupt(1, 0);
-    await_rejoin(0, counts, 0, what);
-    u_tx.inject_in_cgs = 1'b0;
-    settle();
+    restart_with_faults(0, 1'b0, what);
     for (int lane = 0; lane < 2; lane++) begin
-      check(u_tx.ilas_start[lane] == ilas_cycle && u_tx.ilas_count[lane] == counts[lane] + 1,
-            $sformatf("%s: lane %0d sent %0d ILAS, the first in cycle %0d, planned one in cycle %0d", what, lane,
-                      u_tx.ilas_count[lane] - counts[lane], u_tx.ilas_start[lane], ilas_cycle));
-      u_model.counts[lane][COUNT_NOT_IN_TABLE] += 2 + 5;
+      for (int s = 0; s < 4; s++) begin
+        check(!u_tx.before_ilas_set[lane][s], $sformatf("%s: lane %0d sent no look-alike before its ILAS", what, lane));
+      end
     end
+    u_model.counts[0][COUNT_NOT_IN_TABLE] += 1 + 5;
+    u_model.counts[1][COUNT_NOT_IN_TABLE] += 2 + 5;
     check_counters(8'h03, what);
     for (int lane = 0; lane < 2; lane++) begin
       expect_lane_status(lane, 16'h0000, what);

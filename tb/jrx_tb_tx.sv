@@ -47,7 +47,7 @@ module jrx_tb_tx;
   // A not-in-table symbol of a given code instead of the usual one, written abcdei fghj, by the same key
   logic [9:0] inject_code[longint];
 
-  // faults in the next ILAS of a lane and the data words that follow it, keyed by
+  // faults in the next ILAS of a lane and the first eight data words that follow it, keyed by
   // (lane * 4096 + word counted from the first /R/) * 4 + slot
   int ilas_fault_kind[longint];
   logic [7:0] ilas_fault_value[longint];
@@ -55,6 +55,10 @@ module jrx_tb_tx;
 
   // D28.0 in every slot of the last /K/ word before the next ILAS, per lane
   int r_lookalike[LANES];
+
+  // not-in-table codes (abcdei fghj) in slots of the last /K/ word before the next ILAS, per lane
+  logic [9:0] before_ilas_code[LANES][4];
+  logic before_ilas_set[LANES][4];
 
   // what the last step sent, per lane and octet
   logic [39:0] phy[LANES];
@@ -85,6 +89,10 @@ module jrx_tb_tx;
       lane_id[lane] = 5'(lane);
       fchk_corrupt[lane] = 0;
       r_lookalike[lane] = 0;
+      for (int s = 0; s < 4; s++) begin
+        before_ilas_code[lane][s] = 10'h0;
+        before_ilas_set[lane][s] = 1'b0;
+      end
       skew_bits[lane] = 0;
       mode[lane] = MODE_CGS;
       rd[lane] = 1'b0;
@@ -164,7 +172,13 @@ module jrx_tb_tx;
     inject_code[inject_key(cycle, lane, slot)] = code;
   endfunction
 
-  // The same in a word of the next ILAS, or in a data word after it (word 4 * P and on)
+  // The same in the last /K/ word before the next ILAS, in code-group sync
+  function automatic void before_ilas_not_in_table(input int lane, input int slot, input logic [9:0] code);
+    before_ilas_code[lane][slot] = code;
+    before_ilas_set[lane][slot] = 1'b1;
+  endfunction
+
+  // The same in a word of the next ILAS, or in one of the eight data words after it (word 4 * P and on)
   function automatic void ilas_fault_not_in_table(input int lane, input int word, input int slot,
                                                   input logic [9:0] code);
     ilas_fault(lane, word, slot, SYM_NOT_IN_TABLE, 8'h00);
@@ -273,6 +287,7 @@ module jrx_tb_tx;
       logic sync_high;
       logic boundary;
       logic lookalike;
+      logic last_k;
       logic [39:0] word;
       link = lane / 2;
       words = multiframe_words(link);
@@ -306,8 +321,9 @@ module jrx_tb_tx;
 
       // the last /K/ word before an ILAS that starts in the next cycle
       lookalike = 1'b0;
-      if (r_lookalike[lane] > 0 && mode[lane] == MODE_CGS && sync_n[link] && phase >= 0
-          && tx_position(phase + 1, words) == 0 && force_cgs[lane] <= 1 && (!wait_sync_low[lane] || sync_seen_low[lane])) begin
+      last_k = mode[lane] == MODE_CGS && sync_n[link] && phase >= 0 && tx_position(phase + 1, words) == 0
+               && force_cgs[lane] <= 1 && (!wait_sync_low[lane] || sync_seen_low[lane]);
+      if (r_lookalike[lane] > 0 && last_k) begin
         lookalike = 1'b1;
         r_lookalike[lane]--;
       end
@@ -322,7 +338,7 @@ module jrx_tb_tx;
         longint key;
         logic injected;
         key = inject_key(cycle, lane, s);
-        if (mode[lane] == MODE_ILAS || (mode[lane] == MODE_DATA && cycle - ilas_start[lane] < 4096)) begin
+        if (mode[lane] == MODE_ILAS || (mode[lane] == MODE_DATA && cycle - ilas_start[lane] < 4 * longint'(words) + 8)) begin
           longint fault;
           fault = (longint'(lane) * 4096 + (cycle - ilas_start[lane])) * 4 + longint'(s);
           if (ilas_fault_kind.exists(fault)) begin
@@ -335,6 +351,12 @@ module jrx_tb_tx;
             ilas_fault_kind.delete(fault);
             ilas_fault_value.delete(fault);
           end
+        end
+        if (last_k && before_ilas_set[lane][s]) begin
+          inject_kind[key] = SYM_NOT_IN_TABLE;
+          inject_value[key] = 8'h00;
+          inject_code[key] = before_ilas_code[lane][s];
+          before_ilas_set[lane][s] = 1'b0;
         end
         injected = inject_kind.exists(key);
         position = 0;
@@ -389,7 +411,7 @@ module jrx_tb_tx;
         if (injected && inject_kind[key] == SYM_REPEAT) begin
           injected = 1'b0;
         end
-        if (injected && (mode[lane] != MODE_CGS || inject_in_cgs)) begin
+        if (injected && (mode[lane] != MODE_CGS || inject_in_cgs || (last_k && inject_code.exists(key)))) begin
           kind = inject_kind[key];
           if (kind != SYM_NOT_IN_TABLE) begin
             line = inject_value[key];
