@@ -13,8 +13,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# test_mode is set once for each mode. Held low here, the reset bypass adds no path at this clock,
-# and shift mode times the bypass at 25 MHz.
+# test_mode is set once for each mode. Held low here, the reset bypass adds no path at this clock.
+# No mode times the bypass, because shift mode false-paths rst_n and the tester holds rst_n high
+# whenever test_mode is high.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads

@@ -29,8 +29,8 @@ set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 
-# The partition's scan outputs feed the next chain segment at the top, so they carry
-# the same 0.5 ns hold budget as the mission-mode outputs.
+# The partition's scan outputs go straight to the top's scan_out ports. They carry the
+# same 0.5 ns hold budget as the mission-mode outputs.
 set_output_delay {*}$outside -min -0.5 [get_ports {scan_out[*]}]
 
 # reset, straight from the pin in test mode

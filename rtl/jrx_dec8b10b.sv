@@ -1,6 +1,7 @@
 // 8b/10b symbol decoder, combinational. Running disparity is tracked per sub-block: a block with more ones than
 // zeros, or 000111 or 0011, leaves it positive, the mirror cases negative, any other block leaves it as it was.
-// A code that no character encodes to is not in the table and never also reports a disparity error.
+// A code that no character encodes to is not in the table, is never a control character and never also reports
+// a disparity error.
 module jrx_dec8b10b (
   input  logic [9:0] symbol,
   output logic [7:0] octet,
@@ -149,7 +150,7 @@ module jrx_dec8b10b (
 
   assign in_table = valid6 && valid4 && !inconsistent && !bad_y7;
   assign not_in_table = !in_table;
-  assign control = k28 || (control_x7 && (block4 == 4'b0111 || block4 == 4'b1000));
+  assign control = in_table && (k28 || (control_x7 && (block4 == 4'b0111 || block4 == 4'b1000)));
 
   // disparity errors for either incoming disparity
   assign error6_minus = negative6 || block6 == 6'b000111;

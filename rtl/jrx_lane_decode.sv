@@ -1,6 +1,7 @@
 // Decode of the four symbols of a word in two stages. The first stage decodes each symbol alone, with its disparity
 // error for both incoming disparities; the second runs the disparity from the previous word through the four
-// symbols and picks the errors.
+// symbols and picks the errors. The running disparity is held negative during a soft reset, so a word decoded
+// then, or chained from that held value, carries no errors: it can still reach the lane after the reset ends.
 module jrx_lane_decode (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,6 +31,7 @@ module jrx_lane_decode (
   logic [3:0]  after_q;
 
   logic        disparity_q;
+  logic        disparity_held_q;
   logic        disparity_running;
   logic        disparity_next;
   logic [3:0]  error_chain;
@@ -88,6 +90,7 @@ module jrx_lane_decode (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disparity_q <= 1'b0;
+      disparity_held_q <= 1'b1;
       octets <= '0;
       control <= '0;
       comma <= '0;
@@ -95,11 +98,12 @@ module jrx_lane_decode (
       disparity_error <= '0;
     end else begin
       disparity_q <= soft_reset ? 1'b0 : disparity_next;
+      disparity_held_q <= soft_reset;
       octets <= octet_q;
       control <= control_q;
       comma <= comma_d;
-      not_in_table <= not_in_table_q;
-      disparity_error <= error_chain;
+      not_in_table <= disparity_held_q ? 4'd0 : not_in_table_q;
+      disparity_error <= disparity_held_q ? 4'd0 : error_chain;
     end
   end
 

@@ -53,7 +53,7 @@ module jrx_lane_rx (
   logic [3:0]  aligned_not_in_table;
   logic [3:0]  aligned_disparity_error;
   logic        first_r;
-  logic [2:0]  next_comma;
+  logic [3:0]  next_comma;
   logic [1:0]  slot;
   logic [2:0]  disparity_errors;
   logic [2:0]  not_in_table_errors;

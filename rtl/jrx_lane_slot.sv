@@ -1,7 +1,8 @@
 // Symbol slot of the lane word. The comma search locks only the symbol phase, so the word boundary is chosen
 // here: at the first /R/ after code-group sync the slot moves so that /R/ lands in octet 0, and the word that
-// starts with it is flagged. The words before it hold only /K/, so the symbols skipped or repeated by the move
-// do no harm. Disparity and not-in-table errors are counted here, before the move, so each symbol counts once.
+// starts with it is flagged. The decoded words run two words ahead of the state machine, so the state machine
+// tells us whether the word after its next one is in CGS. Disparity and not-in-table errors are counted on the
+// aligned word in the state it is processed in, with the symbols that a move skips or repeats counted once.
 module jrx_lane_slot (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,7 +21,7 @@ module jrx_lane_slot (
   output logic [3:0]  not_in_table,
   output logic [3:0]  disparity_error,
   output logic        first_r,
-  output logic [2:0]  next_comma,
+  output logic [3:0]  next_comma,
   output logic [1:0]  slot,
   output logic [2:0]  disparity_errors,
   output logic [2:0]  not_in_table_errors
@@ -49,6 +50,18 @@ module jrx_lane_slot (
   logic        found_q;
   logic        pending_q;
   logic        take_slot;
+  logic [3:0]  repeated;
+  logic [3:0]  skipped;
+  logic [3:0]  repeated_q;
+  logic [3:0]  skipped_not_in_table_q;
+  logic [3:0]  skipped_disparity_error_q;
+  logic [3:0]  first_not_in_table_q;
+  logic [3:0]  first_disparity_error_q;
+  logic [3:0]  count_mask;
+  logic [3:0]  counted_not_in_table;
+  logic [3:0]  counted_disparity_error;
+  logic [3:0]  extra_not_in_table;
+  logic [3:0]  extra_disparity_error;
 
   // previous word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,7 +121,7 @@ module jrx_lane_slot (
   end
 
   // the state machine looks one word ahead for runs of /K/
-  assign next_comma = comma_d[2:0];
+  assign next_comma = comma_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,7 +158,15 @@ module jrx_lane_slot (
     end
   end
 
-  assign take_slot = armed && !found_q && (r_hit != 4'd0);
+  assign take_slot = armed && !found_q && !pending_q && (r_hit != 4'd0);
+
+  // symbols that the move repeats (in the word before the /R/ word) or skips (between the two words)
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      repeated[s] = r_position < slot && s >= 4 + int'(r_position) - int'(slot);
+      skipped[s] = r_position > slot && s >= int'(slot) && s < int'(r_position);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,18 +180,47 @@ module jrx_lane_slot (
       pending_q <= 1'b0;
       first_r <= 1'b0;
     end else begin
-      if (search) begin
-        slot <= 2'd0;
-      end else if (take_slot) begin
+      if (take_slot) begin
         slot <= r_position;
+      end else if (search && !found_q && !pending_q) begin
+        slot <= 2'd0;
       end
-      found_q <= armed && (found_q || r_hit != 4'd0);
+      found_q <= armed && (found_q || take_slot);
       pending_q <= take_slot;
       first_r <= pending_q;
     end
   end
 
-  // error counts, one per symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeated_q <= '0;
+      skipped_not_in_table_q <= '0;
+      skipped_disparity_error_q <= '0;
+      first_not_in_table_q <= '0;
+      first_disparity_error_q <= '0;
+    end else if (soft_reset) begin
+      repeated_q <= '0;
+      skipped_not_in_table_q <= '0;
+      skipped_disparity_error_q <= '0;
+      first_not_in_table_q <= '0;
+      first_disparity_error_q <= '0;
+    end else begin
+      repeated_q <= take_slot ? repeated : 4'd0;
+      skipped_not_in_table_q <= take_slot ? in_not_in_table & skipped : 4'd0;
+      skipped_disparity_error_q <= take_slot ? in_disparity_error & skipped : 4'd0;
+      first_not_in_table_q <= skipped_not_in_table_q;
+      first_disparity_error_q <= skipped_disparity_error_q;
+    end
+  end
+
+  // error counts, one per symbol. A symbol repeated by the move counts in the /R/ word, and a skipped one is
+  // added to it.
+  assign count_mask = pending_q ? ~repeated_q : 4'b1111;
+  assign counted_not_in_table = not_in_table & count_mask;
+  assign counted_disparity_error = disparity_error & count_mask;
+  assign extra_not_in_table = first_r ? first_not_in_table_q : 4'd0;
+  assign extra_disparity_error = first_r ? first_disparity_error_q : 4'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disparity_errors <= '0;
@@ -179,8 +229,10 @@ module jrx_lane_slot (
       disparity_errors <= '0;
       not_in_table_errors <= '0;
     end else begin
-      disparity_errors <= 3'(in_disparity_error[0]) + 3'(in_disparity_error[1]) + 3'(in_disparity_error[2]) + 3'(in_disparity_error[3]);
-      not_in_table_errors <= 3'(in_not_in_table[0]) + 3'(in_not_in_table[1]) + 3'(in_not_in_table[2]) + 3'(in_not_in_table[3]);
+      disparity_errors <= 3'(counted_disparity_error[0]) + 3'(counted_disparity_error[1]) + 3'(counted_disparity_error[2]) + 3'(counted_disparity_error[3])
+                        + 3'(extra_disparity_error[0]) + 3'(extra_disparity_error[1]) + 3'(extra_disparity_error[2]) + 3'(extra_disparity_error[3]);
+      not_in_table_errors <= 3'(counted_not_in_table[0]) + 3'(counted_not_in_table[1]) + 3'(counted_not_in_table[2]) + 3'(counted_not_in_table[3])
+                           + 3'(extra_not_in_table[0]) + 3'(extra_not_in_table[1]) + 3'(extra_not_in_table[2]) + 3'(extra_not_in_table[3]);
     end
   end
 

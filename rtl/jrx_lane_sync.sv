@@ -14,7 +14,7 @@ module jrx_lane_sync (
   input  logic [3:0]  not_in_table,
   input  logic [3:0]  disparity_error,
   input  logic        first_r,
-  input  logic [2:0]  next_comma,
+  input  logic [3:0]  next_comma,
 
   // framing
   input  logic [7:0]  multiframe_last,
@@ -66,6 +66,8 @@ module jrx_lane_sync (
   logic [9:0]  comma_run;
   logic [3:0]  in_run;
   logic        run_of_four;
+  logic [6:0]  comma_ahead;
+  logic        run_of_four_next;
 
   logic [3:0]  is_r;
   logic [3:0]  is_a;
@@ -99,6 +101,7 @@ module jrx_lane_sync (
   logic [4:0]  resync_increment;
   logic [8:0]  resync_sum;
   logic        threshold_hit;
+  logic        entered_cgs_q;
 
   // character classes
   always_comb begin
@@ -111,7 +114,7 @@ module jrx_lane_sync (
   end
 
   // runs of /K/ over the previous, current and next word
-  assign comma_run = {next_comma, comma, previous_comma};
+  assign comma_run = {next_comma[2:0], comma, previous_comma};
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -130,6 +133,18 @@ module jrx_lane_sync (
     for (int a = 0; a < 4; a++) begin
       if (comma_run[a +: 4] == 4'b1111) begin
         run_of_four = 1'b1;
+      end
+    end
+  end
+
+  // a run of four that ends in the next word
+  assign comma_ahead = {next_comma, comma[3:1]};
+
+  always_comb begin
+    run_of_four_next = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      if (comma_ahead[a +: 4] == 4'b1111) begin
+        run_of_four_next = 1'b1;
       end
     end
   end
@@ -296,15 +311,21 @@ module jrx_lane_sync (
   assign resync_increment = 5'(disparity_errors) + 5'(not_in_table_errors) + 5'(unexpected_errors);
   assign resync_sum = 9'(resync_q) + 9'(resync_increment);
 
+  // The counts arrive a cycle after their word, so those of the word that entered CGS are left out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync_q <= '0;
+      entered_cgs_q <= 1'b0;
     end else if (soft_reset) begin
       resync_q <= '0;
-    end else if (state_q == HUNT || state_q == CHECK || state_q == FAIL || (state_d == CGS && state_q != CGS)) begin
-      resync_q <= '0;
+      entered_cgs_q <= 1'b0;
     end else begin
-      resync_q <= resync_sum[8] ? 8'hFF : resync_sum[7:0];
+      entered_cgs_q <= state_d == CGS && state_q != CGS;
+      if (state_q == HUNT || state_q == CHECK || state_q == FAIL || (state_d == CGS && state_q != CGS)) begin
+        resync_q <= '0;
+      end else if (!entered_cgs_q) begin
+        resync_q <= resync_sum[8] ? 8'hFF : resync_sum[7:0];
+      end
     end
   end
 
@@ -343,8 +364,10 @@ module jrx_lane_sync (
     end
   end
 
+  // The slot stage looks two words ahead, so it is armed when the word after the next one will be taken in CGS.
   assign search = state_q == HUNT || state_q == CHECK || state_q == FAIL;
-  assign armed = state_q == CGS;
+  assign armed = state_d == CGS
+              || ((state_d == CHECK || state_d == ILAS || state_d == DATA) && run_of_four_next);
   assign cgs = state_q == CGS || state_q == ILAS || state_q == DATA;
 
 endmodule
