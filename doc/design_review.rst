@@ -123,7 +123,7 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
      - At P = 32 one link fails its ILAS at start-up. While it re-initializes the other lanes' gaps keep
        growing, so no start-up check ever passes and no link is released.
      - high
-     - Until the first release succeeds, restart all enabled links together on any sync request, gap
+     - Until a start-up decision passes, restart all enabled links together on any sync request, gap
        error or write to RBD, K or F.
      - Fixed. ilas_fail passes.
      - ilas_fail

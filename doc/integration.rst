@@ -198,10 +198,11 @@ the top's 20 chains and the partition's 4, over 1,990 shift cycles.
      - 1
      - scan shift
 
-In ``func`` the chip ties ``test_mode`` and ``scan_en`` low. In ``shift`` every reset in the block follows
-``rst_n`` through a bypass, so the tester holds ``rst_n`` high and the functional inputs still. The scan
-ports have a budget of 16 ns in ``shift`` and are not timed in ``func``. The SRAMs' BIST pins are tied
-inactive inside the block.
+In ``func`` the chip ties ``test_mode`` and ``scan_en`` low. With ``test_mode`` high every reset in the
+block follows ``rst_n`` through a bypass that neither mode times, so the tester holds ``rst_n`` high
+whenever ``test_mode`` is high, in shift and capture alike. In ``shift`` it also holds the functional
+inputs still. The scan ports have a budget of 16 ns in ``shift`` and are not timed in ``func``. The SRAMs'
+BIST pins are tied inactive inside the block.
 
 
 Power

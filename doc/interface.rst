@@ -438,7 +438,9 @@ writes, and W1C bits are cleared by writing 1. An address not in the table is no
    * - 0x12
      - ALIGN
      - RO
-     - [5:0] bit offset of lane a (0 to 39, fixed from the lane's first /R/ on), [13:8] of lane b
+     - [5:0] lane a, [13:8] lane b, each the bit of the PHY word that carries bit a of octet 0 (0 to 39).
+       It is set at the first /R/ after each code-group sync, and between a search and that /R/ only its
+       value modulo 10 holds
      - 0x0000
    * - 0x20, 0x21
      - DISPARITY_A low, high
@@ -523,8 +525,9 @@ The same conventions apply. The MAP reset values and the entry bits in use depen
      - STATUS
      - RO, W1C
      - [0] LMFC aligned (set by the first armed SYSREF edge, cleared only by ``rst_n``), [1] SYSREF phase
-       error (W1C), [2] running (first release done), [7:4]
-       ``rel_enable`` of link N in bit 4+N, which rises one strobe before the link's data flows
+       error (W1C), [2] running (set at the edge after a passing start-up decision, one strobe before the
+       first release, and cleared by every restart), [7:4] ``rel_enable`` of link N in bit 4+N, which rises
+       one strobe before the link's data flows
      - 0x0000
    * - 0x04
      - GAP_ERROR
@@ -539,7 +542,8 @@ The same conventions apply. The MAP reset values and the entry bits in use depen
    * - 0x08 to 0x0F
      - GAP
      - RO
-     - [8:0] last measured gap of lane 0 to 7
+     - [8:0] gap of lane 0 to 7 at its last counted capture, 0 after ``rst_n``. A ``stat_ready`` rise that
+       is not captured leaves it
      - 0x0000
    * - 0x10 to 0x17
      - GAP_REF
@@ -642,7 +646,9 @@ Link registers
    * - Write to a link's FRAMING while running
      - Takes effect in that link at once, and its lanes may count errors and set sticky bits until the
        top's restart brings them up again. The host writes every link's FRAMING (one broadcast) and then the
-       top's FRAMING, and clears the sticky bits and counters after the restart.
+       top's FRAMING, and clears the sticky bits and counters after the restart. The LMFC counter runs on
+       through the top's FRAMING write, so after a change of P the host re-arms SYSREF with the enable bit
+       at 0.
    * - Write to a link's CONTROL lane enable while running
      - Clearing the bit stops the lane's reads at once, and ``stat_ready`` falls at edge n+1. Its receiver,
        counters and captures freeze. The top treats the falling ``stat_ready`` as a sync request from the

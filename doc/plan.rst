@@ -136,7 +136,7 @@ Comma search and word alignment
 
 The comma search looks at the previous word and the start of the current one at all 40 bit offsets, for
 both disparities of K28.5. During code-group sync every symbol is /K/, so a comma shows at four offsets
-10 bits apart and only the offset modulo 10 is locked then. At the first /R/ after code-group sync the
+10 bits apart and only the offset modulo 10 is locked then. At the first /R/ after each code-group sync the
 symbol slot is chosen so that /R/ lands in octet 0 of a word, and the lane's bit offset (0 to 39) is fixed.
 From then on every multiframe starts in octet 0 of a word, because K·F is a multiple of 4. The words
 before the /R/ hold only /K/, so moving the word boundary there loses no data. The locked offset can be
@@ -202,7 +202,8 @@ Lane states
    * - ILAS
      - receiving the four ILAS multiframes
      - DATA after the fourth if the check passed, else FAIL. CGS after four consecutive /K/, FAIL at the
-       error threshold
+       error threshold. If the fourth /K/ falls in the last word of the ILAS, the lane goes to CGS and no
+       ILAS error is set
    * - DATA
      - data phase, writing the elastic buffer
      - CGS after four consecutive /K/ (the transmitter restarts), FAIL at the error threshold
@@ -481,7 +482,7 @@ At start-up all enabled links are brought up together:
 5. If not, the lanes at fault get their sticky gap error bits and the start-up restarts: every enabled
    SYNC~ goes low and the captures are cleared.
 
-Until the first release succeeds, any enabled link that raises ``stat_sync_req`` after SYNC~ rose, and
+Until a start-up decision passes, any enabled link that raises ``stat_sync_req`` after SYNC~ rose, and
 any write to RBD, K or F, also restarts all enabled links together. A failing link therefore cannot
 leave the others waiting with gaps that grow while it re-initializes.
 
@@ -1191,7 +1192,8 @@ because it runs to a pad.
 
 Every minimum delay is 0. The ``rst_n`` bound ignores the clock latency, since the pin is asynchronous and
 is released through the two-stage synchronizer. In ``shift`` the functional ports keep the budgets above
-but are not timed, because every register loads its scan input and the tester holds ``rst_n`` high.
+but are not timed, because every register loads its scan input and the tester holds ``rst_n`` high
+whenever ``test_mode`` is high.
 
 Partition ports
 ---------------
