@@ -168,6 +168,12 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
 remove_fillers
+# The incremental route gives signal nets the clock range's top layer too. In clean-6 it took
+# net3795 up to TopMetal1 across a partition, the guide moved to Metal4 ran through the partition's
+# obstruction, and the detailed router left 6 markers on that net over the partition's VSS strap.
+# Both ranges are held to Metal5 for every incremental route and diode repair of the ECO, and the
+# detailed router alone gets the clock's range.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -954,7 +960,7 @@ proc nudge_marker_cells {report reach every} {
   }
   puts "ECO: [llength $spots] markers, cells to move: [dict keys $movers]"
   remove_fillers
-  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
@@ -990,7 +996,6 @@ proc nudge_marker_cells {report reach every} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "ECO: [dict size $reroute] nets at the markers routed again"
-  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
   global_route -end_incremental -allow_congestion -congestion_report_file $::reports/eco_congestion_nudge.rpt
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
   filler_placement $::fill_cells
@@ -1023,7 +1028,7 @@ proc buffer_antenna_gates {report names round} {
     }
   }
   if {![llength $pins]} { return 0 }
-  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   global_route -start_incremental
   set reroute {}
   set sized {}
@@ -1097,11 +1102,13 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "ECO round $round: gates behind buffers: [buffer_antenna_gates $reports/eco_antenna_$round.rpt $kept $round]"
   }
   set previous $names
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   if {$antenna_count && $round == 1} {
     repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
   } elseif {$antenna_count} {
     repair_antennas $diode -iterations 1 -ratio_margin 20 -allow_congestion
   }
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
   foreach net $high {
     odb::dbWire_destroy [$net getWire]
   }
@@ -1128,7 +1135,9 @@ for {set fix 1} {$fix <= 2} {incr fix} {
   if {!$antenna_count} break
   puts "ECO: $antenna_count antenna nets after the marker moves, diodes round $fix"
   remove_fillers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
   filler_placement $fill_cells
   global_connect
   check_placement
