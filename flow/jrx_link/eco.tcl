@@ -300,6 +300,62 @@ dict for {name entry} $nudged {
   puts "ECO: $name moved from $from to [$inst getLocation]"
 }
 
+# Outputs short of hold at fast. The hold repair gives up on an output port without a change
+# (RSZ-0064): on the global routes of 591bedd it left scan_out[1] at -0.128 ns and inserted
+# nothing, and sign-off of jrx_link-clean-6 found 10 and 12 outputs short. A delay cell goes in
+# front of the port's driver instead, so that it drives one input pin, where the port has a
+# nanosecond of setup slack at slow for it.
+set port_tag [string map {_ {}} [regsub {_eco$} $output {}]]
+set port_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach port [all_outputs] {
+    set hold [find_timing_paths -path_delay min -corner fast -to $port]
+    if {![llength $hold] || [get_property $hold slack] >= 0.05e-9} continue
+    set setup [find_timing_paths -path_delay max -corner slow -to $port]
+    if {[llength $setup] && [get_property $setup slack] < 1.0e-9} {
+      puts "ECO: [get_full_name $port] short of hold by [format %.3f [expr {-1e9 * [get_property $hold slack]}]] ns,\
+        with too little setup slack for a delay cell"
+      continue
+    }
+    lappend short $port
+  }
+  if {![llength $short]} break
+  foreach port $short {
+    set net [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+    set drivers [expr {$net eq "NULL" ? {} : [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]}]
+    if {[llength $drivers] != 1} { error "[get_full_name $port]: no single driver" }
+    set inst [[lindex $drivers 0] getInst]
+    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    if {[llength $inputs] != 1} { error "[get_full_name $port]: its driver [$inst getName] has [llength $inputs] inputs" }
+    set load [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    set name port_hold_${port_tag}_$port_count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load \
+      -location [list [link_um $x] [link_um $y]] -buffer_name $name -net_name ${name}_net
+    incr port_count
+    puts "ECO: sg13g2_dlygate4sd3_1 $name before [get_full_name $load] for [get_full_name $port]"
+  }
+}
+# insert_buffer may append a number to the names it is given
+set port_delays [lmap inst [$block getInsts] {
+  if {[string match port_hold_${port_tag}_* [$inst getName]]} { $inst getName } else continue
+}]
+if {[llength $port_delays] != $port_count} { error "found [llength $port_delays] of $port_count port delay cells" }
+if {[llength $port_delays]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $port_delays} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+puts "ECO: [llength $port_delays] delay cells before output ports"
+
 # Nets whose pins changed or moved lose their wires and are routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
