@@ -1,5 +1,5 @@
 lane-receive-tests: bench tests for three lane receive faults, before and after the mend
-=====================================================================================
+========================================================================================
 
 Three faults of ``jrx_link``'s lane receive path (mended in ``591bedd``, "Lane receive path: ...") got
 tests in the project's bench, written from ``doc/plan.rst`` (Decode, disparity and counters; Lane states;
