@@ -68,7 +68,7 @@ word before the slot stage; they guard the mend, which counts on the aligned wor
 On the mended RTL
 -----------------
 
-Checkout at ``dace6e6``: the tests merged with ``/work/main`` at ``11b4964`` (RTL of ``591bedd``),
+Checkout at ``dace6e6``: the tests merged with the main line at ``11b4964`` (RTL of ``591bedd``),
 output ``/var/cache/jrx-tb-build/bench-mended``: bench PASS, 15 of 15 items, 213 s in all with the build,
 ``bench_sample_bits_per_cycle`` 256. Every run passes with 0 errors:
 
