@@ -274,12 +274,24 @@ dict for {name tap} $taps {
   }
   set length [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
   set repeaters [expr {int(ceil(double($length) / $spacing)) - 1}]
+  set feed_net $net
   for {set i 1} {$i <= $repeaters} {incr i} {
     set fraction [expr {double($i) / ($repeaters + 1)}]
     set point [row_point [expr {$feed_x + ($x - $feed_x) * $fraction}] [expr {$feed_y + ($y - $feed_y) * $fraction}]]
     set net [add_buffer branch_${name}_$i $trunk_cell {*}$point $net]
   }
   dict set taps $name branch $net
+  # The band rows in front of the PHY edges are five rows deep and full, so pads put there were
+  # legalized up to 560 um apart, and in clean-6 the net from the last repeater to the first pad
+  # ran 530 um along the band, where the global route sent it up TopMetal1 and back (0.536 ns of
+  # wire, review row R30). A band tap's pads go in front of its first repeater instead, in the
+  # strip at the feed.
+  if {$y < $band_top && $repeaters > 0} {
+    set first [$block findInst branch_${name}_1]
+    dict set taps $name pad_buffer $first
+    dict set taps $name pad_branch $feed_net
+    dict set taps $name pad_location [$first getLocation]
+  }
   set cell [expr {[dict get $tap kind] eq "partition" ? $trunk_cell : $tap_cell}]
   set tap_net [add_buffer tap_$name $cell $x $y $net]
   dict set taps $name net $tap_net
@@ -307,15 +319,30 @@ proc set_pads {name count {table taps}} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  set input [$buffer findITerm [dict get $tap input]]
-  $input disconnect
   set net [dict get $tap branch]
   lassign [dict get $tap location] x y
+  set fold 0
+  if {[dict exists $tap pad_buffer]} {
+    set buffer [dict get $tap pad_buffer]
+    set net [dict get $tap pad_branch]
+    lassign [dict get $tap pad_location] x y
+  }
+  set input [$buffer findITerm [dict get $tap input]]
+  $input disconnect
   lassign [dict get $tap feed] feed_x feed_y
   set direction [expr {$feed_x != $x ? ($feed_x > $x ? 1 : -1) : 0}]
   set vertical [expr {$direction == 0 ? ($feed_y > $y ? 1 : -1) : 0}]
+  # Pads in front of a first repeater stay between it and the feed, folded back and forth, so that
+  # no pad net runs past the feed.
+  if {[dict exists $tap pad_buffer]} {
+    set fold [expr {max(abs($feed_x - $x) + abs($feed_y - $y), 2 * $pad_step)}]
+  }
   for {set i 1} {$i <= $count} {incr i} {
     set step [expr {($count - $i + 1) * $pad_step}]
+    if {$fold} {
+      set step [expr {$step % (2 * $fold)}]
+      if {$step > $fold} { set step [expr {2 * $fold - $step}] }
+    }
     set point [row_point [expr {$x + $direction * $step}] [expr {$y + $vertical * $step}]]
     set net [add_buffer pad_${name}_$i $pad_cell {*}$point $net]
   }
