@@ -246,7 +246,74 @@ if {[llength $moved_buffers]} {
 # routes, and in the second round of jrx_link-clean-2 one net's route reached one of its three pins
 # (RSZ-0074) after an incremental or a full global route alike.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0.05
+# Outputs short of hold at fast. The hold repair gives up on an output port without a change
+# (RSZ-0064): on the global routes of 591bedd it left scan_out[1] at -0.128 ns and inserted
+# nothing, and sign-off of jrx_link-clean-6 found 10 and 12 outputs short. In this ECO it stopped
+# with RSZ-3009 on a port's driver whose loads it could not buffer (u_read_b/lane_data[24]). A delay
+# cell goes in front of the port's driver instead, so that it drives one input pin: the long one
+# where the port has a nanosecond of setup slack at slow, the short one where it has 0.6 ns. The
+# cells moved by the repair so far are legalized first, with the rest locked, which also readies the
+# placer that insert_buffer calls.
+proc legalize_changed {keep} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match port_hold_* $name]} continue
+    if {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[dict exists $keep $name]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalize_changed $nudged
+set port_tag [string map {_ {}} [regsub {_eco$} $output {}]]
+set port_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach port [all_outputs] {
+    set hold [find_timing_paths -path_delay min -corner fast -to $port]
+    if {![llength $hold] || [get_property $hold slack] >= 0.05e-9} continue
+    set setup [find_timing_paths -path_delay max -corner slow -to $port]
+    set room [expr {[llength $setup] ? [get_property $setup slack] : 1.0}]
+    if {$room >= 1.0e-9} {
+      lappend short $port sg13g2_dlygate4sd3_1
+    } elseif {$room >= 0.6e-9} {
+      lappend short $port sg13g2_dlygate4sd1_1
+    } else {
+      puts "ECO: [get_full_name $port] short of hold by [format %.3f [expr {-1e9 * [get_property $hold slack]}]] ns,\
+        with [format %.3f [expr {1e9 * $room}]] ns of setup slack"
+    }
+  }
+  if {![llength $short]} break
+  foreach {port cell} $short {
+    set net [$block findBTerm [get_full_name $port]]
+    set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+    set drivers [expr {$net eq "NULL" ? {} : [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]}]
+    if {[llength $drivers] != 1} { error "[get_full_name $port]: no single driver" }
+    set inst [[lindex $drivers 0] getInst]
+    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    if {[llength $inputs] != 1} { error "[get_full_name $port]: its driver [$inst getName] has [llength $inputs] inputs" }
+    set load [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    set name port_hold_${port_tag}_$port_count
+    insert_buffer -buffer_cell $cell -load_pins $load \
+      -location [list [link_um $x] [link_um $y]] -buffer_name $name -net_name ${name}_net
+    incr port_count
+    puts "ECO: $cell $name before [get_full_name $load] for [get_full_name $port]"
+  }
+}
+# insert_buffer may append a number to the names it is given
+set port_delays [lmap inst [$block getInsts] {
+  if {[string match port_hold_${port_tag}_* [$inst getName]]} { $inst getName } else continue
+}]
+if {[llength $port_delays] != $port_count} { error "found [llength $port_delays] of $port_count port delay cells" }
+puts "ECO: [llength $port_delays] delay cells before output ports"
+if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
+  puts "ECO: the hold repair stopped: $message"
+}
 # The stage fails on a slew or capacitance violation that the repair leaves on its own figures
 # (the extraction for the nets it kept, the placement for those it changed), and on a net over the
 # fanout limit by more than its diodes.
@@ -299,62 +366,6 @@ dict for {name entry} $nudged {
   lassign $entry inst from
   puts "ECO: $name moved from $from to [$inst getLocation]"
 }
-
-# Outputs short of hold at fast. The hold repair gives up on an output port without a change
-# (RSZ-0064): on the global routes of 591bedd it left scan_out[1] at -0.128 ns and inserted
-# nothing, and sign-off of jrx_link-clean-6 found 10 and 12 outputs short. A delay cell goes in
-# front of the port's driver instead, so that it drives one input pin, where the port has a
-# nanosecond of setup slack at slow for it.
-set port_tag [string map {_ {}} [regsub {_eco$} $output {}]]
-set port_count 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set short {}
-  foreach port [all_outputs] {
-    set hold [find_timing_paths -path_delay min -corner fast -to $port]
-    if {![llength $hold] || [get_property $hold slack] >= 0.05e-9} continue
-    set setup [find_timing_paths -path_delay max -corner slow -to $port]
-    if {[llength $setup] && [get_property $setup slack] < 1.0e-9} {
-      puts "ECO: [get_full_name $port] short of hold by [format %.3f [expr {-1e9 * [get_property $hold slack]}]] ns,\
-        with too little setup slack for a delay cell"
-      continue
-    }
-    lappend short $port
-  }
-  if {![llength $short]} break
-  foreach port $short {
-    set net [[ord::get_db_block] findBTerm [get_full_name $port]]
-    set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
-    set drivers [expr {$net eq "NULL" ? {} : [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]}]
-    if {[llength $drivers] != 1} { error "[get_full_name $port]: no single driver" }
-    set inst [[lindex $drivers 0] getInst]
-    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-    if {[llength $inputs] != 1} { error "[get_full_name $port]: its driver [$inst getName] has [llength $inputs] inputs" }
-    set load [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
-    lassign [$inst getLocation] x y
-    set name port_hold_${port_tag}_$port_count
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load \
-      -location [list [link_um $x] [link_um $y]] -buffer_name $name -net_name ${name}_net
-    incr port_count
-    puts "ECO: sg13g2_dlygate4sd3_1 $name before [get_full_name $load] for [get_full_name $port]"
-  }
-}
-# insert_buffer may append a number to the names it is given
-set port_delays [lmap inst [$block getInsts] {
-  if {[string match port_hold_${port_tag}_* [$inst getName]]} { $inst getName } else continue
-}]
-if {[llength $port_delays] != $port_count} { error "found [llength $port_delays] of $port_count port delay cells" }
-if {[llength $port_delays]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $port_delays} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-}
-puts "ECO: [llength $port_delays] delay cells before output ports"
 
 # Nets whose pins changed or moved lose their wires and are routed again.
 set touched [dict create]
