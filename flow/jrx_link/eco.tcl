@@ -314,6 +314,43 @@ puts "ECO: [llength $port_delays] delay cells before output ports"
 if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
   puts "ECO: the hold repair stopped: $message"
 }
+
+# Register inputs still short of hold at either corner. In the first round on 591bedd the hold
+# repair stopped with RSZ-3009 at the driver input8465/X, a port buffer moved across the SRAM stack,
+# since the registers it feeds are held for the nets across the stack. Such an endpoint gets a delay
+# cell in front of its pin, where its setup slack at slow allows, three passes at most.
+set hold_tag [string map {_ {}} [regsub {_eco$} $output {}]]
+set hold_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short [dict create]
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.05e-9 -group_path_count 500 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      dict set short [get_full_name $pin] $pin
+    }
+  }
+  if {![dict size $short]} break
+  dict for {name pin} $short {
+    set setup [find_timing_paths -path_delay max -corner slow -to $pin]
+    set room [expr {[llength $setup] ? [get_property $setup slack] : 1.0}]
+    set cell [expr {$room >= 1.0e-9 ? "sg13g2_dlygate4sd3_1" : ($room >= 0.6e-9 ? "sg13g2_dlygate4sd1_1" : "")}]
+    if {$cell eq ""} {
+      puts "ECO: $name short of hold, with [format %.3f [expr {1e9 * $room}]] ns of setup slack"
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [link_um $x] [link_um $y]] \
+      -buffer_name hold_${hold_tag}_$hold_count -net_name hold_${hold_tag}_${hold_count}_net
+    $inst setDoNotTouch $held
+    incr hold_count
+    puts "ECO: $cell before $name"
+  }
+}
+puts "ECO: $hold_count delay cells before register inputs"
 # The stage fails on a slew or capacitance violation that the repair leaves on its own figures
 # (the extraction for the nets it kept, the placement for those it changed), and on a net over the
 # fanout limit by more than its diodes.
