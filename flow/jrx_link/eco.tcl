@@ -246,20 +246,22 @@ if {[llength $moved_buffers]} {
 # routes, and in the second round of jrx_link-clean-2 one net's route reached one of its three pins
 # (RSZ-0074) after an incremental or a full global route alike.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
-# Outputs short of hold at fast. The hold repair gives up on an output port without a change
-# (RSZ-0064): on the global routes of 591bedd it left scan_out[1] at -0.128 ns and inserted
-# nothing, and sign-off of jrx_link-clean-6 found 10 and 12 outputs short. In this ECO it stopped
-# with RSZ-3009 on a port's driver whose loads it could not buffer (u_read_b/lane_data[24]). A delay
-# cell goes in front of the port's driver instead, so that it drives one input pin: the long one
-# where the port has a nanosecond of setup slack at slow, the short one where it has 0.6 ns. The
-# cells moved by the repair so far are legalized first, with the rest locked, which also readies the
-# placer that insert_buffer calls.
+# Endpoints short of hold at either corner by the repair's margin. The hold repair gives up on an
+# output port without a change (RSZ-0064): on the global routes of 591bedd it left scan_out[1] at
+# -0.128 ns and inserted nothing, and sign-off of jrx_link-clean-6 found 10 and 12 outputs short. In
+# the first ECO round on 591bedd it stopped with RSZ-3009 at port drivers and at input8465/X, a port
+# buffer moved back across the SRAM stack, whose registers are held for the nets across the stack.
+# Each such endpoint gets a delay cell of its own instead, where its setup slack at slow allows
+# (sg13g2_dlygate4sd3_1 with 1 ns, sg13g2_dlygate4sd1_1 with 0.6 ns): in front of an output's
+# driver, so that it drives one input pin, or in front of a register's pin, its cell's hold released
+# for the insertion. The cells moved by the repair so far are legalized first, with the rest locked,
+# which also readies the placer that insert_buffer calls.
 proc legalize_changed {keep} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || [string match port_hold_* $name]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $::before $name] || [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[dict exists $keep $name]} continue
     $inst setPlacementStatus LOCKED
@@ -269,64 +271,14 @@ proc legalize_changed {keep} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 legalize_changed $nudged
-set port_tag [string map {_ {}} [regsub {_eco$} $output {}]]
-set port_count 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set short {}
-  foreach port [all_outputs] {
-    set hold [find_timing_paths -path_delay min -corner fast -to $port]
-    if {![llength $hold] || [get_property $hold slack] >= 0.05e-9} continue
-    set setup [find_timing_paths -path_delay max -corner slow -to $port]
-    set room [expr {[llength $setup] ? [get_property $setup slack] : 1.0}]
-    if {$room >= 1.0e-9} {
-      lappend short $port sg13g2_dlygate4sd3_1
-    } elseif {$room >= 0.6e-9} {
-      lappend short $port sg13g2_dlygate4sd1_1
-    } else {
-      puts "ECO: [get_full_name $port] short of hold by [format %.3f [expr {-1e9 * [get_property $hold slack]}]] ns,\
-        with [format %.3f [expr {1e9 * $room}]] ns of setup slack"
-    }
-  }
-  if {![llength $short]} break
-  foreach {port cell} $short {
-    set net [$block findBTerm [get_full_name $port]]
-    set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
-    set drivers [expr {$net eq "NULL" ? {} : [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]}]
-    if {[llength $drivers] != 1} { error "[get_full_name $port]: no single driver" }
-    set inst [[lindex $drivers 0] getInst]
-    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-    if {[llength $inputs] != 1} { error "[get_full_name $port]: its driver [$inst getName] has [llength $inputs] inputs" }
-    set load [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
-    lassign [$inst getLocation] x y
-    set name port_hold_${port_tag}_$port_count
-    insert_buffer -buffer_cell $cell -load_pins $load \
-      -location [list [link_um $x] [link_um $y]] -buffer_name $name -net_name ${name}_net
-    incr port_count
-    puts "ECO: $cell $name before [get_full_name $load] for [get_full_name $port]"
-  }
-}
-# insert_buffer may append a number to the names it is given
-set port_delays [lmap inst [$block getInsts] {
-  if {[string match port_hold_${port_tag}_* [$inst getName]]} { $inst getName } else continue
-}]
-if {[llength $port_delays] != $port_count} { error "found [llength $port_delays] of $port_count port delay cells" }
-puts "ECO: [llength $port_delays] delay cells before output ports"
-if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
-  puts "ECO: the hold repair stopped: $message"
-}
-
-# Register inputs still short of hold at either corner. In the first round on 591bedd the hold
-# repair stopped with RSZ-3009 at the driver input8465/X, a port buffer moved across the SRAM stack,
-# since the registers it feeds are held for the nets across the stack. Such an endpoint gets a delay
-# cell in front of its pin, where its setup slack at slow allows, three passes at most.
 set hold_tag [string map {_ {}} [regsub {_eco$} $output {}]]
 set hold_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
+  # a path end lives only until the next search, so its endpoint is read at once (times in ns)
   set short [dict create]
   foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.05e-9 -group_path_count 500 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.05 -group_path_count 500 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin is_port]} continue
       dict set short [get_full_name $pin] $pin
     }
   }
@@ -334,23 +286,59 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {name pin} $short {
     set setup [find_timing_paths -path_delay max -corner slow -to $pin]
     set room [expr {[llength $setup] ? [get_property $setup slack] : 1.0}]
-    set cell [expr {$room >= 1.0e-9 ? "sg13g2_dlygate4sd3_1" : ($room >= 0.6e-9 ? "sg13g2_dlygate4sd1_1" : "")}]
+    set cell [expr {$room >= 1.0 ? "sg13g2_dlygate4sd3_1" : ($room >= 0.6 ? "sg13g2_dlygate4sd1_1" : "")}]
     if {$cell eq ""} {
-      puts "ECO: $name short of hold, with [format %.3f [expr {1e9 * $room}]] ns of setup slack"
+      puts "ECO: $name short of hold, with [format %.3f $room] ns of setup slack"
       continue
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[get_property $pin is_port]} {
+      set net [[$block findBTerm $name] getNet]
+      set drivers [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+      if {[llength $drivers] != 1} { error "$name: no single driver" }
+      set inst [[lindex $drivers 0] getInst]
+      set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+      if {[llength $inputs] != 1} { error "$name: its driver [$inst getName] has [llength $inputs] inputs" }
+      set load [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+    } else {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set load $pin
+    }
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [link_um $x] [link_um $y]] \
+    insert_buffer -buffer_cell $cell -load_pins $load -location [list [link_um $x] [link_um $y]] \
       -buffer_name hold_${hold_tag}_$hold_count -net_name hold_${hold_tag}_${hold_count}_net
     $inst setDoNotTouch $held
     incr hold_count
-    puts "ECO: $cell before $name"
+    puts "ECO: $cell before [get_full_name $load] for $name"
   }
 }
-puts "ECO: $hold_count delay cells before register inputs"
+puts "ECO: $hold_count delay cells for hold"
+
+if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
+  puts "ECO: the hold repair stopped: $message"
+}
+
+# A stop of the hold repair can leave a buffer of its own without loads, or a net without pins,
+# and the global route below then stops on it.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set pins [$net getITerms]
+  if {![llength $pins]} {
+    puts "ECO: net [$net getName] without pins removed"
+    odb::dbNet_destroy $net
+    continue
+  }
+  set loads [lmap pin $pins { if {[$pin isInputSignal]} { set pin } else continue }]
+  set drivers [lmap pin $pins { if {[$pin isOutputSignal]} { set pin } else continue }]
+  if {![llength $drivers]} { puts "ECO: net [$net getName] has loads and no driver"; continue }
+  if {[llength $loads]} continue
+  set inst [[lindex $drivers 0] getInst]
+  if {[dict exists $before [$inst getName]]} continue
+  puts "ECO: [$inst getName] without loads removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
 # The stage fails on a slew or capacitance violation that the repair leaves on its own figures
 # (the extraction for the nets it kept, the placement for those it changed), and on a net over the
 # fanout limit by more than its diodes.
