@@ -6,8 +6,9 @@ The plan's review before any design work read only the requirements and the plan
 cases through it step by step and kept only faults that a failing case could show (DR1 to DR11). The
 later cases (C1 to C5) came from a second reading of the plan as it stood after those fixes, M1 to M3
 from the protocol models of the link bring-up (notes in Link bring-up protocol models), L1 from the
-partition's routing runs, S1 from the sign-off runs and I1 from checking the interface document
-against the RTL. Every fix except that of I1 is part of the specification and the RTL.
+partition's routing runs, S1 from the sign-off runs, I1 from checking the interface document
+against the RTL and F1 to F3 from a top-level simulation of the lane receive path against the
+specification. Every fix except that of I1 is part of the specification and the RTL.
 
 The states are those of the RTL as it stands. All twelve bench runs pass on it (``signoff run
 signoff/jrx.toml --only design,bench``), and ``make model`` finds no error in either model. The bench
@@ -246,6 +247,36 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
      - Open in the RTL. The rule and the outcome stand in the interface (Collisions and ordering,
        SYSREF).
      - none. No run loads the LMFC while the enable bit is 1, and framing re-arms with it at 0.
+   * - F1
+     - A corrupted symbol 110000 1000 (K28.7's 6b block with the 4b block of the other disparity) in a
+       frame-end octet leaves as the previous frame's last octet with a clear marker, as an /F/ would.
+       The decoder set its control flag for any code with a control character's 6b block, in the
+       table or not.
+     - high
+     - A code that is not in the table is never a control character (``591bedd``).
+     - Fixed. lane_faults sends fourteen such codes at every octet and in the ILAS and fails on the
+       RTL before the fix.
+     - lane_faults
+   * - F2
+     - A transmitter restart from DATA with one or two words of /K/ before the /R/ fails the ILAS. The
+       slot stage looks two words ahead of the state machine and took the /R/ only while the state
+       machine was already in CGS, so it missed the first /R/.
+     - high
+     - The state machine tells the slot stage whether the word after its next one is taken in CGS
+       (``591bedd``).
+     - Fixed. resets and offsets restart lanes at four symbol slots with one, two and three words of
+       /K/, and fail on the RTL before the fix.
+     - resets, offsets
+   * - F3
+     - After a failed ILAS a not-in-table symbol in the first data words is counted. Disparity and
+       not-in-table errors were counted on the decoded word two words ahead of the state of the word
+       that gated them.
+     - medium
+     - Errors are counted on the aligned word with the state it is processed in, and words decoded
+       during a soft reset carry no errors (``591bedd``).
+     - Fixed. ilas_fail counts errors at the ILAS end and in the first two data words at four slots,
+       and fails on the RTL before the fix.
+     - ilas_fail, resets
    * - R1
      - The partition's lane b outputs miss their budget by 0.532 ns (run jrx_link-route-4): the path
        from ``u_read_b``'s register to the pin runs 1,200 um, and the port budgets had been set before
@@ -592,15 +623,38 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
    * - R30
      - In clean-6 ``branch_band_2_net``, 530 um along the south edge, was routed up TopMetal1 and back,
        0.536 ns of wire, and 39 strip registers arrived 0.6 ns late (all-register skew 1.084 ns after
-       the trim).
+       the trim). The band tap's pads had been snapped onto the five full band rows and legalized up to
+       560 um apart.
      - high
-     - None yet.
-     - Open.
-     - clean-6
+     - A band tap's pads go in front of its first branch repeater, in the strip at the feed, folded
+       between the repeater and the feed (``c98854f``).
+     - Fixed at global route: on the placement of 591bedd the first global route keeps
+       ``branch_band_2_net`` within 30 um of its pins, and the tree's estimate is unchanged.
+     - clean-7
    * - R31
      - In clean-6 the top ECO's first round routed ``net3795`` on TopMetal1 over a partition, and its
-       check stopped on 6 markers.
+       check stopped on 6 markers. The incremental route gives signal nets the clock range's top layer.
      - high
-     - None yet.
-     - Open.
-     - clean-6
+     - Every incremental route and diode repair of the top ECO holds both layer ranges to Metal5
+       (``9561785``), as the routing stage already did for its diode repair.
+     - In the flow; judged by the top ECO of clean-7.
+     - clean-7
+   * - R32
+     - On the placement of 591bedd the top's first global route ended with 331 overflowed edges after
+       50 rounds, 108 of them on TopMetal1 where the pad chains' clock nets must turn, and the stage
+       stopped (GRT-0116).
+     - high
+     - Every global route of the stage goes on with the overflow left (``-allow_congestion``), and the
+       detailed router, which has every layer up to TopMetal1, clears it (``4617a7a``).
+     - In the flow; judged by the top of clean-7.
+     - clean-7
+   * - R33
+     - In clean-7 the partition ECO's hold repair stopped with RSZ-3009 on port drivers and on a port
+       buffer moved back across the SRAM stack, whose registers are held for the nets across the stack,
+       after the output load for hold had been set to sign-off's 10 fF (R29).
+     - high
+     - Every endpoint within 0.05 ns of hold at either corner gets its own delay cell ahead of the
+       hold repair, in front of an output's driver or a register's pin (``57f90b4``).
+     - In the flow: on the first round's state 52 cells went in and the hold repair found nothing
+       left.
+     - clean-7
