@@ -194,12 +194,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set east [list [expr {$east_left + 150.0}] 20.0 [expr {$die_right - 20.0}] [expr {$leg_top - 20.0}]]
   set_global_routing_region_adjustment $east -layer Metal3 -adjustment 0.4
   set_global_routing_region_adjustment $east -layer Metal5 -adjustment 0.15
-  # The global routes may end with a few hundred overflowed edges in the strip, the east region's
-  # mouth and among the pad chains, whose clock nets must turn on TopMetal1 (331 edges on the
-  # placement of 591bedd, 108 of them on TopMetal1, after 50 rounds). The detailed router, which
-  # takes every layer up to TopMetal1 for every net, clears such spots, so the stage goes on and
-  # the congestion reports keep the figures.
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
   trunk_guides first
 
   # Repair on the global routes, with the partition margins of the tree stage. Nets that cross the
@@ -229,14 +224,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
   set_clock_uncertainty -hold 0.125 $partition_pins
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   trunk_guides repair
 
   # The incremental passes route some nets with the clock range's top layer. Twelve signal nets
   # got TopMetal1 guides so, four of them straight across a partition, where no signal layer is
   # free, and the detailed router left 116 shorts there. A fresh route of every net gives no
   # signal a TopMetal1 guide.
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt -allow_congestion
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt
   trunk_guides fresh
 
   # The fresh route takes other paths than the repair saw, so the electrical repair runs again on
@@ -251,7 +246,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -max -digits 3
   repair_timing -setup -repair_tns 100 -max_passes 20
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
   trunk_guides electrical
 
   # Diodes on the final guides, with room for the detailed routes, which run longer on the upper
@@ -275,7 +270,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   partition_diodes
   puts "partition-edge diodes for new nets: [expr {$count - $count_before}]"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
   trunk_guides antenna_repair
   global_connect
 
@@ -283,7 +278,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # must go round a partition (run jrx-route-7). Moved to Metal4 they ran straight across it, and
   # the detailed router stayed at 700 shorts with the partitions' obstructions. A fresh route of
   # every net sends them round through the channels.
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_last.rpt -allow_congestion
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_last.rpt
   trunk_guides last
 
   # The fresh route takes its own paths, so the diodes placed on the earlier guides no longer
@@ -309,7 +304,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   partition_diodes
   puts "partition-edge diodes after the last repair: [expr {$count - $count_before}]"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_last_repair.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $reports/congestion_last_repair.rpt
   trunk_guides last_repair
   global_connect
 
