@@ -27,12 +27,16 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 set nudged [dict create]
+set port_moves [dict create]
 
 # Port buffers that the placement left across the SRAM stack from everything they connect go to
-# the middle of their connections and move like the cells at markers. In run jrx_link-route-8 the
-# input buffer of phy_a[24] sat in the north band, its pin and register at the south edge, and
-# its detour missed setup by 0.038 ns (design review row R7). Their nets are estimated from the
-# new placement before the timing repair (below).
+# the middle of their connections and move like the cells at markers, where their detour costs
+# setup. In run jrx_link-route-8 the input buffer of phy_a[24] sat in the north band, its pin and
+# register at the south edge, and its detour missed setup by 0.038 ns (design review row R7). In the
+# first ECO round on 591bedd all 40 of phy_a's buffers sat there with setup to spare; moved, they
+# needed 40 delay cells for hold, and the router stood at 373 markers among them at the south
+# edge. So a buffer moves only where its path has less than 0.1 ns of setup slack at slow on the
+# extraction. Their nets are estimated from the new placement before the timing repair (below).
 set stack_bottom Inf
 set stack_top -Inf
 foreach inst [$block getInsts] {
@@ -69,12 +73,8 @@ foreach inst [$block getInsts] {
   if {!(($hi <= $stack_bottom && $y >= $stack_top) || ($lo >= $stack_top && $y <= $stack_bottom))} continue
   set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  dict set nudged [$inst getName] [list $inst [$inst getLocation]]
-  $inst setLocation $cx $cy
-  puts "ECO: port buffer [$inst getName] from $x $y to $cx $cy"
+  dict set port_moves [$inst getName] [list $inst $cx $cy]
 }
-set moved_buffers [dict keys $nudged]
-puts "ECO: [llength $moved_buffers] port buffers moved across the SRAM stack"
 
 # Sign-off's own extraction of the routed database, one file for each corner. New and changed
 # nets are estimated from their placement: without a source every buffering move failed
@@ -84,6 +84,18 @@ read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 est::set_parasitics_src placement
 link_report ${output}_before
+dict for {name move} $port_moves {
+  lassign $move inst cx cy
+  set output_pin [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
+  set path [find_timing_paths -path_delay max -corner slow -through [get_pins $name/[[[lindex $output_pin 0] getMTerm] getName]]]
+  set slack [expr {[llength $path] ? [get_property $path slack] : 1.0}]
+  if {$slack >= 0.1} continue
+  dict set nudged $name [list $inst [$inst getLocation]]
+  puts "ECO: port buffer $name from [$inst getLocation] to $cx $cy, setup slack [format %.3f $slack] ns"
+  $inst setLocation $cx $cy
+}
+set moved_buffers [dict keys $nudged]
+puts "ECO: [llength $moved_buffers] of [dict size $port_moves] port buffers across the SRAM stack moved"
 
 # Nets over a slew or capacitance limit on the extraction. repair_design estimates every net from
 # its placement, so it passes a net that only its route made long: on a clean rebuild of release
