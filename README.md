@@ -15,14 +15,14 @@ the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the
 ## RTL freeze
 
 RTL freeze is declared at commit `ecaf8f2` (MAP_SOURCES = 16). Later RTL changes need a reason from a
-report, a review or a failing test, and the two made since are given below (S1 in commit `91b3d8e`). The outlines are fixed with it:
+report, a review or a failing test, and the three made since are given below (S1 in commit `91b3d8e`). The outlines are fixed with it:
 
 | level | outline | die_area_um2 |
 |---|---|---|
 | `jrx_link` | 1,411.2 x 823.2 um rectangle | 1,161,699.84 |
 | `jrx` | L of six vertices in a 4,265.6 x 2,902.4 um box, notched at the north-east | 12,380,477.44 as a box (6.185 mm2 inside the L) |
 
-Two RTL changes have been made after the freeze. The first is for setup at sign-off (review item S1). At the partition,
+Three RTL changes have been made after the freeze. The first is for setup at sign-off (review item S1). At the partition,
 run `jrx_link-route-4` measured -0.659 ns on 35 endpoints at the slow corner with extracted parasitics, on the
 path from `u_regs/read_index` (`rtl/jrx_link_regs.sv`) through the read multiplexer to `u_ring/ring_out_data`
 (`rtl/jrx_ring_node.sv`). The multiplexer spans configuration, status, counter, snapshot and ILAS capture
@@ -45,6 +45,18 @@ snapshots and ILAS capture crossed the SRAM stack, and global routing overflowed
 module of their own (`rtl/jrx_lane_regs.sv`, instances `u_regs_a` and `u_regs_b`) in the lane's band, and
 only one 16-bit word crosses the stack. Latencies, register map and ports are unchanged.
 
+The third (commit `591bedd`, review rows F1 to F3) mends three faults of the lane receive path that a
+top-level simulation showed against the specification. A code outside the 8b/10b table with a control
+character's 6b block was taken as a control character, so a corrupted frame-end octet could be undone
+as an /F/ with a clear error marker. The slot stage, which looks two words ahead of the lane's state
+machine, missed an /R/ that came within two words of the fourth /K/, so an ILAS after one or two words
+of /K/ failed. Disparity and not-in-table errors were counted one to two words past each change of lane
+state. The decoder now flags no control character outside the table, the state machine tells the slot
+stage whether the word after its next one is taken in CGS, and the errors are counted on the aligned
+word in the state it is processed in. Ports, registers and latencies are unchanged. The bench runs
+`lane_faults`, `resets`, `offsets` and `ilas_fail` test the three faults and fail on the RTL before the
+mend (record `lane-receive-tests`).
+
 ## Targets and results
 
 Release 1.3 is commit `9507e5e`. Both levels were built by one `make signoff` from a clean
@@ -55,7 +67,10 @@ gives **SIGNOFF PASS** on both levels, with the locked limits compared (record `
 - `jrx_link`, run `jrx_link-clean-5`;
 - `jrx`, run `jrx-clean-5`, on that partition's final views.
 
-The design is signed off at both levels. Release 1.3 replaces release 1.2 (`28000c7`, databases
+Release 1.3's layout was signed off at both levels, but its RTL carries the three lane receive faults
+that commit `591bedd` mends (F1 to F3 above). **No layout of the current RTL is signed off**: the
+partition run of record `clean-7` has not closed its ECO, and the top has not been routed on it (see
+below). Release 1.3 replaces release 1.2 (`28000c7`, databases
 of clone a of clean checkout 3), release 1.1 (`a249ad1`) and release 1.0 (`e80e95a`). Two flow
 changes came with it:
 
@@ -83,6 +98,35 @@ Figures of the release:
 - The partition's Liberty model is optimistic against flat timing at its pins, by up to 0.670 ns
   of setup slack at slow (`make compare-model-flat` on the release databases).
 - `make handoff` wrote the 22 hand-off views from the release databases.
+
+### The lane receive fixes in layout: run clean-7, not signed off
+
+The partition was built from a clean clone of `591bedd` (record `clean-7`). Its routing stage ended
+with 0 markers. The ECO on sign-off's extraction met four faults, each mended in the flow and the ECO
+run again from the routed database:
+
+- the hold repair stopped with RSZ-3009 on output drivers and on a port buffer whose registers are
+  held for the nets across the SRAM stack; every endpoint within the 0.05 ns hold margin now gets its
+  own delay cell ahead of the repair (`57f90b4`, review row R33);
+- the detailed route stopped on an SRAM pin without an access point (DRT-1231); the pin's net and the
+  nets beside it are routed again (`395fbae`);
+- the ECO moved all 40 of phy_a's port buffers back across the SRAM stack, which took 40 delay cells
+  for hold and left the router at 373 markers; a buffer now moves only where its path is short of
+  setup (`04382c8`).
+
+With those, the ECO's route stood at 238 markers (spacing and shorts on Metal1 to Metal3, many with the
+supply rails and the partition's clock nets) through its passes and a rip-up session, and the run was
+stopped. The partition has no final database, views or sign-off from this RTL. The cause is not
+found.
+
+At the top, trials on the partition's tree-stage views (the top's placement does not depend on the
+views' timing) showed that the first global route ends with 331 overflowed edges and stops the stage
+(GRT-0116, review row R32): signal overflow in the strip and at the east region's mouth, and TopMetal1
+overflow among the pad chains, whose clock nets turn only on TopMetal1. Letting it go on made the
+repair stall (over 70 minutes in one pass), so that change is reverted (`2125ee6`). With Metal4 in the
+clock range the TopMetal1 overflow went, but the trunks left TopMetal1 and 234 signal edges stayed
+over. The band tap's pads now sit in front of its first repeater (`c98854f`, R30), and the top ECO
+holds its incremental routes to Metal5 (`9561785`, R31); neither has run through a routed top.
 
 ### After release 1.3: repeatable runs and partition views, not yet signed off
 
@@ -158,6 +202,8 @@ Closed:
 
 - Specification and documents: the specification, the interface (every port and register, with the
   outcome of every collision), the review table and the integration notes.
+- The lane receive faults F1 to F3, mended in the RTL (`591bedd`) and tested by the bench, which
+  fails on the RTL before the mend.
 - Models and RTL: the protocol models (`make model`) and the whole RTL at full size, with two changes
   after the freeze (S1, S2).
 - Testbench: transmitter and reference models; resets at their minimum length; an exact check of
@@ -224,8 +270,13 @@ Open, with figures in `signoff/pending` where they are targets:
   release 1.3) and is not a pin limit of the model (R24, `jrx-bound-1`).
 - **Top hand-off model:** `make compare-top-model-flat` fails on phy_lane, sync_n and the scan ports
   (R26).
-- **Clean run `clean-6`:** the partition's output hold and a register's clock slew (fixed in the flow,
-  R29), the clock branch detour (R30) and the ECO's TopMetal1 net (R31).
+- **Current RTL not in a signed-off layout (`clean-7`):** the partition ECO stands at 238 markers
+  after the four mends above (R33), and the top's first global route overflows (R32). The fixes of
+  clean-6's partition misses (R29), the band pads (R30) and the ECO's layer range (R31) have not
+  been through a sign-off.
+- **Mutants in the new receive logic:** the held running disparity of `jrx_lane_decode` (partition
+  survivor 14) can no longer be seen, since the errors of words chained from it are dropped; see
+  `tests/cases/mutants.txt` for every survivor and its reason.
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
