@@ -128,6 +128,9 @@ clock range the TopMetal1 overflow went, but the trunks left TopMetal1 and 234 s
 over. The band tap's pads now sit in front of its first repeater (`c98854f`, R30), and the top ECO
 holds its incremental routes to Metal5 (`9561785`, R31); neither has run through a routed top.
 
+Release 1.3 needed no ECO script or metal patch of its own: its ECO rounds are stages of the flow
+and run in every build, so no such script is set aside for it.
+
 ### After release 1.3: repeatable runs and partition views, not yet signed off
 
 Two clean checkouts of `3772830` at two paths, run side by side (record `clean-6`), gave the same
