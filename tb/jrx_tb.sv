@@ -2487,7 +2487,7 @@ module jrx_tb;
     logic [15:0] head;
     logic [15:0] value;
     longint rise;
-    cycle_limit = 26000;
+    cycle_limit = 52000;
     u_tx.quiet = 1'b1;
     check_reset_values(1'b1);
 
@@ -2636,6 +2636,29 @@ module jrx_tb;
     ilas_after_reset(1, 4, "resets: ILAS after a broken /K/ word and four more");
     ilas_after_soft_reset(4, "resets: ILAS four words after a soft reset");
     short_k_runs_from_data("resets: restart from DATA");
+
+    every_link_in_data("resets: every link in DATA");
+
+    // Errors around the entry to CGS from DATA against thresholds 1 and 2. A passing round leaves its CGS
+    // and ILAS errors in the threshold count, so the rounds run in an order that never sets a threshold
+    // at or below the count left by the round before.
+    threshold_at_cgs_entry(1, 0, 1, 0, 0, "resets: threshold 1, error in the entry word");
+    threshold_at_cgs_entry(1, 0, 0, 1, 0, "resets: threshold 1, error in CGS");
+    threshold_at_cgs_entry(2, 0, 0, 0, 2, "resets: threshold 2, errors in the ILAS");
+    threshold_at_cgs_entry(2, 1, 2, 1, 0, "resets: threshold 2, errors before, in and after the entry word");
+    threshold_at_cgs_entry(2, 0, 1, 0, 1, "resets: threshold 2, errors in the entry word and the ILAS");
+
+    // soft resets released on /K/ words in flight
+    release_on_k_words(0, 0, 1, 0, 20, "resets: not-in-table symbol in word c");
+    release_on_k_words(0, 1, 3, 40, 60, "resets: not-in-table symbol in word c+1");
+    release_on_k_words(0, 0, 3, 20, 40, "resets: not-in-table symbol at the end of word c");
+    release_on_k_words(0, 1, 0, 60, 0, "resets: not-in-table symbol at the start of word c+1");
+    release_on_k_words(1, 0, 0, 0, 20, "resets: neutral words through the release");
+    release_on_k_words(1, 0, 0, 40, 60, "resets: neutral words through the release, lanes a word later");
+    for (int offset = 0; offset < 3; offset++) begin
+      release_on_k_words(2, offset, 0, 20 * offset, 20 + 20 * offset, $sformatf("resets: ILAS in word c+%0d", offset));
+    end
+    tx_sync_high = 4'h0;
     $display("resets: register rules, dropped requests, rst_n and soft resets checked");
   endtask
 
@@ -2802,6 +2825,196 @@ module jrx_tb;
       reg_expect(1, LINK_ALIGN, 16'h240D, $sformatf("%s: ALIGN", name));
     end
     tx_sync_high = 4'h0;
+  endtask
+
+  // Links 1 to 3 brought to DATA next to link 0 after short_k_runs_from_data, with the reset values of
+  // their registers and SYNC~ ignored
+  task automatic every_link_in_data(input string what);
+    longint boundary;
+    for (int n = 1; n < 4; n++) begin
+      u_tx.frame_octets[n] = 2;
+      u_tx.frames[n] = 32;
+      u_tx.scramble_on[n] = 1'b0;
+      for (int o = 0; o < 14; o++) begin
+        u_tx.link_octets[n][o] = 8'h00;
+      end
+      u_tx.lane_id[2 * n] = 5'd0;
+      u_tx.lane_id[2 * n + 1] = 5'd1;
+    end
+    tx_sync_high = 4'hF;
+    for (int lane = 2; lane < LANES; lane++) begin
+      u_tx.interrupt(lane, 8);
+    end
+    wait_cycles(8 + 6 * u_model.words);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h000F, $sformatf("%s: lane %0d STATUS", what, lane));
+    end
+  endtask
+
+  // Every link in DATA with SYNC~ ignored. The transmitters leave data in the middle of a word: the last
+  // data word ends in two /K/ and the next word holds two more /K/ and then entry_errors not-in-table
+  // symbols, so each lane goes to CGS after a word that it processes in DATA. Those symbols are counted but
+  // stay out of the threshold count of the new CGS period. data_errors symbols in the data word before
+  // count toward the old period only, and cgs_errors symbols in the /K/ word after the entry word and
+  // ilas_errors in the ILAS count toward the new one. The ILAS starts right after the entry word, or one
+  // /K/ word later when cgs_errors is set, so a lane sent to FAIL cannot find four /K/ again before its /R/.
+  task automatic threshold_at_cgs_entry(input int threshold, input int data_errors, input int entry_errors,
+                                        input int cgs_errors, input int ilas_errors, input string what);
+    longint start;
+    longint boundary;
+    longint count[LANES];
+    logic passes;
+    int words;
+    words = u_model.words;
+    passes = cgs_errors + ilas_errors < threshold;
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'(threshold), 16'(threshold));
+    next_cycle();
+    while (u_tx.tx_position(cycle + 4 + longint'(cgs_errors > 0) - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
+      next_cycle();
+    end
+    start = cycle + 1;
+    boundary = start + 3 + longint'(cgs_errors > 0);
+    u_tx.inject_in_cgs = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count[lane] = u_tx.ilas_count[lane];
+      for (int e = 0; e < data_errors; e++) begin
+        u_tx.inject(start, lane, e, SYM_NOT_IN_TABLE, 8'h00);
+      end
+      u_tx.inject(start + 1, lane, 2, SYM_CONTROL, OCTET_K);
+      u_tx.inject(start + 1, lane, 3, SYM_CONTROL, OCTET_K);
+      for (int slot = 2; slot < 4; slot++) begin
+        if (slot - 2 < entry_errors) begin
+          u_tx.inject(start + 2, lane, slot, SYM_NOT_IN_TABLE, 8'h00);
+        end else begin
+          u_tx.inject(start + 2, lane, slot, SYM_DATA, 8'h4A);
+        end
+      end
+      for (int e = 0; e < cgs_errors; e++) begin
+        u_tx.inject(start + 3, lane, 3 - e, SYM_NOT_IN_TABLE, 8'h00);
+      end
+      for (int e = 0; e < ilas_errors; e++) begin
+        u_tx.ilas_fault(lane, 1 + e, 1 + e, SYM_NOT_IN_TABLE, 8'h00);
+      end
+    end
+    wait_cycles(2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.interrupt(lane, 0);
+    end
+    wait_cycles(int'(boundary - cycle) + 5 * words);
+    u_tx.inject_in_cgs = 1'b0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] value;
+      check(u_tx.ilas_start[lane] == boundary && u_tx.ilas_count[lane] == count[lane] + 1,
+            $sformatf("%s: lane %0d sent %0d ILAS, the last in cycle %0d, planned one in cycle %0d", what, lane,
+                      u_tx.ilas_count[lane] - count[lane], u_tx.ilas_start[lane], boundary));
+      reg_read(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), value);
+      if (passes) begin
+        check(value == 16'h000F, $sformatf("%s: lane %0d STATUS %04h, expected 000F (no resync at threshold %0d)",
+                                           what, lane, value, threshold));
+      end else begin
+        check((value & 16'h000D) == 16'h0000, $sformatf("%s: lane %0d STATUS %04h, expected FAIL at threshold %0d",
+                                                        what, lane, value, threshold));
+      end
+      reg_expect(lane / 2 + 1, counter_address(lane, COUNT_NOT_IN_TABLE),
+                 16'(data_errors + entry_errors + cgs_errors + ilas_errors),
+                 $sformatf("%s: lane %0d NOT_IN_TABLE", what, lane));
+      reg_expect(lane / 2 + 1, counter_address(lane, COUNT_DISPARITY), 16'h0000,
+                 $sformatf("%s: lane %0d DISPARITY", what, lane));
+      reg_expect(lane / 2 + 1, counter_address(lane, COUNT_UNEXPECTED), 16'h0000,
+                 $sformatf("%s: lane %0d UNEXPECTED", what, lane));
+    end
+    reg_write(NODE_ALL, counter_address(0, COUNT_NOT_IN_TABLE), 16'h0000, 16'h0000);
+    reg_write(NODE_ALL, counter_address(1, COUNT_NOT_IN_TABLE), 16'h0000, 16'h0000);
+
+    // a lane in FAIL comes back through /K/ words and a clean ILAS
+    if (!passes) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        u_tx.interrupt(lane, 40);
+      end
+      wait_cycles(40 + 6 * words);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h000F,
+                   $sformatf("%s: lane %0d STATUS after the next ILAS", what, lane));
+      end
+    end
+    reg_write(NODE_ALL, LINK_THRESHOLD, 16'h0000, 16'h0000);
+  endtask
+
+  // Every link held in soft reset while the line carries /K/ words, and released by a broadcast with its
+  // header in cycle c, which loads CONTROL of link n at edge c+6+3n. Link n's lanes are 3n words later on
+  // the line, so every link sees the same words around its release, counted from its own word c. The
+  // lanes are at symbol phase 0, so they find four /K/ among the words that arrived during the soft reset.
+  // kind 0 puts a not-in-table symbol in slot slot of word c + offset, which is decoded while the soft
+  // reset lasts and must not be counted. kind 1 fills words c to c+2 with D3.1, which leaves the running
+  // disparity as it is, ahead of /K/ words at RD-, so the decoder must come out of the reset at RD-. kind 2
+  // starts the ILAS in word c + offset. Each time the lanes pass the ILAS, with no count and ALIGN at the
+  // line delays. The line delays of a link differ from skew_a and skew_b by whole words. They must be whole
+  // symbols, and an even number of them for kind 1: the transmitter's /K/ words start at RD-, and /K/ flips
+  // the running disparity, so only then does every PHY word start at RD-.
+  task automatic release_on_k_words(input int kind, input int offset, input int slot, input int skew_a,
+                                    input int skew_b, input string what);
+    logic [15:0] head;
+    logic [15:0] value;
+    longint boundary;
+    longint header_cycle;
+    longint count[LANES];
+    int words;
+    words = u_model.words;
+    reg_write(NODE_ALL, LINK_CONTROL, 16'h0007, 16'h0007);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.skew_bits[lane] = (lane % 2 != 0 ? skew_b : skew_a) + 120 * (lane / 2);
+    end
+    boundary = cycle + 40;
+    while (u_tx.tx_position(boundary - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
+      boundary++;
+    end
+    header_cycle = kind == 2 ? boundary + longint'(skew_a / 40) - longint'(offset) : boundary - 12;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.interrupt(lane, int'(boundary - cycle) - 4);
+      u_tx.rd[lane] = 1'b0;
+    end
+    u_tx.inject_in_cgs = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count[lane] = u_tx.ilas_count[lane];
+      for (int symbol = 0; symbol < 12; symbol++) begin
+        longint at;
+        at = 4 * (header_cycle + longint'(3 * (lane / 2))) + longint'(symbol - u_tx.skew_bits[lane] / 10);
+        if (kind == 0 && symbol == 4 * offset + slot) begin
+          u_tx.inject(at / 4, lane, int'(at % 4), SYM_NOT_IN_TABLE, 8'h00);
+        end else if (kind == 1) begin
+          u_tx.inject(at / 4, lane, int'(at % 4), SYM_DATA, 8'h23);
+        end
+      end
+    end
+    while (cycle < header_cycle - 1) begin
+      next_cycle();
+    end
+    next_cycle();
+    send_request(header(1, NODE_ALL, LINK_CONTROL), 16'h0006, 0);
+    await_response(head, value);
+    check(head == header(1, NODE_ALL, LINK_CONTROL) && value == 16'h0006,
+          $sformatf("%s: CONTROL broadcast answered %04h %04h", what, head, value));
+    wait_cycles(int'(boundary - cycle) + 5 * words);
+    u_tx.inject_in_cgs = 1'b0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(u_tx.ilas_start[lane] == boundary && u_tx.ilas_count[lane] == count[lane] + 1,
+            $sformatf("%s: lane %0d sent %0d ILAS, the last in cycle %0d, planned one in cycle %0d", what, lane,
+                      u_tx.ilas_count[lane] - count[lane], u_tx.ilas_start[lane], boundary));
+      reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h000F, $sformatf("%s: lane %0d STATUS", what, lane));
+      for (int counter = 0; counter < 3; counter++) begin
+        reg_expect(lane / 2 + 1, counter_address(lane, counter), 16'h0000,
+                   $sformatf("%s: lane %0d counter %0d", what, lane, counter));
+      end
+      if (kind == 2) begin
+        check_capture(lane, what);
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(n + 1, LINK_ALIGN, {2'b00, 6'(u_tx.skew_bits[2 * n + 1] % 40), 2'b00, 6'(u_tx.skew_bits[2 * n] % 40)},
+                 $sformatf("%s: link %0d ALIGN", what, n));
+    end
   endtask
 
   // Random writes to both levels, SYSREF pulses and noise on the lanes. Only the configuration port is
