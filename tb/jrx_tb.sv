@@ -2830,7 +2830,6 @@ module jrx_tb;
   // Links 1 to 3 brought to DATA next to link 0 after short_k_runs_from_data, with the reset values of
   // their registers and SYNC~ ignored
   task automatic every_link_in_data(input string what);
-    longint boundary;
     for (int n = 1; n < 4; n++) begin
       u_tx.frame_octets[n] = 2;
       u_tx.frames[n] = 32;
