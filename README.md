@@ -160,7 +160,9 @@ and back, leaving 39 strip registers 0.6 ns late (R30). Release 1.3 stays the si
 
 The first clean run of the session before, of `5e6dea3` (record `clean-4`), stopped in the top's ECO on a
 pin without an access point (DRT-1231). The fix came after release 1.3's commit (review row R20).
-The earlier signed-off runs are kept in `runs/`. The table names the run of every figure.
+The earlier signed-off runs are kept in `runs/`. The table names the run of every figure. The coverage and
+mutant figures are of the current RTL and bench; every layout figure is of release 1.3's runs, whose RTL
+predates the lane receive mend.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -169,8 +171,8 @@ The earlier signed-off runs are kept in `runs/`. The table names the run of ever
 | Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-5 | met |
 | Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles; all 12,666 and 2,568 flip-flops on the chains | `make check-scan` on jrx-clean-5 | met |
 | No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-5 | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 26 and 18, jrx 29 and 18 (RTL with S2) | sign-off `mutants`, CI | met |
-| Coverage | 90% of lines and branches | 100% and 99.35% at both levels (RTL with S2) | sign-off `coverage`, CI | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 27 and 18, jrx 29 and 18 (RTL of `591bedd`, bench of `97384b0`) | sign-off `mutants`, CI | met |
+| Coverage | 90% of lines and branches | 100% of lines at both levels, 99.70% and 99.58% of branches (RTL of `591bedd`) | sign-off `coverage`, CI | met |
 | Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, clean-5 | met |
 | Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-5 | met |
 | Partition setup, extracted, slow corner | >= 0 | +0.074 ns (-0.659 ns before S1 and S2) | jrx_link-clean-5 | met |
