@@ -644,17 +644,21 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
        50 rounds, 108 of them on TopMetal1 where the pad chains' clock nets must turn, and the stage
        stopped (GRT-0116).
      - high
-     - Every global route of the stage goes on with the overflow left (``-allow_congestion``), and the
-       detailed router, which has every layer up to TopMetal1, clears it (``4617a7a``).
-     - In the flow; judged by the top of clean-7.
+     - None that holds. Going on with the overflow (``4617a7a``) made the repair stall for over 70
+       minutes, and was reverted (``2125ee6``). Metal4 in the clock range cleared TopMetal1 but took the
+       trunks off it and left 234 signal edges over.
+     - Open.
      - clean-7
    * - R33
      - In clean-7 the partition ECO's hold repair stopped with RSZ-3009 on port drivers and on a port
        buffer moved back across the SRAM stack, whose registers are held for the nets across the stack,
-       after the output load for hold had been set to sign-off's 10 fF (R29).
+       after the output load for hold had been set to sign-off's 10 fF (R29). The ECO's route then
+       stopped on DRT-1231 at an SRAM pin, and stood at 373 markers among the moved buffers.
      - high
-     - Every endpoint within 0.05 ns of hold at either corner gets its own delay cell ahead of the
-       hold repair, in front of an output's driver or a register's pin (``57f90b4``).
-     - In the flow: on the first round's state 52 cells went in and the hold repair found nothing
-       left.
+     - Every endpoint within 0.05 ns of hold at either corner gets its own delay cell ahead of the hold
+       repair (``57f90b4``), a DRT-1231 pin's net and its neighbours are routed again (``395fbae``), and a
+       port buffer moves only where its path is short of setup (``04382c8``).
+     - Open: with all three the ECO's route stood at 238 markers through its passes. With only the
+       pin's own net routed again it read 297 after three passes, so the rerouted neighbours are not the
+       cause.
      - clean-7

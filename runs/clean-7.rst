@@ -34,7 +34,9 @@ passes and a session that routed the 56 signal nets at the markers again: 199 sp
 115 on Metal1, 88 on Metal2 and 35 on Metal3, many with VDD and VSS and with the partition's own clock
 nets (``clock_split_net_*``, ``clknet_0_*``), spread over x = 650 to 975 um. The run was stopped
 there, so the partition has no final database, views or sign-off from this RTL. The cause is not
-found. In clean-6, on the RTL before the mend and without the four mends, both ECO rounds had ended
+found. A trial on the same state with only the pin's own net routed again at the DRT-1231 (in place of
+the 33 nets) read 385, 306 and 297 markers after one, two and three passes, so the rerouted neighbours
+are not the cause. In clean-6, on the RTL before the mend and without the four mends, both ECO rounds had ended
 with 0 markers. Where the markers lie against the cells that this round added or moved was not
 checked, since the stopped run wrote no database.
 
