@@ -36,7 +36,12 @@ nets (``clock_split_net_*``, ``clknet_0_*``), spread over x = 650 to 975 um. The
 there, so the partition has no final database, views or sign-off from this RTL. The cause is not
 found. A trial on the same state with only the pin's own net routed again at the DRT-1231 (in place of
 the 33 nets) read 385, 306 and 297 markers after one, two and three passes, so the rerouted neighbours
-are not the cause. In clean-6, on the RTL before the mend and without the four mends, both ECO rounds had ended
+are not the cause. The first markers of the report lie at the output pins of clock buffers of the
+partition's tree (``clock_split_311209``, ``clkbuf_0_clk_b_regs``, ``clkbuf_1_1_0_clk_b_regs``,
+``delaybuf_68_link_clk``, ``delaybuf_69_link_clk``): Metal1 spacing between their clock nets and the
+VDD and VSS rails, and Metal2 and Metal3 spacing to signal nets beside them. Those cells have the same
+place and orientation in the routing stage's database as in the ECO's state before its route, and the
+routing stage had ended with 0 markers. In clean-6, on the RTL before the mend and without the four mends, both ECO rounds had ended
 with 0 markers. Where the markers lie against the cells that this round added or moved was not
 checked, since the stopped run wrote no database.
 
