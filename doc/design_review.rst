@@ -659,6 +659,8 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
        repair (``57f90b4``), a DRT-1231 pin's net and its neighbours are routed again (``395fbae``), and a
        port buffer moves only where its path is short of setup (``04382c8``).
      - Open: with all three the ECO's route stood at 238 markers through its passes. With only the
-       pin's own net routed again it read 297 after three passes, so the rerouted neighbours are not the
-       cause.
+       pin's own net routed again it read 297 after three passes. A new session routing the routing
+       stage's own database, with no ECO change, meets the same DRT-1231 and, with that pin's net
+       unrouted, 280 markers, most on the clock nets: the markers come from routing that database again,
+       not from the ECO's edits.
      - clean-7

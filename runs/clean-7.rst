@@ -41,7 +41,14 @@ partition's tree (``clock_split_311209``, ``clkbuf_0_clk_b_regs``, ``clkbuf_1_1_
 ``delaybuf_68_link_clk``, ``delaybuf_69_link_clk``): Metal1 spacing between their clock nets and the
 VDD and VSS rails, and Metal2 and Metal3 spacing to signal nets beside them. Those cells have the same
 place and orientation in the routing stage's database as in the ECO's state before its route, and the
-routing stage had ended with 0 markers. In clean-6, on the RTL before the mend and without the four mends, both ECO rounds had ended
+routing stage had ended with 0 markers.
+
+Two trials on the routing stage's own database, with no ECO change, narrow it down. A new session that
+runs ``detailed_route`` on it stops with the same DRT-1231 on ``u_marks_b/u_ram/A_BM[0]``. With only
+that pin's net (``net768``) unrouted, the route goes on and reads 296 and 280 markers after its first
+passes, most of them on the clock nets (``clknet_*``, ``clock_split_net_*``, ``delaynet_*``). So the
+markers come from routing this database again in a session of its own, not from the ECO's cells or
+moves, and the DRT-1231 mend needs only the pin's own net. In clean-6, on the RTL before the mend and without the four mends, both ECO rounds had ended
 with 0 markers. Where the markers lie against the cells that this round added or moved was not
 checked, since the stopped run wrote no database.
 

@@ -116,8 +116,10 @@ run again from the routed database:
 
 With those, the ECO's route stood at 238 markers (spacing and shorts on Metal1 to Metal3, many with the
 supply rails and the partition's clock nets) through its passes and a rip-up session, and the run was
-stopped. The partition has no final database, views or sign-off from this RTL. The cause is not
-found.
+stopped. The partition has no final database, views or sign-off from this RTL. A new session that
+routes the routing stage's own database again, with no ECO change, gives the same stop and about 280
+markers on the clock nets, so the cause lies in routing that database again, not in the ECO's edits;
+it is not found further.
 
 At the top, trials on the partition's tree-stage views (the top's placement does not depend on the
 views' timing) showed that the first global route ends with 331 overflowed edges and stops the stage
