@@ -10,8 +10,10 @@ TOP_VIEWS := $(TOP_LINK_VIEWS)/jrx_link.lef $(foreach corner,slow typ fast,$(TOP
 TOP_MISSING_VIEWS = $(filter-out $(wildcard $(TOP_VIEWS)),$(TOP_VIEWS))
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jrx.json"))["files"]))')
 TOP_SCRIPTS := flow/jrx/open.tcl flow/common/parasitics.tcl
-# The floorplan sizes the east region for 45% of cells, and placement spreads to the same figure.
-TOP_DENSITY ?= 0.45
+# The floorplan sizes the east region for 45% of the top's cells. Placement spreads to 50%: at 45%
+# the mapper's cells filled the east region, the overflow stood at 0.2 for 400 iterations with 138
+# cells pushed into the notch, and the placer then diverged (record jrx-place-7).
+TOP_DENSITY ?= 0.50
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/jrx/config.mk \
   WORK_HOME=$(PROJECT)/$(TOP_BUILD)/orfs LINK_VIEWS=$(TOP_LINK_VIEWS) NUM_CORES=$(THREADS)

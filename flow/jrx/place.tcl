@@ -176,7 +176,42 @@ puts "anchors held: [llength $anchors]"
 # iterations with a fifth of the cell area still overlapping, and legalization then moved cells
 # up to 1.4 mm, some into the bands. With the anchors above it diverged at 1.03 as well, and a limit
 # of 1.01 converges in about 2,200 iterations.
+# The stage fails where the placer stops short of its overflow target (its iteration limit, or a
+# reversion after it diverged) or leaves a cell outside the L: in record jrx-place-7 a placement
+# that had diverged went on to repair, which put 59,861 buffers on its wires.
+utl::teeStringBegin
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -max_phi_coef 1.01
+set placer_log [utl::teeStringEnd]
+if {[regexp {GPL-(0998|0999|1010)} $placer_log code]} {
+  error "global placement did not converge ($code)"
+}
+set outline_points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$outline_points size]} {incr i} { lappend corners [[$outline_points get $i] getX] [[$outline_points get $i] getY] }
+# even-odd test of a cell's centre against the outline's edges
+proc inside_outline {corners x y} {
+  set inside 0
+  set n [expr {[llength $corners] / 2}]
+  for {set i 0; set j [expr {$n - 1}]} {$i < $n} {set j $i; incr i} {
+    lassign [lrange $corners [expr {2 * $i}] [expr {2 * $i + 1}]] xi yi
+    lassign [lrange $corners [expr {2 * $j}] [expr {2 * $j + 1}]] xj yj
+    if {($yi > $y) != ($yj > $y) && $x < ($xj - $xi) * ($y - $yi) / double($yj - $yi) + $xi} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+set outside {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {![inside_outline $corners [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+    lappend outside [$inst getName]
+  }
+}
+if {[llength $outside]} {
+  error "global placement left [llength $outside] cells outside the outline: [lrange $outside 0 9]"
+}
 
 foreach inst [concat $held $anchors] { $inst setPlacementStatus PLACED }
 foreach band $bands { odb::dbBlockage_destroy $band }
