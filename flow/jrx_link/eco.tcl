@@ -426,15 +426,21 @@ foreach net [$block getNets] {
 dict for {name net} $marker_nets {
   dict set touched $name $net
 }
-puts "ECO: [dict size $touched] nets to route again"
-dict for {name net} $touched {
+# Every net loses its wires, not only those, and the whole partition is routed again from fresh
+# guides. The router finds its pin access points in each session anew, and with the routed wires
+# in place it found none for u_marks_b/u_ram/A_BM[0] (DRT-1231), on the routing stage's own database
+# with no ECO change as well, and gave the clock buffers' output pins access points other than
+# those that their kept wires end on: about 290 markers on the clock nets, 238 after the rip-up
+# sessions (record clean-7). From no wires, as in the routing stage, the access points and the
+# routes agree again (record clean-8).
+puts "ECO: [dict size $touched] nets changed, every net routed again"
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# A fresh global route of every net, with the routing stage's adjustments, gives the rerouted nets
-# their guides. The untouched nets keep their wires, which count as usage, so a few global cells
-# can end over capacity.
+# A fresh global route of every net, with the routing stage's adjustments, gives them their guides.
 set_global_routing_layer_adjustment $link_min_routing_layer-$link_max_routing_layer 0.05
 set stack_bottom Inf
 set stack_top -Inf
