@@ -317,9 +317,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
+    # A net kept across the SRAM stack is released too, or the insertion stops (RSZ-3017 on
+    # phy_word_a[34] in the second round of clean-8). Its driver and route to the new cell stay.
+    set load_net [[sta::sta_to_db_pin $load] getNet]
+    set net_held [$load_net isDoNotTouch]
+    $load_net setDoNotTouch 0
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $cell -load_pins $load -location [list [link_um $x] [link_um $y]] \
       -buffer_name hold_${hold_tag}_$hold_count -net_name hold_${hold_tag}_${hold_count}_net
+    $load_net setDoNotTouch $net_held
     $inst setDoNotTouch $held
     incr hold_count
     puts "ECO: $cell before [get_full_name $load] for $name"
