@@ -158,7 +158,9 @@ module jrx_lane_slot (
     end
   end
 
-  assign take_slot = armed && !found_q && !pending_q && (r_hit != 4'd0);
+  // The taken /R/ ends the hold when it reaches the state machine, so a lane that comes back to CGS from a short
+  // ILAS can take the next /R/ even though armed never falls.
+  assign take_slot = armed && (!found_q || first_r) && !pending_q && (r_hit != 4'd0);
 
   // symbols that the move repeats (in the word before the /R/ word) or skips (between the two words)
   always_comb begin
@@ -185,7 +187,7 @@ module jrx_lane_slot (
       end else if (search && !found_q && !pending_q) begin
         slot <= 2'd0;
       end
-      found_q <= armed && (found_q || take_slot);
+      found_q <= armed && (take_slot || (found_q && !first_r));
       pending_q <= take_slot;
       first_r <= pending_q;
     end
