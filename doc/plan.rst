@@ -1544,9 +1544,11 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``ecaf8f2`` (MAP_SOURCES = 16). A later RTL change needs a reason from a
-report, a review or a failing test. One has been made since, the pipelined register reads of the links
-and the corner registers (commit ``91b3d8e``), for the reason given in Configuration and ring. The
-outlines are fixed with the freeze.
+report, a review or a failing test. Four have been made since: the pipelined register reads of the
+links and the corner registers (commit ``91b3d8e``, for the reason given in Configuration and ring), each
+lane's registers in a module of their own (``jrx_lane_regs``, commit ``b783d96``), the lane receive mends
+of commit ``591bedd``, and the slot stage's release of a taken /R/ (commit ``9fc87e0``). The outlines are
+fixed with the freeze.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1
