@@ -337,13 +337,33 @@ proc set_pads {name count {table taps}} {
   if {[dict exists $tap pad_buffer]} {
     set fold [expr {max(abs($feed_x - $x) + abs($feed_y - $y), 2 * $pad_step)}]
   }
+  # A chain longer than the way to its feed would run past the feed, where the rows end at the
+  # strip's edge: the nearest row points then piled a cluster tap's pads into one spot (26 pads of
+  # the north tap within 20 um), and their clock nets, held to Metal5 and TopMetal1, overflowed
+  # TopMetal1 there at the first global route (135 edges, record jrx-groute-2). Such a chain is laid
+  # in lanes of three pads across the tap, one pad step apart, each lane two rows further toward
+  # the middle of the core, so that the pad nets run along the rows on Metal5 and turn once a lane.
+  set lanes 0
+  if {!$fold && $count * $pad_step > abs($feed_x - $x) + abs($feed_y - $y)} {
+    set lanes 1
+    set core [$block getCoreArea]
+    set lane_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set lane_direction [expr {2 * $y > [$core yMin] + [$core yMax] ? -1 : 1}]
+  }
   for {set i 1} {$i <= $count} {incr i} {
     set step [expr {($count - $i + 1) * $pad_step}]
     if {$fold} {
       set step [expr {$step % (2 * $fold)}]
       if {$step > $fold} { set step [expr {2 * $fold - $step}] }
     }
-    set point [row_point [expr {$x + $direction * $step}] [expr {$y + $vertical * $step}]]
+    if {$lanes} {
+      set k [expr {$count - $i}]
+      set lane [expr {$k / 3}]
+      set column [expr {$lane % 2 ? 1 - $k % 3 : $k % 3 - 1}]
+      set point [row_point [expr {$x + $column * $pad_step}] [expr {$y + $lane_direction * $lane * $lane_pitch}]]
+    } else {
+      set point [row_point [expr {$x + $direction * $step}] [expr {$y + $vertical * $step}]]
+    }
     set net [add_buffer pad_${name}_$i $pad_cell {*}$point $net]
   }
   $input connect $net

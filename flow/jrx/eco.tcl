@@ -8,7 +8,7 @@ file mkdir $reports
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp
 set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-TopMetal1
 
 # Sign-off's own extraction of the routed database, one file for each corner. New and changed
 # nets are estimated from their placement: without a source every buffering move failed (RSZ-0075).
@@ -904,7 +904,7 @@ foreach net [$block getNets] {
 puts "ECO: TopMetal1 guides of signal nets moved to Metal4: $lowered"
 
 # The detailed router takes one layer range for every net, so it gets the clock's range.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 filler_placement $fill_cells
 global_connect
 set route_options [list -drc_report_iter_step 1 -verbose 1]
@@ -997,7 +997,7 @@ proc nudge_marker_cells {report reach every} {
   }
   puts "ECO: [dict size $reroute] nets at the markers routed again"
   global_route -end_incremental -allow_congestion -congestion_report_file $::reports/eco_congestion_nudge.rpt
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
   filler_placement $::fill_cells
   global_connect
 }
@@ -1073,7 +1073,7 @@ proc buffer_antenna_gates {report names round} {
   }
   foreach net $reroute { lappend ::antenna_buffer_nets [$net getName] }
   global_route -end_incremental -allow_congestion -congestion_report_file $::reports/eco_congestion_antenna_$round.rpt
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
   return [expr {[llength $pins] / 2}]
 }
 
@@ -1108,7 +1108,7 @@ for {set round 1} {$round <= 3} {incr round} {
   } elseif {$antenna_count} {
     repair_antennas $diode -iterations 1 -ratio_margin 20 -allow_congestion
   }
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
   foreach net $high {
     odb::dbWire_destroy [$net getWire]
   }
@@ -1137,7 +1137,7 @@ for {set fix 1} {$fix <= 2} {incr fix} {
   remove_fillers
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas $diode -iterations 1 -ratio_margin 20 -diode_only -allow_congestion
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
   filler_placement $fill_cells
   global_connect
   check_placement

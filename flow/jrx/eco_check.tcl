@@ -6,7 +6,7 @@ read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)/[file rootname [file tail $::env(STAGE_OUTPUT)]]
 file mkdir $reports
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 detailed_route -output_drc $reports/eco_check_drc.rpt -droute_end_iter 5 -verbose 1
 set file [open $reports/eco_check_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $file]]

@@ -9,9 +9,11 @@ file mkdir $reports
 set_propagated_clock [all_clocks]
 
 # Signals stay on Metal2 to Metal5. Clock nets that drive buffers (the trunks, branches and the upper
-# levels of the leaf trees) are held to Metal5 and TopMetal1, while the last level reaches its
-# registers on the signal layers.
-set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+# levels of the leaf trees) are held to Metal4 to TopMetal1, while the last level reaches its
+# registers on the signal layers. With Metal5 and TopMetal1 alone, TopMetal1 was their only upright
+# layer, and between the supply straps it overflowed by 102 edges among the mapper's gated subtrees
+# and the pad chains at the first global route (record jrx-groute-2).
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-TopMetal1
 
 if {$::env(ROUTE_STEP) eq "global"} {
   # Guide extent of the clock trunks (the clock nets from link_clk to the partitions' clock pins) by
@@ -170,7 +172,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Upright layers are derated over the whole die, since Metal2 takes the pin access under every
   # cell. At 0.65 on Metal2 the lane buses, which turn south where the strip meets the east region,
   # overflowed there. The horizontal layers keep light derates, since every lane bus runs east along
-  # the south strip on Metal3 and Metal5, and the strip overflowed with 0.3 and 0.2 there. The east
+  # the south strip on Metal3 and Metal5, and the strip overflowed with 0.3 and 0.2 there. Metal5
+  # has none: with 0.05 the strip over u_link1's clock taps stood one track over on Metal3 and
+  # Metal5 in six cells of one column at x = 1,606 um (record jrx-groute-2). The east
   # region, where the mapper's pins crowd Metal2 and Metal3, gets heavier ones on those layers, but
   # only 150 um past its mouth, where a derate had left the buses too few tracks to turn. Its box
   # keeps 20 um from the notch and the outline: the router subtracts a region's derate from every
@@ -179,7 +183,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.15
   set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.05
+  set_global_routing_layer_adjustment Metal5 0.0
   set_global_routing_layer_adjustment TopMetal1 0.15
   set upright {}
   foreach inst [$block getInsts] {
@@ -311,7 +315,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   check_antennas -report_file $reports/antenna_global_last.rpt
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40 -diode_only
-  set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-TopMetal1
   trunk_guides last_diodes
   global_connect
   estimate_parasitics -global_routing
@@ -345,7 +349,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_high.rpt
     trunk_guides high
-    set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-TopMetal1
     check_antennas -report_file $reports/antenna_global_high.rpt
   }
 
@@ -403,8 +407,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
 
   # The detailed router takes one layer range for every net, and follows the global routes, which
-  # keep signals to Metal5 and the trunks to Metal5 and TopMetal1.
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+  # keep signals to Metal5 and the clock nets that drive buffers to Metal4 to TopMetal1.
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
   # Fill goes in before detailed routing, without decap cells, which break Metal1 spacing on this kit.
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
