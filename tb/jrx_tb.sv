@@ -1678,10 +1678,105 @@ module jrx_tb;
     check_counters(8'(3 << (2 * link)), what);
   endtask
 
+  // Transmitter restart of one released link (SYNC~ low, then high) whose first ILAS is cut after one word
+  // at cycle b: that word holds /R/ and either ILAS octets 1 to 3 or three /K/ (bit i of k_after_r for lane
+  // i of the link). /K/ words follow up to the next multiframe boundary at b+P, where a full ILAS starts.
+  // The four /K/ after the /R/ take each lane from ILAS back to CGS, where it must take the /R/ at b+P. The
+  // link rejoins at its start-up latency one multiframe later than usual, with no count and no sticky bit.
+  task automatic cut_ilas_then_rejoin(input int link, input logic [1:0] k_after_r, input string what);
+    longint counts[LANES];
+    longint cut;
+    logic started;
+    expect_resync(link);
+    note_ilas(counts);
+    for (int i = 0; i < 2; i++) begin
+      if (k_after_r[i]) begin
+        for (int s = 1; s < 4; s++) begin
+          u_tx.ilas_fault(2 * link + i, 0, s, SYM_CONTROL, OCTET_K);
+        end
+      end
+      u_tx.restart(2 * link + i, 8);
+    end
+    await_ilas(4'(1 << link), counts, 30 * u_model.words + 400, started);
+    check(started, $sformatf("%s: link %0d sent no ILAS", what, link));
+    cut = cycle;
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      check(u_tx.ilas_start[lane] == cut, $sformatf("%s: lane %0d ILAS in cycle %0d, its link's in %0d", what, lane,
+                                                    u_tx.ilas_start[lane], cut));
+      u_tx.interrupt(lane, 0);
+    end
+
+    // SYNC~ stays high through the cut, so the rejoin follows the second ILAS without a fall
+    note_ilas(counts);
+    trigger_sync[link] = 1'b0;
+    await_rejoin(link, counts, 0, what);
+    settle();
+    for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+      check(u_tx.ilas_start[lane] == cut + longint'(u_model.words) && u_tx.ilas_count[lane] == counts[lane] + 1,
+            $sformatf("%s: lane %0d sent its last ILAS in cycle %0d, planned one in cycle %0d", what, lane,
+                      u_tx.ilas_start[lane], cut + longint'(u_model.words)));
+      expect_lane_status(lane, 16'h0000, what);
+    end
+    reg_expect(link + 1, LINK_ALIGN, {2'b00, 6'(u_tx.skew_bits[2 * link + 1] % 40), 2'b00, 6'(u_tx.skew_bits[2 * link] % 40)},
+               $sformatf("%s: ALIGN", what));
+    check_counters(8'(3 << (2 * link)), what);
+  endtask
+
+  // Start-up through the top's enable bit. While it is 0 every SYNC~ is low and the lanes wait in CGS, where
+  // each gets one word with /R/ in octet 0 and either three /K/ (bit lane of k_after_r set) or three data
+  // octets, and /K/ after it. The lane goes to ILAS and back to CGS on the four /K/ that follow the /R/. It
+  // must take the /R/ of the ILAS after SYNC~ rises, so the start-up passes and every lane is released.
+  task automatic stray_r_with_enable_off(input logic [7:0] k_after_r, input string what);
+    longint counts[LANES];
+    longint at;
+    logic released;
+    logic [15:0] control;
+    control = {4'h0, u_model.lane_mask, 4'b0000};
+    expect_restart();
+    top_enabled = 1'b0;
+    reg_write(NODE_TOP, TOP_CONTROL, control, control);
+    wait_cycles(leave_window + 8);
+    check(sync_seen == 4'h0, $sformatf("%s: sync_n %h with the enable bit at 0", what, sync_seen));
+
+    // cgs and the last ILAS passed, nothing else
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h0003, $sformatf("%s: lane %0d STATUS in CGS", what, lane));
+    end
+
+    at = cycle + 4;
+    u_tx.inject_in_cgs = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_tx.inject(at, lane, 0, SYM_CONTROL, OCTET_R);
+      if (!k_after_r[lane]) begin
+        for (int s = 1; s < 4; s++) begin
+          u_tx.inject(at, lane, s, SYM_DATA, 8'(16 * lane + s));
+        end
+      end
+    end
+    wait_cycles(40);
+    u_tx.inject_in_cgs = 1'b0;
+
+    // the stray /R/ clears ILAS passed, and the lane is back in CGS
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(lane / 2 + 1, LINK_STATUS_A + 8'(lane % 2), 16'h0001,
+                 $sformatf("%s: lane %0d STATUS after the stray /R/", what, lane));
+    end
+
+    note_ilas(counts);
+    enable_top();
+    await_startup(counts, what, released);
+    check(released, $sformatf("%s: not released", what));
+    settle();
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h00F5, $sformatf("%s: top STATUS", what));
+    check_status_all(what);
+    check_align(what);
+    check_counters(8'hFF, what);
+  endtask
+
   // DR1: every bit offset, so /R/ arrives in every symbol slot of the PHY word
   task automatic run_offsets();
     logic released;
-    cycle_limit = 14000;
+    cycle_limit = 24000;
     u_tx.phase_offset = int'($urandom % 16);
     for (int lane = 0; lane < LANES; lane++) begin
       u_tx.skew_bits[lane] = 5 * lane + 40 * (lane % 3);
@@ -1715,6 +1810,29 @@ module jrx_tb;
         k_words_then_ilas(3, 3, "offsets three /K/ words, slot 3, phase 2 and 7");
       end
     end
+
+    // Stray /R/ words in CGS with the enable bit at 0, at F = 2, K = 16. Lanes 0 to 3 sit at symbol slots
+    // 0 to 3 and get /R/ and three /K/, lanes 4 to 7 the same slots and /R/ and three data octets.
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_skew[lane] = 10 * (lane % 4) + 5 * (lane / 4) + 2;
+    end
+    next_skew_valid = 1'b1;
+    reframe(2, 16, 4'b0101, 0, "offsets F = 2, K = 16");
+    stray_r_with_enable_off(8'h0F, "offsets stray /R/ with the enable bit at 0");
+
+    // ILAS cut after its first word on released links at F = 4, K = 8. Lane a of link n sits at symbol slot
+    // n and lane b at slot n+2 (mod 4), and the two lanes of a link get different words, so each word is
+    // seen at every slot.
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_skew[lane] = lane % 2 == 0 ? 10 * (lane / 2) + 4 : 10 * ((lane / 2 + 2) % 4) + 6;
+    end
+    next_skew_valid = 1'b1;
+    reframe(4, 8, 4'b0101, 0, "offsets F = 4, K = 8");
+    for (int n = 0; n < 4; n++) begin
+      cut_ilas_then_rejoin(n, n % 2 == 0 ? 2'b10 : 2'b01, $sformatf("offsets ILAS cut after one word, link %0d", n));
+    end
+    wait_cycles(32);
+    reg_expect(NODE_TOP, TOP_STATUS, 16'h00F5, "offsets: top STATUS after the cut ILAS");
     $display("offsets: all 40 bit offsets released with equal latency");
   endtask
 
@@ -2636,6 +2754,8 @@ module jrx_tb;
     ilas_after_reset(1, 4, "resets: ILAS after a broken /K/ word and four more");
     ilas_after_soft_reset(4, "resets: ILAS four words after a soft reset");
     short_k_runs_from_data("resets: restart from DATA");
+    cut_ilas_from_data(2'b10, "resets: ILAS cut after /R/ and three octets (slot 1), /R/ and three /K/ (slot 3)");
+    cut_ilas_from_data(2'b01, "resets: ILAS cut after /R/ and three /K/ (slot 1), /R/ and three octets (slot 3)");
 
     every_link_in_data("resets: every link in DATA");
 
@@ -2824,6 +2944,54 @@ module jrx_tb;
       end
       reg_expect(1, LINK_ALIGN, 16'h240D, $sformatf("%s: ALIGN", name));
     end
+    tx_sync_high = 4'h0;
+  endtask
+
+  // Link 0 as short_k_runs_from_data leaves it, not released, SYNC~ ignored. The transmitter goes from data
+  // to one word of /K/ and an ILAS, which it cuts after its first word: that word holds /R/ and either ILAS
+  // octets 1 to 3 or three /K/ (bit lane of k_after_r set). /K/ words follow up to the next multiframe
+  // boundary, where a full ILAS starts. The four /K/ after the /R/ take the lane from ILAS back to CGS, so
+  // it must take the next /R/ as its first again and pass that ILAS: two ILAS sent, STATUS 0x000F, no
+  // count, ALIGN kept.
+  task automatic cut_ilas_from_data(input logic [1:0] k_after_r, input string what);
+    longint boundary;
+    longint count[2];
+    int words;
+    words = u_model.words;
+    tx_sync_high = 4'b0001;
+    count[0] = u_tx.ilas_count[0];
+    count[1] = u_tx.ilas_count[1];
+    next_cycle();
+    while (u_tx.tx_position(cycle + 2 - u_model.lmfc_base, u_tx.multiframe_words(0)) != 0) begin
+      next_cycle();
+    end
+    boundary = cycle + 2;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (k_after_r[lane]) begin
+        for (int s = 1; s < 4; s++) begin
+          u_tx.ilas_fault(lane, 0, s, SYM_CONTROL, OCTET_K);
+        end
+      end
+      u_tx.interrupt(lane, 0);
+    end
+    wait_cycles(int'(boundary - cycle));
+    for (int lane = 0; lane < 2; lane++) begin
+      check(u_tx.ilas_start[lane] == cycle, $sformatf("%s: lane %0d ILAS in cycle %0d, planned %0d", what, lane,
+                                                      u_tx.ilas_start[lane], cycle));
+      u_tx.interrupt(lane, 0);
+    end
+    wait_cycles(6 * words);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      check(u_tx.ilas_start[lane] == boundary + longint'(words) && u_tx.ilas_count[lane] == count[lane] + 2,
+            $sformatf("%s: lane %0d sent %0d ILAS, the last in cycle %0d, planned two, the last in cycle %0d", what,
+                      lane, u_tx.ilas_count[lane] - count[lane], u_tx.ilas_start[lane], boundary + longint'(words)));
+      reg_expect(1, LINK_STATUS_A + 8'(lane), 16'h000F, $sformatf("%s: lane %0d STATUS", what, lane));
+      for (int kind = 0; kind < 3; kind++) begin
+        reg_expect(1, counter_address(lane, kind), 16'h0000, $sformatf("%s: lane %0d counter %0d", what, lane, kind));
+      end
+    end
+    reg_expect(1, LINK_ALIGN, 16'h240D, $sformatf("%s: ALIGN", what));
     tx_sync_high = 4'h0;
   endtask
 
