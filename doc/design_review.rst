@@ -260,12 +260,15 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
    * - F2
      - A transmitter restart from DATA with one or two words of /K/ before the /R/ fails the ILAS. The
        slot stage looks two words ahead of the state machine and took the /R/ only while the state
-       machine was already in CGS, so it missed the first /R/.
+       machine was already in CGS, so it missed the first /R/. An ILAS cut off by four /K/ right after
+       its /R/ word left the lane in CGS for good, since the slot stage held its taken /R/ as long as
+       it stayed armed.
      - high
-     - The state machine tells the slot stage whether the word after its next one is taken in CGS
-       (``591bedd``).
+     - The state machine tells the slot stage whether the word after its next one is taken in CGS, and
+       the hold on a taken /R/ ends when that /R/ reaches the state machine (``591bedd``, ``9fc87e0``).
      - Fixed. resets and offsets restart lanes at four symbol slots with one, two and three words of
-       /K/, and fail on the RTL before the fix.
+       /K/, and with an ILAS cut off after its /R/ word, on released and unreleased links and with the
+       enable bit at 0. They fail on the RTL before each fix.
      - resets, offsets
    * - F3
      - After a failed ILAS a not-in-table symbol in the first data words is counted. Disparity and

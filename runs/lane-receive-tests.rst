@@ -96,3 +96,30 @@ pass the first ILAS after the /K/ words and rejoin on it. That contradicts Parti
 released lane that falls to CGS is a sync request of its link, so SYNC~ falls and the transmitter starts
 its ILAS again. It failed on the mended RTL for that reason, and ``68a2574`` moved the exact check to lanes
 that are not released and gave ``offsets`` the resync. No existing run failed on the mended RTL.
+
+An ILAS cut off after its /R/ word
+----------------------------------
+
+A fourth fault, mended in ``9fc87e0``: a lane in CGS that took an /R/ and went back to CGS on a run of
+four /K/ that ended in the very next word never took another /R/, since the slot stage held its taken
+/R/ while it stayed armed. The tests (``f2aeebb``) send both shapes, /R/ with three data octets followed
+by four /K/, and /R/ with three /K/ followed by one more: in ``resets`` on link 0 while it is not
+released (slots 1 and 3, twice, shapes swapped), and in ``offsets`` on released links through a
+transmitter restart at F = 4, K = 8 (each shape at every slot over the four links) and on every lane in
+CGS while the top's enable bit is 0 at F = 2, K = 16, where the start-up that follows must pass. The
+reference model predicts the receive side from the transmitter's mode, so it needed no change.
+
+On the slot stage of ``02de17c`` (the tree of ``02de17c`` with the new bench, output
+``/var/cache/jrx-tb32/unfixed-out``), ``signoff run signoff/jrx.toml --only lock,design,bench``:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 15 items passed, 109 s
+     fail run/test=offsets: ERROR cycle 11140: offsets stray /R/ with the enable bit at 0: lanes not released after 64 cycles
+     fail run/test=resets:  ERROR cycle 19714: resets: ILAS cut after /R/ and three octets (slot 1), /R/ and three /K/ (slot 3): lane 0 STATUS (node 1 0x10) reads 0001, expected 000f
+
+Every lane read STATUS 0x0001 where 0x001F (offsets) or 0x000F (resets) was due. The released-link case
+fails on its own as well (``lane 0 rejoined at 14492 (state 1), model 14788``, top STATUS 0x0005 where
+0x00F5 was due). Seeds 2 to 7 give the same first failures. On ``9fc87e0`` with the new bench: bench
+PASS, 15 of 15 items, 107 s; ``offsets`` 20,612 checks and ``resets`` 49,162 checks with 0 errors, and
+the twelve runs take about 6.4 s of simulation together. Both runs also pass with seeds 2 to 7.
