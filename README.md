@@ -15,14 +15,14 @@ the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the
 ## RTL freeze
 
 RTL freeze is declared at commit `ecaf8f2` (MAP_SOURCES = 16). Later RTL changes need a reason from a
-report, a review or a failing test, and the three made since are given below (S1 in commit `91b3d8e`). The outlines are fixed with it:
+report, a review or a failing test, and the four made since are given below (S1 in commit `91b3d8e`). The outlines are fixed with it:
 
 | level | outline | die_area_um2 |
 |---|---|---|
 | `jrx_link` | 1,411.2 x 823.2 um rectangle | 1,161,699.84 |
 | `jrx` | L of six vertices in a 4,265.6 x 2,902.4 um box, notched at the north-east | 12,380,477.44 as a box (6.185 mm2 inside the L) |
 
-Three RTL changes have been made after the freeze. The first is for setup at sign-off (review item S1). At the partition,
+Four RTL changes have been made after the freeze. The first is for setup at sign-off (review item S1). At the partition,
 run `jrx_link-route-4` measured -0.659 ns on 35 endpoints at the slow corner with extracted parasitics, on the
 path from `u_regs/read_index` (`rtl/jrx_link_regs.sv`) through the read multiplexer to `u_ring/ring_out_data`
 (`rtl/jrx_ring_node.sv`). The multiplexer spans configuration, status, counter, snapshot and ILAS capture
@@ -56,6 +56,13 @@ stage whether the word after its next one is taken in CGS, and the errors are co
 word in the state it is processed in. Ports, registers and latencies are unchanged. The bench runs
 `lane_faults`, `resets`, `offsets` and `ilas_fail` test the three faults and fail on the RTL before the
 mend (record `lane-receive-tests`).
+
+The fourth (commit `9fc87e0`, review row F2) mends a hang in the same slot stage. A lane that took an
+/R/ in CGS and went back to CGS on four /K/ that ended in the next word, as after an ILAS cut off by a
+transmitter restart or a /K/ turned into /R/ by a line error, never took another /R/, so its link never
+came up again. The hold on a taken /R/ now ends when that /R/ reaches the state machine. The `offsets`
+and `resets` runs send such cut-off ILAS on released and unreleased links and with the enable bit at 0,
+and fail on the RTL before the mend.
 
 ## Targets and results
 
