@@ -645,25 +645,37 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
    * - R32
      - On the placement of 591bedd the top's first global route ended with 331 overflowed edges after
        50 rounds, 108 of them on TopMetal1 where the pad chains' clock nets must turn, and the stage
-       stopped (GRT-0116).
+       stopped (GRT-0116). TopMetal1 was the only upright layer of the clock range, and a cluster tap's
+       chain ran past its feed and piled its pads at the strip's row ends.
      - high
-     - None that holds. Going on with the overflow (``4617a7a``) made the repair stall for over 70
-       minutes, and was reverted (``2125ee6``). Metal4 in the clock range cleared TopMetal1 but took the
-       trunks off it and left 234 signal edges over.
-     - Open.
-     - clean-7
+     - Placement at density 0.50 with a check on the placer's convergence (R34); a chain longer than the
+       way to its feed is laid in lanes across its tap; clock nets that drive buffers route on Metal4 to
+       TopMetal1, with no Metal5 derate (``5d81935``, record jrx-groute-2).
+     - Fixed at global and detailed route: 0 overflowed edges at the first global route, and a trial
+       through the routing stage on the partition's tree-stage views ended with 0 markers and 5
+       antenna nets for the ECO. The trunks' upright runs stay on Metal4 (R28).
+     - jrx-groute-2
    * - R33
      - In clean-7 the partition ECO's hold repair stopped with RSZ-3009 on port drivers and on a port
-       buffer moved back across the SRAM stack, whose registers are held for the nets across the stack,
-       after the output load for hold had been set to sign-off's 10 fF (R29). The ECO's route then
-       stopped on DRT-1231 at an SRAM pin, and stood at 373 markers among the moved buffers.
+       buffer moved back across the SRAM stack, whose registers are held for the nets across the stack.
+       The ECO's route then stopped on DRT-1231 at an SRAM pin and stood at 238 markers, most on the
+       clock nets. A new session routing the routing stage's own database, with no ECO change, met the
+       same: the router finds its pin access again in each session, and with the wires in place found
+       no point on that pin and other points on the clock buffers' pins than their wires end on.
      - high
      - Every endpoint within 0.05 ns of hold at either corner gets its own delay cell ahead of the hold
-       repair (``57f90b4``), a DRT-1231 pin's net and its neighbours are routed again (``395fbae``), and a
-       port buffer moves only where its path is short of setup (``04382c8``).
-     - Open: with all three the ECO's route stood at 238 markers through its passes. With only the
-       pin's own net routed again it read 297 after three passes. A new session routing the routing
-       stage's own database, with no ECO change, meets the same DRT-1231 and, with that pin's net
-       unrouted, 280 markers, most on the clock nets: the markers come from routing that database again,
-       not from the ECO's edits.
-     - clean-7
+       repair, its net released if held (``57f90b4``, ``b1b9760``); a port buffer moves only where its
+       path is short of setup (``04382c8``); the ECO takes the wires off every net and routes the
+       partition again from a fresh global route (``02de17c``), and a later round that finds nothing
+       to mend writes its database unchanged (``25a368b``).
+     - Fixed: the first rounds of clean-8 and clean-9 ended with 0 markers and no open net.
+     - clean-8, clean-9
+   * - R34
+     - At density 0.45 the top's global placer diverged at iteration 1840 (HPWL ten times over), 138 of
+       the mapper's cells landed in the notch outside the L, and the repair put in 59,861 buffers.
+     - high
+     - Placement at density 0.50, and the stage fails on a placer message of divergence or revert
+       (GPL-0998, GPL-0999, GPL-1010) and on any cell centre outside the L (``a9536ae``).
+     - Fixed: converged at iteration 2063 with 4,436 buffers; the outline check failed on the diverged
+       trial database (139 cells) and passed on the converged one.
+     - jrx-place-7
