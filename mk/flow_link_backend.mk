@@ -15,11 +15,12 @@ LINK_SIGNOFF_OUT := $(LINK_ROOT)/build/signoff/jrx_link
 # The SRAM layouts hold empty placeholder cells of their bit kit.
 LINK_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: link-cts link-route link-eco link-eco2 link-final link-gds link-handoff link-signoff link-picture
+.PHONY: link-cts link-route link-eco link-eco2 link-eco3 link-final link-gds link-handoff link-signoff link-picture
 link-cts: $(LINK_BUILD)/6_cts.odb
 link-route: $(LINK_BUILD)/7_2_route.odb
 link-eco: $(LINK_BUILD)/7_3_eco.odb
 link-eco2: $(LINK_BUILD)/7_4_eco.odb
+link-eco3: $(LINK_BUILD)/7_5_eco.odb
 link-final: $(LINK_BUILD)/8_final.odb
 link-gds: $(LINK_FINAL)/jrx_link.gds
 link-handoff: $(LINK_FINAL)/jrx_link.lef
@@ -35,7 +36,7 @@ $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK
 
 # Detailed routing and the ECO's routing get eight threads. The setting is private, since make
 # would pass it on to every stage before them.
-$(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: private LINK_CORES := 8
+$(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb $(LINK_BUILD)/7_5_eco.odb: private LINK_CORES := 8
 $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_FLOW)/opens.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 	$(call link_opens,7_2_route)
@@ -56,10 +57,14 @@ define link_opens
 	done
 endef
 
-# Timing ECO on the routed database against sign-off's extraction of it (parasitics alone), in two
-# rounds, the second on sign-off's extraction of the first. The repair estimates the nets that it
+# Timing ECO on the routed database against sign-off's extraction of it (parasitics alone), in up
+# to three rounds, each on sign-off's extraction of the one before. The repair estimates the nets that it
 # changes from their placement. In run jrx_link-clean-1 one round read +0.135 ns where sign-off of
-# its routes found -0.627 ns (two gates resized on a register's fanout to the descrambler).
+# its routes found -0.627 ns (two gates resized on a register's fanout to the descrambler). Each
+# round routes every net afresh, so a net across the SRAM stack can come out longer than in the
+# round before: in clean-9 the second round's routes took ilas_expect[64] from 130 to 379 fF
+# (limit 300), and sign-off failed on it. A round that finds nothing to mend writes its input
+# unchanged, so the third costs nothing after a clean second.
 LINK_ECO_SIGNOFF := $(LINK_BUILD)/eco_signoff
 $(LINK_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/%.odb
 	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml -D layout=$(LINK_BUILD) -D stage=$* --only parasitics \
@@ -68,17 +73,19 @@ $(LINK_ECO_SIGNOFF)/%/parasitics/slow_1p08V_125C.spef: $(LINK_BUILD)/%.odb
 
 $(LINK_BUILD)/7_3_eco.odb: LINK_ECO_INPUT := 7_2_route
 $(LINK_BUILD)/7_4_eco.odb: LINK_ECO_INPUT := 7_3_eco
+$(LINK_BUILD)/7_5_eco.odb: LINK_ECO_INPUT := 7_4_eco
 $(LINK_BUILD)/7_3_eco.odb: $(LINK_ECO_SIGNOFF)/7_2_route/parasitics/slow_1p08V_125C.spef
 $(LINK_BUILD)/7_4_eco.odb: $(LINK_ECO_SIGNOFF)/7_3_eco/parasitics/slow_1p08V_125C.spef
-$(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb: $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_FLOW)/opens.tcl $(LINK_COMMON) $(LINK_SDC)
+$(LINK_BUILD)/7_5_eco.odb: $(LINK_ECO_SIGNOFF)/7_4_eco/parasitics/slow_1p08V_125C.spef
+$(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb $(LINK_BUILD)/7_5_eco.odb: $(LINK_FLOW)/eco.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_FLOW)/opens.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ECO_INPUT=$(LINK_ECO_INPUT) LINK_ECO_OUTPUT=$(basename $(@F)) \
 	  LINK_ECO_PARASITICS=$(LINK_ECO_SIGNOFF)/$(LINK_ECO_INPUT)/parasitics; \
 	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/$(basename $(@F)).log $(LINK_FLOW)/eco.tcl
 	$(call link_opens,$(basename $(@F)))
 
 # Final checks, DEF, netlist and parasitics of the ECO's database. LINK_FINAL_SOURCE=7_2_route
-# finishes the routed database without the ECO, and 7_3_eco after one round.
-LINK_FINAL_SOURCE ?= 7_4_eco
+# finishes the routed database without the ECO, and 7_3_eco or 7_4_eco after one or two rounds.
+LINK_FINAL_SOURCE ?= 7_5_eco
 $(LINK_BUILD)/8_final.odb: $(LINK_BUILD)/$(LINK_FINAL_SOURCE).odb $(LINK_FLOW)/finish.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_FINAL_SOURCE=$(LINK_FINAL_SOURCE); $(LINK_OPENROAD) $(LINK_BUILD)/logs/8_final.log $(LINK_FLOW)/finish.tcl
 
