@@ -74,10 +74,10 @@ gives **SIGNOFF PASS** on both levels, with the locked limits compared (record `
 - `jrx_link`, run `jrx_link-clean-5`;
 - `jrx`, run `jrx-clean-5`, on that partition's final views.
 
-Release 1.3's layout was signed off at both levels, but its RTL carries the three lane receive faults
-that commit `591bedd` mends (F1 to F3 above). **No layout of the current RTL is signed off**: the
-partition run of record `clean-7` has not closed its ECO, and the top has not been routed on it (see
-below). Release 1.3 replaces release 1.2 (`28000c7`, databases
+Release 1.3's layout was signed off at both levels, but its RTL carries the lane receive faults that
+commits `591bedd` and `9fc87e0` mend (F1 to F3 above). **No layout of the current RTL is signed off**:
+the partition of record `clean-9` fails sign-off on two register outputs over their capacitance limit,
+and the top has not been through its ECO and sign-off on it (see below). Release 1.3 replaces release 1.2 (`28000c7`, databases
 of clone a of clean checkout 3), release 1.1 (`a249ad1`) and release 1.0 (`e80e95a`). Two flow
 changes came with it:
 
@@ -106,39 +106,34 @@ Figures of the release:
   of setup slack at slow (`make compare-model-flat` on the release databases).
 - `make handoff` wrote the 22 hand-off views from the release databases.
 
-### The lane receive fixes in layout: run clean-7, not signed off
+### The current RTL in layout: run clean-9, not signed off
 
-The partition was built from a clean clone of `591bedd` (record `clean-7`). Its routing stage ended
-with 0 markers. The ECO on sign-off's extraction met four faults, each mended in the flow and the ECO
-run again from the routed database:
+The partition was built from synthesis on the RTL of `9fc87e0` (record `clean-9`). Its routing stage
+left 38 markers, and two ECO rounds ended with 0 markers, no antenna net and no open net. Each ECO
+round takes the wires off every net and routes the partition again from a fresh global route,
+because a new session's pin access does not match the wires of the routed database (review row R33).
+Sign-off of the second round's final database passes every check but one:
 
-- the hold repair stopped with RSZ-3009 on output drivers and on a port buffer whose registers are
-  held for the nets across the SRAM stack; every endpoint within the 0.05 ns hold margin now gets its
-  own delay cell ahead of the repair (`57f90b4`, review row R33);
-- the detailed route stopped on an SRAM pin without an access point (DRT-1231); the pin's net and the
-  nets beside it are routed again (`395fbae`);
-- the ECO moved all 40 of phy_a's port buffers back across the SRAM stack, which took 40 delay cells
-  for hold and left the router at 373 markers; a buffer now moves only where its path is short of
-  setup (`04382c8`).
+| figure | `jrx_link-clean-9` |
+|---|---|
+| setup, extracted, slow | +0.056 ns |
+| hold, extracted, fast | +0.025 ns |
+| capacitance | 2 pins over: 378.9 and 343.1 fF against 300 (`u_regs/g_expect[4].u_expect/value[0]` and `value[5]`) |
+| power, IR drop | 47.16 mW, 0.110% |
+| all-flop skew, clock slew | 0.412 ns at slow, 68 ps |
+| DRC, LVS, antenna, routing | clean |
+| verdict | SIGNOFF FAIL (electrical), 29 checks passed |
 
-With those, the ECO's route stood at 238 markers (spacing and shorts on Metal1 to Metal3, many with the
-supply rails and the partition's clock nets) through its passes and a rip-up session, and the run was
-stopped. The partition has no final database, views or sign-off from this RTL. A new session that
-routes the routing stage's own database again, with no ECO change, gives the same stop and about 280
-markers on the clock nets, so the cause lies in routing that database again, not in the ECO's edits;
-it is not found further.
+The two nets cross the SRAM stack and carried 0.13 and 0.14 pF on the extraction that the second
+round read. Its fresh routes made them longer, so the flow now runs a third round on the second's
+extraction (`mk/flow_link_backend.mk`), which writes its input unchanged when it finds nothing to
+mend. The third round has not finished a run yet.
 
-At the top, trials on the partition's tree-stage views (the top's placement does not depend on the
-views' timing) showed that the first global route ends with 331 overflowed edges and stops the stage
-(GRT-0116, review row R32): signal overflow in the strip and at the east region's mouth, and TopMetal1
-overflow among the pad chains, whose clock nets turn only on TopMetal1. Letting it go on made the
-repair stall (over 70 minutes in one pass), so that change is reverted (`2125ee6`). With Metal4 in the
-clock range the TopMetal1 overflow went, but the trunks left TopMetal1 and 234 signal edges stayed
-over. The band tap's pads now sit in front of its first repeater (`c98854f`, R30), and the top ECO
-holds its incremental routes to Metal5 (`9561785`, R31); neither has run through a routed top.
-
-Release 1.3 needed no ECO script or metal patch of its own: its ECO rounds are stages of the flow
-and run in every build, so no such script is set aside for it.
+At the top, the first global route now ends with 0 overflowed edges (record `jrx-groute-2`, review
+row R32): pad chains longer than the way to their feed are laid in lanes across their tap, and clock
+nets that drive buffers may use Metal4 as well as Metal5 and TopMetal1. A trial through the routing
+stage on the partition's tree-stage views ended with 0 markers and 5 antenna nets for the ECO. The top
+has not been through its ECO, flat timing or sign-off on the current RTL.
 
 ### After release 1.3: repeatable runs and partition views, not yet signed off
 
@@ -180,8 +175,8 @@ predates the lane receive mend.
 | Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-5 | met |
 | Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles; all 12,666 and 2,568 flip-flops on the chains | `make check-scan` on jrx-clean-5 | met |
 | No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-5 | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 27 and 18, jrx 29 and 18 (RTL of `591bedd`, bench of `97384b0`) | sign-off `mutants`, CI | met |
-| Coverage | 90% of lines and branches | 100% of lines at both levels, 99.70% and 99.58% of branches (RTL of `591bedd`) | sign-off `coverage`, CI | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | jrx_link 27 and 18, jrx 29 and 18 (RTL of `9fc87e0`, bench of `f2aeebb`) | sign-off `mutants`, CI of `bad2cad` | met |
+| Coverage | 90% of lines and branches | 100% of lines at both levels, 99.70% and 99.58% of branches (RTL of `9fc87e0`, bench of `f2aeebb`) | sign-off `coverage`, CI of `bad2cad` | met |
 | Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, clean-5 | met |
 | Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-5 | met |
 | Partition setup, extracted, slow corner | >= 0 | +0.074 ns (-0.659 ns before S1 and S2) | jrx_link-clean-5 | met |
@@ -216,10 +211,10 @@ Closed:
 
 - Specification and documents: the specification, the interface (every port and register, with the
   outcome of every collision), the review table and the integration notes.
-- The lane receive faults F1 to F3, mended in the RTL (`591bedd`) and tested by the bench, which
+- The lane receive faults F1 to F3, mended in the RTL (`591bedd`, `9fc87e0`) and tested by the bench, which
   fails on the RTL before the mend.
-- Models and RTL: the protocol models (`make model`) and the whole RTL at full size, with two changes
-  after the freeze (S1, S2).
+- Models and RTL: the protocol models (`make model`) and the whole RTL at full size, with four changes
+  after the freeze (S1, S2 and the two lane receive mends).
 - Testbench: transmitter and reference models; resets at their minimum length; an exact check of
   every response latency; counters past 65,536 with their snapshots. It meets the mutant and
   coverage bars at both levels.
@@ -284,13 +279,13 @@ Open, with figures in `signoff/pending` where they are targets:
   release 1.3) and is not a pin limit of the model (R24, `jrx-bound-1`).
 - **Top hand-off model:** `make compare-top-model-flat` fails on phy_lane, sync_n and the scan ports
   (R26).
-- **Current RTL not in a signed-off layout (`clean-7`):** the partition ECO stands at 238 markers
-  after the four mends above (R33), and the top's first global route overflows (R32). The fixes of
-  clean-6's partition misses (R29), the band pads (R30) and the ECO's layer range (R31) have not
-  been through a sign-off.
-- **Mutants in the new receive logic:** the held running disparity of `jrx_lane_decode` (partition
-  survivor 14) can no longer be seen, since the errors of words chained from it are dropped; see
-  `tests/cases/mutants.txt` for every survivor and its reason.
+- **Current RTL not in a signed-off layout (`clean-9`):** the partition fails sign-off on two
+  register outputs over 300 fF after its second ECO round; the third round that the flow now runs
+  for it has not been judged. The top has not been through its ECO, flat timing, own checks or
+  sign-off on the current RTL. The fixes of the band pads (R30) and the ECO's layer range (R31) have
+  not been through a sign-off.
+- **Mutant survivors:** five at the partition and three at the top (CI of `bad2cad`), each with its
+  reason in `tests/cases/mutants.txt`; the reasons are judged from the RTL, not proven.
 - **Review row I1:** a re-arm written while the link is enabled can move the release strobe under
   released lanes. The interface requires the enable bit at 0 for a re-arm; the RTL does not enforce
   it.
