@@ -238,8 +238,13 @@ dict for {name entry} $long_nets {
   }
   while {[$block findInst eco_drive_$drive_count] ne "NULL"} { incr drive_count }
   lassign [$driver getLocation] x y
+  # A driver held for another net across the stack is released for the insertion, or it stops
+  # (RSZ-3003 on ilas_expect[64] in the third round of clean-9).
+  set held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_name -location [list [link_um $x] [link_um $y]] \
     -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+  $driver setDoNotTouch $held
   puts "ECO: sg13g2_buf_8 eco_drive_$drive_count put after [$driver getName] on $name"
   incr drive_count
 }
