@@ -52,11 +52,25 @@ their new routes carried 0.379 and 0.343 pF. So a round can leave a net over a l
 met. The flow now runs a third round on the extraction of the second (``mk/flow_link_backend.mk``),
 which writes its input unchanged when that is clean.
 
+The third round read setup +0.104 ns and hold +0.058 ns at fast on the second's extraction, with the
+two nets over their limit, and stopped with RSZ-3003 (``insertBufferAfterDriver``) on
+``ilas_expect[64]``: its driver was held for another net across the SRAM stack. A trial on the second
+round's database showed the cause: with the driver's hold flag set the insertion stopped with
+RSZ-3003, and with it cleared the buffer went in. The ECO now releases the driver for the insertion
+(``flow/jrx_link/eco.tcl``). The third round was started again with that mend and had not finished
+when this record was written, so the partition has no sign-off of it.
+
 The top
 -------
 
-The top was placed and its tree built on this partition's views (``make top-signoff`` on the
-partition's final views of round 2). On a trial of the same scripts on the partition's tree-stage
+The top was placed, its tree built and routed on the partition's final views of round 2 (``make
+top-signoff``): the first global route had 0 overflowed edges and the detailed route ended with 0
+markers and 4 antenna nets. Its ECO's first round mended them (0 markers, 0 antenna nets, 27 nets
+routed again), but its tap trim read an all-register skew of 1.105 ns at slow and 0.562 ns at fast on
+the routed database (limit 0.6 ns), with the partition taps at 1.300 to 1.453 ns at slow. The trim
+tried buffers before the taps and sizes of the pads on the taps and kept none of them; the cause of
+the spread was not traced. That run was stopped in its ECO, since these views will change with the
+partition's third round. On a trial of the same scripts on the partition's tree-stage
 views from clean-8, the routing stage ran its first global route with 0 overflowed edges and ended
 its detailed route with 0 markers and 5 antenna nets for the ECO (record jrx-groute-2). The top
 has no sign-off on this RTL.

@@ -127,13 +127,16 @@ Sign-off of the second round's final database passes every check but one:
 The two nets cross the SRAM stack and carried 0.13 and 0.14 pF on the extraction that the second
 round read. Its fresh routes made them longer, so the flow now runs a third round on the second's
 extraction (`mk/flow_link_backend.mk`), which writes its input unchanged when it finds nothing to
-mend. The third round has not finished a run yet.
+mend. Its first run stopped on a held driver (RSZ-3003), which the ECO now releases for the
+insertion; the run with that mend has not finished.
 
 At the top, the first global route now ends with 0 overflowed edges (record `jrx-groute-2`, review
 row R32): pad chains longer than the way to their feed are laid in lanes across their tap, and clock
 nets that drive buffers may use Metal4 as well as Metal5 and TopMetal1. A trial through the routing
-stage on the partition's tree-stage views ended with 0 markers and 5 antenna nets for the ECO. The top
-has not been through its ECO, flat timing or sign-off on the current RTL.
+stage on the partition's tree-stage views ended with 0 markers and 5 antenna nets for the ECO. On the
+partition's final views of its second round, the top routed with 0 markers, but the ECO's tap trim
+read an all-register skew of 1.105 ns at slow (limit 0.6 ns) and found no move that lowered it; the
+cause is not traced. The top has not been through flat timing or sign-off on the current RTL.
 
 ### After release 1.3: repeatable runs and partition views, not yet signed off
 
@@ -281,7 +284,8 @@ Open, with figures in `signoff/pending` where they are targets:
   (R26).
 - **Current RTL not in a signed-off layout (`clean-9`):** the partition fails sign-off on two
   register outputs over 300 fF after its second ECO round; the third round that the flow now runs
-  for it has not been judged. The top has not been through its ECO, flat timing, own checks or
+  for it has not finished a run. On the second round's views the top's routed all-register skew
+  reads 1.105 ns at slow against 0.6 ns (`clean-9`), not yet traced. The top has not been through its ECO, flat timing, own checks or
   sign-off on the current RTL. The fixes of the band pads (R30) and the ECO's layer range (R31) have
   not been through a sign-off.
 - **Mutant survivors:** five at the partition and three at the top (CI of `bad2cad`), each with its
