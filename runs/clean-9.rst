@@ -68,9 +68,22 @@ top-signoff``): the first global route had 0 overflowed edges and the detailed r
 markers and 4 antenna nets. Its ECO's first round mended them (0 markers, 0 antenna nets, 27 nets
 routed again), but its tap trim read an all-register skew of 1.105 ns at slow and 0.562 ns at fast on
 the routed database (limit 0.6 ns), with the partition taps at 1.300 to 1.453 ns at slow. The trim
-tried buffers before the taps and sizes of the pads on the taps and kept none of them; the cause of
-the spread was not traced. That run was stopped in its ECO, since these views will change with the
-partition's third round. On a trial of the same scripts on the partition's tree-stage
+tried buffers before the taps and sizes of the pads on the taps and kept none of them (1.104 ns
+again in the second round); the cause of the spread was not traced. Both ECO rounds, the finish and
+the GDS completed, and the top's sign-off run was stopped after 29 of its checks had run, since these
+views change with the partition's third round. Of those, only slack failed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 76 s
+   FAIL  slack        35 of 36 items passed, 76 s
+     fail setup/func/slow_1p08V_125C: -0.24229 ns (at least 0), phy_lane2[18] to u_link1/phy_a[18];
+          1 of 5214 endpoints miss, by 0.2423 ns in all
+   PASS  clocks       10 of 10 items passed, 176 s
+   PASS  lvs          10 of 10 items passed, 492 s
+   PASS  ir           2 of 2 items passed, 528 s
+
+DRC, flat timing and the project's own checks (the all-register skew among them) did not run on it. On a trial of the same scripts on the partition's tree-stage
 views from clean-8, the routing stage ran its first global route with 0 overflowed edges and ended
 its detailed route with 0 markers and 5 antenna nets for the ECO (record jrx-groute-2). The top
 has no sign-off on this RTL.

@@ -136,7 +136,10 @@ nets that drive buffers may use Metal4 as well as Metal5 and TopMetal1. A trial 
 stage on the partition's tree-stage views ended with 0 markers and 5 antenna nets for the ECO. On the
 partition's final views of its second round, the top routed with 0 markers, but the ECO's tap trim
 read an all-register skew of 1.105 ns at slow (limit 0.6 ns) and found no move that lowered it; the
-cause is not traced. The top has not been through flat timing or sign-off on the current RTL.
+cause is not traced. That top went through both ECO rounds to GDS, and its sign-off run, stopped
+before DRC because the partition's views will change, had failed only on setup at one endpoint
+(-0.242 ns, `phy_lane2[18]` to `u_link1/phy_a[18]`). The top has not been through flat timing, its
+own checks or a complete sign-off on the current RTL.
 
 ### After release 1.3: repeatable runs and partition views, not yet signed off
 
