@@ -77,7 +77,7 @@ gives **SIGNOFF PASS** on both levels, with the locked limits compared (record `
 Release 1.3's layout was signed off at both levels, but its RTL carries the lane receive faults that
 commits `591bedd` and `9fc87e0` mend (F1 to F3 above). **No layout of the current RTL is signed off**:
 the partition of record `clean-9` fails sign-off on two register outputs over their capacitance limit,
-and the top has not been through its ECO and sign-off on it (see below). Release 1.3 replaces release 1.2 (`28000c7`, databases
+and the top has no complete sign-off on it (see below). Release 1.3 replaces release 1.2 (`28000c7`, databases
 of clone a of clean checkout 3), release 1.1 (`a249ad1`) and release 1.0 (`e80e95a`). Two flow
 changes came with it:
 
@@ -288,8 +288,9 @@ Open, with figures in `signoff/pending` where they are targets:
 - **Current RTL not in a signed-off layout (`clean-9`):** the partition fails sign-off on two
   register outputs over 300 fF after its second ECO round; the third round that the flow now runs
   for it has not finished a run. On the second round's views the top's routed all-register skew
-  reads 1.105 ns at slow against 0.6 ns (`clean-9`), not yet traced. The top has not been through its ECO, flat timing, own checks or
-  sign-off on the current RTL. The fixes of the band pads (R30) and the ECO's layer range (R31) have
+  reads 1.105 ns at slow against 0.6 ns (`clean-9`), not yet traced, and one input path misses
+  setup by 0.242 ns. The top has not been through a complete sign-off, flat timing or its own
+  checks on the current RTL. The fixes of the band pads (R30) and the ECO's layer range (R31) have
   not been through a sign-off.
 - **Mutant survivors:** five at the partition and three at the top (CI of `bad2cad`), each with its
   reason in `tests/cases/mutants.txt`; the reasons are judged from the RTL, not proven.
