@@ -740,6 +740,200 @@ if {$best ne "" && [lindex $best 1] < [dict get $figures slow skew] - 0.002} {
 puts [format "ECO trim: taps %s; spread %.3f ns slow, %.3f ns fast" \
   [join [lmap name $trim_partitions { format "%s %.3f/%.3f" $name [dict get $arrivals $name slow] [dict get $arrivals $name fast] }] ", "] \
   [dict get $spread slow] [dict get $spread fast]]
+# Cluster trim: the top's own leaf clusters against the register windows. The trim above moves
+# the partitions' taps alone, against the top's registers as one window. In run clean-9 the routed
+# arrivals at the top's registers moved from the tree stage's placement estimate by -0.19 to
+# +0.43 ns a cluster at slow: the long pad chains of the small clusters (north, corner, west) came
+# out faster, the leaf trees of south_u_link1 (622 registers) and east (1,487) slower. The top's own
+# registers then spread over 0.665 ns at slow apart from the band, more than the limit of 0.6 ns
+# over all registers, and no partition move could help (make check-clock-tree's figure, read from
+# the ECO's windows: 1.105 ns with the band). So each cluster tap here loses the pad that drives
+# its tap buffer when its registers are the latest, and gains a sg13g2_buf_2 before its tap buffer
+# when they are the earliest, one pad at a time, while the predicted all-register skew at slow
+# falls and that at fast stays within the larger of its value before and 0.5 ns. A pad's shift is
+# predicted from its own delay on the extraction (a pad taken off leaves the next one to drive the
+# tap buffer, which runs some tens of picoseconds slower than predicted); each cluster moves by
+# 0.35 ns at most in a round, and the next round reads the result again.
+proc cluster_registers_of {tap} {
+  set found {}
+  set nets [list [[$tap findITerm X] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+        lappend found [$inst getName]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+# Late clock arrival at every register, by its cell's name in the database, as the register
+# windows take it (clock_window.tcl: arrival_max_rise, with the constraints' derates). The taps'
+# pin_arrival above is the middle of early and late, which lies about 0.2 ns earlier at slow.
+proc pin_object_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} continue
+    dict lappend times $corner [$path arrival]
+  }
+  $paths finish
+  return [dict map {corner values} $times { expr {1e9 * [tcl::mathfunc::max {*}$values]} }]
+}
+set register_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  dict set register_arrivals [$inst getName] [pin_object_arrival $pin]
+}
+set cluster_windows [dict create]
+set cluster_pads [dict create]
+foreach tap [$block getInsts] {
+  if {![regexp {^tap_(\S+)$} [$tap getName] -> name] || $name in $trim_partitions} continue
+  set registers [cluster_registers_of $tap]
+  if {![llength $registers]} continue
+  foreach corner {slow fast} { set lo_($corner) Inf; set hi_($corner) -Inf }
+  foreach inst_name $registers {
+    if {![dict exists $register_arrivals $inst_name]} { error "cluster trim: $inst_name is not a timed register" }
+    set times [dict get $register_arrivals $inst_name]
+    foreach corner {slow fast} {
+      if {![dict exists $times $corner]} { error "cluster trim: no $corner clock arrival at $inst_name" }
+      set lo_($corner) [expr {min($lo_($corner), [dict get $times $corner])}]
+      set hi_($corner) [expr {max($hi_($corner), [dict get $times $corner])}]
+    }
+  }
+  dict set cluster_windows $name [list $lo_(slow) $hi_(slow) $lo_(fast) $hi_(fast) [llength $registers]]
+  # the pads upstream of the tap buffer, nearest first, each with its delay at both corners
+  set chain {}
+  set pad [tap_pad $name]
+  while {$pad ne ""} {
+    set out [pin_object_arrival [get_pins [$pad getName]/X]]
+    set in [pin_object_arrival [get_pins [$pad getName]/A]]
+    lappend chain [list [expr {[dict get $out slow] - [dict get $in slow]}] [expr {[dict get $out fast] - [dict get $in fast]}]]
+    set next ""
+    foreach pin [[[$pad findITerm A] getNet] getITerms] {
+      if {[$pin isOutputSignal] && [regexp {^(pad|trim)_} [[$pin getInst] getName]]} { set next [$pin getInst] }
+    }
+    set pad $next
+  }
+  dict set cluster_pads $name $chain
+  puts [format "ECO cluster trim: %s, %d registers at %.3f-%.3f ns slow, %.3f-%.3f ns fast, %d pads before its tap" \
+    $name [llength $registers] $lo_(slow) $hi_(slow) $lo_(fast) $hi_(fast) [llength $chain]]
+}
+# The clusters' windows together are the top's window of the register windows' file, read flat;
+# a difference means that the two sessions time the clock differently, and the cluster trim is
+# then left out, with a line in the log.
+set cluster_agree 1
+foreach corner {slow fast} index {0 2} {
+  set low [tcl::mathfunc::min {*}[lmap {name window} $cluster_windows { lindex $window $index }]]
+  set high [tcl::mathfunc::max {*}[lmap {name window} $cluster_windows { lindex $window [expr {$index + 1}] }]]
+  lassign [dict get $windows $corner top] flat_low flat_high
+  puts [format "ECO cluster trim: top registers at %.3f-%.3f ns %s here, %.3f-%.3f ns flat" $low $high $corner $flat_low $flat_high]
+  if {abs($low - $flat_low) > 0.02 || abs($high - $flat_high) > 0.02} { set cluster_agree 0 }
+}
+if {!$cluster_agree} {
+  puts "ECO cluster trim: LEFT OUT, the top's registers time apart from the register windows' file"
+  set cluster_windows [dict create]
+}
+# the all-register window at a corner with each cluster shifted
+proc cluster_span {corner shifts} {
+  set low Inf
+  set high -Inf
+  foreach name $::trim_partitions {
+    lassign [dict get $::window_offsets $corner $name] first last
+    set pin [dict get $::arrivals $name $corner]
+    set low [expr {min($low, $pin + $first)}]
+    set high [expr {max($high, $pin + $last)}]
+  }
+  set index [expr {$corner eq "slow" ? 0 : 2}]
+  dict for {name window} $::cluster_windows {
+    set shift [dict get $shifts $name $corner]
+    set low [expr {min($low, [lindex $window $index] + $shift)}]
+    set high [expr {max($high, [lindex $window [expr {$index + 1}]] + $shift)}]
+  }
+  return [list $low $high]
+}
+set cluster_shifts [dict create]
+set cluster_moves [dict create]
+dict for {name window} $cluster_windows {
+  dict set cluster_shifts $name {slow 0.0 fast 0.0}
+  dict set cluster_moves $name 0
+}
+lassign [cluster_span slow $cluster_shifts] low high
+set span_slow [expr {$high - $low}]
+lassign [cluster_span fast $cluster_shifts] low high
+set span_fast [expr {$high - $low}]
+set fast_bound [expr {max($span_fast, 0.5)}]
+puts [format "ECO cluster trim: all-register skew %.3f ns slow, %.3f ns fast before" $span_slow $span_fast]
+for {set step 0} {$step < 40} {incr step} {
+  lassign [cluster_span slow $cluster_shifts] low high
+  set best ""
+  dict for {name window} $cluster_windows {
+    set moves [dict get $cluster_moves $name]
+    set shift_slow [dict get $cluster_shifts $name slow]
+    set candidates {}
+    # a late cluster loses the next pad of its chain
+    if {abs([lindex $window 1] + $shift_slow - $high) < 1e-6 && $moves <= 0 && -$moves < [llength [dict get $cluster_pads $name]]} {
+      lassign [lindex [dict get $cluster_pads $name] [expr {-$moves}]] delay_slow delay_fast
+      lappend candidates [list -1 [expr {-$delay_slow}] [expr {-$delay_fast}]]
+    }
+    # an early cluster gains a pad like its own, or of 0.11 ns at slow and 0.045 ns at fast
+    if {abs([lindex $window 0] + $shift_slow - $low) < 1e-6 && $moves >= 0} {
+      set chain [dict get $cluster_pads $name]
+      if {[llength $chain]} { lassign [lindex $chain 0] delay_slow delay_fast } else { lassign {0.11 0.045} delay_slow delay_fast }
+      lappend candidates [list 1 $delay_slow $delay_fast]
+    }
+    foreach candidate $candidates {
+      lassign $candidate move add_slow add_fast
+      set new_slow [expr {$shift_slow + $add_slow}]
+      set new_fast [expr {[dict get $cluster_shifts $name fast] + $add_fast}]
+      if {abs($new_slow) > 0.35} continue
+      set trial [dict replace $cluster_shifts $name [list slow $new_slow fast $new_fast]]
+      lassign [cluster_span slow $trial] l h
+      set trial_slow [expr {$h - $l}]
+      lassign [cluster_span fast $trial] l h
+      set trial_fast [expr {$h - $l}]
+      if {$trial_slow > $span_slow - 0.005 || $trial_fast > $fast_bound} continue
+      if {$best eq "" || $trial_slow < [lindex $best 1]} {
+        set best [list $name $trial_slow $trial_fast $move $new_slow $new_fast]
+      }
+    }
+  }
+  if {$best eq ""} break
+  lassign $best name span_slow span_fast move new_slow new_fast
+  dict set cluster_shifts $name [list slow $new_slow fast $new_fast]
+  dict set cluster_moves $name [expr {[dict get $cluster_moves $name] + $move}]
+}
+dict for {name moves} $cluster_moves {
+  if {$moves == 0} continue
+  for {set i 0} {$i < abs($moves)} {incr i} {
+    if {$moves < 0} {
+      set record [remove_pad $name]
+      if {$record eq ""} { error "cluster trim: no pad to take off the tap of $name" }
+      puts "ECO cluster trim: [lindex $record 0] taken off the tap of $name"
+    } else {
+      puts "ECO cluster trim: sg13g2_buf_2 [add_pad $name sg13g2_buf_2] put before the tap of $name"
+    }
+  }
+  puts [format "ECO cluster trim: %s shifted by %+.3f ns slow, %+.3f ns fast (predicted)" $name \
+    [dict get $cluster_shifts $name slow] [dict get $cluster_shifts $name fast]]
+}
+puts [format "ECO cluster trim: expected all-register skew %.3f ns slow, %.3f ns fast" $span_slow $span_fast]
+
 # The extraction was read again above, after the estimate was chosen.
 est::set_parasitics_src placement
 

@@ -40,7 +40,8 @@ proc return_band_strays {} {
   set in_band [list apply {{x y south_top west_right} { expr {$y < $south_top || $x < $west_right} }}]
 
   # Cells in the bands, and those that reach a port or a partition pin there. Scan, reset and nets
-  # of high fanout reach everything, so they don't count.
+  # of high fanout reach everything, so they don't count, at either end of a net: a register's
+  # output that feeds the scan input of an anchored neighbour anchors nothing.
   set skipped {SCD SCE RESET_B}
   set band {}
   set anchored {}
@@ -72,6 +73,7 @@ proc return_band_strays {} {
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [[$pin getMTerm] getName] in $skipped} continue
         if {[llength [$net getITerms]] > 8} continue
         foreach other [$net getITerms] {
+          if {[[$other getMTerm] getName] in $skipped} continue
           if {[dict exists $anchored [$other getInst]]} { dict set anchored $inst 1; set grown 1; break }
         }
         if {[dict exists $anchored $inst]} break

@@ -234,6 +234,25 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 return_band_strays
 detailed_placement
+# Cells that the global placement left in a channel between partitions, which has no rows, reach
+# the bands only in the legalization, so the bands are cleared once more after it. In run clean-9
+# the 36 strip registers of u_link2's lane b went from the channel to the band under it, 300 um from
+# their partition pins and 860 um from their loads, with a clock tap of their own, and 148 cells
+# in all stood in the bands after the legalization without a port or partition pin there. Their
+# moves left long wires behind (the reset tree of u_reset_west drove them through sg13g2_buf_1
+# fanout buffers at 2.7 ns of slew, -5.9 ns of recovery slack on the estimate), so the electrical
+# and setup repair run again after them, and the bands are cleared of what the repair put there.
+if {[return_band_strays]} {
+  detailed_placement
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
+  repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+  return_band_strays
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 write_db $::env(STAGE_OUTPUT)
