@@ -877,6 +877,16 @@ mapper. A region ``strip_registers`` over the same rows then keeps them there th
 legalization, and a clock tree buffer that lands in those rows joins it. The region is created only after
 global placement, since the placer diverges on a region whose cells are all held.
 
+The edge bands in front of the PHY edges keep their rows for the port buffers and diodes. After the
+repairs, a cell in a band that reaches no port or partition pin in that band, directly or through other
+band cells, goes back beside its other pins outside the band; scan, enable and reset pins, and nets of
+more than eight pins, anchor nothing. A cell that the global placement leaves in a channel between
+partitions, which has no rows, reaches a band only in the legalization: in run clean-9, 39 strip
+registers of ``u_link2`` stood in the band under its channel with a clock tap of their own, whose branch
+was routed round ``u_link2`` and clocked them 0.4 ns after every other register (record jrx-skew-1). So
+the bands are cleared again after the legalization, the electrical and setup repair run once more for
+the wires that those moves leave, and the bands are cleared a last time.
+
 The partition's abstract carries no antenna figures, so the top protects the partition edges itself.
 Before global routing it places a diode (sg13g2_antennanp) beside each partition input pin and beside each
 gate that a partition output drives, and again on the nets that repair gives the partition edge. After the
@@ -1006,6 +1016,20 @@ In jrx-clean-3d the first round's routes moved ``u_link3``'s tap 43 ps early, an
 changes added 8 ps to ``u_link2``'s latest register, since timing on the extraction sees a dummy load's
 pin but not the wire to it; the routed skew came out at 0.604 ns there and at 0.593 ns in jrx-clean-3e
 (see below).
+
+The partition trim moves the partitions' taps only, against the top's registers as one window. In run
+clean-9 the routed arrivals of the top's own clusters moved from the tree stage's estimate by -0.19 to
++0.43 ns at slow: the long pad chains of the small clusters came out faster, the leaf trees of
+``south_u_link1`` and ``east`` slower, and the top's registers alone spread over 0.665 ns (record
+jrx-skew-1). After the partition trim the ECO therefore trims the top's cluster taps as well. It reads
+each cluster's register window on the extraction, with the late arrivals that the windows' file uses, and
+checks that together they give that file's top window. Then, one pad at a time, the cluster whose
+registers are the latest loses the pad that drives its tap buffer, or the earliest gains a sg13g2_buf_2
+before its tap buffer, while the predicted skew over all registers at slow falls and that at fast stays
+within the larger of its value before and 0.5 ns. A pad's shift is predicted from its own delay, and a
+cluster moves by 0.35 ns at most in a round; the second round reads the result again. A cluster trim
+that finds the top's registers timed apart from the windows' file is left out, with a line in the log.
+No routed layout of this trim has been signed off yet.
 
 The tree script reports the arrival at every tap and register at the slow and fast corners on placement
 parasitics, with a partition's registers counted from its pin's arrival plus the view's window.
