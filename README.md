@@ -135,11 +135,18 @@ row R32): pad chains longer than the way to their feed are laid in lanes across 
 nets that drive buffers may use Metal4 as well as Metal5 and TopMetal1. A trial through the routing
 stage on the partition's tree-stage views ended with 0 markers and 5 antenna nets for the ECO. On the
 partition's final views of its second round, the top routed with 0 markers, but the ECO's tap trim
-read an all-register skew of 1.105 ns at slow (limit 0.6 ns) and found no move that lowered it; the
-cause is not traced. That top went through both ECO rounds to GDS, and its sign-off run, stopped
-before DRC because the partition's views will change, had failed only on setup at one endpoint
-(-0.242 ns, `phy_lane2[18]` to `u_link1/phy_a[18]`). The top has not been through flat timing, its
-own checks or a complete sign-off on the current RTL.
+read an all-register skew of 1.105 ns at slow (limit 0.6 ns) and found no move that lowered it. That
+top went through both ECO rounds to GDS, and its sign-off run, stopped before DRC because the
+partition's views will change, had failed only on setup at one endpoint (-0.242 ns, `phy_lane2[18]`
+to `u_link1/phy_a[18]`). The causes were traced on its final database (record `jrx-skew-1`): 39
+strip registers of `u_link2` stood in the edge band under its channel, where the legalization had put
+them after the band clearing, and their clock branch was routed round `u_link2` (0.4 ns late); the
+top's own clusters came out -0.19 to +0.43 ns from the tree stage's estimate; and the input net of
+`u_link1/phy_a[18]` was routed round `u_link1` (945.6 fF) from a crowded band. Commit `07ca4a7` clears
+the bands again after the legalization and trims the top's cluster taps in the ECO. On the second
+round's views its trials reached the end of the global route stage (no band tap, 0 overflowed edges,
+setup -0.018 ns on the estimate); no routed top of it exists yet. The top has not been through flat
+timing, its own checks or a complete sign-off on the current RTL.
 
 ### After release 1.3: repeatable runs and partition views, not yet signed off
 
