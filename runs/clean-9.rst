@@ -57,8 +57,15 @@ two nets over their limit, and stopped with RSZ-3003 (``insertBufferAfterDriver`
 ``ilas_expect[64]``: its driver was held for another net across the SRAM stack. A trial on the second
 round's database showed the cause: with the driver's hold flag set the insertion stopped with
 RSZ-3003, and with it cleared the buffer went in. The ECO now releases the driver for the insertion
-(``flow/jrx_link/eco.tcl``). The third round was started again with that mend and had not finished
-when this record was written, so the partition has no sign-off of it.
+(``flow/jrx_link/eco.tcl``). The third round was started again with that mend, on the second round's
+database and extraction in the working folder. It put a sg13g2_buf_8 after each of the two drivers,
+its repair left 0 slew, capacitance or fanout violations, and 6 nets changed; then every net was routed
+afresh. The detailed route reached 4 markers by its 20th pass, Metal2 spacing between nets of
+``u_lane_a/u_align`` (``previous_word[38]``, ``net9929``) and the clock net ``clknet_1_0_1_clk_a_regs``
+at (112.7, 610.5 to 614.2) um, and kept them through its 60th pass of 64. The stubborn-tile passes
+among them took up to about 90 minutes each, so the round had run for over four hours when this record
+was last written, before the marker nets' rip-up that follows the 64 passes. The partition has no
+sign-off of it. In rounds 1 and 2 the first session had ended clean at its 14th and 26th pass.
 
 The top
 -------

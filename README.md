@@ -128,7 +128,10 @@ The two nets cross the SRAM stack and carried 0.13 and 0.14 pF on the extraction
 round read. Its fresh routes made them longer, so the flow now runs a third round on the second's
 extraction (`mk/flow_link_backend.mk`), which writes its input unchanged when it finds nothing to
 mend. Its first run stopped on a held driver (RSZ-3003), which the ECO now releases for the
-insertion; the run with that mend has not finished.
+insertion. The run with that mend put strong drivers on both nets, and its fresh detailed route then
+held 4 Metal2 spacing markers beside a clock net of lane a from its 20th pass through its 60th of 64,
+with passes of up to about 90 minutes; it had not finished when this README was written (record
+`clean-9`).
 
 At the top, the first global route now ends with 0 overflowed edges (record `jrx-groute-2`, review
 row R32): pad chains longer than the way to their feed are laid in lanes across their tap, and clock
