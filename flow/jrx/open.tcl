@@ -28,7 +28,9 @@ source [file join [file dirname [file normalize [info script]]] .. common parasi
 # the partition's PHY edge, 900 um from its pins. A cell in a band stays there only if it reaches a
 # port or a partition pin in that band, directly or through other cells of the band. Every other
 # one goes back beside its pins outside the band, on the strip side of the partitions.
-proc return_band_strays {} {
+# With a list of nets, only the strays with a pin on one of them move, each with the antenna diodes
+# in the band on its nets, and the proc returns the nets of the cells it moved.
+proc return_band_strays {{only {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set halo [expr {round(10.0 * $dbu)}]
@@ -83,8 +85,10 @@ proc return_band_strays {} {
 
   # the rest beside their pins outside the band
   set moved 0
+  set moved_nets {}
   foreach inst [dict keys $band] {
     if {[dict exists $anchored $inst] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    if {[llength $only] && ![llength [lmap pin [$inst getITerms] { if {[$pin getNet] in $only} { set pin } else continue }]]} continue
     set xs {}
     set ys {}
     foreach pin [$inst getITerms] {
@@ -106,7 +110,22 @@ proc return_band_strays {} {
     if {$x < $west_right} { set cx [expr {max($cx, $turned_right + $halo)}] }
     $inst setLocation $cx $cy
     incr moved
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$net ni $moved_nets} { lappend moved_nets $net }
+      if {![llength $only]} continue
+      # The antenna diode that stood beside its input in the band goes with it.
+      foreach other [$net getITerms] {
+        set diode [$other getInst]
+        if {[[$diode getMaster] getName] ne "sg13g2_antennanp" || [$diode getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        lassign [$diode getLocation] dx dy
+        if {![{*}$in_band $dx $dy $south_top $west_right]} continue
+        $diode setLocation $cx $cy
+      }
+    }
   }
   puts "PHY-edge bands: [dict size $band] cells, [dict size $anchored] at ports or partition pins, $moved returned beside their pins"
+  if {[llength $only]} { return $moved_nets }
   return $moved
 }

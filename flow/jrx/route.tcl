@@ -341,6 +341,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
   if {[llength $high]} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     global_route -start_incremental
+    # A repair buffer over a partition is legalized into the nearest rows, which can be the
+    # PHY-edge band on the partition's far side from its pins: on the second round's views of
+    # clean-9, wire5845 (driver and loads north of u_link1) and wire6112 (driver north of u_link1,
+    # load on u_link2's east side) stood in the band south of u_link1, their input nets kept
+    # TopMetal1 guides straight over it through the reroute below, and the detailed router held 23
+    # shorts on them with the partition's obstructions and the supply straps. The band's strays on
+    # these nets go back beside their pins first, and their nets are routed again with them.
+    # Returning every stray after each repair instead took the stage's end from -0.018 to -3.272 ns
+    # on its estimate, as the repairs put new buffers into the band each time.
+    foreach net [return_band_strays $high] {
+      if {$net ni $high} { lappend high $net }
+    }
+    detailed_placement
     foreach net $high {
       foreach pin [$net getITerms] {
         $pin disconnect
