@@ -487,7 +487,12 @@ global_route -allow_congestion -congestion_report_file $link_build/reports/${out
 filler_placement $fill_cells
 global_connect
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
-link_route_clean $link_build/reports/${output}_drc.rpt 64 {5 20}
+# The first session runs 30 passes, as in the routing stage, before the nets at its markers are
+# routed again. In clean-9 the first and second rounds' first sessions ended at 0 markers in their
+# 15th and 27th passes; the third stood at 4 Metal2 markers beside a clock net of lane a from its
+# 20th pass to its 58th, with stubborn-tile passes of up to an hour, when the first session still
+# ran 64 passes.
+link_route_clean $link_build/reports/${output}_drc.rpt 30 {5 20}
 
 # antennas that the new wires break
 set rounds 0
@@ -497,7 +502,7 @@ while {[check_antennas -report_file $link_build/reports/${output}_antenna_$round
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  link_route_clean $link_build/reports/${output}_drc_$rounds.rpt 64 {5 20}
+  link_route_clean $link_build/reports/${output}_drc_$rounds.rpt 30 {5 20}
   incr rounds
 }
 
