@@ -487,12 +487,108 @@ global_route -allow_congestion -congestion_report_file $link_build/reports/${out
 filler_placement $fill_cells
 global_connect
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
-# The first session runs 30 passes, as in the routing stage, before the nets at its markers are
-# routed again. In clean-9 the first and second rounds' first sessions ended at 0 markers in their
-# 15th and 27th passes; the third stood at 4 Metal2 markers beside a clock net of lane a from its
-# 20th pass to its 58th, with stubborn-tile passes of up to an hour, when the first session still
-# ran 64 passes.
-link_route_clean $link_build/reports/${output}_drc.rpt 30 {5 20}
+# Markers that the first session leaves: the cells with a pin of a marker's signal nets within a
+# micrometre of it (three when none is that near) move, under a placement blockage over the spot
+# while the placer legalizes with every other cell locked, and their nets and the marker's signal
+# nets get new guides and are routed again in this session, whose pin access the kept wires match.
+# A cell on a clock net stays, and clock nets keep their wires. Returns the number of cells moved.
+proc link_nudge_markers {report} {
+  global fill_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set spots {}
+  set nets [dict create]
+  set cells [dict create]
+  set items [regexp -all -inline -line {^\s*srcs:(.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if {[llength $items] / 6 != [regexp -all -line {^violation type:} $text]} {
+    error "read [expr {[llength $items] / 6}] of [regexp -all -line {^violation type:} $text] markers in $report"
+  }
+  foreach {match sources x0 y0 x1 y1} $items {
+    set box [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
+    lappend spots $box
+    foreach reach {1.0 3.0} {
+      set margin [expr {round($reach * $dbu)}]
+      set found 0
+      foreach {m name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+        foreach pin [$net getITerms] {
+          set inst [$pin getInst]
+          if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+          if {[llength [lmap p [$inst getITerms] { if {[$p getNet] ne "NULL" && [[$p getNet] getSigType] eq "CLOCK"} { set p } else continue }]]} continue
+          set ib [$inst getBBox]
+          if {[$ib xMax] < [lindex $box 0] - $margin || [$ib xMin] > [lindex $box 2] + $margin ||
+              [$ib yMax] < [lindex $box 1] - $margin || [$ib yMin] > [lindex $box 3] + $margin} continue
+          dict set cells [$inst getName] [list $inst [$inst getLocation]]
+          set found 1
+        }
+      }
+      if {$found} break
+    }
+  }
+  puts "ECO: [llength $spots] markers after the first session, [dict size $nets] signal nets, cells to move: [dict keys $cells]"
+  global_route -start_incremental
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $cells [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set blockages {}
+  set margin [expr {round(1.0 * $dbu)}]
+  foreach box $spots {
+    lassign $box x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  detailed_placement
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  dict for {name entry} $cells {
+    lassign $entry inst from
+    puts "ECO: $name moved from $from to [$inst getLocation]"
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $net
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+  puts "ECO: [dict size $nets] nets routed again at the markers"
+  return [dict size $cells]
+}
+
+# The first session runs 30 passes, as in the routing stage. In clean-9 the first and second
+# rounds' first sessions ended at 0 markers in their 15th and 27th passes. The third stood at 4
+# Metal2 markers beside a clock net of lane a (clknet_1_0_1_clk_a_regs, in u_lane_a/u_align) from
+# its 20th pass to its 58th, with stubborn-tile passes of up to an hour, when the first session
+# ran 64 passes; and with 30, two rip-up sessions of the marker nets alone took it to 9 and then 13
+# markers. So the cells at the first session's markers move before their nets are routed again.
+set report $link_build/reports/${output}_drc.rpt
+link_route_clean $report 30 {}
+set file [open $report]
+set first_markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$first_markers && [link_nudge_markers $report]} {
+  link_route_clean $report 20 {5 20}
+} elseif {$first_markers} {
+  link_route_clean $report 5 {20}
+}
 
 # antennas that the new wires break
 set rounds 0
