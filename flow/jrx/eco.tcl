@@ -1217,8 +1217,12 @@ proc buffer_antenna_gates {report names round} {
   foreach chunk [lrange [split [string map [list "\nNet: " "\x01"] "\n$text"] "\x01"] 1 end] {
     set name [lindex [split $chunk \n] 0]
     if {$name ni $names} continue
-    foreach {match pin cell} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $chunk] {
-      if {[regexp {VIOLATED} $chunk]} { lappend pins $pin $cell }
+    # Only the pins whose own section is violated: every pin of the net once got a buffer, and in
+    # the first round of clean-10 that put one before u_link2/scan_en (ratio 93 against none)
+    # at the partition's origin, 850 um from the pin, and the router stopped with DRT-0206.
+    foreach section [lrange [split [string map [list "\n  Pin:" "\x01"] $chunk] "\x01"] 1 end] {
+      if {![regexp {^\s+(\S+)\s+\((\S+)\)} $section match pin cell]} { error "unparsed antenna report section in $report: $section" }
+      if {[regexp {VIOLATED} $section]} { lappend pins $pin $cell }
     }
   }
   if {![llength $pins]} { return 0 }
