@@ -87,7 +87,13 @@ check_placement -verbose
 
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
 
-link_route_clean $link_build/reports/7_2_route_drc.rpt 30 {}
+# Ten passes in each session. The ECO takes the wires off every net and routes the partition
+# again, so this route serves only sign-off's extraction, which the ECO's repair reads, and the
+# marker spots whose cells the ECO moves. In clean-10 the first session stood at 245 markers after
+# 5 passes (40 minutes), 66 after 10 (51 minutes) and 19 after 30 (2 hours 34 minutes, eight
+# threads); its first antenna round brought them back to 61 by its fifth pass.
+set link_route_passes 10
+link_route_clean $link_build/reports/7_2_route_drc.rpt $link_route_passes {}
 link_save 7_2_route_first
 
 # antennas that the routed wires still break
@@ -98,7 +104,7 @@ while {[check_antennas -report_file $link_build/reports/7_2_antenna_$rounds.rpt]
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  link_route_clean $link_build/reports/7_2_route_drc_$rounds.rpt 20 {}
+  link_route_clean $link_build/reports/7_2_route_drc_$rounds.rpt $link_route_passes {}
   incr rounds
 }
 
