@@ -484,6 +484,78 @@ foreach {bottom top} [list [link_um [$core yMin]] $stack_bottom $stack_top [link
 }
 global_route -allow_congestion -congestion_report_file $link_build/reports/${output}_congestion.rpt
 
+# The fresh global routes are judged against the slew and capacitance limits before the detailed
+# route. A net across the SRAM stack can come out far longer than on the extraction that the
+# repair read: in clean-9 the second round's routes took ilas_expect[64] from 130 to 379 fF (limit
+# 300), which only the next round's extraction showed. A signal net over a limit on its new guides
+# gets a sg13g2_buf_8 beside its driver here, in an incremental global route, and is routed in
+# detail with the rest. The wire RC is that fitted to sign-off's extraction (make rc-fit).
+# Trials in record clean-10: on the routed database of its first route, a fresh global route's
+# estimate of the 293 nets across the stack read a median 0.95 of sign-off's extraction of that
+# route (0.67 to 2.42 for the 270 nets over 0.1 pF), and put one register output at 0.42 pF
+# (u_regs/g_expect[3].u_expect/value[15]). On its global-route stage database the step flagged no
+# net at the libraries' limits, and with a limit of 0.2 pF it buffered 153 nets and legalized them.
+# It has not yet run in an ECO round.
+proc link_drive_routed_long_nets {report} {
+  set block [ord::get_db_block]
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set sta_net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$sta_net eq ""} continue
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] [list $net [get_full_name $sta_net]]
+  }
+  close $file
+  puts "ECO: [dict size $nets] signal nets over a slew or capacitance limit on their new global routes: [dict keys $nets]"
+  if {![dict size $nets]} { return 0 }
+  global_route -start_incremental
+  # Every placed cell is locked while the new buffers are legalized. The placer is readied first,
+  # since insert_buffer legalizes through it (without that it stopped with signal 8 in a trial).
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  set added {}
+  set count 0
+  dict for {name entry} $nets {
+    lassign $entry net sta_name
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      puts "ECO: $name has no driver that a buffer can follow"
+      continue
+    }
+    while {[$block findInst eco_route_drive_$count] ne "NULL"} { incr count }
+    lassign [$driver getLocation] x y
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_name -location [list [link_um $x] [link_um $y]] \
+      -buffer_name eco_route_drive_$count -net_name eco_route_drive_net_$count
+    $net setDoNotTouch $net_held
+    $driver setDoNotTouch $held
+    puts "ECO: sg13g2_buf_8 eco_route_drive_$count put after [$driver getName] on $name"
+    lappend added eco_route_drive_$count
+    incr count
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -allow_congestion
+  return [llength $added]
+}
+link_drive_routed_long_nets $link_build/reports/${output}_electrical_guides.rpt
+
 filler_placement $fill_cells
 global_connect
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
