@@ -105,3 +105,5 @@ release-4,both,release,0.074,0.000,0.044,0,0,,,9507e5e,release 1.3: signoff run 
 jrx_link-clean-4,jrx_link,final,0.127,0.000,0.057,0,0,340514,57.3,5e6dea3,make signoff SIGNOFF_FLAGS=--record in a clean clone of 5e6dea3 (release 1.2's flow): placement identical to every clean checkout (md5); tree database identical to clone b of clean-3 (md5); every later figure as jrx_link-clean-3b; register window 0.578 ns extracted; SIGNOFF PASS setup +0.127 hold +0.057 46.35 mW
 jrx-clean-4,jrx,ECO (failed),-0.558,,0.075,,,,,5e6dea3,top of the same clean clone: global route stage end -1.186 estimate; route extraction -0.558 setup +0.075 hold (as jrx-clean-3b); ECO round 1 antenna round 2 inserted four buf_16 and the router stopped with DRT-1231 on antenna_buffer_2_05461/X in every session; moved three sites the route ran to 0 markers (review row R20)
 jrx-clean-4c,jrx,final,0.060,0.000,0.020,0,0,339960,40.6,5e6dea3+45a572a,top of clean-4 continued from its route with the DRT-1231 fix alone (local branch; 45a572a on main): the buffer moved three sites and both ECO rounds ended at 0 markers after the check's route; SIGNOFF PASS setup +0.060 hold +0.020 227.84 mW (jrx-clean-3d's figures); all-flop skew 0.604 ns slow FAIL; trunk pieces 8 FAIL; every other own check and twin passed
+jrx_link-clean-10,jrx_link,detailed route (not finished),,,,,66,,,a6cba0c+ab9bd21,from synthesis on a new build machine (record clean-10): first routing stage of a6cba0c (30 passes) 245/66/19 markers after 5/10/30 passes in 40 min/51 min/2 h 34 min; stopped in its first antenna round (61 markers after 5 passes); started again from global route at ab9bd21 (10 passes a session): 245 and 66 markers after 5 and 10 passes (55 min); in its first antenna round when recorded; no ECO or sign-off
+jrx-clean-10t,jrx,ECO round 1 (trial),0.106,,-0.029,,0,,,a6cba0c+cde9dd5,trial on the partition's tree-stage views (record clean-10): placed +0.047; global route stage end +0.016 setup +0.089 hold (estimate); routing stage 8 Metal3 shorts at u_link0's north-east corner and 3 antenna nets; ECO round 1 at cde9dd5 with sign-off's extraction of the partition's first 30-pass route as stand-in: ECO figures setup +0.046/+0.106 and hold +0.040/-0.029 before/after; 0 markers 0 antenna nets; all-register skew 0.817 ns slow before and 0.674 ns after (partitions 0.600 ns wide each); no sign-off
