@@ -65,7 +65,19 @@ proc link_clock_to_loads {} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set out [$inst findITerm X]
     if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
-    set loads [lmap pin [[$out getNet] getITerms] { if {$pin eq $out} continue; set pin }]
+    # The tree builder's dummy loads (clkload*, output open) sit beside the buffer that they
+    # load and follow it, so they count for no side.
+    set loads {}
+    set dummies {}
+    foreach pin [[$out getNet] getITerms] {
+      if {$pin eq $out} continue
+      set load_out [[$pin getInst] findITerm X]
+      if {$load_out ne "NULL" && [$load_out getNet] eq "NULL"} {
+        lappend dummies [$pin getInst]
+      } else {
+        lappend loads $pin
+      }
+    }
     if {![llength $loads]} continue
     set ys [lmap pin $loads { lindex [[$pin getInst] getLocation] 1 }]
     set north [llength [lmap y $ys { if {$y >= $stack_top} { set y } else continue }]]
@@ -76,6 +88,7 @@ proc link_clock_to_loads {} {
       set xs [lmap pin $loads { lindex [[$pin getInst] getLocation] 0 }]
       $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      foreach dummy $dummies { $dummy setLocation {*}[$inst getLocation] }
       incr moved
     }
   }
