@@ -34,9 +34,10 @@ $(LINK_BUILD)/6_cts.odb: $(LINK_BUILD)/5_2_place.odb $(LINK_FLOW)/cts.tcl $(LINK
 $(LINK_BUILD)/7_1_grt.odb: $(LINK_BUILD)/6_cts.odb $(LINK_FLOW)/route.tcl $(LINK_COMMON) $(LINK_SDC)
 	export LINK_ROUTE_STEP=global; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_1_grt.log $(LINK_FLOW)/route.tcl
 
-# Detailed routing and the ECO's routing get eight threads. The setting is private, since make
-# would pass it on to every stage before them.
-$(LINK_BUILD)/7_2_route.odb $(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb $(LINK_BUILD)/7_5_eco.odb: private LINK_CORES := 8
+# Detailed routing gets eight threads and the ECO's routing twelve, since nothing else of the flow
+# runs beside the ECO. The setting is private, since make would pass it on to every stage before them.
+$(LINK_BUILD)/7_2_route.odb: private LINK_CORES := 8
+$(LINK_BUILD)/7_3_eco.odb $(LINK_BUILD)/7_4_eco.odb $(LINK_BUILD)/7_5_eco.odb: private LINK_CORES := 12
 $(LINK_BUILD)/7_2_route.odb: $(LINK_BUILD)/7_1_grt.odb $(LINK_FLOW)/route.tcl $(LINK_FLOW)/route_clean.tcl $(LINK_FLOW)/opens.tcl
 	export LINK_ROUTE_STEP=detail; $(LINK_OPENROAD) $(LINK_BUILD)/logs/7_2_route.log $(LINK_FLOW)/route.tcl
 	$(call link_opens,7_2_route)
