@@ -14,15 +14,15 @@ jrx,synth_cells,14409
 jrx,timed_endpoints,12813
 jrx,wire_length_um,3.24553e+06
 jrx_link,bench_sample_bits_per_cycle,256
-jrx_link,cell_area_um2,340352
+jrx_link,cell_area_um2,344879
 jrx_link,core_area_um2,1.13068e+06
 jrx_link,die_area_um2,1.1617e+06
 jrx_link,excepted_endpoints,0
 jrx_link,exceptions,4
-jrx_link,hold_slack_ns,0.060756
+jrx_link,hold_slack_ns,0.016056
 jrx_link,period_ns,7.272
-jrx_link,power_mw,46.4099
-jrx_link,setup_slack_ns,0.074253
-jrx_link,synth_cells,15356
-jrx_link,timed_endpoints,15996
-jrx_link,wire_length_um,1.34519e+06
+jrx_link,power_mw,47.0448
+jrx_link,setup_slack_ns,0.193621
+jrx_link,synth_cells,15553
+jrx_link,timed_endpoints,16198
+jrx_link,wire_length_um,1.37305e+06
