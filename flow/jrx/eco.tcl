@@ -154,6 +154,84 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Repeaters far from their connections
+# The global route stage's repair puts some repeaters on global routes that cross a partition, and
+# the legalizer leaves them at the nearest free row, often at the die's edge. In run clean-11
+# rebuffer5922 sat at the south edge below u_link1, between its driver and its load in the north
+# strip, so both its nets went round the partition: setup -0.753 ns at sign-off, with 128 buffers
+# and inverters over 100 um outside the box of their connections. One whose path has less than
+# 0.2 ns of setup slack at slow, and which lies over 200 um outside that box, moves to the middle of
+# its connections, or beside its driver where that middle falls on a partition. The farthest moves
+# first, and a repeater next to one that moved stays, since its box has changed. The repair below
+# then times their nets on the new placement.
+proc far_repeater {inst} {
+  set xs {}
+  set ys {}
+  set driver ""
+  set neighbours {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] ne "SIGNAL"} { return {} }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] getName] eq $::diode} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend neighbours [$cell getName]
+      if {[$pin isInputSignal] && [$other isOutputSignal]} { set driver [list $x $y] }
+    }
+    foreach term [$net getBTerms] {
+      foreach bpin [$term getBPins] {
+        lappend xs [[$bpin getBBox] xMin]
+        lappend ys [[$bpin getBBox] yMin]
+      }
+    }
+  }
+  if {[llength $xs] < 2} { return {} }
+  lassign [$inst getLocation] x y
+  set dx [expr {max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs])}]
+  set dy [expr {max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])}]
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  return [list [expr {hypot($dx, $dy)}] $cx $cy $driver $neighbours]
+}
+set partition_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+set far_limit [expr {200 * [$block getDbUnitsPerMicron]}]
+set far_candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set far [far_repeater $inst]
+  if {![llength $far] || [lindex $far 0] < $far_limit} continue
+  set output_pin [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
+  set pin_name [$inst getName]/[[[lindex $output_pin 0] getMTerm] getName]
+  if {[catch {find_timing_paths -path_delay max -corner slow -through [get_pins $pin_name]} path]} {
+    puts "ECO: repeater [$inst getName] over 200 um outside its connections not timed: $path"
+    continue
+  }
+  set slack [expr {[llength $path] ? [get_property $path slack] : 1.0}]
+  if {$slack >= 0.2} continue
+  lappend far_candidates [list $inst {*}$far $slack]
+}
+set far_moved [dict create]
+foreach candidate [lsort -real -decreasing -index 1 $far_candidates] {
+  lassign $candidate inst distance cx cy driver neighbours slack
+  if {[llength [lmap name $neighbours { if {[dict exists $far_moved $name]} { set name } else continue }]]} {
+    puts "ECO: repeater [$inst getName] stays, next to a repeater that moved"
+    continue
+  }
+  foreach box $partition_boxes {
+    if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax] && $driver ne ""} {
+      lassign $driver cx cy
+    }
+  }
+  puts "ECO: repeater [$inst getName] from [$inst getLocation] to $cx $cy, [format %.0f [expr {$distance / [$block getDbUnitsPerMicron]}]] um outside its connections, setup slack [format %.3f $slack] ns"
+  $inst setLocation $cx $cy
+  dict set far_moved [$inst getName] $inst
+}
+puts "ECO: [dict size $far_moved] repeaters moved to their connections"
+
 # Repair, sizing first. Setup takes only sizing and pin swaps, so that it adds no net. The
 # electrical repair runs only where a slew or capacitance limit is broken: OpenROAD counts the
 # antenna diodes as fanout, which sign-off does not, and its buffers for them alone were the
