@@ -107,3 +107,6 @@ jrx-clean-4,jrx,ECO (failed),-0.558,,0.075,,,,,5e6dea3,top of the same clean clo
 jrx-clean-4c,jrx,final,0.060,0.000,0.020,0,0,339960,40.6,5e6dea3+45a572a,top of clean-4 continued from its route with the DRT-1231 fix alone (local branch; 45a572a on main): the buffer moved three sites and both ECO rounds ended at 0 markers after the check's route; SIGNOFF PASS setup +0.060 hold +0.020 227.84 mW (jrx-clean-3d's figures); all-flop skew 0.604 ns slow FAIL; trunk pieces 8 FAIL; every other own check and twin passed
 jrx_link-clean-10,jrx_link,detailed route (not finished),,,,,66,,,a6cba0c+ab9bd21,from synthesis on a new build machine (record clean-10): first routing stage of a6cba0c (30 passes) 245/66/19 markers after 5/10/30 passes in 40 min/51 min/2 h 34 min; stopped in its first antenna round (61 markers after 5 passes); started again from global route at ab9bd21 (10 passes a session): 245 and 66 markers after 5 and 10 passes (55 min); in its first antenna round when recorded; no ECO or sign-off
 jrx-clean-10t,jrx,ECO round 1 (trial),0.106,,-0.029,,0,,,a6cba0c+cde9dd5,trial on the partition's tree-stage views (record clean-10): placed +0.047; global route stage end +0.016 setup +0.089 hold (estimate); routing stage 8 Metal3 shorts at u_link0's north-east corner and 3 antenna nets; ECO round 1 at cde9dd5 with sign-off's extraction of the partition's first 30-pass route as stand-in: ECO figures setup +0.046/+0.106 and hold +0.040/-0.029 before/after; 0 markers 0 antenna nets; all-register skew 0.817 ns slow before and 0.674 ns after (partitions 0.600 ns wide each); no sign-off
+jrx_link-clean-11,jrx_link,final (SIGNOFF PASS),0.194,0.000,0.016,0,0,344879,57.7,2f1b5ef,record clean-11: from synthesis with the tree of 76ff707 (dummy loads follow their buffer); routing stage 305 markers left; ECO round 1 every net routed again to 0 markers and 0 antenna nets; rounds 2 and 3 unchanged; register window 0.365 ns slow (0.600 ns on the tree of b22cb60); IR 0.111% 47.04 mW
+jrx-clean-11a,jrx,final (SIGNOFF FAIL),-0.753,,0.049,0,0,,,2f1b5ef,record clean-11: top on the partition's final views; routing stage 3 markers and 1 antenna net; two ECO rounds to 0 markers; sign-off failed on slack alone (u_release.captured[1] to captured[6] through rebuffer5922 left at the die's south edge); record and levels also failed while figures were renewed
+jrx-clean-11,jrx,final (SIGNOFF PASS),0.115,0.000,0.049,0,0,350281,40.6,1963b1c,record clean-11: ECO run again from the routed database with the repeater moves of 1963b1c (wire5881 rebuffer5922 wire5831 moved); 0 markers; all-register skew 0.445 ns slow 0.291 ns fast; tap skew 79 ps; insertion 4.326 ns; flat timing met; trunk pieces 18 FAIL; partition pin slew 1.748 ns FAIL; IR 0.875% 230.71 mW

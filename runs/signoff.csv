@@ -1,18 +1,18 @@
 name,figure,value
 jrx,bench_sample_bits_per_cycle,256
-jrx,cell_area_um2,340688
+jrx,cell_area_um2,350281
 jrx,core_area_um2,1.22942e+07
 jrx,die_area_um2,1.23805e+07
 jrx,excepted_endpoints,3076
 jrx,exceptions,10
-jrx,hold_slack_ns,0.043546
+jrx,hold_slack_ns,0.049252
 jrx,max_delays_ns,7.272
 jrx,period_ns,7.272
-jrx,power_mw,228.133
-jrx,setup_slack_ns,0.134052
+jrx,power_mw,230.712
+jrx,setup_slack_ns,0.115229
 jrx,synth_cells,14409
 jrx,timed_endpoints,12813
-jrx,wire_length_um,3.24553e+06
+jrx,wire_length_um,3.27769e+06
 jrx_link,bench_sample_bits_per_cycle,256
 jrx_link,cell_area_um2,344879
 jrx_link,core_area_um2,1.13068e+06

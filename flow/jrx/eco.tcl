@@ -163,7 +163,7 @@ foreach net [$block getNets] {
 # 0.2 ns of setup slack at slow, and which lies over 200 um outside that box, moves to the middle of
 # its connections, or beside its driver where that middle falls on a partition. The farthest moves
 # first, and a repeater next to one that moved stays, since its box has changed. The repair below
-# then times their nets on the new placement.
+# still times their nets on the extraction of the old routes, and the next round reads the new ones.
 proc far_repeater {inst} {
   set xs {}
   set ys {}

@@ -8,9 +8,9 @@ per cycle), the four SYNC~ outputs with partial resynchronization, and the confi
 the partitions over a 16-bit ring. The specification is `doc/plan.rst`, with the ports and registers in
 `doc/interface.rst`.
 
-![Top level, final database of release 1.3 (run jrx-clean-5)](runs/jrx-clean-5.png)
+![Top level, final database of run jrx-clean-11](runs/jrx-clean-11.png)
 
-![Partition jrx_link, final database of release 1.3 (run jrx_link-clean-5)](runs/jrx_link-clean-5.png)
+![Partition jrx_link, final database of run jrx_link-clean-11](runs/jrx_link-clean-11.png)
 
 ## RTL freeze
 
@@ -36,76 +36,46 @@ before them (record `lane-receive-tests`).
 
 ## Targets and results
 
-**No layout of the current RTL is signed off.** The current RTL carries all four changes above.
-Its latest layout run, `clean-10`, was in the partition's routing stage when this README was
-written (see below), and the top has no layout on the partition's final views.
+**The current RTL is signed off at both levels** in run `clean-11` (record `runs/clean-11.rst`), on
+the committed files of `1963b1c`: `signoff run` gives SIGNOFF PASS for `jrx_link` and for `jrx`
+with the locked limits compared, flat timing over both levels passes at both corners and in both
+modes, and the all-register skew is 0.445 ns at slow. Two of the project's own checks fail on it,
+as they did on every earlier layout: clock trunk pieces off Metal5 and TopMetal1, and the slew
+bound at the partition pins (see What is open). The layout has not been rebuilt as one `make
+signoff` from a clean checkout.
 
-The last finished, signed-off layout is **release 1.3, commit `9507e5e`** (record `clean-5`,
-`signoff run --release` in record `release-4`: SIGNOFF PASS at both levels, locked limits compared).
-Its RTL predates commits `591bedd` and `9fc87e0`, so release 1.3 carries these faults of the lane
-receive path:
-
-- F1: a code outside the 8b/10b table with a control character's 6b block is taken as a control
-  character, so a corrupted frame-end octet can leave as an undone /F/ with a clear error marker;
-- F2, first part: an ILAS whose /R/ comes within two words of four /K/ is taken from its second
-  multiframe and fails;
-- F3: disparity and not-in-table errors are counted one to two words past a change of lane state.
-
-The hang of F2 (a lane left in CGS after an ILAS cut off in its first word) came with the first mend
-and is not in release 1.3.
-
-### Run clean-10: the current RTL, not finished
-
-Record `clean-10`: both levels from synthesis on the committed files of `a6cba0c`, at four threads
-and eight for the detailed routes, on a new build machine (15 cores). No database of it has been
-through the partition's ECO or a sign-off.
-
-| level | stage reached | figures |
-|---|---|---|
-| `jrx_link` | routing stage | with 30 passes in its first session: 245 markers after 5 passes, 66 after 10 (51 minutes), 19 after 30 (2 h 34 min); stopped in its first antenna round. Started again from the global route stage with 10 passes a session (`ab9bd21`): 245 and 66 markers after 5 and 10 passes (55 minutes), then in its first antenna round when this README was written |
-| `jrx` | placement; a trial on the partition's tree-stage views through the routing stage and the ECO's first round | placed setup +0.047 ns; trial: global route stage end setup +0.016 ns, hold +0.089 ns (estimate); routing stage 8 Metal3 shorts at `u_link0`'s north-east corner and 3 antenna nets left for the ECO. With the partition's first 30-pass route as its sign-off stand-in, the all-register skew read 0.817 ns at slow (limit 0.6), of which 0.600 ns inside each partition; the ECO's first round trimmed it to 0.674 ns (its prediction 0.675 ns) and ended with 0 markers and 0 antenna nets |
-
-On this machine a partition detailed route from fresh guides takes one to two and a half hours, so
-a full `make signoff` (routing stage, up to three ECO rounds that each route the partition afresh,
-then the top) takes well over six hours. Commits `ab9bd21` (ten passes a session in the
-routing stage, about 100 minutes less) and `cde9dd5` (the ECO buffers a net that its fresh global
-route takes over a limit before routing it, so that a round does not leave it for the next) aim at
-that; the first has run through its routing stage's first session, the second only in trials.
-
-### Release 1.3 (`9507e5e`), the last signed-off layout
+The previous signed-off layout, release 1.3 (commit `9507e5e`, record `clean-5`), predates the lane
+receive mends, so it carries faults F1, the first part of F2, and F3 of the review table.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
+| Partition setup, extracted, slow corner | >= 0 | +0.194 ns | jrx_link-clean-11 sign-off | met |
+| Partition hold, extracted, fast corner | >= 0 | +0.016 ns | jrx_link-clean-11 sign-off | met |
+| Partition slew, capacitance, fanout | Liberty limits | none over | jrx_link-clean-11 sign-off | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.111% | jrx_link-clean-11 sign-off | met |
+| Partition power on the sustained workload | figure | 47.04 mW | jrx_link-clean-11 sign-off | reported |
+| Top setup, extracted, slow corner | >= 0 | +0.115 ns | jrx-clean-11 sign-off | met |
+| Top hold, extracted, fast corner | >= 0 | +0.049 ns | jrx-clean-11 sign-off | met |
+| Top slew, capacitance, fanout | Liberty limits | none over | jrx-clean-11 sign-off | met |
+| Top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.875% | jrx-clean-11 sign-off | met |
+| Top power on the sustained workload | figure | 230.71 mW, with 47.04 mW for each partition from its own run | jrx-clean-11 sign-off | reported |
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
-| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on jrx-clean-5 | met |
-| Release strobe: one register to every partition input, buffers only | structure | one register, 0 to 2 buffer stages | `make check-strobe` on jrx-clean-5 | met |
-| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 1,990 shift cycles; all 12,666 and 2,568 flip-flops on the chains | `make check-scan` on jrx-clean-5 | met |
-| No unknown control output after reset | pass | pass on the RTL and the final netlists | `make check-xprop` on jrx-clean-5 | met |
-| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, clean-5 | met |
-| Partition utilization | 52% | 54.1% placed (within 3 points) | `make check-utilization` on jrx_link-clean-5 | met |
-| Partition setup, extracted, slow corner | >= 0 | +0.074 ns | jrx_link-clean-5 | met |
-| Partition hold, extracted, fast corner | >= 0 | +0.061 ns | jrx_link-clean-5 | met |
-| Partition slew and capacitance | Liberty limits | none over | jrx_link-clean-5 | met |
-| Partition clock slew | 150 ps at the typical corner | within the limit at every register (sign-off `clocks`) | jrx_link-clean-5 | met |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.097% | jrx_link-clean-5 | met |
-| Partition power on the sustained workload | figure | 46.41 mW | jrx_link-clean-5 | reported |
-| Top setup, extracted, slow corner | >= 0 | +0.134 ns | jrx-clean-5 | met |
-| Top hold, extracted, fast corner | >= 0 | +0.044 ns | jrx-clean-5 | met |
-| Top slew and capacitance | Liberty limits | none over | jrx-clean-5 | met |
-| Top antenna | clean | none over at sign-off | jrx-clean-5 | met |
-| Top antenna, stricter deck | ratio 220 | three gates above 220, all inside the kit's 256x16 SRAMs of `u_link2`: 271.4 at (501.17, 523.83) um, 249.8 and 228.1 | the commands of `make top-antenna-strict` on the GDS of jrx-clean-5 | open |
-| Top power on the sustained workload | figure | 228.13 mW, with 46.41 mW for each partition from its own run | jrx-clean-5 | reported |
-| Top DRC, LVS, routing, IR | clean, 1.5% | clean; IR 0.82% | jrx-clean-5 | met |
-| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.062 ns func/slow, hold +0.044 ns shift/fast and +0.061 ns func/fast | `make check-flat-timing` on jrx-clean-5 | met |
-| Partition model against flat timing at its pins | reported | optimistic by up to 0.670 ns setup (func/slow, `u_link3/phy_b[0]`) and 0.127 ns hold (func/fast, `u_link2/phy_b[0]`) | `make compare-model-flat` on release 1.3 (`release-4`) | reported; open |
-| Hold buffers | < 10% of cell area | jrx_link 2.88%, jrx 0.14% | `make check-hold-share` on jrx-clean-5 | met |
-| Insertion delay | 5.1 ns | 4.109 ns slow, 1.878 ns fast, routed | `make check-clock-tree` on jrx-clean-5 | met |
-| Skew between partition taps | 150 ps | 35 ps slow, 69 ps fast, routed | `make check-clock-tree` on jrx-clean-5 | met |
-| Skew over all flops | 0.6 ns | 0.341 ns slow, 0.302 ns fast, routed | `make check-clock-tree` on jrx-clean-5 | met |
-| Clock trunks on Metal5 and TopMetal1 | layers | 9 trunk pieces over 25 um off those layers: eight on Metal4 (up to 401 um), one on Metal2 | `make check-layers` on jrx-clean-5 | missed after three attempts; open |
-| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on jrx-clean-5 | met |
-| Top cell count | about 14,000 | 14,409 synthesized | sign-off `size`, jrx-clean-5 | as estimated |
-| Partition cell count | about 15,000 | 15,356 synthesized | sign-off `size`, jrx_link-clean-5 | as estimated |
+| Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.115 ns func/slow; hold +0.069 ns func/fast, +0.049 ns shift/fast | `make check-flat-timing` on clean-11 | met |
+| Insertion delay | 5.1 ns | 4.326 ns slow, 1.948 ns fast | `make check-clock-tree` on clean-11 | met |
+| Skew between partition taps | 150 ps | 79 ps slow, 77 ps fast | `make check-clock-tree` on clean-11 | met |
+| Skew over all flops | 0.6 ns | 0.445 ns slow, 0.291 ns fast | `make check-clock-tree` on clean-11 | met |
+| Hold buffers | < 10% of cell area | jrx_link 2.28%, jrx 0.24% | `make check-hold-share` on clean-11 | met |
+| Partition utilization | 52% | 54.3% placed (within 3 points) | `make check-utilization` on clean-11 | met |
+| Plain channels, TopMetal2 spacing | 40 um; 5 um | 39.84 um; 0 places | `make check-channels`, `make check-tm2-spacing` on clean-11 | met |
+| Clock trunks on Metal5 and TopMetal1 | layers | 18 pieces of 39 trunk nets over 25 um on Metal4, up to 353 um | `make check-layers` on clean-11 | missed after three attempts; open |
+| Slew at the partition pins | 1.00, 0.75, 0.50 ns | 1.748 ns at slow (`u_link2/scan_in[2]`), 29 of 828 pins over | `make check-partition-slew` on clean-11 | open |
+| Release to sample output, equal on all lanes | 8 cycles | 7 on every lane, RTL and final netlists | `make check-latency` on clean-11 | met |
+| Release strobe: one register to every partition input, buffers only | structure | one register (`u_sysref.rel_strobe`) | `make check-strobe` on clean-11 | met |
+| Scan shift through every chain | pass | 20 chains at the top and 4 in the partition, 2,017 shift cycles; all 12,802 and 2,602 flip-flops on the chains | `make check-scan` on clean-11 | met |
+| No unknown control output after reset | pass | pass on the RTL and on the synthesized netlists | `make check-xprop` on clean-11 | met |
+| Gate-level simulation, all runs, four starts | pass | pass on both levels' final netlists | sign-off `gatesim`, clean-11 | met |
+| Top cell count | about 14,000 | 14,409 synthesized | sign-off `size`, jrx-clean-11 | as estimated |
+| Partition cell count | about 15,000 | 15,553 synthesized | sign-off `size`, jrx_link-clean-11 | as estimated |
 
 Figures of the current RTL and bench that need no layout:
 
@@ -118,33 +88,27 @@ Open items with their figures stand in `signoff/pending`.
 
 ## What is open
 
-- **The current RTL has no signed-off layout** (clean-10 above). The partition has to finish its
-  routing stage and ECO rounds; each ECO round takes the wires off every net and routes the
-  partition afresh, since a new session's pin access does not match the routed wires (review row
-  R33). In record `clean-9` the second round's fresh routes put two register outputs across the
-  SRAM stack over 300 fF, and the third round, with strong drivers on them, stood at 4 Metal2
-  markers beside a clock net of lane a; the ECO now moves the cells at such markers and routes their
-  nets again in the same session (`9690ee8`), and buffers a net that its fresh global route takes
-  over a limit (`cde9dd5`); neither has yet run in a round. The top has then to be laid out on the
-  partition's final views. Its trial on tree-stage views went through the ECO's first round with 0
-  markers and 0 antenna nets, but the all-register skew stayed at 0.674 ns at slow (limit 0.6),
-  since each partition's registers spread over 0.600 ns on the partition's first route (0.412 ns
-  in the sign-off run of clean-9's second round, 0.345 ns estimated at its tree stage); that spread
-  is not traced.
-  The top has not been through a sign-off on the current RTL.
-- **Trunks off their layers:** 9 pieces on release 1.3, eight on Metal4 (up to 401 um) and one on
-  Metal2, after three attempts (`jrx-route-7`, `jrx-route-8`). The trunk stage
-  (`flow/jrx/trunk_route.tcl`, `make top-trunk`, then `TOP_ROUTE_INPUT=6_3_trunk`) routes them on
-  Metal5 and TopMetal1, but the detailed router drops the plain wires of the special nets that hold
-  them, so the default flow leaves it out. The script stays in the tree, outside the default build and
-  CI; its last run was at `f6c73da` (`jrx-route-8t`).
+- **One `make signoff` from a clean checkout** has not been run on `1963b1c`. Run `clean-11` built
+  every stage in order in the working folder, each from the database of the one before, and went
+  back to the top's ECO once after the change of `1963b1c` (record `clean-11`).
+- **Trunks off their layers:** 18 pieces of 39 trunk nets over 25 um lie on Metal4 in clean-11, up
+  to 353 um (9 pieces on release 1.3), after three attempts (`jrx-route-7`, `jrx-route-8`). The
+  trunk stage (`flow/jrx/trunk_route.tcl`, `make top-trunk`, then `TOP_ROUTE_INPUT=6_3_trunk`)
+  routes them on Metal5 and TopMetal1, but the detailed router drops the plain wires of the special
+  nets that hold them, so the default flow leaves it out. The script stays in the tree, outside the
+  default build and CI; its last run was at `f6c73da` (`jrx-route-8t`).
+- **Slew at the partition pins:** the bound of 1.00, 0.75 and 0.50 ns is not met on any layout
+  (1.748 ns at slow on clean-11, 29 of 828 pins over) and is not a pin limit of the model (R24,
+  `jrx-bound-1`).
+- **Repeaters of the top's global route stage:** its repair leaves some repeaters far outside the
+  box of their connections (128 buffers and inverters over 100 um on clean-11's routed top). The
+  ECO moves only those on paths with less than 0.2 ns of setup slack (`1963b1c`).
 - **Stricter antenna deck:** three gates above a ratio of 220 on release 1.3's GDS, all inside the
   kit's 256x16 SRAMs of `u_link2`, whose view gives their inputs a gate area and no diode area.
-- **Slew at the partition pins:** the bound of 1.00, 0.75 and 0.50 ns is not met on any layout
-  (1.670 ns at slow on release 1.3) and is not a pin limit of the model (R24, `jrx-bound-1`).
-- **Partition timing model:** release 1.3's model overstates setup slack at the partition's pins by
-  up to 0.670 ns at slow; the flow's derated tables (R25) are not yet in a signed-off layout. Flat
-  timing is the judge of the top.
+  `make top-antenna-strict` has not been run on clean-11.
+- **Partition timing model:** release 1.3's model overstated setup slack at the partition's pins by
+  up to 0.670 ns at slow. `make compare-model-flat` has not been run on clean-11, whose views carry
+  the flow's derated tables (R25). Flat timing is the judge of the top.
 - **Top hand-off model:** `make compare-top-model-flat` fails on phy_lane, sync_n and the scan ports
   (R26).
 - **Mutant survivors:** five at the partition and three at the top, each with its reason in
