@@ -148,7 +148,9 @@ check                                     result
 ``check-clock-slew``                      not applicable: no SDC sets a clock-path transition limit
 ========================================  ==============================================================
 
-Both failures are the standing items of ``signoff/pending`` (9 trunk pieces and 1.670 ns on release
+Every ``-bad`` twin of these checks refused its broken input (four simulation twins and ten layout
+twins, each with the failure that its input was made for). Both failures are the standing items of
+``signoff/pending`` (9 trunk pieces and 1.670 ns on release
 1.3).
 
 What was not done
