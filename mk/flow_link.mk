@@ -83,7 +83,8 @@ link-views-tree: $(LINK_BUILD)/6_cts.odb
 link-check: $(LINK_BUILD)/5_2_place.odb
 	export LINK_CHECK_DB=$<; $(LINK_OPENROAD) $(LINK_BUILD)/logs/check_floorplan.log $(LINK_ROOT)/scripts/check_floorplan.tcl
 
-# The check must refuse a database with a turned SRAM and settings with the wrong top layer.
+# The check must refuse a database with a turned SRAM, one with touching SRAM rows, and settings with
+# the wrong top layer.
 link-check-bad: $(LINK_BUILD)/5_1_global.odb
 	mkdir -p $(LINK_BUILD)/tests
 	export LINK_CHECK_DB=$< LINK_BAD_DB=$(LINK_BUILD)/tests/turned_sram.odb; \
@@ -92,11 +93,17 @@ link-check-bad: $(LINK_BUILD)/5_1_global.odb
 	  if $(LINK_OPENROAD) $(LINK_BUILD)/logs/check_turned_sram.log $(LINK_ROOT)/scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a turned SRAM"; exit 1; fi
 	grep -q "^FAIL sram:orientation" $(LINK_BUILD)/logs/check_turned_sram.log
+	export LINK_CHECK_DB=$< LINK_BAD_DB=$(LINK_BUILD)/tests/touching_rows.odb; \
+	  $(LINK_OPENROAD) $(LINK_BUILD)/logs/bad_touching_rows.log $(LINK_ROOT)/tests/cases/link_touching_rows.tcl
+	export LINK_CHECK_DB=$(LINK_BUILD)/tests/touching_rows.odb; \
+	  if $(LINK_OPENROAD) $(LINK_BUILD)/logs/check_touching_rows.log $(LINK_ROOT)/scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed touching SRAM rows"; exit 1; fi
+	grep -q "^FAIL sram:stack" $(LINK_BUILD)/logs/check_touching_rows.log
 	export LINK_CHECK_DB=$< LINK_CHECK_SETTINGS=$(LINK_ROOT)/tests/cases/link_settings_metal5.tcl; \
 	  if $(LINK_OPENROAD) $(LINK_BUILD)/logs/check_metal5.log $(LINK_ROOT)/scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed signals on Metal5"; exit 1; fi
 	grep -q "^FAIL settings:layer" $(LINK_BUILD)/logs/check_metal5.log
-	@echo "check_floorplan refused both bad inputs"
+	@echo "check_floorplan refused the three bad inputs"
 
 # CI: the flow through global placement, every constraint mode, macros, supplies and the
 # floorplan targets

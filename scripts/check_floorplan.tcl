@@ -24,6 +24,10 @@ set utilization_target 52.0
 set utilization_tolerance 3.0
 set halo_minimum 10.0
 set sram_gap_maximum 40.0
+# The two SRAM rows stand apart by the kit's NWell spacing (NW.b) at least, since the SRAMs'
+# NWell reaches their upper edge, and by less than a row's height, so that no row lies between.
+set sram_stack_gap_minimum 0.62
+set sram_stack_gap_maximum 3.78
 set top_signal_layer Metal4
 set chains 4
 set orientation(a) MX
@@ -101,7 +105,9 @@ if {[info exists rows(a)] && [info exists rows(b)]} {
   set bottom_a [lindex $rows(a) 0 0]
   set bottom_b [lindex $rows(b) 0 0]
   set height_b [expr {round(136.97 * $micron)}]
-  verdict [expr {$bottom_a == $bottom_b + $height_b}] sram:stack "lane a's row stands on lane b's"
+  set stack_gap [expr {($bottom_a - $bottom_b - $height_b) / $micron}]
+  verdict [expr {$stack_gap >= $sram_stack_gap_minimum && $stack_gap < $sram_stack_gap_maximum}] sram:stack \
+    "lane a's row stands $stack_gap um above lane b's, wanted $sram_stack_gap_minimum to below $sram_stack_gap_maximum um"
 }
 
 # pins: PHY words on the south edge, lane a's west of lane b's, all others on the north edge

@@ -42,7 +42,7 @@ puts "cells after buffer removal: $cells"
 
 # SRAM rows
 # The two rows stand back to back across the middle, lane b's below with its pins facing
-# south and lane a's above, mirrored, with its pins facing north. The stack starts on a row
+# south and lane a's above, mirrored, with its pins facing north, $link_sram_stack_gap um apart. The stack starts on a row
 # boundary, so that no sliver of a row is left under it, and on the global router's 7.2 um
 # grid, so that the cells with lane b's pins are not all SRAM. The row nearest the middle
 # that meets both is taken.
@@ -60,13 +60,13 @@ if {abs($bottom / 7.2 - round($bottom / 7.2)) >= 1e-6} {
   error "no row near the middle lies on the global router's grid"
 }
 set stack_bottom $bottom
-set stack_top [expr {$stack_bottom + 2 * $sram_height}]
+set stack_top [expr {$stack_bottom + 2 * $sram_height + $link_sram_stack_gap}]
 set wide_width 702.83
 set narrow_width 419.95
 set row_width [expr {$wide_width + $link_sram_gap + $narrow_width}]
 set row_left [expr {0.48 * round(($link_die_width - $row_width) / 2 / 0.48)}]
 set narrow_left [expr {0.48 * floor(($row_left + $wide_width + $link_sram_gap) / 0.48)}]
-foreach lane {b a} y [list $stack_bottom [expr {$stack_bottom + $sram_height}]] {
+foreach lane {b a} y [list $stack_bottom [expr {$stack_bottom + $sram_height + $link_sram_stack_gap}]] {
   set orientation $link_lane_orientation($lane)
   place_macro -macro_name [[link_sram $lane $link_wide_sram] getName] \
     -location [list $row_left $y] -orientation $orientation -exact
@@ -76,6 +76,15 @@ foreach lane {b a} y [list $stack_bottom [expr {$stack_bottom + $sram_height}]] 
 
 # No rows under the SRAMs: the grid's Metal1 rails and their via stacks would run into them.
 cut_rows -halo_width_x 0 -halo_width_y 0
+
+# No signal wire in the gap between the two rows: obstructions on the signal layers close it.
+foreach left [list $row_left $narrow_left] width [list $wide_width $narrow_width] {
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [link_dbu $left] [link_dbu [expr {$stack_bottom + $sram_height}]] \
+      [link_dbu [expr {$left + $width}]] [link_dbu [expr {$stack_bottom + $sram_height + $link_sram_stack_gap}]]
+  }
+}
 
 # keep-outs
 foreach inst [$block getInsts] {

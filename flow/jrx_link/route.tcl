@@ -19,6 +19,71 @@ if {$step eq "global"} {
     odb::dbRegion_destroy [$block findRegion $band]
   }
 
+  # Diodes beside every SRAM input and every input port, ahead of the router. The SRAM's view
+  # gives its inputs a gate area and no wire, but its own wire inside takes up to 41% of the
+  # antenna limit, so a net that check_antennas passes can break the rule in the GDS (two address
+  # nets of u_data_a's SRAM at 265 and 270 against 200, measured on the GDS of the layout of
+  # 1963b1c). The partition's input ports lead to gates inside it from the top's wires, which the
+  # partition's own check does not see. An input tied by a tie cell gets none: its net is the tie
+  # cell's. Each diode goes to the row next to its pin, outside the SRAM's keep-out, and is
+  # legalized with the rest.
+  set diode_master [[ord::get_db] findMaster $diode]
+  set row_boxes [lmap row [$block getRows] { $row getBBox }]
+  proc link_row_point {x y} {
+    upvar row_boxes row_boxes diode_master diode_master
+    set best {}
+    foreach box $row_boxes {
+      set px [expr {min(max($x, [$box xMin]), [$box xMax] - [$diode_master getWidth])}]
+      set py [$box yMin]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+    }
+    return [lrange $best 1 2]
+  }
+  set diodes 0
+  proc link_add_diode {net x y} {
+    upvar block block diode_master diode_master diodes diodes row_boxes row_boxes
+    set inst [odb::dbInst_create $block $diode_master input_diode_[incr diodes]]
+    $inst setLocation {*}[link_row_point $x $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+  }
+  set halo [link_dbu $link_sram_halo]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set tied 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]" }
+      # the pins lie on the edge that faces the logic
+      if {$y < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMin] - $halo - [$diode_master getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
+      link_add_diode $net $x $y
+    }
+  }
+  set sram_diodes $diodes
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+    lassign [$port getFirstPinLocation] found x y
+    if {!$found} { error "no pin for port [$port getName]" }
+    link_add_diode $net $x $y
+  }
+  puts "input diodes: $sram_diodes beside SRAM inputs, [expr {$diodes - $sram_diodes}] beside input ports"
+  detailed_placement
+  global_connect
+  check_placement -verbose
+
   # Signals and the clock stay on Metal2 to Metal4. Every net between the bands (476 of them)
   # crosses the SRAM stack in one of three corridors, where Metal2 and Metal4 give about 680
   # upright tracks in all, so those layers keep the platform's 0.05 there. In the bands above
