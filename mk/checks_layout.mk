@@ -266,3 +266,55 @@ compare-top-model-flat-bad:
 	  FLAT_TOP_LIBERTY_fast=$(LAYOUT_BUILD)/top_model_flat_bad/handoff/jrx_fast.lib \
 	  > $(LAYOUT_BUILD)/top_model_flat_bad/check.log 2>&1, \
 	  $(LAYOUT_BUILD)/top_model_flat_bad/check.log,^FAIL top_model_flat func/slow cfg_in_data: .*optimism setup \+0\.[4-9])
+
+# The kit's DRC decks, the main deck and the extra rules, on bands of 6 um along each edge of the
+# partition's SRAMs and, at the top, of each partition (scripts/macro_edge_drc.py). Sign-off's drc
+# takes the kit's SRAMs and the partitions as black boxes, so shapes inside two of them that break a
+# rule together are judged here alone. Markers within 2 um of a band's cut are not counted.
+LAYOUT_LINK_GDS ?= $(LAYOUT_ROOT)/build/jrx_link/views/final/jrx_link.gds
+LAYOUT_SRAMS := RM_IHPSG13_2P_256x(32|16)_c2_bm_bist
+LAYOUT_DRC_CORES ?= 8
+.PHONY: check-macro-edges check-macro-edges-bad check-top-macro-edges antenna-strict-bad
+check-macro-edges:
+	mkdir -p $(LAYOUT_BUILD)/macro_edges
+	timeout $(LAYOUT_TIMEOUT) $(PYTHON_EXE) $(LAYOUT_SCRIPTS)/macro_edge_drc.py $(LAYOUT_LINK_GDS) jrx_link '$(LAYOUT_SRAMS)' \
+	  $(LAYOUT_BUILD)/macro_edges --mp $(LAYOUT_DRC_CORES) > $(LAYOUT_BUILD)/macro_edges/check.log 2>&1 \
+	  || { grep -v "^RM_" $(LAYOUT_BUILD)/macro_edges/check.log | tail -20; exit 1; }
+	@grep -v "^RM_" $(LAYOUT_BUILD)/macro_edges/check.log | tail -3
+
+# the partition's GDS with lane a's SRAM row lowered onto lane b's, as in the floorplan of 1963b1c
+check-macro-edges-bad:
+	mkdir -p $(LAYOUT_BUILD)/macro_edges_bad
+	$(call layout_expect_failure,timeout $(LAYOUT_TIMEOUT) $(PYTHON_EXE) $(LAYOUT_SCRIPTS)/macro_edge_drc.py \
+	  $(LAYOUT_LINK_GDS) jrx_link '$(LAYOUT_SRAMS)' $(LAYOUT_BUILD)/macro_edges_bad --mp $(LAYOUT_DRC_CORES) \
+	  --lower-mirrored 0.84 > $(LAYOUT_BUILD)/macro_edges_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/macro_edges_bad/check.log,^FAIL macro_edges/NW.b )
+
+check-top-macro-edges:
+	mkdir -p $(LAYOUT_BUILD)/top_macro_edges
+	timeout $(LAYOUT_TIMEOUT) $(PYTHON_EXE) $(LAYOUT_SCRIPTS)/macro_edge_drc.py $(LAYOUT_TOP_GDS) jrx jrx_link \
+	  $(LAYOUT_BUILD)/top_macro_edges --mp $(LAYOUT_DRC_CORES) > $(LAYOUT_BUILD)/top_macro_edges/check.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/top_macro_edges/check.log; exit 1; }
+	@tail -3 $(LAYOUT_BUILD)/top_macro_edges/check.log
+
+# The kit's antenna deck made stricter, for make link-antenna-strict, make top-antenna-strict and the
+# broken input below: a diode counts only above 0.16 um2, and a gate is no longer passed because a
+# driver joins its net on a higher metal.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_SED := -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|"
+
+# The stricter antenna deck's items (make link-antenna-strict, make top-antenna-strict) are read by
+# scripts/antenna_items.py, which fails above a ratio of 220. Its broken input (tests/cases/antenna_strict_bad.py)
+# has two inverters whose inputs carry Metal2 alone, at ratios of about 414 and 209.
+antenna-strict-bad:
+	mkdir -p $(LAYOUT_BUILD)/antenna_strict_bad
+	$(PYTHON_EXE) $(LAYOUT_CASES)/antenna_strict_bad.py $(LAYOUT_BUILD)/antenna_strict_bad/bad.gds
+	sed $(ANTENNA_STRICT_SED) $(ANTENNA_DECKS)/antenna.drc > $(LAYOUT_BUILD)/antenna_strict_bad/antenna_strict.drc
+	rm -f $(LAYOUT_BUILD)/antenna_strict_bad/antenna_strict.lyrdb
+	klayout -b -r $(LAYOUT_BUILD)/antenna_strict_bad/antenna_strict.drc -rd input=$(LAYOUT_BUILD)/antenna_strict_bad/bad.gds \
+	  -rd topcell=antenna_bad -rd report=$(LAYOUT_BUILD)/antenna_strict_bad/antenna_strict.lyrdb \
+	  > $(LAYOUT_BUILD)/antenna_strict_bad/deck.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/antenna_strict_bad/deck.log; exit 1; }
+	$(call layout_expect_failure,python3 $(LAYOUT_SCRIPTS)/antenna_items.py $(LAYOUT_BUILD)/antenna_strict_bad/antenna_strict.lyrdb 220 \
+	  > $(LAYOUT_BUILD)/antenna_strict_bad/check.log 2>&1, \
+	  $(LAYOUT_BUILD)/antenna_strict_bad/check.log,^antenna_strict: 24 items. 12 above 220, worst 414)

@@ -123,3 +123,20 @@ $(LINK_BUILD)/8_final.png: $(LINK_BUILD)/8_final.odb
 # sign-off of the GDS and the final database; a full run takes a while
 link-signoff: $(LINK_FINAL)/jrx_link.gds $(LINK_FINAL)/jrx_link.lef
 	cd $(LINK_ROOT) && signoff run signoff/jrx_link.toml $(SIGNOFF_FLAGS) --out $(LINK_SIGNOFF_OUT)
+
+# The kit's antenna deck made stricter for the partition's GDS, as for the top (make
+# top-antenna-strict): a diode counts only above 0.16 um2, and a gate is not passed because a
+# driver joins its net on a higher metal. The deck reads the SRAMs' own wires and gates, which
+# their views leave out. Ratios up to 220 against the limit of 200 may stand; the check fails on
+# any item above that.
+.PHONY: link-antenna-strict
+link-antenna-strict: $(LINK_FINAL)/jrx_link.gds
+	mkdir -p $(LINK_BUILD)/reports $(LINK_BUILD)/logs
+	sed $(ANTENNA_STRICT_SED) $(ANTENNA_DECKS)/antenna.drc > $(LINK_BUILD)/antenna_strict.drc
+	rm -f $(LINK_BUILD)/reports/antenna_strict.lyrdb
+	klayout -b -r $(LINK_BUILD)/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=jrx_link \
+	  -rd report=$(abspath $(LINK_BUILD))/reports/antenna_strict.lyrdb > $(LINK_BUILD)/logs/antenna_strict.log 2>&1 \
+	  || { tail -20 $(LINK_BUILD)/logs/antenna_strict.log; exit 1; }
+	! grep -m3 "ERROR" $(LINK_BUILD)/logs/antenna_strict.log
+	set -o pipefail; python3 $(LINK_ROOT)/scripts/antenna_items.py $(LINK_BUILD)/reports/antenna_strict.lyrdb 220 \
+	  | tee $(LINK_BUILD)/reports/antenna_strict.txt

@@ -154,16 +154,14 @@ top-signoff: $(TOP_BUILD)/8_final.gds
 # diode counts only above 0.16 um2, and a gate is no longer passed because a driver joins its net
 # on a higher metal. OpenROAD's abstract of the partition has no antenna values, so the flow's
 # check and sign-off's deck can pass nets across the partition's edge that break the rule.
-# Ratios up to 220 against the limit of 200 may stand. A report, not a check.
-TOP_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+# Ratios up to 220 against the limit of 200 may stand; the check fails on any item above that.
 .PHONY: top-antenna-strict
 top-antenna-strict: $(TOP_BUILD)/8_final.gds
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(TOP_ANTENNA_DECKS)'|" $(TOP_ANTENNA_DECKS)/antenna.drc > $(TOP_BUILD)/antenna_strict.drc
+	sed $(ANTENNA_STRICT_SED) $(ANTENNA_DECKS)/antenna.drc > $(TOP_BUILD)/antenna_strict.drc
 	rm -f $(TOP_REPORTS)/antenna_strict.lyrdb
 	klayout -b -r $(TOP_BUILD)/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=jrx \
 	  -rd report=$(abspath $(TOP_REPORTS))/antenna_strict.lyrdb > $(TOP_LOGS)/antenna_strict.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/antenna_strict.log; exit 1; }
 	! grep -m3 "ERROR" $(TOP_LOGS)/antenna_strict.log
-	python3 scripts/antenna_items.py $(TOP_REPORTS)/antenna_strict.lyrdb 220 | tee $(TOP_REPORTS)/antenna_strict.txt
+	set -o pipefail; python3 scripts/antenna_items.py $(TOP_REPORTS)/antenna_strict.lyrdb 220 | tee $(TOP_REPORTS)/antenna_strict.txt

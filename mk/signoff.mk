@@ -21,6 +21,8 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-xprop check-scan check-strobe check-latency checks-layout || status=1; \
 	$(MAKE) --no-print-directory -k check-xprop-bad check-scan-bad check-strobe-bad check-latency-bad checks-layout-bad || status=1; \
+	$(MAKE) --no-print-directory -k check-macro-edges check-top-macro-edges link-antenna-strict top-antenna-strict || status=1; \
+	$(MAKE) --no-print-directory -k check-macro-edges-bad antenna-strict-bad || status=1; \
 	exit $$status
 
 # md5 of every stage database, which the record of a clean run lists

@@ -1,4 +1,8 @@
-"""Antenna items of a KLayout report database, worst cumulative ratio first."""
+"""Antenna items of a KLayout report database, worst cumulative ratio first.
+
+antenna_items.py REPORT ALLOWED: exit status 1 when an item lies above the ratio ALLOWED, or when
+the report cannot be read in full.
+"""
 import re
 import sys
 
@@ -25,3 +29,4 @@ for ratio, category, layer, x, y in rows:
     print(f"{category:18} {layer:12} {ratio:9.1f} at ({x:.2f}, {y:.2f})")
 over = sum(1 for row in rows if row[0] > allowed)
 print(f"antenna_strict: {len(rows)} items, {over} above {allowed:g}, worst {rows[0][0] if rows else 0:.1f}")
+sys.exit(1 if over else 0)
