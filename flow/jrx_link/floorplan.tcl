@@ -42,10 +42,14 @@ puts "cells after buffer removal: $cells"
 
 # SRAM rows
 # The two rows stand back to back across the middle, lane b's below with its pins facing
-# south and lane a's above, mirrored, with its pins facing north, $link_sram_stack_gap um apart. The stack starts on a row
-# boundary, so that no sliver of a row is left under it, and on the global router's 7.2 um
-# grid, so that the cells with lane b's pins are not all SRAM. The row nearest the middle
-# that meets both is taken.
+# south and lane a's above, mirrored, with its pins facing north, $link_sram_stack_gap um apart
+# (see settings.tcl). Lane b's row starts on a row boundary that lies on the global router's
+# 7.2 um grid, so that the cells with lane b's pins are not all SRAM, lowered by the gap; lane
+# a's row stands on that boundary's row, and ends 2 um below the next Metal1 rail. Lane a's row
+# raised by the gap instead ended 1.16 um below that rail, and the grid's via stacks on it,
+# where it crosses the TopMetal1 straps, shorted the Metal2 wires to lane a's pins (65 markers
+# that the detailed router could not remove). The row nearest the middle that meets both is
+# taken.
 set core [$block getCoreArea]
 set core_bottom [link_um [$core yMin]]
 set sram_height 136.97
@@ -59,14 +63,14 @@ for {set step 0} {$step < 40} {incr step} {
 if {abs($bottom / 7.2 - round($bottom / 7.2)) >= 1e-6} {
   error "no row near the middle lies on the global router's grid"
 }
-set stack_bottom $bottom
-set stack_top [expr {$stack_bottom + 2 * $sram_height + $link_sram_stack_gap}]
+set stack_bottom [expr {$bottom - $link_sram_stack_gap}]
+set stack_top [expr {$bottom + 2 * $sram_height}]
 set wide_width 702.83
 set narrow_width 419.95
 set row_width [expr {$wide_width + $link_sram_gap + $narrow_width}]
 set row_left [expr {0.48 * round(($link_die_width - $row_width) / 2 / 0.48)}]
 set narrow_left [expr {0.48 * floor(($row_left + $wide_width + $link_sram_gap) / 0.48)}]
-foreach lane {b a} y [list $stack_bottom [expr {$stack_bottom + $sram_height + $link_sram_stack_gap}]] {
+foreach lane {b a} y [list $stack_bottom [expr {$bottom + $sram_height}]] {
   set orientation $link_lane_orientation($lane)
   place_macro -macro_name [[link_sram $lane $link_wide_sram] getName] \
     -location [list $row_left $y] -orientation $orientation -exact
@@ -82,7 +86,7 @@ foreach left [list $row_left $narrow_left] width [list $wide_width $narrow_width
   foreach layer {Metal1 Metal2 Metal3 Metal4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [link_dbu $left] [link_dbu [expr {$stack_bottom + $sram_height}]] \
-      [link_dbu [expr {$left + $width}]] [link_dbu [expr {$stack_bottom + $sram_height + $link_sram_stack_gap}]]
+      [link_dbu [expr {$left + $width}]] [link_dbu [expr {$bottom + $sram_height}]]
   }
 }
 
