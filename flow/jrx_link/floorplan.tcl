@@ -45,11 +45,9 @@ puts "cells after buffer removal: $cells"
 # south and lane a's above, mirrored, with its pins facing north, $link_sram_stack_gap um apart
 # (see settings.tcl). Lane b's row starts on a row boundary that lies on the global router's
 # 7.2 um grid, so that the cells with lane b's pins are not all SRAM, lowered by the gap; lane
-# a's row stands on that boundary's row, and ends 2 um below the next Metal1 rail. Lane a's row
-# raised by the gap instead ended 1.16 um below that rail, and the grid's via stacks on it,
-# where it crosses the TopMetal1 straps, shorted the Metal2 wires to lane a's pins (65 markers
-# that the detailed router could not remove). The row nearest the middle that meets both is
-# taken.
+# a's row stands on that boundary's row and ends 2 um below the next Metal1 rail, so that the
+# grid's via stacks on that rail, where it crosses the TopMetal1 straps, leave room for the
+# Metal2 wires to lane a's pins. The row nearest the middle that meets both is taken.
 set core [$block getCoreArea]
 set core_bottom [link_um [$core yMin]]
 set sram_height 136.97
