@@ -789,7 +789,12 @@ the outline are multiples of 3.36 um, so that the pins stay on the routing grid 
 
 The two lanes' SRAM rows sit back to back across the middle, starting on a row boundary that also lies on
 the global router's 7.2 um grid. Lane a's row is mirrored (MX) so that its pins face north, and lane b's
-row is placed R0 with its pins facing south. Lane b's logic fills the south band and lane a's the north
+row is placed R0 with its pins facing south. The kit's SRAM layouts carry NWell up to the edge opposite
+their pins and Metal2 to 0.03 um of it, so two rows that touch there break the kit's NW.b (0.62 um) and
+M2.b (0.21 um). Lane a's row therefore stands 0.84 um above lane b's, two Metal tracks, less than a row's
+height, so no row lies in the gap, and obstructions on Metal1 to Metal4 keep signal wires out of it. The
+floorplan check holds the gap between 0.62 and 3.78 um. Sign-off's drc takes the SRAMs as black boxes, so
+``make check-macro-edges`` runs the kit's decks, with the extra rules, on bands along the SRAMs' edges. Lane b's logic fills the south band and lane a's the north
 band, each held in its band by a fence. The PHY pins of both lanes are on the south edge, ``phy_a`` in its
 west 250 um and ``phy_b`` from 290 um on, and lane a's PHY bits reach the north band through the west
 corridor. Lane b's outputs leave from the east 300 um of the north edge, which they reach through the east
@@ -887,7 +892,14 @@ was routed round ``u_link2`` and clocked them 0.4 ns after every other register 
 the bands are cleared again after the legalization, the electrical and setup repair run once more for
 the wires that those moves leave, and the bands are cleared a last time.
 
-The partition's abstract carries no antenna figures, so the top protects the partition edges itself.
+Inside the partition, a diode stands beside every SRAM input that no tie cell drives and beside every input
+port, placed before the global route. The SRAM's view gives its inputs a gate area and no wire, but its
+own wire takes up to 41% of the antenna limit, and an input port's net carries the top's wire to gates
+inside the partition, which neither level's check sees whole. ``make link-antenna-strict`` and ``make
+top-antenna-strict`` read the GDS with the kit's antenna deck made stricter (a diode counts only from
+0.16 um2, and a driver only from the metal that joins it) and fail above a ratio of 220.
+
+OpenROAD's abstract of the partition carries no antenna figures, so the top protects the partition edges itself.
 Before global routing it places a diode (sg13g2_antennanp) beside each partition input pin and beside each
 gate that a partition output drives, and again on the nets that repair gives the partition edge. After the
 detailed route it checks the antenna rule and, in up to three rounds, adds diodes where the routes break

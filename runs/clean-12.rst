@@ -1,0 +1,91 @@
+clean-12: SRAM rows apart and input diodes in the partition (not yet built to GDS)
+==================================================================================
+
+Reported on the GDS of both levels of ``8eb2095`` (the layout of record clean-11), built from a clean
+checkout, with the kit's decks run on cut areas of the GDS and the kit's antenna deck made stricter:
+
+- ``jrx_link``: NW.b (NWell space or notch, 0.62 um) at (124.710, 439.370), (541.210, 439.370) and
+  (1011.380, 439.370) um, and M2.b (0.21 um) at (124.730, 439.370) and beside, and more; the
+  stricter antenna deck gives ``u_data_a/u_ram/B_ADDR[6]`` 270 and ``B_ADDR[7]`` 265 on Metal3
+  against 200.
+- ``jrx``: NW.b at (469.610, 154.580), (469.610, 1866.040) and (1904.660, 469.190) um, and more;
+  the stricter antenna deck gives the net into ``u_link2/ring_in_data[15]`` 261 on Metal4.
+
+Sign-off passed both levels of clean-11: its drc takes the kit's SRAMs and the partitions as black
+boxes, and its antenna check reads the SRAMs' views, which give their inputs a gate area and no
+wire. y = 439.37 um is the line where the two SRAM rows of the partition touched (lane b's row
+from 302.40 to 439.37 um, lane a's row mirrored above it); the top's places are the same line in
+``u_link2`` (R270, at x = 30.24 + 439.37 um) and ``u_link0`` (R0, at y = 29.82 + 439.37 um).
+
+Cause
+-----
+
+The kit's SRAM layouts carry NWell (31/0) up to the edge opposite their pins and Metal2 (10/0) to
+0.03 um of it (``runs/trials/clean-12/sram_edges.py``, read from the kit's GDS with KLayout:
+NWell 0.000 um and Metal2 0.030 um from the upper edge). Two rows that touch
+there put the NWell of both SRAMs edge to edge and their Metal2 0.06 um apart.
+
+Trial, ``runs/trials/clean-12/sram_pair.py``: two 256x32 SRAMs drawn as the partition stacks them
+(R0, and MX above it), read by ``scripts/macro_edge_drc.py`` with bands of 3 um along every SRAM
+edge (main deck and extra rules, ``run_drc.py --run_mode=flat --no_density``, four parts):
+
+.. code-block:: text
+
+   rows touching (--lower-mirrored 0.84 on the 0.84 um pair)
+   FAIL macro_edges/M2.b 1034 markers at (527.090, 136.970); (658.540, 136.970); (691.775, 136.970)
+   FAIL macro_edges/NW.b 4 markers at (285.940, 136.970); (0.390, 136.970); (702.440, 136.970)
+   rows 0.84 um apart
+   15984 markers at the cut (within 2.0 um of a band's border) not counted
+   macro_edges: 2 instances, 0 markers counted
+
+The markers at the cut are slivers that the cut leaves of the shapes that it crosses; the same
+15,984 stand with the rows touching and apart.
+
+Changes
+-------
+
+- ``6771d47``: the two SRAM rows stand 0.84 um apart (two Metal tracks; NW.b wants 0.62 um), with
+  obstructions on Metal1 to Metal4 in the gap; ``check_floorplan`` holds the gap between 0.62 and
+  3.78 um and refuses a database whose rows touch (``link-check-bad``). A diode
+  (``sg13g2_antennanp``) stands beside each SRAM input that no tie cell drives (184) and each input
+  port (107), placed before the global route.
+- ``da574ba``: ``make check-macro-edges`` (the partition's SRAM edges), ``make
+  check-top-macro-edges`` (the partitions' edges in the top), ``make link-antenna-strict``, and
+  ``top-antenna-strict`` now failing above a ratio of 220, with the broken inputs
+  ``check-macro-edges-bad`` and ``antenna-strict-bad`` (seen to fail: 24 items, 12 above 220,
+  worst 414.0); all in ``make signoff-checks``.
+- ``39e3531``: lane a's row stands where it stood in clean-11 and lane b's row 0.84 um lower (see
+  the first attempt).
+
+First attempt, ``jrx_link-clean-12a`` (files of ``6771d47``, lane a's row raised by the gap)
+--------------------------------------------------------------------------------------------
+
+=====================================  ==================================================
+stage                                  result
+=====================================  ==================================================
+floorplan                              lane b's row 302.40 to 439.37 um, lane a's row
+                                       440.21 to 577.18 um
+global route stage                     291 input diodes placed and legalized (largest
+                                       move 46.7 um); setup -0.018 ns, hold +0.062 ns
+                                       at fast (estimate); 0 antenna nets after repair
+routing stage                          55 markers left for the ECO
+ECO round 1                            first session 11 markers; after its antenna
+                                       round (38 nets) 65 markers for 30 passes, then 79,
+                                       63 of them Metal2 shorts to VDD at y = 578.2 um;
+                                       stopped
+=====================================  ==================================================
+
+Lane a's pin edge at 577.18 um lay 1.16 um below the Metal1 rail at 578.34 um (VDD, 578.12 to
+578.56 um), whose via stacks to the TopMetal1 straps (as at x = 364.92 to 368.92 um) put Metal2
+at 578.195 to 578.485 um across the wires to lane a's pins. In clean-11 that edge lay 2 um below
+the same rail. The routing stage's time is not a measure: its third pass took 56 minutes for 79
+minutes of processor time on eight threads, where the passes beside it took 6 to 7 minutes for 41
+to 48.
+
+Second attempt, ``jrx_link-clean-12`` (files of ``687174c``)
+------------------------------------------------------------
+
+Lane b's row from 301.56 to 438.53 um, lane a's row from 439.37 to 576.34 um as in clean-11. The
+run was started from the floorplan; its figures up to the stage reached when the work stopped stand
+in ``runs/runs.csv``. Not run on this layout: routing to GDS, sign-off, ``check-macro-edges``,
+``link-antenna-strict``, and the whole top.

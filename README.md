@@ -36,13 +36,20 @@ before them (record `lane-receive-tests`).
 
 ## Targets and results
 
-**The current RTL is signed off at both levels** in run `clean-11` (record `runs/clean-11.rst`), on
-the committed files of `1963b1c`: `signoff run` gives SIGNOFF PASS for `jrx_link` and for `jrx`
-with the locked limits compared, flat timing over both levels passes at both corners and in both
-modes, and the all-register skew is 0.445 ns at slow. Two of the project's own checks fail on it,
-as they did on every earlier layout: clock trunk pieces off Metal5 and TopMetal1, and the slew
-bound at the partition pins (see What is open). The layout has not been rebuilt as one `make
-signoff` from a clean checkout.
+**The current flow has not been built to GDS.** Run `clean-11` (record `runs/clean-11.rst`, files
+of `1963b1c`) gave SIGNOFF PASS for `jrx_link` and for `jrx` with the locked limits compared, flat
+timing over both levels passed, and the all-register skew was 0.445 ns at slow. Its GDS breaks the
+kit's rules all the same, as reported on a build of `8eb2095` from a clean checkout with the kit's
+decks on cut areas of the GDS: NW.b and M2.b along the line where the partition's two SRAM rows
+touch, in the partition and in each partition of the top, and three nets above the antenna limit
+under the kit's antenna deck made stricter. Sign-off does not show these, since its drc takes the
+kit's SRAMs and the partitions as black boxes and its antenna check reads the SRAMs' views. The
+flow now keeps the SRAM rows 0.84 um apart and puts a diode beside each SRAM input and each
+partition input port (`6771d47`, `39e3531`), and the own checks `check-macro-edges`,
+`check-top-macro-edges`, `link-antenna-strict` and `top-antenna-strict` read the GDS for these
+rules (record `clean-12`). The partition of that flow was started from its floorplan and has not
+reached GDS; the top has not been built on it. The figures below are clean-11's, of a layout that
+is not clean; two own checks fail on it too (see What is open).
 
 The previous signed-off layout, release 1.3 (commit `9507e5e`, record `clean-5`), predates the lane
 receive mends, so it carries faults F1, the first part of F2, and F3 of the review table.
@@ -52,12 +59,15 @@ receive mends, so it carries faults F1, the first part of F2, and F3 of the revi
 | Partition setup, extracted, slow corner | >= 0 | +0.194 ns | jrx_link-clean-11 sign-off | met |
 | Partition hold, extracted, fast corner | >= 0 | +0.016 ns | jrx_link-clean-11 sign-off | met |
 | Partition slew, capacitance, fanout | Liberty limits | none over | jrx_link-clean-11 sign-off | met |
-| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.111% | jrx_link-clean-11 sign-off | met |
+| Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.111% | jrx_link-clean-11 sign-off | met by sign-off |
+| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); a drawn pair of SRAMs 0.84 um apart, as the flow now stacks them, clean | `make check-macro-edges` on `runs/trials/clean-12/sram_pair.py` | open: not run on a partition GDS of the current flow |
+| Partition GDS under the stricter antenna deck | ratio 220 | 270 and 265 on Metal3 (u_data_a's SRAM address) on clean-11 (reported on a build of `8eb2095`) | `make link-antenna-strict` | open: not run on the current flow |
 | Partition power on the sustained workload | figure | 47.04 mW | jrx_link-clean-11 sign-off | reported |
 | Top setup, extracted, slow corner | >= 0 | +0.115 ns | jrx-clean-11 sign-off | met |
 | Top hold, extracted, fast corner | >= 0 | +0.049 ns | jrx-clean-11 sign-off | met |
 | Top slew, capacitance, fanout | Liberty limits | none over | jrx-clean-11 sign-off | met |
-| Top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.875% | jrx-clean-11 sign-off | met |
+| Top DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.875% | jrx-clean-11 sign-off | met by sign-off |
+| Top GDS under the kit's decks at the partition edges, and the stricter antenna deck | clean; ratio 220 | NW.b of the partitions' SRAM rows; 261 on Metal4 into `u_link2/ring_in_data[15]`, on clean-11 (reported on a build of `8eb2095`) | `make check-top-macro-edges`, `make top-antenna-strict` | open: the top is not built on the current flow |
 | Top power on the sustained workload | figure | 230.71 mW, with 47.04 mW for each partition from its own run | jrx-clean-11 sign-off | reported |
 | Sustained throughput | 256 bits/cycle | 256 | sign-off `bench`, both levels | met |
 | Flat timing over both levels, every ring hop and partition port | >= 0 | setup +0.115 ns func/slow; hold +0.069 ns func/fast, +0.049 ns shift/fast | `make check-flat-timing` on clean-11 | met |
@@ -88,6 +98,17 @@ Open items with their figures stand in `signoff/pending`.
 
 ## What is open
 
+- **The layout of the current flow:** the partition with its SRAM rows 0.84 um apart and its input
+  diodes has not been built to GDS and signed off, nor the top on it (record `clean-12`). The first
+  attempt, with lane a's row raised by the gap, was stopped in its ECO at 79 markers, Metal2 shorts
+  between the grid's via stacks on the Metal1 rail 1.16 um above lane a's pins and the wires to
+  them; the flow now lowers lane b's row instead. Until that build, no layout of the current RTL
+  is clean under the kit's decks: clean-11 breaks NW.b and M2.b and the stricter antenna deck.
+- **Sign-off's reach (tool):** sign-off's drc takes the kit's SRAMs and the partitions as black
+  boxes, and its antenna check reads the SRAMs' views, which give their inputs a gate area and no
+  wire. The own checks `check-macro-edges`, `check-top-macro-edges`, `link-antenna-strict` and
+  `top-antenna-strict` stand in (rows with reasons starting 'tool:' in `signoff/pending`); the
+  first two count no marker within 2 um of a band's cut, where the cut leaves slivers.
 - **One `make signoff` from a clean checkout** has not been run on `1963b1c`. Run `clean-11` built
   every stage in order in the working folder, each from the database of the one before, and went
   back to the top's ECO once after the change of `1963b1c` (record `clean-11`).
@@ -104,8 +125,9 @@ Open items with their figures stand in `signoff/pending`.
   box of their connections (128 buffers and inverters over 100 um on clean-11's routed top). The
   ECO moves only those on paths with less than 0.2 ns of setup slack (`1963b1c`).
 - **Stricter antenna deck:** three gates above a ratio of 220 on release 1.3's GDS, all inside the
-  kit's 256x16 SRAMs of `u_link2`, whose view gives their inputs a gate area and no diode area.
-  `make top-antenna-strict` has not been run on clean-11.
+  kit's 256x16 SRAMs of `u_link2`, whose view gives their inputs a gate area and no diode area, and
+  three nets above it on clean-11 (see above). It has not been run on a layout with the SRAM input
+  diodes.
 - **Partition timing model:** release 1.3's model overstated setup slack at the partition's pins by
   up to 0.670 ns at slow. `make compare-model-flat` has not been run on clean-11, whose views carry
   the flow's derated tables (R25). Flat timing is the judge of the top.
@@ -142,7 +164,8 @@ Other entry points:
 | `make link-place`, `make top-place` | each level through placement; every stage saves a database in `build/` |
 | `make link-gds link-handoff` | the partition to GDS through up to three ECO rounds, each followed by a search for open nets (a round that finds nothing to mend writes its input unchanged), and its hand-off views |
 | `make top-gds` | the top to GDS on the partition's final views, through two ECO rounds, each with its check in a session of its own (`TOP_FINAL_INPUT=7_2_route` finishes the routed database) |
-| `make top-antenna-strict` | the top's GDS read with the kit's antenna deck made stricter, items listed by ratio |
+| `make top-antenna-strict`, `make link-antenna-strict` | each level's GDS read with the kit's antenna deck made stricter, items listed by ratio; fails above 220 (`antenna-strict-bad` is its broken input) |
+| `make check-macro-edges`, `make check-top-macro-edges` | the kit's DRC decks, main and extra rules, on bands of 6 um along the partition's SRAM edges and the top's partition edges, cut out of the GDS; `check-macro-edges-bad` lowers lane a's SRAM row onto lane b's |
 | `make compare-model-flat` | partition pin slacks by the Liberty model against flat timing, both modes and corners, with bars of +0.020 and -0.150 ns per pin group |
 | `make check-partition-slew` | the worst slew of every partition pin group in the top at slow and fast against the bound of `constraints/partition_pins.tcl`, with its `-bad` twin |
 | `make stage-md5` | md5 of every stage database of both levels, and of its DEF and guides, as `make signoff` writes it to `build/stage_md5.txt` |
