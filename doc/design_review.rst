@@ -679,3 +679,27 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
      - Fixed: converged at iteration 2063 with 4,436 buffers; the outline check failed on the diverged
        trial database (139 cells) and passed on the converged one.
      - jrx-place-7
+   * - R35
+     - The GDS of clean-11 breaks the kit's NW.b and M2.b along the line where the partition's two
+       SRAM rows touch (y = 439.37 um, and the same line in each partition of the top): the kit's SRAM
+       layouts carry NWell to the edge opposite their pins and Metal2 to 0.03 um of it. Sign-off's drc
+       takes the SRAMs and the partitions as black boxes and passed it.
+     - high
+     - The rows stand 0.84 um apart, lane b's lowered and lane a's where it stood, with obstructions
+       on the signal layers in the gap; ``check_floorplan`` holds the gap; ``make check-macro-edges``
+       and ``check-top-macro-edges`` run the kit's decks with the extra rules on bands along the
+       macro edges (``6771d47``, ``39e3531``, ``da574ba``).
+     - In the flow; the kit's decks pass a drawn pair of SRAMs 0.84 um apart and find NW.b and M2.b
+       with the rows touching; not yet through a partition GDS.
+     - clean-12
+   * - R36
+     - Under the kit's antenna deck made stricter, clean-11's GDS has two address nets of u_data_a's
+       SRAM at 270 and 265 on Metal3 and the net into ``u_link2/ring_in_data[15]`` at 261 on Metal4,
+       against 200. The SRAM's view leaves out its own wire, up to 41% of the limit, and a partition
+       input's net carries the top's wire to gates inside the partition.
+     - high
+     - A diode beside each SRAM input that no tie cell drives and each partition input port, before
+       the partition's global route (``6771d47``); ``make link-antenna-strict`` and ``make
+       top-antenna-strict`` fail above a ratio of 220 (``da574ba``).
+     - In the flow (291 diodes at the global route stage of clean-12a); not yet through a GDS.
+     - clean-12
