@@ -106,6 +106,17 @@ if {$step eq "global"} {
   foreach {bottom top} [list [link_um [$core yMin]] $stack_bottom $stack_top [link_um [$core yMax]]] {
     set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.65
   }
+  # The tree's delay chains (delaynet_*, two pins between two of its buffers) go without the
+  # tree's non-default rule: with it the antenna repair's reroute of delaynet_79_link_clk stopped
+  # with GRT-0183 (heap underflow in the 3D maze route).
+  set plain 0
+  foreach net [$block getNets] {
+    if {[string match delaynet_* [$net getName]] && [$net getNonDefaultRule] ne "NULL" && [llength [$net getITerms]] == 2} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "delay chain nets without the tree's non-default rule: $plain"
   pin_access
   # The router is let go on past a few overflowing edges, should there be any, and the report lists
   # them for the detailed router.
