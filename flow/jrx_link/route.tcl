@@ -107,8 +107,8 @@ if {$step eq "global"} {
     set_global_routing_region_adjustment [list $left $bottom $right $top] -layer Metal2 -adjustment 0.65
   }
   # The tree's delay chains (delaynet_*, two pins between two of its buffers) go without the
-  # tree's non-default rule: with it the antenna repair's reroute of delaynet_79_link_clk stopped
-  # with GRT-0183 (heap underflow in the 3D maze route).
+  # tree's non-default rule, with which the antenna repair's reroute of such a net can stop with
+  # GRT-0183 (heap underflow in the 3D maze route).
   set plain 0
   foreach net [$block getNets] {
     if {[string match delaynet_* [$net getName]] && [$net getNonDefaultRule] ne "NULL" && [llength [$net getITerms]] == 2} {
