@@ -82,10 +82,50 @@ the same rail. The routing stage's time is not a measure: its third pass took 56
 minutes of processor time on eight threads, where the passes beside it took 6 to 7 minutes for 41
 to 48.
 
-Second attempt, ``jrx_link-clean-12`` (files of ``687174c``)
+Second attempt, ``jrx_link-clean-12`` (files of ``1c8bae9``)
 ------------------------------------------------------------
 
-Lane b's row from 301.56 to 438.53 um, lane a's row from 439.37 to 576.34 um as in clean-11. The
-run was started from the floorplan; its figures up to the stage reached when the work stopped stand
-in ``runs/runs.csv``. Not run on this layout: routing to GDS, sign-off, ``check-macro-edges``,
-``link-antenna-strict``, and the whole top.
+Lane b's row from 301.56 to 438.53 um, lane a's row from 439.37 to 576.34 um as in clean-11.
+
+=====================================  ==================================================
+stage                                  result
+=====================================  ==================================================
+placement                              setup -0.698 ns (estimate; a configuration
+                                       register's fanout through ``u_regs``)
+tree and repair                        setup +0.068 ns, hold -0.252 ns at fast (estimate)
+global route stage, files of          stopped: the antenna repair's reroute of
+``39e3531``                            ``delaynet_79_link_clk``, a delay chain net of the
+                                       tree with its non-default rule, ended in GRT-0183
+                                       (heap underflow in the 3D maze route)
+global route stage, files of          34 delay chain nets without the rule; 291 input
+``1c8bae9``                            diodes; setup -0.032 ns, hold -0.086 ns at fast
+                                       (estimates); 0 antenna nets
+=====================================  ==================================================
+
+The hold estimate at fast after the stage's repair (-0.086 ns) is worse than the first attempt's
+(+0.062 ns) and was not traced; the ECO's hold repair reads sign-off's extraction.
+
+The placed database (5_2_place) was streamed to GDS as the flow streams the final one
+(``runs/trials/clean-12/stage_gds.sh``) and read by ``make check-macro-edges``
+(``LAYOUT_LINK_GDS`` set to it, six parts):
+
+.. code-block:: text
+
+   16 bands of 6.0 um, 54266 um2
+   29060 markers at the cut (within 2.0 um of a band's border) not counted
+   macro_edges: 4 instances, 0 markers counted
+
+and by ``make check-macro-edges-bad`` on the same GDS, lane a's row lowered onto lane b's:
+
+.. code-block:: text
+
+   lowered 2 mirrored instances by 0.84 um
+   FAIL macro_edges/M2.b 1556 markers at (705.595, 438.530); (1213.895, 438.530); (1250.235, 438.530)
+   FAIL macro_edges/NW.b 8 markers at (1011.380, 438.530); (1286.440, 438.530); (1142.330, 438.530)
+   refused as expected
+
+The places of the refused twin lie on the line between the rows, at the x of the NW.b reported on
+clean-11 (1011.380 um). The bands of the placed database hold the SRAMs and the cells beside them,
+no wire and no diode. The work stopped in the routing stage of this attempt. Not run on this
+layout: routing to GDS, sign-off, ``check-macro-edges`` on the final GDS, ``link-antenna-strict``,
+and the whole top.

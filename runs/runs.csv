@@ -111,3 +111,4 @@ jrx_link-clean-11,jrx_link,final (SIGNOFF PASS),0.194,0.000,0.016,0,0,344879,57.
 jrx-clean-11a,jrx,final (SIGNOFF FAIL),-0.753,,0.049,0,0,,,2f1b5ef,record clean-11: top on the partition's final views; routing stage 3 markers and 1 antenna net; two ECO rounds to 0 markers; sign-off failed on slack alone (u_release.captured[1] to captured[6] through rebuffer5922 left at the die's south edge); record and levels also failed while figures were renewed
 jrx-clean-11,jrx,final (SIGNOFF PASS),0.115,0.000,0.049,0,0,350281,40.6,1963b1c,record clean-11: ECO run again from the routed database with the repeater moves of 1963b1c (wire5881 rebuffer5922 wire5831 moved); 0 markers; all-register skew 0.445 ns slow 0.291 ns fast; tap skew 79 ps; insertion 4.326 ns; flat timing met; trunk pieces 18 FAIL; partition pin slew 1.748 ns FAIL; IR 0.875% 230.71 mW
 jrx_link-clean-12a,jrx_link,7_3_eco (stopped),,,,0,79,,,6771d47,record clean-12: SRAM rows 0.84 um apart with lane a's row raised; 291 input diodes; global route stage setup -0.018 ns hold +0.062 ns fast (estimate); routing stage 55 markers; ECO round 1 stopped at 79 markers after its antenna round (63 Metal2 shorts to VDD via stacks on the rail 1.16 um above lane a's pins)
+jrx_link-clean-12,jrx_link,7_1_grt (estimate),-0.032,-0.080,-0.086,0,,653822,57.8,1c8bae9,record clean-12: SRAM rows 0.84 um apart with lane b's row lowered; 291 input diodes; 34 delay chain nets without the tree's non-default rule (GRT-0183 on 39e3531); placed GDS clean under make check-macro-edges and refused with the rows touching (NW.b 8 and M2.b 1556 markers); stopped in the routing stage

@@ -47,8 +47,9 @@ kit's SRAMs and the partitions as black boxes and its antenna check reads the SR
 flow now keeps the SRAM rows 0.84 um apart and puts a diode beside each SRAM input and each
 partition input port (`6771d47`, `39e3531`), and the own checks `check-macro-edges`,
 `check-top-macro-edges`, `link-antenna-strict` and `top-antenna-strict` read the GDS for these
-rules (record `clean-12`). The partition of that flow was started from its floorplan and has not
-reached GDS; the top has not been built on it. The figures below are clean-11's, of a layout that
+rules (record `clean-12`). The partition of that flow reached its routing stage (global route
+stage at setup -0.032 ns, hold -0.086 ns at fast, estimates; its placed database clean under
+`check-macro-edges`) and has not reached GDS; the top has not been built on it. The figures below are clean-11's, of a layout that
 is not clean; two own checks fail on it too (see What is open).
 
 The previous signed-off layout, release 1.3 (commit `9507e5e`, record `clean-5`), predates the lane
@@ -60,7 +61,7 @@ receive mends, so it carries faults F1, the first part of F2, and F3 of the revi
 | Partition hold, extracted, fast corner | >= 0 | +0.016 ns | jrx_link-clean-11 sign-off | met |
 | Partition slew, capacitance, fanout | Liberty limits | none over | jrx_link-clean-11 sign-off | met |
 | Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.111% | jrx_link-clean-11 sign-off | met by sign-off |
-| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); a drawn pair of SRAMs 0.84 um apart, as the flow now stacks them, clean | `make check-macro-edges` on `runs/trials/clean-12/sram_pair.py` | open: not run on a partition GDS of the current flow |
+| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); the placed partition of clean-12 streamed to GDS: 0 markers (8 NW.b and 1,556 M2.b with its rows lowered to touch) | `make check-macro-edges` on `runs/trials/clean-12/stage_gds.sh`'s GDS of 5_2_place | open: not run on a routed partition GDS |
 | Partition GDS under the stricter antenna deck | ratio 220 | 270 and 265 on Metal3 (u_data_a's SRAM address) on clean-11 (reported on a build of `8eb2095`) | `make link-antenna-strict` | open: not run on the current flow |
 | Partition power on the sustained workload | figure | 47.04 mW | jrx_link-clean-11 sign-off | reported |
 | Top setup, extracted, slow corner | >= 0 | +0.115 ns | jrx-clean-11 sign-off | met |
@@ -102,7 +103,9 @@ Open items with their figures stand in `signoff/pending`.
   diodes has not been built to GDS and signed off, nor the top on it (record `clean-12`). The first
   attempt, with lane a's row raised by the gap, was stopped in its ECO at 79 markers, Metal2 shorts
   between the grid's via stacks on the Metal1 rail 1.16 um above lane a's pins and the wires to
-  them; the flow now lowers lane b's row instead. Until that build, no layout of the current RTL
+  them; the flow now lowers lane b's row instead. The second attempt stopped the global route
+  stage with GRT-0183 on a delay chain net of the tree, which now goes without the tree's
+  non-default rule, and then reached the routing stage. Until that build, no layout of the current RTL
   is clean under the kit's decks: clean-11 breaks NW.b and M2.b and the stricter antenna deck.
 - **Sign-off's reach (tool):** sign-off's drc takes the kit's SRAMs and the partitions as black
   boxes, and its antenna check reads the SRAMs' views, which give their inputs a gate area and no
