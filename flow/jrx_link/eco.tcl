@@ -201,11 +201,17 @@ foreach net [$block getNets] {
   if {$moving || !($below && $above) || [$net isDoNotTouch] || [dict exists $long_nets [$net getName]]} continue
   lappend kept_nets $net
 }
+# The cells of a net over a limit stay free, so that repair_design can buffer it: a held load stops
+# it with RSZ-3006.
+set long_cells [dict create]
+dict for {name entry} $long_nets {
+  foreach pin [[lindex $entry 0] getITerms] { dict set long_cells [[$pin getInst] getName] 1 }
+}
 foreach net $kept_nets {
   $net setDoNotTouch 1
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $long_cells [$inst getName]]} continue
     $inst setDoNotTouch 1
     lappend kept_insts $inst
   }
