@@ -685,12 +685,14 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
        layouts carry NWell to the edge opposite their pins and Metal2 to 0.03 um of it. Sign-off's drc
        takes the SRAMs and the partitions as black boxes and passed it.
      - high
-     - The rows stand 0.84 um apart, lane b's lowered and lane a's where it stood, with obstructions
+     - The rows stand apart, lane b's lowered and lane a's where it stood, with obstructions
        on the signal layers in the gap; ``check_floorplan`` holds the gap; ``make check-macro-edges``
        and ``check-top-macro-edges`` run the kit's decks with the extra rules on bands along the
-       macro edges (``6771d47``, ``39e3531``, ``da574ba``).
-     - In the flow; the kit's decks pass a drawn pair of SRAMs 0.84 um apart and find NW.b and M2.b
-       with the rows touching; not yet through a partition GDS.
+       macro edges (``6771d47``, ``39e3531``, ``da574ba``). At 0.84 um apart the routed partition
+       of clean-12 passed ``check-macro-edges`` but failed sign-off 1.6d's drc on NW.b1 (PWell
+       between NWell regions of different nets, 1.8 um; 200 markers in the gap), so the gap is
+       now 1.89 um and ``check_floorplan`` wants 1.80 um at least.
+     - Open: the 1.89 um gap has been placed, not routed (jrx_link-clean-13).
      - clean-12
    * - R36
      - Under the kit's antenna deck made stricter, clean-11's GDS has two address nets of u_data_a's

@@ -791,10 +791,12 @@ The two lanes' SRAM rows sit back to back across the middle, starting on a row b
 the global router's 7.2 um grid. Lane a's row is mirrored (MX) so that its pins face north, and lane b's
 row is placed R0 with its pins facing south. The kit's SRAM layouts carry NWell up to the edge opposite
 their pins and Metal2 to 0.03 um of it, so two rows that touch there break the kit's NW.b (0.62 um) and
-M2.b (0.21 um). Lane a's row therefore stands 0.84 um above lane b's, two Metal tracks, less than a row's
-height, so no row lies in the gap, and obstructions on Metal1 to Metal4 keep signal wires out of it. The
-floorplan check holds the gap between 0.62 and 3.78 um. Sign-off's drc takes the SRAMs as black boxes, so
-``make check-macro-edges`` runs the kit's decks, with the extra rules, on bands along the SRAMs' edges. Lane b's logic fills the south band and lane a's the north
+M2.b (0.21 um), and sign-off reads the NWell of the two rows as regions of different nets, between which
+the kit's NW.b1 wants 1.8 um of PWell. Lane a's row therefore stands 1.89 um above lane b's, less than a
+row's height, so no row lies in the gap, and obstructions on Metal1 to Metal4 keep signal wires out of it.
+The floorplan check holds the gap between 1.80 and 3.78 um. ``make check-macro-edges`` runs the kit's
+decks, with the extra rules, on bands along the SRAMs' edges; it finds NW.b and M2.b where the rows touch,
+and not NW.b1 between rows 0.84 um apart, which sign-off finds. Lane b's logic fills the south band and lane a's the north
 band, each held in its band by a fence. The PHY pins of both lanes are on the south edge, ``phy_a`` in its
 west 250 um and ``phy_b`` from 290 um on, and lane a's PHY bits reach the north band through the west
 corridor. Lane b's outputs leave from the east 300 um of the north edge, which they reach through the east

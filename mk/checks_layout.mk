@@ -287,7 +287,7 @@ check-macro-edges-bad:
 	mkdir -p $(LAYOUT_BUILD)/macro_edges_bad
 	$(call layout_expect_failure,timeout $(LAYOUT_TIMEOUT) $(PYTHON_EXE) $(LAYOUT_SCRIPTS)/macro_edge_drc.py \
 	  $(LAYOUT_LINK_GDS) jrx_link '$(LAYOUT_SRAMS)' $(LAYOUT_BUILD)/macro_edges_bad --mp $(LAYOUT_DRC_CORES) \
-	  --lower-mirrored 0.84 > $(LAYOUT_BUILD)/macro_edges_bad/check.log 2>&1, \
+	  --lower-mirrored 1.89 > $(LAYOUT_BUILD)/macro_edges_bad/check.log 2>&1, \
 	  $(LAYOUT_BUILD)/macro_edges_bad/check.log,^FAIL macro_edges/NW.b )
 
 check-top-macro-edges:

@@ -24,9 +24,10 @@ set utilization_target 52.0
 set utilization_tolerance 3.0
 set halo_minimum 10.0
 set sram_gap_maximum 40.0
-# The two SRAM rows stand apart by the kit's NWell spacing (NW.b) at least, since the SRAMs'
-# NWell reaches their upper edge, and by less than a row's height, so that no row lies between.
-set sram_stack_gap_minimum 0.62
+# The two SRAM rows stand apart by the kit's PWell width between NWell regions of different
+# nets (NW.b1) at least, since the SRAMs' NWell reaches their upper edge, and by less than a
+# row's height, so that no row lies between.
+set sram_stack_gap_minimum 1.80
 set sram_stack_gap_maximum 3.78
 set top_signal_layer Metal4
 set chains 4

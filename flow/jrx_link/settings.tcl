@@ -21,10 +21,12 @@ set link_narrow_sram RM_IHPSG13_2P_256x16_c2_bm_bist
 set link_sram_gap 40.0
 set link_sram_halo 10.0
 # Lane a's row stands this far above lane b's. The kit's SRAM layouts carry NWell up to their
-# upper edge and Metal2 to 0.03 um of it, so two rows that touch there break NW.b (NWell space
-# or notch, 0.62 um) and M2.b (0.21 um). Two Metal tracks of 0.42 um clear both; the gap is
-# below a row's height, so that no row is left in it.
-set link_sram_stack_gap 0.84
+# upper edge and Metal2 to 0.03 um of it. Sign-off reads the two rows' NWell as regions of
+# different nets, whose PWell between them must be 1.8 um wide at least (NW.b1); that also
+# clears NW.b (0.62 um) and M2.b (0.21 um). The gap is below a row's height, so that no row is
+# left in it, and puts lane b's pin edge 1.89 um above the Metal1 rail below it, about as far
+# as lane a's pin edge lies from the rail above it (2 um).
+set link_sram_stack_gap 1.89
 
 # A cell belongs to the lane that ends the first name of its instance path (u_data_a, phy_word_a[3]).
 set link_lane_pattern(a) {^[^/]*_a(/|\\\[)}
