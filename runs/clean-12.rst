@@ -126,6 +126,75 @@ and by ``make check-macro-edges-bad`` on the same GDS, lane a's row lowered onto
 
 The places of the refused twin lie on the line between the rows, at the x of the NW.b reported on
 clean-11 (1011.380 um). The bands of the placed database hold the SRAMs and the cells beside them,
-no wire and no diode. The work stopped in the routing stage of this attempt. Not run on this
-layout: routing to GDS, sign-off, ``check-macro-edges`` on the final GDS, ``link-antenna-strict``,
-and the whole top.
+no wire and no diode.
+
+The attempt went on from its global route stage (``make link-gds``, files of ``34c96ac``, then
+``0117490`` from the second ECO round):
+
+=====================================  ==================================================
+stage                                  result
+=====================================  ==================================================
+routing stage                          10 passes to 18 markers; one antenna round
+                                       (14 diodes), 18 markers and 0 antenna nets left
+                                       for the ECO (78 minutes)
+ECO round 1                            before: setup -0.061 ns, hold -0.048 ns at fast
+                                       on sign-off's extraction; 11 cells moved at the
+                                       markers, 7 sizings, 12 delay cells; every net
+                                       routed again, three antenna rounds (36, 3 and 0
+                                       nets); 0 markers, 0 antenna nets (69 minutes)
+ECO round 2, files of ``34c96ac``      before: setup -0.133 ns (TNS -1.29 ns,
+                                       ``u_ring/in_valid`` to the not-in-table counter
+                                       of lane a, 24 levels), hold -0.000 ns at fast;
+                                       stopped: ``phy_word_a[6]`` over its fanout limit,
+                                       and repair_design could not buffer it, since a
+                                       load was held for another net across the SRAM
+                                       stack (RSZ-3006)
+ECO round 2, files of ``0117490``      one buffer on ``phy_word_a[6]``, 9 sizings,
+                                       5 delay cells; every net routed again; 0 markers,
+                                       0 antenna nets (70 minutes)
+ECO round 3 (before)                   setup -0.002 ns (``u_ring/header[6]`` to lane a's
+                                       unexpected-character counter), hold +0.046 ns at
+                                       fast, on sign-off's extraction of round 2
+ECO round 3                            2 sizings and one delay cell, every net routed
+                                       again; stopped in its detailed route (257 markers
+                                       at the third pass) once the sign-off result below
+                                       had been read
+=====================================  ==================================================
+
+The database of ECO round 2 (7_4_eco) was streamed to GDS with ``stage_gds.sh`` and read by:
+
+- ``make check-macro-edges`` (``LAYOUT_LINK_GDS`` set to it, three parts): 16 bands, 29,361
+  markers at the cut not counted, **0 markers counted**;
+- ``make link-antenna-strict`` (``LINK_FINAL`` and ``LINK_BUILD`` set to the trial folder): the
+  deck ran in 8 minutes, ``antenna_strict: 0 items, 0 above 220, worst 0.0``; on clean-11 the
+  address nets of ``u_data_a``'s SRAM read 270 and 265;
+- ``signoff run signoff/jrx_link.toml -D stage=7_4_eco --only drc,lvs,antenna`` (signoff 1.6d,
+  with the layout folder pointed at the database, the synthesized netlist and that GDS):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 27 s
+   PASS  lvs          11 of 11 items passed, 405 s
+   FAIL  drc          3 of 4 items passed, 1043 s
+     fail rule/NW.b1: 200 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net)
+          is 1.8 um' at (1142.33, 438.95) in jrx_link, (1011.38, 438.95) in jrx_link,
+          (867.27, 438.95) in jrx_link and 197 more
+
+Sign-off 1.6d runs the kit's NWell rules with their connectivity over the whole layout, SRAMs
+included (``drc/wells.log``: tables nwell and nbulay), and it reads the NWell of the two SRAM rows
+as regions of different nets: every marker lies on y = 438.95 um, the middle of the 0.84 um gap
+between lane b's row (top at 438.53 um) and lane a's (bottom at 439.37 um). The kit's decks on the
+bands of ``check-macro-edges`` did not report NW.b1 there; why was not traced (the straps that
+cross both rows inside a band may join the two NWells into one net, under which only NW.b, 0.62 um,
+applies). Whether the two NWells are one net in the whole layout was not checked either. The gap
+of 0.84 um is too small for sign-off, so the routed layout of this attempt is not clean, and
+``check-macro-edges`` misses NW.b1 between the rows.
+
+Third layout, ``jrx_link-clean-13`` (placement only)
+----------------------------------------------------
+
+The rows now stand 1.89 um apart, over NW.b1's 1.8 um (``settings.tcl``); lane a's row stays where
+it stood in clean-11 and lane b's row goes 1.05 um lower, from 300.51 to 437.48 um, so that its pin
+edge lies 1.89 um above the Metal1 rail at 298.62 um (lane a's pin edge lies 2 um below the rail
+above it). ``check_floorplan`` now wants the gap at 1.80 um or more, so it refuses the 0.84 um gap
+as well as touching rows.

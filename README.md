@@ -42,15 +42,18 @@ timing over both levels passed, and the all-register skew was 0.445 ns at slow. 
 kit's rules all the same, as reported on a build of `8eb2095` from a clean checkout with the kit's
 decks on cut areas of the GDS: NW.b and M2.b along the line where the partition's two SRAM rows
 touch, in the partition and in each partition of the top, and three nets above the antenna limit
-under the kit's antenna deck made stricter. Sign-off does not show these, since its drc takes the
-kit's SRAMs and the partitions as black boxes and its antenna check reads the SRAMs' views. The
-flow now keeps the SRAM rows 0.84 um apart and puts a diode beside each SRAM input and each
-partition input port (`6771d47`, `39e3531`), and the own checks `check-macro-edges`,
-`check-top-macro-edges`, `link-antenna-strict` and `top-antenna-strict` read the GDS for these
-rules (record `clean-12`). The partition of that flow reached its routing stage (global route
-stage at setup -0.032 ns, hold -0.086 ns at fast, estimates; its placed database clean under
-`check-macro-edges`) and has not reached GDS; the top has not been built on it. The figures below are clean-11's, of a layout that
-is not clean; two own checks fail on it too (see What is open).
+under the kit's antenna deck made stricter. The sign-off of that time did not show these.
+
+The flow then put the SRAM rows 0.84 um apart, with a diode beside each SRAM input and each
+partition input port (`6771d47`, `39e3531`). That partition (`jrx_link-clean-12`, record
+`runs/clean-12.rst`) was routed through two ECO rounds: 0 markers and 0 antenna nets, setup
+-0.002 ns and hold +0.046 ns at fast on sign-off's extraction. Its GDS passed `check-macro-edges`
+(0 markers) and `link-antenna-strict` (no net above the limit), but sign-off 1.6d, which runs the
+kit's NWell rules over the whole layout with the SRAMs, failed its drc on NW.b1 (PWell between
+NWell regions of different nets, 1.8 um) at 200 places in the gap. The flow now keeps the rows
+1.89 um apart (`b60a44c`); that layout (`jrx_link-clean-13`) has been placed and not routed, and
+the top has not been built on either. The figures below are clean-11's unless a row names another
+run; clean-11's layout is not clean (see What is open).
 
 The previous signed-off layout, release 1.3 (commit `9507e5e`, record `clean-5`), predates the lane
 receive mends, so it carries faults F1, the first part of F2, and F3 of the review table.
@@ -61,8 +64,8 @@ receive mends, so it carries faults F1, the first part of F2, and F3 of the revi
 | Partition hold, extracted, fast corner | >= 0 | +0.016 ns | jrx_link-clean-11 sign-off | met |
 | Partition slew, capacitance, fanout | Liberty limits | none over | jrx_link-clean-11 sign-off | met |
 | Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.111% | jrx_link-clean-11 sign-off | met by sign-off |
-| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); the placed partition of clean-12 streamed to GDS: 0 markers (8 NW.b and 1,556 M2.b with its rows lowered to touch) | `make check-macro-edges` on `runs/trials/clean-12/stage_gds.sh`'s GDS of 5_2_place | open: not run on a routed partition GDS |
-| Partition GDS under the stricter antenna deck | ratio 220 | 270 and 265 on Metal3 (u_data_a's SRAM address) on clean-11 (reported on a build of `8eb2095`) | `make link-antenna-strict` | open: not run on the current flow |
+| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); clean-12's routed database (7_4_eco) streamed to GDS: 0 markers, while sign-off 1.6d's drc found NW.b1 at 200 places in its 0.84 um gap | `make check-macro-edges` and `signoff run --only drc,lvs,antenna` on `runs/trials/clean-12/stage_gds.sh`'s GDS of 7_4_eco | open: the flow's 1.89 um gap is placed, not routed |
+| Partition GDS under the stricter antenna deck | ratio 220 | no net above 200 on clean-12's routed database (7_4_eco) streamed to GDS; 270 and 265 on Metal3 (u_data_a's SRAM address) on clean-11 (reported on a build of `8eb2095`) | `make link-antenna-strict` | open: not run on a final GDS of the current flow |
 | Partition power on the sustained workload | figure | 47.04 mW | jrx_link-clean-11 sign-off | reported |
 | Top setup, extracted, slow corner | >= 0 | +0.115 ns | jrx-clean-11 sign-off | met |
 | Top hold, extracted, fast corner | >= 0 | +0.049 ns | jrx-clean-11 sign-off | met |
@@ -99,19 +102,20 @@ Open items with their figures stand in `signoff/pending`.
 
 ## What is open
 
-- **The layout of the current flow:** the partition with its SRAM rows 0.84 um apart and its input
-  diodes has not been built to GDS and signed off, nor the top on it (record `clean-12`). The first
-  attempt, with lane a's row raised by the gap, was stopped in its ECO at 79 markers, Metal2 shorts
-  between the grid's via stacks on the Metal1 rail 1.16 um above lane a's pins and the wires to
-  them; the flow now lowers lane b's row instead. The second attempt stopped the global route
-  stage with GRT-0183 on a delay chain net of the tree, which now goes without the tree's
-  non-default rule, and then reached the routing stage. Until that build, no layout of the current RTL
-  is clean under the kit's decks: clean-11 breaks NW.b and M2.b and the stricter antenna deck.
-- **Sign-off's reach (tool):** sign-off's drc takes the kit's SRAMs and the partitions as black
-  boxes, and its antenna check reads the SRAMs' views, which give their inputs a gate area and no
-  wire. The own checks `check-macro-edges`, `check-top-macro-edges`, `link-antenna-strict` and
-  `top-antenna-strict` stand in (rows with reasons starting 'tool:' in `signoff/pending`); the
-  first two count no marker within 2 um of a band's cut, where the cut leaves slivers.
+- **The layout of the current flow:** the partition with its SRAM rows 1.89 um apart has been
+  placed (`jrx_link-clean-13`: setup -0.058 ns, hold -0.121 ns at fast, estimates), not routed,
+  and the top has not been built on it (record `clean-12`). The rows 0.84 um apart of
+  `jrx_link-clean-12` routed clean through two ECO rounds but failed sign-off's NW.b1 in the gap;
+  its third ECO round (setup -0.002 ns to mend) was stopped. Until a build of the current flow,
+  no layout of the current RTL is clean under the kit's decks.
+- **Sign-off's reach:** sign-off 1.6d runs the kit's NWell rules over the whole partition, SRAMs
+  included, so NW.b and NW.b1 between the SRAM rows are now sign-off's; whether it judges M2.b
+  between the SRAMs' own metal has not been tested. At the top it has not been run. Its antenna
+  check reads the SRAMs' views, which give their inputs a gate area and no wire, so
+  `link-antenna-strict` and `top-antenna-strict` stand in (rows with reasons starting 'tool:' in
+  `signoff/pending`), with `check-top-macro-edges` for the partitions' edges at the top.
+  `check-macro-edges` missed NW.b1 between rows 0.84 um apart, and counts no marker within 2 um of
+  a band's cut, where the cut leaves slivers.
 - **One `make signoff` from a clean checkout** has not been run on `1963b1c`. Run `clean-11` built
   every stage in order in the working folder, each from the database of the one before, and went
   back to the top's ECO once after the change of `1963b1c` (record `clean-11`).
@@ -129,8 +133,8 @@ Open items with their figures stand in `signoff/pending`.
   ECO moves only those on paths with less than 0.2 ns of setup slack (`1963b1c`).
 - **Stricter antenna deck:** three gates above a ratio of 220 on release 1.3's GDS, all inside the
   kit's 256x16 SRAMs of `u_link2`, whose view gives their inputs a gate area and no diode area, and
-  three nets above it on clean-11 (see above). It has not been run on a layout with the SRAM input
-  diodes.
+  three nets above it on clean-11 (see above). On the routed partition of clean-12, with the SRAM
+  input diodes, no net was above 200; the top has not been read on a partition with them.
 - **Partition timing model:** release 1.3's model overstated setup slack at the partition's pins by
   up to 0.670 ns at slow. `make compare-model-flat` has not been run on clean-11, whose views carry
   the flow's derated tables (R25). Flat timing is the judge of the top.
