@@ -198,3 +198,22 @@ it stood in clean-11 and lane b's row goes 1.05 um lower, from 300.51 to 437.48 
 edge lies 1.89 um above the Metal1 rail at 298.62 um (lane a's pin edge lies 2 um below the rail
 above it). ``check_floorplan`` now wants the gap at 1.80 um or more, so it refuses the 0.84 um gap
 as well as touching rows.
+
+Run from the synthesized netlist of clean-12 in a trial folder (``make LINK_BUILD=...``, files of
+``b60a44c``), through placement:
+
+- ``5_2_place``: setup -0.058 ns, TNS -0.08 ns, hold -0.121 ns at fast (estimates), 18,527 cells,
+  614,587 um2, utilization 54.4%;
+- ``make link-check``: 0 failed, ``sram:stack`` 1.89 um; ``make link-check-bad``: the three bad
+  inputs refused; ``check_floorplan`` on clean-12's placed database: ``FAIL sram:stack`` (0.84 um);
+- the placed database streamed to GDS (``stage_gds.sh``) and read by ``signoff run --only drc``:
+  no NW.b1 marker; NW.b at 1,314 places and pSD.b at 69, none in the gap between the rows. Those
+  lie between standard cells, which the placed database has without their fill cells (placed
+  before detailed routing); the nine NW.b markers nearest the rows' line lie at x = 1,313 to
+  1,328 um, east of the SRAMs (which end at 1,286.83 um);
+- ``make check-macro-edges`` on that GDS: 0 markers counted; ``make check-macro-edges-bad``, lane
+  a's row lowered by 1.89 um: ``refused as expected: FAIL macro_edges/NW.b 8 markers at
+  (867.270, 437.480); (826.760, 437.480); (1011.380, 437.480)``.
+
+Not run on this layout: the tree, routing, ECO, GDS, sign-off, ``link-antenna-strict``, and the
+whole top.
