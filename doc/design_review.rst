@@ -692,7 +692,8 @@ jrx_link-clean-5 and jrx-clean-5 (record clean-5). Layout figures are from the n
        of clean-12 passed ``check-macro-edges`` but failed sign-off 1.6d's drc on NW.b1 (PWell
        between NWell regions of different nets, 1.8 um; 200 markers in the gap), so the gap is
        now 1.89 um and ``check_floorplan`` wants 1.80 um at least.
-     - Open: the 1.89 um gap has been placed, not routed (jrx_link-clean-13).
+     - Open: the 1.89 um gap has reached its global route stage, not routed; its placed GDS has no
+       NW.b1 under sign-off's drc (jrx_link-clean-13).
      - clean-12
    * - R36
      - Under the kit's antenna deck made stricter, clean-11's GDS has two address nets of u_data_a's

@@ -190,8 +190,8 @@ applies). Whether the two NWells are one net in the whole layout was not checked
 of 0.84 um is too small for sign-off, so the routed layout of this attempt is not clean, and
 ``check-macro-edges`` misses NW.b1 between the rows.
 
-Third layout, ``jrx_link-clean-13`` (placement only)
-----------------------------------------------------
+Third layout, ``jrx_link-clean-13`` (through the global route stage)
+---------------------------------------------------------------------
 
 The rows now stand 1.89 um apart, over NW.b1's 1.8 um (``settings.tcl``); lane a's row stays where
 it stood in clean-11 and lane b's row goes 1.05 um lower, from 300.51 to 437.48 um, so that its pin
@@ -215,5 +215,12 @@ Run from the synthesized netlist of clean-12 in a trial folder (``make LINK_BUIL
   a's row lowered by 1.89 um: ``refused as expected: FAIL macro_edges/NW.b 8 markers at
   (867.270, 437.480); (826.760, 437.480); (1011.380, 437.480)``.
 
-Not run on this layout: the tree, routing, ECO, GDS, sign-off, ``link-antenna-strict``, and the
-whole top.
+The same trial folder then ran the tree and the global route stage:
+
+- ``6_cts``: setup +0.051 ns, hold -0.144 ns at fast (estimates), 19,527 cells;
+- ``7_1_grt``: before its repair setup -0.512 ns (TNS -16.65 ns); after it setup +0.055 ns, hold
+  -0.008 ns at fast (estimates), 0 overflow, 291 input diodes (184 beside SRAM inputs, 107 beside
+  input ports), 0 antenna nets after the repair rounds, 20,022 cells, 654,451 um2, utilization
+  57.9%. Clean-12's stage read setup -0.032 ns and hold -0.086 ns at fast.
+
+Not run on this layout: routing, ECO, GDS, sign-off, ``link-antenna-strict``, and the whole top.

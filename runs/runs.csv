@@ -114,3 +114,4 @@ jrx_link-clean-12a,jrx_link,7_3_eco (stopped),,,,0,79,,,6771d47,record clean-12:
 jrx_link-clean-12,jrx_link,7_1_grt (estimate),-0.032,-0.080,-0.086,0,,653822,57.8,1c8bae9,record clean-12: SRAM rows 0.84 um apart with lane b's row lowered; 291 input diodes; 34 delay chain nets without the tree's non-default rule (GRT-0183 on 39e3531); placed GDS clean under make check-macro-edges and refused with the rows touching (NW.b 8 and M2.b 1556 markers); stopped in the routing stage
 jrx_link-clean-12,jrx_link,7_4_eco (sign-off extraction; ECO round 3 stopped),-0.002,0.000,0.046,0,0,,,0117490,record clean-12: routing stage 18 markers; ECO rounds 1 and 2 each routed every net again to 0 markers and 0 antenna nets; streamed 7_4_eco GDS: check-macro-edges 0 markers; link-antenna-strict no net above 200; sign-off 1.6d drc FAIL NW.b1 200 markers in the 0.84 um gap (y = 438.95 um)
 jrx_link-clean-13,jrx_link,5_2_place (estimate),-0.058,-0.080,-0.121,,,614587,54.4,b60a44c,record clean-12: SRAM rows 1.89 um apart (lane b's row 300.51 to 437.48 um); check_floorplan passed; placed GDS: sign-off drc no NW.b1 (NW.b 1314 and pSD.b 69 between standard cells before fill); check-macro-edges 0 markers and its twin refused; placed only
+jrx_link-clean-13,jrx_link,7_1_grt (estimate),0.055,0.000,-0.008,0,,654451,57.9,b60a44c,record clean-12: SRAM rows 1.89 um apart; 291 input diodes; 0 antenna nets after repair; not routed

@@ -51,7 +51,8 @@ partition input port (`6771d47`, `39e3531`). That partition (`jrx_link-clean-12`
 (0 markers) and `link-antenna-strict` (no net above the limit), but sign-off 1.6d, which runs the
 kit's NWell rules over the whole layout with the SRAMs, failed its drc on NW.b1 (PWell between
 NWell regions of different nets, 1.8 um) at 200 places in the gap. The flow now keeps the rows
-1.89 um apart (`b60a44c`); that layout (`jrx_link-clean-13`) has been placed and not routed, and
+1.89 um apart (`b60a44c`); that layout (`jrx_link-clean-13`) has reached its global route stage
+(setup +0.055 ns, hold -0.008 ns at fast, estimates, 0 overflow) and has not been routed, and
 the top has not been built on either. The figures below are clean-11's unless a row names another
 run; clean-11's layout is not clean (see What is open).
 
@@ -64,7 +65,7 @@ receive mends, so it carries faults F1, the first part of F2, and F3 of the revi
 | Partition hold, extracted, fast corner | >= 0 | +0.016 ns | jrx_link-clean-11 sign-off | met |
 | Partition slew, capacitance, fanout | Liberty limits | none over | jrx_link-clean-11 sign-off | met |
 | Partition DRC, LVS, antenna, routing, IR | clean, 1.5% | clean; IR 0.111% | jrx_link-clean-11 sign-off | met by sign-off |
-| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); clean-12's routed database (7_4_eco) streamed to GDS: 0 markers, while sign-off 1.6d's drc found NW.b1 at 200 places in its 0.84 um gap | `make check-macro-edges` and `signoff run --only drc,lvs,antenna` on `runs/trials/clean-12/stage_gds.sh`'s GDS of 7_4_eco | open: the flow's 1.89 um gap is placed, not routed |
+| Partition GDS under the kit's decks at the SRAM edges, with the extra rules | clean | NW.b and M2.b along the SRAM rows' line on clean-11 (reported on a build of `8eb2095`); clean-12's routed database (7_4_eco) streamed to GDS: 0 markers, while sign-off 1.6d's drc found NW.b1 at 200 places in its 0.84 um gap | `make check-macro-edges` and `signoff run --only drc,lvs,antenna` on `runs/trials/clean-12/stage_gds.sh`'s GDS of 7_4_eco | open: the flow's 1.89 um gap is not routed (its placed GDS: no NW.b1 under sign-off's drc, 0 markers under `check-macro-edges`) |
 | Partition GDS under the stricter antenna deck | ratio 220 | no net above 200 on clean-12's routed database (7_4_eco) streamed to GDS; 270 and 265 on Metal3 (u_data_a's SRAM address) on clean-11 (reported on a build of `8eb2095`) | `make link-antenna-strict` | open: not run on a final GDS of the current flow |
 | Partition power on the sustained workload | figure | 47.04 mW | jrx_link-clean-11 sign-off | reported |
 | Top setup, extracted, slow corner | >= 0 | +0.115 ns | jrx-clean-11 sign-off | met |
@@ -102,8 +103,9 @@ Open items with their figures stand in `signoff/pending`.
 
 ## What is open
 
-- **The layout of the current flow:** the partition with its SRAM rows 1.89 um apart has been
-  placed (`jrx_link-clean-13`: setup -0.058 ns, hold -0.121 ns at fast, estimates), not routed,
+- **The layout of the current flow:** the partition with its SRAM rows 1.89 um apart has reached
+  its global route stage (`jrx_link-clean-13`: setup +0.055 ns, hold -0.008 ns at fast,
+  estimates; its placed GDS has no NW.b1 under sign-off's drc), not routed,
   and the top has not been built on it (record `clean-12`). The rows 0.84 um apart of
   `jrx_link-clean-12` routed clean through two ECO rounds but failed sign-off's NW.b1 in the gap;
   its third ECO round (setup -0.002 ns to mend) was stopped. Until a build of the current flow,
